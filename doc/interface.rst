@@ -67,7 +67,9 @@ A micro-op is taken in a cycle in which ``uop_valid`` and ``uop_ready`` are
 both high. ``uop_ready`` is a register. It is high when a context is free and
 the wakeup queue has room, and the issuer may hold ``uop_valid`` high with a
 constant ``uop_data`` for any number of cycles. The unit checks no dependence
-between micro-ops (specification, Register file rules).
+between micro-ops (specification, Register file rules). Every register that a
+micro-op reads must stay unchanged from its acceptance up to the cycle of its
+``wakeup_valid``, and may be written from that cycle on.
 
 Register file read port
 ~~~~~~~~~~~~~~~~~~~~~~~

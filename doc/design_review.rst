@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was raised later from a
+reading of the plan. Each row gives the failing case, its severity, what the
+specification does about it, and the test or run that covers it. Bench runs
+are named by their plusargs (Agassiz-VPERM verification plan, Runs).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - cover
+   * - 1
+     - One slide with every read granted and a slot every cycle: if a beat
+       waits for its whole buffer and then for a slot offered six cycles
+       ahead, beat 7 is written 18 cycles after its last window, and a
+       gather's beat 0 about 67.
+     - serious
+     - A beat leaves its buffer after its last window, passes the result
+       queue in two cycles, and takes a slot committed from its announcement
+       before it arrives. The stage table fixes every edge from the bank read
+       in ``r`` to the write in ``r+7`` (specification, Stage table).
+     - RTL assertions in the lane on every beat (a committed beat is complete
+       in the queue before its read, and is written exactly six cycles after
+       its slot); bench check on every micro-op that wakeup leads the last
+       write by exactly three cycles, with slots every cycle (``workload``)
+       and withheld (``contention``)
+   * - 2
+     - A compress that keeps byte 0 of every row needs eight rows in result
+       beat 0, and one that keeps only bytes 248 to 252 moves lane 3 bytes
+       into lane 0, three spill hops away.
+     - serious
+     - Every lane receives the whole mask over the spill links, and the top
+       sends the base count of each source row. Each source row is read once,
+       and a second time only when its kept bytes cross into the next beat,
+       so compress stays within 16 window cycles and no data byte crosses a
+       spill link (specification, Windows, Compress and expand).
+     - ``compress`` (the three directed masks, counts of 0, 8 and 256 bytes,
+       random masks at every width); compress in ``random`` and ``workload``
+   * - 3
+     - The top's ``clk`` sinks balanced to the lanes' own insertion only:
+       window, command and source paths from the top into lane 1 miss hold by
+       about 35 ps at both corners.
+     - serious
+     - The top's sinks are balanced to the lane sinks as seen from the
+       ``clk`` pin, arm included, at SS and FF (specification, Clocking).
+     - Flat timing at SS and FF with extracted parasitics in the first full
+       pass; not yet run
+   * - 4
+     - A stock ``axi_clk`` tree reaches its sinks about 280 ps before the
+       top's ``clk`` sinks, and its chains' scan ports were timed to ``clk``.
+     - serious
+     - The ``axi_clk`` tree is padded to within 30 ps of the top's ``clk``
+       sinks, and the ``axi_clk`` chain's scan ports are timed to ``axi_clk``
+       (specification, Clocking; shift constraints).
+     - Flat timing listing both clocks' sink arrivals, and the skew script
+       over both clocks, in the first full pass; not yet run
+   * - 5
+     - Partitions of 30,300 um2 in a 380 x 76 um outline sit near 66%, not
+       54%.
+     - serious
+     - The outline is derived from the synthesized areas at 54% partition
+       utilization (Integration notes, Outline).
+     - The floorplan scripts and the CI floorplan check (54% utilization,
+       channels at most 10 um, 2 um edge strips)
+   * - 6
+     - A slide up by 3 bytes writes lane 0 beat 0 with enables 0xF8; a queued
+       beat whose enables are lost overwrites bytes 0 to 2.
+     - minor
+     - Enables travel in a 64 x 8 flop array beside the queue SRAM, on the
+       queue's pointer.
+     - ``contention`` (slide up by 3 with slots withheld, enables and
+       register contents checked)
+   * - 7
+     - Back-to-back short micro-ops hold a buffer for 20 to 28 cycles, so two
+       buffers already sustain 16 cycles per micro-op.
+     - minor
+     - The specification derives the lifetime (first window ``r1+4`` to last
+       window ``r2+4``) and states that no write-slot pattern makes two
+       buffers stall, because the queue takes every finished beat. The count
+       follows the size rule (specification, Result buffers and queue).
+     - Cell counts at the first synthesis; ``workload`` figures
+   * - 8
+     - Rows alone are read, which unskewed banks serve; the skew adds a
+       rotator on each side, and lanes that deliver out of step would collide.
+     - minor
+     - Kept, since the requirements ask for skewed banks. No access uses the
+       column form. The sequencer loads only rows that every lane has staged,
+       so lanes never deliver out of step, and the cost is two 4-way
+       rotations of 256 bits (specification, Transpose-buffer skew).
+     - ``contention`` (one lane refused far more often than the others); the
+       top's cell count
+   * - 9
+     - The lane's drop run is fed over its whole M5 pins and the top's stops at
+       its via landings, so the strap between landings is in neither run.
+     - minor
+     - The lane's run is fed only at the landings, and the top's at bump
+       positions on M9 (specification, Floorplan and sizes).
+     - Both drop runs and the script that adds the levels per rail, in the
+       first full pass; not yet run
+   * - 10
+     - Locked cell ceilings of twice each estimate let a lane of three times
+       its estimate pass.
+     - minor
+     - None: synthesis settings alone move the count by about half. The size
+       is held by the sizing rule and the counts recorded in the README.
+     - Cell counts in runs/ and the README
+   * - 11
+     - With 500 ps budgets ``uop_ready`` can not fall in the cycle ``rst_n``
+       falls, so a micro-op offered then is taken at the edge where the
+       sequencer clears.
+     - minor
+     - Each level resets from a registered copy of its pin, ``uop_ready`` is a
+       register cleared once ``rst_n`` is sampled low, and a micro-op taken at
+       that edge is discarded (interface specification, Resets).
+     - ``reset_core`` (``uop_valid`` held across the reset edge at several
+       points) and ``reset_axi`` (AXI valids held), each with an access in
+       the first cycle after the reset
+   * - 12
+     - The outer spill inputs of lanes 0 and 3 lie on the die boundary with no
+       room for tie cells.
+     - minor
+     - 2 um strips of top area at the east and west ends hold the ties, which
+       read as an idle link.
+     - CI floorplan check of the end strips; ``compress`` results in lanes 0
+       and 3
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - cover
+   * - 13
+     - A compress that keeps 8 bytes leaves lanes 1 to 3 and beats 1 to 7
+       without a valid byte. If only beats with valid bytes are written, those
+       lanes never commit a last beat and the wakeup never comes.
+     - serious
+     - Every micro-op writes all eight beats in every lane, with enables clear
+       where nothing changes. Tail bytes of a compress are zero, or kept with
+       TAIL_KEEP (specification, Micro-ops).
+     - ``compress`` with kept counts of 0, 8 and 256 bytes, both tail modes
+   * - 14
+     - A gather's source is refused for 30 cycles while a younger instruction
+       writes it, and the gather mixes old and new beats.
+     - serious
+     - Every register a micro-op reads must stay unchanged until its
+       ``wakeup_valid`` (specification, Register file rules; interface
+       specification, Micro-op issue).
+     - ``hazard`` (long refusals, an outside write to a source in the cycle of
+       its wakeup, and a dependent micro-op issued right after a wakeup)
+   * - 15
+     - The top's drop run sees only its own cells and four SRAMs, though all
+       lane current flows through its grid.
+     - serious
+     - The top's run carries each lane as a macro with the lane's measured
+       workload power, drawn at the via-stack landings (specification,
+       Floorplan and sizes).
+     - The top's drop run, with a check that its total current is the whole
+       unit's, in the first full pass; not yet run
