@@ -3,15 +3,12 @@ package vperm_pkg;
 
   // SIZES
   localparam int LANES = 4;
-  localparam int BEATS = 8;                 // beats of a register in one lane
-  localparam int WINDOW_BYTES = 32;
-  localparam int RESULT_BUFFERS = 3;        // plan 3, accepted 2 to 4
+  localparam int RESULT_BUFFERS = 4;        // plan 3, accepted 2 to 4; 4 comes nearest the lane size estimate
   localparam int QUEUE_DEPTH = 64;
   localparam int CONTEXTS = 4;
   localparam int TAG_DEPTH = 16;
   localparam int LANE_SCAN_CHAINS = 16;
   localparam int TOP_SCAN_CHAINS = 12;      // chains 0 to 10 on clk, chain 11 on axi_clk
-  localparam int TOP_AXI_CHAIN = 11;
   localparam int UNIT_SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // MICRO-OP CODES
@@ -23,12 +20,6 @@ package vperm_pkg;
   localparam logic [2:0] OP_ZIP = 3'd5;
   localparam logic [2:0] OP_UNZIP = 3'd6;
   localparam logic [2:0] OP_NOP = 3'd7;
-
-  // ELEMENT WIDTHS
-  localparam logic [1:0] EW_8 = 2'd0;
-  localparam logic [1:0] EW_16 = 2'd1;
-  localparam logic [1:0] EW_32 = 2'd2;
-  localparam logic [1:0] EW_64 = 2'd3;
 
   // MICRO-OP FIELDS
   localparam int F_OP = 0;         // [2:0]
