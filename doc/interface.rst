@@ -118,17 +118,19 @@ AXI4-Lite
 ~~~~~~~~~
 
 The slave handles one write and one read at a time, independently. It takes
-a write only with ``s_axi_awvalid`` and ``s_axi_wvalid`` both high, raising
-``s_axi_awready`` and ``s_axi_wready`` together, and answers on the B channel
-in the next ``axi_clk`` cycle. It takes a read address and answers on the R
-channel in the next cycle. A response is held until it is taken, and no new
-request of that kind is taken until then. Every register is 32 bits wide
-and written whole, so a write with any strobe clear is answered SLVERR. The
-whole 12-bit address is decoded.
+the write address and the write data in either order or together, holds
+each until the other has come, and performs the write at the edge at which
+the second is taken. It answers on the B channel in the next ``axi_clk``
+cycle. It takes a read address and answers on the R channel in the next
+cycle. A response is held until it is taken, and no new request of that kind
+is taken until then. Every register is 32 bits wide and written whole, so a
+write with any strobe clear is answered SLVERR. The whole 12-bit address is
+decoded.
 
-A read and a write of the same register taken at the same edge return the
-old value to the read. A micro-op taken at the edge at which a write of MODE
-is taken, or earlier, uses the old mode, and one taken later uses the new one.
+A read taken at the edge at which a write of the same register is performed
+returns the old value. A micro-op taken at the edge at which a write of MODE
+is performed, or earlier, uses the old mode, and one taken later uses the new
+one.
 
 Registers
 ---------
@@ -138,7 +140,7 @@ address  name      access  contents
 =======  ========  ======  ==================================================
 0x000    MODE      RW      [0] OOB_KEEP, [1] TAIL_KEEP, others read 0;
                            zero after ``axi_rst_n``
-0x004    STATUS    RO      [0] core in reset, [1] a micro-op is in flight
+0x004    STATUS    RO      [0] core in reset, [1] a micro-op taken and not yet woken
 0x010    UOPS      RO      micro-ops taken
 0x014    WAKEUPS   RO      wakeups raised
 0x018    WINDOWS   RO      window cycles, null windows included
@@ -163,18 +165,21 @@ Resets
 =========================  ==========================================================
 case                       outcome
 =========================  ==========================================================
-``rst_n`` low at edge      ``uop_ready`` low from the next cycle. A micro-op taken at
-                           that edge is discarded, with all work in flight, and no
-                           wakeup is raised for it
+``rst_n`` low at edge      ``uop_ready``, ``wakeup_valid``, ``rf_rd_req`` and
+                           ``rf_wr_en`` low from the next cycle, and a slot offered
+                           in the cycle before that edge is not committed. A
+                           micro-op taken at that edge is discarded, with all work
+                           in flight, and no wakeup is raised for it
 core in reset              ``uop_ready``, ``rf_rd_req``, ``rf_wr_en`` and
                            ``wakeup_valid`` low; offered slots and returned reads
                            ignored; counter reads get SLVERR; MODE reads and writes
                            work
 ``rst_n`` first high at    ``uop_ready`` high from the second cycle after that edge;
 edge ending cycle ``d``    a micro-op offered in ``d+1`` is taken in ``d+2``
-``axi_rst_n`` low          AXI ready signals low from the next ``axi_clk`` cycle;
-                           pending responses dropped; MODE cleared; micro-ops and
-                           counters unaffected
+``axi_rst_n`` low          AXI ready and response valid signals low from the next
+                           ``axi_clk`` cycle; a held address or data and pending
+                           responses dropped; MODE cleared; micro-ops and counters
+                           unaffected
 ``axi_rst_n`` first high   ready signals high from the second ``axi_clk`` cycle after
                            that edge
 =========================  ==========================================================
@@ -266,4 +271,8 @@ rf_rd_gnt low in c+1        ``stat_refused`` in ``c+2``
 ==========================  =======================================================
 
 The lane holds no command queue. The top sends at most one ``seq_stg`` command
-a cycle, and never more announced beats than the lane's 64 queue entries.
+a cycle, mask commands at least three cycles apart (each spill link has one
+transmit register), and never more announced beats than the lane's 64 queue
+entries. A lane files a received mask slice in the mask register named by the
+latest mask command. The outer links of lanes 0 and 3 pass on what they
+receive like the others, and those two outputs are left open at the top.

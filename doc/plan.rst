@@ -175,7 +175,7 @@ gather         rows 0 to 7 of A, in order
 slide down     rows ``a`` and ``a+1`` of A, ``a = (32t + n*ewb) / 32``; rows above 7
                are null
 slide up       rows ``a`` and ``a+1`` of A, ``a = floor((32t - n*ewb) / 32)``; rows
-               below 0 are null
+               outside 0 to 7 are null
 zip            row ``t/2 + 4*variant`` of A, then the same row of B
 unzip          rows ``2t mod 8`` and ``2t+1 mod 8`` of A for ``t < 4``, of B for
                ``t >= 4``

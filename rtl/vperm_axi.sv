@@ -58,22 +58,58 @@ module vperm_axi
   assign live = axi_rst_n & axi_rst_q;
 
   // WRITE CHANNEL
-  logic write_take;
-  logic write_ok;
-  logic write_busy;
+  // Address and data are taken independently and held until both are in, as AXI lets them arrive in either order.
+  logic        address_take;
+  logic        data_take;
+  logic        address_held;
+  logic        data_held;
+  logic [11:0] held_address;
+  logic [31:0] held_data;
+  logic [3:0]  held_strobe;
+  logic        write_do;
+  logic [11:0] write_address;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
+  logic        write_ok;
+  logic        response_busy;
 
-  assign write_take = s_axi_awvalid & s_axi_wvalid & s_axi_awready;
-  assign write_ok = s_axi_awaddr == ADDR_MODE && s_axi_wstrb == 4'hF;
-  assign write_busy = write_take | (s_axi_bvalid & !s_axi_bready);
+  assign address_take = s_axi_awvalid & s_axi_awready;
+  assign data_take = s_axi_wvalid & s_axi_wready;
+  assign write_do = (address_take | address_held) & (data_take | data_held);
+  assign write_address = address_held ? held_address : s_axi_awaddr;
+  assign write_data = data_held ? held_data : s_axi_wdata;
+  assign write_strobe = data_held ? held_strobe : s_axi_wstrb;
+  assign write_ok = write_address == ADDR_MODE && write_strobe == 4'hF;
+  assign response_busy = write_do | (s_axi_bvalid & !s_axi_bready);
 
   always_ff @(posedge axi_clk) begin
-    s_axi_awready <= live & !write_busy;
-    s_axi_wready <= live & !write_busy;
-    s_axi_bvalid <= live & write_busy;
+    if (!live) begin
+      address_held <= 1'b0;
+      data_held <= 1'b0;
+    end else begin
+      address_held <= (address_held | address_take) & !write_do;
+      data_held <= (data_held | data_take) & !write_do;
+    end
   end
 
   always_ff @(posedge axi_clk) begin
-    if (write_take) begin
+    if (address_take) begin
+      held_address <= s_axi_awaddr;
+    end
+    if (data_take) begin
+      held_data <= s_axi_wdata;
+      held_strobe <= s_axi_wstrb;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    s_axi_awready <= live & !((address_held | address_take) & !write_do) & !response_busy;
+    s_axi_wready <= live & !((data_held | data_take) & !write_do) & !response_busy;
+    s_axi_bvalid <= live & response_busy;
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (write_do) begin
       s_axi_bresp <= write_ok ? OKAY : SLVERR;
     end
   end
@@ -81,8 +117,8 @@ module vperm_axi
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_q) begin
       mode <= '0;
-    end else if (write_take && write_ok) begin
-      mode <= s_axi_wdata[MODE_BITS-1:0];
+    end else if (write_do && write_ok) begin
+      mode <= write_data[MODE_BITS-1:0];
     end
   end
 
@@ -129,10 +165,10 @@ module vperm_axi
   end
 
   // CHECKS
-  assert property (@(posedge axi_clk) disable iff (!axi_rst_q) s_axi_awready == s_axi_wready)
-    else $error("write ready signals apart");
-  assert property (@(posedge axi_clk) disable iff (!axi_rst_q) s_axi_bvalid |-> !s_axi_awready)
+  assert property (@(posedge axi_clk) disable iff (!axi_rst_q) s_axi_bvalid |-> !s_axi_awready && !s_axi_wready)
     else $error("write taken while a response is pending");
+  assert property (@(posedge axi_clk) disable iff (!axi_rst_q) address_held |-> !s_axi_awready)
+    else $error("second write address taken");
   assert property (@(posedge axi_clk) disable iff (!axi_rst_q) s_axi_rvalid |-> !s_axi_arready)
     else $error("read taken while a response is pending");
 
