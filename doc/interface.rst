@@ -143,7 +143,8 @@ address  name      access  contents
 0x004    STATUS    RO      [0] core in reset, [1] a micro-op taken and not yet woken
 0x010    UOPS      RO      micro-ops taken
 0x014    WAKEUPS   RO      wakeups raised
-0x018    WINDOWS   RO      window cycles, null windows included
+0x018    WINDOWS   RO      window-phase cycles, null windows and pad cycles
+                           included, stalls excluded
 0x01C    STALLS    RO      cycles in which a window phase waited for write
                            credit
 0x020    REFUSED   RO      read requests refused, summed over the four lanes

@@ -269,7 +269,7 @@ module vperm_window
   assign release_valid = phase_end;
   assign release_context = pointer;
   assign reserve = emit && first;
-  assign window_event = emit;
+  assign window_event = issue;
   assign stall_event = stall;
 
   always_comb begin
