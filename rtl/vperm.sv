@@ -346,6 +346,12 @@ module vperm
     .refused      (count_refused)
   );
 
+  // STATUS
+  // The tag leaves its queue when the wakeup register loads, so the micro-op counts as in flight until the wakeup cycle ends.
+  logic status_busy;
+
+  assign status_busy = in_flight | wakeup_valid;
+
   vperm_axi u_axi (
     .axi_clk       (axi_clk),
     .axi_rst_n     (axi_rst_n),
@@ -367,7 +373,7 @@ module vperm
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
     .core_reset    (!rst_q),
-    .in_flight     (in_flight),
+    .in_flight     (status_busy),
     .uops          (count_uops),
     .wakeups       (count_wakeups),
     .windows       (count_windows),
