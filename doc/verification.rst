@@ -1,0 +1,100 @@
+Agassiz-VPERM verification plan
+===============================
+
+The unit is verified at its ports by one self-checking testbench
+(``vperm_tb``), written from the specification and the interface
+specification alone, with a reference model of every micro-op
+(``vperm_model``). The lane is tested where it stands, as ``dut.u_lane0`` to
+``dut.u_lane3`` inside the unit. RTL assertions in both levels check the
+internal invariants that the ports can not show.
+
+Bench model
+-----------
+
+The bench holds a register file of 32 registers, seen per lane. Its read port
+grants or refuses each request by a per-run policy and returns data two cycles
+after the grant. Its write port offers slots by another policy and accepts a
+write only six cycles after an offered slot. An issuer offers micro-ops with
+random reserved fields, keeps every dependence that the specification leaves
+to the issuer, and an outside writer changes registers that no micro-op in
+flight reads. An AXI4-Lite master drives the slave with address and data
+together, address first and data first.
+
+Checks made in every run:
+
+- every micro-op writes each of its eight beats once per lane, in beat order
+  and acceptance order, with the reference model's data and byte enables
+- ``wakeup_valid`` comes once per micro-op, in acceptance order with its tag,
+  exactly three cycles before the last write of its beat 7 across the lanes
+- no write in a cycle that was not offered, a refused read requested again
+  in the third cycle, every planned word read once per lane, and no read
+  before the fourth cycle after acceptance
+- no unknown value on a control output after reset, and the AXI
+  valid/ready hold rules on the slave's outputs
+- at the end, every register of the bench's file against the model's copy
+
+Runs
+----
+
+All runs together take about 6 s of simulation. Each ends with
+``BENCH PASS`` or ``BENCH FAIL`` and an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - plusargs
+     - what it covers
+   * - ``+test=basic``
+     - every micro-op at every element width with directed values (slide amounts 0, 1, 3, ``VLMAX-1``, 255, gather indices in and out of range, both zip and unzip variants, both mode bits), and hand-computed cases that check the reference model itself
+   * - ``+test=random +seed=1`` and ``+test=random +seed=2``
+     - random mixed streams against the model with random grants and slots
+   * - ``+test=compress``
+     - compress and expand with the masks of the review: byte 0 of every row, bytes 248 to 252 only, every eighth byte, kept counts of 0, 8 and 256 bytes, both tail modes, random masks at every width
+   * - ``+test=contention``
+     - heavy refusals with one lane refused far more often than the others, long withheld slots that fill the queue and stall the window phase, slide up by 3 with ``rf_wr_be`` of lane 0 beat 0 checked
+   * - ``+test=hazard``
+     - long refusals, an outside write to a source register in the cycle of its micro-op's wakeup, and dependent micro-ops issued in the cycle after a wakeup
+   * - ``+test=reset_core``
+     - ``rst_n`` alone in mid-traffic at several points with ``uop_valid`` held across the edge, checks during the reset, and a micro-op offered in the first cycle after
+   * - ``+test=reset_axi``
+     - ``axi_rst_n`` alone in mid-traffic with AXI valids held across it, and an access in the first cycle after
+   * - ``+test=axi``
+     - every register, every SLVERR case, the MODE edge rule, UOPS and WAKEUPS exactly at every read, WINDOWS and REFUSED exactly when idle, STATUS at a read timed to a wakeup
+   * - ``+test=workload``
+     - 128 back-to-back short micro-ops, then 128 gathers, every read granted and a slot every cycle; prints ``FIGURE short_uop_cycles`` and ``FIGURE gather_uop_cycles`` and gives the activity for power
+
+The figures are the mean cycles per micro-op from the first wakeup of a stream
+to its last. The workload is the run whose activity the power check uses.
+
+RTL assertions
+--------------
+
+The seven-cycle write-back bound is internal, so it is held by assertions in
+the lane, which run in every bench run. A committed beat must be complete in
+the result queue before the cycle in which it is read out, and a write happens
+exactly six cycles after a committed slot, never otherwise. Together with the
+commit rule (an announced beat may take a slot offered two cycles after its
+announcement) this gives the stage table's ``r+7``. Other assertions hold the
+queue and announcement counts to 64, the mask command spacing, the one
+staging command a cycle, the write credit, and the order of window loads.
+
+Bench self-test
+---------------
+
+The bench was run once against seven deliberate faults in a scratch copy of
+the RTL (a wrong byte, a wrong byte enable, wakeup one cycle off, read data a
+cycle early, a source changed in flight, a lost grant, a write without a
+slot). Each was caught.
+
+Not yet covered
+---------------
+
+- Coverage and mutant figures come from the sign-off command's own checks
+  (runs/).
+- Gate-level simulation, the scan shift simulation through every chain and
+  the four-state reset simulation belong to the first full pass.
+- The static drop case of the second review (#15 in the review table) is
+  tested once the drop runs exist: the top's run must carry each lane's
+  measured power at the via-stack landings, and its total current must equal
+  the whole unit's.
