@@ -1,0 +1,115 @@
+-include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+NUM_CORES ?= 4
+PICTURE_EXE ?= openroad
+
+.DEFAULT_GOAL := all
+.PHONY: all lane unit check-floorplan clean-layout
+all: lane unit
+
+# LEVELS
+# Each level runs the stock flow in build/LEVEL/flow. This file decides which stage is stale: a
+# stage's signature changes only when the content of its inputs does, and the flow is then
+# asked to redo that stage and everything after it.
+lane: $(BUILD)/vperm_lane/placed.def $(BUILD)/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane.lef
+unit: $(BUILD)/vperm/placed.def
+
+LANE_NETLIST ?= $(BUILD)/vperm_lane/synth/vperm_lane.v
+LANE_SDC ?= constraints/vperm_lane_func.sdc
+UNIT_NETLIST ?= $(BUILD)/vperm/synth/vperm.v
+UNIT_SDC ?= constraints/vperm_func.sdc
+
+# The platform sets the first two and bars the scan flops and clock gates. Scan flops and clock
+# gates must be free to resize, and DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+
+# Stock flow for level $(1)
+define orfs
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/flow \
+  BUILD_DIR=$(CURDIR)/$(BUILD) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE)"
+endef
+
+# Lines of the settings files under the section heading $(2)
+section = awk '/^\# [A-Z ]+$$/ { keep = ($$0 == "\# $(2)") } keep' $(1)
+
+# Signature of a stage: rewritten only when its text changes
+define signature
+	@mkdir -p $(@D)
+	@{ $(1); } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Copy that keeps the old time stamp unless the content changed
+define update
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# STAGES OF A LEVEL
+# $(1) level, $(2) netlist, $(3) SDC, $(4) further floorplan inputs
+define level_rules
+$(1)_RESULTS := $(BUILD)/$(1)/flow/results/asap7/$(1)/base
+$(1)_FLOORPLAN_FILES := flow/tapcell.tcl flow/scan_swap.tcl $$(wildcard flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl) $(4)
+$(1)_PLACE_FILES := flow/scan_stitch.tcl flow/place_repair.tcl
+
+$$($(1)_RESULTS)/1_2_yosys.v: $(2)
+	$$(update)
+
+$$($(1)_RESULTS)/1_2_yosys.sdc: $(3)
+	$$(update)
+
+$(BUILD)/$(1)/flow/platform.sig: FORCE
+	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,PLATFORM))
+
+$(BUILD)/$(1)/flow/floorplan.sig: FORCE
+	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,FLOORPLAN); cat $$($(1)_FLOORPLAN_FILES))
+
+$(BUILD)/$(1)/flow/place.sig: FORCE
+	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,PLACEMENT); cat $$($(1)_PLACE_FILES))
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc $(BUILD)/$(1)/flow/platform.sig
+	$$(call orfs,$(1)) do-1_synth
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $(BUILD)/$(1)/flow/floorplan.sig
+	$$(call orfs,$(1)) do-floorplan
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $(BUILD)/$(1)/flow/place.sig
+	$$(call orfs,$(1)) do-place
+
+$(BUILD)/$(1)/placed.def: $$($(1)_RESULTS)/3_place.odb flow/report_place.tcl flow/picture.tcl flow/picture_view.tcl
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+	  REPORT_DIR=$(CURDIR)/$(BUILD)/$(1)
+	QT_QPA_PLATFORM=offscreen $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  REPORT_DIR=$(CURDIR)/$(BUILD)/$(1) OPENROAD_EXE=$$(shell command -v $(PICTURE_EXE))
+endef
+
+$(eval $(call level_rules,vperm_lane,$(LANE_NETLIST),$(LANE_SDC)))
+$(eval $(call level_rules,vperm,$(UNIT_NETLIST),$(UNIT_SDC),$(BUILD)/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane.lef))
+
+# LANE VIEWS
+# Each corner's timing view is written in a session of its own, next to the lane's databases.
+LANE_VIEWS := $(vperm_lane_RESULTS)
+
+$(LANE_VIEWS)/vperm_lane.lef: $(vperm_lane_RESULTS)/3_place.odb flow/views.tcl
+	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow CORNER=WC
+	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical CORNER=TC
+	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast CORNER=BC
+
+$(vperm_RESULTS)/1_synth.odb: $(LANE_VIEWS)/vperm_lane.lef
+
+# CHECKS
+check-floorplan: $(BUILD)/vperm_lane/placed.def $(BUILD)/vperm/placed.def
+	python3 scripts/check_floorplan.py vperm_lane --build $(BUILD)
+	python3 scripts/check_floorplan.py vperm --build $(BUILD)
+
+clean-layout:
+	rm -rf $(BUILD)/vperm_lane/flow $(BUILD)/vperm/flow

@@ -1,0 +1,34 @@
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export DESIGN_NAME = vperm
+include $(FLOW_DIR)/common.mk
+
+# PLATFORM
+export BUILD_DIR ?= $(abspath $(FLOW_DIR)/../build)
+LANE_VIEWS = $(BUILD_DIR)/vperm_lane/flow/results/asap7/vperm_lane/base
+export ADDITIONAL_LEFS += $(LANE_VIEWS)/vperm_lane.lef
+export ADDITIONAL_LIBS += $(LANE_VIEWS)/vperm_lane_slow.lib
+
+# FLOORPLAN
+# West to east: a strip, lanes 0 and 1, the top region between two channels, lanes 2 and 3 and a
+# strip. The lanes' size comes from their own outline. The top region is wider than its cells need
+# at 54%, to hold the repeaters of the buses that cross lanes 1 and 2 to lanes 0 and 3.
+LANE_DIE := $(shell sed -n 's/^export DIE_AREA = //p' $(FLOW_DIR)/vperm_lane/config.mk)
+EDGE_STRIP = 2.016
+export LANE_CHANNEL = 9.96
+TOP_REGION = 68.0
+export DIE_AREA := $(shell awk -v lane="$(LANE_DIE)" 'BEGIN { split(lane, size); \
+  printf "0 0 %.3f %.3f", 2 * $(EDGE_STRIP) + 4 * size[3] + 4 * $(LANE_CHANNEL) + $(TOP_REGION), size[4] + 2 * $(EDGE_STRIP) }')
+export CORE_AREA := $(shell awk -v die="$(DIE_AREA)" 'BEGIN { split(die, size); \
+  printf "0.216 0.27 %.3f %.3f", size[3] - 0.216, size[4] - 0.27 }')
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/vperm/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/vperm/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/vperm/pins.tcl
+export MAX_ROUTING_LAYER = M7
+export SCAN_CHAINS = clk:64-74 axi_clk:75
+
+# PLACEMENT
+# North ports meet lane pins 2 um away and south ports the top's own registers, so no port buffers.
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.62

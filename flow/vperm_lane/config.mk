@@ -1,0 +1,18 @@
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export DESIGN_NAME = vperm_lane
+include $(FLOW_DIR)/common.mk
+
+# FLOORPLAN
+# 1399 sites by 286 rows inside a 1.08 um margin
+export DIE_AREA = 0 0 77.706 79.38
+export CORE_AREA = 1.08 1.08 76.626 78.3
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/vperm_lane/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/vperm_lane/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/vperm_lane/pins.tcl
+export MAX_ROUTING_LAYER = M5
+export SCAN_CHAINS = clk:0-15
+export STAGING_SRAM = *staging*
+export QUEUE_SRAM = *queue*
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62

@@ -1,0 +1,7 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+place_lane_1,vperm_lane,3_place,33.1,0.0,-8.6,0.0995,0,2781.9,18767
+place_unit_1,vperm,3_place,36.8,0.0,-8.3,0.0994,0,2176.0,15170
+place_lane_2,vperm_lane,3_place,34.7,0.0,-10.1,0.0993,0,2801.9,19103
+place_unit_2,vperm,3_place,52.0,0.0,-10.1,0.0987,0,2194.7,15308
+place_lane_3,vperm_lane,3_place,50.2,0.0,-7.9,0.0988,0,2789.6,18993
+place_unit_3,vperm,3_place,69.9,0.0,-9.6,0.0996,0,2165.8,15596
