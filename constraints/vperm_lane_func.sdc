@@ -1,0 +1,61 @@
+# CLOCK
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# TEST CONTROLS
+# Held at 0 in sign-off alone. Placement and repair read this file with scan_en and test_mode free, so that the
+# shift paths get their hold repair in the same run. Shift itself is signed off from vperm_lane_shift.sdc.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# fakeregfile_64x64 has a typical view alone, so its arcs get twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port delays below count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# REGISTER FILE PORTS
+set rf_inputs [get_ports {rf_rd_gnt rf_rd_data rf_wr_slot}]
+set rf_outputs [get_ports {rf_rd_req rf_rd_addr rf_wr_en rf_wr_addr rf_wr_data rf_wr_be}]
+set_input_delay {*}$outside -max 400 $rf_inputs
+set_input_delay {*}$outside -min 0 $rf_inputs
+set_output_delay {*}$outside -max 400 $rf_outputs
+set_output_delay {*}$outside -min 0 $rf_outputs
+
+# SEQUENCER AND WINDOW COMMANDS
+set command_inputs [get_ports {seq_* win_*}]
+set_input_delay {*}$outside -max 500 $command_inputs
+set_input_delay {*}$outside -min 0 $command_inputs
+
+# SOURCE SLICES AND STATUS
+set status_outputs [get_ports {src_* stat_*}]
+set_output_delay {*}$outside -max 700 $status_outputs
+set_output_delay {*}$outside -min 0 $status_outputs
+
+# SPILL LINKS
+set spill_inputs [get_ports {spill_inner_rx_* spill_outer_rx_*}]
+set spill_outputs [get_ports {spill_inner_tx_* spill_outer_tx_*}]
+set_input_delay {*}$outside -max 500 $spill_inputs
+set_input_delay {*}$outside -min 0 $spill_inputs
+set_output_delay {*}$outside -max 700 $spill_outputs
+set_output_delay {*}$outside -min 0 $spill_outputs
+
+# RESET, LANE NUMBER AND TEST PORTS
+set other_inputs [get_ports {rst_n lane_index scan_en test_mode scan_in}]
+set_input_delay {*}$outside -max 650 $other_inputs
+set_input_delay {*}$outside -min 0 $other_inputs
+set_output_delay {*}$outside -max 650 [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]
