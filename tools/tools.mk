@@ -1,0 +1,114 @@
+# SOURCES
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+
+comma := ,
+space := $() $()
+
+json_list = $(shell python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1))
+
+UNIT_RTL := $(call json_list,design.json,data["files"])
+LANE_RTL := $(call json_list,designs/vperm_lane.json,data["files"])
+BENCH_FILES := $(call json_list,design.json,data["bench"]["files"])
+BENCH_TOP := $(call json_list,design.json,[data["bench"]["top"]])
+
+LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBERTY := $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
+           $(LIBERTY_DIR)/fakeregfile_64x64.lib
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+MACRO_MODELS := models/fakeregfile_64x64.sv
+
+# SYNTHESIS
+SYNTH_SCRIPT := tools/synth.tcl
+
+$(BUILD)/vperm_lane/synth/vperm_lane.v: $(SYNTH_SCRIPT) constraints/vperm_lane_func.sdc $(LANE_RTL) designs/vperm_lane.json
+	mkdir -p "$$(readlink -m $(@D))"
+	gatesyn $(SYNTH_SCRIPT) vperm_lane $(@D) constraints/vperm_lane_func.sdc "" $(LANE_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]|SLVT share" $(@D)/synth.log
+
+# The lanes are hardened apart, so the top is built around them as black boxes.
+$(BUILD)/vperm/synth/vperm.v: $(SYNTH_SCRIPT) constraints/vperm_func.sdc $(UNIT_RTL) design.json
+	mkdir -p "$$(readlink -m $(@D))"
+	gatesyn $(SYNTH_SCRIPT) vperm $(@D) constraints/vperm_func.sdc vperm_lane $(UNIT_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]|SLVT share" $(@D)/synth.log
+
+.PHONY: synth synth-vperm_lane synth-vperm
+synth-vperm_lane: $(BUILD)/vperm_lane/synth/vperm_lane.v
+synth-vperm: $(BUILD)/vperm/synth/vperm.v
+synth: synth-vperm_lane synth-vperm
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder
+# with its inputs one level below. The RTL ties the scan outputs low and layout stitches them, so they are
+# taken off both sides; scan_en is held at 0. $(1) is the netlist, $(2) the check's folder.
+define equiv_lane
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	gatesyn ref --top vperm_lane $(addprefix --lib ,$(LIBERTY)) --remove-port scan_out \
+	    --findings $(2)/in/ref.findings -o $(2)/in/ref.v $(LANE_RTL) > $(2)/ref.log 2>&1
+	sed -e '/^module vperm_lane *(/,/);/s/ scan_out,//' -e 's/^\( *\)output \(\[[0-9:]*\]\) scan_out;/\1wire \2 scan_out;/' $(1) > $(2)/in/vperm_lane.v
+	cp -r $(BUILD)/vperm_lane/synth/stages $(2)/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/vperm_lane.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: 'vperm_lane'" \
+	    "verilog_design2_top: 'vperm_lane'" \
+	    "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(LIBERTY),'$(lib)'))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['clk']" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['in/stages']" \
+	    "threads: 4" \
+	    "budget_wall_s: 3600" \
+	    "report_json: 'report.json'" \
+	    "log_file: 'eqcheck.log'" > $(2)/job.yaml
+	cd $(2) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; grep Verdict $(2)/eqcheck.out; exit $$status
+endef
+
+EQUIV_DIR = $(shell readlink -m $(BUILD))/vperm_lane/equiv
+PLACED_EQUIV_DIR = $(shell readlink -m $(BUILD))/vperm_lane/equiv_placed
+
+$(BUILD)/vperm_lane/equiv/passed: $(BUILD)/vperm_lane/synth/vperm_lane.v $(LANE_RTL)
+	$(call equiv_lane,$<,$(EQUIV_DIR))
+	touch $@
+
+# The placed netlist carries the scan flops and chains, which the held scan_en turns back into the RTL's flops.
+$(BUILD)/vperm_lane/equiv_placed/passed: $(BUILD)/vperm_lane/placed.v $(BUILD)/vperm_lane/synth/vperm_lane.v $(LANE_RTL)
+	$(call equiv_lane,$<,$(PLACED_EQUIV_DIR))
+	touch $@
+
+.PHONY: equiv-vperm_lane equiv-vperm_lane-placed
+equiv-vperm_lane: $(BUILD)/vperm_lane/equiv/passed
+equiv-vperm_lane-placed: $(BUILD)/vperm_lane/equiv_placed/passed
+
+# PLACE AND ROUTE
+# The stock flow runs on this tool, which takes OpenROAD's commands and variables.
+export OPENROAD_EXE := /usr/local/bin/laypnr
+
+# SIMULATION
+# 'make sim' runs the bench once for each plusargs entry of design.json, as sign-off does, and
+# 'make sim-run PLUSARGS="+test=basic"' runs one.
+SIM_DIR = $(BUILD)/sim
+
+# Runs are two-state from a random start and end at the first $error, as in sign-off's simulator, which the
+# bench relies on.
+SIMULATE = poppy sim --threads 4 --stop-after-errors 1 --two-state=random:1 $(UNIT_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) $(BENCH_FILES) --top $(BENCH_TOP)
+
+.PHONY: sim sim-run
+sim:
+	mkdir -p "$$(readlink -m $(SIM_DIR))"
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | { \
+	    while read -r plusargs; do \
+	        log=$(SIM_DIR)/$$(echo "$$plusargs" | tr -d '+' | tr ' =' '_-').log; \
+	        $(SIMULATE) $$plusargs +period_ns=1 > $$log 2>&1; status=$$?; \
+	        echo "$$plusargs: $$(grep '^BENCH' $$log | tail -1)"; \
+	        [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log || failed=1; \
+	    done; \
+	    [ -z "$$failed" ]; }
+
+sim-run:
+	mkdir -p "$$(readlink -m $(SIM_DIR))"
+	$(SIMULATE) $(PLUSARGS) +period_ns=1
