@@ -6,7 +6,7 @@ NUM_CORES ?= 4
 PICTURE_EXE ?= openroad
 
 .DEFAULT_GOAL := all
-.PHONY: all lane unit check-floorplan clean-layout
+.PHONY: all lane unit check-floorplan clean-layout ci
 all: lane unit
 
 # LEVELS
@@ -106,6 +106,15 @@ $(LANE_VIEWS)/vperm_lane.lef: $(vperm_lane_RESULTS)/3_place.odb flow/views.tcl
 
 $(vperm_RESULTS)/1_synth.odb: $(LANE_VIEWS)/vperm_lane.lef
 
+# PLACED LANE
+# Netlist of the placed lane for the equivalence check, and the checks that CI holds the placement to.
+$(BUILD)/vperm_lane/placed.v: $(vperm_lane_RESULTS)/3_place.odb flow/write_netlist.tcl
+	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist NETLIST=$(CURDIR)/$@
+
+.PHONY: check-placed-lane
+check-placed-lane: $(BUILD)/vperm_lane/placed.def flow/ci_checks.tcl
+	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks REPORT_DIR=$(CURDIR)/$(BUILD)/vperm_lane
+
 # CHECKS
 check-floorplan: $(BUILD)/vperm_lane/placed.def $(BUILD)/vperm/placed.def
 	python3 scripts/check_floorplan.py vperm_lane --build $(BUILD)
@@ -113,3 +122,7 @@ check-floorplan: $(BUILD)/vperm_lane/placed.def $(BUILD)/vperm/placed.def
 
 clean-layout:
 	rm -rf $(BUILD)/vperm_lane/flow $(BUILD)/vperm/flow
+
+# LANDING CHECKS
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Runs the landing checks, one log each under build/ci, and ends with a count line.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (build/ci/$name.log)"
+    tail -n 25 "build/ci/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# FUNCTION
+# Bench, design rules and mutants need only the sources, so they run beside the layout steps.
+signoff run signoff/vperm.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff-vperm > build/ci/function-vperm.log 2>&1 &
+function_unit=$!
+
+# LANE LAYOUT THROUGH PLACEMENT
+step place-lane make lane
+step placed-checks-lane make check-placed-lane
+step floorplan-lane python3 scripts/check_floorplan.py vperm_lane --build build
+step equivalence-lane make equiv-vperm_lane-placed
+
+# CONSTRAINTS AND TAPS
+step synthesis-top make synth-vperm
+step early-lane signoff run signoff/vperm_lane.toml --early build/vperm_lane/placed.def --out build/ci/early-lane
+step early-top signoff run signoff/vperm.toml --early build/vperm/synth/vperm.v --out build/ci/early-top
+
+step function-lane signoff run signoff/vperm_lane.toml --only lock,design,bench -j 6 --out build/ci/signoff-lane
+if wait "$function_unit"; then
+  echo "PASS function-vperm"
+  passed=$((passed + 1))
+else
+  echo "FAIL function-vperm (build/ci/function-vperm.log)"
+  tail -n 25 build/ci/function-vperm.log
+  failed=$((failed + 1))
+fi
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
