@@ -108,9 +108,11 @@ no-op                 none                 none
 Prefetch
 ~~~~~~~~
 
-The cycle after acceptance the micro-op is decoded, and the next cycle the
-sequencer sends each operand to all four lanes as one prefetch command
-(register, staging slot, eight beats or beat 0). Each lane's read engine holds
+The cycle after acceptance the micro-op is decoded, and from the next cycle
+the sequencer sends each operand to all four lanes as one prefetch command
+(register, staging slot, eight beats or beat 0). Prefetch commands go out one
+a cycle in acceptance order, so operand A leaves in ``a+2`` and operand B in
+``a+3`` when nothing is waiting ahead of them. Each lane's read engine holds
 a pending bit for each of the 64 staging words and issues one register-file
 read a cycle, lowest pending word first. A read requested in cycle ``c`` is
 granted or refused by ``rf_rd_gnt`` in ``c+1`` and its data arrives on
@@ -213,7 +215,10 @@ are decided on any window of the beat, so they need no particular row.
 
 Gather indices come from the lane's own staging SRAM: the index slice of
 result beat ``t`` is the lane's own slice of beat ``t`` of ``vs1``, loaded into
-one of two index registers before the beat's first window. Only the low
+one of two index registers before the beat's first window. An index register
+is loaded again only after the last window of the beat that uses it, and a
+beat whose index has not arrived waits, which takes neither a window nor a
+stall cycle. Only the low
 ``log2(VLMAX)`` bits of an index select; an index with any higher bit set is
 out of range.
 
