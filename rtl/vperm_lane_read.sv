@@ -102,10 +102,14 @@ module vperm_lane_read (
   logic [63:0] pending_set;
   logic [63:0] pending_clear;
 
+  // The slot is decoded by a loop. Yosys writes an indexed part-select here as a select with a negative base,
+  // which Verilator then reads from bit 0, so the mutant runs would see only slot 0 prefetched.
   always_comb begin
     pending_set = '0;
-    if (prefetch_valid) begin
-      pending_set[8*prefetch_slot +: 8] = prefetch_full ? 8'hff : 8'h01;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (prefetch_valid && prefetch_slot == 3'(slot)) begin
+        pending_set[8*slot +: 8] = prefetch_full ? 8'hff : 8'h01;
+      end
     end
     pending_clear = '0;
     if (take_pending) begin
