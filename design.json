@@ -52,6 +52,7 @@
     "top": "vperm_tb",
     "files": [
       "tb/vperm_model.sv",
+      "tb/vperm_stimulus.sv",
       "tb/vperm_tb.sv"
     ],
     "inc": [],

@@ -40,6 +40,7 @@
       "rtl/vperm_window.sv",
       "rtl/vperm.sv",
       "tb/vperm_model.sv",
+      "tb/vperm_stimulus.sv",
       "tb/vperm_tb.sv"
     ],
     "inc": [],

@@ -1,9 +1,11 @@
 `timescale 1ns/1ps
 
+/* verilator lint_off IMPURE */
 module vperm_tb;
 
   import vperm_pkg::*;
   import vperm_model::*;
+  import vperm_stimulus::*;
 
   localparam bit [1:0] OKAY = 2'b00;
   localparam bit [1:0] SLVERR = 2'b10;
@@ -17,10 +19,6 @@ module vperm_tb;
   localparam bit [11:0] A_REFUSED = 12'h020;
 
   localparam int BEATS = 8;
-  localparam bit [1:0] EW_8 = 2'd0;
-  localparam bit [1:0] EW_16 = 2'd1;
-  localparam bit [1:0] EW_32 = 2'd2;
-  localparam bit [1:0] EW_64 = 2'd3;
 
   localparam int RING = 64;
   localparam int HIST = 64;
@@ -155,10 +153,12 @@ module vperm_tb;
   end
 
   function automatic int hist_at(longint c);
+    /* verilator no_inline_task */
     return int'(c & (HIST - 1));
   endfunction
 
   function automatic int ring_at(longint id);
+    /* verilator no_inline_task */
     return int'(id & (RING - 1));
   endfunction
 
@@ -167,11 +167,13 @@ module vperm_tb;
   bit axi_rst_seen [HIST];
 
   function automatic bit rst_pin(longint c);
+    /* verilator no_inline_task */
     if (c < 0) return 1'b0;
     return rst_seen[hist_at(c)];
   endfunction
 
   function automatic bit axi_rst_pin(longint c);
+    /* verilator no_inline_task */
     if (c < 0) return 1'b0;
     return axi_rst_seen[hist_at(c)];
   endfunction
@@ -334,6 +336,7 @@ module vperm_tb;
   endfunction
 
   function automatic void end_run();
+    /* verilator no_inline_task */
     finished = 1'b1;
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -345,6 +348,7 @@ module vperm_tb;
   endfunction
 
   function automatic void report_errors();
+    /* verilator no_inline_task */
     while (error_q.size() > 0 && !finished) begin
       string line;
       line = error_q.pop_front();
@@ -358,84 +362,11 @@ module vperm_tb;
     end
   endfunction
 
-  function automatic string describe(bit [63:0] word);
-    /* verilator no_inline_task */
-    string name;
-    case (uop_op(word))
-      OP_GATHER:    name = "gather";
-      OP_SLIDEUP:   name = "slide up";
-      OP_SLIDEDOWN: name = "slide down";
-      OP_COMPRESS:  name = "compress";
-      OP_EXPAND:    name = "expand";
-      OP_ZIP:       name = "zip";
-      OP_UNZIP:     name = "unzip";
-      default:      name = "no-op";
-    endcase
-    return $sformatf("tag %0d %s ew%0d vd=r%0d vs1=r%0d vs2=r%0d variant=%0d amount=%0d",
-                     uop_tag(word), name, 8 << uop_ew(word), uop_vd(word), uop_vs1(word),
-                     uop_vs2(word), uop_variant(word), uop_amount(word));
-  endfunction
-
-  // RANDOM DATA
-  // Pure helpers are kept out of line so that the simulator does not copy them into every caller.
-  function automatic vreg_t random_bytes();
-    /* verilator no_inline_task */
-    vreg_t value;
-    for (int k = 0; k < 64; k++) value[32*k +: 32] = $urandom;
-    return value;
-  endfunction
-
-  // Elements mostly in range for ew, with some just out of range and some far out.
-  function automatic vreg_t index_data(bit [1:0] ew);
-    /* verilator no_inline_task */
-    vreg_t value;
-    int ewb;
-    int vlmax;
-    ewb = 1 << ew;
-    vlmax = 256 / ewb;
-    value = random_bytes();
-    for (int i = 0; i < vlmax; i++) begin
-      longint unsigned index;
-      case ($urandom % 8)
-        0: index = longint'(vlmax) + $urandom % 4;
-        1: index = {$urandom, $urandom};
-        default: index = $urandom % vlmax;
-      endcase
-      for (int j = 0; j < ewb; j++) value[8*(i*ewb + j) +: 8] = index[8*j +: 8];
-    end
-    return value;
-  endfunction
-
-  function automatic vreg_t mask_data();
-    /* verilator no_inline_task */
-    vreg_t value;
-    int density;
-    value = random_bytes();
-    case ($urandom % 6)
-      0: density = 0;
-      1: density = 5;
-      2: density = 25;
-      3: density = 50;
-      4: density = 90;
-      default: density = 100;
-    endcase
-    for (int i = 0; i < 256; i++) value[i] = ($urandom % 100) < density;
-    return value;
-  endfunction
-
-  function automatic vreg_t flavoured_data();
-    /* verilator no_inline_task */
-    case ($urandom % 4)
-      0: return index_data(2'($urandom));
-      1: return mask_data();
-      default: return random_bytes();
-    endcase
-  endfunction
-
   // REGISTER LOCKS
   // A register may be written from outside only when no micro-op in flight still reads it
   // before its wakeup and none still has to write it.
   function automatic bit reg_locked(bit [4:0] number);
+    /* verilator no_inline_task */
     if (cycle < reg_free_cycle[number]) return 1'b1;
     for (longint id = head_id; id < tail_id; id++) begin
       bit [63:0] word;
@@ -447,6 +378,7 @@ module vperm_tb;
   endfunction
 
   function automatic void outside_write(bit [4:0] number, vreg_t data, bit [255:0] bytes);
+    /* verilator no_inline_task */
     for (int k = 0; k < 256; k++) begin
       if (bytes[k]) begin
         rf[number][8*k +: 8] = data[8*k +: 8];
@@ -456,11 +388,15 @@ module vperm_tb;
   endfunction
 
   // MONITOR
+  // The monitor's tasks are kept out of line so that the simulator builds each of them once
+  // instead of copying all into one huge function. They touch only bench variables that are
+  // sampled at clock edges, which is why their IMPURE warnings are waived.
   always @(posedge clk) begin
     if (!finished) step();
   end
 
   task automatic step();
+    /* verilator no_inline_task */
     bit axi_edge;
     axi_edge = axi_clk;
     rst_seen[hist_at(cycle)] = rst_n;
@@ -495,6 +431,7 @@ module vperm_tb;
 
   // PORT CHECKS
   task automatic port_checks();
+    /* verilator no_inline_task */
     bit in_reset;
     bit ready_low;
     in_reset = !rst_pin(cycle - 1);
@@ -525,6 +462,7 @@ module vperm_tb;
 
   // READ PORT
   task automatic read_port();
+    /* verilator no_inline_task */
     bit in_reset;
     in_reset = !rst_pin(cycle - 1);
 
@@ -532,121 +470,132 @@ module vperm_tb;
     while (activations.size() > 0 && activations[0].when <= cycle) begin
       activation_t item;
       item = activations.pop_front();
-      for (int l = 0; l < LANES; l++) begin
-        if (reads_vs2(item.word))
-          for (int b = 0; b < BEATS; b++) rd_expect[l][{uop_vs2(item.word), 3'(b)}]++;
-        for (int b = 0; b < vs1_beats(item.word); b++) rd_expect[l][{uop_vs1(item.word), 3'(b)}]++;
-      end
+      for (int l = 0; l < LANES; l++) expect_reads(l, item.word);
     end
 
-    for (int l = 0; l < LANES; l++) begin
-      bit req;
-      bit [7:0] addr;
-      bit gnt;
-      bit [63:0] word;
-      req = rf_rd_req[l] === 1'b1;
-      addr = rf_rd_addr[8*l +: 8];
-
-      // grant of last cycle's request
-      if (req_prev[l] && rst_pin(cycle - 1)) begin
-        if (rf_rd_gnt[l]) begin
-          if (rd_expect[l][addr_prev[l]] <= 0)
-            fail($sformatf("lane %0d: read of r%0d beat %0d granted with no micro-op waiting for it",
-                           l, addr_prev[l][7:3], addr_prev[l][2:0]));
-          else
-            rd_expect[l][addr_prev[l]]--;
-        end else begin
-          cnt_refused++;
-          refusals_total++;
-          rereq_due[l][int'((cycle + 2) & 7)] = 1'b1;
-          rereq_addr[l][int'((cycle + 2) & 7)] = addr_prev[l];
-        end
-      end
-
-      // refused read asked again three cycles after its request
-      if (rereq_due[l][int'(cycle & 7)]) begin
-        rereq_due[l][int'(cycle & 7)] = 1'b0;
-        if (!req || addr != rereq_addr[l][int'(cycle & 7)])
-          fail($sformatf("lane %0d: refused read of r%0d beat %0d not requested again 3 cycles later",
-                         l, rereq_addr[l][int'(cycle & 7)][7:3], rereq_addr[l][int'(cycle & 7)][2:0]));
-      end
-
-      // new request
-      gnt = $urandom % 2;
-      word = {$urandom, $urandom};
-      if (req && !in_reset) begin
-        if (rd_expect[l][addr] <= 0)
-          fail($sformatf("lane %0d: requests r%0d beat %0d, which no micro-op in flight reads",
-                         l, addr[7:3], addr[2:0]));
-        word = rf[addr[7:3]][256*addr[2:0] + 64*l +: 64];
-        if (burst_left[l] > 0) gnt = 1'b0;
-        else if (burst_pm[l] > 0 && ($urandom % 1000) < burst_pm[l]) begin
-          burst_left[l] = 1 + $urandom % burst_max[l];
-          gnt = 1'b0;
-        end else gnt = ($urandom % 100) < grant_pct[l];
-      end
-      if (burst_left[l] > 0) burst_left[l]--;
-      gnt_next[l] = gnt;
-      rd_data_next[64*l +: 64] = rd_stage[l][0];
-      rd_stage[l][0] = rd_stage[l][1];
-      rd_stage[l][1] = (req && gnt) ? word : {$urandom, $urandom};
-      req_prev[l] = req && !in_reset;
-      addr_prev[l] = addr;
-    end
+    for (int l = 0; l < LANES; l++) read_lane(l, in_reset);
   endtask
+
+  function automatic void expect_reads(int l, bit [63:0] word);
+    /* verilator no_inline_task */
+    if (reads_vs2(word))
+      for (int b = 0; b < BEATS; b++) rd_expect[l][{uop_vs2(word), 3'(b)}]++;
+    for (int b = 0; b < vs1_beats(word); b++) rd_expect[l][{uop_vs1(word), 3'(b)}]++;
+  endfunction
+
+  function automatic void read_lane(int l, bit in_reset);
+    /* verilator no_inline_task */
+    bit req;
+    bit [7:0] addr;
+    bit gnt;
+    bit [63:0] word;
+    req = rf_rd_req[l] === 1'b1;
+    addr = rf_rd_addr[8*l +: 8];
+
+    // grant of last cycle's request
+    if (req_prev[l] && rst_pin(cycle - 1)) begin
+      if (rf_rd_gnt[l]) begin
+        if (rd_expect[l][addr_prev[l]] <= 0)
+          fail($sformatf("lane %0d: read of r%0d beat %0d granted with no micro-op waiting for it",
+                         l, addr_prev[l][7:3], addr_prev[l][2:0]));
+        else
+          rd_expect[l][addr_prev[l]]--;
+      end else begin
+        cnt_refused++;
+        refusals_total++;
+        rereq_due[l][int'((cycle + 2) & 7)] = 1'b1;
+        rereq_addr[l][int'((cycle + 2) & 7)] = addr_prev[l];
+      end
+    end
+
+    // refused read asked again three cycles after its request
+    if (rereq_due[l][int'(cycle & 7)]) begin
+      rereq_due[l][int'(cycle & 7)] = 1'b0;
+      if (!req || addr != rereq_addr[l][int'(cycle & 7)])
+        fail($sformatf("lane %0d: refused read of r%0d beat %0d not requested again 3 cycles later",
+                       l, rereq_addr[l][int'(cycle & 7)][7:3], rereq_addr[l][int'(cycle & 7)][2:0]));
+    end
+
+    // new request
+    gnt = $urandom % 2;
+    word = {$urandom, $urandom};
+    if (req && !in_reset) begin
+      if (rd_expect[l][addr] <= 0)
+        fail($sformatf("lane %0d: requests r%0d beat %0d, which no micro-op in flight reads",
+                       l, addr[7:3], addr[2:0]));
+      word = rf[addr[7:3]][256*addr[2:0] + 64*l +: 64];
+      if (burst_left[l] > 0) gnt = 1'b0;
+      else if (burst_pm[l] > 0 && ($urandom % 1000) < burst_pm[l]) begin
+        burst_left[l] = 1 + $urandom % burst_max[l];
+        gnt = 1'b0;
+      end else gnt = ($urandom % 100) < grant_pct[l];
+    end
+    if (burst_left[l] > 0) burst_left[l]--;
+    gnt_next[l] = gnt;
+    rd_data_next[64*l +: 64] = rd_stage[l][0];
+    rd_stage[l][0] = rd_stage[l][1];
+    rd_stage[l][1] = (req && gnt) ? word : {$urandom, $urandom};
+    req_prev[l] = req && !in_reset;
+    addr_prev[l] = addr;
+  endfunction
 
   // WRITE PORT
   task automatic write_port();
-    for (int l = 0; l < LANES; l++) begin
-      slot_hist[l] = {slot_hist[l][62:0], rf_wr_slot[l]};
-      if (rf_wr_en[l] === 1'b1) begin
-        bit [7:0] addr;
-        bit [63:0] data;
-        bit [7:0] be;
-        addr = rf_wr_addr[8*l +: 8];
-        data = rf_wr_data[64*l +: 64];
-        be = rf_wr_be[8*l +: 8];
-        last_progress = cycle;
-        if (!slot_hist[l][6]) fail($sformatf("lane %0d writes without a slot offered 6 cycles earlier", l));
-
-        if (lane_id[l] >= tail_id) begin
-          fail($sformatf("lane %0d: write of r%0d beat %0d with no micro-op left to write",
-                         l, addr[7:3], addr[2:0]));
-        end else begin
-          int s;
-          int b;
-          bit [7:0] exp_addr;
-          bit [7:0] exp_be;
-          bit [63:0] exp_data;
-          bit [63:0] mask;
-          s = ring_at(lane_id[l]);
-          b = lane_beat[l];
-          exp_addr = {uop_vd(rec_word[s]), 3'(b)};
-          exp_be = rec_enable[s][32*b + 8*l +: 8];
-          exp_data = rec_result[s][256*b + 64*l +: 64];
-          for (int j = 0; j < 8; j++) mask[8*j +: 8] = {8{exp_be[j]}};
-          if (addr != exp_addr || be != exp_be || ((data ^ exp_data) & mask) != 0)
-            fail($sformatf("lane %0d, %s, beat %0d: wrote addr %02h be %02h data %016h, expected addr %02h be %02h data %016h",
-                           l, describe(rec_word[s]), b, addr, be, data & mask, exp_addr, exp_be, exp_data & mask));
-          writes_checked++;
-          if (l == 0 && b == 0) tag_be00[uop_tag(rec_word[s])] = be;
-          if (b == BEATS - 1) begin
-            rec_beat7[s][l] = cycle;
-            lane_id[l]++;
-            lane_beat[l] = 0;
-          end else begin
-            lane_beat[l]++;
-          end
-        end
-
-        for (int j = 0; j < 8; j++)
-          if (be[j]) rf[addr[7:3]][256*addr[2:0] + 64*l + 8*j +: 8] = data[8*j +: 8];
-      end
-    end
+    /* verilator no_inline_task */
+    for (int l = 0; l < LANES; l++) write_lane(l);
   endtask
+
+  function automatic void write_lane(int l);
+    /* verilator no_inline_task */
+    slot_hist[l] = {slot_hist[l][62:0], rf_wr_slot[l]};
+    if (rf_wr_en[l] === 1'b1) begin
+      bit [7:0] addr;
+      bit [63:0] data;
+      bit [7:0] be;
+      addr = rf_wr_addr[8*l +: 8];
+      data = rf_wr_data[64*l +: 64];
+      be = rf_wr_be[8*l +: 8];
+      last_progress = cycle;
+      if (!slot_hist[l][6]) fail($sformatf("lane %0d writes without a slot offered 6 cycles earlier", l));
+
+      if (lane_id[l] >= tail_id) begin
+        fail($sformatf("lane %0d: write of r%0d beat %0d with no micro-op left to write",
+                       l, addr[7:3], addr[2:0]));
+      end else begin
+        int s;
+        int b;
+        bit [7:0] exp_addr;
+        bit [7:0] exp_be;
+        bit [63:0] exp_data;
+        bit [63:0] mask;
+        s = ring_at(lane_id[l]);
+        b = lane_beat[l];
+        exp_addr = {uop_vd(rec_word[s]), 3'(b)};
+        exp_be = rec_enable[s][32*b + 8*l +: 8];
+        exp_data = rec_result[s][256*b + 64*l +: 64];
+        for (int j = 0; j < 8; j++) mask[8*j +: 8] = {8{exp_be[j]}};
+        if (addr != exp_addr || be != exp_be || ((data ^ exp_data) & mask) != 0)
+          fail($sformatf("lane %0d, %s, beat %0d: wrote addr %02h be %02h data %016h, expected addr %02h be %02h data %016h",
+                         l, describe(rec_word[s]), b, addr, be, data & mask, exp_addr, exp_be, exp_data & mask));
+        writes_checked++;
+        if (l == 0 && b == 0) tag_be00[uop_tag(rec_word[s])] = be;
+        if (b == BEATS - 1) begin
+          rec_beat7[s][l] = cycle;
+          lane_id[l]++;
+          lane_beat[l] = 0;
+        end else begin
+          lane_beat[l]++;
+        end
+      end
+
+      for (int j = 0; j < 8; j++)
+        if (be[j]) rf[addr[7:3]][256*addr[2:0] + 64*l + 8*j +: 8] = data[8*j +: 8];
+    end
+  endfunction
 
   // WAKEUP
   task automatic wakeup_port();
+    /* verilator no_inline_task */
     hazard_now = 1'b0;
     if (wakeup_valid === 1'b1 && rst_pin(cycle - 1)) begin
       cnt_wakeups++;
@@ -670,6 +619,7 @@ module vperm_tb;
 
   // LAST WRITE AGAINST WAKEUP
   task automatic completion_checks();
+    /* verilator no_inline_task */
     for (longint id = head_id; id < tail_id; id++) begin
       int s;
       bit complete;
@@ -700,6 +650,7 @@ module vperm_tb;
 
   // ACCEPTANCE
   task automatic accept();
+    /* verilator no_inline_task */
     bit [63:0] word;
     if (!(uop_valid === 1'b1 && uop_ready === 1'b1)) return;
     word = uop_data;
@@ -741,6 +692,7 @@ module vperm_tb;
 
   // OUTSIDE WRITER
   task automatic outside_writes();
+    /* verilator no_inline_task */
     if (hazard_now) begin
       bit [63:0] word;
       word = rec_word[ring_at(wake_id - 1)];
@@ -768,6 +720,7 @@ module vperm_tb;
 
   // CORE RESET
   task automatic reset_flush();
+    /* verilator no_inline_task */
     bit in_reset;
     in_reset = !rst_pin(cycle - 1);
     if (!rst_n || in_reset) begin
@@ -780,7 +733,7 @@ module vperm_tb;
         for (int k = 0; k < 8; k++) rereq_due[l][k] = 1'b0;
       end
       activations.delete();
-      for (int r = 0; r < 32; r++) arch[r] = rf[r];
+      for (int r = 0; r < 32; r++) restore_register(r);
       hazard_armed = 1'b0;
     end
     if (in_reset) begin
@@ -794,8 +747,14 @@ module vperm_tb;
     end
   endtask
 
+  function automatic void restore_register(int r);
+    /* verilator no_inline_task */
+    arch[r] = rf[r];
+  endfunction
+
   // GRANTS, SLOTS
   task automatic policies();
+    /* verilator no_inline_task */
     for (int l = 0; l < LANES; l++) begin
       bit slot;
       if (withhold_left[l] > 0) begin
@@ -813,6 +772,7 @@ module vperm_tb;
 
   // ISSUE
   function automatic bit issue_ready(bit [63:0] word);
+    /* verilator no_inline_task */
     for (longint id = wake_id; id < tail_id; id++) begin
       if (reads_register(word, uop_vd(rec_word[ring_at(id)]))) return 1'b0;
     end
@@ -820,6 +780,7 @@ module vperm_tb;
   endfunction
 
   task automatic issue();
+    /* verilator no_inline_task */
     if (offering && uop_valid === 1'b1 && uop_ready === 1'b1) begin
       void'(issue_q.pop_front());
       offering = 1'b0;
@@ -832,6 +793,7 @@ module vperm_tb;
   endtask
 
   task automatic history();
+    /* verilator no_inline_task */
     int h;
     h = hist_at(cycle);
     hist_windows_woken[h] = cnt_windows_woken;
@@ -845,30 +807,43 @@ module vperm_tb;
   bit fill_request;
 
   task automatic services();
+    /* verilator no_inline_task */
     if (fill_request) begin
-      for (int r = 0; r < 32; r++) begin
-        rf[r] = flavoured_data();
-        arch[r] = rf[r];
-      end
+      for (int r = 0; r < 32; r++) fill_register(r);
       fill_request = 1'b0;
     end
     if (audit_request) begin
-      for (int r = 0; r < 32; r++)
-        if (rf[r] != arch[r]) fail($sformatf("register r%0d differs from the model after all writes", r));
-      for (int l = 0; l < LANES; l++)
-        for (int a = 0; a < 256; a++)
-          if (rd_expect[l][a] != 0)
-            fail($sformatf("lane %0d: r%0d beat %0d read %0d times fewer than its micro-ops need",
-                           l, a / 8, a % 8, rd_expect[l][a]));
+      for (int r = 0; r < 32; r++) audit_register(r);
+      for (int l = 0; l < LANES; l++) audit_reads(l);
       for (int k = 0; k < 6; k++) void'(axi_read_nb(k == 5 ? A_STATUS : A_UOPS + 12'(4 * k)));
       audit_request = 1'b0;
     end
   endtask
 
+  function automatic void fill_register(int r);
+    /* verilator no_inline_task */
+    rf[r] = flavoured_data();
+    arch[r] = rf[r];
+  endfunction
+
+  function automatic void audit_register(int r);
+    /* verilator no_inline_task */
+    if (rf[r] != arch[r]) fail($sformatf("register r%0d differs from the model after all writes", r));
+  endfunction
+
+  function automatic void audit_reads(int l);
+    /* verilator no_inline_task */
+    for (int a = 0; a < 256; a++)
+      if (rd_expect[l][a] != 0)
+        fail($sformatf("lane %0d: r%0d beat %0d read %0d times fewer than its micro-ops need",
+                       l, a / 8, a % 8, rd_expect[l][a]));
+  endfunction
+
   // AXI SNAPSHOT
   // Counters read at an AXI edge hold the events of the clk edges before it, so the bench
   // takes its own counts at the start of the edge.
   task automatic take_snapshot();
+    /* verilator no_inline_task */
     snap.taken = cycle;
     snap.uops = cnt_uops;
     snap.wakeups = cnt_wakeups;
@@ -891,6 +866,7 @@ module vperm_tb;
   endtask
 
   function automatic void check_read(bit [11:0] addr, bit [1:0] resp, bit [31:0] data, snapshot_t s);
+    /* verilator no_inline_task */
     string where;
     where = $sformatf("AXI read of %03h taken at the end of cycle %0d", addr, s.taken);
     case (addr)
@@ -944,6 +920,7 @@ module vperm_tb;
 
   // AXI CHANNELS
   task automatic axi_channels();
+    /* verilator no_inline_task */
     longint a;
     bit b_was;
     bit r_was;
@@ -1071,6 +1048,7 @@ module vperm_tb;
   // AXI MASTER
   // Runs after acceptance, so a micro-op taken at the edge of a MODE write uses the old mode.
   task automatic axi_master();
+    /* verilator no_inline_task */
     if (mode_write) begin
       bench_mode = mode_write_value;
       mode_write = 1'b0;
@@ -1139,6 +1117,7 @@ module vperm_tb;
   endtask
 
   function automatic bit [7:0] push(bit [63:0] word, longint not_before = 0);
+    /* verilator no_inline_task */
     issue_t item;
     bit [7:0] tag;
     tag = next_tag;
@@ -1157,47 +1136,6 @@ module vperm_tb;
     return tag;
   endfunction
 
-  function automatic bit [63:0] uop(bit [2:0] op, bit [1:0] ew, bit [4:0] vd, bit [4:0] vs1, bit [4:0] vs2,
-                                    bit variant = 1'b0, bit [7:0] amount = 8'd0);
-    /* verilator no_inline_task */
-    return make_uop(op, ew, vd, vs1, vs2, variant, amount, 8'd0);
-  endfunction
-
-  function automatic bit [7:0] random_amount(bit [1:0] ew);
-    /* verilator no_inline_task */
-    int vlmax;
-    vlmax = 256 >> ew;
-    case ($urandom % 8)
-      0: return 8'd0;
-      1: return 8'd1;
-      2: return 8'd3;
-      3: return 8'(vlmax - 1);
-      4: return 8'd255;
-      5: return 8'($urandom % vlmax);
-      default: return 8'($urandom % 40);
-    endcase
-  endfunction
-
-  function automatic bit [63:0] random_uop(int first_source = 0, int sources = 32,
-                                           int first_dest = 0, int dests = 32);
-    /* verilator no_inline_task */
-    bit [2:0] op;
-    bit [1:0] ew;
-    int pick;
-    pick = $urandom % 100;
-    if (pick < 15) op = OP_GATHER;
-    else if (pick < 30) op = OP_SLIDEUP;
-    else if (pick < 45) op = OP_SLIDEDOWN;
-    else if (pick < 60) op = OP_COMPRESS;
-    else if (pick < 75) op = OP_EXPAND;
-    else if (pick < 85) op = OP_ZIP;
-    else if (pick < 95) op = OP_UNZIP;
-    else op = OP_NOP;
-    ew = 2'($urandom);
-    return uop(op, ew, 5'(first_dest + $urandom % dests), 5'(first_source + $urandom % sources),
-               5'(first_source + $urandom % sources), 1'($urandom), random_amount(ew));
-  endfunction
-
   task automatic write_reg(bit [4:0] number, vreg_t data);
     outside_t item;
     int target;
@@ -1210,6 +1148,7 @@ module vperm_tb;
   endtask
 
   function automatic int axi_write_nb(bit [11:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF);
+    /* verilator no_inline_task */
     axi_req_t item;
     item.addr = addr;
     item.data = data;
@@ -1224,6 +1163,7 @@ module vperm_tb;
   endfunction
 
   function automatic int axi_read_nb(bit [11:0] addr);
+    /* verilator no_inline_task */
     axi_req_t item;
     item.addr = addr;
     item.data = 0;
@@ -1282,6 +1222,7 @@ module vperm_tb;
   endtask
 
   task automatic set_grants(int pct, int bursts = 0, int burst_length = 1);
+    /* verilator no_inline_task */
     for (int l = 0; l < LANES; l++) begin
       grant_pct[l] = pct;
       burst_pm[l] = bursts;
@@ -1290,6 +1231,7 @@ module vperm_tb;
   endtask
 
   task automatic set_slots(int pct, int withhold = 0, int withhold_length = 1);
+    /* verilator no_inline_task */
     for (int l = 0; l < LANES; l++) begin
       slot_pct[l] = pct;
       withhold_pm[l] = withhold;
@@ -1298,6 +1240,7 @@ module vperm_tb;
   endtask
 
   task automatic random_policies();
+    /* verilator no_inline_task */
     for (int l = 0; l < LANES; l++) begin
       grant_pct[l] = 40 + $urandom % 61;
       burst_pm[l] = ($urandom % 2) ? 5 : 0;
@@ -1319,119 +1262,15 @@ module vperm_tb;
     while (issue_q.size() > depth) @(negedge clk);
   endtask
 
-  // MODEL CHECKS BY HAND
-  // Expected bytes worked out from the definitions, independent of the model's code.
-  task automatic model_by_hand();
-    vreg_t counting;
-    vreg_t second;
-    vreg_t old;
-    vreg_t index;
-    vreg_t mask;
-    vreg_t result;
-    bit [255:0] enable;
-    for (int k = 0; k < 256; k++) begin
-      counting[8*k +: 8] = 8'(k);
-      second[8*k +: 8] = 8'(k) ^ 8'h80;
-      old[8*k +: 8] = 8'hEE;
-    end
-
-    // slide up ew8 by 3
-    compute(uop(OP_SLIDEUP, EW_8, 0, 0, 0, 0, 3), 2'b00, second, counting, old, result, enable);
-    if (enable[7:0] != 8'hF8 || result[7:0] != 8'hEE || result[31:24] != 8'h00 || result[39:32] != 8'h01 ||
-        result[2047:2040] != 8'd252)
-      fail("model: slide up ew8 by 3");
-
-    // slide up ew16 by 255 keeps everything
-    compute(uop(OP_SLIDEUP, EW_16, 0, 0, 0, 0, 255), 2'b00, second, counting, old, result, enable);
-    if (enable != 0 || result != old) fail("model: slide up ew16 by 255");
-
-    // slide down ew32 by 1
-    compute(uop(OP_SLIDEDOWN, EW_32, 0, 0, 0, 0, 1), 2'b00, second, counting, old, result, enable);
-    if (result[31:0] != 32'h07060504 || result[2047:2016] != 0 || enable != '1)
-      fail("model: slide down ew32 by 1");
-
-    // slide down ew64 by 31: element 0 from element 31, rest zero
-    compute(uop(OP_SLIDEDOWN, EW_64, 0, 0, 0, 0, 31), 2'b00, second, counting, old, result, enable);
-    if (result[63:0] != 64'hFFFEFDFCFBFAF9F8 || result[2047:64] != 0 || enable != '1)
-      fail("model: slide down ew64 by 31");
-
-    // gather ew16: index 5, index 200 (out of range), index 127
-    index = '0;
-    index[15:0] = 16'd5;
-    index[31:16] = 16'd200;
-    index[47:32] = 16'd127;
-    index[63:48] = 16'h8000;
-    compute(uop(OP_GATHER, EW_16, 0, 0, 0), 2'b00, index, counting, old, result, enable);
-    if (result[15:0] != 16'h0B0A || result[31:16] != 16'h0000 || result[47:32] != 16'hFFFE ||
-        result[63:48] != 16'h0000 || enable[7:0] != 8'hFF || result[79:64] != 16'h0100)
-      fail("model: gather ew16, OOB_KEEP clear");
-    compute(uop(OP_GATHER, EW_16, 0, 0, 0), 2'b01, index, counting, old, result, enable);
-    if (result[15:0] != 16'h0B0A || result[31:16] != 16'hEEEE || enable[7:0] != 8'b00110011)
-      fail("model: gather ew16, OOB_KEEP set");
-
-    // gather ew64: index 32 is out of range
-    index = '0;
-    index[63:0] = 64'd32;
-    index[127:64] = 64'd31;
-    compute(uop(OP_GATHER, EW_64, 0, 0, 0), 2'b00, index, counting, old, result, enable);
-    if (result[63:0] != 0 || result[127:64] != 64'hFFFEFDFCFBFAF9F8) fail("model: gather ew64");
-
-    // compress ew8, mask bits 0, 32 and 64
-    mask = '0;
-    mask[0] = 1'b1;
-    mask[32] = 1'b1;
-    mask[64] = 1'b1;
-    compute(uop(OP_COMPRESS, EW_8, 0, 0, 0), 2'b00, mask, counting, old, result, enable);
-    if (result[23:0] != 24'h402000 || result[2047:24] != 0 || enable != '1) fail("model: compress ew8");
-    compute(uop(OP_COMPRESS, EW_8, 0, 0, 0), 2'b10, mask, counting, old, result, enable);
-    if (result[23:0] != 24'h402000 || enable != 256'h7 || result[31:24] != 8'hEE)
-      fail("model: compress ew8, TAIL_KEEP set");
-
-    // compress ew16 ignores mask bits from 128 up
-    mask = '0;
-    mask[1] = 1'b1;
-    mask[200] = 1'b1;
-    compute(uop(OP_COMPRESS, EW_16, 0, 0, 0), 2'b00, mask, counting, old, result, enable);
-    if (result[15:0] != 16'h0302 || result[2047:16] != 0) fail("model: compress ew16");
-
-    // expand ew8, mask bits 1 and 3
-    mask = '0;
-    mask[1] = 1'b1;
-    mask[3] = 1'b1;
-    compute(uop(OP_EXPAND, EW_8, 0, 0, 0), 2'b00, mask, counting, old, result, enable);
-    if (result[31:0] != 32'h01EE00EE || enable != 256'hA) fail("model: expand ew8");
-
-    // zip ew8, both variants
-    compute(uop(OP_ZIP, EW_8, 0, 0, 0, 0), 2'b00, second, counting, old, result, enable);
-    if (result[31:0] != 32'h81018000 || result[2047:2032] != 16'hFF7F || enable != '1) fail("model: zip ew8");
-    compute(uop(OP_ZIP, EW_8, 0, 0, 0, 1), 2'b00, second, counting, old, result, enable);
-    if (result[31:0] != 32'h01810080) fail("model: zip ew8, upper halves");
-
-    // unzip ew8, both variants
-    compute(uop(OP_UNZIP, EW_8, 0, 0, 0, 0), 2'b00, second, counting, old, result, enable);
-    if (result[15:0] != 16'h0200 || result[1023:1016] != 8'd254 || result[1031:1024] != 8'h80)
-      fail("model: unzip ew8");
-    compute(uop(OP_UNZIP, EW_8, 0, 0, 0, 1), 2'b00, second, counting, old, result, enable);
-    if (result[15:0] != 16'h0301 || result[1031:1024] != 8'h81 || result[2047:2040] != 8'h7F)
-      fail("model: unzip ew8, odd elements");
-
-    // unzip ew64, odd elements: element 0 is element 1 of vs2, element 16 element 1 of vs1
-    compute(uop(OP_UNZIP, EW_64, 0, 0, 0, 1), 2'b00, second, counting, old, result, enable);
-    if (result[63:0] != 64'h0F0E0D0C0B0A0908 || result[1087:1024] != 64'h8F8E8D8C8B8A8988)
-      fail("model: unzip ew64");
-
-    // no-op keeps everything
-    compute(uop(OP_NOP, EW_32, 0, 0, 0), 2'b11, second, counting, old, result, enable);
-    if (enable != 0 || result != old) fail("model: no-op");
-  endtask
-
   // RUNS
   task automatic run_basic();
+    string model_failures [$];
     vreg_t source;
     vreg_t second;
     vreg_t mask;
     bit [7:0] amounts [5];
-    model_by_hand();
+    model_by_hand(model_failures);
+    foreach (model_failures[k]) fail(model_failures[k]);
     set_grants(100);
     set_slots(100);
     expect_no_stalls = 1'b1;
@@ -1519,22 +1358,6 @@ module vperm_tb;
     end
     drain();
   endtask
-
-  // mask with every element touching one of the given bytes
-  function automatic vreg_t bytes_mask(bit [255:0] bytes, bit [1:0] ew);
-    /* verilator no_inline_task */
-    vreg_t mask;
-    int ewb;
-    ewb = 1 << ew;
-    mask = random_bytes();
-    for (int i = 0; i < 256; i++) begin
-      if (i < 256 / ewb) begin
-        mask[i] = 1'b0;
-        for (int j = 0; j < ewb; j++) if (bytes[i*ewb + j]) mask[i] = 1'b1;
-      end
-    end
-    return mask;
-  endfunction
 
   task automatic run_compress();
     bit [255:0] sets [$];
@@ -2000,6 +1823,84 @@ module vperm_tb;
     $display("FIGURE gather_uop_cycles %0.3f", gather_cycles);
   endtask
 
+  // RUN PROCESSES
+  // Every run has a process of its own. The simulator copies each task into the process that
+  // calls it, and a single process holding all runs is too large for the C++ build.
+  bit run_start = 1'b0;
+  bit run_done = 1'b0;
+
+  initial begin
+    wait (run_start);
+    if (test_name == "basic") begin
+      run_basic();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "random") begin
+      run_random();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "compress") begin
+      run_compress();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "contention") begin
+      run_contention();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "hazard") begin
+      run_hazard();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "reset_axi") begin
+      run_reset_axi();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "axi") begin
+      run_axi();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_start);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1'b1;
+    end
+  end
+
   // MAIN
   initial begin
     errors = 0;
@@ -2089,16 +1990,11 @@ module vperm_tb;
     checks_on = 1'b1;
 
     case (test_name)
-      "basic":      run_basic();
-      "random":     run_random();
-      "compress":   run_compress();
-      "contention": run_contention();
-      "hazard":     run_hazard();
-      "reset_core": run_reset_core();
-      "reset_axi":  run_reset_axi();
-      "axi":        run_axi();
-      "workload":   run_workload();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "basic", "random", "compress", "contention", "hazard", "reset_core", "reset_axi", "axi", "workload": begin
+        run_start = 1'b1;
+        wait (run_done);
+      end
+      default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
     $display("%s: %0d micro-ops, %0d beats checked, %0d cycles, %0d refused reads, %0d discarded at reset",
