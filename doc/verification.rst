@@ -87,6 +87,25 @@ the RTL (a wrong byte, a wrong byte enable, wakeup one cycle off, read data a
 cycle early, a source changed in flight, a lost grant, a write without a
 slot). Each was caught.
 
+Coverage and mutants
+--------------------
+
+Under the sign-off command the runs cover 100% of the RTL's lines and 99.1%
+of its branches at the unit, and 100% and 97.8% in the lane. The branches
+not reached are the ``else`` arms of three registers in the lane's mask,
+result and staging units whose clock gate takes the same enable as their
+``if``, so the ``else`` arm can only run while ``scan_en`` is high.
+
+The unit's mutant draw catches 27 of 30 over all modules and all 20 in
+control logic (run fn2 of the sign-off command's function group). The three survivors change nothing at the unit's ports, so no port
+test can catch them:
+
+- ``u_window.read_valid`` stuck at 1 reads the banks and loads the window
+  registers on null and pad windows too, which no lane uses.
+- ``u_staging.data_valid`` stuck at 1 in lane 0 adds ``src_valid`` pulses,
+  which the top does not read outside its assertions.
+- ``lane_number[0]`` stuck at 1 in lane 1, whose lane number is 1 already.
+
 Not yet covered
 ---------------
 
