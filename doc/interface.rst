@@ -104,7 +104,10 @@ A lane never writes in a cycle that was not offered. A slot is unused only
 when the lane has no announced beat waiting for one (specification,
 Write-back and wakeup). Each lane writes the eight beats of each micro-op in
 beat order, and micro-ops in acceptance order. A byte whose enable is clear
-keeps its value, and a write with all enables clear changes nothing.
+keeps its value, and a write with all enables clear changes nothing. Such a
+byte is driven as zero on ``rf_wr_data``. While ``rf_wr_en`` is low,
+``rf_wr_addr``, ``rf_wr_data`` and ``rf_wr_be`` hold the values of the lane's
+last write.
 
 Wakeup
 ~~~~~~

@@ -29,6 +29,8 @@ Checks made in every run:
 - no write in a cycle that was not offered, a refused read requested again
   in the third cycle, every planned word read once per lane, and no read
   before the fourth cycle after acceptance
+- bytes with a clear enable driven as zero, and the write outputs held
+  while ``rf_wr_en`` is low
 - no unknown value on a control output after reset, and the AXI
   valid/ready hold rules on the slave's outputs
 - at the end, every register of the bench's file against the model's copy
@@ -85,7 +87,9 @@ Bench self-test
 The bench was run once against seven deliberate faults in a scratch copy of
 the RTL (a wrong byte, a wrong byte enable, wakeup one cycle off, read data a
 cycle early, a source changed in flight, a lost grant, a write without a
-slot). Each was caught.
+slot). Each was caught. The check that the write outputs hold while
+``rf_wr_en`` is low was seen to fail on a copy whose byte-enable register
+loads every cycle.
 
 Coverage and mutants
 --------------------
@@ -97,8 +101,9 @@ result and staging units whose clock gate takes the same enable as their
 ``if``, so the ``else`` arm can only run while ``scan_en`` is high.
 
 The unit's mutant draw catches 27 of 30 over all modules and all 20 in
-control logic (run fn2 of the sign-off command's function group). The three survivors change nothing at the unit's ports, so no port
-test can catch them:
+control logic (run fn2 of the sign-off command's function group). The
+three survivors change nothing at the unit's ports, so no port test can
+catch them:
 
 - ``u_window.read_valid`` stuck at 1 reads the banks and loads the window
   registers on null and pad windows too, which no lane uses.

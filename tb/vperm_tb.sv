@@ -577,6 +577,9 @@ module vperm_tb;
         if (addr != exp_addr || be != exp_be || ((data ^ exp_data) & mask) != 0)
           fail($sformatf("lane %0d, %s, beat %0d: wrote addr %02h be %02h data %016h, expected addr %02h be %02h data %016h",
                          l, describe(rec_word[s]), b, addr, be, data & mask, exp_addr, exp_be, exp_data & mask));
+        if ((data & ~mask) != 0)
+          fail($sformatf("lane %0d, %s, beat %0d: bytes with a clear enable are not zero (data %016h, be %02h)",
+                         l, describe(rec_word[s]), b, data, be));
         writes_checked++;
         if (l == 0 && b == 0) tag_be00[uop_tag(rec_word[s])] = be;
         if (b == BEATS - 1) begin
@@ -590,8 +593,16 @@ module vperm_tb;
 
       for (int j = 0; j < 8; j++)
         if (be[j]) rf[addr[7:3]][256*addr[2:0] + 64*l + 8*j +: 8] = data[8*j +: 8];
+      held_write[l] = {addr, be, data};
+      held_valid[l] = 1'b1;
+    end else if (held_valid[l] && {rf_wr_addr[8*l +: 8], rf_wr_be[8*l +: 8], rf_wr_data[64*l +: 64]} !== held_write[l]) begin
+      fail($sformatf("lane %0d: write outputs changed while rf_wr_en is low", l));
     end
   endfunction
+
+  // Values of the last write, which the write outputs hold while rf_wr_en is low.
+  bit [79:0] held_write [LANES];
+  bit        held_valid [LANES];
 
   // WAKEUP
   task automatic wakeup_port();
