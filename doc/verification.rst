@@ -101,7 +101,7 @@ result and staging units whose clock gate takes the same enable as their
 ``if``, so the ``else`` arm can only run while ``scan_en`` is high.
 
 The unit's mutant draw catches 27 of 30 over all modules and all 20 in
-control logic (run fn2 of the sign-off command's function group). The
+control logic (run ci_1). The
 three survivors change nothing at the unit's ports, so no port test can
 catch them:
 
