@@ -75,3 +75,36 @@ BUFx4_ASAP7_75t_R and each output loaded with 5 fF, as at the unit.
 Note that these budgets bind the top as well. The top is timed against the
 lane's views, so its window, command, source and report registers must fit
 their side of each path into the 300 ps launch and 500 ps capture shares.
+
+Outline
+-------
+
+The outline follows from the first synthesized areas at 54% partition
+utilization. We count each register as the scan flop that replaces it after
+the floorplan, and both SRAMs.
+
+=================================  =====================================
+item                               value
+=================================  =====================================
+lane cells and SRAMs, with scan    3,149 um2
+lane core at 54%                   5,831 um2 (1,399 sites x 286 rows)
+lane core                          75.55 x 77.22 um
+lane outline (1.08 um margin)      77.706 x 79.38 um
+top region                         68 um wide
+channels                           9.94 um, the widest under 10 um that
+                                   keeps every lane on the M5 pitch
+die edge strips                    2.016 um at every edge
+unit die                           422.696 x 83.412 um (5.07 to 1)
+=================================  =====================================
+
+The height of 286 rows holds the strip near five to one with four lanes and
+the top region side by side. The top region is wider than its own cells need
+at 54% (about 57 um), because placement adds about 650 um2 of repeaters on
+the window and command buses that cross lanes 1 and 2 to reach lanes 0 and
+3, and these sit in the top region and the channels.
+
+With this outline lane 0's centre lies 170.5 um from the unit's centre and
+its centre-facing pins 131.6 um, against the plan's estimate of 171 and 132
+um, so the budgets above stand. A lane whose
+starting utilization moves by more than 1.5 points fails the floorplan check,
+and the outline is then derived again.

@@ -254,7 +254,7 @@ a register and is captured by a register in the other.
 Result buffers and queue
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane has ``RESULT_BUFFERS`` result buffers (3 in this build; the package
+Each lane has ``RESULT_BUFFERS`` result buffers (4 in this build; the package
 accepts 2 to 4), used in turn, one a result beat. A buffer holds 64 data bits
 and 8 byte valids. It is opened by the beat's first crossbar output, which
 replaces its contents, and a byte's valid is set by a hit or a zero. After
@@ -418,7 +418,7 @@ region, lane 2 and lane 3, with channels of at most 10 um between them and
 2 um strips of top area at every die edge. Lanes 2 and 3 are placed R0 and
 lanes 0 and 1 MY, so a lane's centre-facing (west) edge always faces the top.
 Partitions start at 54% utilization, counting their macros. The outline is
-derived from the synthesized areas in the integration notes.
+derived from the synthesized areas in the integration notes (Outline).
 
 In each lane both SRAMs lie along the north edge with their pins (M4, on the
 macro's west side) facing the logic, in R0 or MY only. The window register
