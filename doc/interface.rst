@@ -12,6 +12,10 @@ Unit ports
 Lane ``l``'s slice of a north bus is bits [64l+63:64l] (data), [8l+7:8l]
 (addresses and byte enables) or [l] (single bits).
 
+Outputs are defined once ``rst_n`` has been low for two ``clk`` cycles and
+``axi_rst_n`` for two ``axi_clk`` cycles. Before that the unit may drive any
+value, since its registers start in any state.
+
 ==================  ===  =====  ======================================================
 port                dir  width  meaning
 ==================  ===  =====  ======================================================
@@ -107,7 +111,8 @@ beat order, and micro-ops in acceptance order. A byte whose enable is clear
 keeps its value, and a write with all enables clear changes nothing. Such a
 byte is driven as zero on ``rf_wr_data``. While ``rf_wr_en`` is low,
 ``rf_wr_addr``, ``rf_wr_data`` and ``rf_wr_be`` hold the values of the lane's
-last write.
+last write, except in the eight cycles after a cycle with ``rst_n`` low, in
+which a write cut by the reset may have loaded them.
 
 Wakeup
 ~~~~~~

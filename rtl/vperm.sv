@@ -149,6 +149,7 @@ module vperm
   vperm_load u_load (
     .clk                (clk),
     .rst_q              (rst_q),
+    .rst_n              (rst_n),
     .accept             (accept),
     .accept_context     (accept_context),
     .context_busy       (context_busy),
@@ -196,6 +197,7 @@ module vperm
   vperm_plan u_plan (
     .clk                (clk),
     .rst_q              (rst_q),
+    .rst_n              (rst_n),
     .mask_command_valid (mask_command_valid),
     .mask_command_buf   (mask_command_buf),
     .mask_command_ew    (mask_command_ew),
@@ -236,6 +238,7 @@ module vperm
   vperm_window u_window (
     .clk               (clk),
     .rst_q             (rst_q),
+    .rst_n             (rst_n),
     .context_busy      (context_busy),
     .context_op        (context_op),
     .context_ew        (context_ew),
@@ -286,6 +289,7 @@ module vperm
   vperm_credit u_credit (
     .clk          (clk),
     .rst_q        (rst_q),
+    .rst_n        (rst_n),
     .reserve      (reserve),
     .lane_written (lane_written),
     .credit_ok    (credit_ok)
@@ -668,7 +672,7 @@ module vperm
   );
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_q) lane_src_valid == {LANES{capture_valid}})
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) lane_src_valid == {LANES{capture_valid}})
     else $error("source slices out of step with the source commands");
 
 endmodule

@@ -165,11 +165,11 @@ module vperm_axi
   end
 
   // CHECKS
-  assert property (@(posedge axi_clk) disable iff (!axi_rst_q) s_axi_bvalid |-> !s_axi_awready && !s_axi_wready)
+  assert property (@(posedge axi_clk) disable iff (!axi_rst_q || !axi_rst_n) s_axi_bvalid |-> !s_axi_awready && !s_axi_wready)
     else $error("write taken while a response is pending");
-  assert property (@(posedge axi_clk) disable iff (!axi_rst_q) address_held |-> !s_axi_awready)
+  assert property (@(posedge axi_clk) disable iff (!axi_rst_q || !axi_rst_n) address_held |-> !s_axi_awready)
     else $error("second write address taken");
-  assert property (@(posedge axi_clk) disable iff (!axi_rst_q) s_axi_rvalid |-> !s_axi_arready)
+  assert property (@(posedge axi_clk) disable iff (!axi_rst_q || !axi_rst_n) s_axi_rvalid |-> !s_axi_arready)
     else $error("read taken while a response is pending");
 
 endmodule

@@ -4,6 +4,7 @@ module vperm_credit
 (
   input  logic             clk,
   input  logic             rst_q,
+  input  logic             rst_n,
   input  logic             reserve,
   input  logic [LANES-1:0] lane_written,
   output logic             credit_ok
@@ -33,9 +34,9 @@ module vperm_credit
 
   // CHECKS
   for (genvar l = 0; l < LANES; l++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_q) outstanding[l] <= 7'(QUEUE_DEPTH))
+    assert property (@(posedge clk) disable iff (!rst_q || !rst_n) outstanding[l] <= 7'(QUEUE_DEPTH))
       else $error("write credit above the queue depth");
-    assert property (@(posedge clk) disable iff (!rst_q) written_q[l] |-> outstanding[l] != '0)
+    assert property (@(posedge clk) disable iff (!rst_q || !rst_n) written_q[l] |-> outstanding[l] != '0)
       else $error("beat written that was never started");
   end
 

@@ -121,13 +121,13 @@ module vperm_issue
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_q) accept |-> !context_busy[allocate])
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) accept |-> !context_busy[allocate])
     else $error("micro-op accepted into a busy context");
-  assert property (@(posedge clk) disable iff (!rst_q) accept |-> tag_count < (TAG_BITS+1)'(TAG_DEPTH))
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) accept |-> tag_count < (TAG_BITS+1)'(TAG_DEPTH))
     else $error("tag queue overflow");
-  assert property (@(posedge clk) disable iff (!rst_q) tag_pop |-> !tag_empty)
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) tag_pop |-> !tag_empty)
     else $error("tag popped from an empty queue");
-  assert property (@(posedge clk) disable iff (!rst_q) release_valid |-> context_busy[release_context])
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) release_valid |-> context_busy[release_context])
     else $error("release of a free context");
 
 endmodule

@@ -257,6 +257,7 @@ module vperm_lane
   vperm_lane_result u_result (
     .clk             (clk),
     .rst_q           (rst_q),
+    .rst_n           (rst_n),
     .scan_en         (scan_en),
     .xbar_valid      (xbar_valid),
     .xbar_first      (xbar_first),

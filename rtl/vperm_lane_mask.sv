@@ -198,7 +198,7 @@ module vperm_lane_mask (
 
   // ASSERTIONS
   // Forwarded slices stay in the transmit registers for two cycles after the own slice.
-  assert property (@(posedge clk) disable iff (!rst_q) mask_load_valid |-> !$past(mask_load_valid) && !$past(mask_load_valid, 2))
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) mask_load_valid |-> !$past(mask_load_valid) && !$past(mask_load_valid, 2))
     else $error("mask commands closer than three cycles");
 
 endmodule

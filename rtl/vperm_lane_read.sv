@@ -179,7 +179,7 @@ module vperm_lane_read (
   assign stage_write_data = data;
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_q) stat_refused |=> rf_rd_req && rf_rd_addr == $past(retry_addr))
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) stat_refused |=> rf_rd_req && rf_rd_addr == $past(retry_addr))
     else $error("refused read not requested again three cycles later");
 
 endmodule

@@ -4,6 +4,7 @@ module vperm_lane_result
 (
   input  logic        clk,
   input  logic        rst_q,
+  input  logic        rst_n,
   input  logic        scan_en,
 
   // CROSSBAR OUTPUT
@@ -104,10 +105,10 @@ module vperm_lane_result
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_q) xbar_valid && xbar_last |-> xbar_first || buffer_open)
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) xbar_valid && xbar_last |-> xbar_first || buffer_open)
     else $error("last window of a beat without an open buffer");
 
-  assert property (@(posedge clk) disable iff (!rst_q) xbar_valid && xbar_first |-> !buffer_open)
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) xbar_valid && xbar_first |-> !buffer_open)
     else $error("first window of a beat while the previous beat is open");
 
 endmodule

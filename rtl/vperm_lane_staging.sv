@@ -142,7 +142,7 @@ module vperm_lane_staging
   assign mask_load_data = read_data;
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_q) seq_stg_valid |-> seq_stg_kind != 2'd3)
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) seq_stg_valid |-> seq_stg_kind != 2'd3)
     else $error("staging read command of unknown kind");
 
 endmodule

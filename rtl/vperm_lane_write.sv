@@ -213,24 +213,24 @@ module vperm_lane_write
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_q)
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n)
       writeback_valid[4] |-> 7'(write_count - writeback_seq[4]) != 7'd0 && 7'(write_count - writeback_seq[4]) <= 7'd64)
     else $error("queue entry read before its beat was written");
 
-  assert property (@(posedge clk) disable iff (!rst_q)
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n)
       done_valid |-> 7'(write_count - read_count) < 7'd64 || (writeback_valid[4] && 7'(write_count - read_count) == 7'd64))
     else $error("result queue overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_q) 7'(announce_count - retire_count) <= 7'd64)
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) 7'(announce_count - retire_count) <= 7'd64)
     else $error("destination array overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_q) 7'(announce_count - commit_count) <= 7'd64)
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) 7'(announce_count - commit_count) <= 7'd64)
     else $error("more than 64 announced beats without a slot");
 
-  assert property (@(posedge clk) disable iff (!rst_q) rf_wr_en |-> $past(rf_wr_slot, 6) && $past(stat_commit, 5))
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) rf_wr_en |-> $past(rf_wr_slot, 6) && $past(stat_commit, 5))
     else $error("write without a committed slot six cycles earlier");
 
-  assert property (@(posedge clk) disable iff (!rst_q)
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n)
       $past(stat_commit, 5) && $past(rst_q, 4) && $past(rst_q, 3) && $past(rst_q, 2) && $past(rst_q, 1) |-> rf_wr_en)
     else $error("committed slot not written six cycles after its offer");
 

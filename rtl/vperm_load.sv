@@ -4,6 +4,7 @@ module vperm_load
 (
   input  logic                          clk,
   input  logic                          rst_q,
+  input  logic                          rst_n,
 
   // CONTEXTS
   input  logic                          accept,
@@ -370,18 +371,18 @@ module vperm_load
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_q) $onehot0({index_send, mask_send, load_send}))
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) $onehot0({index_send, mask_send, load_send}))
     else $error("more than one staging command in a cycle");
-  assert property (@(posedge clk) disable iff (!rst_q)
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n)
                    read_valid |-> context_landed[read_address[5:4]] && pending_same == '0)
     else $error("window reads a row before its load landed");
-  assert property (@(posedge clk) disable iff (!rst_q)
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n)
                    release_valid |-> context_armed[release_context] && loaded[release_context]
                                      && context_landed[release_context] && index_done[release_context]
                                      && context_mask_sent[release_context])
     else $error("context released before every scheduler passed it");
   for (genvar l = 0; l < LANES; l++) begin : g_staged_check
-    assert property (@(posedge clk) disable iff (!rst_q) staged_valid_q[l] |-> !staged[l][staged_word_q[l]])
+    assert property (@(posedge clk) disable iff (!rst_q || !rst_n) staged_valid_q[l] |-> !staged[l][staged_word_q[l]])
       else $error("staging word reported twice");
   end
 

@@ -4,6 +4,7 @@ module vperm_plan
 (
   input  logic                         clk,
   input  logic                         rst_q,
+  input  logic                         rst_n,
 
   // MASK COMMAND AT THE LANE PINS
   input  logic                         mask_command_valid,
@@ -131,11 +132,11 @@ module vperm_plan
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_q) count_valid_q == {LANES{stage_valid[5]}})
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) count_valid_q == {LANES{stage_valid[5]}})
     else $error("mask counts out of step with the mask command");
-  assert property (@(posedge clk) disable iff (!rst_q) stage_valid[6] |-> !plan_ready[stage_buf[6]])
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) stage_valid[6] |-> !plan_ready[stage_buf[6]])
     else $error("mask plan written over a plan in use");
-  assert property (@(posedge clk) disable iff (!rst_q) stage_valid[6] |-> base[8] <= 9'(256 >> stage_ew[6]))
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) stage_valid[6] |-> base[8] <= 9'(256 >> stage_ew[6]))
     else $error("mask count above the element count");
 
 endmodule

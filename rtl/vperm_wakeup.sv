@@ -65,10 +65,10 @@ module vperm_wakeup
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_q) every_lane |-> !tag_empty)
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) every_lane |-> !tag_empty)
     else $error("wakeup with an empty tag queue");
   for (genvar l = 0; l < LANES; l++) begin : g_count_check
-    assert property (@(posedge clk) disable iff (!rst_q) done_now[l] <= COUNT_BITS'(TAG_DEPTH))
+    assert property (@(posedge clk) disable iff (!rst_q || !rst_n) done_now[l] <= COUNT_BITS'(TAG_DEPTH))
       else $error("more last beats committed than micro-ops in flight");
   end
 

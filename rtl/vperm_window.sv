@@ -4,6 +4,7 @@ module vperm_window
 (
   input  logic                             clk,
   input  logic                             rst_q,
+  input  logic                             rst_n,
 
   // CONTEXTS
   input  logic [CONTEXTS-1:0]              context_busy,
@@ -358,13 +359,13 @@ module vperm_window
 
   assign beats_now = start ? 4'd0 : beats;
 
-  assert property (@(posedge clk) disable iff (!rst_q) emit && last |-> target == beats_now[2:0] && beats_now < 4'd8)
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) emit && last |-> target == beats_now[2:0] && beats_now < 4'd8)
     else $error("result beat announced out of order");
-  assert property (@(posedge clk) disable iff (!rst_q) phase_end |-> beats_now + 4'(last && emit) == 4'd8)
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) phase_end |-> beats_now + 4'(last && emit) == 4'd8)
     else $error("window phase ended without eight beats");
-  assert property (@(posedge clk) disable iff (!rst_q) phase_end && compress |-> pad)
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) phase_end && compress |-> pad)
     else $error("compress schedule longer than fifteen windows");
-  assert property (@(posedge clk) disable iff (!rst_q) go |-> context_busy[pointer])
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) go |-> context_busy[pointer])
     else $error("window phase on a free context");
 
 endmodule

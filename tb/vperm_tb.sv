@@ -395,6 +395,8 @@ module vperm_tb;
     if (!finished) step();
   end
 
+  localparam int SETTLE_CYCLES = 4;
+
   task automatic step();
     /* verilator no_inline_task */
     bit axi_edge;
@@ -404,12 +406,16 @@ module vperm_tb;
       axi_rst_seen[hist_at(acycle)] = axi_rst_n;
       take_snapshot();
     end
-    port_checks();
-    read_port();
-    write_port();
-    wakeup_port();
-    completion_checks();
-    if (axi_edge) axi_channels();
+    // Outputs mean nothing until both resets have held for two cycles of their clocks, as a
+    // netlist starts from any state. Both resets are low from cycle 0.
+    if (cycle >= SETTLE_CYCLES) begin
+      port_checks();
+      read_port();
+      write_port();
+      wakeup_port();
+      completion_checks();
+      if (axi_edge) axi_channels();
+    end
     accept();
     if (axi_edge) axi_master();
     outside_writes();
@@ -595,8 +601,16 @@ module vperm_tb;
         if (be[j]) rf[addr[7:3]][256*addr[2:0] + 64*l + 8*j +: 8] = data[8*j +: 8];
       held_write[l] = {addr, be, data};
       held_valid[l] = 1'b1;
-    end else if (held_valid[l] && {rf_wr_addr[8*l +: 8], rf_wr_be[8*l +: 8], rf_wr_data[64*l +: 64]} !== held_write[l]) begin
-      fail($sformatf("lane %0d: write outputs changed while rf_wr_en is low", l));
+    end else if (held_valid[l]) begin
+      // A core reset may cut a write after its outputs have loaded, so the rule starts again after it.
+      bit quiet;
+      quiet = 1'b1;
+      for (int k = 1; k <= 8; k++)
+        if (cycle >= k && !rst_pin(cycle - k)) quiet = 1'b0;
+      if (!quiet)
+        held_write[l] = {rf_wr_addr[8*l +: 8], rf_wr_be[8*l +: 8], rf_wr_data[64*l +: 64]};
+      else if ({rf_wr_addr[8*l +: 8], rf_wr_be[8*l +: 8], rf_wr_data[64*l +: 64]} !== held_write[l])
+        fail($sformatf("lane %0d: write outputs changed while rf_wr_en is low", l));
     end
   endfunction
 
