@@ -112,3 +112,54 @@ sim:
 sim-run:
 	mkdir -p "$$(readlink -m $(SIM_DIR))"
 	$(SIMULATE) $(PLUSARGS) +period_ns=1
+
+# OWN SIMULATION CHECKS
+# Scan shift through every chain of a placed netlist, and the four-state reset check of the unit's
+# RTL and the lane's placed netlist. Netlists run from X with the kit's cell models and no timing.
+# A run passes only if it exits 0 and its last verdict line counts no failure.
+CHECK_DIR = $(BUILD)/checks
+CHECK_MODELS = $(CHECK_DIR)/cells/models.txt
+SCAN_LANE_NETLIST ?= $(BUILD)/vperm_lane/placed.v
+SCAN_UNIT_NETLIST ?= $(BUILD)/vperm/placed.v
+FOUR_STATE_RTL ?= $(UNIT_RTL)
+FOUR_STATE_LANE_NETLIST ?= $(BUILD)/vperm_lane/placed.v
+
+CHECK_SIM = timeout 900 poppy sim --threads 4 --seed 1
+NETLIST_SIM = $(CHECK_SIM) -nospecify $(MACRO_MODELS) $$(sed 's/^/-v /' $(CHECK_MODELS))
+
+# $(1) verdict word, $(2) log
+define verdict
+line=$$(grep -E '^$(1): [0-9]+ [a-z]+ passed, [0-9]+ failed' $(2) | tail -1); \
+echo "$${line:-$(1): no verdict, see $(2)}"; \
+[ $$status -eq 0 ] && echo "$$line" | grep -Eq ': [1-9][0-9]* [a-z]+ passed, 0 failed'
+endef
+
+.PHONY: check-scan check-scan-vperm_lane check-scan-vperm check-four-state check-four-state-vperm check-four-state-vperm_lane
+check-scan: check-scan-vperm_lane check-scan-vperm
+check-four-state: check-four-state-vperm check-four-state-vperm_lane
+
+check-scan-vperm_lane: $(SCAN_LANE_NETLIST) $(BUILD)/vperm_lane/scan_chains.sv $(CHECK_MODELS) tests/scan_shift_tb.sv $(MACRO_MODELS)
+	mkdir -p "$$(readlink -m $(CHECK_DIR))"
+	$(NETLIST_SIM) $(BUILD)/vperm_lane/scan_chains.sv tests/scan_shift_tb.sv $(SCAN_LANE_NETLIST) \
+	    --top scan_shift_tb > $(CHECK_DIR)/scan_vperm_lane.log 2>&1; status=$$?; \
+	$(call verdict,scan shift,$(CHECK_DIR)/scan_vperm_lane.log)
+
+# The lanes are hard macros at the top, so their placed netlist is read beside the top's and every
+# chain of the unit is shifted end to end.
+check-scan-vperm: $(SCAN_UNIT_NETLIST) $(SCAN_LANE_NETLIST) $(BUILD)/vperm/scan_chains.sv $(CHECK_MODELS) tests/scan_shift_tb.sv $(MACRO_MODELS)
+	mkdir -p "$$(readlink -m $(CHECK_DIR))"
+	$(NETLIST_SIM) +define+SCAN_UNIT $(BUILD)/vperm/scan_chains.sv tests/scan_shift_tb.sv $(SCAN_UNIT_NETLIST) $(SCAN_LANE_NETLIST) \
+	    --top scan_shift_tb > $(CHECK_DIR)/scan_vperm.log 2>&1; status=$$?; \
+	$(call verdict,scan shift,$(CHECK_DIR)/scan_vperm.log)
+
+check-four-state-vperm: $(FOUR_STATE_RTL) $(MACRO_MODELS) tests/four_state_tb.sv
+	mkdir -p "$$(readlink -m $(CHECK_DIR))"
+	$(CHECK_SIM) +define+FOUR_STATE_UNIT tests/four_state_tb.sv $(FOUR_STATE_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) \
+	    --top four_state_tb > $(CHECK_DIR)/four_state_vperm.log 2>&1; status=$$?; \
+	$(call verdict,four-state reset,$(CHECK_DIR)/four_state_vperm.log)
+
+check-four-state-vperm_lane: $(FOUR_STATE_LANE_NETLIST) $(CHECK_MODELS) $(MACRO_MODELS) tests/four_state_tb.sv
+	mkdir -p "$$(readlink -m $(CHECK_DIR))"
+	$(NETLIST_SIM) tests/four_state_tb.sv $(FOUR_STATE_LANE_NETLIST) \
+	    --top four_state_tb > $(CHECK_DIR)/four_state_vperm_lane.log 2>&1; status=$$?; \
+	$(call verdict,four-state reset,$(CHECK_DIR)/four_state_vperm_lane.log)
