@@ -111,13 +111,48 @@ catch them:
   which the top does not read outside its assertions.
 - ``lane_number[0]`` stuck at 1 in lane 1, whose lane number is 1 already.
 
+Scan shift and reset checks
+---------------------------
+
+Two simulations of our own hold the layout's scan stitching and the reset to
+the plan. Both are make targets that end with a count line and fail on any
+failure, on a missing input or on a run that ends without its verdict.
+
+``make check-scan`` shifts a random pattern through every chain of a placed
+netlist at the shift period of 10 ns, with ``scan_en`` and ``test_mode`` at 1,
+both resets inactive and both clocks on the shift clock. Each chain gets a
+pattern of its own, 64 bits longer than the longest chain, so that a cut,
+short or swapped chain shows as wrong bits at its ``scan_out``. The expected
+length and polarity of each chain are traced by ``scripts/scan_chains.py`` in
+the placed DEF, the stitch's own result, through buffers and inverters. The
+trace also fails when a chain does not reach its ``scan_out``, holds more than
+250 flops, or leaves a scan flop off the chains. At the top, chains 0 to 63
+pass through the lanes, so the lane's placed netlist is read beside the
+top's, and the trace requires chain ``16l+j`` to pass through chain ``j`` of
+``u_lane<l>``.
+
+``make check-four-state`` starts the unit's RTL and the lane's placed netlist
+from unknown values, holds the resets low for 8 ``clk`` cycles with every
+input idle, and requires these outputs to stay known for 64 cycles after the
+release:
+
+- unit: ``uop_ready``, ``wakeup_valid``, ``rf_rd_req``, ``rf_wr_en``, the
+  three AXI ready signals, ``s_axi_bvalid`` and ``s_axi_rvalid``
+- lane: ``rf_rd_req``, ``rf_wr_en``, ``src_valid``, the ``stat_`` flags and
+  both ``spill_*_tx_valid``
+
+A run in which every output is already known before the first edge fails
+too, because it would prove nothing. The runs and the bad inputs that each
+check was seen to fail on are in ``runs/scan_shift_1.rst`` and
+``runs/four_state_1.rst``.
+
 Not yet covered
 ---------------
 
 - Coverage and mutant figures come from the sign-off command's own checks
   (runs/).
-- Gate-level simulation, the scan shift simulation through every chain and
-  the four-state reset simulation belong to the first full pass.
+- Gate-level simulation of the bench, and the scan shift and four-state
+  checks on the routed netlists, belong to the first full pass.
 - The static drop case of the second review (#15 in the review table) is
   tested once the drop runs exist: the top's run must carry each lane's
   measured power at the via-stack landings, and its total current must equal

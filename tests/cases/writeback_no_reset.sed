@@ -1,0 +1,1 @@
+/^      writeback_valid <= '0;$/d
