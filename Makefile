@@ -6,14 +6,14 @@ NUM_CORES ?= 4
 PICTURE_EXE ?= openroad
 
 .DEFAULT_GOAL := all
-.PHONY: all lane unit check-floorplan clean-layout ci
+.PHONY: all lane lane-cts lane-grt lane-route lane-gds lane-views unit unit-cts unit-grt unit-route unit-gds check-floorplan clean-layout ci
 all: lane unit
 
 # LEVELS
 # Each level runs the stock flow in build/LEVEL/flow. This file decides which stage is stale: a
 # stage's signature changes only when the content of its inputs does, and the flow is then
 # asked to redo that stage and everything after it.
-lane: $(BUILD)/vperm_lane/placed.def $(BUILD)/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane.lef
+lane: $(BUILD)/vperm_lane/placed.def
 unit: $(BUILD)/vperm/placed.def
 
 LANE_NETLIST ?= $(BUILD)/vperm_lane/synth/vperm_lane.v
@@ -95,11 +95,81 @@ endef
 $(eval $(call level_rules,vperm_lane,$(LANE_NETLIST),$(LANE_SDC)))
 $(eval $(call level_rules,vperm,$(UNIT_NETLIST),$(UNIT_SDC),$(BUILD)/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane.lef))
 
+# STAGES AFTER PLACEMENT
+# From the clock tree on, the flow repairs at the slow and the fast corner together.
+orfs_corners = $(call orfs,$(1)) CORNERS="slow fast"
+
+# $(1) level
+define route_rules
+$(1)_CTS_FILES := flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_procs.tcl
+
+$(BUILD)/$(1)/flow/cts.sig: FORCE
+	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,CLOCK TREE); cat $$($(1)_CTS_FILES))
+
+$(BUILD)/$(1)/flow/grt.sig: FORCE
+	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,GLOBAL ROUTE))
+
+$(BUILD)/$(1)/flow/route.sig: FORCE
+	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,DETAILED ROUTE))
+
+$(BUILD)/$(1)/flow/finish.sig: FORCE
+	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,FINISHING))
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $(BUILD)/$(1)/flow/cts.sig
+	$$(call orfs_corners,$(1)) do-cts
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $(BUILD)/$(1)/flow/grt.sig
+	$$(call orfs_corners,$(1)) do-grt
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $(BUILD)/$(1)/flow/route.sig
+	$$(call orfs_corners,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$($(1)_RESULTS)/6_final.def: $$($(1)_RESULTS)/5_route.odb $(BUILD)/$(1)/flow/finish.sig
+	$$(call orfs_corners,$(1)) do-finish
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def
+	$$(call orfs,$(1)) do-gds
+
+$(BUILD)/$(1)/routed.txt: $$($(1)_RESULTS)/6_final.def flow/report_route.tcl flow/picture_route.tcl flow/picture_route_view.tcl
+	$$(call orfs_corners,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=report_route \
+	  REPORT_DIR=$(CURDIR)/$(BUILD)/$(1)
+	QT_QPA_PLATFORM=offscreen $$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/picture_route.tcl RUN_LOG_NAME_STEM=picture_route \
+	  REPORT_DIR=$(CURDIR)/$(BUILD)/$(1) OPENROAD_EXE=$$(shell command -v $(PICTURE_EXE))
+endef
+
+$(eval $(call route_rules,vperm_lane))
+
+lane-cts: $(vperm_lane_RESULTS)/4_cts.odb
+lane-grt: $(vperm_lane_RESULTS)/5_1_grt.odb
+lane-route: $(vperm_lane_RESULTS)/5_route.odb
+lane-gds: $(vperm_lane_RESULTS)/6_final.gds $(BUILD)/vperm_lane/routed.txt
+lane-views: $(vperm_lane_RESULTS)/vperm_lane.lef
+
+# ROUTED UNIT
+# The lanes' GDS is merged into the top's. Each corner's tap report is read in a session of its own.
+$(eval $(call route_rules,vperm))
+vperm_CTS_FILES += flow/vperm/clock_tree.tcl flow/vperm/clock_balance.tcl flow/vperm/tap_procs.tcl
+
+$(vperm_RESULTS)/6_final.gds: $(vperm_lane_RESULTS)/6_final.gds
+
+$(BUILD)/vperm/clock_taps.txt: $(vperm_RESULTS)/6_final.def flow/vperm/report_taps.tcl flow/vperm/tap_procs.tcl
+	$(call orfs,vperm) run RUN_SCRIPT=$(CURDIR)/flow/vperm/report_taps.tcl RUN_LOG_NAME_STEM=report_taps_slow CORNERS=slow \
+	  TAP_REPORT=$(CURDIR)/$(@:.txt=_slow.txt)
+	$(call orfs,vperm) run RUN_SCRIPT=$(CURDIR)/flow/vperm/report_taps.tcl RUN_LOG_NAME_STEM=report_taps_fast CORNERS=fast \
+	  TAP_REPORT=$(CURDIR)/$(@:.txt=_fast.txt)
+	cat $(@:.txt=_slow.txt) $(@:.txt=_fast.txt) > $@
+
+unit-cts: $(vperm_RESULTS)/4_cts.odb
+unit-grt: $(vperm_RESULTS)/5_1_grt.odb
+unit-route: $(vperm_RESULTS)/5_route.odb
+unit-gds: $(vperm_RESULTS)/6_final.gds $(BUILD)/vperm/routed.txt $(BUILD)/vperm/clock_taps.txt
+
 # LANE VIEWS
-# Each corner's timing view is written in a session of its own, next to the lane's databases.
+# Each corner's timing view is written from the routed lane in a session of its own, next to the
+# lane's databases.
 LANE_VIEWS := $(vperm_lane_RESULTS)
 
-$(LANE_VIEWS)/vperm_lane.lef: $(vperm_lane_RESULTS)/3_place.odb flow/views.tcl
+$(LANE_VIEWS)/vperm_lane.lef: $(vperm_lane_RESULTS)/6_final.def flow/views.tcl
 	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow CORNER=WC
 	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical CORNER=TC
 	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast CORNER=BC
@@ -126,3 +196,38 @@ clean-layout:
 # LANDING CHECKS
 ci:
 	bash scripts/ci.sh
+
+# PLACED UNIT
+# Netlist of the placed top for the scan shift check. The lanes stay instances of vperm_lane, whose
+# own placed netlist the check reads beside it.
+$(BUILD)/vperm/placed.v: $(vperm_RESULTS)/3_place.odb flow/write_netlist.tcl
+	$(call orfs,vperm) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist NETLIST=$(CURDIR)/$@
+
+# OWN SIMULATION CHECKS
+# Inputs of the scan shift and four-state checks in tools/tools.mk. Each chain's length and
+# polarity are traced in the placed DEF, the stitch's own result, so that the simulated netlist is
+# held to it.
+$(BUILD)/vperm_lane/scan_chains.sv: $(BUILD)/vperm_lane/placed.def scripts/scan_chains.py scripts/check_floorplan.py
+	python3 scripts/scan_chains.py vperm_lane --def $< --package $@ > $(@:.sv=.txt) || { tail -1 $(@:.sv=.txt); exit 1; }
+	tail -1 $(@:.sv=.txt)
+
+$(BUILD)/vperm/scan_chains.sv: $(BUILD)/vperm/placed.def $(BUILD)/vperm_lane/placed.def scripts/scan_chains.py scripts/check_floorplan.py
+	python3 scripts/scan_chains.py vperm --def $< --lane-def $(BUILD)/vperm_lane/placed.def --package $@ > $(@:.sv=.txt) || { tail -1 $(@:.sv=.txt); exit 1; }
+	tail -1 $(@:.sv=.txt)
+
+# The kit models only its RVT cells. The LVT and SLVT cells behave alike, so their models are
+# copies with the suffix changed.
+KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+$(BUILD)/checks/cells/models.txt: $(KIT_CELL_MODELS)
+	mkdir -p "$$(readlink -m $(@D))"
+	rm -f $@.new
+	for model in $(KIT_CELL_MODELS); do \
+	    echo $$model >> $@.new; \
+	    for flavour in L SL; do \
+	        copy=$(@D)/$$(basename $$model | sed "s/_RVT_/_$${flavour}VT_/"); \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $$copy || exit 1; \
+	        echo $$copy >> $@.new; \
+	    done; \
+	done
+	mv $@.new $@

@@ -61,6 +61,7 @@ if { $total != $all_flops } {
   utl::error FLW 811 "$total of $all_flops scan flops are on the listed clocks."
 }
 
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach group $groups {
   lassign [split $group :] clock range
   set ports [scan_chain_ports $range]
@@ -102,10 +103,32 @@ foreach group $groups {
       $scan_input connect $previous
       set previous [[$flop findITerm QN] getNet]
     }
+
+    # The RTL ties scan_out low, and that tie net may feed constant inputs too. It keeps the
+    # port's name once the port leaves it, and read back from a DEF it would join the port again,
+    # so it is renamed.
+    set tied [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
+    if { $tied != "NULL" && [$tied getName] == [$scan_out getName] } {
+      $tied rename "scan_out_low_$index"
+    }
+
+    # Port buffering has passed over the tied port, so the chain's last flop gets its buffer here.
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+    set port_net [odb::dbNet_create $block [$scan_out getName]]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    lassign [lrange [$scan_out getFirstPinLocation] 1 2] x y
+    set core [$block getCoreArea]
+    $buffer setLocation [expr { max([$core xMin], min($x, [$core xMax] - [$port_buffer getWidth])) }] \
+      [expr { max([$core yMin], min($y, [$core yMax] - [$port_buffer getHeight])) }]
+    $buffer setPlacementStatus PLACED
   }
   utl::info FLW 812 "Stitched $count flops on $clock into $chains chains of at most $length."
 }
 
 eliminate_dead_logic
+
+# Supplies of the scan output buffers
+global_connect

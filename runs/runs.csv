@@ -7,3 +7,5 @@ place_lane_3,vperm_lane,3_place,50.2,0.0,-7.9,0.0988,0,2789.6,18993
 place_unit_3,vperm,3_place,69.9,0.0,-9.6,0.0996,0,2165.8,15596
 place_lane_4,vperm_lane,3_place,59.8,0.0,-8.9,0.0998,0,2829.1,19711
 place_unit_4,vperm,3_place,53.7,0.0,-7.8,0.0986,0,2226.3,15280
+route_lane_1,vperm_lane,6_final,22.7,0.0,1.3,3,0,2964.2,20835
+route_lane_2,vperm_lane,6_final,22.0,0.0,7.4,8,0,2973.6,20938

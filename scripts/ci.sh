@@ -29,6 +29,12 @@ step place-lane make lane
 step placed-checks-lane make check-placed-lane
 step floorplan-lane python3 scripts/check_floorplan.py vperm_lane --build build
 step equivalence-lane make equiv-vperm_lane-placed
+step scan-shift-lane make check-scan-vperm_lane
+step four-state make check-four-state
+
+# LANE VIEWS
+# The top's checks read the lane's LEF and timing views, which come from the routed lane.
+step views-lane make lane-views
 
 # CONSTRAINTS AND TAPS
 step synthesis-top make synth-vperm

@@ -32,3 +32,16 @@ export SCAN_CHAINS = clk:64-74 axi_clk:75
 # North ports meet lane pins 2 um away and south ports the top's own registers, so no port buffers.
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.62
+
+# CLOCK TREE
+# The top's hooks build the H-tree and pad its fifth branch and axi_clk around the stock
+# builder. The fast corner reads the lane's fast view.
+export PRE_CTS_TCL = $(FLOW_DIR)/vperm/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/vperm/clock_balance.tcl
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(filter-out %/vperm_lane_slow.lib,$(ADDITIONAL_LIBS)) $(LANE_VIEWS)/vperm_lane_fast.lib
+
+# FINISHING
+export ADDITIONAL_GDS += $(LANE_VIEWS)/6_final.gds
+
+# The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/vperm/final_rc.tcl

@@ -1,0 +1,70 @@
+source $::env(FLOW_DIR)/clock_procs.tcl
+
+# SRAM CLOCK PINS
+# An SRAM clock pin loads 25 fF, as much as a whole leaf of registers. Each SRAM therefore gets a
+# buffer of its own on the net above the nearest leaf, so that it is clocked with the registers
+# at that leaf's level. Its two pins take a BUFx12f to keep their slew under 60 ps at TT.
+set block [ord::get_db_block]
+set leaves [clock_leaf_nets]
+set pins_of {}
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  dict lappend pins_of $inst_name $pin_name
+}
+dict for {inst_name pin_names} $pins_of {
+  set inst [$block findInst $inst_name]
+  lassign [iterm_centre [$inst findITerm [lindex $pin_names 0]]] x y
+  set best ""
+  foreach net $leaves {
+    lassign [iterm_centre [$net getFirstOutput]] driver_x driver_y
+    set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+    if { $best == "" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  set parent [[clock_input $leaf_driver] getNet]
+
+  set index [llength [$block getInsts]]
+  set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
+  set net [odb::dbNet_create $block sram_clknet_$index]
+  $net setSigType CLOCK
+  [clock_input $buffer] connect $parent
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getIoType] == "OUTPUT" && [$mterm getSigType] == "SIGNAL" } {
+      [$buffer findITerm [$mterm getName]] connect $net
+    }
+  }
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $net
+  }
+  set box [$inst getBBox]
+  if { $x < ([$box xMin] + [$box xMax]) / 2 } {
+    set x [expr { $x - [$master getWidth] }]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "SRAM $inst_name clocked by [$buffer getName] ([$master getName]) from [$parent getName],\
+    beside leaf driver [$leaf_driver getName] [expr { $best_distance / 1000.0 }] um away"
+}
+global_connect
+detailed_placement
+
+# CONSTRAINTS ON THE TREE
+# Port delays count from the registers' mean clock arrival, which exists only once the tree is
+# built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

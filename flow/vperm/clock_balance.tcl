@@ -1,0 +1,84 @@
+source $::env(FLOW_DIR)/clock_procs.tcl
+source $::env(FLOW_DIR)/vperm/tap_procs.tcl
+
+# Put one buffer between a net's driver and all its loads, next to the driver
+proc pad_net { net_name index } {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set loads [$net getITerms]
+  if { [$net getBTerms] != "" } {
+    lassign [iterm_centre [lindex [$net getBTerms] 0]] x y
+    set y [expr { $y + 2 * [$block getDbUnitsPerMicron] }]
+  } else {
+    set driver [$net getFirstOutput]
+    lassign [iterm_centre $driver] x y
+    set loads [lsearch -all -inline -not -exact $loads $driver]
+  }
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master pad_${net_name}_$index]
+  set padded [odb::dbNet_create $block pad_${net_name}_${index}_out]
+  $padded setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $padded
+  }
+  [clock_input $buffer] connect $net
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getIoType] == "OUTPUT" && [$mterm getSigType] == "SIGNAL" } {
+      [$buffer findITerm [$mterm getName]] connect $padded
+    }
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Pad the net until the mean arrival at the sinks is within half a pad of the target. A branch
+# buffer is padded at its input, where each pad drives one buffer.
+proc pad_to { net_name sinks target } {
+  set block [ord::get_db_block]
+  set step 15.0
+  for { set index 0 } { $index < 40 } { incr index } {
+    set before [mean [late_arrivals $sinks]]
+    if { $target - $before < $step / 2 } {
+      break
+    }
+    set branch [$block findInst $net_name]
+    if { $branch != "NULL" } {
+      set input [clock_input $branch]
+      set feed_net [$input getNet]
+      $input disconnect
+      set feed [odb::dbNet_create $block pad_feed_${net_name}_$index]
+      $feed setSigType CLOCK
+      $input connect $feed
+      set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] pad_${net_name}_$index]
+      [clock_input $driver] connect $feed_net
+      [$driver findITerm Y] connect $feed
+      $driver setLocation [[$branch getBBox] xMin] [[$branch getBBox] yMin]
+      $driver setPlacementStatus PLACED
+    } else {
+      pad_net $net_name $index
+    }
+    estimate_parasitics -placement
+    set step [expr { max(5.0, [mean [late_arrivals $sinks]] - $before) }]
+  }
+  puts [format "Padded %s with %d buffers: sinks at %.1f ps, target %.1f ps" \
+    $net_name $index [mean [late_arrivals $sinks]] $target]
+}
+
+# BALANCE
+# Targets are read at the slow corner, late. The fifth branch and the gated branch are padded up
+# to the mean of the lanes' sinks, and axi_clk up to the top's own clk sinks.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set lane_sinks {}
+foreach inst [lane_instances] {
+  lappend lane_sinks [lindex [lane_tap $inst slow] 1]
+}
+pad_to clk_branch_own [own_sinks clk clk_branch_own] [mean $lane_sinks]
+pad_to clk_branch_gated [own_sinks clk gated] [mean $lane_sinks]
+pad_to [[[[ord::get_db_block] findBTerm axi_clk] getNet] getName] [own_sinks axi_clk] \
+  [mean [late_arrivals [own_sinks clk]]]
+write_tap_report $::env(REPORTS_DIR)/4_cts_taps.rpt slow
+
+source $::env(FLOW_DIR)/cts_repair.tcl

@@ -1,0 +1,85 @@
+source $::env(FLOW_DIR)/cts_prepare.tcl
+source $::env(FLOW_DIR)/clock_procs.tcl
+source $::env(FLOW_DIR)/vperm/tap_procs.tcl
+
+# LANE CLOCK PINS
+# cts_prepare.tcl takes every macro's clock pin off the clock. The lanes' pins go on the
+# H-tree's arms below, and only the SRAMs are left for cts_repair.tcl to hang on the leaves.
+set block [ord::get_db_block]
+set srams {}
+foreach entry $::sram_clock_pins {
+  if { [[[$block findInst [lindex $entry 0]] getMaster] getName] != "vperm_lane" } {
+    lappend srams $entry
+  }
+}
+set ::sram_clock_pins $srams
+
+proc clock_buffer { name master_name x y input_net } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [clock_input $inst] connect $input_net
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getIoType] == "OUTPUT" && [$mterm getSigType] == "SIGNAL" } {
+      [$inst findITerm [$mterm getName]] connect $net
+    }
+  }
+  $inst setLocation [expr { $x - [$master getWidth] / 2 }] $y
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# H-TREE
+# Root above the clk pin at mid-height, a branch at the centre of each lane channel with two
+# equal arms to its lanes' south clk pins, and a fifth branch beside the root for the top's own
+# sinks. The tree builder then works below the fifth branch only. The clock gates hang on a
+# branch of their own, because the builder would clock them with the registers and leave their
+# trees late by their whole depth.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set middle [expr { ([$die yMin] + [$die yMax]) / 2 }]
+set clk_port [$block findBTerm clk]
+set clk_net [$clk_port getNet]
+set sinks [$clk_net getITerms]
+lassign [iterm_centre $clk_port] clk_x
+
+set trunk [clock_buffer clk_root BUFx16f_ASAP7_75t_R $clk_x $middle $clk_net]
+set own [clock_buffer clk_branch_own BUFx12f_ASAP7_75t_R $clk_x [expr { $middle - 2 * $dbu }] $trunk]
+set gated [clock_buffer clk_branch_gated BUFx4_ASAP7_75t_R $clk_x [expr { $middle + 2 * $dbu }] $trunk]
+foreach iterm $sinks {
+  $iterm disconnect
+  if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+    $iterm connect $gated
+  } else {
+    $iterm connect $own
+  }
+}
+
+set lanes [lane_instances]
+foreach side {west east} pair [list [lrange $lanes 0 1] [lrange $lanes 2 3]] {
+  lassign $pair first second
+  set channel_x [expr { ([[$first getBBox] xMax] + [[$second getBBox] xMin]) / 2 }]
+  set arm [clock_buffer clk_branch_$side BUFx12f_ASAP7_75t_R $channel_x $middle $trunk]
+  foreach lane $pair {
+    [$lane findITerm clk] connect $arm
+  }
+  puts "H-tree branch $side at x [expr { $channel_x / double($dbu) }] um feeds [$first getName] and [$second getName]"
+}
+
+# TREE NETS FOR THE BUILDER
+# A clock gate's output gets a tree only if it is listed, so the gates below the fifth branch
+# and the axi_clk pin are listed with it.
+set tree_nets [list [$own getName] [[[$block findBTerm axi_clk] getNet] getName]]
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        lappend tree_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
+puts "Tree builder nets: $tree_nets"
