@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Whole sign-off of both levels and the own checks, one log each under build/signoff_all, then a count line.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff_all
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  if "$@" > "build/signoff_all/$name.log" 2>&1; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (build/signoff_all/$name.log)"
+    tail -n 25 "build/signoff_all/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+LANE=build/vperm_lane/flow/results/asap7/vperm_lane/base
+UNIT=build/vperm/flow/results/asap7/vperm/base
+
+# SIGN-OFF COMMAND
+# The lane first: the top's levels check reads the lane's own run.
+step signoff-lane signoff run signoff/vperm_lane.toml --out build/signoff/vperm_lane
+step signoff-unit signoff run signoff/vperm.toml --out build/signoff/vperm
+
+# OWN CHECKS
+step floorplan make check-floorplan
+step scan-shift make check-scan
+step four-state make check-four-state
+step cell-shares-lane python3 scripts/cell_shares.py $LANE/6_final.def
+step cell-shares-unit python3 scripts/cell_shares.py $UNIT/6_final.def
+step drop-sum python3 scripts/drop_sum.py
+
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
