@@ -231,3 +231,41 @@ $(BUILD)/checks/cells/models.txt: $(KIT_CELL_MODELS)
 	    done; \
 	done
 	mv $@.new $@
+
+# FLAT TIMING
+# Both routed levels timed as one netlist with their extracted parasitics, one session for each mode
+# and corner. The sessions read the copy that flat-inputs makes, so that either level can be rebuilt
+# meanwhile.
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_INPUTS ?= $(FLAT_DIR)/inputs
+FLAT_MODES = func shift
+FLAT_CORNERS = slow fast
+FLAT_UNANNOTATED_LIMIT ?= 50
+OPENROAD_EXE ?= openroad
+
+FLAT_LEF := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef)
+FLAT_LIBERTY_slow := $(LIBERTY)
+FLAT_LIBERTY_fast := $(subst _SS_,_FF_,$(LIBERTY))
+
+.PHONY: flat-inputs flat-timing
+flat-inputs:
+	mkdir -p $(FLAT_INPUTS)/vperm $(FLAT_INPUTS)/vperm_lane
+	cp -p $(addprefix $(vperm_RESULTS)/6_final.,v spef def sdc) $(FLAT_INPUTS)/vperm/
+	cp -p $(addprefix $(vperm_lane_RESULTS)/6_final.,v spef def sdc) $(FLAT_INPUTS)/vperm_lane/
+	ls -l --time-style=full-iso $(FLAT_INPUTS)/vperm $(FLAT_INPUTS)/vperm_lane > $(FLAT_INPUTS)/stamps.txt
+
+# $(1) mode, $(2) corner
+define flat_rules
+$(FLAT_DIR)/$(1)_$(2)/summary.txt: flow/flat_timing.tcl constraints/vperm_$(1).sdc FORCE
+	mkdir -p "$$$$(readlink -m $$(@D))"
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_INPUTS=$(FLAT_INPUTS) FLAT_OUT=$$(@D) \
+	  FLAT_LEF="$(FLAT_LEF)" FLAT_LIBERTY="$$(FLAT_LIBERTY_$(2))" FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+	  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/flat_timing.tcl > $$(@D)/flat_timing.log 2>&1 \
+	  || { rm -f $$@; tail -5 $$(@D)/flat_timing.log; exit 1; }
+	cat $$@
+
+flat-timing: $(FLAT_DIR)/$(1)_$(2)/summary.txt
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))
