@@ -6,7 +6,7 @@ NUM_CORES ?= 4
 PICTURE_EXE ?= openroad
 
 .DEFAULT_GOAL := all
-.PHONY: all lane lane-cts lane-grt lane-route lane-gds lane-views unit unit-cts unit-grt unit-route unit-gds check-floorplan clean-layout ci
+.PHONY: all lane lane-cts lane-grt lane-route lane-gds lane-views unit unit-cts unit-grt unit-route unit-gds check-floorplan clean-layout ci signoff
 all: lane unit
 
 # LEVELS
@@ -269,3 +269,8 @@ flat-timing: $(FLAT_DIR)/$(1)_$(2)/summary.txt
 endef
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))
+
+# WHOLE SIGN-OFF
+# Every level to GDS, then the sign-off command at each level and the own checks.
+signoff: lane-gds lane-views unit-gds
+	bash scripts/signoff_all.sh

@@ -34,6 +34,7 @@ step four-state make check-four-state
 step cell-shares-lane python3 scripts/cell_shares.py $LANE/6_final.def
 step cell-shares-unit python3 scripts/cell_shares.py $UNIT/6_final.def
 step drop-sum python3 scripts/drop_sum.py
+step flat-timing make flat-inputs flat-timing
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
