@@ -53,8 +53,10 @@ Plan review
      - serious
      - The top's sinks are balanced to the lane sinks as seen from the
        ``clk`` pin, arm included, at SS and FF (specification, Clocking).
-     - Flat timing at SS and FF with extracted parasitics in the first full
-       pass; not yet run
+     - Flat timing at SS and FF with extracted parasitics (run flat_1): hold
+       from the top into the lanes +64 ps and from the lanes to the top
+       +36 ps at FF. The top's own branch still lands 44 ps after the lane
+       sinks at SS (run route_unit_1), which hold repair covered
    * - 4
      - A stock ``axi_clk`` tree reaches its sinks about 280 ps before the
        top's ``clk`` sinks, and its chains' scan ports were timed to ``clk``.
@@ -62,8 +64,9 @@ Plan review
      - The ``axi_clk`` tree is padded to within 30 ps of the top's ``clk``
        sinks, and the ``axi_clk`` chain's scan ports are timed to ``axi_clk``
        (specification, Clocking; shift constraints).
-     - Flat timing listing both clocks' sink arrivals, and the skew script
-       over both clocks, in the first full pass; not yet run
+     - Tap report and flat timing with both clocks' sink arrivals (runs
+       route_unit_1, flat_1): ``axi_clk`` sinks within 19 ps of the top's
+       ``clk`` sinks at SS and 3 ps at FF
    * - 5
      - Partitions of 30,300 um2 in a 380 x 76 um outline sit near 66%, not
        54%.
@@ -105,8 +108,9 @@ Plan review
      - minor
      - The lane's run is fed only at the landings, and the top's at bump
        positions on M9 (specification, Floorplan and sizes).
-     - Both drop runs and the script that adds the levels per rail, in the
-       first full pass; not yet run
+     - Both drop runs and the script that adds the levels per rail (runs
+       signoff_lane_1, signoff_unit_1, drop_sum_1). Open: the lane's run was
+       still fed over all of its M5 pins, and the sum misses 3%
    * - 10
      - Locked cell ceilings of twice each estimate let a lane of three times
        its estimate pass.
@@ -171,5 +175,7 @@ Second review
      - The top's run carries each lane as a macro with the lane's measured
        workload power, drawn at the via-stack landings (specification,
        Floorplan and sizes).
-     - The top's drop run, with a check that its total current is the whole
-       unit's, in the first full pass; not yet run
+     - The top's drop run (signoff_unit_1) carried the lanes only as their
+       Liberty views state, so the lane's measured power is now given to
+       the top's configuration. Open: the run with it, and the check that the
+       top's total current is the whole unit's
