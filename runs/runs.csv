@@ -11,3 +11,4 @@ route_lane_1,vperm_lane,6_final,22.7,0.0,1.3,3,0,2964.2,20835
 route_lane_2,vperm_lane,6_final,22.0,0.0,7.4,8,0,2973.6,20938
 route_unit_1,vperm,6_final,21.6,0.0,11.2,1296,0,2697.3,20992
 flat_1,vperm,6_final,20.9,0.0,9.5,,,,
+route_unit_2,vperm,6_final,22.1,0.0,11.1,1136,0,2648.5,21005

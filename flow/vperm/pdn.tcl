@@ -6,8 +6,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, M5 straps over the top's own rows only, since the lanes carry their own
-# M5 straps and the strips above and below them hold the north and south pins. M8 and M9 run
-# over everything and are the unit's supply pins.
+# M5 straps and the strips above and below them hold the north and south pins. The column of the
+# top region gets M5 at half the pitch, for the transpose-buffer SRAMs. M8 and M9 run over
+# everything and are the unit's supply pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -33,9 +34,12 @@ foreach edges [lsort -integer -index 0 $lane_edges] {
 }
 lappend columns [list $west [$core xMax]]
 
-set strap_pitch 5.4
 foreach column $columns {
   lassign $column left right
+  set strap_pitch 5.4
+  if { $right - $left > 20 * $dbu } {
+    set strap_pitch 2.7
+  }
   set count [expr { int((($right - $left) / double($dbu) - 1.6) / $strap_pitch) + 1 }]
   set offset [expr { ($left - [$core xMin]) / double($dbu) + 1.2 }]
   if { $right - $left > 4 * $dbu } {
@@ -44,8 +48,10 @@ foreach column $columns {
   }
 }
 
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# The M6 pads of the M5 to M8 stacks are as tall as the M8 strap, and M6 may be at most 0.64 um
+# tall, so M8 is kept narrow and laid at a finer pitch instead.
+add_pdn_stripe -grid core -layer M8 -width 0.576 -spacing 2.124 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
