@@ -109,8 +109,8 @@ Plan review
      - The lane's run is fed only at the landings, and the top's at bump
        positions on M9 (specification, Floorplan and sizes).
      - Both drop runs and the script that adds the levels per rail (runs
-       signoff_lane_1, signoff_unit_1, drop_sum_1). Open: the lane's run was
-       still fed over all of its M5 pins, and the sum misses 3%
+       signoff_lane_1, signoff_unit_3, drop_sum_2): 2.55% and 2.79% summed.
+       Open: the lane's run is still fed over all of its M5 pins
    * - 10
      - Locked cell ceilings of twice each estimate let a lane of three times
        its estimate pass.

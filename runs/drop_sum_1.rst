@@ -20,3 +20,15 @@ than the specification's feed would give.
 
 Given a report whose ir check did not run, the script fails with
 ``the ir check did not run to a figure``, as it must.
+
+After the top's grid was strengthened (route_unit_2) and each lane's
+measured power was given to the top's run, the top's own drop is 1.57% on
+VDD and 1.86% on VSS (run vperm_drc), and the sum meets 3% (run drop_sum_2):
+
+::
+
+  pass  VDD: lane 0.98% + top 1.57% = 2.55% (limit 3%)
+  pass  VSS: lane 0.94% + top 1.86% = 2.79% (limit 3%)
+  drop sum: 2 passed, 0 failed
+
+The lane's figure is still the one fed over all of its M5 pins.
