@@ -2,26 +2,13 @@
 # Runs the landing checks, one log each under build/ci, and ends with a count line.
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-
-step() {
-  local name=$1
-  shift
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    echo "PASS $name"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name (build/ci/$name.log)"
-    tail -n 25 "build/ci/$name.log"
-    failed=$((failed + 1))
-  fi
-}
+step_logs=build/ci
+mkdir -p $step_logs
+source scripts/steps.sh
 
 # FUNCTION
 # Bench, design rules and mutants need only the sources, so they run beside the layout steps.
-signoff run signoff/vperm.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff-vperm > build/ci/function-vperm.log 2>&1 &
+signoff run signoff/vperm.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff-vperm > $step_logs/function-vperm.log 2>&1 &
 function_unit=$!
 
 # LANE LAYOUT THROUGH PLACEMENT
@@ -42,14 +29,7 @@ step early-lane signoff run signoff/vperm_lane.toml --early build/vperm_lane/pla
 step early-top signoff run signoff/vperm.toml --early build/vperm/synth/vperm.v --out build/ci/early-top
 
 step function-lane signoff run signoff/vperm_lane.toml --only lock,design,bench -j 6 --out build/ci/signoff-lane
-if wait "$function_unit"; then
-  echo "PASS function-vperm"
-  passed=$((passed + 1))
-else
-  echo "FAIL function-vperm (build/ci/function-vperm.log)"
-  tail -n 25 build/ci/function-vperm.log
-  failed=$((failed + 1))
-fi
+wait "$function_unit"
+verdict function-vperm $?
 
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish ci

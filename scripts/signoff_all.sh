@@ -2,22 +2,9 @@
 # Whole sign-off of both levels and the own checks, one log each under build/signoff_all, then a count line.
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff_all
-passed=0
-failed=0
-
-step() {
-  local name=$1
-  shift
-  if "$@" > "build/signoff_all/$name.log" 2>&1; then
-    echo "PASS $name"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name (build/signoff_all/$name.log)"
-    tail -n 25 "build/signoff_all/$name.log"
-    failed=$((failed + 1))
-  fi
-}
+step_logs=build/signoff_all
+mkdir -p $step_logs
+source scripts/steps.sh
 
 LANE=build/vperm_lane/flow/results/asap7/vperm_lane/base
 UNIT=build/vperm/flow/results/asap7/vperm/base
@@ -36,5 +23,4 @@ step cell-shares-unit python3 scripts/cell_shares.py $UNIT/6_final.def
 step drop-sum python3 scripts/drop_sum.py
 step flat-timing make flat-inputs flat-timing
 
-echo "signoff: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish signoff
