@@ -114,13 +114,15 @@ sim-run:
 	$(SIMULATE) $(PLUSARGS) +period_ns=1
 
 # OWN SIMULATION CHECKS
-# Scan shift through every chain of a placed netlist, and the four-state reset check of the unit's
-# RTL and the lane's placed netlist. Netlists run from X with the kit's cell models and no timing.
+# Scan shift through every chain of the placed or the routed netlists (SCAN_STAGE, set in the
+# Makefile), and the four-state reset check of the unit's RTL and the lane's placed netlist.
+# Netlists run from X with the kit's cell models and no timing.
 # A run passes only if it exits 0 and its last verdict line counts no failure.
 CHECK_DIR = $(BUILD)/checks
 CHECK_MODELS = $(CHECK_DIR)/cells/models.txt
-SCAN_LANE_NETLIST ?= $(BUILD)/vperm_lane/placed.v
-SCAN_UNIT_NETLIST ?= $(BUILD)/vperm/placed.v
+SCAN_STAGE ?= placed
+SCAN_LANE_NETLIST ?= $(BUILD)/vperm_lane/$(SCAN_STAGE).v
+SCAN_UNIT_NETLIST ?= $(BUILD)/vperm/$(SCAN_STAGE).v
 FOUR_STATE_RTL ?= $(UNIT_RTL)
 FOUR_STATE_LANE_NETLIST ?= $(BUILD)/vperm_lane/placed.v
 
@@ -138,19 +140,19 @@ endef
 check-scan: check-scan-vperm_lane check-scan-vperm
 check-four-state: check-four-state-vperm check-four-state-vperm_lane
 
-check-scan-vperm_lane: $(SCAN_LANE_NETLIST) $(BUILD)/vperm_lane/scan_chains.sv $(CHECK_MODELS) tests/scan_shift_tb.sv $(MACRO_MODELS)
+check-scan-vperm_lane: $(SCAN_LANE_NETLIST) $(BUILD)/vperm_lane/scan_chains_$(SCAN_STAGE).sv $(CHECK_MODELS) tests/scan_shift_tb.sv $(MACRO_MODELS)
 	mkdir -p "$$(readlink -m $(CHECK_DIR))"
-	$(NETLIST_SIM) $(BUILD)/vperm_lane/scan_chains.sv tests/scan_shift_tb.sv $(SCAN_LANE_NETLIST) \
-	    --top scan_shift_tb > $(CHECK_DIR)/scan_vperm_lane.log 2>&1; status=$$?; \
-	$(call verdict,scan shift,$(CHECK_DIR)/scan_vperm_lane.log)
+	$(NETLIST_SIM) $(BUILD)/vperm_lane/scan_chains_$(SCAN_STAGE).sv tests/scan_shift_tb.sv $(SCAN_LANE_NETLIST) \
+	    --top scan_shift_tb > $(CHECK_DIR)/scan_vperm_lane_$(SCAN_STAGE).log 2>&1; status=$$?; \
+	$(call verdict,scan shift,$(CHECK_DIR)/scan_vperm_lane_$(SCAN_STAGE).log)
 
 # The lanes are hard macros at the top, so their placed netlist is read beside the top's and every
 # chain of the unit is shifted end to end.
-check-scan-vperm: $(SCAN_UNIT_NETLIST) $(SCAN_LANE_NETLIST) $(BUILD)/vperm/scan_chains.sv $(CHECK_MODELS) tests/scan_shift_tb.sv $(MACRO_MODELS)
+check-scan-vperm: $(SCAN_UNIT_NETLIST) $(SCAN_LANE_NETLIST) $(BUILD)/vperm/scan_chains_$(SCAN_STAGE).sv $(CHECK_MODELS) tests/scan_shift_tb.sv $(MACRO_MODELS)
 	mkdir -p "$$(readlink -m $(CHECK_DIR))"
-	$(NETLIST_SIM) +define+SCAN_UNIT $(BUILD)/vperm/scan_chains.sv tests/scan_shift_tb.sv $(SCAN_UNIT_NETLIST) $(SCAN_LANE_NETLIST) \
-	    --top scan_shift_tb > $(CHECK_DIR)/scan_vperm.log 2>&1; status=$$?; \
-	$(call verdict,scan shift,$(CHECK_DIR)/scan_vperm.log)
+	$(NETLIST_SIM) +define+SCAN_UNIT $(BUILD)/vperm/scan_chains_$(SCAN_STAGE).sv tests/scan_shift_tb.sv $(SCAN_UNIT_NETLIST) $(SCAN_LANE_NETLIST) \
+	    --top scan_shift_tb > $(CHECK_DIR)/scan_vperm_$(SCAN_STAGE).log 2>&1; status=$$?; \
+	$(call verdict,scan shift,$(CHECK_DIR)/scan_vperm_$(SCAN_STAGE).log)
 
 check-four-state-vperm: $(FOUR_STATE_RTL) $(MACRO_MODELS) tests/four_state_tb.sv
 	mkdir -p "$$(readlink -m $(CHECK_DIR))"
