@@ -204,16 +204,31 @@ $(BUILD)/vperm/placed.v: $(vperm_RESULTS)/3_place.odb flow/write_netlist.tcl
 	$(call orfs,vperm) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist NETLIST=$(CURDIR)/$@
 
 # OWN SIMULATION CHECKS
-# Inputs of the scan shift and four-state checks in tools/tools.mk. Each chain's length and
-# polarity are traced in the placed DEF, the stitch's own result, so that the simulated netlist is
-# held to it.
-$(BUILD)/vperm_lane/scan_chains.sv: $(BUILD)/vperm_lane/placed.def scripts/scan_chains.py scripts/check_floorplan.py
+# Inputs of the scan shift and four-state checks in tools/tools.mk. SCAN_STAGE picks the placed
+# netlists (CI) or the routed ones (make signoff). Each chain's length and polarity are traced in
+# the same stage's DEF, so that the simulated netlist is held to the layout's own stitching.
+SCAN_STAGE ?= placed
+SCAN_DEF_placed_vperm_lane = $(BUILD)/vperm_lane/placed.def
+SCAN_DEF_placed_vperm = $(BUILD)/vperm/placed.def
+SCAN_DEF_routed_vperm_lane = $(vperm_lane_RESULTS)/6_final.def
+SCAN_DEF_routed_vperm = $(vperm_RESULTS)/6_final.def
+
+$(BUILD)/vperm_lane/scan_chains_$(SCAN_STAGE).sv: $(SCAN_DEF_$(SCAN_STAGE)_vperm_lane) scripts/scan_chains.py scripts/check_floorplan.py
 	python3 scripts/scan_chains.py vperm_lane --def $< --package $@ > $(@:.sv=.txt) || { tail -1 $(@:.sv=.txt); exit 1; }
 	tail -1 $(@:.sv=.txt)
 
-$(BUILD)/vperm/scan_chains.sv: $(BUILD)/vperm/placed.def $(BUILD)/vperm_lane/placed.def scripts/scan_chains.py scripts/check_floorplan.py
-	python3 scripts/scan_chains.py vperm --def $< --lane-def $(BUILD)/vperm_lane/placed.def --package $@ > $(@:.sv=.txt) || { tail -1 $(@:.sv=.txt); exit 1; }
+$(BUILD)/vperm/scan_chains_$(SCAN_STAGE).sv: $(SCAN_DEF_$(SCAN_STAGE)_vperm) $(SCAN_DEF_$(SCAN_STAGE)_vperm_lane) scripts/scan_chains.py scripts/check_floorplan.py
+	python3 scripts/scan_chains.py vperm --def $< --lane-def $(SCAN_DEF_$(SCAN_STAGE)_vperm_lane) --package $@ > $(@:.sv=.txt) || { tail -1 $(@:.sv=.txt); exit 1; }
 	tail -1 $(@:.sv=.txt)
+
+# Netlists of the routed levels for the scan shift check, without taps and fill.
+$(BUILD)/vperm_lane/routed.v: $(vperm_lane_RESULTS)/6_final.def flow/write_netlist.tcl
+	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_routed_netlist \
+	  NETLIST_STAGE=6_final NETLIST=$(CURDIR)/$@
+
+$(BUILD)/vperm/routed.v: $(vperm_RESULTS)/6_final.def flow/write_netlist.tcl
+	$(call orfs,vperm) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_routed_netlist \
+	  NETLIST_STAGE=6_final NETLIST=$(CURDIR)/$@
 
 # The kit models only its RVT cells. The LVT and SLVT cells behave alike, so their models are
 # copies with the suffix changed.

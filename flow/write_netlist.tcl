@@ -1,13 +1,18 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+# The placed database unless NETLIST_STAGE names another, such as 6_final
+set stage 3_place
+if { [info exists ::env(NETLIST_STAGE)] } {
+  set stage $::env(NETLIST_STAGE)
+}
+load_design $stage.odb $stage.sdc
 
-# Taps carry no logic, so the netlist for the equivalence check leaves them out.
-set taps {}
+# Taps and fill carry no logic, so the netlist for the equivalence and scan checks leaves them out.
+set physical {}
 foreach master [[ord::get_db] getLibs] {
   foreach cell [$master getMasters] {
-    if { [$cell getType] == "CORE_WELLTAP" } {
-      lappend taps [$cell getName]
+    if { [$cell getType] in {CORE_WELLTAP CORE_SPACER} } {
+      lappend physical [$cell getName]
     }
   }
 }
-write_verilog -remove_cells $taps $::env(NETLIST)
+write_verilog -remove_cells $physical $::env(NETLIST)

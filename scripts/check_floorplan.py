@@ -121,7 +121,11 @@ def parse_entry(design, section, words):
                 pin["y"] = float(words[index + 3])
         design["pins"][name] = pin
     elif section == "NETS":
-        text = " ".join(words[2:])
+        # Connections come before the first option; a routed DEF's wiring follows it.
+        connections = words[2:]
+        if "+" in connections:
+            connections = connections[:connections.index("+")]
+        text = " ".join(connections)
         design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)
 
 

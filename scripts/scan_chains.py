@@ -39,9 +39,9 @@ def links_behind(design, net, scan_out, lane_chains):
                     index = int(term[8:-1])
                     length, flip = lane_chains[index]
                     found.append(((inst, index, length), pins_of.get((inst, f"scan_out[{index}]")), inverted ^ flip))
-                elif re.match(r"(BUF|HB)", cell) and term == "A":
+                elif re.match(r"(BUF|HB|CKBUF)", cell) and term == "A":
                     following.append((pins_of.get((inst, "Y")), inverted))
-                elif cell.startswith("INV") and term == "A":
+                elif re.match(r"(INV|CKINV)", cell) and term == "A":
                     following.append((pins_of.get((inst, "Y")), inverted ^ 1))
         frontier = [(current, inverted) for current, inverted in following if current and current not in seen]
         seen.update(current for current, _ in frontier)

@@ -16,7 +16,7 @@ step signoff-unit signoff run signoff/vperm.toml --out build/signoff/vperm
 
 # OWN CHECKS
 step floorplan make check-floorplan
-step scan-shift make check-scan
+step scan-shift make check-scan SCAN_STAGE=routed
 step four-state make check-four-state
 step cell-shares-lane python3 scripts/cell_shares.py $LANE/6_final.def
 step cell-shares-unit python3 scripts/cell_shares.py $UNIT/6_final.def
