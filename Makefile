@@ -58,7 +58,7 @@ FORCE:
 # $(1) level, $(2) netlist, $(3) SDC, $(4) further floorplan inputs
 define level_rules
 $(1)_RESULTS := $(BUILD)/$(1)/flow/results/asap7/$(1)/base
-$(1)_FLOORPLAN_FILES := flow/tapcell.tcl flow/scan_swap.tcl $$(wildcard flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl) $(4)
+$(1)_FLOORPLAN_FILES := flow/tapcell.tcl flow/scan_swap.tcl $$(wildcard flow/$(1)/macros.tcl flow/$(1)/strip_rows.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl) $(4)
 $(1)_PLACE_FILES := flow/scan_stitch.tcl flow/place_repair.tcl
 
 $$($(1)_RESULTS)/1_2_yosys.v: $(2)

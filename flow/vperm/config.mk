@@ -23,14 +23,16 @@ export CORE_AREA := $(shell awk -v die="$(DIE_AREA)" 'BEGIN { split(die, size); 
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/vperm/macros.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/vperm/strip_rows.tcl
 export PDN_TCL = $(FLOW_DIR)/vperm/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/vperm/pins.tcl
 export MAX_ROUTING_LAYER = M7
 export SCAN_CHAINS = clk:64-74 axi_clk:75
 
 # PLACEMENT
-# North ports meet lane pins 2 um away and south ports the top's own registers, so no port buffers.
-export DONT_BUFFER_PORTS = 1
+# Every port that switches gets a buffer. The north ports' buffers sit in the rows that the
+# floorplan adds in the strip over each lane, between the port and the lane pin below it.
+export DONT_BUFFER_PORTS = 0
 export PLACE_DENSITY = 0.62
 
 # CLOCK TREE
