@@ -1,6 +1,19 @@
 source $::env(FLOW_DIR)/clock_procs.tcl
 source $::env(FLOW_DIR)/vperm/tap_procs.tcl
 
+# Arrivals for the balance come from a global route of the placed design, not from placement
+# estimates. The estimates take every clock wire at the platform's clock RC, which put the long
+# H-tree arms on M6 and M7 49 ps later than routing did at SS, and the short own branch 18 ps
+# later (route_unit_3), so the own branch was padded 44 ps too far.
+# The clock tree stage does not carry the routing layer settings, so they are given here as the
+# platform and the top's configuration give them: signals on M2 to M7, clocks on M4 to M7.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+proc clock_estimates { } {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+
 # Put one buffer between a net's driver and all its loads, next to the driver
 proc pad_net { net_name index } {
   set block [ord::get_db_block]
@@ -58,7 +71,7 @@ proc pad_to { net_name sinks target } {
     } else {
       pad_net $net_name $index
     }
-    estimate_parasitics -placement
+    clock_estimates
     set step [expr { max(5.0, [mean [late_arrivals $sinks]] - $before) }]
   }
   puts [format "Padded %s with %d buffers: sinks at %.1f ps, target %.1f ps" \
@@ -69,7 +82,7 @@ proc pad_to { net_name sinks target } {
 # Targets are read at the slow corner, late. The fifth branch and the gated branch are padded up
 # to the mean of the lanes' sinks, and axi_clk up to the top's own clk sinks.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+clock_estimates
 
 set lane_sinks {}
 foreach inst [lane_instances] {

@@ -59,11 +59,13 @@ set access [expr { round(6.0 * $dbu) }]
 set core [$block getCoreArea]
 set sram_y [expr { ([$core yMax] - [$sram_master getHeight]) / $m4_pitch * $m4_pitch }]
 set centre [expr { ($region_west + $region_east) / 2 }]
+# Banks 1 and 2 both face the middle gap, which gets twice the access width: at 6 um, the 300
+# pin nets of the two banks asked for 1,244 tracks into it against 828 (route_unit_4).
 set positions [list \
-  [expr { $centre - 2 * $sram_width - $access - $access / 2 }] \
-  [expr { $centre - $sram_width - $access / 2 }] \
-  [expr { $centre + $access / 2 }] \
-  [expr { $centre + $sram_width + $access + $access / 2 }]]
+  [expr { $centre - 2 * $sram_width - 2 * $access }] \
+  [expr { $centre - $sram_width - $access }] \
+  [expr { $centre + $access }] \
+  [expr { $centre + $sram_width + 2 * $access }]]
 foreach name $srams x $positions orient {MY MY R0 R0} {
   place_macro -macro_name $name -location [list [microns $x] [microns $sram_y]] -orientation $orient
 }
