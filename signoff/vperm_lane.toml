@@ -1,4 +1,4 @@
-include = "signoff/vperm_lane.limits.toml"
+include = ["signoff/vperm_lane.limits.toml", "signoff/vperm_lane.sources.toml"]
 design = "designs/vperm_lane.json"
 
 [files]
