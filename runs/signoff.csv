@@ -1,15 +1,15 @@
 name,figure,value
 vperm_lane,bench_gather_uop_cycles,64
-vperm_lane,bench_short_uop_cycles,16.019
-vperm_lane,cell_area_um2,2973.62
+vperm_lane,bench_short_uop_cycles,16
+vperm_lane,cell_area_um2,2988.42
 vperm_lane,core_area_um2,5833.66
 vperm_lane,die_area_um2,6168.3
 vperm_lane,excepted_endpoints,0
 vperm_lane,exceptions,5
-vperm_lane,hold_slack_ns,0.009509
+vperm_lane,hold_slack_ns,0.009039
 vperm_lane,period_ns,1
-vperm_lane,power_mw,18.1978
-vperm_lane,setup_slack_ns,0.033742
+vperm_lane,power_mw,18.2767
+vperm_lane,setup_slack_ns,0.036619
 vperm_lane,synth_cells,17382
 vperm_lane,timed_endpoints,14817
-vperm_lane,wire_length_um,128095
+vperm_lane,wire_length_um,128032
