@@ -438,6 +438,14 @@ lane's share. The top's run is fed at bump positions on M9 and carries each
 lane as a macro with that lane's measured workload power, drawn at the
 landings, so that its current is the whole unit's.
 
+The bump map over the unit, for the top's drop run, is two rows at one
+quarter and three quarters of the die's height, with bumps 25 um apart along
+each row and centred on the die. VDD and VSS alternate along a row, and the
+second row starts with the other net. Each rail thus has a bump every 50 um in
+each row, 16 in all on a 422.7 um die. A bump's pad is 16 um square and joins
+the M9 straps of its net that lie under it. The drop runs take each strap
+under a pad as fed at points 2 um apart along the pad.
+
 Clocking
 --------
 

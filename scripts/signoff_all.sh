@@ -9,6 +9,21 @@ source scripts/steps.sh
 LANE=build/vperm_lane/flow/results/asap7/vperm_lane/base
 UNIT=build/vperm/flow/results/asap7/vperm/base
 
+# FEED POINTS OF THE DROP RUNS
+# The lane's drop run is fed where the top's via stacks land, and the top's at the bumps on its
+# M9 straps. The committed points must be those of the top just routed.
+lane_sources() {
+  python3 scripts/lane_sources.py --def $UNIT/6_final.def --lef $LANE/vperm_lane.lef \
+    --out $step_logs/vperm_lane.sources.toml &&
+    diff $step_logs/vperm_lane.sources.toml signoff/vperm_lane.sources.toml
+}
+bump_sources() {
+  python3 scripts/bump_sources.py --def $UNIT/6_final.def --out $step_logs/vperm.sources.toml &&
+    diff $step_logs/vperm.sources.toml signoff/vperm.sources.toml
+}
+step lane-sources lane_sources
+step bump-sources bump_sources
+
 # SIGN-OFF COMMAND
 # The lane first: the top's levels check reads the lane's own run.
 step signoff-lane signoff run signoff/vperm_lane.toml --out build/signoff/vperm_lane

@@ -3,8 +3,9 @@
 # The row cutting around the lanes removes every row piece over a lane's width, also those above
 # its halo, so the north pins would find no row within 70 um. This adds back each row that lies
 # wholly between the lane's halo and the core's top edge, from the row piece west of the lane to
-# the one east of it, with its orientation and site, and puts taps in it every 20 um, offset by
-# 10 um from one row to the next, and at both ends, as the tap cell script does elsewhere.
+# the one east of it (four sites short of each), with its orientation and site, and puts taps in
+# it every 20 um, offset by 10 um from one row to the next, and at both ends, as the tap cell
+# script does elsewhere.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -56,9 +57,12 @@ foreach lane $lanes {
     if { $west == "" || $east == "" } {
       utl::error FLW 852 "No row piece beside [$lane getName] at y [expr { $y / double($dbu) }] um."
     }
-    set left [[$west getBBox] xMax]
-    set right [[$east getBBox] xMin]
+    # Four sites apart from the pieces either side, so that each row keeps rails of its own: where
+    # the rails ran on into a neighbour's, that neighbour's rails lost their M1 to M2 vias
+    # (route_unit_6).
     set site_width [$site getWidth]
+    set left [expr { [[$west getBBox] xMax] + 4 * $site_width }]
+    set right [expr { [[$east getBBox] xMin] - 4 * $site_width }]
     set sites [expr { ($right - $left) / $site_width }]
     set orient [$west getOrient]
     set name "STRIP_ROW_[$lane getName]_[expr { $y / $row_height }]"
