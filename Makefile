@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 PICTURE_EXE ?= openroad
 
 .DEFAULT_GOAL := all

@@ -25,9 +25,10 @@ step lane-sources lane_sources
 step bump-sources bump_sources
 
 # SIGN-OFF COMMAND
-# The lane first: the top's levels check reads the lane's own run.
-step signoff-lane signoff run signoff/vperm_lane.toml --out build/signoff/vperm_lane
-step signoff-unit signoff run signoff/vperm.toml --out build/signoff/vperm
+# The lane first: the top's levels check reads the lane's own run. The top, flat with its four
+# lanes at about 110,000 cells, runs four jobs at a time so that it fits in memory.
+step signoff-lane signoff run signoff/vperm_lane.toml -j 6 --out build/signoff/vperm_lane
+step signoff-unit signoff run signoff/vperm.toml -j 4 --out build/signoff/vperm
 
 # OWN CHECKS
 step floorplan make check-floorplan
