@@ -7,8 +7,9 @@ mkdir -p $step_logs
 source scripts/steps.sh
 
 # FUNCTION
-# Bench, design rules and mutants need only the sources, so they run beside the layout steps.
-signoff run signoff/vperm.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff-vperm > $step_logs/function-vperm.log 2>&1 &
+# Bench, coverage, design rules and mutants need only the sources, so they run beside the layout
+# steps. Coverage is held to its bars at both levels from RTL freeze on.
+signoff run signoff/vperm.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-vperm > $step_logs/function-vperm.log 2>&1 &
 function_unit=$!
 
 # LANE LAYOUT THROUGH PLACEMENT
@@ -28,7 +29,7 @@ step synthesis-top make synth-vperm
 step early-lane signoff run signoff/vperm_lane.toml --early build/vperm_lane/placed.def --out build/ci/early-lane
 step early-top signoff run signoff/vperm.toml --early build/vperm/synth/vperm.v --out build/ci/early-top
 
-step function-lane signoff run signoff/vperm_lane.toml --only lock,design,bench -j 6 --out build/ci/signoff-lane
+step function-lane signoff run signoff/vperm_lane.toml --only lock,design,bench,coverage -j 6 --out build/ci/signoff-lane
 wait "$function_unit"
 verdict function-vperm $?
 
