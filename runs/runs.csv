@@ -12,3 +12,13 @@ route_lane_2,vperm_lane,6_final,22.0,0.0,7.4,8,0,2973.6,20938
 route_unit_1,vperm,6_final,21.6,0.0,11.2,1296,0,2697.3,20992
 flat_1,vperm,6_final,20.9,0.0,9.5,,,,
 route_unit_2,vperm,6_final,22.1,0.0,11.1,1136,0,2648.5,21005
+route_unit_3,vperm,6_final,10.5,0.0,9.3,1944,0,2833.3,24283
+route_unit_4,vperm,5_1_grt,,,,,,,
+route_lane_3,vperm_lane,6_final,20.0,0.0,3.9,13,0,2988.4,21095
+route_unit_5,vperm,6_final,32.2,0.0,10.3,677,0,2724.9,22787
+route_unit_6,vperm,6_final,21.5,0.0,10.5,743,0,2876.6,25089
+route_unit_7,vperm,5_2_route,,,,1158,6,,
+route_unit_8,vperm,6_final,18.3,0.0,11.6,626,0,2871.8,25084
+route_unit_9,vperm,6_final,25.2,0.0,10.5,598,0,2698.9,22473
+route_unit_10,vperm,6_final,19.8,0.0,9.6,1281,0,2716.4,22701
+flat_2,vperm,6_final,1.6,0.0,9.2,,,,

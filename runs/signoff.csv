@@ -1,4 +1,18 @@
 name,figure,value
+vperm,bench_gather_uop_cycles,64
+vperm,bench_short_uop_cycles,16
+vperm,cell_area_um2,2716.41
+vperm,core_area_um2,34884.3
+vperm,die_area_um2,35257.9
+vperm,excepted_endpoints,0
+vperm,exceptions,6
+vperm,hold_slack_ns,0.009145
+vperm,period_ns,1
+vperm,power_mw,110.92
+vperm,setup_slack_ns,0.031237
+vperm,synth_cells,9160
+vperm,timed_endpoints,15330
+vperm,wire_length_um,289632
 vperm_lane,bench_gather_uop_cycles,64
 vperm_lane,bench_short_uop_cycles,16
 vperm_lane,cell_area_um2,2988.42
