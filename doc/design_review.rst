@@ -108,9 +108,11 @@ Plan review
      - minor
      - The lane's run is fed only at the landings, and the top's at bump
        positions on M9 (specification, Floorplan and sizes).
-     - Both drop runs and the script that adds the levels per rail (runs
-       signoff_lane_1, signoff_unit_3, drop_sum_2): 2.55% and 2.79% summed.
-       Open: the lane's run is still fed over all of its M5 pins
+     - The lane's run is fed at the top's 780 landings a rail
+       (scripts/lane_sources.py) and the top's on the M9 straps under the
+       bumps (scripts/bump_sources.py). Runs lane_ir_3, signoff_unit_4 and
+       drop_sum_3: 0.46% and 1.70% on VDD, 0.44% and 1.71% on VSS, 2.15%
+       summed on each rail
    * - 10
      - Locked cell ceilings of twice each estimate let a lane of three times
        its estimate pass.
@@ -175,7 +177,8 @@ Second review
      - The top's run carries each lane as a macro with the lane's measured
        workload power, drawn at the via-stack landings (specification,
        Floorplan and sizes).
-     - The top's drop run (signoff_unit_1) carried the lanes only as their
-       Liberty views state, so the lane's measured power is now given to
-       the top's configuration. Open: the run with it, and the check that the
-       top's total current is the whole unit's
+     - The top's whole run (signoff_unit_4) carries 110.9 mW: the four
+       lanes at their measured 18.28 mW each (signoff_lane_2) on top of what
+       their timing views state, the four SRAMs and the top's own cells, so
+       its current is at least the whole unit's (drop_sum_3). Where the
+       command draws a macro's current inside the macro is its own choice

@@ -119,12 +119,14 @@ the plan. Both are make targets that end with a count line and fail on any
 failure, on a missing input or on a run that ends without its verdict.
 
 ``make check-scan`` shifts a random pattern through every chain of a placed
-netlist at the shift period of 10 ns, with ``scan_en`` and ``test_mode`` at 1,
+netlist (CI), or with ``SCAN_STAGE=routed`` of the routed netlists written from
+each level's final database (``make signoff``), at the shift period of 10 ns, with ``scan_en`` and ``test_mode`` at 1,
 both resets inactive and both clocks on the shift clock. Each chain gets a
 pattern of its own, 64 bits longer than the longest chain, so that a cut,
 short or swapped chain shows as wrong bits at its ``scan_out``. The expected
 length and polarity of each chain are traced by ``scripts/scan_chains.py`` in
-the placed DEF, the stitch's own result, through buffers and inverters. The
+the same stage's DEF, the stitch's own result, through buffers and inverters,
+clock buffers and inverters included. The
 trace also fails when a chain does not reach its ``scan_out``, holds more than
 250 flops, or leaves a scan flop off the chains. At the top, chains 0 to 63
 pass through the lanes, so the lane's placed netlist is read beside the
@@ -150,10 +152,12 @@ Not yet covered
 ---------------
 
 - Coverage and mutant figures come from the sign-off command's own checks
-  (runs/).
-- Gate-level simulation of the bench, and the scan shift and four-state
-  checks on the routed netlists, belong to the first full pass.
+  (runs/); CI runs the coverage check at both levels from RTL freeze on.
+- The four-state reset check runs on the unit's RTL and the lane's placed
+  netlist, not on the routed netlists. The sign-off command's own gate-level
+  simulation of the bench runs on the final netlists of both levels.
 - The static drop case of the second review (#15 in the review table) is
-  tested once the drop runs exist: the top's run must carry each lane's
-  measured power at the via-stack landings, and its total current must equal
-  the whole unit's.
+  checked by reading the top's whole run: it carries each lane's measured
+  power, and its total exceeds the whole unit's by what the lanes' timing
+  views state (runs/drop_sum_3.rst). Where the sign-off command draws each
+  macro's current is its own choice and is not checked here.

@@ -62,17 +62,19 @@ unit                  insertion 368.3 ps,     insertion 210.3 ps,
 Insertion is under 595 ps and skew under 100 ps for both clocks. The ``axi_clk`` sinks lie inside
 the span of the top's ``clk`` sinks at both corners.
 
-Worst paths and a weakness
---------------------------
+Worst paths
+-----------
 
 - Setup, func SS: inside ``u_lane0``, ``lane_number[1]`` to ``u_select.select_hit[0]``, +1.6 ps.
   The same path reads +27.0 ps in lanes 1 and 2 and +22.4 ps in lane 3, and +36.6 ps in the
   lane's own sign-off (signoff_lane_2). Its clock paths are the same in lanes 0 and 1 to the
   tenth of a picosecond; in lane 0 four cells of the data path (an AND4, a full adder, an AOI21
-  and an OAI21) read 4 to 8 ps slower each, with the same loads and input slews. Since all four
-  lanes are one netlist with one SPEF, this points at how this script annotates the first lane
-  instance rather than at the layout. It is not explained yet and is listed as open; the check
-  passes with the slower figure.
+  and an OAI21) read 4 to 8 ps slower each, with the same loads and input slews. ``flat_1`` put
+  this down to the ``lane_index`` pins, which the top ties to other constants in each lane: the
+  timer carries the tie cells' constants into the lane and may then take other conditional arcs
+  of those cells. The arcs were not traced, so that cause is likely but not shown. The lane's
+  own run cannot see it, since ``lane_index`` is an input there. The margin is small; the check
+  passes.
 - Hold, func FF: inside each lane, ``u_write.rf_wr_data[56]`` to ``u_write.rf_wr_data[21]`` on the
   scan path, +9.2 ps (+9.0 ps in the lane's own sign-off). Inside the top, ``u_plan.plan_beat[34]``
   to ``u_plan.plan_beat[10]``, +9.6 ps.
