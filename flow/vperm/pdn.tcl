@@ -53,7 +53,7 @@ foreach column $columns {
 # stubs above each of the lane's own M5 strap pairs, where no north pin lies, and from a VDD and
 # a VSS strap on M8 along the strip. Fed only from the columns 78 um apart, the rails of those
 # rows dropped 12% in the bump-fed run on route_unit_3. The stubs also fall in the south strip,
-# where they join the rails and the M8 straps there.
+# where they join the M8 straps above them.
 set strip_low ""
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -83,9 +83,9 @@ if { $strip_low == "" } {
   utl::error FLW 861 "No lane found for the north strip's supply."
 }
 
-# The M6 pads of the M5 to M8 stacks are as tall as their cut rows, two (see the connects below),
-# and M8 is kept under 0.5 um wide, from which the deck asks 0.5 um of spacing, so that it may
-# stand 0.04 um from the strip's own pair. One VDD and one VSS strap every 2.0 um carry the
+# M8 is kept under 0.5 um wide, from which the deck asks 0.5 um of spacing, so that it may stand
+# 0.04 um from the strip's own pair; the stacks' two rows of cuts (see the connects below) keep
+# their M6 pads short however wide M8 is. One VDD and one VSS strap every 2.0 um carry the
 # current across the die from the bumps. Laid over the routed top of route_unit_9 and fed at the
 # bumps, M8 every 2.7 um dropped 2.04% at the transpose-buffer SRAMs, every 2.0 um 1.70%, and every
 # 2.7 um with three rows of cuts 1.82% (runs vperm_u9, exp_xc and exp_xa); M8 every 5.4 um with M9
@@ -100,7 +100,7 @@ add_pdn_stripe -grid core -layer M8 -width 0.3 -spacing 0.04 -pitch 10 -offset $
 add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 2.2 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# Two rows of cuts a stack keep its M6 and M7 pads 0.16 um tall. With pads as tall as the M8
+# Two rows of cuts a stack keep its M6 and M7 pads 0.13 um tall. With pads as tall as the M8
 # strap, M8 every 2.7 um left the router six M6 spacing markers at bank 2's pins that it could
 # not clear (route_unit_7).
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
@@ -117,7 +117,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $s
 # Over each SRAM, three pairs of M5 straps 2.7 um apart, the middle pair on the SRAM's centre, and
 # stacks from them to M8. The drop analysis draws an SRAM's whole current at its centre, and with
 # the column's straps there the nearest one could stand 1.35 um away along a 0.096 um M4 pin:
-# bank 2 then dropped 2.17% on VDD (route_unit_8).
+# bank 2 then dropped 2.17% on VDD (route_unit_8), and 2.04% with these straps (route_unit_9).
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.384 \
   -starts_with POWER
 add_pdn_connect -grid sram -layers {M4 M5}
