@@ -30,3 +30,6 @@ func FF insertion line of 610 ps with 120 ps of skew added, it failed on each::
   clock targets: 12 passed, 4 failed
 
 and, with the shift FF summary removed, also on the missing file.
+
+In the clone of ``signoff_all_1``, on that run's flat summaries and the tap report of the top
+rebuilt at commit ``ab72d48``, it also passes 16 of 16.

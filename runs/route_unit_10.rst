@@ -5,7 +5,8 @@ This run rebuilds the top from its floorplan with M8 every 2.0 um for each net, 
 (``make unit-gds unit``, ``NUM_CORES=8``), on the views of ``route_lane_3``. It is the top's
 current layout. A build of commit ``c761ccc`` in a fresh clone, with an empty build folder, gave
 the same final DEF of both levels, byte for byte (sha1 ``0b52dc252739`` for the top and
-``b16394cd0c78`` for the lane), in 6 minutes from synthesis.
+``b16394cd0c78`` for the lane), in 6 minutes from synthesis. The same clone, brought to commit ``ab72d48`` (comments changed in
+the top's grid script), rebuilt the top from its floorplan in 4 min 21 s to the same DEF again.
 
 .. image:: route_unit_10.png
    :alt: routed unit
