@@ -9,8 +9,12 @@ such strap is fed at points 2 um apart along the pad. Reads the routed top's DEF
 points as [power] sources for the top's sign-off configuration.
 """
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_lines  # noqa: E402
 
 NETS = ("VDD", "VSS")
 BUMP_STEP_UM = 25.0           # between neighbouring bumps of a row, VDD and VSS alternating
@@ -24,31 +28,21 @@ def read_def(path):
     dbu = None
     die = None
     straps = {net: [] for net in NETS}
-    section = None
-    net = None
-    for line in open(path):
-        words = line.split()
-        if not words:
-            continue
-        if words[0] == "UNITS":
-            dbu = int(words[3])
-        elif words[0] == "DIEAREA":
-            die = [int(value) for value in re.findall(r"-?\d+", line)]
-        elif words[0] == "SPECIALNETS":
-            section = "SPECIALNETS"
-        elif words[0] == "END" and len(words) > 1 and words[1] == "SPECIALNETS":
-            section = None
-        elif section:
-            if words[0] == "-":
-                net = words[1]
+    for section, owner, words, line in def_lines.lines(path, ("SPECIALNETS",)):
+        if section is None:
+            if words[0] == "UNITS":
+                dbu = int(words[3])
+            elif words[0] == "DIEAREA":
+                die = [int(value) for value in re.findall(r"-?\d+", line)]
+        elif owner in straps:
             match = STRAP.match(line)
-            if match and net in straps:
+            if match:
                 x0, y0 = int(match.group(2)), int(match.group(3))
                 x1 = x0 if match.group(4) == "*" else int(match.group(4))
                 y1 = y0 if match.group(5) == "*" else int(match.group(5))
                 if x0 != x1:
-                    sys.exit(f"bump sources: an M9 strap of {net} is not vertical at ({x0}, {y0})")
-                straps[net].append((x0, min(y0, y1), max(y0, y1)))
+                    sys.exit(f"bump sources: an M9 strap of {owner} is not vertical at ({x0}, {y0})")
+                straps[owner].append((x0, min(y0, y1), max(y0, y1)))
     if dbu is None or die is None:
         sys.exit("bump sources: no UNITS or DIEAREA line")
     for net in NETS:

@@ -44,11 +44,19 @@ class Verdicts:
             self.failed += 1
 
 
-def read_summary(path, verdicts):
+def read_lines(path, verdicts):
+    """The file's lines, or None after a failed verdict when it can't be read."""
     try:
-        lines = open(path).read().splitlines()
+        with open(path) as text:
+            return text.read().splitlines()
     except OSError as error:
         verdicts.judge(False, f"{path}: {error.strerror}")
+        return None
+
+
+def read_summary(path, verdicts):
+    lines = read_lines(path, verdicts)
+    if lines is None:
         return
     slacks = []
     insertion = None
@@ -80,10 +88,8 @@ def read_summary(path, verdicts):
 
 
 def read_taps(path, verdicts):
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        verdicts.judge(False, f"{path}: {error.strerror}")
+    lines = read_lines(path, verdicts)
+    if lines is None:
         return
     block = {"taps": {}, "own": {}}
     blocks = {}

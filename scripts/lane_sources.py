@@ -7,8 +7,12 @@ the lane's sign-off configuration. Fails unless all four lanes give the same poi
 net, so that one lane run stands for every instance.
 """
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_lines  # noqa: E402
 
 LANE_MASTER = "vperm_lane"
 LANES = 4
@@ -29,29 +33,20 @@ def read_def(path):
     dbu = None
     lanes = {}
     landings = {net: [] for net in NETS}
-    section = None
-    net = None
-    for line in open(path):
-        words = line.split()
-        if not words:
-            continue
-        if words[0] == "UNITS":
-            dbu = int(words[3])
-        elif words[0] in ("COMPONENTS", "SPECIALNETS"):
-            section = words[0]
-        elif words[0] == "END" and len(words) > 1 and words[1] == section:
-            section = None
-        elif section == "COMPONENTS" and words[0] == "-" and words[2] == LANE_MASTER:
-            match = PLACED.search(line)
-            if not match:
-                sys.exit(f"lane sources: {words[1]} is not placed")
-            lanes[words[1]] = (int(match.group(1)), int(match.group(2)), match.group(3))
-        elif section == "SPECIALNETS":
-            if words[0] == "-":
-                net = words[1]
+    for section, owner, words, line in def_lines.lines(path):
+        if section is None:
+            if words[0] == "UNITS":
+                dbu = int(words[3])
+        elif section == "COMPONENTS":
+            if words[0] == "-" and len(words) > 2 and words[2] == LANE_MASTER:
+                match = PLACED.search(line)
+                if not match:
+                    sys.exit(f"lane sources: {words[1]} is not placed")
+                lanes[words[1]] = (int(match.group(1)), int(match.group(2)), match.group(3))
+        elif owner in landings:
             match = LANDING.match(line)
-            if match and net in landings:
-                landings[net].append((int(match.group(1)), int(match.group(2))))
+            if match:
+                landings[owner].append((int(match.group(1)), int(match.group(2))))
     if dbu is None:
         sys.exit("lane sources: no UNITS line")
     return dbu, lanes, landings
