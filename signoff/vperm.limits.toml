@@ -95,3 +95,8 @@ max = 16.5
 [[goal]]
 figure = "bench_gather_uop_cycles"
 max = 64.5
+
+# outline at RTL freeze: 422.696 x 83.412 um, four lanes at 54% starting utilization, the top region and channels within 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 35260

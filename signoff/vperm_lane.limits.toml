@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline at RTL freeze: 77.706 x 79.38 um, the lane's cells and SRAMs at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6170
