@@ -289,3 +289,4 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 # Every level to GDS, then the sign-off command at each level and the own checks.
 signoff: lane-gds lane-views unit-gds
 	bash scripts/signoff_all.sh
+include handoff.mk

@@ -108,3 +108,85 @@ its centre-facing pins 131.6 um, against the plan's estimate of 171 and 132
 um, so the budgets above stand. A lane whose
 starting utilization moves by more than 1.5 points fails the floorplan check,
 and the outline is then derived again.
+
+Hand-off views
+--------------
+
+The core integrates the unit as one hard block. ``make handoff`` builds its
+views into ``build/handoff`` (``HANDOFF_DIR``) from the final files of both
+routed levels, and ``make handoff-check`` reads them back. The layouts, the
+lane's views, the top's tap reports and the flat timing must be made first
+(``make unit-gds lane-views flat-inputs flat-timing``), because the hand-off
+rules never start a layout stage.
+
+=====================  ================================================  ==========================
+file or folder         contents                                          made from
+=====================  ================================================  ==========================
+``vperm.gds``          routed top with the four lanes merged             top's final GDS
+``vperm.lef``          outline, signal pins, obstructions on M1 to M7,   top's final database
+                       VDD and VSS on M8 and M9
+``vperm_*.lib``        timing model of the unit at SS (``slow``), TT     both netlists and SPEFs
+                       (``typical``) and FF (``fast``)
+``netlist/``           ``vperm.v`` (top) and ``vperm_lane.v`` (lane)     final netlists
+``spef/``              ``vperm.spef`` (top) and ``vperm_lane.spef``,     final SPEFs
+                       read for each of ``u_lane0`` to ``u_lane3``
+``sdc/``               unit constraints, func and shift                  constraints/
+``lane/``              lane budget SDCs, ``budgets.csv``, lane LEF and   constraints/, this note,
+                       timing views                                      lane's views
+``htree/``             H-tree scripts, tap reports at SS and FF          flow/vperm/, top's reports
+``flat/``              flat timing summaries and paths                   flat timing
+``notes.txt``          corners, SPEF paths, what the SDCs need           hand-off rules
+``manifest.csv``       sha1 and source layouts of every file             hand-off rules
+``readback.txt``       record of the read-back                           ``make handoff-check``
+=====================  ================================================  ==========================
+
+The Makefile passes both targets to a make of ``handoff.mk`` alone. That make
+holds no layout rule, so a final file that is missing stops it, and a source
+that looks newer than the layouts (as after a checkout) starts no synthesis or
+placement. The sessions run on four threads.
+
+The LEF starts from the router's abstract of the top's final database. The
+abstract gives the supply pins on M9 alone and obstructs M8 and M9 over the
+whole die, which would hide them. ``scripts/handoff_lef.py`` therefore adds
+the M8 straps of the top's grid as VDD and VSS ports and drops the M8 and M9
+obstructions. It fails if a signal pin lies off the die edge, if a layer from
+M1 to M7 is not obstructed over the die, or if the top's DEF routes a signal
+on M8 or M9.
+
+Each Liberty file is written in a session of its own, since with a second
+corner loaded the model takes the first corner's delays. The session links
+the top netlist with the lane netlist and reads the top SPEF and the lane SPEF
+on each lane instance, as the flat timing does. The constraints are the func
+SDC without its ``set_driving_cell`` line, which would add the clock port's
+driver to every arc. As for the lane's views, ``scan_en`` and ``test_mode``
+stay free, so the scan arcs are kept, and the SDC's derates are in the arcs.
+The TT corner reads the kit's ``_TT_`` cell libraries. ``fakeregfile_64x64``
+has one Liberty view, which every corner reads.
+
+``budgets.csv`` is taken from the table of lane ports in Lane port budgets and
+checked against both lane SDCs, value by value. The script finds the table by
+its first three column titles (lane ports, dir, max (ns)).
+
+The manifest lists every file with its size, sha1, origin and the sha1 of
+each level's ``6_final.def`` it comes from, and the commit, marked
+``+modified`` when the work tree differs from it. It is written only if the
+layout files are unchanged since the start of the build, the flat timing read
+the same two DEFs, the tap reports are newer than the top's DEF and every
+copy equals its source.
+
+The read-back runs in fresh sessions and fails on any read that fails:
+
+- the manifest, file by file, against the folder and the current layouts
+- the top netlist linked with the lane's LEF and Liberty views and the SRAM,
+  beside the unit's LEF and its three Liberty files, the top SPEF and the func
+  SDC, where the ports must match the LEF pins and each Liberty cell's pins
+- both netlists linked as one, with the lane SPEF on each lane, and the shift
+  SDC
+- the GDS cell tree in KLayout: one top cell ``vperm``, four lanes and as many
+  SRAMs as the netlists hold (four in the top, two in each lane)
+- the three Liberty files, with the same arcs and their clock-to-output
+  delays falling from SS to FF
+- ``budgets.csv`` against the two lane SDCs in the folder
+
+A driver without parasitics fails the SPEF reads only if its net has a load.
+The record in ``readback.txt`` lists what was read and what was not.

@@ -1,0 +1,45 @@
+set facts [open $::env(HANDOFF_FACTS) w]
+
+proc fact { key value } {
+  puts $::facts "$key $value"
+  flush $::facts
+}
+
+# Drivers without parasitics, split by whether their net has a load. A net that nothing reads
+# (an unused output) has no routing and so no SPEF entry; one with a load must have one.
+proc annotation_facts {} {
+  sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  if { ![regexp {Found (\d+) unannotated drivers} $text -> total]
+       || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial] } {
+    error "read-back: no annotation count"
+  }
+  set loaded 0
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if { $name == "" || [string match Found* $name] } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if { $net != {} && ([get_pins -quiet -of_objects $net -filter "direction == input"] != {}
+                        || [get_ports -quiet -of_objects $net -filter "direction == output"] != {}) } {
+      incr loaded
+    }
+  }
+  fact unannotated $total
+  fact unannotated_loaded $loaded
+  fact partially_unannotated $partial
+}
+
+# Port delays count from the mean clock arrival of the built tree.
+proc read_mode { sdc } {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  fact clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+  foreach {check kind} {max setup min hold} {
+    sta::with_output_to_variable text { report_worst_slack -$check -digits 1 }
+    if { [regexp {worst slack\s+\S+\s+(-?[0-9.]+)} $text -> slack] } {
+      fact ${kind}_slack $slack
+    }
+  }
+}

@@ -1,0 +1,136 @@
+# HAND-OFF VIEWS
+# The Makefile passes 'handoff' and 'handoff-check' on to a make of this file alone, which holds no
+# rule for a layout stage. Sources that look newer than the layouts (as after a checkout) then start
+# no synthesis or placement, even under 'make -n', and a missing final file stops the build.
+HANDOFF_DIR ?= $(BUILD)/handoff
+
+ifndef HANDOFF_VIEWS
+
+.PHONY: handoff handoff-check
+handoff handoff-check:
+	$(MAKE) --no-print-directory -f handoff.mk HANDOFF_VIEWS=1 BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  FLOW_HOME=$(FLOW_HOME) FLAT_DIR=$(FLAT_DIR) FLAT_LEF="$(FLAT_LEF)" LIBERTY="$(LIBERTY)" $@
+
+else
+
+BUILD ?= build
+FLAT_DIR ?= $(BUILD)/flat
+OPENROAD_EXE ?= openroad
+PYTHON_EXE ?= python3
+HANDOFF_THREADS ?= 4
+HANDOFF_UNANNOTATED_LIMIT ?= 50
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+
+$(if $(LIBERTY),,$(error LIBERTY is empty: run 'make handoff' from the Makefile))
+$(if $(FLAT_LEF),,$(error FLAT_LEF is empty: run 'make handoff' from the Makefile))
+
+TOP_RESULTS = $(BUILD)/vperm/flow/results/asap7/vperm/base
+LANE_RESULTS = $(BUILD)/vperm_lane/flow/results/asap7/vperm_lane/base
+FLAT_RUNS = func_slow func_fast shift_slow shift_fast
+CORNERS = slow typical fast
+
+# Liberty of the cells at each corner. The SRAM has one view, which every corner reads.
+HANDOFF_LIBERTY_slow = $(LIBERTY)
+HANDOFF_LIBERTY_typical = $(subst _SS_,_TT_,$(LIBERTY))
+HANDOFF_LIBERTY_fast = $(subst _SS_,_FF_,$(LIBERTY))
+
+.PHONY: handoff handoff-check
+handoff: $(HANDOFF_DIR)/manifest.csv
+	$(READBACK)
+
+# LAYOUTS
+# Checksums of every layout file that the views come from, taken before the views are made. The
+# manifest takes them again and fails if a level was replaced meanwhile.
+LAYOUT_FILES = $(addprefix $(TOP_RESULTS)/6_final.,def odb gds v spef) \
+  $(addprefix $(LANE_RESULTS)/,6_final.def 6_final.v 6_final.spef vperm_lane.lef $(CORNERS:%=vperm_lane_%.lib)) \
+  $(BUILD)/vperm/clock_taps_slow.txt $(BUILD)/vperm/clock_taps_fast.txt \
+  $(FLAT_DIR)/inputs/vperm/6_final.def $(FLAT_DIR)/inputs/vperm_lane/6_final.def \
+  $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/summary.txt $(FLAT_DIR)/$(run)/paths.txt)
+
+$(HANDOFF_WORK)/layouts.txt: $(LAYOUT_FILES)
+	mkdir -p $(@D)
+	sha1sum $^ > $@.new
+	mv $@.new $@
+
+# COPIES
+# destination:source:origin, where origin is the layout a file comes from (top, lane, unit for
+# both) or the repository.
+HANDOFF_COPIES = \
+  vperm.gds:$(TOP_RESULTS)/6_final.gds:unit \
+  netlist/vperm.v:$(TOP_RESULTS)/6_final.v:top \
+  netlist/vperm_lane.v:$(LANE_RESULTS)/6_final.v:lane \
+  spef/vperm.spef:$(TOP_RESULTS)/6_final.spef:top \
+  spef/vperm_lane.spef:$(LANE_RESULTS)/6_final.spef:lane \
+  sdc/vperm_func.sdc:constraints/vperm_func.sdc:repository \
+  sdc/vperm_shift.sdc:constraints/vperm_shift.sdc:repository \
+  lane/vperm_lane_func.sdc:constraints/vperm_lane_func.sdc:repository \
+  lane/vperm_lane_shift.sdc:constraints/vperm_lane_shift.sdc:repository \
+  lane/vperm_lane.lef:$(LANE_RESULTS)/vperm_lane.lef:lane \
+  $(foreach corner,$(CORNERS),lane/vperm_lane_$(corner).lib:$(LANE_RESULTS)/vperm_lane_$(corner).lib:lane) \
+  $(foreach script,clock_tree clock_balance tap_procs,htree/$(script).tcl:flow/vperm/$(script).tcl:repository) \
+  $(foreach corner,slow fast,htree/clock_taps_$(corner).txt:$(BUILD)/vperm/clock_taps_$(corner).txt:top) \
+  $(foreach run,$(FLAT_RUNS),$(foreach report,summary paths,flat/$(run)/$(report).txt:$(FLAT_DIR)/$(run)/$(report).txt:unit))
+
+define handoff_copy
+$(HANDOFF_DIR)/$(1): $(2) | $(HANDOFF_WORK)/layouts.txt
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+copy_field = $(word $(2),$(subst :, ,$(1)))
+$(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(call copy_field,$(copy),1),$(call copy_field,$(copy),2))))
+COPIED_VIEWS = $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF_DIR)/$(call copy_field,$(copy),1))
+
+# UNIT LEF
+# The router's abstract of the routed top, with the supply ports added on M8.
+$(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/straps.txt &: $(TOP_RESULTS)/6_final.odb flow/handoff/abstract.tcl | $(HANDOFF_WORK)/layouts.txt
+	HANDOFF_ODB=$< HANDOFF_ABSTRACT=$(HANDOFF_WORK)/abstract.lef HANDOFF_STRAPS=$(HANDOFF_WORK)/straps.txt \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	  || { rm -f $(HANDOFF_WORK)/abstract.lef; tail -5 $(HANDOFF_WORK)/abstract.log; exit 1; }
+
+$(HANDOFF_DIR)/vperm.lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/straps.txt $(TOP_RESULTS)/6_final.def \
+  scripts/handoff_lef.py scripts/def_lines.py
+	python3 scripts/handoff_lef.py --abstract $< --straps $(HANDOFF_WORK)/straps.txt --def $(TOP_RESULTS)/6_final.def --out $@
+
+# UNIT LIBERTY
+# Both levels timed as one netlist with their own parasitics, one corner a session.
+MODEL_INPUTS = $(addprefix $(HANDOFF_DIR)/,netlist/vperm.v netlist/vperm_lane.v spef/vperm.spef spef/vperm_lane.spef) \
+  constraints/vperm_func.sdc flow/handoff/unit_model.tcl
+
+define unit_model
+$(HANDOFF_DIR)/vperm_$(1).lib: $(MODEL_INPUTS)
+	HANDOFF_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_MODEL=$$@ \
+	  HANDOFF_LEF="$(FLAT_LEF)" HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$(1))" HANDOFF_SDC=constraints/vperm_func.sdc \
+	  HANDOFF_UNANNOTATED_LIMIT=$(HANDOFF_UNANNOTATED_LIMIT) \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff/unit_model.tcl > $(HANDOFF_WORK)/unit_model_$(1).log 2>&1 \
+	  || { rm -f $$@; tail -5 $(HANDOFF_WORK)/unit_model_$(1).log; exit 1; }
+endef
+
+$(foreach corner,$(CORNERS),$(eval $(call unit_model,$(corner))))
+
+# LANE BUDGETS
+$(HANDOFF_DIR)/lane/budgets.csv: doc/integration.rst constraints/vperm_lane_func.sdc constraints/vperm_lane_shift.sdc scripts/handoff_budgets.py
+	mkdir -p $(@D)
+	python3 scripts/handoff_budgets.py --doc doc/integration.rst --func constraints/vperm_lane_func.sdc \
+	  --shift constraints/vperm_lane_shift.sdc --out $@
+
+# MANIFEST
+BUILT_VIEWS = $(HANDOFF_DIR)/vperm.lef $(CORNERS:%=$(HANDOFF_DIR)/vperm_%.lib) $(HANDOFF_DIR)/lane/budgets.csv
+
+$(HANDOFF_DIR)/manifest.csv: $(COPIED_VIEWS) $(BUILT_VIEWS) $(HANDOFF_WORK)/layouts.txt scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
+	  --top $(TOP_RESULTS) --lane $(LANE_RESULTS) --flat $(FLAT_DIR) --taps $(BUILD)/vperm \
+	  $(addprefix --copy ,$(HANDOFF_COPIES)) --view vperm.lef:top $(CORNERS:%=--view vperm_%.lib:unit) \
+	  --view lane/budgets.csv:repository
+
+# READ-BACK
+# Every view is read once more in fresh sessions. A read that fails or a count off its expected
+# value fails the target, and readback.txt records what was and was not read.
+READBACK = python3 scripts/handoff_readback.py --dir $(HANDOFF_DIR) --router $(OPENROAD_EXE) --python $(PYTHON_EXE) \
+  --threads $(HANDOFF_THREADS) --lef "$(FLAT_LEF)" --liberty "$(LIBERTY)" \
+  --layouts $(TOP_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.def
+
+handoff-check:
+	$(READBACK)
+
+endif

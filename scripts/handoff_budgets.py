@@ -1,0 +1,189 @@
+#!/usr/bin/env python3
+"""Lane port budget table from the integration notes, held against the lane's SDC of each mode."""
+
+import argparse
+import csv
+import fnmatch
+import re
+import sys
+
+SECTION = "Lane port budgets"
+DIRECTIONS = {"in": {"input"}, "out": {"output"}, "both": {"input", "output"}}
+
+
+class BudgetError(Exception):
+    pass
+
+
+def section_lines(path, title):
+    with open(path) as document:
+        lines = document.read().splitlines()
+
+    def heading(index):
+        underline = lines[index + 1].strip() if index + 1 < len(lines) else ""
+        return bool(lines[index].strip()) and not lines[index].startswith(" ") \
+            and re.fullmatch(r"-{3,}|={3,}", underline) is not None and len(underline) >= len(lines[index].strip())
+
+    for index in range(len(lines)):
+        if lines[index].strip() == title and heading(index):
+            end = next((later for later in range(index + 2, len(lines)) if heading(later)), len(lines))
+            return lines[index + 2:end]
+    raise BudgetError(f"{path}: no section '{title}'")
+
+
+def simple_tables(lines):
+    """Each simple table of the lines as (header cells, rows of cells), rows joined across
+    continuation lines whose later columns are empty."""
+    tables = []
+    index = 0
+    while index < len(lines):
+        if not re.fullmatch(r"=+( +=+)+", lines[index].strip()):
+            index += 1
+            continue
+        border = lines[index]
+        spans = [match.span() for match in re.finditer(r"=+", border)]
+        borders = [index]
+        index += 1
+        while index < len(lines) and len(borders) < 3:
+            if lines[index] == border:
+                borders.append(index)
+            index += 1
+        if len(borders) < 3:
+            raise BudgetError("unclosed table")
+
+        def cells(line):
+            padded = line.ljust(len(border))
+            return [padded[start:(spans[number + 1][0] if number + 1 < len(spans) else len(padded))].strip()
+                    for number, (start, _) in enumerate(spans)]
+
+        header = cells(lines[borders[0] + 1])
+        rows = []
+        for line in lines[borders[1] + 1:borders[2]]:
+            if not line.strip():
+                continue
+            row = cells(line)
+            if rows and not any(row[1:]):
+                rows[-1][0] = f"{rows[-1][0]} {row[0]}"
+            else:
+                rows.append(row)
+        tables.append((header, rows))
+    return tables
+
+
+def budget_rows(path):
+    tables = [table for table in simple_tables(section_lines(path, SECTION)) if table[0][0] == "lane ports"]
+    if len(tables) != 1:
+        raise BudgetError(f"{path}: expected one 'lane ports' table under '{SECTION}', found {len(tables)}")
+    header, rows = tables[0]
+    if header[:3] != ["lane ports", "dir", "max (ns)"]:
+        raise BudgetError(f"{path}: unexpected columns {header}")
+    budgets = []
+    for row in rows:
+        ports = re.findall(r"``([^`]+)``", row[0])
+        mode = "func"
+        if not ports:
+            if "shift mode" not in row[0]:
+                raise BudgetError(f"{path}: row names no ports: {row[0]}")
+            mode = "shift"
+            ports = ["*"]
+        if row[1] not in DIRECTIONS:
+            raise BudgetError(f"{path}: direction '{row[1]}' in row {row[0]}")
+        try:
+            delay = float(row[2])
+        except ValueError:
+            raise BudgetError(f"{path}: delay '{row[2]}' in row {row[0]}")
+        budgets.append({"mode": mode, "ports": ports, "direction": row[1], "max_ns": delay, "made_of": row[3]})
+    return budgets
+
+
+def sdc_delays(path):
+    """(direction, max or min, value in ps, port patterns) of each port delay line of an SDC."""
+    variables = {}
+    delays = []
+    with open(path) as sdc:
+        for number, line in enumerate(sdc, 1):
+            text = line.split("#", 1)[0].strip()
+            match = re.fullmatch(r"set (\w+) \[get_ports \{?([^}\]]+)\}?\]", text)
+            if match:
+                variables[match.group(1)] = match.group(2).split()
+                continue
+            if not re.match(r"set_(input|output)_delay\b", text):
+                continue
+            match = re.fullmatch(r"set_(input|output)_delay .*-(max|min) (\d+(?:\.\d+)?) (.+)", text)
+            if not match:
+                raise BudgetError(f"{path}:{number}: unparsed delay line: {text}")
+            target = match.group(4).strip()
+            if target.startswith("$") and target[1:] in variables:
+                ports = variables[target[1:]]
+            elif re.fullmatch(r"\[get_ports \{?[^}\]]+\}?\]", target):
+                ports = target[len("[get_ports "):-1].strip("{}").split()
+            elif target in ("[all_inputs -no_clocks]", "[all_outputs]"):
+                ports = ["*"]
+            else:
+                raise BudgetError(f"{path}:{number}: unknown ports {target}")
+            delays.append((match.group(1), match.group(2), float(match.group(3)), ports))
+    if not delays:
+        raise BudgetError(f"{path}: no port delays")
+    return delays
+
+
+def check(budgets, mode, delays, path):
+    problems = []
+    rows = [row for row in budgets if row["mode"] == mode]
+    used = set()
+    for direction, kind, value, ports in delays:
+        for port in ports:
+            if kind == "min":
+                if value != 0:
+                    problems.append(f"{path}: min delay {value:g} ps on {port}, budget 0")
+                continue
+            owners = [number for number, row in enumerate(rows) if direction in DIRECTIONS[row["direction"]]
+                      and any(fnmatch.fnmatchcase(port, pattern) for pattern in row["ports"])]
+            if len(owners) != 1:
+                problems.append(f"{path}: {direction} {port} falls in {len(owners)} budget rows")
+                continue
+            budget = rows[owners[0]]["max_ns"] * 1000
+            if abs(value - budget) > 0.5:
+                problems.append(f"{path}: {direction} {port} has {value:g} ps, budget {budget:g} ps")
+            used.add((owners[0], direction))
+    for number, row in enumerate(rows):
+        for direction in DIRECTIONS[row["direction"]]:
+            if (number, direction) not in used:
+                problems.append(f"{path}: budget row {' '.join(row['ports'])} ({direction}) has no delay")
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--doc", default="doc/integration.rst")
+    parser.add_argument("--func", required=True, help="lane SDC of the func mode")
+    parser.add_argument("--shift", required=True, help="lane SDC of the shift mode")
+    parser.add_argument("--out", help="CSV of the table; without it, the table is only checked")
+    args = parser.parse_args()
+
+    try:
+        budgets = budget_rows(args.doc)
+        problems = check(budgets, "func", sdc_delays(args.func), args.func) \
+            + check(budgets, "shift", sdc_delays(args.shift), args.shift)
+    except (OSError, BudgetError) as error:
+        print(f"lane budgets: {error}", file=sys.stderr)
+        return 1
+    for problem in problems:
+        print(f"lane budgets: {problem}", file=sys.stderr)
+    if problems:
+        return 1
+
+    if args.out:
+        with open(args.out, "w", newline="") as table:
+            writer = csv.writer(table)
+            writer.writerow(["mode", "ports", "direction", "max_ns", "min_ns", "made_of"])
+            for row in budgets:
+                writer.writerow([row["mode"], " ".join(row["ports"]), row["direction"],
+                                 f"{row['max_ns']:.2f}", "0", row["made_of"]])
+    modes = {mode: sum(row["mode"] == mode for row in budgets) for mode in ("func", "shift")}
+    print(f"lane budgets: {modes['func']} func rows and {modes['shift']} shift row match both lane SDCs")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
