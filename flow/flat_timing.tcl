@@ -198,3 +198,201 @@ puts $summary [format "%-16s insertion %7.1f ps  skew %6.1f ps" unit [lindex $sp
 
 close $summary
 close $report
+
+# LANE PORTS
+# Each lane pin is timed at the leaf pins of its net, an input at the lane's own cells and an output
+# at the lane's own driver, so that the whole wire of the top counts as outside the lane.
+proc leaf_pins { pin } {
+  set found {}
+  set iterator [$pin connected_pin_iterator]
+  while { [$iterator has_next] } {
+    set other [$iterator next]
+    if { ![$other is_hierarchical] } {
+      lappend found $other
+    }
+  }
+  $iterator finish
+  return $found
+}
+
+# Data arrival or required time at a leaf pin over both transitions, as {min-side max-side
+# clocks}: earliest and latest arrival, or latest hold and earliest setup required time, with the
+# launching clock edges. Unconstrained required times come back as 1e30 and are left out.
+proc pin_times { pin kind } {
+  set vertex [lindex [$pin vertices] 0]
+  set clocks {}
+  set times(min) {}
+  set times(max) {}
+  foreach transition {rise fall} {
+    foreach side {min max} {
+      set paths [$vertex path_iterator $transition $side]
+      while { [$paths has_next] } {
+        set path [$paths next]
+        set time [$path $kind]
+        if { [string match "*(clock *" [$path tag]] || abs($time) > 1.0 } {
+          continue
+        }
+        if { ![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock edge] } {
+          set clock unclocked
+          set edge {}
+        }
+        lappend times($side) [sta::time_sta_ui $time]
+        lappend clocks $clock$edge
+      }
+      $paths finish
+    }
+  }
+  if { $times(min) == {} || $times(max) == {} } {
+    return {}
+  }
+  if { $kind == "arrival" } {
+    return [list [tcl::mathfunc::min {*}$times(min)] [tcl::mathfunc::max {*}$times(max)] [lsort -unique $clocks]]
+  }
+  return [list [tcl::mathfunc::max {*}$times(min)] [tcl::mathfunc::min {*}$times(max)] [lsort -unique $clocks]]
+}
+
+# Early and late rising arrival of clk at a clock pin
+proc clock_arrival { pin } {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {min max} {
+    set times {}
+    set paths [$vertex path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp {^\S+ \S+ \S+ clk \^ \(clock prop\)} [$path tag]] } {
+        lappend times [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+    if { $times == {} } {
+      error "flat timing: no clk arrival at [get_full_name $pin]"
+    }
+    lappend found [tcl::mathfunc::$side {*}$times]
+  }
+  return $found
+}
+
+set ports [open $out/lane_ports.txt w]
+puts $ports "mode $mode"
+puts $ports "corner $corner"
+puts $ports "inputs $inputs"
+
+# Clocks of the paths through the lane pins
+set lane_pins [get_pins [lmap lane $lanes { string cat $lane/* }]]
+set port_clocks {}
+foreach path [find_timing_paths -through $lane_pins -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
+  foreach clock [list [get_property $path startpoint_clock] [get_property $path endpoint_clock]] {
+    if { $clock != {} } {
+      lappend port_clocks [get_name $clock]
+    }
+  }
+}
+puts $ports "clocks [lsort -unique $port_clocks]"
+
+# Clock reference of each lane
+# Arrival at the lane's clock pin, and the mean over its registers as the lane's SDC takes them
+# (rising edge of clk, clock gates left out).
+set clock_sinks [all_registers -rise_clock clk -edge_triggered -clock_pins]
+foreach lane $lanes {
+  set clock_pins [under [leaf_pins [get_pins $lane/clk]] $lane/*]
+  if { [llength $clock_pins] != 1 } {
+    error "flat timing: $lane/clk reaches [llength $clock_pins] cells in the lane, one expected"
+  }
+  lassign [clock_arrival [lindex $clock_pins 0]] pin_early pin_late
+  set early_sum 0.0
+  set late_sum 0.0
+  set count 0
+  foreach sink [under $clock_sinks $lane/*] {
+    set outputs [get_pins -of_objects [$sink instance] -filter "direction == output"]
+    if { 1 in [lmap output $outputs { sta::is_clock $output }] } {
+      continue
+    }
+    lassign [clock_arrival $sink] early late
+    set early_sum [expr { $early_sum + $early }]
+    set late_sum [expr { $late_sum + $late }]
+    incr count
+  }
+  if { $count == 0 } {
+    error "flat timing: no register on clk in $lane"
+  }
+  puts $ports [format "reference %s %s %.2f %.2f %d %.2f %.2f" $lane [get_full_name [lindex $clock_pins 0]] \
+    $pin_early $pin_late $count [expr { $early_sum / $count }] [expr { $late_sum / $count }]]
+}
+
+# One line for each pin
+# A timed input gives its earliest and latest arrival, a timed output its hold and setup required
+# time, each with the launching clocks. A constant gives its value twice and whether a tie cell
+# or the case analysis holds it. An output that nothing loads in the top is open.
+foreach lane $lanes {
+  foreach name [lsort -dictionary [lmap pin [get_pins $lane/*] { get_full_name $pin }]] {
+    set pin [get_pins $name]
+    set name [string range $name [string length $lane/] end]
+    if { $name == "clk" } {
+      continue
+    }
+    set direction [get_property $pin direction]
+    set own {}
+    set far {}
+    foreach leaf [leaf_pins $pin] {
+      set inside [expr { [string first $lane/ [get_full_name $leaf]] == 0 }]
+      set toward_lane [expr { $direction == "input" ? [$leaf is_driver] : [$leaf is_load] }]
+      if { $inside && !$toward_lane } {
+        lappend own $leaf
+      } elseif { !$inside && $toward_lane } {
+        lappend far $leaf
+      }
+    }
+    set value X
+    set source case
+    foreach leaf [concat $own $far] {
+      if { [sta::pin_sim_logic_value $leaf] != "X" } {
+        set value [sta::pin_sim_logic_value $leaf]
+      }
+      if { [$leaf is_driver] && [$leaf liberty_port] != "NULL" && [[$leaf liberty_port] function] in {0 1} } {
+        set source tie
+      }
+    }
+
+    set line "port $lane $name $direction"
+    if { $own == {} } {
+      puts $ports "$line unconnected - - - -"
+      continue
+    }
+    set leaf_name [get_full_name [lindex $own 0]]
+    if { $value != "X" } {
+      puts $ports "$line constant $leaf_name $value $value $source"
+      continue
+    }
+    if { $far == {} } {
+      puts $ports "$line open $leaf_name - - -"
+      continue
+    }
+
+    set kind [expr { $direction == "input" ? "arrival" : "required" }]
+    set low {}
+    set high {}
+    set clocks {}
+    foreach leaf $own {
+      set times [pin_times $leaf $kind]
+      if { $times == {} } {
+        continue
+      }
+      lassign $times min_side max_side leaf_clocks
+      if { $low == {} || ($kind == "arrival" ? $min_side < $low : $min_side > $low) } {
+        set low $min_side
+      }
+      if { $high == {} || ($kind == "arrival" ? $max_side > $high : $max_side < $high) } {
+        set high $max_side
+        set leaf_name [get_full_name $leaf]
+      }
+      set clocks [lsort -unique [concat $clocks $leaf_clocks]]
+    }
+    if { $low == {} } {
+      puts $ports "$line untimed $leaf_name - - -"
+    } else {
+      puts $ports [format "%s timed %s %.2f %.2f %s" $line $leaf_name $low $high [join $clocks ,]]
+    }
+  }
+}
+close $ports
