@@ -100,16 +100,32 @@ not reached are the ``else`` arms of three registers in the lane's mask,
 result and staging units whose clock gate takes the same enable as their
 ``if``, so the ``else`` arm can only run while ``scan_en`` is high.
 
-The unit's mutant draw catches 27 of 30 over all modules and all 20 in
-control logic (run ci_1). The
-three survivors change nothing at the unit's ports, so no port test can
-catch them:
+The unit's mutant draw catches 28 of 30 over all modules and all 20 in
+control logic, and the lane's draw 29 of 30 and all 20 (run mutants_2).
 
-- ``u_window.read_valid`` stuck at 1 reads the banks and loads the window
-  registers on null and pad windows too, which no lane uses.
-- ``u_staging.data_valid`` stuck at 1 in lane 0 adds ``src_valid`` pulses,
-  which the top does not read outside its assertions.
+The bench also counts the reads of the four transpose banks, which the ports
+do not show. Every instance of the SRAM model counts its enabled reads under
+its instance name in the package ``fakeregfile_64x64_reads``, and the bench
+finds the banks there by name (``u_tbuf.u_bank0`` to ``u_tbuf.u_bank3``). At
+each drain every bank must have been read once for each window that is not
+null since the last core reset. The reference model gives that number for
+each micro-op from the window schedule (``bank_reads``). A bank that has no
+count fails the run. This check catches ``u_window.read_valid`` stuck at 1,
+which reads the banks in every cycle and survived the earlier draw (run ci_1).
+
+Two survivors remain, and no boundary that the bench may observe shows them:
+
+- ``u_staging.data_valid`` stuck at 1 in lane 0 raises ``src_valid`` in idle
+  cycles and reloads ``src_data`` in them. The top reads ``src_valid`` only in
+  an assertion, which the draw's runs leave out, and its source register
+  takes ``src_data`` in the cycle after each source slice, before an extra
+  load can change it. No SRAM pin changes either. Only a reference into the
+  lane or a ``bind`` could see the pulses, and the bench rules allow neither.
 - ``lane_number[0]`` stuck at 1 in lane 1, whose lane number is 1 already.
+
+The lane's draw leaves ``~test_mode`` stuck at 1 in the write enable of the
+staging SRAM. It differs only while ``test_mode`` is high, and the bench
+holds ``test_mode`` low.
 
 Scan shift and reset checks
 ---------------------------

@@ -1,4 +1,17 @@
-// Simulation model of the 64x64 register-file macro, with the pins of its LEF and Liberty views.
+// Simulation model of the 64x64 register-file macro, with the pins of its LEF and Liberty views and a count of its reads.
+package fakeregfile_64x64_reads;
+
+  string           names [$];
+  longint unsigned counts [$];
+
+  function automatic int enrol(string name);
+    names.push_back(name);
+    counts.push_back(0);
+    return names.size() - 1;
+  endfunction
+
+endpackage
+
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        wclk,
@@ -25,6 +38,19 @@ module fakeregfile_64x64 (
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+    end
+  end
+
+  // READ COUNT
+  // Each instance counts its enabled reads under its hierarchical name, so that a testbench can
+  // check the reads of a macro without a reference into the design.
+  int instance_number;
+
+  initial instance_number = fakeregfile_64x64_reads::enrol($sformatf("%m"));
+
+  always @(posedge rclk) begin
+    if (ren_in === 1'b1) begin
+      fakeregfile_64x64_reads::counts[instance_number]++;
     end
   end
 

@@ -75,6 +75,63 @@ package vperm_model;
     return (uop_op(word) == OP_GATHER) ? 64 : 16;
   endfunction
 
+  // BANK READS
+  // Windows of the micro-op that read the transpose banks, from the window schedule. Null windows
+  // and the idle cycles that pad a compress read none. vs1 is the mask of compress and expand.
+  function automatic int bank_reads(bit [63:0] word, vreg_t vs1);
+    /* verilator no_inline_task */
+    int ewb;
+    int vlmax;
+    int per_row;
+    int shift;
+    int base [9];
+    int reads;
+
+    ewb = 1 << uop_ew(word);
+    vlmax = 256 / ewb;
+    per_row = 32 / ewb;
+    shift = int'(uop_amount(word)) * ewb;
+
+    // set mask bits in rows 0 to j-1
+    base[0] = 0;
+    for (int j = 0; j < 8; j++) begin
+      base[j + 1] = base[j];
+      for (int i = j * per_row; i < (j + 1) * per_row; i++)
+        if (i < vlmax && vs1[i]) base[j + 1]++;
+    end
+
+    reads = 0;
+    case (uop_op(word))
+      OP_GATHER: reads = 64;
+      OP_ZIP, OP_UNZIP: reads = 16;
+      OP_SLIDEDOWN:
+        for (int t = 0; t < 8; t++) begin
+          int row;
+          row = (32 * t + shift) / 32;
+          reads += int'(row <= 7) + int'(row + 1 <= 7);
+        end
+      OP_SLIDEUP:
+        for (int t = 0; t < 8; t++) begin
+          int row;
+          row = t - (shift + 31) / 32;
+          reads += int'(row >= 0 && row <= 7) + int'(row + 1 >= 0 && row + 1 <= 7);
+        end
+      OP_EXPAND:
+        for (int t = 0; t < 8; t++) begin
+          int row;
+          row = base[t] * ewb / 32;
+          reads += int'(row <= 7) + int'(row + 1 <= 7);
+        end
+      OP_COMPRESS:
+        for (int j = 0; j < 8; j++) begin
+          reads++;
+          if (base[j + 1] > base[j] && (base[j + 1] * ewb - 1) / 32 > base[j] * ewb / 32) reads++;
+        end
+      default: reads = 0;
+    endcase
+    return reads;
+  endfunction
+
   // RESULT
   // Result bytes and byte enables of one micro-op. Kept bytes carry the old destination with their enable clear.
   function automatic void compute(input bit [63:0] word, input bit [MODE_BITS-1:0] mode,

@@ -255,6 +255,12 @@ module vperm_tb;
   longint hist_refused [HIST];
   longint hist_unwoken [HIST];
 
+  // TRANSPOSE-BANK READS
+  localparam int BANKS = 4;
+  int bank_entry [BANKS];                      // place of each bank in the macro model's count
+  longint unsigned bank_reads_base [BANKS];    // count at the last core reset
+  longint bank_reads_expected;
+
   // AXI MASTER
   typedef struct packed {
     bit [11:0] addr;
@@ -700,6 +706,7 @@ module vperm_tb;
       bit [255:0] enable;
       activation_t item;
       s = ring_at(tail_id);
+      bank_reads_expected += longint'(bank_reads(word, arch[uop_vs1(word)]));
       compute(word, bench_mode, arch[uop_vs1(word)], arch[uop_vs2(word)], arch[uop_vd(word)], result, enable);
       arch[uop_vd(word)] = result;
       rec_word[s] = word;
@@ -761,6 +768,12 @@ module vperm_tb;
       for (int r = 0; r < 32; r++) restore_register(r);
       hazard_armed = 1'b0;
     end
+
+    // The base follows the count until two cycles after the reset, which takes in the bank read
+    // of a window under way at the reset edge.
+    if (in_reset) bank_reads_expected = 0;
+    if (in_reset || !rst_pin(cycle - 2) || !rst_pin(cycle - 3))
+      for (int b = 0; b < BANKS; b++) bank_reads_base[b] = bank_reads_now(b);
     if (in_reset) begin
       cnt_uops = 0;
       cnt_wakeups = 0;
@@ -840,6 +853,7 @@ module vperm_tb;
     if (audit_request) begin
       for (int r = 0; r < 32; r++) audit_register(r);
       for (int l = 0; l < LANES; l++) audit_reads(l);
+      for (int b = 0; b < BANKS; b++) audit_bank(b);
       for (int k = 0; k < 6; k++) void'(axi_read_nb(k == 5 ? A_STATUS : A_UOPS + 12'(4 * k)));
       audit_request = 1'b0;
     end
@@ -862,6 +876,52 @@ module vperm_tb;
       if (rd_expect[l][a] != 0)
         fail($sformatf("lane %0d: r%0d beat %0d read %0d times fewer than its micro-ops need",
                        l, a / 8, a % 8, rd_expect[l][a]));
+  endfunction
+
+  // BANK READS
+  // The macro model counts the reads of every instance. The transpose banks are found by their
+  // instance names, as the floorplan finds them, and each is read once for every window that is
+  // not null.
+  function automatic bit contains(string text, string part);
+    /* verilator no_inline_task */
+    for (int k = 0; k + part.len() <= text.len(); k++)
+      if (text.substr(k, k + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void find_banks();
+    /* verilator no_inline_task */
+    for (int b = 0; b < BANKS; b++) begin
+      string name;
+      name = $sformatf("u_tbuf.u_bank%0d.u_macro", b);
+      bank_entry[b] = -1;
+      foreach (fakeregfile_64x64_reads::names[k]) begin
+        if (contains(fakeregfile_64x64_reads::names[k], name)) begin
+          if (bank_entry[b] >= 0) fail($sformatf("bench: two macro models named %s", name));
+          bank_entry[b] = k;
+        end
+      end
+      if (bank_entry[b] < 0) fail($sformatf("bench: no macro model named %s counts reads", name));
+    end
+  endfunction
+
+  function automatic longint unsigned bank_reads_now(int b);
+    /* verilator no_inline_task */
+    if (bank_entry[b] < 0) return 0;
+    return fakeregfile_64x64_reads::counts[bank_entry[b]];
+  endfunction
+
+  function automatic void audit_bank(int b);
+    /* verilator no_inline_task */
+    longint reads;
+    if (bank_entry[b] < 0) begin
+      fail($sformatf("transpose bank %0d has no read count", b));
+      return;
+    end
+    reads = longint'(bank_reads_now(b) - bank_reads_base[b]);
+    if (reads != bank_reads_expected)
+      fail($sformatf("transpose bank %0d read %0d times since the core reset, expected %0d (windows that are not null)",
+                     b, reads, bank_reads_expected));
   endfunction
 
   // AXI SNAPSHOT
@@ -1958,6 +2018,11 @@ module vperm_tb;
     w_sent = 1'b0;
     expect_no_stalls = 1'b0;
     last_clear = 0;
+    bank_reads_expected = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_entry[b] = -1;
+      bank_reads_base[b] = 0;
+    end
     w_tickets = 0;
     r_tickets = 0;
     aw_busy = 1'b0;
@@ -2009,6 +2074,7 @@ module vperm_tb;
     rready_next = 1'b1;
     fill_registers();
     cycles(10);
+    find_banks();
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
     cycles(6);
@@ -2022,8 +2088,8 @@ module vperm_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
-    $display("%s: %0d micro-ops, %0d beats checked, %0d cycles, %0d refused reads, %0d discarded at reset",
-             test_name, tail_id, writes_checked, cycle, refusals_total, discarded);
+    $display("%s: %0d micro-ops, %0d beats checked, %0d cycles, %0d refused reads, %0d discarded at reset, %0d reads of each bank since the last core reset",
+             test_name, tail_id, writes_checked, cycle, refusals_total, discarded, bank_reads_expected);
     report_errors();
     if (!finished) end_run();
   end
