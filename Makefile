@@ -280,7 +280,16 @@ $(FLAT_DIR)/$(1)_$(2)/summary.txt: flow/flat_timing.tcl constraints/vperm_$(1).s
 	  || { rm -f $$@; tail -5 $$(@D)/flat_timing.log; exit 1; }
 	cat $$@
 
-flat-timing: $(FLAT_DIR)/$(1)_$(2)/summary.txt
+# The routed lane alone, with each placement's lane_index held in turn
+$(FLAT_DIR)/lane_$(1)_$(2)/summary.txt: flow/lane_placements.tcl constraints/vperm_lane_$(1).sdc FORCE
+	mkdir -p "$$$$(readlink -m $$(@D))"
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_INPUTS=$(FLAT_INPUTS) FLAT_OUT=$$(@D) \
+	  FLAT_LEF="$(FLAT_LEF)" FLAT_LIBERTY="$$(FLAT_LIBERTY_$(2))" \
+	  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/lane_placements.tcl > $$(@D)/lane_placements.log 2>&1 \
+	  || { rm -f $$@; tail -5 $$(@D)/lane_placements.log; exit 1; }
+	cat $$@
+
+flat-timing: $(FLAT_DIR)/$(1)_$(2)/summary.txt $(FLAT_DIR)/lane_$(1)_$(2)/summary.txt
 endef
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))

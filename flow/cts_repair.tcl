@@ -61,6 +61,25 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 
+# PLACEMENTS OF A PARTITION
+# The top ties some inputs of a partition to another value in each placement (lane_index). Where
+# both bits are equal, the timer takes the lane_number registers that load them for one signal and
+# times the gates that they reach as switching together, up to 25 ps slower in lane 0 than with
+# the port free. Setup is therefore repaired once with each placement's value held.
+if { [env_var_exists_and_non_empty TIED_PORTS] } {
+  foreach value $::env(TIED_PORT_VALUES) {
+    set held {}
+    foreach port [get_ports $::env(TIED_PORTS)] {
+      regexp {\[(\d+)\]$} [get_full_name $port] -> bit
+      set_case_analysis [expr { ($value >> $bit) & 1 }] $port
+      lappend held $port
+    }
+    puts "Setup repair with $::env(TIED_PORTS) held at $value"
+    repair_timing_helper -setup
+    unset_case_analysis $held
+  }
+}
+
 # REPAIR
 repair_timing_helper
 detailed_placement

@@ -38,6 +38,7 @@ step cell-shares-lane python3 scripts/cell_shares.py $LANE/6_final.def
 step cell-shares-unit python3 scripts/cell_shares.py $UNIT/6_final.def
 step drop-sum python3 scripts/drop_sum.py
 step flat-timing make flat-inputs flat-timing
+step lane-placements python3 scripts/lane_placements.py
 step port-budgets python3 scripts/port_budgets.py
 step clock-targets python3 scripts/clock_targets.py
 

@@ -16,3 +16,8 @@ export QUEUE_SRAM = *queue*
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+
+# CLOCK TREE
+# Each placement's lane_index, held in turn for a setup repair after the tree
+export TIED_PORTS = lane_index
+export TIED_PORT_VALUES = 0 1 2 3
