@@ -174,7 +174,14 @@ $(LANE_VIEWS)/vperm_lane.lef: $(vperm_lane_RESULTS)/6_final.def flow/views.tcl
 	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical CORNER=TC
 	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast CORNER=BC
 
-$(vperm_RESULTS)/1_synth.odb: $(LANE_VIEWS)/vperm_lane.lef
+# The top's flow reads budget views of the lane: the lane's own views with their setup and hold
+# checks and their output delays set by the lane's port budgets, so that the top's repair keeps to
+# its side of each budget. Sign-off reads the lane's own views.
+$(LANE_VIEWS)/vperm_lane_budget_%.lib: $(LANE_VIEWS)/vperm_lane.lef scripts/budget_views.py constraints/vperm_lane_func.sdc
+	python3 scripts/budget_views.py $(LANE_VIEWS)/vperm_lane_$*.lib constraints/vperm_lane_func.sdc --corner $* \
+	  --insertion $(LANE_VIEWS)/vperm_lane_$*.insertion --out $@
+
+$(vperm_RESULTS)/1_synth.odb: $(LANE_VIEWS)/vperm_lane.lef $(LANE_VIEWS)/vperm_lane_budget_slow.lib $(LANE_VIEWS)/vperm_lane_budget_fast.lib
 
 # PLACED LANE
 # Netlist of the placed lane for the equivalence check, and the checks that CI holds the placement to.

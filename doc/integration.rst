@@ -56,25 +56,51 @@ north pins, so the top adds only its port buffer and a few microns of wire
 the unit across the top region, up to about 230 um with repeaters (150 ps).
 In shift mode the top adds 200 ps to the unit's 3.0 ns.
 
-==============================================  =====  ==========  ==============================
-lane ports                                      dir    max (ns)    made of
-==============================================  =====  ==========  ==============================
-``rf_*``                                        both   0.40        unit 0.35, top 0.05
-``seq_*``, ``win_*``                            in     0.50        top launch 0.30, wire 0.20
-``src_*``, ``stat_*``                           out    0.70        wire 0.20, top capture 0.50
-``spill_*_rx_*``                                in     0.50        lane launch 0.30, wire 0.20
-``spill_*_tx_*``                                out    0.70        wire 0.20, lane capture 0.50
-``rst_n``, ``lane_index``, ``scan_*``,          both   0.65        unit 0.50, top 0.15
-``test_mode``
-every port in shift mode                        both   3.2         unit 3.0, top 0.2
-==============================================  =====  ==========  ==============================
+======================================================  =====  ========  ========  ==============================
+lane ports                                              dir    max (ns)  min (ns)  made of
+======================================================  =====  ========  ========  ==============================
+``rf_*``                                                in     0.40      -0.05     unit 0.35, top 0.05
+``rf_*``                                                out    0.40      -0.07     unit 0.35, top 0.05
+``seq_*``, ``win_*``                                    in     0.50      0         top launch 0.30, wire 0.20
+``src_*``, ``stat_*``                                   out    0.70      -0.07     wire 0.20, top capture 0.50
+``spill_*_rx_*``                                        in     0.50      0         lane launch 0.30, wire 0.20
+``spill_*_tx_*``                                        out    0.70      -0.07     wire 0.20, lane capture 0.50
+``rst_n``                                               in     0.65      -0.05     unit 0.50, top 0.15
+``lane_index``, ``scan_*``, ``test_mode``               in     0.65      0         unit 0.50, top 0.15
+``scan_out``                                            out    0.65      -0.07     unit 0.50, top 0.15
+every port in shift mode                                both   3.2       as func   unit 3.0, top 0.2
+======================================================  =====  ========  ========  ==============================
 
-The minimum delay is 0 on every port, and each input is driven by a
-BUFx4_ASAP7_75t_R and each output loaded with 5 fF, as at the unit.
+Each input is driven by a BUFx4_ASAP7_75t_R and each output loaded with 5 fF,
+as at the unit. The least delays split hold between the levels as the
+largest delays split setup:
 
-Note that these budgets bind the top as well. The top is timed against the
-lane's views, so its window, command, source and report registers must fit
-their side of each path into the 300 ps launch and 500 ps capture shares.
+- Every output holds its value for 70 ps after the lane's mean clock arrival
+  (a least output delay of -0.07 ns). The top clocks the registers that
+  capture the source slices behind the transpose-buffer gate, up to 60 ps
+  after the lanes' mean, and the lane's own paths to its outputs give 55 to
+  90 ps at FF.
+- Inputs take their data from the mean clock arrival on, but the
+  register-file inputs and ``rst_n``, which come straight from the unit's
+  pins, take it from 50 ps before. The unit's port delays count from the top's own
+  registers, because the top is timed with the lanes as macros, and the clock
+  balance that matches those registers to the lanes at SS leaves them about
+  18 ps early at FF, and more on their early clock paths. Without the early
+  window the top had to pad these inputs for hold, and the padding spent the
+  top's 50 ps share of the ``rf_*`` budget (port_budgets_1).
+
+These budgets bind the top as well. Its flow therefore reads budget views of
+the lane (``scripts/budget_views.py``) in place of the lane's own: copies of the
+lane's views whose setup checks ask each input for its data by the budget, whose
+hold checks take it from the least delay, and whose outputs switch at the
+budget's latest and least times. They count from the lane's mean register
+clock arrival, which the session that writes each view measures on the routed
+lane (205.0 ps from the ``clk`` pin at SS, 114.3 ps at FF, route_lane_4), with
+10 ps in hand for setup and 5 ps for hold. The views' clock tree paths move to
+that mean too, so that the top's clock balance aims at it. The top's repair then keeps its window, command, source and report
+registers within their side of each path. Sign-off reads the lane's own views,
+and ``scripts/port_budgets.py`` checks every budget in each of the four
+placements on the flat timing.
 
 Outline
 -------

@@ -22,6 +22,25 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 write_timing_model -library_name vperm_lane_$corner $::env(RESULTS_DIR)/vperm_lane_$corner.lib
+
+# MEAN CLOCK ARRIVAL
+# The view's clock tree paths give the lane's earliest and latest register. Port budgets count from
+# the mean of all of them, which the top's budget views and clock balance take from here.
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if { $arrival != "INF" && $arrival != "-INF" && $arrival != "" } {
+    set total [expr { $total + $arrival }]
+    incr count
+  }
+}
+if { $count == 0 } {
+  error "views: no clock arrival at the lane's registers"
+}
+set channel [open $::env(RESULTS_DIR)/vperm_lane_$corner.insertion w]
+puts $channel [format "%.2f %d" [expr { $total / $count }] $count]
+close $channel
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/vperm_lane.lef
 }

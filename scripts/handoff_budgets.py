@@ -75,7 +75,7 @@ def budget_rows(path):
     if len(tables) != 1:
         raise BudgetError(f"{path}: expected one 'lane ports' table under '{SECTION}', found {len(tables)}")
     header, rows = tables[0]
-    if header[:3] != ["lane ports", "dir", "max (ns)"]:
+    if header[:5] != ["lane ports", "dir", "max (ns)", "min (ns)", "made of"]:
         raise BudgetError(f"{path}: unexpected columns {header}")
     budgets = []
     for row in rows:
@@ -90,9 +90,11 @@ def budget_rows(path):
             raise BudgetError(f"{path}: direction '{row[1]}' in row {row[0]}")
         try:
             delay = float(row[2])
+            least = None if mode == "shift" and row[3] == "as func" else float(row[3])
         except ValueError:
-            raise BudgetError(f"{path}: delay '{row[2]}' in row {row[0]}")
-        budgets.append({"mode": mode, "ports": ports, "direction": row[1], "max_ns": delay, "made_of": row[3]})
+            raise BudgetError(f"{path}: delay '{row[2]}' or '{row[3]}' in row {row[0]}")
+        budgets.append({"mode": mode, "ports": ports, "direction": row[1], "max_ns": delay, "min_ns": least,
+                        "made_of": row[4]})
     return budgets
 
 
@@ -109,7 +111,7 @@ def sdc_delays(path):
                 continue
             if not re.match(r"set_(input|output)_delay\b", text):
                 continue
-            match = re.fullmatch(r"set_(input|output)_delay .*-(max|min) (\d+(?:\.\d+)?) (.+)", text)
+            match = re.fullmatch(r"set_(input|output)_delay .*-(max|min) (-?\d+(?:\.\d+)?) (.+)", text)
             if not match:
                 raise BudgetError(f"{path}:{number}: unparsed delay line: {text}")
             target = match.group(4).strip()
@@ -131,11 +133,23 @@ def check(budgets, mode, delays, path):
     problems = []
     rows = [row for row in budgets if row["mode"] == mode]
     used = set()
+    func_rows = [row for row in budgets if row["mode"] == "func"]
     for direction, kind, value, ports in delays:
         for port in ports:
             if kind == "min":
-                if value != 0:
-                    problems.append(f"{path}: min delay {value:g} ps on {port}, budget 0")
+                # A shift row takes its least delays from the func row of the same port.
+                owners = [row for row in (rows if rows[0]["min_ns"] is not None else func_rows)
+                          if direction in DIRECTIONS[row["direction"]]
+                          and any(fnmatch.fnmatchcase(port, pattern) for pattern in row["ports"])]
+                if len(owners) != 1 and port != "*":
+                    problems.append(f"{path}: min {direction} {port} falls in {len(owners)} budget rows")
+                elif port == "*":
+                    leasts = {row["min_ns"] for row in func_rows if direction in DIRECTIONS[row["direction"]]}
+                    if leasts != {value / 1000}:
+                        problems.append(f"{path}: min {direction} delay {value:g} ps on every port, budgets {leasts}")
+                elif abs(value - owners[0]["min_ns"] * 1000) > 0.5:
+                    problems.append(f"{path}: min delay {value:g} ps on {port}, budget "
+                                    f"{owners[0]['min_ns'] * 1000:g} ps")
                 continue
             owners = [number for number, row in enumerate(rows) if direction in DIRECTIONS[row["direction"]]
                       and any(fnmatch.fnmatchcase(port, pattern) for pattern in row["ports"])]
@@ -178,8 +192,8 @@ def main():
             writer = csv.writer(table)
             writer.writerow(["mode", "ports", "direction", "max_ns", "min_ns", "made_of"])
             for row in budgets:
-                writer.writerow([row["mode"], " ".join(row["ports"]), row["direction"],
-                                 f"{row['max_ns']:.2f}", "0", row["made_of"]])
+                writer.writerow([row["mode"], " ".join(row["ports"]), row["direction"], f"{row['max_ns']:.2f}",
+                                 "as func" if row["min_ns"] is None else f"{row['min_ns']:.2f}", row["made_of"]])
     modes = {mode: sum(row["mode"] == mode for row in budgets) for mode in ("func", "shift")}
     print(f"lane budgets: {modes['func']} func rows and {modes['shift']} shift row match both lane SDCs")
     return 0

@@ -14,7 +14,8 @@ END_LANES = ("u_lane0", "u_lane3")
 
 # BUDGETS
 # Integration notes, Lane port budgets, in ps: ports, input budget, output budget. None means the
-# group has no port of that direction. In shift mode every port has the same budget.
+# group has no port of that direction. In shift mode every port has the same budget, and the least
+# delays of func mode.
 GROUPS = (
     (("rf_*",), 400, 400),
     (("seq_*", "win_*"), 500, None),
@@ -23,6 +24,9 @@ GROUPS = (
     (("spill_*_tx_*",), None, 700),
     (("rst_n", "lane_index", "scan_*", "test_mode"), 650, 650),
 )
+# Least input delay of the register-file inputs and rst_n, 0 at the others, and of every output
+LEAST_INPUTS = (("rf_*", "rst_n"), -50)
+LEAST_OUTPUT = -70
 SHIFT_BUDGET = 3200
 
 # PINS WITHOUT A PATH
@@ -70,6 +74,13 @@ def budget_of(group, direction, mode):
     if mode == "shift":
         return SHIFT_BUDGET
     return GROUPS[group][1] if direction == "input" else GROUPS[group][2]
+
+
+def least_delay(name, direction):
+    if direction == "output":
+        return LEAST_OUTPUT
+    patterns, least = LEAST_INPUTS
+    return least if any(fnmatch.fnmatchcase(base_name(name), pattern) for pattern in patterns) else 0
 
 
 def idle_entry(lane, name, mode):
@@ -184,16 +195,16 @@ class Results:
     def fail(self, kind, text):
         self.failures.append((kind, text))
 
-    def add(self, key, name, session, setup, budget, hold):
+    def add(self, key, name, session, setup, budget, hold, least):
         group = self.groups.setdefault(key, {"pins": set(), "setup": None, "hold": None, "over": [], "under": []})
         group["pins"].add(name)
         if group["setup"] is None or budget - setup < group["setup"][3] - group["setup"][2]:
             group["setup"] = (name, session, setup, budget)
-        if group["hold"] is None or hold < group["hold"][2]:
-            group["hold"] = (name, session, hold)
+        if group["hold"] is None or hold - least < group["hold"][2] - group["hold"][3]:
+            group["hold"] = (name, session, hold, least)
         if setup > budget:
             group["over"].append((name, session))
-        if hold < 0:
+        if hold < least:
             group["under"].append((name, session))
 
 
@@ -226,7 +237,8 @@ def judge_session(path, mode, corner, ports, clock, results):
                     results.fail("clock", f"{lane}/{name} launched by {row['extra']} in {session}, clk^ expected")
                     continue
                 setup, hold = figures(row, references[lane], clock)
-                results.add((lane, group, direction), name, session, setup, budget_of(group, direction, mode), hold)
+                results.add((lane, group, direction), name, session, setup, budget_of(group, direction, mode), hold,
+                            least_delay(name, direction))
             elif as_expected(row, expected):
                 results.idle.setdefault((lane, expected[3], status), {}).setdefault(session, set()).add(name)
             elif status in ("constant", "open"):
@@ -286,7 +298,7 @@ def report(results):
                     print(f"{label} {0:4}  no timed pin")
                     continue
                 name, session, setup, limit = figures["setup"]
-                hold_name, hold_session, hold = figures["hold"]
+                hold_name, hold_session, hold, least = figures["hold"]
                 verdict = "FAIL" if figures["over"] or figures["under"] else "pass"
                 print(f"{label} {len(figures['pins']):4}  {name:24} {setup:+7.1f} {limit:6}  {session:11} "
                       f"{hold_name:24} {hold:+6.1f}  {hold_session:11} {verdict}")
@@ -297,7 +309,7 @@ def report(results):
                                  f"{setup:+.1f} ps against {limit} ({session})")
                 if figures["under"]:
                     results.fail("hold", f"{lane} {group_label(group)} {direction[:-3]}: "
-                                 f"{count(figures['under'])} below 0 in "
+                                 f"{count(figures['under'])} below {least} in "
                                  f"{', '.join(sorted({at for _, at in figures['under']}))}, worst {hold_name} "
                                  f"{hold:+.1f} ps ({hold_session})")
     print()

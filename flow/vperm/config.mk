@@ -6,7 +6,9 @@ include $(FLOW_DIR)/common.mk
 export BUILD_DIR ?= $(abspath $(FLOW_DIR)/../build)
 LANE_VIEWS = $(BUILD_DIR)/vperm_lane/flow/results/asap7/vperm_lane/base
 export ADDITIONAL_LEFS += $(LANE_VIEWS)/vperm_lane.lef
-export ADDITIONAL_LIBS += $(LANE_VIEWS)/vperm_lane_slow.lib
+# The lane's budget views (see the Makefile), not its own, so that repair keeps to the top's side
+# of each port budget.
+export ADDITIONAL_LIBS += $(LANE_VIEWS)/vperm_lane_budget_slow.lib
 
 # FLOORPLAN
 # West to east: a strip, lanes 0 and 1, the top region between two channels, lanes 2 and 3 and a
@@ -37,10 +39,11 @@ export PLACE_DENSITY = 0.62
 
 # CLOCK TREE
 # The top's hooks build the H-tree and pad its fifth branch and axi_clk around the stock
-# builder. The fast corner reads the lane's fast view.
+# builder. The fast corner reads the lane's fast budget view.
 export PRE_CTS_TCL = $(FLOW_DIR)/vperm/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/vperm/clock_balance.tcl
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(filter-out %/vperm_lane_slow.lib,$(ADDITIONAL_LIBS)) $(LANE_VIEWS)/vperm_lane_fast.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(filter-out %/vperm_lane_budget_slow.lib,$(ADDITIONAL_LIBS)) \
+  $(LANE_VIEWS)/vperm_lane_budget_fast.lib
 
 # FINISHING
 export ADDITIONAL_GDS += $(LANE_VIEWS)/6_final.gds
