@@ -106,8 +106,10 @@ $(1)_CTS_FILES := flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_procs.tcl
 $(BUILD)/$(1)/flow/cts.sig: FORCE
 	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,CLOCK TREE); cat $$($(1)_CTS_FILES))
 
+$(1)_GRT_FILES := $$(wildcard flow/$(1)/global_route.tcl)
+
 $(BUILD)/$(1)/flow/grt.sig: FORCE
-	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,GLOBAL ROUTE))
+	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,GLOBAL ROUTE); cat $$($(1)_GRT_FILES) /dev/null)
 
 $(BUILD)/$(1)/flow/route.sig: FORCE
 	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,DETAILED ROUTE))

@@ -52,13 +52,27 @@ dict for {inst_name pin_names} $pins_of {
 global_connect
 detailed_placement
 
+# ESTIMATES FOR REPAIR
+# Placement estimates, or where REPAIR_ON_GLOBAL_ROUTE is set a global route of the placed design,
+# as the top's balance uses. Placement estimates take the top's H-tree arms on M6 and M7 at the
+# platform's clock RC, and hold repair then padded ports and SRAMs for clock arrivals up to 25 ps
+# later than routing gives.
+proc repair_estimates { } {
+  if { [env_var_exists_and_non_empty REPAIR_ON_GLOBAL_ROUTE] } {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 # CONSTRAINTS ON THE TREE
 # Port delays count from the registers' mean clock arrival, which exists only once the tree is
 # built, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+repair_estimates
 report_clock_skew
 
 # PLACEMENTS OF A PARTITION
@@ -84,6 +98,6 @@ if { [env_var_exists_and_non_empty TIED_PORTS] } {
 repair_timing_helper
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+repair_estimates
 report_worst_slack -max
 report_worst_slack -min

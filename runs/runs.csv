@@ -22,3 +22,6 @@ route_unit_8,vperm,6_final,18.3,0.0,11.6,626,0,2871.8,25084
 route_unit_9,vperm,6_final,25.2,0.0,10.5,598,0,2698.9,22473
 route_unit_10,vperm,6_final,19.8,0.0,9.6,1281,0,2716.4,22701
 flat_2,vperm,6_final,1.6,0.0,9.2,,,,
+route_lane_4,vperm_lane,6_final,3.2,0.0,-8.2,2,0,3122.8,22690
+route_unit_11,vperm,6_final,-37.3,-16608.6,-4.8,1,0,2276.7,17383
+flat_3,vperm,6_final,11.8,0.0,8.2,,,,

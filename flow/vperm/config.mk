@@ -42,8 +42,12 @@ export PLACE_DENSITY = 0.62
 # builder. The fast corner reads the lane's fast budget view.
 export PRE_CTS_TCL = $(FLOW_DIR)/vperm/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/vperm/clock_balance.tcl
+export REPAIR_ON_GLOBAL_ROUTE = 1
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(filter-out %/vperm_lane_budget_slow.lib,$(ADDITIONAL_LIBS)) \
   $(LANE_VIEWS)/vperm_lane_budget_fast.lib
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vperm/global_route.tcl
 
 # FINISHING
 export ADDITIONAL_GDS += $(LANE_VIEWS)/6_final.gds

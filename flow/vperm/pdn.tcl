@@ -8,7 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2, M5 straps over the top's own rows only, since the lanes carry their own
 # M5 straps and the strips above and below them hold the north and south pins. The column of the
 # top region gets M5 at half the pitch, for the transpose-buffer SRAMs. M8 and M9 run over
-# everything and are the unit's supply pins.
+# everything. The supply pins are the M9 straps, and the hand-off LEF adds the M8 straps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -47,7 +47,8 @@ proc lane_tap { inst corner } {
   return [list $tap [expr { $tap + [lane_insertion $corner $slew] }]]
 }
 
-# Branch that clocks a register pin: the H-tree buffer reached through buffers alone, or gated
+# Branch that clocks a register pin: the H-tree buffer reached through buffers and inverters
+# alone, or gated
 proc sink_branch { iterm } {
   set net [$iterm getNet]
   while { [set driver [$net getFirstOutput]] != "NULL" } {
@@ -55,7 +56,7 @@ proc sink_branch { iterm } {
     if { [string match clk_branch_* [$inst getName]] } {
       return [$inst getName]
     }
-    if { ![string match BUF* [[$inst getMaster] getName]] } {
+    if { ![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]] } {
       return gated
     }
     set net [[clock_input $inst] getNet]

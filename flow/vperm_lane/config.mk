@@ -21,3 +21,6 @@ export PLACE_DENSITY = 0.62
 # Each placement's lane_index, held in turn for a setup repair after the tree
 export TIED_PORTS = lane_index
 export TIED_PORT_VALUES = 0 1 2 3
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vperm_lane/global_route.tcl
