@@ -305,6 +305,7 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 
 # WHOLE SIGN-OFF
 # Every level to GDS, then the sign-off command at each level and the own checks.
+# SIGNOFF_FLAGS go to both sign-off runs: --release applies the release bars.
 signoff: lane-gds lane-views unit-gds
-	bash scripts/signoff_all.sh
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_all.sh
 include handoff.mk

@@ -27,8 +27,9 @@ step bump-sources bump_sources
 # SIGN-OFF COMMAND
 # The lane first: the top's levels check reads the lane's own run. The top, flat with its four
 # lanes at about 110,000 cells, runs four jobs at a time so that it fits in memory.
-step signoff-lane signoff run signoff/vperm_lane.toml -j 6 --out build/signoff/vperm_lane
-step signoff-unit signoff run signoff/vperm.toml -j 4 --out build/signoff/vperm
+# SIGNOFF_FLAGS passes further options to both runs, such as --release.
+step signoff-lane signoff run signoff/vperm_lane.toml -j 6 ${SIGNOFF_FLAGS:-} --out build/signoff/vperm_lane
+step signoff-unit signoff run signoff/vperm.toml -j 4 ${SIGNOFF_FLAGS:-} --out build/signoff/vperm
 
 # OWN CHECKS
 step floorplan make check-floorplan
