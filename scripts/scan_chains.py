@@ -10,7 +10,7 @@ from check_floorplan import read_def  # noqa: E402
 CHAIN_MAX = 250
 LANE_CHAINS = 16
 UNIT_CHAINS = 76
-SEARCH_DEPTH = 8              # buffers and inverters between two links
+SEARCH_DEPTH = 24             # buffers and inverters between two links
 
 
 class ChainError(Exception):
