@@ -182,8 +182,9 @@ def check_budgets(folder):
     rows = []
     with open(os.path.join(folder, "lane", "budgets.csv"), newline="") as table:
         for row in csv.DictReader(table):
+            least = None if row["min_ns"] == "as func" else float(row["min_ns"])
             rows.append({"mode": row["mode"], "ports": row["ports"].split(), "direction": row["direction"],
-                         "max_ns": float(row["max_ns"]), "made_of": row["made_of"]})
+                         "max_ns": float(row["max_ns"]), "min_ns": least, "made_of": row["made_of"]})
     expect(rows, "budgets.csv is empty")
     problems = []
     for mode in ("func", "shift"):
