@@ -60,14 +60,14 @@ In shift mode the top adds 200 ps to the unit's 3.0 ns.
 lane ports                                              dir    max (ns)  min (ns)  made of
 ======================================================  =====  ========  ========  ==============================
 ``rf_*``                                                in     0.40      -0.05     unit 0.35, top 0.05
-``rf_*``                                                out    0.40      -0.07     unit 0.35, top 0.05
+``rf_*``                                                out    0.40      -0.04     unit 0.35, top 0.05
 ``seq_*``, ``win_*``                                    in     0.50      0         top launch 0.30, wire 0.20
-``src_*``, ``stat_*``                                   out    0.70      -0.07     wire 0.20, top capture 0.50
+``src_*``, ``stat_*``                                   out    0.70      -0.04     wire 0.20, top capture 0.50
 ``spill_*_rx_*``                                        in     0.50      0         lane launch 0.30, wire 0.20
-``spill_*_tx_*``                                        out    0.70      -0.07     wire 0.20, lane capture 0.50
+``spill_*_tx_*``                                        out    0.70      -0.04     wire 0.20, lane capture 0.50
 ``rst_n``                                               in     0.65      -0.05     unit 0.50, top 0.15
 ``lane_index``, ``scan_*``, ``test_mode``               in     0.65      0         unit 0.50, top 0.15
-``scan_out``                                            out    0.65      -0.07     unit 0.50, top 0.15
+``scan_out``                                            out    0.65      -0.04     unit 0.50, top 0.15
 every port in shift mode                                both   3.2       as func   unit 3.0, top 0.2
 ======================================================  =====  ========  ========  ==============================
 
@@ -75,11 +75,12 @@ Each input is driven by a BUFx4_ASAP7_75t_R and each output loaded with 5 fF,
 as at the unit. The least delays split hold between the levels as the
 largest delays split setup:
 
-- Every output holds its value for 70 ps after the lane's mean clock arrival
-  (a least output delay of -0.07 ns). The top clocks the registers that
-  capture the source slices behind the transpose-buffer gate, up to 60 ps
-  after the lanes' mean, and the lane's own paths to its outputs give 55 to
-  90 ps at FF.
+- Every output holds its value for 40 ps after the lane's mean clock arrival
+  (a least output delay of -0.04 ns). The lane's own paths to its outputs
+  give 55 to 90 ps at FF, so few of them need a hold buffer, and the top pads
+  its capturing registers that clock later than that, as behind the
+  transpose-buffer gate. A hold of 70 ps cost the lane 917 hold buffers at its
+  outputs and 9.0% of its cell area in hold buffers, over the 8% allowed.
 - Inputs take their data from the mean clock arrival on, but the
   register-file inputs and ``rst_n``, which come straight from the unit's
   pins, take it from 50 ps before. The unit's port delays count from the top's own

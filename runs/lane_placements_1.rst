@@ -69,20 +69,21 @@ with a line removed it reports the group as missing. Both exit 1.
 After
 -----
 
-On the layouts of route_lane_4 and route_unit_11 (lane DEF sha1 ``56f794fafa24``, top
-``1351bbb543ef``), flat timing (flat_3) and the lane alone, in the same timer, at SS in func mode:
+On the layouts of route_lane_5 and route_unit_12 (lane DEF sha1 ``3fbf8a86e2d2``, top
+``7e595dff19f8``), flat timing (flat_4) and the lane alone, in the same timer, at SS in func mode:
 
 =====================  ==========  ==========  ==========  ==========
 setup at SS (ps)       index 0     index 1     index 2     index 3
 =====================  ==========  ==========  ==========  ==========
-lane alone             +23.9       +38.5       +38.5       +38.5
-flat, ``u_laneN``      +23.6       +39.3       +39.3       +39.3
+lane alone             +13.9       +25.3       +25.3       +25.3
+flat, ``u_laneN``      +13.9       +25.3       +25.3       +25.3
 =====================  ==========  ==========  ==========  ==========
 
 ``scripts/lane_placements.py`` passes 32 of 32 (both modes, both corners, setup and hold, four
-lanes), every difference within 0.8 ps. Lane 0 still carries the term of inputs that switch
-together, now 15 ps, but the lane's own timing at its ``lane_index`` shows it and the repair closes
-it with margin.
+lanes), every difference 0.0 ps. Lane 0 still carries the term of inputs that switch together,
+11 ps on its worst path, but the lane's own timing at its ``lane_index`` shows it exactly, and the
+layout meets it with +13.9 ps. An earlier trial layout (route_lane_4) gave +23.6 ps in lane 0
+within 0.3 ps of the lane alone.
 
 Not checked
 -----------

@@ -37,3 +37,10 @@ register-file inputs and the held outputs.
 The views session measured the lane's mean register clock arrival: 205.0 ps from its ``clk`` pin
 at SS and 114.3 ps at FF, over 3,446 registers (``vperm_lane_*.insertion``), against the 190 ps
 that the middle of the view's clock tree paths gave.
+
+Not kept
+--------
+
+The least output delay of -70 ps cost the lane 917 hold buffers between its last registers and its
+outputs, and its hold buffers then took 9.0% of its cell area (``scripts/cell_shares.py``),
+over the 8% allowed. route_lane_5 holds the outputs 40 ps instead.

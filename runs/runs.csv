@@ -25,3 +25,6 @@ flat_2,vperm,6_final,1.6,0.0,9.2,,,,
 route_lane_4,vperm_lane,6_final,3.2,0.0,-8.2,2,0,3122.8,22690
 route_unit_11,vperm,6_final,-37.3,-16608.6,-4.8,1,0,2276.7,17383
 flat_3,vperm,6_final,11.8,0.0,8.2,,,,
+flat_4,vperm,6_final,13.4,0.0,9.1,,,,
+route_lane_5,vperm_lane,6_final,11.8,0.0,-5.5,1,0,3045.0,21914
+route_unit_12,vperm,6_final,-66.3,-20015.0,-4.6,1,0,2328.5,16959

@@ -26,7 +26,7 @@ GROUPS = (
 )
 # Least input delay of the register-file inputs and rst_n, 0 at the others, and of every output
 LEAST_INPUTS = (("rf_*", "rst_n"), -50)
-LEAST_OUTPUT = -70
+LEAST_OUTPUT = -40
 SHIFT_BUDGET = 3200
 
 # PINS WITHOUT A PATH
