@@ -110,8 +110,8 @@ Plan review
        positions on M9 (specification, Floorplan and sizes).
      - The lane's run is fed at the top's 780 landings a rail
        (scripts/lane_sources.py) and the top's on the M9 straps under the
-       bumps (scripts/bump_sources.py). Runs lane_ir_3, signoff_unit_4 and
-       drop_sum_3: 0.46% and 1.70% on VDD, 0.44% and 1.71% on VSS, 2.15%
+       bumps (scripts/bump_sources.py). Runs signoff_lane_3, signoff_unit_5
+       and drop_sum_4: 0.46% and 1.69% on VDD, 0.44% and 1.69% on VSS, 2.14%
        summed on each rail
    * - 10
      - Locked cell ceilings of twice each estimate let a lane of three times
@@ -177,8 +177,8 @@ Second review
      - The top's run carries each lane as a macro with the lane's measured
        workload power, drawn at the via-stack landings (specification,
        Floorplan and sizes).
-     - The top's whole run (signoff_unit_4) carries 110.9 mW: the four
-       lanes at their measured 18.28 mW each (signoff_lane_2) on top of what
-       their timing views state, the four SRAMs and the top's own cells, so
-       its current is at least the whole unit's (drop_sum_3). Where the
+     - The top's whole run (signoff_unit_5) carries 109.9 mW: the four
+       lanes at their measured 18.29 mW each (signoff_lane_3), the four SRAMs
+       and the top's own cells, so its current is the whole unit's
+       (drop_sum_4). Where the
        command draws a macro's current inside the macro is its own choice
