@@ -509,10 +509,17 @@ Open and not checked
 --------------------
 
 - The lane port budgets hold in 27 of the 32 groups of the four placements
-  (port_budgets_3). ``scan_in`` of lanes 0 to 2 arrives up to 14.2 ps after
-  its 650 ps at SS, because the top pads it for hold at FF, and the source and
-  status outputs of lanes 1 and 2 are captured up to 13.0 ps after the 40 ps
-  that the lane holds them, behind the transpose-buffer gate, also at SS.
+  (port_budgets_3, release_1). ``scan_in`` of lanes 1 and 2 arrives up to
+  14.2 ps after its 650 ps at SS: the top pads these short paths from the
+  unit's scan ports for hold at FF, where the lanes' registers clock 18.5 ps
+  after the top's own (66 hold buffers, top_cells_3). Two pins of lane
+  0, about 110 um from the ports, arrive up to 3.3 ps late on their repeated
+  wire. The early window of ``rf_*`` and ``rst_n`` above, given to the scan
+  inputs too, would move that padding into the lane; it was not tried.
+  The source and status outputs of lanes 1 and 2 are captured up to
+  13.0 ps after the 40 ps that the lane holds them, behind the
+  transpose-buffer gate, also at SS; the top's flow repairs hold against the
+  lane's fast budget view alone.
   Every flat path meets (flat_4), with +102.9 ps of hold on the second group.
   The unit's own port budgets, which the core sees, pass in sign-off
   (signoff_unit_5).
