@@ -515,7 +515,8 @@ Open and not checked
   after the top's own (66 hold buffers, top_cells_3). Two pins of lane
   0, about 110 um from the ports, arrive up to 3.3 ps late on their repeated
   wire. The early window of ``rf_*`` and ``rst_n`` above, given to the scan
-  inputs too, would move that padding into the lane; it was not tried.
+  inputs too, would move that padding into the lane; a trial after the
+  release showed it (budget_trials_1), and it is not in this release.
   The source and status outputs of lanes 1 and 2 are captured up to
   13.0 ps after the 40 ps that the lane holds them, behind the
   transpose-buffer gate, also at SS; the top's flow repairs hold against the

@@ -28,3 +28,8 @@ flat_3,vperm,6_final,11.8,0.0,8.2,,,,
 flat_4,vperm,6_final,13.4,0.0,9.1,,,,
 route_lane_5,vperm_lane,6_final,11.8,0.0,-5.5,1,0,3045.0,21914
 route_unit_12,vperm,6_final,-66.3,-20015.0,-4.6,1,0,2328.5,16959
+route_lane_6,vperm_lane,6_final,16.4,0.0,1.2,1,0,3052.0,21964
+route_unit_13,vperm,6_final,,,,,0,2369.6,17330
+flat_5,vperm,6_final,,,,,,,
+route_unit_14,vperm,6_final,-62.5,-17781.6,3.4,2,0,2313.2,16593
+flat_6,vperm,6_final,14.4,0.0,9.4,,,,
