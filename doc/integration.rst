@@ -163,7 +163,7 @@ file or folder         contents                                          made fr
 ``htree/``             H-tree scripts, tap reports at SS and FF          flow/vperm/, top's reports
 ``flat/``              flat timing summaries and paths                   flat timing
 ``notes.txt``          corners, SPEF paths, what the SDCs need           hand-off rules
-``manifest.csv``       sha1 and source layouts of every file             hand-off rules
+``manifest.csv``       sha1, source layouts and runs of every file       hand-off rules
 ``readback.txt``       record of the read-back                           ``make handoff-check``
 =====================  ================================================  ==========================
 
@@ -195,8 +195,10 @@ checked against both lane SDCs, value by value. The script finds the table by
 its first three column titles (lane ports, dir, max (ns)).
 
 The manifest lists every file with its size, sha1, origin and the sha1 of
-each level's ``6_final.def`` it comes from, and the commit, marked
-``+modified`` when the work tree differs from it. It is written only if the
+each level's ``6_final.def`` it comes from, the route runs whose records in
+runs/ name those DEFs (``unrecorded`` for a layout built since the last
+record), and the commit, marked ``+modified`` when the work tree differs
+from it. It is written only if the
 layout files are unchanged since the start of the build, the flat timing read
 the same two DEFs, the tap reports are newer than the top's DEF and every
 copy equals its source.

@@ -3,8 +3,10 @@
 
 import argparse
 import csv
+import glob
 import hashlib
 import os
+import re
 import subprocess
 import sys
 
@@ -31,6 +33,20 @@ def commit():
     if head.returncode or status.returncode:
         raise ManifestError(f"git: {head.stderr.strip() or status.stderr.strip()}")
     return head.stdout.strip() + ("+modified" if status.stdout.strip() else "")
+
+
+def layout_run(definition, records="runs"):
+    """Name of the route run whose record gives this final DEF's sha1, or 'unrecorded'.
+
+    A route record names its layout as 'its final DEF has sha1 ``<first 12 digits>``'. A layout
+    built since the last record has none."""
+    found = []
+    for path in sorted(glob.glob(os.path.join(records, "route_*.rst"))):
+        with open(path) as record:
+            text = " ".join(record.read().split())
+        if re.search(r"final DEF has sha1 ``" + definition[:12] + "``", text):
+            found.append(os.path.basename(path)[:-len(".rst")])
+    return " ".join(found) if found else "unrecorded"
 
 
 def read_layouts(path):
@@ -102,8 +118,8 @@ def notes(args, definitions, version):
     lines = [
         "Agassiz-VPERM hand-off views",
         "",
-        f"Top layout:  6_final.def sha1 {definitions['top']}",
-        f"Lane layout: 6_final.def sha1 {definitions['lane']}",
+        f"Top layout:  6_final.def sha1 {definitions['top']} (run {layout_run(definitions['top'])})",
+        f"Lane layout: 6_final.def sha1 {definitions['lane']} (run {layout_run(definitions['lane'])})",
         f"Commit:      {version}",
         "",
         "vperm.gds is the routed top with the four lanes merged. fakeregfile_64x64 is an empty cell in it,",
@@ -149,8 +165,9 @@ def notes(args, definitions, version):
         "and FF. flat/ holds the flat timing of both routed levels in each mode at SS and FF, with the",
         "clock arrivals at the end of each summary.",
         "",
-        "manifest.csv lists every file with its sha1 and the layouts it comes from. readback.txt records",
-        "the read-back of the folder, and work/ holds the sessions' logs; neither is listed.",
+        "manifest.csv lists every file with its sha1, the layouts and layout runs that it comes from, and",
+        "the commit. readback.txt records the read-back of the folder, and work/ holds the sessions' logs;",
+        "neither is listed.",
     ]
     return "\n".join(lines) + "\n"
 
@@ -205,18 +222,23 @@ def main():
         print(f"handoff manifest: {error}", file=sys.stderr)
         return 1
 
-    layout_columns = {"top": (definitions["top"], ""), "lane": ("", definitions["lane"]),
-                      "unit": (definitions["top"], definitions["lane"]), "repository": ("", "")}
+    runs = {level: layout_run(definitions[level]) for level in ("top", "lane")}
+    layout_columns = {"top": (definitions["top"], "", runs["top"]), "lane": ("", definitions["lane"], runs["lane"]),
+                      "unit": (definitions["top"], definitions["lane"], f"{runs['top']} {runs['lane']}"),
+                      "repository": ("", "", "")}
     rows = []
     for name in sorted(origins):
         path = os.path.join(args.dir, name)
-        top_def, lane_def = layout_columns[origins[name]]
-        rows.append([name, os.path.getsize(path), sha1(path), origins[name], top_def, lane_def, version])
+        top_def, lane_def, layout_runs = layout_columns[origins[name]]
+        rows.append([name, os.path.getsize(path), sha1(path), origins[name], top_def, lane_def, layout_runs,
+                     version])
     with open(os.path.join(args.dir, "manifest.csv"), "w", newline="") as table:
         writer = csv.writer(table)
-        writer.writerow(["file", "bytes", "sha1", "origin", "top_def_sha1", "lane_def_sha1", "commit"])
+        writer.writerow(["file", "bytes", "sha1", "origin", "top_def_sha1", "lane_def_sha1", "layout_runs",
+                         "commit"])
         writer.writerows(rows)
-    print(f"handoff manifest: {len(rows)} files, top {definitions['top'][:12]}, lane {definitions['lane'][:12]}, {version}")
+    print(f"handoff manifest: {len(rows)} files, top {definitions['top'][:12]} ({runs['top']}), "
+          f"lane {definitions['lane'][:12]} ({runs['lane']}), {version}")
     return 0
 
 
