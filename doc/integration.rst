@@ -4,8 +4,8 @@ Integration notes
 The unit is closed at two levels. The lane partition ``vperm_lane`` is
 synthesized, placed and signed off once with its own constraints, and the top
 ``vperm`` is then timed with the four lanes as macros described by the lane's
-timing views. The unit's port budgets are locked. The lane's are not, so we
-derive them here from the unit budgets and from the paths that cross the lane
+timing views. The unit's port budgets are locked. The lane's are not, so they
+are derived here from the unit budgets and from the paths that cross the lane
 boundary.
 
 Lane port budgets
@@ -19,8 +19,8 @@ the launching level, the wire between the levels and the capturing level.
 The longest wires are those from the top region to lane 0, which cross lane 1
 and a channel on M6. The top's window register sits about 130 um from lane
 0's west pins, and the sequencer's command registers are no closer. The spill
-link between lanes 1 and 2 crosses the top region (about 100 um). We timed
-one such path at SS (0.63 V, 100 C) with the ASAP7 Liberty and a distributed
+link between lanes 1 and 2 crosses the top region (about 100 um). One such
+path was timed at SS (0.63 V, 100 C) with the ASAP7 Liberty and a distributed
 130 um M6 wire (11.9 ohm/um, 0.176 fF/um):
 
 ===================================  =======
@@ -107,7 +107,7 @@ Outline
 -------
 
 The outline follows from the first synthesized areas at 54% partition
-utilization. We count each register as the scan flop that replaces it after
+utilization. Each register counts as the scan flop that replaces it after
 the floorplan, and both SRAMs.
 
 =================================  =====================================

@@ -130,7 +130,7 @@ holds ``test_mode`` low.
 Scan shift and reset checks
 ---------------------------
 
-Two simulations of our own hold the layout's scan stitching and the reset to
+Two project simulations hold the layout's scan stitching and the reset to
 the plan. Both are make targets that end with a count line and fail on any
 failure, on a missing input or on a run that ends without its verdict.
 

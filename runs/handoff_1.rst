@@ -5,7 +5,7 @@ First build of the hand-off folder with ``make handoff`` (``handoff.mk``), on th
 ``route_unit_10`` (top ``6_final.def`` sha1 ``0b52dc252739``) and ``route_lane_3`` (lane
 ``b16394cd0c78``) and the flat timing of ``flat_2``, which read the same two DEFs. The commit is
 ``b0c8c9c`` with a modified work tree, so the manifest names it
-``b0c8c9c8d24dccc02724ed4761e700bc843875eb+modified``. We built into a folder of our own
+``b0c8c9c8d24dccc02724ed4761e700bc843875eb+modified``. The build went into a separate folder
 (``HANDOFF_DIR``) and, as a second run, from a copy of the final files in another build folder
 (``BUILD``). Both runs gave the same 32 files, sha1 for sha1.
 

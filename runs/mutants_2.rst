@@ -12,7 +12,7 @@ Cause and fix
 Run ci_1 left ``u_window.read_valid`` stuck at 1 as a survivor. It reads all
 four banks in every cycle and loads the window registers with rows that no
 lane takes, so the unit's ports do not change. The banks are SRAM macros
-whose simulation model is ours, so we count the reads there. Every instance
+whose simulation model is the project's, so the reads are counted there. Every instance
 of ``fakeregfile_64x64`` enrols its hierarchical name in the package
 ``fakeregfile_64x64_reads`` at time zero and counts its enabled reads in it.
 The package is declared in the model's file, and the model keeps its pins
@@ -90,7 +90,7 @@ The draw's run of mutant 0 fails on the new check:
   $ sh -c "$(cat build/tbdev/mutants/mutants/runs/0.log.cmd)"
   BENCH FAIL 25 errors in reset_axi, first: cycle 750: transpose bank 0 read 737 times since the core reset, expected 335 (windows that are not null)
 
-We also applied the mutation by hand to a copy of the RTL outside the
+The mutation was also applied by hand to a copy of the RTL outside the
 repository (``read_valid`` loaded with 1 in both arms of its register) and
 ran every entry of the bench under ``make sim`` with ``UNIT_RTL`` pointing at
 the copy. The load sequencer's assertion ``window reads a row before its load

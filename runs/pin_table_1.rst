@@ -39,7 +39,7 @@ through their lane chains.
 Seen to fail
 ------------
 
-Each bad input is a copy in a folder of our own, changed in one place:
+Each bad input is a copy in a scratch folder, changed in one place:
 
 - a DEF with a pin ``spare_in`` added
 - a DEF with ``rf_rd_data[0]`` moved 3 um into the die

@@ -12,7 +12,7 @@ placement on the synthesized netlist: 16,921 cells, 3,370 registers, 2,374 um2 o
 Outline
 -------
 
-We size the lane for 54% utilization at the start, counting the SRAMs and counting each register as
+The lane is sized for 54% utilization at the start, counting the SRAMs and counting each register as
 the scan flop that replaces it after the floorplan (SDFHx1 is 0.073 um2 larger than DFFHQNx1). That
 is 3,088 um2, so the core needs 5,719 um2. The height follows from the unit, which is about five to
 one: four lanes, 9.96 um channels, 2.016 um strips at the die edges and a 68 um top region. A core

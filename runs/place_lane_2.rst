@@ -3,14 +3,14 @@ Lane placement 2
 
 The lane is placed again from the netlist of the committed RTL: 17,364 cells, 3,444 registers and
 2,421 um2 of cells besides the two SRAMs. On the outline of ``place_lane_1`` this netlist starts at
-55.1%, so we derive the outline again, and we add a setup repair between global and detailed
+55.1%, so the outline is derived again, and a setup repair is added between global and detailed
 placement.
 
 Outline
 -------
 
 With every register counted as its scan twin, cells and SRAMs take 3,149 um2, which at 54% need a
-core of 5,831 um2. We keep the height of 286 rows, which holds the unit near five to one, and widen
+core of 5,831 um2. The height stays at 286 rows, which holds the unit near five to one, and widen
 the core to 1,399 sites (75.55 um). The lane is now 77.706 x 79.38 um and the unit 422.696 x 83.412
 um (5.07 to 1). The SRAMs, pins and grid follow the new width by query, with no change to their
 scripts.

@@ -2,8 +2,8 @@ Port budgets 1
 ==============
 
 The lane ``vperm_lane`` is signed off alone, with port delays that stand for the budgets of the
-integration notes (Integration notes, Lane port budgets). The unit places it four times. We check
-here, on the flat timing of both routed levels, that each placement leaves the lane what its
+integration notes (Integration notes, Lane port budgets). The unit places it four times. This run
+checks, on the flat timing of both routed levels, that each placement leaves the lane what its
 sign-off assumed, at SS and FF in func and shift mode. ``scripts/port_budgets.py`` does the
 judging and runs in ``make signoff`` after the flat timing (log
 ``build/signoff_all/port-budgets.log``). On the current layouts it fails: 19 of the 32 port groups

@@ -1,7 +1,7 @@
 Release 1
 =========
 
-Release 1.0 is commit ``39768fb``. In a fresh clone of it, with an empty build folder, we ran::
+Release 1.0 is commit ``39768fb``. In a fresh clone of it, with an empty build folder, these ran::
 
   make signoff SIGNOFF_FLAGS=--release
   make handoff

@@ -14,7 +14,7 @@ The tree starts at the south-edge ``clk`` pin, and its wires are estimated on M5
 the platform's 51 ohm/um. The constraints are read again once the tree is built, so that the port
 delays count from the registers' mean arrival, and the repair then runs with a 10 ps hold margin.
 
-We first hung the SRAMs' clock pins straight on the nearest leaf net after the tree. Each pin loads
+The first build hung the SRAMs' clock pins straight on the nearest leaf net after the tree. Each pin loads
 25 fF, as much as a whole leaf of registers, so the SRAMs were clocked 100 ps after the registers
 (285 ps against 181 ps) and hold repair put in 2,161 buffers. Each SRAM now gets a buffer of its
 own, of the leaf drivers' size and driven from the net above the nearest leaf, and the tree stays

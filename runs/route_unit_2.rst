@@ -31,7 +31,7 @@ Each pitch holds one VDD and one VSS strap. Only the column between lanes 1 and 
 the top region and its two channels, gets the finer M5, so the other channels keep their
 routing tracks.
 
-Before the rebuild, we compared grids by laying them afresh over the routed layout of
+Before the rebuild, grids were compared by laying them afresh over the routed layout of
 ``route_unit_1`` and running sign-off's static analysis on it, with its resistances and
 instance power (the old grid gave the same 2.94% there):
 
@@ -97,7 +97,7 @@ Sign-off
 
 Sign-off ran the checks that this change can move (``signoff run signoff/vperm.toml --only
 electrical,ir,drc,slack,routing,lvs -j 5 --out build/signoff/vperm_fix``), with five jobs so that
-a sixth thread was left for a DRC run of our own on a clip of the top region (that run stopped
+a sixth thread was left for a separate DRC run on a clip of the top region (that run stopped
 with an error in the deck and is not counted). Its lines are in
 ``signoff_unit_2.txt``. Slack, routing and LVS pass, and the drop is now under the top's share::
 

@@ -34,7 +34,7 @@ row piece has its own vias again (checked on a floorplan built by hand in the ro
 Grid for the bumps
 ------------------
 
-To judge the grid apart from this fault, we laid four grids afresh over the routed top of
+To judge the grid apart from this fault, four grids were laid afresh over the routed top of
 ``route_unit_5`` (the router's pdngen on its final database, with the supply wires removed first)
 and ran sign-off's drop check on each (``--only ir -j 3``, runs exp_v0 to exp_v3), fed at the
 bumps. The table leaves out the row pieces that lacked vias:

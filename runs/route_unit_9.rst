@@ -17,7 +17,7 @@ The drop, fed at the bumps (``--only ir -j 3``, run vperm_u9), came down only a 
 So the path from the nearest strap to an SRAM's centre was not the main part. The currents in
 sign-off's report show about 0.4 mA in each M8 strap at x 221 um across the height of the banks:
 the four banks (5.5 mW each) draw their current sideways along M8 from bumps up to 25 um away.
-We laid three grids afresh over this layout and ran the drop check on each, fed at the bumps:
+Three grids were laid afresh over this layout, and the drop check ran on each, fed at the bumps:
 
 ====================================================  ==========  ==========  ================
 grid                                                  VDD         VSS         run

@@ -4,7 +4,7 @@ Scan shift 1
 The scan shift check was run on the placed netlists of both levels, written by
 ``make build/vperm_lane/placed.v`` and ``make build/vperm/placed.v`` from the
 current placements (``3_place.odb``). The chains were traced in the placed DEFs
-of the same placements. We ran the unit with the lane's placed netlist for all
+of the same placements. The unit ran with the lane's placed netlist for all
 four lanes, so every unit chain was shifted end to end, lane chains included.
 
 ====================  ===============================  ================================

@@ -5,7 +5,7 @@ The top ``vperm`` is synthesized to 9,160 cells and ends at 22,701 in the routed
 ``route_unit_10`` (cells without taps, fill and macros). ``scripts/top_cells.py`` puts every
 instance of a placed or routed DEF of the top into one kind and one place, traces each hold buffer
 from its launching register, lane pin or port to its capturing ones, and groups the repair buffers
-by the bus they sit on. It fails on a name that none of its patterns knows. We ran it on copies of
+by the bus they sit on. It fails on a name that none of its patterns knows. It ran on copies of
 the routed DEF (sha1 ``0b52dc252739``) and the placed DEF (sha1 ``00921aadfed6``) of that run,
 with the synthesized netlist ``build/vperm/synth/vperm.v``::
 
@@ -126,8 +126,8 @@ integration notes (Outline) set aside for them. These come from the wire to lane
 The load-slew buffers are another matter. The design repair after global routing inserted 6,585
 buffers in 6,226 nets, yet on the tree-stage database, global-routed and timed at SS with the lane's
 slow view, no net breaks a slew, capacitance or fanout limit. They answer the repair's own margins
-(around the lanes and on long nets), not a limit of the constraints or the libraries. We did not
-trace them further.
+(around the lanes and on long nets), not a limit of the constraints or the libraries. They were not
+traced further.
 
 Hold buffers
 ------------
@@ -159,13 +159,13 @@ top, and 88 between a top flop and the SI pin of the next. The paths from the to
 have 10 and those from the lanes to the top none. The spill links, where the plan expected hold
 delay at the top, have none either.
 
-To find the causes we timed the hold path through every hold buffer at FF in three sessions of the
+To find the causes, the hold path through every hold buffer was timed at FF in three sessions of the
 router's timer, with the func constraints and ``scan_en`` free, as placement and repair read them:
 the tree-stage database on placement estimates with the clock wires taken on M5 (as the hold repair
 that inserted 2,033 of the buffers saw it), the routed top on its SPEF with the lane's fast view,
 and both routed levels flat with their own SPEFs (as ``flow/flat_timing.tcl`` reads them). The
 sessions read copies of the files in ``build/flat/inputs``, with the sha1 that ``flat_2`` gives.
-For each path we took its slack and the delay of the hold buffers on it. Slack in ps, minimum and
+For each path the table takes its slack and the delay of the hold buffers on it. Slack in ps, minimum and
 median:
 
 ===========================  =====  =============  =============  =============  =====  =============  =============  =========
@@ -226,7 +226,7 @@ numbers below are those of commit ``b0c8c9c``. The causes are these:
   the top's own registers (``u_tbuf.win_data_east[53]``), which launches at 146.6 ps at FF on its
   early, derated clock path. On their late paths the lanes' registers clock at about 190 ps, and
   ``u_issue.context_amount[11]`` on the own branch at 169.9 ps. The reference's clock path gets no
-  reconvergence credit against the capturing register's (0.0 ps on each port path that we read,
+  reconvergence credit against the capturing register's (0.0 ps on each port path that was read,
   also on the AXI paths that share all eleven ``axi_clk`` pads, 127.6 ps early and 146.1 ps late).
   In flat timing the reference is a lane register (169.6 ps), the port paths gain about 23 ps, and
   no ``rf_*`` or ``scan_in`` path into a lane needs a hold buffer. The lanes also close hold on
@@ -288,7 +288,7 @@ Not checked
   the loads that they change. No buffer was removed to confirm it.
 - The flow's logs count 2,181 hold buffers inserted (2,033 and 148), and the final DEF holds 2,177.
   The four missing ones were not traced.
-- The load-slew buffers were checked only against the limits, on our own global route of the
+- The load-slew buffers were checked only against the limits, on a separate global route of the
   tree-stage database at SS. The rebuffers of placement (4,640, and 4,207 routed) were not traced.
 - A path through a buffer is labelled by its ends through buffers and logic, and a buffer whose
   paths end at several kinds of pins is counted once, under the mixed group (5 and 52 buffers).
