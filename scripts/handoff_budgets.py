@@ -167,6 +167,28 @@ def check(budgets, mode, delays, path):
     return problems
 
 
+# CSV OF THE TABLE
+# The hand-off folder carries the table as budgets.csv; the read-back reads it back with read_csv.
+def write_csv(budgets, path):
+    with open(path, "w", newline="") as table:
+        writer = csv.writer(table)
+        writer.writerow(["mode", "ports", "direction", "max_ns", "min_ns", "made_of"])
+        for row in budgets:
+            writer.writerow([row["mode"], " ".join(row["ports"]), row["direction"], f"{row['max_ns']:.2f}",
+                             "as func" if row["min_ns"] is None else f"{row['min_ns']:.2f}", row["made_of"]])
+
+
+def read_csv(path):
+    budgets = []
+    with open(path, newline="") as table:
+        for row in csv.DictReader(table):
+            budgets.append({"mode": row["mode"], "ports": row["ports"].split(), "direction": row["direction"],
+                            "max_ns": float(row["max_ns"]),
+                            "min_ns": None if row["min_ns"] == "as func" else float(row["min_ns"]),
+                            "made_of": row["made_of"]})
+    return budgets
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--doc", default="doc/integration.rst")
@@ -188,12 +210,7 @@ def main():
         return 1
 
     if args.out:
-        with open(args.out, "w", newline="") as table:
-            writer = csv.writer(table)
-            writer.writerow(["mode", "ports", "direction", "max_ns", "min_ns", "made_of"])
-            for row in budgets:
-                writer.writerow([row["mode"], " ".join(row["ports"]), row["direction"], f"{row['max_ns']:.2f}",
-                                 "as func" if row["min_ns"] is None else f"{row['min_ns']:.2f}", row["made_of"]])
+        write_csv(budgets, args.out)
     modes = {mode: sum(row["mode"] == mode for row in budgets) for mode in ("func", "shift")}
     print(f"lane budgets: {modes['func']} func rows and {modes['shift']} shift row match both lane SDCs")
     return 0

@@ -4,11 +4,13 @@
 import argparse
 import csv
 import glob
-import hashlib
 import os
 import re
 import subprocess
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from checksum import sha1  # noqa: E402
 
 ORIGINS = ("top", "lane", "unit", "repository")
 UNLISTED = ("manifest.csv", "readback.txt")
@@ -17,14 +19,6 @@ LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
 
 class ManifestError(Exception):
     pass
-
-
-def sha1(path):
-    digest = hashlib.sha1()
-    with open(path, "rb") as data:
-        for block in iter(lambda: data.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def commit():
@@ -112,14 +106,14 @@ def model_records(work):
     return records
 
 
-def notes(args, definitions, version):
+def notes(args, definitions, runs, version):
     records = model_records(args.work)
     corners = {"slow": "SS (0.63 V, 100 C)", "typical": "TT", "fast": "FF"}
     lines = [
         "Agassiz-VPERM hand-off views",
         "",
-        f"Top layout:  6_final.def sha1 {definitions['top']} (run {layout_run(definitions['top'])})",
-        f"Lane layout: 6_final.def sha1 {definitions['lane']} (run {layout_run(definitions['lane'])})",
+        f"Top layout:  6_final.def sha1 {definitions['top']} (run {runs['top']})",
+        f"Lane layout: 6_final.def sha1 {definitions['lane']} (run {runs['lane']})",
         f"Commit:      {version}",
         "",
         "vperm.gds is the routed top with the four lanes merged. fakeregfile_64x64 is an empty cell in it,",
@@ -198,8 +192,9 @@ def main():
 
         definitions = check_layouts(read_layouts(os.path.join(args.work, "layouts.txt")), args)
         version = commit()
+        runs = {level: layout_run(definitions[level]) for level in ("top", "lane")}
         with open(os.path.join(args.dir, "notes.txt"), "w") as text:
-            text.write(notes(args, definitions, version))
+            text.write(notes(args, definitions, runs, version))
 
         present = set()
         for folder, subfolders, files in os.walk(args.dir):
@@ -222,7 +217,6 @@ def main():
         print(f"handoff manifest: {error}", file=sys.stderr)
         return 1
 
-    runs = {level: layout_run(definitions[level]) for level in ("top", "lane")}
     layout_columns = {"top": (definitions["top"], "", runs["top"]), "lane": ("", definitions["lane"], runs["lane"]),
                       "unit": (definitions["top"], definitions["lane"], f"{runs['top']} {runs['lane']}"),
                       "repository": ("", "", "")}

@@ -3,7 +3,6 @@
 
 import argparse
 import csv
-import hashlib
 import json
 import os
 import re
@@ -12,6 +11,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import handoff_budgets  # noqa: E402
+from checksum import sha1  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 FLOW = os.path.join(os.path.dirname(HERE), "flow", "handoff")
@@ -28,14 +28,6 @@ NOT_READ = [
 
 class Failure(Exception):
     pass
-
-
-def sha1(path):
-    digest = hashlib.sha1()
-    with open(path, "rb") as data:
-        for block in iter(lambda: data.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def expect(condition, message):
@@ -179,12 +171,7 @@ def check_liberty(folder):
 
 # LANE BUDGETS
 def check_budgets(folder):
-    rows = []
-    with open(os.path.join(folder, "lane", "budgets.csv"), newline="") as table:
-        for row in csv.DictReader(table):
-            least = None if row["min_ns"] == "as func" else float(row["min_ns"])
-            rows.append({"mode": row["mode"], "ports": row["ports"].split(), "direction": row["direction"],
-                         "max_ns": float(row["max_ns"]), "min_ns": least, "made_of": row["made_of"]})
+    rows = handoff_budgets.read_csv(os.path.join(folder, "lane", "budgets.csv"))
     expect(rows, "budgets.csv is empty")
     problems = []
     for mode in ("func", "shift"):

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
-import hashlib
 import os
 import re
 import sys
@@ -9,6 +8,7 @@ import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import def_lines  # noqa: E402
+from checksum import sha1  # noqa: E402
 import scan_chains  # noqa: E402
 
 LANES = 4
@@ -55,14 +55,6 @@ CHAIN_SUMMARY = re.compile(r"^scan chains: (\d+) chains, (\d+) flops")
 
 class TableError(Exception):
     pass
-
-
-def sha1(path):
-    digest = hashlib.sha1()
-    with open(path, "rb") as source:
-        for block in iter(lambda: source.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def split_bit(name):

@@ -2,10 +2,12 @@
 """Lane port budgets in each of the four placements, judged on the flat timing of both levels."""
 import argparse
 import fnmatch
-import hashlib
 import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from checksum import sha1  # noqa: E402
 
 MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
@@ -276,14 +278,6 @@ def count(misses):
     return f"{pins} pin" if pins == 1 else f"{pins} pins"
 
 
-def file_sha1(path):
-    digest = hashlib.sha1()
-    with open(path, "rb") as data:
-        for block in iter(lambda: data.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
-
-
 def report(results):
     print(f"{'lane':8} {'ports':34} {'dir':3} {'pins':>4}  {'setup, worst pin':24} {'ps':>7} {'budget':>6}  "
           f"{'at':11} {'hold, worst pin':24} {'ps':>6}  {'at':11} verdict")
@@ -345,7 +339,7 @@ def main():
     if len(inputs_read) > 1:
         results.fail("inputs", f"the sessions read different inputs: {', '.join(sorted(inputs_read))}")
     for inputs in sorted(inputs_read):
-        sums = [f"{level} {file_sha1(path)[:12]}" if os.path.exists(path := f"{inputs}/{level}/6_final.def")
+        sums = [f"{level} {sha1(path)[:12]}" if os.path.exists(path := f"{inputs}/{level}/6_final.def")
                 else f"{level} missing" for level in ("vperm", "vperm_lane")]
         print(f"flat timing in {args.flat}, inputs {inputs} (6_final.def sha1 {', '.join(sums)})")
 
