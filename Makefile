@@ -166,6 +166,14 @@ unit-grt: $(vperm_RESULTS)/5_1_grt.odb
 unit-route: $(vperm_RESULTS)/5_route.odb
 unit-gds: $(vperm_RESULTS)/6_final.gds $(BUILD)/vperm/routed.txt $(BUILD)/vperm/clock_taps.txt
 
+# Picture of the merged GDS on M2 to M4, where the lanes' contents show (the README's picture)
+PYTHON_EXE ?= python3
+.PHONY: unit-picture
+unit-picture: $(BUILD)/vperm/unit_gds.png
+$(BUILD)/vperm/unit_gds.png: $(vperm_RESULTS)/6_final.gds scripts/gds_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/gds_picture.py $< \
+	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --width 1200 --out $@
+
 # LANE VIEWS
 # Each corner's timing view is written from the routed lane in a session of its own, next to the
 # lane's databases.

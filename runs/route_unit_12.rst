@@ -10,7 +10,7 @@ The top of route_unit_11 rebuilt from synthesis on the views of route_lane_5 (``
 .. image:: unit_gds_12.png
    :alt: merged GDS of the unit, M2 to M4, lanes 0 to 3 and the transpose banks
 
-The second picture is the merged GDS (``scripts/gds_picture.py``) with M2, M3 and M4 alone, so that
+The second picture is the merged GDS (``scripts/gds_picture.py``, ``make unit-picture``, which rebuilt it byte for byte) with M2, M3 and M4 alone, so that
 the four lanes' wiring shows, with their SRAMs in black on their north edge and the four
 transpose banks in the top region.
 
