@@ -101,7 +101,7 @@ orfs_corners = $(call orfs,$(1)) CORNERS="slow fast"
 
 # $(1) level
 define route_rules
-$(1)_CTS_FILES := flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_procs.tcl
+$(1)_CTS_FILES := flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_procs.tcl flow/port_delay_procs.tcl
 
 $(BUILD)/$(1)/flow/cts.sig: FORCE
 	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,CLOCK TREE); cat $$($(1)_CTS_FILES))

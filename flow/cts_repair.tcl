@@ -68,11 +68,16 @@ proc repair_estimates { } {
 
 # CONSTRAINTS ON THE TREE
 # Port delays count from the registers' mean clock arrival, which exists only once the tree is
-# built, so the constraints are read again.
+# built, so the constraints are read again, with the output delays read as sign-off reads them
+# (port_delay_procs.tcl).
+# The wire estimates come first, since each output delay takes its reference's arrival as read.
 set ::clock_tree_built 1
-read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
-set_propagated_clock [all_clocks]
 repair_estimates
+source $::env(FLOW_DIR)/port_delay_procs.tcl
+with_output_delays_from_reference {
+  read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+}
+set_propagated_clock [all_clocks]
 report_clock_skew
 
 # PLACEMENTS OF A PARTITION

@@ -80,35 +80,11 @@ proc create_clock { args } {
   set_propagated_clock [all_clocks]
 }
 
-# The router's timer counts an output delay from the reference register's early arrival for setup
-# and its late arrival for hold, the other way round from sign-off's timer, which cost the paths
-# from the lanes to the unit's outputs up to 50 ps here. Each output delay that names a reference
-# pin is therefore set from the ideal clock edge, moved by the reference's arrival as sign-off
-# reads it: late for -max, early for -min.
-rename set_output_delay set_output_delay_referenced
-proc set_output_delay { args } {
-  port_delay_from_reference set_output_delay_referenced $args
+# Output delays that name a reference pin are read as sign-off reads them (port_delay_procs).
+source flow/port_delay_procs.tcl
+with_output_delays_from_reference {
+  source [need_file $sdc]
 }
-proc port_delay_from_reference { command arguments } {
-  set at [lsearch -exact $arguments -reference_pin]
-  if { $at < 0 } {
-    return [$command {*}$arguments]
-  }
-  set reference [lindex $arguments [expr { $at + 1 }]]
-  set arguments [lreplace $arguments $at [expr { $at + 1 }]]
-  set kind [expr { "-min" in $arguments ? "min" : "max" }]
-  set arrival [get_property [lindex [get_pins $reference] 0] arrival_${kind}_rise]
-  if { $arrival == "" || $arrival == "INF" || $arrival == "-INF" } {
-    error "flat timing: no clock arrival at the reference pin $reference"
-  }
-  set value_at [expr { [lsearch -exact $arguments -$kind] + 1 }]
-  set value [lindex $arguments $value_at]
-  return [$command {*}[lreplace $arguments $value_at $value_at [expr { $value - $arrival }]]]
-}
-
-source [need_file $sdc]
-rename set_output_delay {}
-rename set_output_delay_referenced set_output_delay
 rename create_clock {}
 rename create_clock_unpropagated create_clock
 set_propagated_clock [all_clocks]
