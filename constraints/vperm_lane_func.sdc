@@ -60,9 +60,11 @@ set_output_delay {*}$outside -max 700 $spill_outputs
 set_output_delay {*}$outside -min -40 $spill_outputs
 
 # RESET, LANE NUMBER AND TEST PORTS
+# rst_n and scan_in come from the unit's pins with no register between, as the register-file inputs
+# do, and take their data from 50 ps before the mean arrival for the same reason.
 set other_inputs [get_ports {rst_n lane_index scan_en test_mode scan_in}]
 set_input_delay {*}$outside -max 650 $other_inputs
-set_input_delay {*}$outside -min 0 [get_ports {lane_index scan_en test_mode scan_in}]
-set_input_delay {*}$outside -min -50 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports {lane_index scan_en test_mode}]
+set_input_delay {*}$outside -min -50 [get_ports {rst_n scan_in}]
 set_output_delay {*}$outside -max 650 [get_ports scan_out]
 set_output_delay {*}$outside -min -40 [get_ports scan_out]

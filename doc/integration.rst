@@ -65,8 +65,8 @@ lane ports                                              dir    max (ns)  min (ns
 ``src_*``, ``stat_*``                                   out    0.70      -0.04     wire 0.20, top capture 0.50
 ``spill_*_rx_*``                                        in     0.50      0         lane launch 0.30, wire 0.20
 ``spill_*_tx_*``                                        out    0.70      -0.04     wire 0.20, lane capture 0.50
-``rst_n``                                               in     0.65      -0.05     unit 0.50, top 0.15
-``lane_index``, ``scan_*``, ``test_mode``               in     0.65      0         unit 0.50, top 0.15
+``rst_n``, ``scan_in``                                  in     0.65      -0.05     unit 0.50, top 0.15
+``lane_index``, ``scan_en``, ``test_mode``              in     0.65      0         unit 0.50, top 0.15
 ``scan_out``                                            out    0.65      -0.04     unit 0.50, top 0.15
 every port in shift mode                                both   3.2       as func   unit 3.0, top 0.2
 ======================================================  =====  ========  ========  ==============================

@@ -26,8 +26,9 @@ GROUPS = (
     (("spill_*_tx_*",), None, 700),
     (("rst_n", "lane_index", "scan_*", "test_mode"), 650, 650),
 )
-# Least input delay of the register-file inputs and rst_n, 0 at the others, and of every output
-LEAST_INPUTS = (("rf_*", "rst_n"), -50)
+# Least input delay of the register-file inputs, rst_n and scan_in, 0 at the others, and of every
+# output
+LEAST_INPUTS = (("rf_*", "rst_n", "scan_in"), -50)
 LEAST_OUTPUT = -40
 SHIFT_BUDGET = 3200
 
