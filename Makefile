@@ -96,8 +96,11 @@ $(eval $(call level_rules,vperm_lane,$(LANE_NETLIST),$(LANE_SDC)))
 $(eval $(call level_rules,vperm,$(UNIT_NETLIST),$(UNIT_SDC),$(BUILD)/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane.lef))
 
 # STAGES AFTER PLACEMENT
-# From the clock tree on, the flow repairs at the slow and the fast corner together.
-orfs_corners = $(call orfs,$(1)) CORNERS="slow fast"
+# From the clock tree on, the flow repairs at the slow and the fast corner together, and the top
+# repairs hold at SS against the lane's budgets as well (scripts/budget_views.py).
+orfs_corners = $(call orfs,$(1)) CORNERS="$(CORNERS_$(1))"
+CORNERS_vperm_lane = slow fast
+CORNERS_vperm = slow fast slowhold
 
 # $(1) level
 define route_rules
@@ -187,11 +190,12 @@ $(LANE_VIEWS)/vperm_lane.lef: $(vperm_lane_RESULTS)/6_final.def flow/views.tcl
 # The top's flow reads budget views of the lane: the lane's own views with their setup and hold
 # checks and their output delays set by the lane's port budgets, so that the top's repair keeps to
 # its side of each budget. Sign-off reads the lane's own views.
+# The slowhold view is written from the slow view.
 $(LANE_VIEWS)/vperm_lane_budget_%.lib: $(LANE_VIEWS)/vperm_lane.lef scripts/budget_views.py constraints/vperm_lane_func.sdc
-	python3 scripts/budget_views.py $(LANE_VIEWS)/vperm_lane_$*.lib constraints/vperm_lane_func.sdc --corner $* \
-	  --insertion $(LANE_VIEWS)/vperm_lane_$*.insertion --out $@
+	python3 scripts/budget_views.py $(LANE_VIEWS)/vperm_lane_$(*:slowhold=slow).lib constraints/vperm_lane_func.sdc \
+	  --corner $* --insertion $(LANE_VIEWS)/vperm_lane_$(*:slowhold=slow).insertion --out $@
 
-$(vperm_RESULTS)/1_synth.odb: $(LANE_VIEWS)/vperm_lane.lef $(LANE_VIEWS)/vperm_lane_budget_slow.lib $(LANE_VIEWS)/vperm_lane_budget_fast.lib
+$(vperm_RESULTS)/1_synth.odb: $(LANE_VIEWS)/vperm_lane.lef $(addprefix $(LANE_VIEWS)/vperm_lane_budget_,slow.lib fast.lib slowhold.lib)
 
 # PLACED LANE
 # Netlist of the placed lane for the equivalence check, and the checks that CI holds the placement to.

@@ -138,6 +138,10 @@ def rewrite_table(group, tables, transform):
     return group[:match.start()] + write_values(rows) + group[match.end():]
 
 
+# The slow view takes the setup checks and the outputs' latest times from the budgets, and the fast
+# view the hold checks and the outputs' least times. The slowhold view does what the fast view does
+# on the slow view, so that the top's hold repair keeps to the budgets at SS as well, where its
+# clock tree's early and late arrivals lie further apart.
 def budget_view(text, corner, period, uncertainty, delays, mean):
     tables = templates(text)
     clock_start = text.index('pin("clk")')
@@ -189,7 +193,7 @@ def budget_view(text, corner, period, uncertainty, delays, mean):
                 required = lambda slew: period - uncertainty["setup"] - insertion(slew) - budget + SETUP_MARGIN
                 tags = ("rise_constraint", "fall_constraint")
                 changed["setup"] += 1
-            elif direction == "input" and kind == "hold_rising" and corner == "fast":
+            elif direction == "input" and kind == "hold_rising" and corner in ("fast", "slowhold"):
                 budget = port_delay(delays, "input", "min", pin)
                 required = lambda slew: insertion(slew) + budget - uncertainty["hold"] + HOLD_MARGIN
                 tags = ("rise_constraint", "fall_constraint")
@@ -236,7 +240,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("view")
     parser.add_argument("constraints")
-    parser.add_argument("--corner", choices=("slow", "fast"), required=True)
+    parser.add_argument("--corner", choices=("slow", "fast", "slowhold"), required=True)
     parser.add_argument("--insertion", required=True, help="the lane's mean register clock arrival, from its view session")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

@@ -39,12 +39,15 @@ export PLACE_DENSITY = 0.62
 
 # CLOCK TREE
 # The top's hooks build the H-tree and pad its fifth branch and axi_clk around the stock
-# builder. The fast corner reads the lane's fast budget view.
+# builder. The fast corner reads the lane's fast budget view, and a third corner, slowhold, the
+# slow cells with the lane's hold budgets at SS, so that hold is repaired at SS too.
 export PRE_CTS_TCL = $(FLOW_DIR)/vperm/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/vperm/clock_balance.tcl
 export REPAIR_ON_GLOBAL_ROUTE = 1
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(filter-out %/vperm_lane_budget_slow.lib,$(ADDITIONAL_LIBS)) \
   $(LANE_VIEWS)/vperm_lane_budget_fast.lib
+export SLOWHOLD_LIB_FILES = $(WC_NLDM_LIB_FILES) $(filter-out %/vperm_lane_budget_slow.lib,$(ADDITIONAL_LIBS)) \
+  $(LANE_VIEWS)/vperm_lane_budget_slowhold.lib
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vperm/global_route.tcl
