@@ -76,6 +76,37 @@ proc pad_to { net_name sinks target } {
   }
   puts [format "Padded %s with %d buffers: sinks at %.1f ps, target %.1f ps" \
     $net_name $index [mean [late_arrivals $sinks]] $target]
+  trim_branch $net_name $sinks $target
+}
+
+# A pad moves the sinks by 13 to 25 ps at SS, so the padding alone ended up to 10.7 ps past its
+# target (route_unit_14). A branch buffer is then sized to the master that brings the sinks'
+# mean closest to the target. Its wires keep their estimates, since a size changes no route.
+set ::trim_masters {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+proc trim_branch { net_name sinks target } {
+  set branch [[ord::get_db_block] findInst $net_name]
+  if { $branch == "NULL" } {
+    return
+  }
+  set first [$branch getMaster]
+  set best $first
+  set best_gap [expr { abs([mean [late_arrivals $sinks]] - $target) }]
+  set first_gap $best_gap
+  foreach name $::trim_masters {
+    set master [[ord::get_db] findMaster ${name}_ASAP7_75t_R]
+    if { $master == "NULL" } {
+      error "clock balance: no master $name"
+    }
+    $branch swapMaster $master
+    set gap [expr { abs([mean [late_arrivals $sinks]] - $target) }]
+    if { $gap < $best_gap } {
+      set best $master
+      set best_gap $gap
+    }
+  }
+  $branch swapMaster $best
+  puts [format "Sized %s from %s to %s: sinks at %.1f ps, %.1f ps from the target (%.1f before)" \
+    $net_name [$first getName] [$best getName] [mean [late_arrivals $sinks]] $best_gap $first_gap]
 }
 
 # BALANCE
