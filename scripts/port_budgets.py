@@ -315,11 +315,36 @@ def report(results):
     print()
 
 
+def write_table(results, path):
+    """The worst pins of every group as a reStructuredText table, for the integration notes."""
+    columns = ("lane", "ports", "dir", "setup, worst pin", "ps", "budget", "hold, worst pin", "ps", "least")
+    rows = []
+    for lane in LANES:
+        for group, (patterns, input_budget, output_budget) in enumerate(GROUPS):
+            for direction, budget in (("input", input_budget), ("output", output_budget)):
+                figures = results.groups.get((lane, group, direction))
+                if budget is None or figures is None:
+                    continue
+                name, _, setup, limit = figures["setup"]
+                hold_name, _, hold, least = figures["hold"]
+                rows.append((lane, ", ".join(f"``{pattern}``" for pattern in patterns), direction[:-3],
+                             f"``{name}``", f"{setup:+.1f}", str(limit), f"``{hold_name}``", f"{hold:+.1f}",
+                             str(least)))
+    widths = [max(len(column), *(len(row[index]) for row in rows)) for index, column in enumerate(columns)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(column.ljust(width) for column, width in zip(columns, widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    with open(path, "w") as table:
+        table.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--flat", default="build/flat", help="folder of the flat-timing sessions")
     parser.add_argument("--constraints", default="constraints", help="folder of the lane's SDC files")
     parser.add_argument("--lane-netlist", help="lane netlist; by default the one that the sessions read")
+    parser.add_argument("--rst", help="also write the worst pins of every group as a table to this file")
     args = parser.parse_args()
 
     results = Results()
@@ -345,6 +370,8 @@ def main():
         print(f"flat timing in {args.flat}, inputs {inputs} (6_final.def sha1 {', '.join(sums)})")
 
     report(results)
+    if args.rst and results.groups:
+        write_table(results, args.rst)
     by_kind = {}
     for kind, text in results.failures:
         by_kind.setdefault(kind, []).append(text)
