@@ -120,7 +120,9 @@ Two survivors remain, and no boundary that the bench may observe shows them:
   an assertion, which the draw's runs leave out, and its source register
   takes ``src_data`` in the cycle after each source slice, before an extra
   load can change it. No SRAM pin changes either. Only a reference into the
-  lane or a ``bind`` could see the pulses, and the bench rules allow neither.
+  lane or a ``bind`` could see the pulses. The sign-off command's design
+  check fails a bench that names a lane's port, and the draw simulates a
+  flattened netlist in which no lane is left to name (run mutants_3).
 - ``lane_number[0]`` stuck at 1 in lane 1, whose lane number is 1 already.
 
 The lane's draw leaves ``~test_mode`` stuck at 1 in the write enable of the
