@@ -231,7 +231,7 @@ module vperm_lane_write
     else $error("write without a committed slot six cycles earlier");
 
   assert property (@(posedge clk) disable iff (!rst_q || !rst_n)
-      $past(stat_commit, 5) && $past(rst_q, 4) && $past(rst_q, 3) && $past(rst_q, 2) && $past(rst_q, 1) |-> rf_wr_en)
+      $past(stat_commit, 5) && $past(rst_q, 4) && $past(rst_q, 3) && $past(rst_q, 2) && $past(rst_q, 1) && rst_q |-> rf_wr_en)
     else $error("committed slot not written six cycles after its offer");
 
 endmodule

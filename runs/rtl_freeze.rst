@@ -55,3 +55,17 @@ vperm (the unit)  422.696 x 83.412 um   35,257.9 um2   34,884.3 um2
 
 The lane's starting utilization is 54.0% of its core (place_4). The channels
 between lanes 0 and 1, and between lanes 2 and 3, are 9.94 um wide.
+
+Changes after the freeze
+------------------------
+
+- ``rtl/vperm_lane_write.sv``, the assertion ``committed slot not written six
+  cycles after its offer``: its antecedent now also asks for ``rst_q`` at the
+  checked edge. ``make sim`` failed ``reset_core`` on it (mutants_2,
+  mutants_3), because the project's simulator evaluates ``disable iff`` with
+  the values after the edge where ``rst_q`` rises, and Verilator with those
+  before it, so a write cut by a one-cycle reset counted as a miss. Synthesis
+  ignores the assertion, and the lane's synthesized netlist is byte-identical
+  with and without the change (sha1 ``b33ea65d4835``). ``make sim`` then
+  passes all 10 runs, the sign-off command's design and bench checks pass 14
+  of 14 each, and with one write dropped by hand the assertion still fires.
