@@ -82,13 +82,15 @@ largest delays split setup:
   transpose-buffer gate. A hold of 70 ps cost the lane 917 hold buffers at its
   outputs and 9.0% of its cell area in hold buffers, over the 8% allowed.
 - Inputs take their data from the mean clock arrival on, but the
-  register-file inputs and ``rst_n``, which come straight from the unit's
-  pins, take it from 50 ps before. The unit's port delays count from the top's own
-  registers, because the top is timed with the lanes as macros, and the clock
-  balance that matches those registers to the lanes at SS leaves them about
-  18 ps early at FF, and more on their early clock paths. Without the early
-  window the top had to pad these inputs for hold, and the padding spent the
-  top's 50 ps share of the ``rf_*`` budget (port_budgets_1).
+  register-file inputs, ``rst_n`` and ``scan_in``, which come straight from
+  the unit's pins, take it from 50 ps before. The unit's port delays count
+  from the top's own registers, because the top is timed with the lanes as
+  macros, and the clock balance that matches those registers to the lanes at
+  SS leaves them early at FF (9.0 ps on their mean in route_unit_15), and more
+  on their early clock paths. Without the early window the top had to pad
+  these inputs for hold, and the padding spent the top's 50 ps share of the
+  ``rf_*`` budget (port_budgets_1) and the 150 ps share of the ``scan_in``
+  budget (port_budgets_3).
 
 These budgets bind the top as well. Its flow therefore reads budget views of
 the lane (``scripts/budget_views.py``) in place of the lane's own: copies of the
@@ -96,12 +98,58 @@ lane's views whose setup checks ask each input for its data by the budget, whose
 hold checks take it from the least delay, and whose outputs switch at the
 budget's latest and least times. They count from the lane's mean register
 clock arrival, which the session that writes each view measures on the routed
-lane (190.9 ps from the ``clk`` pin at SS, 107.0 ps at FF, route_lane_5), with
+lane (190.9 ps from the ``clk`` pin at SS, 107.1 ps at FF, route_lane_7), with
 10 ps in hand for setup and 5 ps for hold. The views' clock tree paths move to
-that mean too, so that the top's clock balance aims at it. The top's repair then keeps its window, command, source and report
-registers within their side of each path. Sign-off reads the lane's own views,
-and ``scripts/port_budgets.py`` checks every budget in each of the four
-placements on the flat timing.
+that mean too, so that the top's clock balance aims at it. The top repairs
+setup at SS, and hold at FF and at SS, each on its own view. Hold must be
+repaired at SS as well, because the early and late arrivals of the top's tree
+lie twice as far apart there: with hold repaired at FF alone, the source and
+status outputs of lanes 1 and 2 were captured up to 13 ps after the lane
+holds them (port_budgets_3). The top's repair then keeps its window, command,
+source and report registers within their side of each path. Sign-off reads
+the lane's own views.
+
+``scripts/port_budgets.py`` checks every budget in each of the four
+placements on the flat timing of both routed levels. Its worst pins for each
+lane and group, in ps, as the script writes them with ``--rst`` for flat_7
+(port_budgets_4); a hold figure is judged against the least delay beside it:
+
+=======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
+lane     ports                                                 dir  setup, worst pin             ps      budget  hold, worst pin              ps     least
+=======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
+u_lane0  ``rf_*``                                              in   ``rf_rd_data[54]``           +393.9  400     ``rf_rd_data[5]``            -3.0   -50
+u_lane0  ``rf_*``                                              out  ``rf_wr_addr[4]``            +384.3  400     ``rf_wr_data[57]``           +14.3  -40
+u_lane0  ``seq_*``, ``win_*``                                  in   ``win_cmd_base[0]``          +392.9  500     ``win_data[70]``             +71.6  0
+u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +490.9  700     ``stat_written``             +4.9   -40
+u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[61]``  +287.9  500     ``spill_inner_rx_mask[28]``  +76.8  0
+u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[0]``   +432.8  700     ``spill_inner_tx_lane[1]``   +32.9  -40
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[15]``              +625.7  650     ``scan_in[2]``               +26.3  -50
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +617.3  650     ``scan_out[13]``             +52.7  -40
+u_lane1  ``rf_*``                                              in   ``rf_rd_data[52]``           +392.6  400     ``rf_rd_data[5]``            -3.4   -50
+u_lane1  ``rf_*``                                              out  ``rf_wr_be[1]``              +385.1  400     ``rf_rd_addr[2]``            +14.9  -40
+u_lane1  ``seq_*``, ``win_*``                                  in   ``win_cmd_first``            +342.0  500     ``seq_pf_valid``             +48.2  0
+u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +451.7  700     ``src_data[5]``              -6.5   -40
+u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[60]``  +335.1  500     ``spill_outer_rx_mask[22]``  +76.1  0
+u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +485.1  700     ``spill_inner_tx_mask[43]``  +56.7  -40
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[13]``              +579.3  650     ``scan_in[2]``               +3.3   -50
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[12]``             +575.4  650     ``scan_out[3]``              +22.0  -40
+u_lane2  ``rf_*``                                              in   ``rf_rd_data[48]``           +394.2  400     ``rf_rd_data[9]``            -2.5   -50
+u_lane2  ``rf_*``                                              out  ``rf_wr_be[1]``              +383.4  400     ``rf_wr_data[58]``           +14.1  -40
+u_lane2  ``seq_*``, ``win_*``                                  in   ``win_cmd_row[0]``           +314.2  500     ``win_data[86]``             +48.4  0
+u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +441.0  700     ``stat_commit_last``         -11.8  -40
+u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[0]``   +323.1  500     ``spill_outer_rx_mask[43]``  +72.3  0
+u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +508.1  700     ``spill_inner_tx_mask[43]``  +55.6  -40
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[15]``              +598.6  650     ``scan_in[2]``               +14.5  -50
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[7]``              +617.6  650     ``scan_out[11]``             +19.4  -40
+u_lane3  ``rf_*``                                              in   ``rf_rd_data[54]``           +395.4  400     ``rf_rd_data[6]``            -1.7   -50
+u_lane3  ``rf_*``                                              out  ``rf_wr_addr[4]``            +382.1  400     ``rf_wr_data[57]``           +13.1  -40
+u_lane3  ``seq_*``, ``win_*``                                  in   ``win_cmd_operand``          +346.2  500     ``win_data[72]``             +72.4  0
+u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +483.9  700     ``stat_commit_last``         -2.5   -40
+u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[53]``  +289.7  500     ``spill_inner_rx_mask[24]``  +74.5  0
+u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[0]``   +432.8  700     ``spill_inner_tx_lane[1]``   +32.7  -40
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[11]``              +631.1  650     ``scan_in[0]``               +36.1  -50
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[10]``             +607.0  650     ``scan_out[2]``              +42.0  -40
+=======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
 
 Outline
 -------
@@ -230,7 +278,7 @@ on either side of the ``clk`` pin. VDD and VSS are pins on M9 over the whole
 die (Power).
 
 The tables below are generated by ``scripts/pin_table.py`` from the top's final
-DEF of route_unit_12 (sha1 ``7e595dff19f8``), the unit's func and shift SDCs,
+DEF of route_unit_15 (sha1 ``43c7592b2c74``), the unit's func and shift SDCs,
 the locked limits and the chain reports of both routed levels, and are pasted
 here unchanged. The script fails on a pin that falls into no bus group or into
 two, on a signal pin that does not lie on exactly one edge of the die or lies
@@ -260,7 +308,7 @@ the routed chain reports give (the reports of scan_shift_3). Shift runs at
 resets held at 1. Chain 75 shifts on ``axi_clk`` with the AXI slave, and the
 others on ``clk``.
 
-.. Generated by scripts/pin_table.py from build/vperm/flow/results/asap7/vperm/base/6_final.def (sha1 7e595dff19f8),
+.. Generated by scripts/pin_table.py from build/vperm/flow/results/asap7/vperm/base/6_final.def (sha1 43c7592b2c74),
    constraints/vperm_func.sdc, constraints/vperm_shift.sdc, signoff/vperm.limits.toml, build/vperm/scan_chains_routed.txt and build/vperm_lane/scan_chains_routed.txt.
 
 ================  =====  ====  ============  =====  ===============================================  ================  =============  =============  ==============
@@ -328,26 +376,30 @@ Insertion from each clock pin, in ps:
 ==========================================  ===============  ===============  ==============
 sinks                                       SS               FF               run
 ==========================================  ===============  ===============  ==============
-``clk`` to the lanes' ``clk`` pins (taps)   139.4 to 141.2   81.8 to 83.3     route_unit_12
-``clk`` to the lanes' registers, mean       353.2 to 357.1   201.4 to 204.0   route_unit_12
-``clk`` to the top's registers, mean        357.6            184.0            route_unit_12
-``clk`` to the top's registers, range       351.3 to 367.7   176.6 to 192.4   route_unit_12
-``axi_clk`` to its registers, mean          360.4            177.9            route_unit_12
-``axi_clk`` to its registers, range         359.6 to 361.7   176.8 to 179.6   route_unit_12
-``clk`` to every sink, flat                 345.2 to 387.5   176.6 to 210.8   flat_4
-``clk``, mean as sign-off takes it          328.8            170.6            signoff_unit_5
-``axi_clk``, mean as sign-off takes it      330.0            164.4            signoff_unit_5
+``clk`` to the lanes' ``clk`` pins (taps)   139.3 to 140.9   81.3 to 82.6     route_unit_15
+``clk`` to the lanes' registers, mean       352.0 to 354.6   200.6 to 202.4   route_unit_15
+``clk`` to the top's registers, mean        366.2            192.6            route_unit_15
+``clk`` to the top's registers, range       353.6 to 381.9   185.7 to 203.1   route_unit_15
+``axi_clk`` to its registers, mean          381.3            192.2            route_unit_15
+``axi_clk`` to its registers, range         380.6 to 381.9   191.4 to 193.0   route_unit_15
+``clk`` to every sink, flat                 343.3 to 412.3   185.7 to 218.8   flat_7
+``clk``, mean as sign-off takes it          338.2            179.4            signoff_unit_6
+``axi_clk``, mean as sign-off takes it      352.2            178.7            signoff_unit_6
 ==========================================  ===============  ===============  ==============
 
 The first six rows come from the tap reports of the extracted top, one corner
 a session. A lane's mean there is its tap plus the lane's mean register
 arrival, which the session that writes the lane's views measures (190.9 ps at
-SS, 107.0 ps at FF, route_lane_5). The taps spread 1.8 ps at SS and 1.5 ps at
-FF, against 10 ps allowed. The flat timing of both routed levels puts the
-unit's insertion at 387.5 ps (SS) and 210.8 ps (FF), and its skew at 42.2 ps
-and 34.2 ps, against 595 ps and 100 ps allowed (flat_4). The last two rows are the
-sign-off's own mean register arrivals, from which the port delays count. At TT
-they are 210.7 ps and 219.7 ps.
+SS, 107.1 ps at FF, route_lane_7). The taps spread 1.6 ps at SS and 1.3 ps at
+FF, against 10 ps allowed. The top's own registers arrive 12.8 ps after the
+lanes' mean at SS, where the balance is made, and 9.0 ps before it at FF. The
+flat timing of both routed levels puts the unit's insertion at 412.3 ps (SS)
+and 218.8 ps (FF), and its skew at 69.0 ps and 33.1 ps, against 595 ps and
+100 ps allowed (flat_7). The latest sinks at SS are the clock pins of the
+transpose banks' SRAMs (399.5 to 412.3 ps), whose buffers hang below a leaf of
+the top's tree. The last two rows are the sign-off's own mean register
+arrivals, from which the port delays count. At TT they are 235.9 ps and
+242.1 ps.
 
 The core treats each clock pin as one sink. It must balance the registers that
 launch into the unit and capture from it to its own arrival at the unit's pin
@@ -358,8 +410,8 @@ difference with its own clock to output or its own hold margin. The hand-off
 timing models hold these latencies in their arcs from the clock pins.
 
 The two clock pins must also see the same edge at the same time. The unit
-places its ``axi_clk`` sinks 2.8 ps after its own ``clk`` sinks at SS and
-6.1 ps before them at FF (route_unit_12), against the 30 ps that the
+places its ``axi_clk`` sinks 15.1 ps after its own ``clk`` sinks at SS and
+0.4 ps before them at FF (route_unit_15), against the 30 ps that the
 specification allows, and any offset between the two pins adds to that on
 every path between the clocks.
 
@@ -425,7 +477,7 @@ M9       top    3.2 um straps running north to south, one of each net every
 =======  =====  ==================================================================
 
 Via stacks join M5 to M8 wherever an M8 strap crosses a lane's M5 strap, 780
-landings a rail in each lane (route_unit_12), and M8 to M9 at every crossing.
+landings a rail in each lane (route_unit_15), and M8 to M9 at every crossing.
 The M9 straps are the unit's supply pins in the DEF, and the hand-off LEF adds
 the M8 straps as further ports, 44 of VDD and 43 of VSS (handoff_1).
 
@@ -433,7 +485,7 @@ The drop runs assume the bump map of the specification (Floorplan and sizes).
 Each 16 um square pad joins the one or two M9 straps of its net that lie under
 it, and the top's drop run takes each such strap as fed every 2 um along the
 pad. ``scripts/bump_sources.py`` writes these points from the top's DEF, 24
-straps and 216 points a rail on route_unit_12.
+straps and 216 points a rail on route_unit_15.
 
 ==========================  ======  ==============================  ==============================
 row                         y (um)  VDD bumps, x (um)               VSS bumps, x (um)
@@ -453,14 +505,15 @@ activity of the workload run:
 level             total   SRAMs                lanes   cells   a rail    run
                   (mW)    (mW)                 (mW)    (mW)    (mA)
 ================  ======  ===================  ======  ======  ========  ==============
-lane              18.29   14.09, two SRAMs     none    4.20    26.1      signoff_lane_3
-unit, top's run   109.85  28.15, four SRAMs    73.16   8.54    156.9     signoff_unit_5
+lane              18.30   14.09, two SRAMs     none    4.21    26.1      signoff_lane_4
+unit, top's run   109.95  28.15, four SRAMs    73.16   8.63    157.1     signoff_unit_6
 ================  ======  ===================  ======  ======  ========  ==============
 
 Each SRAM counts its Liberty power (5.52 to 5.57 mW) plus the 1.5 mW that the
 locked limits give for it, since the sign-off adds that figure to each
-instance. The top's run draws each lane at its measured 18.29 mW at the
-landings. The current a rail is the total at 0.70 V, which VDD brings in and
+instance. The top's run draws each lane at 18.29 mW at the landings, as
+measured on the lane of route_lane_5 (signoff_lane_3); the current lane measures
+18.30 mW. The current a rail is the total at 0.70 V, which VDD brings in and
 VSS takes back.
 
 The static drop at that power is shared between the levels, each fed at ideal
@@ -469,9 +522,9 @@ points:
 =====  ==============================  ==============================  ==============
 rail   lane share (1% allowed)         top share (2% allowed)          sum (3%)
 =====  ==============================  ==============================  ==============
-VDD    0.46%, 3.19 mV, queue SRAM      1.70%, 11.9 mV, bank 2          2.15%
-VSS    0.44%, 3.10 mV, staging SRAM    1.71%, 11.9 mV, bank 1          2.15%
-run    signoff_lane_3                  signoff_unit_5                  drop_sum_4
+VDD    0.46%, 3.19 mV, queue SRAM      1.69%, 11.8 mV, bank 2          2.14%
+VSS    0.44%, 3.10 mV, staging SRAM    1.70%, 11.9 mV, bank 1          2.14%
+run    signoff_lane_4                  signoff_unit_6                  drop_sum_5
 =====  ==============================  ==============================  ==============
 
 The lane's share is fed only at the top's 780 landings a rail, and the top's at
@@ -489,19 +542,19 @@ its LEF pins. These figures rest on the view and are estimates:
 =========================================  ==========================================  ==============
 figure                                     value                                       run
 =========================================  ==========================================  ==============
-power of one SRAM                          5.52 to 5.57 mW from Liberty, 7.0 mW with   signoff_lane_3,
-                                           the 1.5 mW added, against the 1.5 mW that   signoff_unit_5
+power of one SRAM                          5.52 to 5.57 mW from Liberty, 7.0 mW with   signoff_lane_4,
+                                           the 1.5 mW added, against the 1.5 mW that   signoff_unit_6
                                            the drop budget assumes
-unit power                                 109.9 mW, of which 84.5 mW in the 12        signoff_unit_5
+unit power                                 110.0 mW, of which 84.5 mW in the 12        signoff_unit_6
                                            SRAMs. About 43 mW at 1.5 mW an SRAM
                                            (derived here, not run)
-static drop of both levels                 worst points at SRAMs in both levels        signoff_lane_3,
-                                                                                       signoff_unit_5
-timing at the SRAM pins at SS and FF       typical arcs with the derate above          signoff_lane_3,
-                                                                                       signoff_unit_5,
-                                                                                       flat_4
-hold buffers at the transpose banks        most of the 925 buffers inside the top,     route_unit_12,
-                                           on data and address pins,                   top_cells_3
+static drop of both levels                 worst points at SRAMs in both levels        signoff_lane_4,
+                                                                                       signoff_unit_6
+timing at the SRAM pins at SS and FF       typical arcs with the derate above          signoff_lane_4,
+                                                                                       signoff_unit_6,
+                                                                                       flat_7
+hold buffers at the transpose banks        most of the 992 buffers inside the top,     route_unit_15,
+                                           on data and address pins,                   top_cells_4
                                            partly for the view's 50 ps of hold at
                                            every corner
 hand-off timing models at SS, TT and FF    SRAM arcs from the one view                 handoff_2
@@ -510,22 +563,12 @@ hand-off timing models at SS, TT and FF    SRAM arcs from the one view          
 Open and not checked
 --------------------
 
-- The lane port budgets hold in 27 of the 32 groups of the four placements
-  (port_budgets_3, release_1). ``scan_in`` of lanes 1 and 2 arrives up to
-  14.2 ps after its 650 ps at SS: the top pads these short paths from the
-  unit's scan ports for hold at FF, where the lanes' registers clock 18.5 ps
-  after the top's own (66 hold buffers, top_cells_3). Two pins of lane
-  0, about 110 um from the ports, arrive up to 3.3 ps late on their repeated
-  wire. The early window of ``rf_*`` and ``rst_n`` above, given to the scan
-  inputs too, would move that padding into the lane; a trial after the
-  release showed it (budget_trials_1), and it is not in this release.
-  The source and status outputs of lanes 1 and 2 are captured up to
-  13.0 ps after the 40 ps that the lane holds them, behind the
-  transpose-buffer gate, also at SS; the top's flow repairs hold against the
-  lane's fast budget view alone.
-  Every flat path meets (flat_4), with +102.9 ps of hold on the second group.
-  The unit's own port budgets, which the core sees, pass in sign-off
-  (signoff_unit_5).
+- The lane port budgets hold in all 32 groups of the four placements
+  (port_budgets_4). The closest is the ``rf_*`` input setup, 4.6 ps inside
+  its 400 ps. The top meets the budgets' hold at SS with 437 hold buffers on
+  paths from the lanes, where the flat paths have over 100 ps of hold at SS,
+  because the lane's views promise only the budget. The unit's own port
+  budgets, which the core sees, pass in sign-off (signoff_unit_6).
 - Sign-off takes a register's clock arrival midway between its early and
   late clock paths, with the derates of 0.95 and 1.05, and over the top's
   own registers alone, since the lanes are macros there. Its mean therefore
@@ -534,18 +577,21 @@ Open and not checked
   figure. The rest of the difference was not traced.
 - The paths between ``clk`` and ``axi_clk`` were timed only with both pins
   arriving at the same time. No offset between the pins was tried.
-- Inside lane 0 the router's timer adds 11 ps for inputs that switch
-  together, because the top ties both ``lane_index`` bits low, and the lane's
-  own timing at that value shows the same (lane_placements_1). The sign-off
-  command's timer has no such model, and its lane figure (+24.5 ps at SS,
-  signoff_lane_3) lies 10.6 ps above lane 0's in the flat timing.
-- Hold at FF is met by +6.9 ps in the lane and +10.1 ps in the top
-  (signoff_lane_3, signoff_unit_5). The top's own ``clk`` sinks arrive
-  18.5 ps before the lanes' at FF (route_unit_12).
+- The lane's sign-off figure (+23.6 ps at SS, signoff_lane_4) lies below
+  its worst setup in each of the four placements in the flat timing
+  (+36.8 ps in every lane, flat_7), so the lane's own sign-off bounds them.
+  The router's timer still adds a term for inputs that switch together where
+  the top ties both ``lane_index`` bits low; it no longer reaches the worst
+  path of lane 0.
+- Hold at FF is met by +4.2 ps in the lane and +9.7 ps in the top
+  (signoff_lane_4, signoff_unit_6). The top's own ``clk`` sinks arrive
+  12.8 ps after the lanes' at SS and 9.0 ps before them at FF
+  (route_unit_15).
 - The drop is static only. Dynamic drop and current density were not checked,
   and the bump map is the specification's assumption, not a package's.
-- Global routing ends one track over capacity on one gcell edge at each
-  level, which detailed routing clears (route_lane_5, route_unit_12).
+- Global routing ends one track over the adjusted capacity on one M4 gcell
+  edge at each level, where the router reports free tracks; detailed
+  routing ends with no marker (route_lane_7, route_unit_15).
 - The four-state reset check runs on the unit's RTL and the placed lane, not
   on the routed netlists.
 - The unit SDCs take ``at_mean_arrival`` from the sign-off command's own

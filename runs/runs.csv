@@ -33,3 +33,6 @@ route_unit_13,vperm,6_final,,,,,0,2369.6,17330
 flat_5,vperm,6_final,,,,,,,
 route_unit_14,vperm,6_final,-62.5,-17781.6,3.4,2,0,2313.2,16593
 flat_6,vperm,6_final,14.4,0.0,9.4,,,,
+route_lane_7,vperm_lane,6_final,28.8,0.0,2.8,1,0,3010.4,21400
+route_unit_15,vperm,6_final,-20.6,-3336.6,6.7,1,0,2388.5,17704
+flat_7,vperm,6_final,36.8,0.0,9.0,,,,

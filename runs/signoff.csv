@@ -1,29 +1,29 @@
 name,figure,value
 vperm,bench_gather_uop_cycles,64
 vperm,bench_short_uop_cycles,16
-vperm,cell_area_um2,2328.5
+vperm,cell_area_um2,2388.47
 vperm,core_area_um2,34884.3
 vperm,die_area_um2,35257.9
 vperm,excepted_endpoints,0
 vperm,exceptions,6
-vperm,hold_slack_ns,0.010105
+vperm,hold_slack_ns,0.009654
 vperm,period_ns,1
-vperm,power_mw,109.85
-vperm,setup_slack_ns,0.01714
+vperm,power_mw,109.946
+vperm,setup_slack_ns,0.04251
 vperm,synth_cells,9160
 vperm,timed_endpoints,15330
-vperm,wire_length_um,252886
+vperm,wire_length_um,255150
 vperm_lane,bench_gather_uop_cycles,64
 vperm_lane,bench_short_uop_cycles,16
-vperm_lane,cell_area_um2,3044.96
+vperm_lane,cell_area_um2,3010.42
 vperm_lane,core_area_um2,5833.66
 vperm_lane,die_area_um2,6168.3
 vperm_lane,excepted_endpoints,0
 vperm_lane,exceptions,5
-vperm_lane,hold_slack_ns,0.0069
+vperm_lane,hold_slack_ns,0.004189
 vperm_lane,period_ns,1
-vperm_lane,power_mw,18.2903
-vperm_lane,setup_slack_ns,0.024494
+vperm_lane,power_mw,18.3032
+vperm_lane,setup_slack_ns,0.023621
 vperm_lane,synth_cells,17382
 vperm_lane,timed_endpoints,14817
-vperm_lane,wire_length_um,129340
+vperm_lane,wire_length_um,129736
