@@ -557,7 +557,7 @@ hold buffers at the transpose banks        most of the 992 buffers inside the to
                                            on data and address pins,                   top_cells_4
                                            partly for the view's 50 ps of hold at
                                            every corner
-hand-off timing models at SS, TT and FF    SRAM arcs from the one view                 handoff_2
+hand-off timing models at SS, TT and FF    SRAM arcs from the one view                 handoff_4
 =========================================  ==========================================  ==============
 
 Open and not checked
