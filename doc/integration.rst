@@ -590,8 +590,9 @@ Open and not checked
 - The drop is static only. Dynamic drop and current density were not checked,
   and the bump map is the specification's assumption, not a package's.
 - Global routing ends one track over the adjusted capacity on one M4 gcell
-  edge at each level, where the router reports free tracks; detailed
-  routing ends with no marker (route_lane_7, route_unit_15).
+  edge at each level, where the router reports free tracks and stops
+  (grt_lane_1); detailed routing ends with no marker (route_lane_7,
+  route_unit_15).
 - The four-state reset check runs on the unit's RTL and the placed lane, not
   on the routed netlists.
 - The unit SDCs take ``at_mean_arrival`` from the sign-off command's own

@@ -36,3 +36,4 @@ flat_6,vperm,6_final,14.4,0.0,9.4,,,,
 route_lane_7,vperm_lane,6_final,28.8,0.0,2.8,1,0,3010.4,21400
 route_unit_15,vperm,6_final,-20.6,-3336.6,6.7,1,0,2388.5,17704
 flat_7,vperm,6_final,36.8,0.0,9.0,,,,
+grt_lane_1,vperm_lane,5_1_grt,,,,1,,,
