@@ -113,6 +113,18 @@ sim-run:
 	mkdir -p "$$(readlink -m $(SIM_DIR))"
 	$(SIMULATE) $(PLUSARGS) +period_ns=1
 
+# SOURCE SLICE RUNS
+# One bench run with the slice monitor bound in, for 'make check-slices'. Assertions are dropped, as
+# in sign-off's mutant draw, so that the top's own slice assertion can not stand in for the monitor.
+# The simulator's random streams do not follow the bench's reseeding from +seed, so each run gets
+# that seed as the simulator's too. Without it +seed=1 and +seed=2 run the same stream.
+# $(1) plusargs, $(2) log, both as shell words
+define slice_run
+seed=$$(echo " $(1)" | sed -n 's/.* +seed=\([0-9][0-9]*\).*/\1/p'); \
+timeout 900 poppy sim --threads 4 --seed $${seed:-1} --no-assert --stop-after-errors 1 --two-state=random:1 \
+    $(SLICE_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) $(BENCH_FILES) $(SLICE_MONITOR) --top $(BENCH_TOP) $(1) > $(2) 2>&1
+endef
+
 # OWN SIMULATION CHECKS
 # Scan shift through every chain of the placed or the routed netlists (SCAN_STAGE, set in the
 # Makefile), and the four-state reset check of the unit's RTL and the lane's placed netlist.
