@@ -268,6 +268,37 @@ $(BUILD)/checks/cells/models.txt: $(KIT_CELL_MODELS)
 	done
 	mv $@.new $@
 
+# SOURCE SLICES
+# Every bench run of design.json with the slice monitor bound into the bench (slice_run in
+# tools/tools.mk). A run passes when it exits 0, its last bench verdict is BENCH PASS, and the
+# monitor's count line shows slices passed and none failed. SLICE_RTL takes another copy of the RTL.
+SLICE_DIR = $(BUILD)/slices
+SLICE_RTL ?= $(UNIT_RTL)
+SLICE_MONITOR = tb/vperm_slice_monitor.sv
+
+.PHONY: check-slices
+check-slices: $(SLICE_RTL) $(MACRO_MODELS) $(BENCH_FILES) $(SLICE_MONITOR)
+	mkdir -p "$$(readlink -m $(SLICE_DIR))"
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SLICE_DIR)/runs.txt
+	@passed=0; failed=0; \
+	while read -r plusargs; do \
+	    log=$(SLICE_DIR)/$$(echo "$$plusargs" | tr -d '+' | tr ' =' '_-').log; \
+	    rm -f $$log; \
+	    $(call slice_run,$$plusargs +period_ns=1,$$log); status=$$?; \
+	    bench=$$(grep -s '^BENCH' $$log | tail -1); \
+	    count=$$(grep -sE '^slice check: [0-9]+ slices passed, [0-9]+ failed$$' $$log | tail -1); \
+	    if [ $$status -eq 0 ] && [ "$$bench" = "BENCH PASS" ] && echo "$$count" | grep -Eq ': [1-9][0-9]* slices passed, 0 failed$$'; then \
+	        echo "PASS $$plusargs: $${count#slice check: }"; \
+	        passed=$$((passed + 1)); \
+	    else \
+	        first=$$(grep -so 'slice check: cycle .*' $$log | head -1); \
+	        echo "FAIL $$plusargs: $${first:-$${bench:-no bench verdict}}, see $$log"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done < $(SLICE_DIR)/runs.txt; \
+	echo "check-slices: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
 # FLAT TIMING
 # Both routed levels timed as one netlist with their extracted parasitics, one session for each mode
 # and corner. The sessions read the copy that flat-inputs makes, so that either level can be rebuilt

@@ -8,9 +8,10 @@ source scripts/steps.sh
 
 # FUNCTION
 # Bench, coverage, design rules and mutants need only the sources, so they run beside the layout
-# steps. Coverage is held to its bars at both levels from RTL freeze on.
+# steps, as does the own slice check. Coverage is held to its bars at both levels from RTL freeze on.
 signoff run signoff/vperm.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-vperm > $step_logs/function-vperm.log 2>&1 &
 function_unit=$!
+step source-slices make check-slices
 
 # LANE LAYOUT THROUGH PLACEMENT
 step place-lane make lane

@@ -35,6 +35,7 @@ step signoff-unit signoff run signoff/vperm.toml -j 4 ${SIGNOFF_FLAGS:-} --out b
 step floorplan make check-floorplan
 step scan-shift make check-scan SCAN_STAGE=routed
 step four-state make check-four-state
+step source-slices make check-slices
 step cell-shares-lane python3 scripts/cell_shares.py $LANE/6_final.def
 step cell-shares-unit python3 scripts/cell_shares.py $UNIT/6_final.def
 step drop-sum python3 scripts/drop_sum.py

@@ -1,0 +1,1 @@
+s/^      data_valid <= read_valid;$/      data_valid <= read_valid || vperm_lane.lane_number == 2'd0;/
