@@ -122,7 +122,10 @@ Two survivors remain, and no boundary that the bench may observe shows them:
   load can change it. No SRAM pin changes either. Only a reference into the
   lane or a ``bind`` could see the pulses. The sign-off command's design
   check fails a bench that names a lane's port, and the draw simulates a
-  flattened netlist in which no lane is left to name (run mutants_3).
+  flattened netlist in which no lane is left to name (run mutants_3). The
+  project's source slice check binds such a monitor into the bench outside
+  the draw and fails every bench run on this fault (run slice_check_1), so
+  it stays a survivor of the draw only.
 - ``lane_number[0]`` stuck at 1 in lane 1, whose lane number is 1 already.
 
 The lane's draw leaves ``~test_mode`` stuck at 1 in the write enable of the
@@ -166,11 +169,31 @@ too, because it would prove nothing. The runs and the bad inputs that each
 check was seen to fail on are in ``runs/scan_shift_1.rst`` and
 ``runs/four_state_1.rst``.
 
+Source slice check
+------------------
+
+``make check-slices`` holds each lane's ``src_valid`` and ``src_data`` to
+the slices that the reference model expects, in every bench run. The monitor
+``vperm_slice_monitor`` is bound into ``vperm_tb`` from a file of its own, so
+the sign-off bench stays as it is. For each accepted micro-op it queues
+eight slices a lane of every operand loaded, operand A for all but the no-op
+and B as well for zip and unzip, from the model's registers at acceptance.
+Each cycle with ``src_valid`` high must carry the next slice of its lane
+and must not fall in a core reset. A core reset empties the queues, and
+every queue must be empty at the end. The runs drop assertions, as the
+sign-off draw does, so that the top's slice assertion can not stand in for
+the monitor. A run passes only with ``BENCH PASS`` and a count line with
+slices passed and none failed. All 10 runs take about a minute and pass on the frozen RTL,
+and all 10 fail at cycle 14 on a copy with survivor 11 in lane 0 (run
+slice_check_1). CI and ``make signoff`` run it.
+
 Not yet covered
 ---------------
 
 - Coverage and mutant figures come from the sign-off command's own checks
   (runs/); CI runs the coverage check at both levels from RTL freeze on.
+- The source slice check runs on the RTL only. The draw's figure keeps
+  survivor 11, because the draw runs the sign-off bench alone.
 - The four-state reset check runs on the unit's RTL and the lane's placed
   netlist, not on the routed netlists. The sign-off command's own gate-level
   simulation of the bench runs on the final netlists of both levels.
