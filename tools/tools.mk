@@ -94,7 +94,8 @@ export OPENROAD_EXE := /usr/local/bin/laypnr
 SIM_DIR = $(BUILD)/sim
 
 # Runs are two-state from a random start and end at the first $error, as in sign-off's simulator, which the
-# bench relies on.
+# bench relies on. The bench's reseeding from +seed does not reach the simulator's random streams, so each
+# run also gets its +seed as the simulator's seed; without it +seed=1 and +seed=2 ran the same stream.
 SIMULATE = poppy sim --threads 4 --stop-after-errors 1 --two-state=random:1 $(UNIT_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) $(BENCH_FILES) --top $(BENCH_TOP)
 
 .PHONY: sim sim-run
@@ -103,7 +104,8 @@ sim:
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | { \
 	    while read -r plusargs; do \
 	        log=$(SIM_DIR)/$$(echo "$$plusargs" | tr -d '+' | tr ' =' '_-').log; \
-	        $(SIMULATE) $$plusargs +period_ns=1 > $$log 2>&1; status=$$?; \
+	        seed=$$(echo " $$plusargs" | sed -n 's/.* +seed=\([0-9][0-9]*\).*/\1/p'); \
+	        $(SIMULATE) --seed $${seed:-1} $$plusargs +period_ns=1 > $$log 2>&1; status=$$?; \
 	        echo "$$plusargs: $$(grep '^BENCH' $$log | tail -1)"; \
 	        [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log || failed=1; \
 	    done; \
