@@ -1,6 +1,6 @@
 -include tools/tools.mk
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 NUM_CORES ?= 8
 PICTURE_EXE ?= openroad
