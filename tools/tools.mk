@@ -96,6 +96,8 @@ SIM_DIR = $(BUILD)/sim
 # Runs are two-state from a random start and end at the first $error, as in sign-off's simulator, which the
 # bench relies on. The bench's reseeding from +seed does not reach the simulator's random streams, so each
 # run also gets its +seed as the simulator's seed; without it +seed=1 and +seed=2 ran the same stream.
+# $(1) plusargs as shell words; sets the shell variable seed, empty without +seed
+seed_of = seed=$$(echo " $(1)" | sed -n 's/.* +seed=\([0-9][0-9]*\).*/\1/p')
 SIMULATE = poppy sim --threads 4 --stop-after-errors 1 --two-state=random:1 $(UNIT_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) $(BENCH_FILES) --top $(BENCH_TOP)
 
 .PHONY: sim sim-run
@@ -104,7 +106,7 @@ sim:
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | { \
 	    while read -r plusargs; do \
 	        log=$(SIM_DIR)/$$(echo "$$plusargs" | tr -d '+' | tr ' =' '_-').log; \
-	        seed=$$(echo " $$plusargs" | sed -n 's/.* +seed=\([0-9][0-9]*\).*/\1/p'); \
+	        $(call seed_of,$$plusargs); \
 	        $(SIMULATE) --seed $${seed:-1} $$plusargs +period_ns=1 > $$log 2>&1; status=$$?; \
 	        echo "$$plusargs: $$(grep '^BENCH' $$log | tail -1)"; \
 	        [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log || failed=1; \
@@ -118,11 +120,10 @@ sim-run:
 # SOURCE SLICE RUNS
 # One bench run with the slice monitor bound in, for 'make check-slices'. Assertions are dropped, as
 # in sign-off's mutant draw, so that the top's own slice assertion can not stand in for the monitor.
-# The simulator's random streams do not follow the bench's reseeding from +seed, so each run gets
-# that seed as the simulator's too. Without it +seed=1 and +seed=2 run the same stream.
+# It takes the simulator's seed from +seed as make sim does.
 # $(1) plusargs, $(2) log, both as shell words
 define slice_run
-seed=$$(echo " $(1)" | sed -n 's/.* +seed=\([0-9][0-9]*\).*/\1/p'); \
+$(call seed_of,$(1)); \
 timeout 900 poppy sim --threads 4 --seed $${seed:-1} --no-assert --stop-after-errors 1 --two-state=random:1 \
     $(SLICE_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) $(BENCH_FILES) $(SLICE_MONITOR) --top $(BENCH_TOP) $(1) > $(2) 2>&1
 endef
