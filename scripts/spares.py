@@ -1,0 +1,447 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import csv
+import os
+import re
+import shlex
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from checksum import sha1  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+PLATFORM_LEF = f"{FLOW_HOME}/platforms/asap7/lef"
+CELL_LEFS = [f"{PLATFORM_LEF}/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
+BLOCKS = ("vperm_lane", "fakeregfile_64x64")
+LANES = [f"u_lane{index}" for index in range(4)]
+
+SPARE = re.compile(r"spare_g(\d\d)_(\d\d)$")
+TIE = re.compile(r"spare_g(\d\d)_tie(\d+)$")
+TIE_NET = re.compile(r"spare_g(\d\d)_low(\d+)$")
+FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+
+# DEF orientation as a map of a cell's own coordinates
+ORIENT = {
+    "N": (1, 0, 0, 1),
+    "S": (-1, 0, 0, -1),
+    "W": (0, -1, 1, 0),
+    "E": (0, 1, -1, 0),
+    "FN": (-1, 0, 0, 1),
+    "FS": (1, 0, 0, -1),
+    "FW": (0, 1, 1, 0),
+    "FE": (0, -1, -1, 0),
+}
+ORIENT_NAME = {matrix: name for name, matrix in ORIENT.items()}
+
+
+class Failure(Exception):
+    pass
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# LIBRARY
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        if not os.path.isfile(path):
+            raise Failure(f"missing LEF {path}")
+        with open(path) as lef:
+            name = pin = None
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"width": 0.0, "height": 0.0, "class": "", "pins": {}}
+                elif name and words[0] == "CLASS" and pin is None:
+                    masters[name]["class"] = " ".join(word for word in words[1:] if word != ";")
+                elif name and words[0] == "SIZE":
+                    masters[name]["width"] = float(words[1])
+                    masters[name]["height"] = float(words[3])
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                    masters[name]["pins"][pin] = {"direction": None, "use": "SIGNAL"}
+                elif name and pin and words[0] == "DIRECTION":
+                    masters[name]["pins"][pin]["direction"] = words[1].rstrip(";")
+                elif name and pin and words[0] == "USE":
+                    masters[name]["pins"][pin]["use"] = words[1].rstrip(";")
+                elif name and words[:2] == ["END", pin]:
+                    pin = None
+                elif name and words[:2] == ["END", name]:
+                    name = None
+    return masters
+
+
+def physical_only(master, masters):
+    kind = masters.get(master, {}).get("class", "")
+    return kind in ("CORE WELLTAP", "CORE SPACER", "ENDCAP") or master.startswith(("TAPCELL", "FILLER", "DECAP"))
+
+
+# DESIGN
+
+def read_def(path):
+    if not os.path.isfile(path):
+        raise Failure(f"missing DEF {path}")
+    design = {"path": path, "components": {}, "ports": {}, "nets": {}}
+    section = None
+    statement = []
+    routing = False
+    with open(path) as def_file:
+        for number, line in enumerate(def_file, 1):
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] == "DESIGN":
+                    design["name"] = words[1]
+                elif words[0] == "UNITS":
+                    design["dbu"] = int(words[3])
+                elif words[0] == "DIEAREA":
+                    design["die"] = [int(value) for value in re.findall(r"-?\d+", line)[:4]]
+                elif words[0] in ("COMPONENTS", "PINS", "NETS"):
+                    section = words[0]
+                continue
+            if words[:2] == ["END", section]:
+                if statement or routing:
+                    raise Failure(f"{path}:{number}: unfinished statement in {section}")
+                section = None
+                continue
+
+            # A net's connections end at its first property. Its routing is skipped.
+            if section == "NETS":
+                if routing:
+                    routing = words[-1] != ";"
+                    continue
+                statement.extend(words)
+                if "+" in words or words[-1] == ";":
+                    cut = statement.index("+") if "+" in statement else len(statement) - 1
+                    store_net(design, statement[:cut], path, number)
+                    routing = words[-1] != ";"
+                    statement = []
+                continue
+
+            statement.extend(words)
+            if words[-1] == ";":
+                if section == "COMPONENTS":
+                    store_component(design, statement, path, number)
+                else:
+                    store_port(design, statement, path, number)
+                statement = []
+    if section is not None:
+        raise Failure(f"{path} ends inside {section}")
+    for key in ("name", "dbu", "die"):
+        if key not in design:
+            raise Failure(f"{path}: no {key} read")
+    if not design["components"]:
+        raise Failure(f"{path}: no components read")
+    return design
+
+
+def store_component(design, words, path, number):
+    if words[0] != "-" or len(words) < 3:
+        raise Failure(f"{path}:{number}: unreadable component: {' '.join(words[:6])}")
+    component = {"master": words[2], "status": None, "x": None, "y": None, "orient": None}
+    for index, word in enumerate(words):
+        if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+            component["status"] = word
+            component["x"] = int(words[index + 2]) / design["dbu"]
+            component["y"] = int(words[index + 3]) / design["dbu"]
+            component["orient"] = words[index + 5]
+    design["components"][unescape(words[1])] = component
+
+
+def store_port(design, words, path, number):
+    if words[0] != "-":
+        raise Failure(f"{path}:{number}: unreadable pin: {' '.join(words[:6])}")
+    port = {"direction": None, "x": None, "y": None}
+    for index, word in enumerate(words):
+        if word == "DIRECTION":
+            port["direction"] = words[index + 1]
+        elif word in ("PLACED", "FIXED", "FIRM", "COVER") and port["x"] is None:
+            port["x"] = int(words[index + 2]) / design["dbu"]
+            port["y"] = int(words[index + 3]) / design["dbu"]
+    design["ports"][unescape(words[1])] = port
+
+
+def store_net(design, words, path, number):
+    if words[0] != "-" or len(words) < 2:
+        raise Failure(f"{path}:{number}: unreadable net: {' '.join(words[:6])}")
+    body = " ".join(words[2:])
+    connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
+    if body.count("(") != len(connections):
+        raise Failure(f"{path}:{number}: unreadable connections of net {words[1]}")
+    design["nets"][unescape(words[1])] = [(unescape(owner), unescape(pin)) for owner, pin in connections]
+
+
+def box(component, masters):
+    master = masters[component["master"]]
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+# SPARES
+
+def find_spares(design):
+    """Groups by number, each with its members and tie cells; names that follow neither pattern are returned apart."""
+    groups = collections.defaultdict(lambda: {"members": [], "ties": []})
+    strays = []
+    for name in design["components"]:
+        if not name.startswith("spare_"):
+            continue
+        member = SPARE.match(name)
+        tie = TIE.match(name)
+        if member:
+            groups[member[1]]["members"].append(name)
+        elif tie:
+            groups[tie[1]]["ties"].append(name)
+        else:
+            strays.append(name)
+    for group in groups.values():
+        group["members"].sort()
+        group["ties"].sort(key=lambda name: int(TIE.match(name)[2]))
+    return dict(sorted(groups.items())), sorted(strays)
+
+
+def group_box(design, masters, names):
+    boxes = [box(design["components"][name], masters) for name in names if design["components"][name]["status"]]
+    if not boxes:
+        return None
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def read_recipe(path):
+    kinds = collections.defaultdict(collections.Counter)
+    with open(path) as recipe:
+        for number, line in enumerate(recipe, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 3 or not words[2].isdigit() or int(words[2]) == 0:
+                raise Failure(f"{path}:{number}: expected KIND MASTER COUNT, read '{line.strip()}'")
+            kinds[words[0]][words[1]] += int(words[2])
+    if not kinds:
+        raise Failure(f"{path}: no group kind")
+    for kind, entries in kinds.items():
+        if len({bool(FLAVOUR.search(master)) for master in entries}) > 1:
+            raise Failure(f"{path}: kind {kind} names some masters with their threshold flavour and some without")
+    return dict(kinds)
+
+
+def describe(counts):
+    return ", ".join(f"{count} {master}" for master, count in sorted(counts.items()))
+
+
+def group_kinds(groups, design, recipe):
+    """The kind that each group's members match exactly, and for the others how they differ from the nearest kind."""
+    kinds = {}
+    faults = {}
+    for number, group in groups.items():
+        masters = collections.Counter(design["components"][name]["master"] for name in group["members"])
+        nearest = None
+        for kind, entries in recipe.items():
+            # A recipe that leaves out the flavour (NAND2xp5) takes the master in R, L or SL.
+            if not any(FLAVOUR.search(master) for master in entries):
+                found = collections.Counter(FLAVOUR.sub("", master) for master in masters.elements())
+            else:
+                found = masters
+            missing = entries - found
+            extra = found - entries
+            if not missing and not extra:
+                kinds[number] = kind
+                break
+            difference = sum(missing.values()) + sum(extra.values())
+            if nearest is None or difference < nearest[0]:
+                nearest = (difference, kind, missing, extra)
+        else:
+            _, kind, missing, extra = nearest
+            text = [f"missing {describe(missing)}"] if missing else []
+            text += [f"extra {describe(extra)}"] if extra else []
+            faults[number] = f"matches no kind of the recipe, nearest {kind}: {'; '.join(text)}"
+    return kinds, faults
+
+
+def check_masters(design, masters):
+    unknown = sorted({component["master"] for component in design["components"].values()
+                      if component["master"] not in masters and component["master"] not in BLOCKS})
+    if unknown:
+        raise Failure(f"{design['path']}: masters in no LEF: {' '.join(unknown[:5])}")
+
+
+# TABLE
+
+def lane_placements(unit):
+    placements = {}
+    for name in LANES:
+        component = unit["components"].get(name)
+        if component is None or component["master"] != "vperm_lane":
+            raise Failure(f"{unit['path']}: no instance {name} of vperm_lane")
+        if component["status"] is None:
+            raise Failure(f"{unit['path']}: {name} is not placed")
+        placements[name] = component
+    return placements
+
+
+def to_unit(cell_box, orient, lane, lane_size):
+    """Lower-left corner and orientation in the unit of a box given in the lane's own coordinates."""
+    matrix = ORIENT[lane["orient"]]
+
+    def turn(x, y):
+        return (matrix[0] * x + matrix[1] * y, matrix[2] * x + matrix[3] * y)
+
+    width, height = lane_size
+    outline = [turn(x, y) for x in (0, width) for y in (0, height)]
+    shift_x = lane["x"] - min(x for x, _ in outline)
+    shift_y = lane["y"] - min(y for _, y in outline)
+    corners = [turn(x, y) for x in (cell_box[0], cell_box[2]) for y in (cell_box[1], cell_box[3])]
+    own = ORIENT[orient]
+    combined = (matrix[0] * own[0] + matrix[1] * own[2], matrix[0] * own[1] + matrix[1] * own[3],
+                matrix[2] * own[0] + matrix[3] * own[2], matrix[2] * own[1] + matrix[3] * own[3])
+    return (min(x for x, _ in corners) + shift_x, min(y for _, y in corners) + shift_y, ORIENT_NAME[combined])
+
+
+def spare_rows(design, masters, groups, unit):
+    die = [value / design["dbu"] for value in design["die"]]
+    lane_size = (die[2] - die[0], die[3] - die[1])
+    rows = []
+    for number, group in groups.items():
+        for name in group["members"] + group["ties"]:
+            component = design["components"][name]
+            row = {"instance": name, "master": component["master"], "group": f"g{number}"}
+            if component["status"] is None:
+                row.update(x="", y="", orient="unplaced")
+            else:
+                row.update(x=f"{component['x']:.3f}", y=f"{component['y']:.3f}", orient=component["orient"])
+            for lane_name, lane in unit.items():
+                if component["status"] is None:
+                    row[lane_name] = ("", "", "unplaced")
+                    continue
+                cell_box = box(component, masters)
+                local = (cell_box[0] - die[0], cell_box[1] - die[1], cell_box[2] - die[0], cell_box[3] - die[1])
+                x, y, orient = to_unit(local, component["orient"], lane, lane_size)
+                row[lane_name] = (f"{x:.3f}", f"{y:.3f}", orient)
+            rows.append(row)
+    return rows
+
+
+def group_rows(design, masters, groups, kinds=None):
+    rows = []
+    for number, group in groups.items():
+        bounds = group_box(design, masters, group["members"])
+        rows.append({
+            "group": f"g{number}",
+            "kind": (kinds or {}).get(number, ""),
+            "cells": len(group["members"]) + len(group["ties"]),
+            "members": len(group["members"]),
+            "ties": len(group["ties"]),
+            "box": "unplaced" if bounds is None else
+                   f"({bounds[0]:.3f}, {bounds[1]:.3f}) to ({bounds[2]:.3f}, {bounds[3]:.3f})",
+        })
+    return rows
+
+
+def write_csv(path, rows, lanes):
+    header = ["instance", "master", "group", "x_um", "y_um", "orient"]
+    for lane in lanes:
+        header += [f"{lane}_x_um", f"{lane}_y_um", f"{lane}_orient"]
+    with open(path, "w", newline="") as table:
+        writer = csv.writer(table)
+        writer.writerow(header)
+        for row in rows:
+            line = [row["instance"], row["master"], row["group"], row["x"], row["y"], row["orient"]]
+            for lane in lanes:
+                line += list(row[lane])
+            writer.writerow(line)
+
+
+def rst_table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(f"{str(cell):<{width}}" for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def write_rst(path, rows, summary, lanes, sources):
+    command = " ".join(shlex.quote(word) for word in ["python3"] + sys.argv)
+    header = ["instance", "master", "group", "x (um)", "y (um)", "orient"]
+    header += [f"{lane} (um)" for lane in lanes]
+    body = []
+    for row in rows:
+        line = [f"``{row['instance']}``", row["master"], row["group"], row["x"], row["y"], row["orient"]]
+        for lane in lanes:
+            x, y, orient = row[lane]
+            line.append(f"{x}, {y} {orient}" if x else orient)
+        body.append(line)
+    groups = [[row["group"], row["kind"], row["members"], row["ties"], row["box"]] for row in summary]
+    with open(path, "w") as table:
+        table.write(f".. Generated by ``{command}``\n")
+        table.write("   from " + " and ".join(f"{source} (sha1 {sha1(source)[:12]})" for source in sources) + ".\n\n")
+        table.write(rst_table(["group", "kind", "spares", "ties", "spares' box (um)"], groups) + "\n\n")
+        table.write(rst_table(header, body) + "\n")
+
+
+def table(args, design, masters):
+    groups, strays = find_spares(design)
+    if not groups:
+        raise Failure(f"{design['path']}: no spare cells (spare_gNN_MM)")
+    unit = {}
+    if args.unit_def:
+        if design["name"] != "vperm_lane":
+            raise Failure(f"--unit-def places lane spares, but {design['path']} holds {design['name']}")
+        unit = lane_placements(read_def(args.unit_def))
+    rows = spare_rows(design, masters, groups, unit)
+    kinds = group_kinds(groups, design, read_recipe(args.recipe))[0] if os.path.isfile(args.recipe) else {}
+    summary = group_rows(design, masters, groups, kinds)
+
+    for row in summary:
+        print(f"group {row['group']:4} {row['kind'] or '-':10} {row['members']:3} spares {row['ties']:2} ties  {row['box']}")
+    for name in strays:
+        print(f"note: {name} is named like a spare but is neither spare_gNN_MM nor spare_gNN_tieK")
+    print(f"table: {len(groups)} groups, {len(rows)} cells" + (f", placed in {', '.join(unit)}" if unit else ""))
+
+    if args.csv:
+        write_csv(args.csv, rows, list(unit))
+    if args.rst:
+        sources = [args.def_file] + ([args.unit_def] if args.unit_def else [])
+        write_rst(args.rst, rows, summary, list(unit), sources)
+    return 0
+
+
+# MAIN
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--recipe", default=os.path.join(ROOT, "flow", "spare_groups.txt"))
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    table_command = commands.add_parser("table", help="every spare cell with its place, and a line for each group")
+    table_command.add_argument("def_file")
+    table_command.add_argument("--csv")
+    table_command.add_argument("--rst")
+    table_command.add_argument("--unit-def", help="the unit's DEF, to place the lane spares in u_lane0 to u_lane3")
+    table_command.set_defaults(run=table)
+
+    args = parser.parse_args()
+    try:
+        masters = read_lefs(CELL_LEFS)
+        design = read_def(args.def_file)
+        check_masters(design, masters)
+        return args.run(args, design, masters)
+    except (Failure, OSError) as error:
+        print(f"spares: FAIL {error}", file=sys.stderr)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
