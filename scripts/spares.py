@@ -418,6 +418,48 @@ def table(args, design, masters):
     return 0
 
 
+# COVERAGE
+
+def distance(point, bounds):
+    dx = max(bounds[0] - point[0], 0.0, point[0] - bounds[2])
+    dy = max(bounds[1] - point[1], 0.0, point[1] - bounds[3])
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def coverage(args, design, masters):
+    groups, _ = find_spares(design)
+    boxes = {number: group_box(design, masters, group["members"]) for number, group in groups.items()}
+    boxes = {number: bounds for number, bounds in boxes.items() if bounds}
+    if not boxes:
+        raise Failure(f"{design['path']}: no placed spare group")
+    spares = {name for group in groups.values() for name in group["members"] + group["ties"]}
+
+    checked = 0
+    worst = None
+    misses = []
+    for name, component in design["components"].items():
+        master = component["master"]
+        if name in spares or master in BLOCKS or physical_only(master, masters) or component["status"] is None:
+            continue
+        cell_box = box(component, masters)
+        centre = ((cell_box[0] + cell_box[2]) / 2, (cell_box[1] + cell_box[3]) / 2)
+        gap, number = min((distance(centre, bounds), number) for number, bounds in boxes.items())
+        checked += 1
+        if worst is None or gap > worst[0]:
+            worst = (gap, name, master, centre, number)
+        if gap > args.limit:
+            misses.append((gap, name, master, centre, number))
+
+    for gap, name, master, centre, number in sorted(misses, reverse=True):
+        print(f"FAIL  {name} ({master}) centred at ({centre[0]:.3f}, {centre[1]:.3f}) um is {gap:.2f} um "
+              f"from the nearest group, g{number}")
+    gap, name, master, centre, number = worst
+    print(f"worst: {name} ({master}) centred at ({centre[0]:.3f}, {centre[1]:.3f}) um, {gap:.2f} um from g{number}")
+    print(f"coverage: {checked} cells checked against {len(boxes)} groups within {args.limit:g} um, "
+          f"{len(misses)} beyond")
+    return 1 if misses else 0
+
+
 # MAIN
 
 def main():
@@ -431,6 +473,11 @@ def main():
     table_command.add_argument("--rst")
     table_command.add_argument("--unit-def", help="the unit's DEF, to place the lane spares in u_lane0 to u_lane3")
     table_command.set_defaults(run=table)
+
+    coverage_command = commands.add_parser("coverage", help="every placed cell within reach of a spare group")
+    coverage_command.add_argument("def_file")
+    coverage_command.add_argument("--limit", type=float, default=25.0, help="um from a cell's centre to a group's box")
+    coverage_command.set_defaults(run=coverage)
 
     args = parser.parse_args()
     try:
