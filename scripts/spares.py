@@ -418,6 +418,243 @@ def table(args, design, masters):
     return 0
 
 
+# CONNECTIVITY
+
+class Netlist:
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.pin_net = {}
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        for net, connections in design["nets"].items():
+            blocks = []
+            for owner, pin in connections:
+                if owner == "PIN":
+                    direction = design["ports"].get(pin, {}).get("direction")
+                    if direction == "INPUT":
+                        self.driver[net] = (owner, pin)
+                    else:
+                        self.loads[net].append((owner, pin))
+                    continue
+                component = design["components"].get(owner)
+                if component is None:
+                    raise Failure(f"{design['path']}: net {net} names {owner}, which is no component")
+                self.pin_net[(owner, pin)] = net
+                if component["master"] in BLOCKS:
+                    blocks.append((owner, pin))
+                    continue
+                direction = masters[component["master"]]["pins"].get(pin, {}).get("direction")
+                if direction is None:
+                    raise Failure(f"{design['path']}: net {net} names pin {pin} of {owner}, "
+                                  f"which {component['master']} does not have")
+                if direction == "OUTPUT":
+                    self.driver[net] = (owner, pin)
+                else:
+                    self.loads[net].append((owner, pin))
+            # Block pins carry no direction here, so one stands in as the driver of a net that has none.
+            if net not in self.driver and blocks:
+                self.driver[net] = blocks.pop(0)
+            self.loads[net] += blocks
+
+    def master(self, inst):
+        return self.design["components"][inst]["master"]
+
+    def pins(self, inst, direction):
+        master = self.masters[self.master(inst)]
+        return [pin for pin, info in master["pins"].items()
+                if info["direction"] == direction and info["use"] not in ("POWER", "GROUND")]
+
+    def trace_back(self, net, through):
+        """The port or cell pin behind a net, through cells whose master starts with a key of through (key: input pin)."""
+        passed = []
+        for _ in range(64):
+            driver = self.driver.get(net)
+            if driver is None or driver[0] == "PIN":
+                return driver, passed
+            prefix = next((key for key in through if self.master(driver[0]).startswith(key)), None)
+            if prefix is None:
+                return driver, passed
+            passed.append(driver[0])
+            net = self.pin_net.get((driver[0], through[prefix]))
+            if net is None:
+                return None, passed
+        return None, passed
+
+    def position(self, owner, pin):
+        if owner == "PIN":
+            port = self.design["ports"][pin]
+            return (port["x"], port["y"]) if port["x"] is not None else None
+        component = self.design["components"][owner]
+        if component["status"] is None or component["master"] in BLOCKS:
+            return None
+        cell_box = box(component, self.masters)
+        return ((cell_box[0] + cell_box[2]) / 2, (cell_box[1] + cell_box[3]) / 2)
+
+
+# INTEGRITY
+
+CLOCK_PATH = {"BUF": "A", "HB": "A", "ICG": "CLK"}
+SCAN_ENABLE_PATH = {"BUF": "A", "HB": "A"}
+
+
+def is_flop(master):
+    return master.startswith(("SDF", "DFF"))
+
+
+def integrity(args, design, masters):
+    groups, strays = find_spares(design)
+    if not groups:
+        raise Failure(f"{design['path']}: no spare cells (spare_gNN_MM)")
+    recipe = read_recipe(args.recipe)
+    netlist = Netlist(design, masters)
+    components = design["components"]
+    faults = []
+
+    def where(name):
+        component = components[name]
+        if component["status"] is None:
+            return f"{name} ({component['master']}, unplaced)"
+        return f"{name} ({component['master']} at {component['x']:.3f}, {component['y']:.3f})"
+
+    def fault(name, text):
+        faults.append(f"{where(name)}: {text}" if name in components else f"{name}: {text}")
+
+    for name in strays:
+        fault(name, "named like a spare but neither spare_gNN_MM nor spare_gNN_tieK")
+
+    # Clock ports are the roots of the functional flops' clocks.
+    spares = {name for group in groups.values() for name in group["members"] + group["ties"]}
+    clock_ports = set()
+    for name, component in components.items():
+        if name not in spares and is_flop(component["master"]) and (name, "CLK") in netlist.pin_net:
+            root, _ = netlist.trace_back(netlist.pin_net[(name, "CLK")], CLOCK_PATH)
+            if root and root[0] == "PIN":
+                clock_ports.add(root[1])
+
+    # KINDS
+    kinds, kind_faults = group_kinds(groups, design, recipe)
+    for number, text in kind_faults.items():
+        fault(f"g{number}", text)
+
+    # TIE CELLS
+    tie_nets = {}
+    for number, group in groups.items():
+        if not group["members"]:
+            fault(f"g{number}", f"tie cells {' '.join(group['ties'])} but no spare")
+        for tie in group["ties"]:
+            if components[tie]["status"] is None:
+                fault(tie, "not placed")
+            if not components[tie]["master"].startswith("TIELOx1_"):
+                fault(tie, "is no TIELOx1")
+                continue
+            outputs = [netlist.pin_net.get((tie, pin)) for pin in netlist.pins(tie, "OUTPUT")]
+            net = outputs[0] if outputs else None
+            wanted = f"spare_g{number}_low{TIE.match(tie)[2]}"
+            if net is None:
+                fault(tie, f"drives no net, {wanted} expected")
+                continue
+            if net != wanted:
+                fault(tie, f"drives {net}, {wanted} expected")
+            tie_nets[net] = (number, tie)
+            loads = netlist.loads[net]
+            if len(loads) > args.tie_loads:
+                fault(tie, f"drives {len(loads)} pins on {net}, at most {args.tie_loads}")
+            for owner, pin in loads:
+                match = SPARE.match(owner)
+                if owner == "PIN" or not match or match[1] != number:
+                    fault(tie, f"{net} reaches {owner}/{pin}, outside g{number}")
+
+    for net, (owner, pin) in netlist.driver.items():
+        match = TIE_NET.match(net)
+        if match and net not in tie_nets:
+            fault(owner if owner in components else f"net {net}", f"drives {net} from pin {pin}, which no tie of g{match[1]} drives")
+
+    def on_own_tie(name, number, pin):
+        net = netlist.pin_net.get((name, pin))
+        if net is None:
+            return f"{pin} unconnected, a tie net of g{number} expected"
+        if tie_nets.get(net, (None,))[0] != number:
+            return f"{pin} on {net}, not a tie net of g{number}"
+        return None
+
+    # SPARES
+    leaves = []
+    flops = 0
+    for number, group in groups.items():
+        for name in group["members"]:
+            master = components[name]["master"]
+            if components[name]["status"] is None:
+                fault(name, "not placed")
+            if not is_flop(master):
+                for pin in netlist.pins(name, "INPUT"):
+                    problem = on_own_tie(name, number, pin)
+                    if problem:
+                        fault(name, f"input {problem}")
+                for pin in netlist.pins(name, "OUTPUT"):
+                    net = netlist.pin_net.get((name, pin))
+                    others = [f"{owner}/{term}" for owner, term in design["nets"].get(net, []) if owner != name]
+                    if others:
+                        fault(name, f"output {pin} on {net}, which reaches {' '.join(others[:3])}"
+                              + (f" and {len(others) - 3} more" if len(others) > 3 else ""))
+                continue
+
+            flops += 1
+            problem = on_own_tie(name, number, "D")
+            if problem:
+                fault(name, problem)
+
+            net = netlist.pin_net.get((name, "SE"))
+            root, passed = netlist.trace_back(net, SCAN_ENABLE_PATH) if net else (None, [])
+            if root != ("PIN", "scan_en"):
+                fault(name, f"SE on {net or 'no net'}, which " + (f"comes from {root[0]}/{root[1]}" if root else "has no driver")
+                      + (f" behind {' '.join(passed)}" if passed else "") + ", not from scan_en")
+
+            net = netlist.pin_net.get((name, "CLK"))
+            driver = netlist.driver.get(net) if net else None
+            root, passed = netlist.trace_back(net, CLOCK_PATH) if net else (None, [])
+            if driver is None:
+                fault(name, f"CLK on {net or 'no net'}, which has no driver")
+            elif driver[0] == "PIN" and driver[1] not in clock_ports:
+                fault(name, f"CLK on {net} from port {driver[1]}, which clocks no functional flop")
+            elif driver[0] != "PIN" and not netlist.master(driver[0]).startswith("BUF"):
+                fault(name, f"CLK on {net} from {driver[0]} ({netlist.master(driver[0])}), not a clock buffer")
+            elif not root or root[0] != "PIN" or root[1] not in clock_ports:
+                fault(name, f"CLK on {net} from {driver[0]}, which leads back to "
+                      + (f"{root[0]}/{root[1]}" if root else "no driver") + ", not a clock port")
+            else:
+                here = netlist.position(name, "CLK")
+                there = netlist.position(*driver)
+                gap = abs(here[0] - there[0]) + abs(here[1] - there[1]) if here and there else None
+                gates = [inst for inst in passed if netlist.master(inst).startswith("ICG")]
+                source = f"port {driver[1]}" if driver[0] == "PIN" else f"{driver[0]} ({netlist.master(driver[0])})"
+                leaves.append(f"leaf  {name} CLK on {net} from {source}"
+                              + (f", {gap:.2f} um Manhattan" if gap is not None else "")
+                              + (f", behind the clock gate {gates[0]}" if gates else ""))
+
+            net = netlist.pin_net.get((name, "SI"))
+            driver = netlist.driver.get(net) if net else None
+            if driver is None:
+                fault(name, f"SI on {net or 'no net'}, which has no driver")
+            elif driver[0] != "PIN" and netlist.master(driver[0]).startswith("TIE"):
+                fault(name, f"SI on {net}, tied by {driver[0]} and so in no scan chain")
+            net = netlist.pin_net.get((name, "QN"))
+            if net is None or not netlist.loads[net]:
+                fault(name, f"QN on {net or 'no net'}, which reaches no pin")
+
+    for line in leaves:
+        print(line)
+    for line in faults:
+        print(f"FAIL  {line}")
+    members = sum(len(group["members"]) for group in groups.values())
+    ties = sum(len(group["ties"]) for group in groups.values())
+    kind_count = collections.Counter(kinds.values())
+    print(f"integrity: {len(groups)} groups ({', '.join(f'{count} {kind}' for kind, count in sorted(kind_count.items()))}), "
+          f"{members} spares of which {flops} flops, {ties} ties, clock ports {' '.join(sorted(clock_ports)) or 'none'}; "
+          f"{len(faults)} faults")
+    return 1 if faults else 0
+
+
 # COVERAGE
 
 def distance(point, bounds):
@@ -478,6 +715,11 @@ def main():
     coverage_command.add_argument("def_file")
     coverage_command.add_argument("--limit", type=float, default=25.0, help="um from a cell's centre to a group's box")
     coverage_command.set_defaults(run=coverage)
+
+    integrity_command = commands.add_parser("integrity", help="groups against the recipe, ties, outputs and flops")
+    integrity_command.add_argument("def_file")
+    integrity_command.add_argument("--tie-loads", type=int, default=16, help="input pins that one tie cell may drive")
+    integrity_command.set_defaults(run=integrity)
 
     args = parser.parse_args()
     try:
