@@ -697,6 +697,35 @@ def coverage(args, design, masters):
     return 1 if misses else 0
 
 
+# COUNT
+
+def count(args, design, masters):
+    groups, _ = find_spares(design)
+    spares = {name for group in groups.values() for name in group["members"] + group["ties"]}
+    ties = sum(len(group["ties"]) for group in groups.values())
+    spare_cells = other_cells = 0
+    spare_area = other_area = 0.0
+    for name, component in design["components"].items():
+        master = component["master"]
+        if component["status"] is None or master in BLOCKS or physical_only(master, masters):
+            continue
+        area = masters[master]["width"] * masters[master]["height"]
+        if name in spares:
+            spare_cells += 1
+            spare_area += area
+        else:
+            other_cells += 1
+            other_area += area
+    cells = spare_cells + other_cells
+    area = spare_area + other_area
+    if not cells:
+        raise Failure(f"{design['path']}: no placed standard cell")
+    print(f"{design['name']}: {spare_cells} spare cells ({spare_cells - ties} spares, {ties} ties) of {spare_area:.1f} um2 "
+          f"and {other_cells} other cells of {other_area:.1f} um2, without taps, fill and blocks; spares are "
+          f"{100.0 * spare_cells / cells:.2f}% of the {cells} cells and {100.0 * spare_area / area:.2f}% of their area")
+    return 0
+
+
 # MAIN
 
 def main():
@@ -720,6 +749,10 @@ def main():
     integrity_command.add_argument("def_file")
     integrity_command.add_argument("--tie-loads", type=int, default=16, help="input pins that one tie cell may drive")
     integrity_command.set_defaults(run=integrity)
+
+    count_command = commands.add_parser("count", help="spare cells, their area and share of the level's cells")
+    count_command.add_argument("def_file")
+    count_command.set_defaults(run=count)
 
     args = parser.parse_args()
     try:
