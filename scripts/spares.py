@@ -515,7 +515,7 @@ def integrity(args, design, masters):
         component = components[name]
         if component["status"] is None:
             return f"{name} ({component['master']}, unplaced)"
-        return f"{name} ({component['master']} at {component['x']:.3f}, {component['y']:.3f})"
+        return f"{name} ({component['master']} at {component['x']:.3f}, {component['y']:.3f} um)"
 
     def fault(name, text):
         faults.append(f"{where(name)}: {text}" if name in components else f"{name}: {text}")
@@ -567,16 +567,26 @@ def integrity(args, design, masters):
 
     for net, (owner, pin) in netlist.driver.items():
         match = TIE_NET.match(net)
-        if match and net not in tie_nets:
-            fault(owner if owner in components else f"net {net}", f"drives {net} from pin {pin}, which no tie of g{match[1]} drives")
+        tie = TIE.match(owner)
+        if match and net not in tie_nets and not (tie and tie[1] == match[1]):
+            fault(f"net {net}", f"named as a tie net of g{match[1]} but driven by {owner}/{pin}")
 
-    def on_own_tie(name, number, pin):
-        net = netlist.pin_net.get((name, pin))
-        if net is None:
-            return f"{pin} unconnected, a tie net of g{number} expected"
-        if tie_nets.get(net, (None,))[0] != number:
-            return f"{pin} on {net}, not a tie net of g{number}"
-        return None
+    def off_own_tie(name, number, pins):
+        """Pins of a spare that are not on a tie net of its group, as one text for each net."""
+        nets = collections.defaultdict(list)
+        for pin in pins:
+            net = netlist.pin_net.get((name, pin))
+            if tie_nets.get(net, (None,))[0] != number:
+                nets[net].append(pin)
+        problems = []
+        for net, found in nets.items():
+            if net is None:
+                problems.append(f"{' '.join(found)} unconnected, a tie net of g{number} expected")
+                continue
+            driver = netlist.driver.get(net)
+            source = f"driven by {driver[0]}/{driver[1]}" if driver else "undriven"
+            problems.append(f"{' '.join(found)} on {net}, {source} and not by a TIELOx1 of g{number}")
+        return problems
 
     # SPARES
     leaves = []
@@ -587,10 +597,8 @@ def integrity(args, design, masters):
             if components[name]["status"] is None:
                 fault(name, "not placed")
             if not is_flop(master):
-                for pin in netlist.pins(name, "INPUT"):
-                    problem = on_own_tie(name, number, pin)
-                    if problem:
-                        fault(name, f"input {problem}")
+                for problem in off_own_tie(name, number, netlist.pins(name, "INPUT")):
+                    fault(name, f"input {problem}")
                 for pin in netlist.pins(name, "OUTPUT"):
                     net = netlist.pin_net.get((name, pin))
                     others = [f"{owner}/{term}" for owner, term in design["nets"].get(net, []) if owner != name]
@@ -600,8 +608,7 @@ def integrity(args, design, masters):
                 continue
 
             flops += 1
-            problem = on_own_tie(name, number, "D")
-            if problem:
+            for problem in off_own_tie(name, number, ["D"]):
                 fault(name, problem)
 
             net = netlist.pin_net.get((name, "SE"))
@@ -651,7 +658,7 @@ def integrity(args, design, masters):
     kind_count = collections.Counter(kinds.values())
     print(f"integrity: {len(groups)} groups ({', '.join(f'{count} {kind}' for kind, count in sorted(kind_count.items()))}), "
           f"{members} spares of which {flops} flops, {ties} ties, clock ports {' '.join(sorted(clock_ports)) or 'none'}; "
-          f"{len(faults)} faults")
+          f"{len(faults)} fault" + ("" if len(faults) == 1 else "s"))
     return 1 if faults else 0
 
 
