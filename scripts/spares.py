@@ -219,6 +219,8 @@ def group_box(design, masters, names):
 
 
 def read_recipe(path):
+    if not os.path.isfile(path):
+        raise Failure(f"missing recipe {path}")
     kinds = collections.defaultdict(collections.Counter)
     with open(path) as recipe:
         for number, line in enumerate(recipe, 1):
@@ -495,7 +497,7 @@ class Netlist:
 # INTEGRITY
 
 CLOCK_PATH = {"BUF": "A", "HB": "A", "ICG": "CLK"}
-SCAN_ENABLE_PATH = {"BUF": "A", "HB": "A"}
+SCAN_ENABLE_PATH = {"BUF": "A", "HB": "A", "INV": "A"}
 
 
 def is_flop(master):
@@ -613,9 +615,12 @@ def integrity(args, design, masters):
 
             net = netlist.pin_net.get((name, "SE"))
             root, passed = netlist.trace_back(net, SCAN_ENABLE_PATH) if net else (None, [])
+            inverters = sum(netlist.master(inst).startswith("INV") for inst in passed)
             if root != ("PIN", "scan_en"):
                 fault(name, f"SE on {net or 'no net'}, which " + (f"comes from {root[0]}/{root[1]}" if root else "has no driver")
                       + (f" behind {' '.join(passed)}" if passed else "") + ", not from scan_en")
+            elif inverters % 2:
+                fault(name, f"SE on {net}, which carries scan_en inverted, through {' '.join(passed)}")
 
             net = netlist.pin_net.get((name, "CLK"))
             driver = netlist.driver.get(net) if net else None
