@@ -341,7 +341,6 @@ def group_rows(design, masters, groups, kinds=None):
         rows.append({
             "group": f"g{number}",
             "kind": (kinds or {}).get(number, ""),
-            "cells": len(group["members"]) + len(group["ties"]),
             "members": len(group["members"]),
             "ties": len(group["ties"]),
             "box": "unplaced" if bounds is None else
@@ -468,7 +467,8 @@ class Netlist:
                 if info["direction"] == direction and info["use"] not in ("POWER", "GROUND")]
 
     def trace_back(self, net, through):
-        """The port or cell pin behind a net, through cells whose master starts with a key of through (key: input pin)."""
+        """The port or cell pin that drives a net, seen through cells whose master begins with a key of through,
+        from the input pin that the key gives."""
         passed = []
         for _ in range(64):
             driver = self.driver.get(net)
