@@ -59,7 +59,8 @@ FORCE:
 define level_rules
 $(1)_RESULTS := $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 $(1)_FLOORPLAN_FILES := flow/tapcell.tcl flow/scan_swap.tcl $$(wildcard flow/$(1)/macros.tcl flow/$(1)/strip_rows.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl) $(4)
-$(1)_PLACE_FILES := flow/scan_stitch.tcl flow/place_repair.tcl
+$(1)_PLACE_FILES := flow/scan_stitch.tcl flow/place_repair.tcl flow/spares.tcl flow/spare_procs.tcl flow/spare_groups.txt \
+  flow/$(1)/spare_sites.tcl
 
 $$($(1)_RESULTS)/1_2_yosys.v: $(2)
 	$$(update)
@@ -104,7 +105,7 @@ CORNERS_vperm = slow fast slowhold
 
 # $(1) level
 define route_rules
-$(1)_CTS_FILES := flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_procs.tcl flow/port_delay_procs.tcl
+$(1)_CTS_FILES := flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_procs.tcl flow/port_delay_procs.tcl flow/spare_procs.tcl
 
 $(BUILD)/$(1)/flow/cts.sig: FORCE
 	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,CLOCK TREE); cat $$($(1)_CTS_FILES))

@@ -16,6 +16,7 @@ export MIN_ROUTING_LAYER = M2
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SPARE_CLOCK = clk
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

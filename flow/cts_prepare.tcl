@@ -3,6 +3,9 @@
 # is estimated on M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
 
+source $::env(FLOW_DIR)/spare_procs.tcl
+hold_spare_flops 0
+
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well apart from the
 # registers. Their clock pins are taken off the clock here and hung on the register tree after it.

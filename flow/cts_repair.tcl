@@ -1,4 +1,6 @@
 source $::env(FLOW_DIR)/clock_procs.tcl
+source $::env(FLOW_DIR)/spare_procs.tcl
+hold_spare_flops 1
 
 # SRAM CLOCK PINS
 # An SRAM clock pin loads 25 fF, as much as a whole leaf of registers. Each SRAM therefore gets a

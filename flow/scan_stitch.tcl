@@ -2,6 +2,8 @@
 # into horizontal bands of equal count, one a chain, and each chain runs east along the lower half
 # of its band and back west along the upper half, so both of its ends lie on the west side.
 set block [ord::get_db_block]
+source $::env(FLOW_DIR)/spares.tcl
+source $::env(FLOW_DIR)/spare_procs.tcl
 
 proc scan_chain_ports { range } {
   lassign [split $range -] first last
@@ -128,6 +130,7 @@ foreach group $groups {
   utl::info FLW 812 "Stitched $count flops on $clock into $chains chains of at most $length."
 }
 
+hold_spare_flops 1
 eliminate_dead_logic
 
 # Supplies of the scan output buffers
