@@ -12,7 +12,7 @@ SRAM_LEF = f"{PLATFORM_LEF}/fakeregfile_64x64.lef"
 LANE_LEF = "build/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane.lef"
 SYNTH_NETLIST = "build/vperm/synth/vperm.v"
 
-KINDS = ["synthesized", "scan", "rebuilt logic", "tie", "clock", "port buffer", "hold", "repair", "tap",
+KINDS = ["synthesized", "scan", "rebuilt logic", "tie", "clock", "port buffer", "hold", "repair", "spare", "tap",
          "fill", "macro"]
 PLACES = ["west strip", "channel 0|1", "channel 1|top", "top region", "channel top|2", "channel 2|3",
           "east strip", "north strip", "south strip"]
@@ -24,6 +24,7 @@ REPAIRS = ["rebuffer", "load slew", "wire", "long wire"]
 # pattern, kind, detail and the masters that the name allows
 ADDED = [
     (r"FILLER_\d+_\d+", "fill", None, r"FILLER|DECAP"),
+    (r"spare_g\d+_(\d+|tie\d+)", "spare", "spare groups", r"(?!FILLER|DECAP|TAPCELL)"),
     (r"TAP_TAPCELL_ROW_\d+(_\d+)*", "tap", "tap", r"TAPCELL"),
     (r"PHY_EDGE_ROW_\d+(_\d+)?_(Left|Right)_\d+", "tap", "row end", r"TAPCELL"),
     (r"STRIP_ROW_u_lane\d_\d+_TAP_\d+", "tap", "north strip tap", r"TAPCELL"),
