@@ -81,6 +81,13 @@ copy_field = $(word $(2),$(subst :, ,$(1)))
 $(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(call copy_field,$(copy),1),$(call copy_field,$(copy),2))))
 COPIED_VIEWS = $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF_DIR)/$(call copy_field,$(copy),1))
 
+# VIEW HEADERS
+# The text views that views/ holds begin with their generator and the layout runs they come from,
+# which the route records name by the final DEF's sha1. The header is written here, because
+# sign-off's rebuilt check compares a LEF with its committed copy as text.
+VIEW_HEADER = python3 scripts/view_header.py --layouts $(HANDOFF_WORK)/layouts.txt --records runs
+VIEW_HEADER_INPUTS = $(HANDOFF_WORK)/layouts.txt $(wildcard runs/route_*.rst) scripts/view_header.py scripts/handoff_manifest.py
+
 # UNIT LEF
 # The router's abstract of the routed top, with the supply ports added on M8.
 $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/straps.txt &: $(TOP_RESULTS)/6_final.odb flow/handoff/abstract.tcl | $(HANDOFF_WORK)/layouts.txt
@@ -88,9 +95,13 @@ $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/straps.txt &: $(TOP_RESULTS)/6_fina
 	  $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff/abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	  || { rm -f $(HANDOFF_WORK)/abstract.lef; tail -5 $(HANDOFF_WORK)/abstract.log; exit 1; }
 
-$(HANDOFF_DIR)/vperm.lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/straps.txt $(TOP_RESULTS)/6_final.def \
+$(HANDOFF_WORK)/vperm.lef: $(HANDOFF_WORK)/abstract.lef $(HANDOFF_WORK)/straps.txt $(TOP_RESULTS)/6_final.def \
   scripts/handoff_lef.py scripts/def_lines.py
 	python3 scripts/handoff_lef.py --abstract $< --straps $(HANDOFF_WORK)/straps.txt --def $(TOP_RESULTS)/6_final.def --out $@
+
+$(HANDOFF_DIR)/vperm.lef: $(HANDOFF_WORK)/vperm.lef $(VIEW_HEADER_INPUTS)
+	$(VIEW_HEADER) --style lef --title "Unit LEF of vperm" --top $(TOP_RESULTS)/6_final.def \
+	  --generator "make handoff with flow/handoff/abstract.tcl and scripts/handoff_lef.py" $< $@
 
 # UNIT LIBERTY
 # Both levels timed as one netlist with their own parasitics, one corner a session.
@@ -98,12 +109,17 @@ MODEL_INPUTS = $(addprefix $(HANDOFF_DIR)/,netlist/vperm.v netlist/vperm_lane.v 
   constraints/vperm_func.sdc flow/handoff/unit_model.tcl
 
 define unit_model
-$(HANDOFF_DIR)/vperm_$(1).lib: $(MODEL_INPUTS)
+$(HANDOFF_WORK)/vperm_$(1).lib: $(MODEL_INPUTS)
 	HANDOFF_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_MODEL=$$@ \
 	  HANDOFF_LEF="$(FLAT_LEF)" HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$(1))" HANDOFF_SDC=constraints/vperm_func.sdc \
 	  HANDOFF_UNANNOTATED_LIMIT=$(HANDOFF_UNANNOTATED_LIMIT) \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff/unit_model.tcl > $(HANDOFF_WORK)/unit_model_$(1).log 2>&1 \
 	  || { rm -f $$@; tail -5 $(HANDOFF_WORK)/unit_model_$(1).log; exit 1; }
+
+$(HANDOFF_DIR)/vperm_$(1).lib: $(HANDOFF_WORK)/vperm_$(1).lib $(VIEW_HEADER_INPUTS)
+	$(VIEW_HEADER) --style liberty --title "Timing model of vperm at the $(1) corner" \
+	  --top $(TOP_RESULTS)/6_final.def --lane $(LANE_RESULTS)/6_final.def \
+	  --generator "make handoff with flow/handoff/unit_model.tcl" $$< $$@
 endef
 
 $(foreach corner,$(CORNERS),$(eval $(call unit_model,$(corner))))
