@@ -11,6 +11,15 @@ handoff handoff-check:
 	$(MAKE) --no-print-directory -f handoff.mk HANDOFF_VIEWS=1 BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  FLOW_HOME=$(FLOW_HOME) FLAT_DIR=$(FLAT_DIR) FLAT_LEF="$(FLAT_LEF)" LIBERTY="$(LIBERTY)" $@
 
+# COMMITTED VIEWS
+# views/ holds copies of the unit's text views for integrators, and sign-off's rebuilt check holds
+# them equal to the ones just built. Refresh them with make views once the layout runs are recorded.
+COMMITTED_VIEWS = vperm.lef vperm_slow.lib vperm_typical.lib vperm_fast.lib
+
+.PHONY: views
+views: handoff
+	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/
+
 else
 
 BUILD ?= build

@@ -215,6 +215,11 @@ file or folder         contents                                          made fr
 ``readback.txt``       record of the read-back                           ``make handoff-check``
 =====================  ================================================  ==========================
 
+The LEF and the three Liberty files are committed as well, in views/, so the
+integrator gets them from the repository. Each begins with a comment that
+names its generator and the route runs of the layouts it comes from, with
+their DEF sha1s, and ``make views`` copies the ones just built into views/.
+
 The Makefile passes both targets to a make of ``handoff.mk`` alone. That make
 holds no layout rule, so a final file that is missing stops it, and a source
 that looks newer than the layouts (as after a checkout) starts no synthesis or
