@@ -219,6 +219,9 @@ The LEF and the three Liberty files are committed as well, in views/, so the
 integrator gets them from the repository. Each begins with a comment that
 names its generator and the route runs of the layouts it comes from, with
 their DEF sha1s, and ``make views`` copies the ones just built into views/.
+The top's sign-off run holds each committed view equal to the one just built
+(``rebuilt``). The LEF must match as text, header included, and the Liberty
+files within 1% or 0.5 ps on each figure, with comments left out.
 
 The Makefile passes both targets to a make of ``handoff.mk`` alone. That make
 holds no layout rule, so a final file that is missing stops it, and a source

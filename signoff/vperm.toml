@@ -47,6 +47,23 @@ names = [
 ]
 reason = "MODE holds bits 1:0 of a write and every other register is read-only, and the micro-op word leaves bits 31:29 and 63:40 reserved, so these bits are ignored by definition"
 
+# Committed hand-off views against those of make handoff
+[[rebuilt]]
+committed = "views/vperm.lef"
+built = "build/handoff/vperm.lef"
+
+[[rebuilt]]
+committed = "views/vperm_slow.lib"
+built = "build/handoff/vperm_slow.lib"
+
+[[rebuilt]]
+committed = "views/vperm_typical.lib"
+built = "build/handoff/vperm_typical.lib"
+
+[[rebuilt]]
+committed = "views/vperm_fast.lib"
+built = "build/handoff/vperm_fast.lib"
+
 # The lanes draw their own measured workload power (run signoff_lane_3) from the top's grid.
 [power]
 macro_mw.vperm_lane = 18.29
