@@ -348,7 +348,8 @@ endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))
 
 # WHOLE SIGN-OFF
-# Every level to GDS, then the sign-off command at each level and the own checks.
+# Every level to GDS, then the flat timing and the hand-off views, the sign-off command at each
+# level and the own checks.
 # SIGNOFF_FLAGS go to both sign-off runs: --release applies the release bars.
 signoff: lane-gds lane-views unit-gds
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_all.sh

@@ -192,7 +192,8 @@ views into ``build/handoff`` (``HANDOFF_DIR``) from the final files of both
 routed levels, and ``make handoff-check`` reads them back. The layouts, the
 lane's views, the top's tap reports and the flat timing must be made first
 (``make unit-gds lane-views flat-inputs flat-timing``), because the hand-off
-rules never start a layout stage.
+rules never start a layout stage. ``make signoff`` runs the flat timing and
+``make handoff`` after the layouts and before the sign-off command.
 
 =====================  ================================================  ==========================
 file or folder         contents                                          made from

@@ -24,6 +24,12 @@ bump_sources() {
 step lane-sources lane_sources
 step bump-sources bump_sources
 
+# FLAT TIMING AND HAND-OFF VIEWS
+# Built ahead of the sign-off command, whose top run compares the committed views with these. The
+# hand-off copies the flat timing and refuses reports of other layouts.
+step flat-timing make flat-inputs flat-timing
+step handoff make handoff
+
 # SIGN-OFF COMMAND
 # The lane first: the top's levels check reads the lane's own run. The top, flat with its four
 # lanes at about 110,000 cells, runs four jobs at a time so that it fits in memory.
@@ -39,7 +45,6 @@ step source-slices make check-slices
 step cell-shares-lane python3 scripts/cell_shares.py $LANE/6_final.def
 step cell-shares-unit python3 scripts/cell_shares.py $UNIT/6_final.def
 step drop-sum python3 scripts/drop_sum.py
-step flat-timing make flat-inputs flat-timing
 step lane-placements python3 scripts/lane_placements.py
 step port-budgets python3 scripts/port_budgets.py
 step clock-targets python3 scripts/clock_targets.py
