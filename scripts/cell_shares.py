@@ -58,8 +58,8 @@ def main():
         print(f"FAIL no components read from {arguments.def_file}")
         return 1
 
-    cells = slvt = 0
-    area = hold_area = 0.0
+    cells = slvt = spares = 0
+    area = hold_area = spare_area = 0.0
     unknown = set()
     for name, master in components:
         if master not in masters:
@@ -67,6 +67,11 @@ def main():
             continue
         kind = masters[master]
         if kind["class"] in PHYSICAL_CLASSES or master.startswith(("FILLER", "DECAP")):
+            continue
+        # The spare groups are counted apart from the design's cells.
+        if re.fullmatch(r"spare_g\d+_(\d+|tie\d+)", name):
+            spares += 1
+            spare_area += kind["area"]
             continue
         cells += 1
         area += kind["area"]
@@ -91,6 +96,7 @@ def main():
         failed += verdict == "FAIL"
         print(f"{verdict}  {label}: {value:.1f}% (limit {limit:g}%)")
     print(f"cells {cells}, SLVT {slvt}, cell area {area:.1f} um2, hold buffers {hold_area:.1f} um2")
+    print(f"spares {spares} cells, {spare_area:.1f} um2, apart from the cells above")
     print(f"cell shares: {2 - failed} passed, {failed} failed")
     return 1 if failed else 0
 
