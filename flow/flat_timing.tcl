@@ -48,8 +48,9 @@ foreach lane $lanes {
   read_spef -path $lane [need_file $inputs/vperm_lane/6_final.spef]
 }
 
-# Count the drivers left without parasitics. A handful are tie and constant nets; a missing SPEF
-# leaves thousands, and the run must stop there rather than time those nets as ideal wires.
+# Count the drivers with a load left without parasitics. A handful are tie and constant nets; a
+# missing SPEF leaves thousands, and the run must stop there rather than time those nets as ideal
+# wires.
 sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set channel [open $out/annotation.txt w]
 puts $channel $text
@@ -58,9 +59,12 @@ if { ![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial] } {
   error "flat timing: no annotation count in $out/annotation.txt"
 }
+source flow/annotation_procs.tcl
+set loaded [loaded_unannotated $text]
 set unannotated_limit $::env(FLAT_UNANNOTATED_LIMIT)
-puts "Parasitics: $unannotated unannotated and $partial partially annotated drivers (limit $unannotated_limit)"
-if { $unannotated + $partial > $unannotated_limit } {
+puts "Parasitics: $unannotated unannotated drivers, $loaded of them with a load, and $partial partially annotated\
+  (limit $unannotated_limit)"
+if { $loaded + $partial > $unannotated_limit } {
   error "flat timing: too many drivers without parasitics, see $out/annotation.txt"
 }
 

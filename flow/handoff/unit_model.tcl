@@ -41,13 +41,15 @@ read_spef [need_file $views/spef/vperm.spef]
 foreach lane $lanes {
   read_spef -path $lane [need_file $views/spef/vperm_lane.spef]
 }
-sta::with_output_to_variable text { report_parasitic_annotation }
+sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 if { ![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial] } {
   error "unit model: no annotation count"
 }
-if { $unannotated + $partial > $::env(HANDOFF_UNANNOTATED_LIMIT) } {
-  error "unit model: $unannotated unannotated and $partial partially annotated drivers"
+source flow/annotation_procs.tcl
+set loaded [loaded_unannotated $text]
+if { $loaded + $partial > $::env(HANDOFF_UNANNOTATED_LIMIT) } {
+  error "unit model: $unannotated unannotated drivers, $loaded of them with a load, and $partial partially annotated"
 }
 
 # CONSTRAINTS
