@@ -45,6 +45,10 @@ step source-slices make check-slices
 step cell-shares-lane python3 scripts/cell_shares.py $LANE/6_final.def
 step cell-shares-unit python3 scripts/cell_shares.py $UNIT/6_final.def
 step drop-sum python3 scripts/drop_sum.py
+step spare-cover-lane python3 scripts/spares.py coverage $LANE/6_final.def
+step spare-cover-unit python3 scripts/spares.py coverage $UNIT/6_final.def
+step spare-cells-lane python3 scripts/spares.py integrity $LANE/6_final.def
+step spare-cells-unit python3 scripts/spares.py integrity $UNIT/6_final.def
 step lane-placements python3 scripts/lane_placements.py
 step port-budgets python3 scripts/port_budgets.py
 step clock-targets python3 scripts/clock_targets.py
