@@ -63,7 +63,3 @@ built = "build/handoff/vperm_typical.lib"
 [[rebuilt]]
 committed = "views/vperm_fast.lib"
 built = "build/handoff/vperm_fast.lib"
-
-# The lanes draw their own measured workload power (run signoff_lane_3) from the top's grid.
-[power]
-macro_mw.vperm_lane = 18.29
