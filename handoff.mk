@@ -14,7 +14,7 @@ handoff handoff-check:
 # COMMITTED VIEWS
 # views/ holds copies of the unit's text views for integrators, and sign-off's rebuilt check holds
 # them equal to the ones just built. Refresh them with make views once the layout runs are recorded.
-COMMITTED_VIEWS = vperm.lef vperm_slow.lib vperm_typical.lib vperm_fast.lib
+COMMITTED_VIEWS = vperm.lef vperm_slow.lib vperm_typical.lib vperm_fast.lib spares_vperm.rst spares_vperm_lane.rst
 
 .PHONY: views
 views: handoff
@@ -115,7 +115,7 @@ $(HANDOFF_DIR)/vperm.lef: $(HANDOFF_WORK)/vperm.lef $(VIEW_HEADER_INPUTS)
 # UNIT LIBERTY
 # Both levels timed as one netlist with their own parasitics, one corner a session.
 MODEL_INPUTS = $(addprefix $(HANDOFF_DIR)/,netlist/vperm.v netlist/vperm_lane.v spef/vperm.spef spef/vperm_lane.spef) \
-  constraints/vperm_func.sdc flow/handoff/unit_model.tcl
+  constraints/vperm_func.sdc flow/handoff/unit_model.tcl flow/annotation_procs.tcl
 
 define unit_model
 $(HANDOFF_WORK)/vperm_$(1).lib: $(MODEL_INPUTS)
@@ -133,6 +133,26 @@ endef
 
 $(foreach corner,$(CORNERS),$(eval $(call unit_model,$(corner))))
 
+# SPARE TABLES
+# Every spare cell of each level, the lane's also at its four places in the unit, as CSV and as the
+# tables of the integration notes
+$(HANDOFF_WORK)/spares_vperm.rst $(HANDOFF_DIR)/spares_vperm.csv &: $(TOP_RESULTS)/6_final.def scripts/spares.py \
+  flow/spare_groups.txt | $(HANDOFF_WORK)/layouts.txt
+	python3 scripts/spares.py table $< --csv $(HANDOFF_DIR)/spares_vperm.csv --rst $(HANDOFF_WORK)/spares_vperm.rst
+
+$(HANDOFF_WORK)/spares_vperm_lane.rst $(HANDOFF_DIR)/spares_vperm_lane.csv &: $(LANE_RESULTS)/6_final.def \
+  $(TOP_RESULTS)/6_final.def scripts/spares.py flow/spare_groups.txt | $(HANDOFF_WORK)/layouts.txt
+	python3 scripts/spares.py table $< --unit-def $(TOP_RESULTS)/6_final.def --csv $(HANDOFF_DIR)/spares_vperm_lane.csv \
+	  --rst $(HANDOFF_WORK)/spares_vperm_lane.rst
+
+$(HANDOFF_DIR)/spares_vperm.rst: $(HANDOFF_WORK)/spares_vperm.rst $(VIEW_HEADER_INPUTS)
+	$(VIEW_HEADER) --style rst --title "Spare cells of vperm" --top $(TOP_RESULTS)/6_final.def \
+	  --generator "make handoff with scripts/spares.py" $< $@
+
+$(HANDOFF_DIR)/spares_vperm_lane.rst: $(HANDOFF_WORK)/spares_vperm_lane.rst $(VIEW_HEADER_INPUTS)
+	$(VIEW_HEADER) --style rst --title "Spare cells of vperm_lane" --top $(TOP_RESULTS)/6_final.def \
+	  --lane $(LANE_RESULTS)/6_final.def --generator "make handoff with scripts/spares.py" $< $@
+
 # LANE BUDGETS
 $(HANDOFF_DIR)/lane/budgets.csv: doc/integration.rst constraints/vperm_lane_func.sdc constraints/vperm_lane_shift.sdc scripts/handoff_budgets.py
 	mkdir -p $(@D)
@@ -140,13 +160,15 @@ $(HANDOFF_DIR)/lane/budgets.csv: doc/integration.rst constraints/vperm_lane_func
 	  --shift constraints/vperm_lane_shift.sdc --out $@
 
 # MANIFEST
-BUILT_VIEWS = $(HANDOFF_DIR)/vperm.lef $(CORNERS:%=$(HANDOFF_DIR)/vperm_%.lib) $(HANDOFF_DIR)/lane/budgets.csv
+SPARE_VIEWS = $(foreach level,vperm vperm_lane,$(HANDOFF_DIR)/spares_$(level).csv $(HANDOFF_DIR)/spares_$(level).rst)
+BUILT_VIEWS = $(HANDOFF_DIR)/vperm.lef $(CORNERS:%=$(HANDOFF_DIR)/vperm_%.lib) $(HANDOFF_DIR)/lane/budgets.csv $(SPARE_VIEWS)
 
 $(HANDOFF_DIR)/manifest.csv: $(COPIED_VIEWS) $(BUILT_VIEWS) $(HANDOFF_WORK)/layouts.txt scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
 	  --top $(TOP_RESULTS) --lane $(LANE_RESULTS) --flat $(FLAT_DIR) --taps $(BUILD)/vperm \
 	  $(addprefix --copy ,$(HANDOFF_COPIES)) --view vperm.lef:top $(CORNERS:%=--view vperm_%.lib:unit) \
-	  --view lane/budgets.csv:repository
+	  --view lane/budgets.csv:repository --view spares_vperm.csv:top --view spares_vperm.rst:top \
+	  --view spares_vperm_lane.csv:unit --view spares_vperm_lane.rst:unit
 
 # READ-BACK
 # Every view is read once more in fresh sessions. A read that fails or a count off its expected

@@ -16,6 +16,7 @@ from checksum import sha1  # noqa: E402
 HERE = os.path.dirname(os.path.abspath(__file__))
 FLOW = os.path.join(os.path.dirname(HERE), "flow", "handoff")
 CORNERS = ("slow", "typical", "fast")
+LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
 UNLISTED = ("manifest.csv", "readback.txt")
 SESSION_SECONDS = 1200
 NOT_READ = [
@@ -269,6 +270,23 @@ def main():
                 f"{arcs.get('setup_rising', 0)} setup, {arcs.get('hold_rising', 0)} hold); "
                 f"mean clock to output in ps: {means}")
 
+    def spares():
+        counts = []
+        for level in ("vperm", "vperm_lane"):
+            with open(os.path.join(args.dir, f"spares_{level}.csv")) as table:
+                rows = list(csv.DictReader(table))
+            netlist = os.path.join(args.dir, "netlist", f"{level}.v")
+            with open(netlist) as text:
+                names = set(re.findall(r"^\s*\S+\s+\\?(spare_g\d+_(?:\d+|tie\d+))\s*\(", text.read(), re.M))
+            listed = {row["instance"] for row in rows}
+            expect(listed == names, f"spares_{level}.csv lists {len(listed)} spares, {netlist} holds {len(names)}"
+                   + (f", such as {sorted(listed ^ names)[0]}" if listed ^ names else ""))
+            if level == "vperm_lane":
+                expect(all(row.get(f"{lane}_x_um") for row in rows for lane in LANES),
+                       "spares_vperm_lane.csv lacks a lane's place")
+            counts.append(f"{level} {len(rows)}")
+        return "every spare of the netlists listed, " + ", ".join(counts)
+
     def budgets():
         return f"{check_budgets(args.dir)} rows of budgets.csv match lane/vperm_lane_func.sdc and _shift.sdc"
 
@@ -278,6 +296,7 @@ def main():
     step("GDS cell tree", gds)
     step("Liberty corners", liberty)
     step("lane budgets", budgets)
+    step("spare tables", spares)
 
     passed = sum(result == "pass" for _, result, _ in results)
     failed = len(results) - passed

@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from handoff_manifest import ManifestError, layout_run, read_layouts  # noqa: E402
 
-STYLES = ("lef", "liberty")
+STYLES = ("lef", "liberty", "rst")
 
 # The router stamps its name and version on a view's first line. The stamp is dropped, so that a
 # new router version alone does not change a committed view.
@@ -21,6 +21,8 @@ def header(style, title, generator, layouts):
     lines += [f"{level.capitalize()} layout: run {run}, 6_final.def sha1 {digest}" for level, run, digest in layouts]
     if style == "lef":
         return "".join(f"# {line}\n" for line in lines)
+    if style == "rst":
+        return "..\n" + "".join(f"   {line}\n" for line in lines) + "\n"
     return "/* " + "\n   ".join(lines) + " */\n"
 
 

@@ -63,3 +63,11 @@ built = "build/handoff/vperm_typical.lib"
 [[rebuilt]]
 committed = "views/vperm_fast.lib"
 built = "build/handoff/vperm_fast.lib"
+
+[[rebuilt]]
+committed = "views/spares_vperm.rst"
+built = "build/handoff/spares_vperm.rst"
+
+[[rebuilt]]
+committed = "views/spares_vperm_lane.rst"
+built = "build/handoff/spares_vperm_lane.rst"
