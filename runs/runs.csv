@@ -37,3 +37,6 @@ route_lane_7,vperm_lane,6_final,28.8,0.0,2.8,1,0,3010.4,21400
 route_unit_15,vperm,6_final,-20.6,-3336.6,6.7,1,0,2388.5,17704
 flat_7,vperm,6_final,36.8,0.0,9.0,,,,
 grt_lane_1,vperm_lane,5_1_grt,,,,1,,,
+route_lane_8,vperm_lane,6_final,12.9,0.0,6.8,1,0,3099.3,22559
+route_unit_16,vperm,6_final,-25.4,-3437.6,9.0,1,0,2454.8,18951
+route_unit_17,vperm,6_final,-17.7,-1840.2,-0.2,1,0,2417.8,18587
