@@ -170,6 +170,38 @@ unit-grt: $(vperm_RESULTS)/5_1_grt.odb
 unit-route: $(vperm_RESULTS)/5_route.odb
 unit-gds: $(vperm_RESULTS)/6_final.gds $(BUILD)/vperm/routed.txt $(BUILD)/vperm/clock_taps.txt
 
+# METAL-ONLY ECO
+# A variant of a routed level, started from the base variant's 6_final.odb. The edit script
+# rewires placed cells, only the nets it touches are routed again, and the stock final report and
+# GDS steps then run on the variant. The base's results are read here and never made, so that an
+# ECO can not start the base flow again.
+ECO_VARIANT ?= eco
+ECO_EDITS_vperm ?= flow/vperm/eco_trial.tcl
+
+# $(1) level
+define eco_rules
+$(1)_ECO_RESULTS := $(BUILD)/$(1)/flow/results/asap7/$(1)/$(ECO_VARIANT)
+
+$(BUILD)/$(1)/flow/$(ECO_VARIANT).sig: FORCE
+	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,FINISHING); cat flow/eco.tcl $$(ECO_EDITS_$(1)))
+
+$$($(1)_ECO_RESULTS)/6_1_fill.odb: $$($(1)_RESULTS)/6_final.odb $(BUILD)/$(1)/flow/$(ECO_VARIANT).sig
+	$$(call orfs_corners,$(1)) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_BASE=$(CURDIR)/$$($(1)_RESULTS) ECO_EDITS=$(CURDIR)/$$(ECO_EDITS_$(1))
+
+$$($(1)_ECO_RESULTS)/6_final.def: $$($(1)_ECO_RESULTS)/6_1_fill.odb
+	$$(call orfs_corners,$(1)) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+
+$$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_ECO_RESULTS)/6_final.def
+	$$(call orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+endef
+
+$(eval $(call eco_rules,vperm))
+
+.PHONY: unit-eco unit-eco-gds
+unit-eco: $(vperm_ECO_RESULTS)/6_final.def
+unit-eco-gds: $(vperm_ECO_RESULTS)/6_final.gds
+
 # Picture of the merged GDS on M2 to M4, where the lanes' contents show (the README's picture)
 PYTHON_EXE ?= python3
 .PHONY: unit-picture
