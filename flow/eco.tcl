@@ -89,6 +89,24 @@ proc eco_disconnect { inst_name pin_name } {
   eco::touch $net "disconnect $inst_name/$pin_name from [$net getName]"
 }
 
+# A spare is fixed and dont_touch from its placement on, with its tie nets, so that no repair
+# uses it. The edit script frees the ones it takes, which changes no cell.
+proc eco_free_spare { inst_name } {
+  set inst [eco::instance $inst_name]
+  if { ![string match spare_g* $inst_name] } {
+    error "eco: $inst_name is not a spare"
+  }
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+      $net setDoNotTouch 0
+    }
+  }
+  lappend eco::edits "free spare $inst_name"
+  puts "eco: free spare $inst_name"
+}
+
 # A pin is moved by a disconnect and a connect, so that every change of a net is named in the
 # edit script.
 proc eco_connect { inst_name pin_name net_name } {

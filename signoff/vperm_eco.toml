@@ -48,10 +48,6 @@ names = [
 ]
 reason = "MODE holds bits 1:0 of a write and every other register is read-only, and the micro-op word leaves bits 31:29 and 63:40 reserved, so these bits are ignored by definition"
 
-# The lanes draw their own measured workload power (run signoff_lane_3) from the top's grid.
-[power]
-macro_mw.vperm_lane = 18.29
-
 [frozen]
 start = "build/vperm/flow/results/asap7/vperm/base/6_final.def"
 keep = ["base_layers", "pins", "outline"]
