@@ -409,6 +409,74 @@ SRAMs sit behind the wrappers ``vperm_clock_gate`` and ``vperm_sram_64x64``.
 In ``shift`` mode both clock pins run at 10 ns, ``scan_en`` and ``test_mode``
 are 1, and both resets are held inactive by case analysis.
 
+Spare cells
+-----------
+
+Both levels carry spare groups in their base layers, so that a change of
+function after the base layers are frozen can be made in metal only. The
+flow places them after the first global placement, on a regular grid, and
+fixes them before detailed placement, so that every build has them at the
+same places (``flow/spares.tcl``; the mix of each kind is in
+``flow/spare_groups.txt``, the sites in each level's ``spare_sites.tcl``).
+Each group is a block of about 4.4 by 1.1 um in two to four rows. Its inputs
+are tied low through TIELOx1 cells of the group, one for every 16 input
+pins, and its outputs are left open. Spares, their tie cells and tie nets
+are dont_touch, so that repair, sizing and hold fixing never use them; the
+spare flops are freed only while the chains are stitched and the clock tree
+is built, and held again before timing repair.
+
+=========  =========================================  ==============================
+kind       cells of a group                           sites
+=========  =========================================  ==============================
+lane       35 spares and 5 ties: 3 INVx1, 2 INVx2,    nine, a three by three grid
+           2 BUFx2, 2 BUFx4, 3 NAND2x1, 3 NOR2x1,     over the lane's core
+           2 AND2x2, 2 OR2x2, 2 XOR2x1, 2 XNOR2x1,
+           2 AOI21x1, 2 OAI21x1, 2 AOI22x1,
+           2 OAI22x1, 2 AO22x1, 2 SDFHx1
+top        17 spares and 3 ties: one of each gate     nine, a three by three grid
+           above, and 2 SDFHx1                        over the top region
+channel    15 spares and 3 ties: the top group's      two in each channel between
+           gates, no flop                             lanes 0 and 1 and lanes 2 and 3
+strip      6 spares and 1 tie: INVx2, BUFx2, BUFx4,   one in each edge strip, and up
+           NAND2x1, NOR2x1, AO22x1                    to sixteen over and under the
+                                                      lanes
+=========  =========================================  ==============================
+
+All spares are RVT (``_R``) cells, the library's middle flavour: the flow
+builds both levels RVT first, so a spare has about the delay of the cells
+it stands in for, and leaks less than the LVT and SLVT cells that repair
+puts on the critical paths. A late change in the control logic of the top
+(the AXI4-Lite slave, issue, wakeup and credit) or in a lane's write and
+result logic reaches a few loads near the group, which x1 and x2 drives
+serve at the least area and input load; BUFx4 and INVx2 drive a longer net
+or a fanout of several. The flow bars the library's sub-x1 (``*xp*``,
+``*x1p*``) cells, so x1 is the smallest drive it may use, and AND2 and OR2
+start at x2 in the library. ASAP7 has no 2:1 mux cell: an AO22x1 with one of
+the group's inverters on the select forms one. The spare flop is SDFHx1,
+the scan flop that the design's own flops use; like every scan flop of the
+library it has no asynchronous reset, as none of the design's flops has.
+
+Two neighbouring lane groups hold 66 gates and 4 flops, and two neighbouring
+top groups 30 gates and 4 flops, enough for a change of about 30 gates and 4
+registers. The channel and strip groups hold gates only. The top's clock tree
+serves the top region alone, and spare flops in the channels drew it out
+across them, which clocked the transpose-buffer SRAMs one level later and
+took the top's hold buffers over their limit (route_unit_16); the strips are
+three to four rows high, or a column 0.81 um wide at the die's west and east
+edges, and hold the outer lanes' port buffers and ties. A strip group over or
+under a lane is kept only where the design has cells that no other group
+reaches. Every placed standard cell lies within 25 um of a group, which
+``scripts/spares.py coverage`` measures on each routed DEF.
+
+Each spare flop has its D pin tied low and its SE pin on ``scan_en``. It
+joins the scan chain stitched by location, and the tree builder hangs its
+clock pin on the nearest leaf of its level's clock tree, so that using it
+needs no new clock wire. ``scripts/spares.py integrity`` checks every spare
+of a routed DEF: inputs on a tie net of the group, open outputs, no other
+cell on a tie net, and for each flop SE on ``scan_en``, the clock pin on a
+buffer of the tree that leads back to a clock port, SI driven and QN with a
+load, so that it lies on a chain.
+
 Floorplan and sizes
 -------------------
 
