@@ -211,13 +211,18 @@ file or folder         contents                                          made fr
                        timing views                                      lane's views
 ``htree/``             H-tree scripts, tap reports at SS and FF          flow/vperm/, top's reports
 ``flat/``              flat timing summaries and paths                   flat timing
+``spares_*.csv``       every spare cell of the top (``vperm``) and of    both levels' final DEFs
+                       the lane (``vperm_lane``, also at its place in
+                       each of ``u_lane0`` to ``u_lane3``)
+``spares_*.rst``       the same tables as Spare cells shows them         both levels' final DEFs
 ``notes.txt``          corners, SPEF paths, what the SDCs need           hand-off rules
 ``manifest.csv``       sha1, source layouts and runs of every file       hand-off rules
 ``readback.txt``       record of the read-back                           ``make handoff-check``
 =====================  ================================================  ==========================
 
-The LEF and the three Liberty files are committed as well, in views/, so the
-integrator gets them from the repository. Each begins with a comment that
+The LEF, the three Liberty files and the two spare tables in RST are
+committed as well, in views/, so the integrator gets them from the
+repository. Each begins with a comment that
 names its generator and the route runs of the layouts it comes from, with
 their DEF sha1s, and ``make views`` copies the ones just built into views/.
 The top's sign-off run holds each committed view equal to the one just built
@@ -273,9 +278,41 @@ The read-back runs in fresh sessions and fails on any read that fails:
 - the three Liberty files, with the same arcs and their clock-to-output
   delays falling from SS to FF
 - ``budgets.csv`` against the two lane SDCs in the folder
+- each spare table against its level's netlist: the same spare instances,
+  and for the lane a place in each of the four lanes
 
 A driver without parasitics fails the SPEF reads only if its net has a load.
 The record in ``readback.txt`` lists what was read and what was not.
+
+Spare cells
+-----------
+
+Both levels hold spare groups for a later metal-only change (the
+specification, Spare cells). Their inputs are tied low through tie cells of
+the group and their outputs are open, so they need nothing from the core.
+The spare flops are stitched into the scan chains and clocked from the
+nearest leaf of their level's tree, so the chain lengths and the scan
+figures in Pins and scan chains count them. A change that uses a spare is
+made as a variant of the routed level (``make unit-eco``), with a sign-off
+configuration of its own that holds the base layers, pins and outline of
+the signed-off layout.
+
+The lane's spares lie at four places in the unit: the lane table gives each
+spare in the lane's own frame and in the unit's frame for each of
+``u_lane0`` to ``u_lane3`` (lanes 0 and 1 are mirrored, MY). The tables
+below are the committed copies of ``spares_vperm.rst`` and
+``spares_vperm_lane.rst`` (views/), which ``make views`` writes from the
+routed DEFs; their first lines name the layout runs.
+
+Top (``vperm``)
+~~~~~~~~~~~~~~~
+
+.. include:: ../views/spares_vperm.rst
+
+Lane (``vperm_lane``)
+~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: ../views/spares_vperm_lane.rst
 
 Pins and scan chains
 --------------------
