@@ -6,17 +6,18 @@
 #
 # RULE
 # Of the signal nets with a cell driver and at least six cell loads, none of them a clock, scan
-# enable or macro pin, and no port on the net, take the one with the most loads that lie within
-# 12 um of a spare BUFx4's input and 30 um or more from the net's driver, at least three of them,
-# each with at least 100 ps of setup slack at the flow's corner. Hold buffers, tie nets and spares' nets
-# are left out. Ties break by the larger half perimeter and then by name, so the choice repeats.
+# enable or macro pin, and no port on the net, take the longest (half perimeter of its pins) that
+# has at least three loads within 15 um of a spare BUFx4's input and 30 um or more from the net's
+# driver, each with at least 60 ps of setup slack at the flow's corner, estimated from placement.
+# Nets of hold buffers, tie cells and spares are left out. Ties break by the count of such loads
+# and then by name, so the choice repeats.
 # The spare's input joins the net, and up to four of those loads, the nearest to it, move to a
 # new net that the spare drives.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set near [expr { 12 * $dbu }]
+set near [expr { 15 * $dbu }]
 set far [expr { 30 * $dbu }]
-set min_slack 100.0
+set min_slack 60.0
 set most_moves 4
 
 proc trial_center { iterm } {
@@ -117,7 +118,7 @@ foreach net [$block getNets] {
     if { !$slack_ok } {
       continue
     }
-    set score [list [llength $nearby] $length]
+    set score [list $length [llength $nearby]]
     if { $best == {} || [lindex $score 0] > [lindex $best 0 0]
          || ([lindex $score 0] == [lindex $best 0 0] && [lindex $score 1] > [lindex $best 0 1])
          || ($score == [lindex $best 0] && $name < [lindex $best 1]) } {
@@ -129,8 +130,8 @@ if { $best == {} } {
   error "eco trial: no net meets the rule"
 }
 lassign $best score net_name spare_name nearby
-puts [format "eco trial: net %s (%d loads near, %.1f um half perimeter) onto spare %s" $net_name \
-  [lindex $score 0] [expr { [lindex $score 1] / double($dbu) }] $spare_name]
+puts [format "eco trial: net %s (%.1f um half perimeter, %d loads near) onto spare %s" $net_name \
+  [expr { [lindex $score 0] / double($dbu) }] [lindex $score 1] $spare_name]
 
 # EDITS
 set moved [lrange [lsort -integer -index 1 $nearby] 0 [expr { $most_moves - 1 }]]
