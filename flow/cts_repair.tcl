@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/clock_procs.tcl
 source $::env(FLOW_DIR)/spare_procs.tcl
+spare_flops_to_nearest_leaf [clock_leaf_nets]
 hold_spare_flops 1
 
 # SRAM CLOCK PINS
