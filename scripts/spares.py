@@ -534,6 +534,20 @@ def integrity(args, design, masters):
             if root and root[0] == "PIN":
                 clock_ports.add(root[1])
 
+    # Leaf nets of each clock port: nets that drive a functional flop's clock pin from a buffer and
+    # lead back to the port through buffers alone, with no clock gate, as the flow takes them.
+    leaf_buffers = collections.defaultdict(set)
+    for name, component in components.items():
+        if name in spares or not is_flop(component["master"]) or (name, "CLK") not in netlist.pin_net:
+            continue
+        net = netlist.pin_net[(name, "CLK")]
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "PIN" or not netlist.master(driver[0]).startswith("BUF"):
+            continue
+        root, passed = netlist.trace_back(net, CLOCK_PATH)
+        if root and root[0] == "PIN" and not any(netlist.master(inst).startswith("ICG") for inst in passed):
+            leaf_buffers[root[1]].add(driver[0])
+
     # KINDS
     kinds, kind_faults = group_kinds(groups, design, recipe)
     for number, text in kind_faults.items():
@@ -643,6 +657,21 @@ def integrity(args, design, masters):
                 leaves.append(f"leaf  {name} CLK on {net} from {source}"
                               + (f", {gap:.2f} um Manhattan" if gap is not None else "")
                               + (f", behind the clock gate {gates[0]}" if gates else ""))
+                # The nearest leaf of the same port, by cell centres; the margin allows for the
+                # pins' places inside the cells, which the flow measures from.
+                if gates:
+                    fault(name, f"CLK on {net}, behind the clock gate {gates[0]}, not on a leaf of {root[1]}")
+                elif here and gap is not None:
+                    def reach(buffer):
+                        place = netlist.position(buffer, "")
+                        return abs(here[0] - place[0]) + abs(here[1] - place[1]) if place else float("inf")
+                    nearest = min(leaf_buffers[root[1]], key=lambda buffer: (reach(buffer), buffer), default=None)
+                    if nearest is None:
+                        fault(name, f"no leaf buffer of {root[1]} clocks a functional flop")
+                    elif driver[0] != nearest and reach(driver[0]) > reach(nearest) + args.leaf_margin:
+                        fault(name, f"CLK on {net} from {driver[0]}, {reach(driver[0]):.2f} um away, where the leaf "
+                              f"buffer {nearest} of {root[1]} lies {reach(nearest):.2f} um away "
+                              f"(margin {args.leaf_margin:g} um)")
 
             net = netlist.pin_net.get((name, "SI"))
             driver = netlist.driver.get(net) if net else None
@@ -760,6 +789,8 @@ def main():
     integrity_command = commands.add_parser("integrity", help="groups against the recipe, ties, outputs and flops")
     integrity_command.add_argument("def_file")
     integrity_command.add_argument("--tie-loads", type=int, default=16, help="input pins that one tie cell may drive")
+    integrity_command.add_argument("--leaf-margin", type=float, default=2.0,
+                                   help="um by which a nearer leaf buffer of the same clock may lie nearer")
     integrity_command.set_defaults(run=integrity)
 
     count_command = commands.add_parser("count", help="spare cells, their area and share of the level's cells")
