@@ -5,8 +5,8 @@ The lane rebuilt from placement (``make lane-gds lane-views``, ``NUM_CORES=8``) 
 groups in: nine groups of 35 spares and 5 tie cells on a three by three grid over the core, placed
 after global placement (``flow/spares.tcl``). The north middle site falls between the two SRAMs
 and moves to the nearest row piece beside them, so group g08 stands 10.5 um east of g07. Its 18
-spare flops join the 16 chains, which now hold at most 217 flops. It is the lane's current
-layout; its final DEF has sha1 ``3c790f52d1d1``.
+spare flops join the 16 chains, which now hold at most 217 flops. Its final DEF had sha1
+``3c790f52d1d1``; route_lane_9 replaces it.
 
 .. image:: route_lane_8.png
    :alt: routed lane with its nine spare groups
