@@ -198,9 +198,14 @@ endef
 
 $(eval $(call eco_rules,vperm))
 
-.PHONY: unit-eco unit-eco-gds
+.PHONY: unit-eco unit-eco-gds signoff-eco
 unit-eco: $(vperm_ECO_RESULTS)/6_final.def
 unit-eco-gds: $(vperm_ECO_RESULTS)/6_final.gds
+
+# Sign-off of the top's ECO variant against the base it starts from ([frozen]). The lane's own
+# sign-off run (make signoff) must lie in build/signoff/vperm_lane for its levels check.
+signoff-eco: unit-eco-gds
+	signoff run signoff/vperm_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/vperm_eco
 
 # Picture of the merged GDS on M2 to M4, where the lanes' contents show (the README's picture)
 PYTHON_EXE ?= python3

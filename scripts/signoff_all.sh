@@ -49,6 +49,8 @@ step spare-cover-lane python3 scripts/spares.py coverage $LANE/6_final.def
 step spare-cover-unit python3 scripts/spares.py coverage $UNIT/6_final.def
 step spare-cells-lane python3 scripts/spares.py integrity $LANE/6_final.def
 step spare-cells-unit python3 scripts/spares.py integrity $UNIT/6_final.def
+step spare-power-lane python3 scripts/spare_cost.py build/signoff/vperm_lane/power/instances.tsv
+step spare-power-unit python3 scripts/spare_cost.py build/signoff/vperm/power/instances.tsv
 step lane-placements python3 scripts/lane_placements.py
 step port-budgets python3 scripts/port_budgets.py
 step clock-targets python3 scripts/clock_targets.py
