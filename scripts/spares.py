@@ -661,6 +661,11 @@ def integrity(args, design, masters):
                 # pins' places inside the cells, which the flow measures from.
                 if gates:
                     fault(name, f"CLK on {net}, behind the clock gate {gates[0]}, not on a leaf of {root[1]}")
+                elif driver[0] == "PIN":
+                    # Before the clock tree every flop hangs on the port; after it, none should.
+                    if leaf_buffers[root[1]]:
+                        fault(name, f"CLK on the port net {net}, where {len(leaf_buffers[root[1]])} leaf buffers of "
+                              f"{root[1]} clock the functional flops")
                 elif here and gap is not None:
                     def reach(buffer):
                         place = netlist.position(buffer, "")
