@@ -1,29 +1,29 @@
 name,figure,value
 vperm,bench_gather_uop_cycles,64
 vperm,bench_short_uop_cycles,16
-vperm,cell_area_um2,2388.47
+vperm,cell_area_um2,2475.26
 vperm,core_area_um2,34884.3
 vperm,die_area_um2,35257.9
 vperm,excepted_endpoints,0
 vperm,exceptions,6
-vperm,hold_slack_ns,0.009654
+vperm,hold_slack_ns,0.009436
 vperm,period_ns,1
-vperm,power_mw,109.946
-vperm,setup_slack_ns,0.04251
+vperm,power_mw,110.43
+vperm,setup_slack_ns,0.026733
 vperm,synth_cells,9160
-vperm,timed_endpoints,15330
-vperm,wire_length_um,255150
+vperm,timed_endpoints,15366
+vperm,wire_length_um,257943
 vperm_lane,bench_gather_uop_cycles,64
 vperm_lane,bench_short_uop_cycles,16
-vperm_lane,cell_area_um2,3010.42
+vperm_lane,cell_area_um2,3064.26
 vperm_lane,core_area_um2,5833.66
 vperm_lane,die_area_um2,6168.3
 vperm_lane,excepted_endpoints,0
 vperm_lane,exceptions,5
-vperm_lane,hold_slack_ns,0.004189
+vperm_lane,hold_slack_ns,0.005252
 vperm_lane,period_ns,1
-vperm_lane,power_mw,18.3032
-vperm_lane,setup_slack_ns,0.023621
+vperm_lane,power_mw,18.3633
+vperm_lane,setup_slack_ns,0.014562
 vperm_lane,synth_cells,17382
-vperm_lane,timed_endpoints,14817
-vperm_lane,wire_length_um,129736
+vperm_lane,timed_endpoints,14853
+vperm_lane,wire_length_um,130136
