@@ -111,44 +111,44 @@ the lane's own views.
 
 ``scripts/port_budgets.py`` checks every budget in each of the four
 placements on the flat timing of both routed levels. Its worst pins for each
-lane and group, in ps, as the script writes them with ``--rst`` for flat_7
-(port_budgets_4); a hold figure is judged against the least delay beside it:
+lane and group, in ps, as the script writes them with ``--rst`` for flat_8
+(port_budgets_5); a hold figure is judged against the least delay beside it:
 
 =======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
 lane     ports                                                 dir  setup, worst pin             ps      budget  hold, worst pin              ps     least
 =======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
-u_lane0  ``rf_*``                                              in   ``rf_rd_data[54]``           +393.9  400     ``rf_rd_data[5]``            -3.0   -50
-u_lane0  ``rf_*``                                              out  ``rf_wr_addr[4]``            +384.3  400     ``rf_wr_data[57]``           +14.3  -40
-u_lane0  ``seq_*``, ``win_*``                                  in   ``win_cmd_base[0]``          +392.9  500     ``win_data[70]``             +71.6  0
-u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +490.9  700     ``stat_written``             +4.9   -40
-u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[61]``  +287.9  500     ``spill_inner_rx_mask[28]``  +76.8  0
-u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[0]``   +432.8  700     ``spill_inner_tx_lane[1]``   +32.9  -40
-u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[15]``              +625.7  650     ``scan_in[2]``               +26.3  -50
-u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +617.3  650     ``scan_out[13]``             +52.7  -40
-u_lane1  ``rf_*``                                              in   ``rf_rd_data[52]``           +392.6  400     ``rf_rd_data[5]``            -3.4   -50
-u_lane1  ``rf_*``                                              out  ``rf_wr_be[1]``              +385.1  400     ``rf_rd_addr[2]``            +14.9  -40
-u_lane1  ``seq_*``, ``win_*``                                  in   ``win_cmd_first``            +342.0  500     ``seq_pf_valid``             +48.2  0
-u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +451.7  700     ``src_data[5]``              -6.5   -40
-u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[60]``  +335.1  500     ``spill_outer_rx_mask[22]``  +76.1  0
-u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +485.1  700     ``spill_inner_tx_mask[43]``  +56.7  -40
-u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[13]``              +579.3  650     ``scan_in[2]``               +3.3   -50
-u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[12]``             +575.4  650     ``scan_out[3]``              +22.0  -40
-u_lane2  ``rf_*``                                              in   ``rf_rd_data[48]``           +394.2  400     ``rf_rd_data[9]``            -2.5   -50
-u_lane2  ``rf_*``                                              out  ``rf_wr_be[1]``              +383.4  400     ``rf_wr_data[58]``           +14.1  -40
-u_lane2  ``seq_*``, ``win_*``                                  in   ``win_cmd_row[0]``           +314.2  500     ``win_data[86]``             +48.4  0
-u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +441.0  700     ``stat_commit_last``         -11.8  -40
-u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[0]``   +323.1  500     ``spill_outer_rx_mask[43]``  +72.3  0
-u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +508.1  700     ``spill_inner_tx_mask[43]``  +55.6  -40
-u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[15]``              +598.6  650     ``scan_in[2]``               +14.5  -50
-u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[7]``              +617.6  650     ``scan_out[11]``             +19.4  -40
-u_lane3  ``rf_*``                                              in   ``rf_rd_data[54]``           +395.4  400     ``rf_rd_data[6]``            -1.7   -50
-u_lane3  ``rf_*``                                              out  ``rf_wr_addr[4]``            +382.1  400     ``rf_wr_data[57]``           +13.1  -40
-u_lane3  ``seq_*``, ``win_*``                                  in   ``win_cmd_operand``          +346.2  500     ``win_data[72]``             +72.4  0
-u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +483.9  700     ``stat_commit_last``         -2.5   -40
-u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[53]``  +289.7  500     ``spill_inner_rx_mask[24]``  +74.5  0
-u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[0]``   +432.8  700     ``spill_inner_tx_lane[1]``   +32.7  -40
-u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[11]``              +631.1  650     ``scan_in[0]``               +36.1  -50
-u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[10]``             +607.0  650     ``scan_out[2]``              +42.0  -40
+u_lane0  ``rf_*``                                              in   ``rf_rd_gnt``                +390.4  400     ``rf_rd_data[9]``            -2.3   -50
+u_lane0  ``rf_*``                                              out  ``rf_wr_addr[4]``            +381.7  400     ``rf_wr_data[55]``           +13.4  -40
+u_lane0  ``seq_*``, ``win_*``                                  in   ``win_cmd_last``             +377.1  500     ``win_data[65]``             +75.4  0
+u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +520.1  700     ``stat_staged_valid``        +20.3  -40
+u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[31]``  +299.0  500     ``spill_inner_rx_mask[3]``   +79.5  0
+u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +432.0  700     ``spill_inner_tx_lane[0]``   +34.7  -40
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[11]``              +630.5  650     ``scan_in[2]``               +29.7  -50
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[6]``              +622.4  650     ``scan_out[11]``             +50.2  -40
+u_lane1  ``rf_*``                                              in   ``rf_rd_data[54]``           +389.5  400     ``rf_rd_data[11]``           -3.0   -50
+u_lane1  ``rf_*``                                              out  ``rf_wr_addr[4]``            +382.9  400     ``rf_wr_data[55]``           +14.3  -40
+u_lane1  ``seq_*``, ``win_*``                                  in   ``win_cmd_buf``              +321.2  500     ``seq_beat_addr[1]``         +47.1  0
+u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +511.8  700     ``src_data[46]``             -6.2   -40
+u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[7]``   +319.4  500     ``spill_outer_rx_mask[25]``  +69.6  0
+u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[0]``   +482.0  700     ``spill_outer_tx_mask[30]``  +45.3  -40
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[15]``              +578.0  650     ``scan_in[0]``               +3.6   -50
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[9]``              +621.2  650     ``scan_out[0]``              +23.2  -40
+u_lane2  ``rf_*``                                              in   ``rf_rd_data[55]``           +389.2  400     ``rf_rd_data[11]``           -3.2   -50
+u_lane2  ``rf_*``                                              out  ``rf_wr_addr[4]``            +383.4  400     ``rf_wr_data[55]``           +14.5  -40
+u_lane2  ``seq_*``, ``win_*``                                  in   ``win_cmd_row[1]``           +320.9  500     ``win_data[75]``             +46.2  0
+u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +468.3  700     ``stat_mask_count[34]``      +7.6   -40
+u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[40]``  +323.2  500     ``spill_outer_rx_mask[13]``  +70.0  0
+u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +496.7  700     ``spill_outer_tx_mask[6]``   +52.1  -40
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[11]``              +618.7  650     ``scan_in[0]``               +14.9  -50
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[14]``             +621.7  650     ``scan_out[1]``              +21.4  -40
+u_lane3  ``rf_*``                                              in   ``rf_rd_gnt``                +390.6  400     ``rf_rd_data[11]``           -1.8   -50
+u_lane3  ``rf_*``                                              out  ``rf_wr_addr[4]``            +381.3  400     ``rf_wr_data[55]``           +12.9  -40
+u_lane3  ``seq_*``, ``win_*``                                  in   ``win_data[20]``             +341.9  500     ``win_data[65]``             +71.9  0
+u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +513.2  700     ``src_data[15]``             +26.2  -40
+u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[49]``  +296.8  500     ``spill_inner_rx_mask[14]``  +78.7  0
+u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +432.3  700     ``spill_inner_tx_lane[0]``   +34.1  -40
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[12]``              +644.8  650     ``rst_n``                    +36.2  -50
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[14]``             +621.8  650     ``scan_out[3]``              +50.2  -40
 =======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
 
 Outline

@@ -449,9 +449,11 @@ puts on the critical paths. A late change in the control logic of the top
 (the AXI4-Lite slave, issue, wakeup and credit) or in a lane's write and
 result logic reaches a few loads near the group, which x1 and x2 drives
 serve at the least area and input load; BUFx4 and INVx2 drive a longer net
-or a fanout of several. The flow bars the library's sub-x1 (``*xp*``,
-``*x1p*``) cells, so x1 is the smallest drive it may use, and AND2 and OR2
-start at x2 in the library. ASAP7 has no 2:1 mux cell: an AO22x1 with one of
+or a fanout of several. The flow's dont-use list names the library's sub-x1
+cells (``*xp*``, ``*x1p*``) and synthesis keeps to it, but the router's
+repair does not: the final DEF of route_lane_9 holds 2,210 INVxp33 and 493
+HB1xp67 among others. The spares keep to the list, so x1 is their smallest
+drive; AND2 and OR2 start at x2 in the library. ASAP7 has no 2:1 mux cell: an AO22x1 with one of
 the group's inverters on the select forms one. The spare flop is SDFHx1,
 the scan flop that the design's own flops use; like every scan flop of the
 library it has no asynchronous reset, as none of the design's flops has.
@@ -469,13 +471,15 @@ reaches. Every placed standard cell lies within 25 um of a group, which
 ``scripts/spares.py coverage`` measures on each routed DEF.
 
 Each spare flop has its D pin tied low and its SE pin on ``scan_en``. It
-joins the scan chain stitched by location, and the tree builder hangs its
-clock pin on the nearest leaf of its level's clock tree, so that using it
-needs no new clock wire. ``scripts/spares.py integrity`` checks every spare
+joins the scan chain stitched by location. The tree builder hangs its clock
+pin on a leaf of its level's clock tree, and the flow then moves it to the
+nearest leaf buffer of that clock where its own lies more than 2 um further,
+before timing repair, so that using it needs no new clock wire. ``scripts/spares.py integrity`` checks every spare
 of a routed DEF: inputs on a tie net of the group, open outputs, no other
 cell on a tie net, and for each flop SE on ``scan_en``, the clock pin on a
-buffer of the tree that leads back to a clock port, SI driven and QN with a
-load, so that it lies on a chain.
+buffer of the tree that leads back to a clock port and lies within 2 um of
+the nearest leaf buffer of that clock, SI driven and QN with a load, so that
+it lies on a chain.
 
 Floorplan and sizes
 -------------------
