@@ -31,3 +31,7 @@ router markers                  0                 0
 The one moved flop changed the repair that follows the tree: it ended with 803 fewer repair
 buffers and 641 fewer SLVT cells. Every placed cell lies within 16.1 um of a group, and every
 spare passes the integrity check, the nearest leaf among its tests (``scripts/spares.py``).
+
+The views session measured the lane's mean register clock arrival at 189.34 ps at SS, 136.43 ps
+at TT and 106.81 ps at FF, over 3,464 register clock pins (route_lane_8: 189.13 ps and 106.71
+ps at SS and FF).

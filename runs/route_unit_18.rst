@@ -39,3 +39,28 @@ area against the 8% allowed, with 1,291 on the transpose banks' write data again
 route_unit_17, and its latest ``clk`` sinks arrived at 417.5 ps at SS against 402.4 ps in flat
 timing. It was not
 adopted, and the flow now keeps a flop whose leaf lies within 2 um of the nearest.
+
+Clock arrivals
+--------------
+
+From the top's tap reports of the extracted layout (``build/vperm/clock_taps.txt``), one corner a
+session, in ps:
+
+===========================  ========================  ========================
+point                        SS                        FF
+===========================  ========================  ========================
+lane taps                    138.7 to 140.0            81.3 to 82.5
+lanes' sinks, mean           351.3 to 353.1            200.8 to 202.3
+top's ``clk`` sinks, mean    361.1 (353.8 to 372.9)    188.7 (184.2 to 197.9)
+top's ``axi_clk`` sinks      387.6 (386.7 to 388.2)    194.9 (194.1 to 195.6)
+===========================  ========================  ========================
+
+The taps spread 1.3 ps at SS and 1.2 ps at FF. The top's own ``clk`` sinks arrive 8.9 ps after
+the lanes' mean at SS, where the balance is made, and 13.0 ps before it at FF (route_unit_15:
+12.8 ps after and 9.0 ps before). The ``axi_clk`` sinks arrive 26.5 ps after the top's own
+``clk`` sinks at SS and 6.2 ps after them at FF, within the 30 ps allowed (route_unit_15: 15.1
+and 0.4 ps).
+
+Sign-off's mean arrival at the port registers, from which the port delays count (the clocks check
+of signoff_unit_8): ``clk`` 334.4 ps at SS, 232.3 ps at TT, 175.9 ps at FF; ``axi_clk`` 358.2,
+245.9 and 181.2 ps.

@@ -19,9 +19,14 @@ integrity faults                    0                                0
 spare flop to its leaf buffer       at most 19.79 um                 at most 30.38 um
 longest scan chain                  217 flops                        214 flops (limit 250)
 cell area                           39.9 of 3,064.3 um2, 1.30%       37.7 of 2,475.3 um2, 1.52%
-leakage at sign-off                 0.041 uW of 278.3 uW             0.040 uW of 553.5 uW
+leakage at sign-off                 0.041 uW of 20.5 uW, 0.20%       0.040 uW of 37.9 uW, 0.11%
 power at sign-off                   0.0218 mW of 18.36 mW            0.0219 mW of 110.43 mW
 ==================================  ===============================  ===============================
+
+The routed chain reports give each lane 15 chains of 217 flops and one of 207 (3,462 flops, 18
+of them spares), each with an odd count and so ending inverted, and the top 10 chains of 214 and
+one of 208 on ``clk`` and one of 64 on ``axi_clk`` (2,412 flops, 18 of them spares); the unit's 76
+chains hold 16,260 flops.
 
 Coverage (``scripts/spares.py coverage``) measures each placed standard cell's centre against the
 nearest group's box. Integrity (``scripts/spares.py integrity``) checks the groups against the
@@ -33,8 +38,12 @@ another lay 7.21 um away; the flow now moves such a flop after the tree is built
 The cost rows come from the sign-off power check's table of instances at TT with its workload
 (``scripts/spare_cost.py``). The spares' inputs are tied and their outputs open, so they do not
 switch; their power is the clock pins' internal power of the 18 flops in each level and the
-leakage of the rest. The area and leakage columns give the standard cells of the level alone;
-the power column gives the level's sign-off total, the top's with its four lanes and SRAMs. The
+leakage of the rest. The area column gives the standard cells of the level alone,
+the leakage column the standard cells' own, without the SRAMs (128.9 uW each), and the power
+column the level's sign-off total, the top's with its four lanes and SRAMs. Of the standard cells'
+power alone the spares take 0.51% in the lane and 0.25% at the top. The split into SRAMs and
+standard cells comes from ``scripts/spare_cost.py`` as changed after signoff_all_4, on the same
+tables; the step in that run gave the same spare figures with the SRAMs among the other cells. The
 unit's spares together (four lanes and the top) take 0.109 mW, 0.10% of the unit's 110.43 mW.
 Against release 1.1 (signoff_lane_4, signoff_unit_6) the lane's sign-off power rose from 18.30
 to 18.36 mW and the unit's from 109.95 to 110.43 mW; the spares are 0.02 mW of each level's rise,

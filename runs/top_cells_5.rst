@@ -42,3 +42,7 @@ clock balance pads      24                24
 The hold buffers stay under the 8% of cell area allowed, with 0.5 points to spare. Most of the
 growth is inside the top (169 more); 1,104 of the top's hold buffers pad the transpose banks'
 write data, against 921 in route_unit_17.
+
+Of the 5,468 repair buffers, 1,686 sit on the window buses (``win_*``), 493 on the source buses,
+492 on the spill links and 484 on the status buses, from the script's table of repair buffers by
+bus.

@@ -3,8 +3,10 @@
 
 Reads the per-instance power table that the sign-off command's power check writes
 (build/signoff/LEVEL/power/instances.tsv) and sums the spare groups' rows (spare_gNN_MM and
-spare_gNN_tieK) apart from the rest. The table counts standard cells only; macros and the lanes
-of the top are not in it. A missing table, a missing column or a table without spares fails.
+spare_gNN_tieK) apart from the other standard cells and from the macros (the SRAMs at their
+Liberty power; the top's lanes stand in the table at zero). Sign-off adds the limits' own figure
+for each SRAM to the level's total, which this table does not hold. A missing table, a missing
+column or a table without spares fails.
 """
 import argparse
 import csv
@@ -12,6 +14,7 @@ import re
 import sys
 
 SPARE = re.compile(r"spare_g\d+_(\d+|tie\d+)")
+STANDARD = re.compile(r".+_ASAP7_75t_(R|L|SL)")
 COLUMNS = ("internal_w", "switching_w", "leakage_w", "total_w")
 
 
@@ -29,8 +32,8 @@ def main():
         print(f"FAIL {args.table}: no rows, or not the columns instance, cell, {', '.join(COLUMNS)}")
         return 1
 
-    sums = {"spares": [0.0] * 4, "flops": [0.0] * 4, "cells": [0.0] * 4}
-    counts = {"spares": 0, "flops": 0, "cells": 0}
+    sums = {"spares": [0.0] * 4, "flops": [0.0] * 4, "cells": [0.0] * 4, "macros": [0.0] * 4}
+    counts = {"spares": 0, "flops": 0, "cells": 0, "macros": 0}
     for number, row in enumerate(rows, start=2):
         try:
             values = [float(row[column]) for column in COLUMNS]
@@ -38,7 +41,9 @@ def main():
             print(f"FAIL {args.table} line {number}: unreadable power figures")
             return 1
         kinds = ["cells"]
-        if SPARE.fullmatch(row["instance"]):
+        if not STANDARD.fullmatch(row["cell"]):
+            kinds = ["macros"]
+        elif SPARE.fullmatch(row["instance"]):
             kinds = ["spares"] + (["flops"] if row["cell"].startswith("SDF") else [])
         for kind in kinds:
             counts[kind] += 1
@@ -52,7 +57,8 @@ def main():
         return (f"{label}: {counts[kind]} cells, total {total:.4f} mW (internal {internal:.4f}, "
                 f"switching {switching:.4f}, leakage {leakage * 1e3:.3f} uW)")
 
-    print(line("cells", "other cells of the table (fill and taps among them)"))
+    print(line("macros", "macros"))
+    print(line("cells", "other standard cells (fill and taps among them)"))
     print(line("spares", "spares"))
     print(line("flops", "of them spare flops"))
     share = sums["spares"][3] / (sums["spares"][3] + sums["cells"][3]) * 100
