@@ -166,8 +166,8 @@ release:
 
 A run in which every output is already known before the first edge fails
 too, because it would prove nothing. The runs and the bad inputs that each
-check was seen to fail on are in ``runs/scan_shift_1.rst`` and
-``runs/four_state_1.rst``.
+check was seen to fail on are in the records scan_shift_1 and
+four_state_1.
 
 Source slice check
 ------------------
@@ -187,11 +187,35 @@ slices passed and none failed. All 10 runs take about a minute and pass on the f
 and all 10 fail at cycle 14 on a copy with survivor 11 in lane 0 (run
 slice_check_1). CI and ``make signoff`` run it.
 
+Spare cells and the ECO stage
+-----------------------------
+
+Spare cells are checked on each routed DEF, outside the bench:
+
+- ``scripts/spares.py coverage`` measures every placed standard cell's centre
+  against the nearest spare group and fails beyond 25 um.
+- ``scripts/spares.py integrity`` checks each group against the recipe, its
+  tie cells and tie nets, the open outputs, and each spare flop's ``scan_en``,
+  chain and clock, which must come from the nearest leaf buffer of its clock
+  within 2 um. It failed on route_unit_17, where one spare flop hung on a leaf
+  27.8 um away (spares_1).
+- The scan shift check flushes every chain with the spare flops in it, and
+  sign-off's equivalence check proves each level with its spares.
+
+The ECO stage refuses an edit script that adds, removes, moves or resizes a
+cell, and an unknown instance, pin or net. A script that resized one buffer
+was seen to stop it (eco_trial_1). The trial's own sign-off then proves the
+rewired top equal to its synthesis and holds its base layers, pins and
+outline to the base layout.
+
 Not yet covered
 ---------------
 
 - Coverage and mutant figures come from the sign-off command's own checks
   (runs/); CI runs the coverage check at both levels from RTL freeze on.
+- No change of function has been built from the spares. The ECO trial keeps
+  the function, and the spare groups' mix was sized by count, not by trying
+  a change.
 - The source slice check runs on the RTL only. The draw's figure keeps
   survivor 11, because the draw runs the sign-off bench alone.
 - The four-state reset check runs on the unit's RTL and the lane's placed
@@ -200,5 +224,5 @@ Not yet covered
 - The static drop case of the second review (#15 in the review table) is
   checked by reading the top's whole run: it carries each lane's measured
   power, and its total exceeds the whole unit's by what the lanes' timing
-  views state (runs/drop_sum_3.rst). Where the sign-off command draws each
+  views state (drop_sum_3). Where the sign-off command draws each
   macro's current is its own choice and is not checked here.
