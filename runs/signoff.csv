@@ -13,6 +13,20 @@ vperm,setup_slack_ns,0.026733
 vperm,synth_cells,9160
 vperm,timed_endpoints,15366
 vperm,wire_length_um,257943
+vperm_eco,bench_gather_uop_cycles,64
+vperm_eco,bench_short_uop_cycles,16
+vperm_eco,cell_area_um2,2475.26
+vperm_eco,core_area_um2,34884.3
+vperm_eco,die_area_um2,35257.9
+vperm_eco,excepted_endpoints,0
+vperm_eco,exceptions,6
+vperm_eco,hold_slack_ns,0.009436
+vperm_eco,period_ns,1
+vperm_eco,power_mw,110.43
+vperm_eco,setup_slack_ns,0.026732
+vperm_eco,synth_cells,9160
+vperm_eco,timed_endpoints,15366
+vperm_eco,wire_length_um,257956
 vperm_lane,bench_gather_uop_cycles,64
 vperm_lane,bench_short_uop_cycles,16
 vperm_lane,cell_area_um2,3064.26
