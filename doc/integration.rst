@@ -630,7 +630,7 @@ timing at the SRAM pins at SS and FF       typical arcs with the derate above   
 hold buffers at the transpose banks        1,104 of the top's 2,234 hold buffers, on   route_unit_18,
                                            the banks' write data, partly for the       top_cells_5
                                            view's 50 ps of hold at every corner
-hand-off timing models at SS, TT and FF    SRAM arcs from the one view                 handoff_4
+hand-off timing models at SS, TT and FF    SRAM arcs from the one view                 handoff_5
 =========================================  ==========================================  ==============
 
 Open and not checked

@@ -33,7 +33,9 @@ nearest group's box. Integrity (``scripts/spares.py integrity``) checks the grou
 recipe, the tie cells and tie nets, the open outputs, and for each flop ``scan_en`` on SE, a chain
 on SI and QN, and a clock from a leaf buffer of its port within 2 um of the nearest one. It was
 seen to fail on route_unit_17, whose ``spare_g05_01`` hung on a leaf buffer 27.84 um away where
-another lay 7.21 um away; the flow now moves such a flop after the tree is built.
+another lay 7.21 um away; the flow now moves such a flop after the tree is built. Coverage was
+seen to fail with its limit set to 10 um on route_lane_9: 6,432 cells lay beyond and it exited 1.
+``scripts/spare_cost.py`` exits 1 on a missing table.
 
 The cost rows come from the sign-off power check's table of instances at TT with its workload
 (``scripts/spare_cost.py``). The spares' inputs are tied and their outputs open, so they do not
