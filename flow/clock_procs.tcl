@@ -3,6 +3,25 @@ proc iterm_centre { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# Manhattan distance from a point to the output pin of a net's driver
+proc driver_distance { net x y } {
+  lassign [iterm_centre [$net getFirstOutput]] driver_x driver_y
+  return [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+}
+
+# The net among leaves whose driver lies nearest to a point, and that distance
+proc nearest_leaf { leaves x y } {
+  set best ""
+  foreach net $leaves {
+    set distance [driver_distance $net $x $y]
+    if { $best == "" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
 proc clock_input { inst } {
   foreach iterm [$inst getITerms] {
     if { [$iterm isInputSignal] } {

@@ -17,15 +17,7 @@ foreach entry $::sram_clock_pins {
 dict for {inst_name pin_names} $pins_of {
   set inst [$block findInst $inst_name]
   lassign [iterm_centre [$inst findITerm [lindex $pin_names 0]]] x y
-  set best ""
-  foreach net $leaves {
-    lassign [iterm_centre [$net getFirstOutput]] driver_x driver_y
-    set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
-    if { $best == "" || $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
-    }
-  }
+  lassign [nearest_leaf $leaves $x $y] best best_distance
   set leaf_driver [[$best getFirstOutput] getInst]
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
   set parent [[clock_input $leaf_driver] getNet]

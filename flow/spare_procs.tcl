@@ -43,18 +43,9 @@ proc spare_flops_to_nearest_leaf { leaves } {
     incr flops
     set clock_pin [$inst findITerm CLK]
     lassign [iterm_centre $clock_pin] x y
-    set best ""
-    foreach net $own {
-      lassign [iterm_centre [$net getFirstOutput]] driver_x driver_y
-      set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
-      if { $best == "" || $distance < $best_distance } {
-        set best $net
-        set best_distance $distance
-      }
-    }
+    lassign [nearest_leaf $own $x $y] best best_distance
     set current [$clock_pin getNet]
-    lassign [iterm_centre [$current getFirstOutput]] driver_x driver_y
-    set current_distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+    set current_distance [driver_distance $current $x $y]
     if { $current != $best && $current_distance > $best_distance + $margin } {
       $clock_pin disconnect
       $clock_pin connect $best

@@ -9,6 +9,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from checksum import sha1  # noqa: E402
+import def_lines  # noqa: E402
+from pin_table import rst_table  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -90,52 +92,24 @@ def read_def(path):
     if not os.path.isfile(path):
         raise Failure(f"missing DEF {path}")
     design = {"path": path, "components": {}, "ports": {}, "nets": {}}
-    section = None
-    statement = []
-    routing = False
-    with open(path) as def_file:
-        for number, line in enumerate(def_file, 1):
-            words = line.split()
-            if not words:
-                continue
+    try:
+        for section, words, number in def_lines.statements(path):
             if section is None:
                 if words[0] == "DESIGN":
                     design["name"] = words[1]
                 elif words[0] == "UNITS":
                     design["dbu"] = int(words[3])
                 elif words[0] == "DIEAREA":
-                    design["die"] = [int(value) for value in re.findall(r"-?\d+", line)[:4]]
-                elif words[0] in ("COMPONENTS", "PINS", "NETS"):
-                    section = words[0]
-                continue
-            if words[:2] == ["END", section]:
-                if statement or routing:
-                    raise Failure(f"{path}:{number}: unfinished statement in {section}")
-                section = None
-                continue
-
-            # A net's connections end at its first property. Its routing is skipped.
-            if section == "NETS":
-                if routing:
-                    routing = words[-1] != ";"
-                    continue
-                statement.extend(words)
-                if "+" in words or words[-1] == ";":
-                    cut = statement.index("+") if "+" in statement else len(statement) - 1
-                    store_net(design, statement[:cut], path, number)
-                    routing = words[-1] != ";"
-                    statement = []
-                continue
-
-            statement.extend(words)
-            if words[-1] == ";":
-                if section == "COMPONENTS":
-                    store_component(design, statement, path, number)
-                else:
-                    store_port(design, statement, path, number)
-                statement = []
-    if section is not None:
-        raise Failure(f"{path} ends inside {section}")
+                    design["die"] = [int(value) for value in re.findall(r"-?\d+", " ".join(words))[:4]]
+            elif section == "COMPONENTS":
+                store_component(design, words, path, number)
+            elif section == "PINS":
+                store_port(design, words, path, number)
+            else:
+                name, connections = def_lines.net_connections(words, path, number)
+                design["nets"][name] = connections
+    except def_lines.DefError as error:
+        raise Failure(str(error)) from None
     for key in ("name", "dbu", "die"):
         if key not in design:
             raise Failure(f"{path}: no {key} read")
@@ -168,16 +142,6 @@ def store_port(design, words, path, number):
             port["x"] = int(words[index + 2]) / design["dbu"]
             port["y"] = int(words[index + 3]) / design["dbu"]
     design["ports"][unescape(words[1])] = port
-
-
-def store_net(design, words, path, number):
-    if words[0] != "-" or len(words) < 2:
-        raise Failure(f"{path}:{number}: unreadable net: {' '.join(words[:6])}")
-    body = " ".join(words[2:])
-    connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
-    if body.count("(") != len(connections):
-        raise Failure(f"{path}:{number}: unreadable connections of net {words[1]}")
-    design["nets"][unescape(words[1])] = [(unescape(owner), unescape(pin)) for owner, pin in connections]
 
 
 def box(component, masters):
@@ -361,16 +325,6 @@ def write_csv(path, rows, lanes):
             for lane in lanes:
                 line += list(row[lane])
             writer.writerow(line)
-
-
-def rst_table(header, rows):
-    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append("  ".join(f"{str(cell):<{width}}" for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 def write_rst(path, rows, summary, lanes, sources):

@@ -5,6 +5,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_lines  # noqa: E402
+
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM_LEF = f"{FLOW_HOME}/platforms/asap7/lef"
 CELL_LEFS = [f"{PLATFORM_LEF}/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
@@ -121,50 +124,22 @@ def read_def(path):
     if not os.path.isfile(path):
         raise Failure(f"missing DEF {path}")
     design = {"components": {}, "ports": {}, "nets": {}}
-    section = None
-    statement = []
-    routing = False
-    with open(path) as def_file:
-        for number, line in enumerate(def_file, 1):
-            words = line.split()
-            if not words:
-                continue
+    try:
+        for section, words, number in def_lines.statements(path):
             if section is None:
                 if words[0] == "UNITS":
                     design["dbu"] = int(words[3])
                 elif words[0] == "DIEAREA":
                     design["die"] = [int(words[index]) for index in (2, 3, 6, 7)]
-                elif words[0] in ("COMPONENTS", "PINS", "NETS"):
-                    section = words[0]
-                continue
-            if words[:2] == ["END", section]:
-                if statement or routing:
-                    raise Failure(f"{path}:{number}: unfinished statement in {section}")
-                section = None
-                continue
-
-            # A net's connections end at its first property. Its routing is skipped.
-            if section == "NETS":
-                if routing:
-                    routing = words[-1] != ";"
-                    continue
-                statement.extend(words)
-                if "+" in words or words[-1] == ";":
-                    cut = statement.index("+") if "+" in statement else len(statement) - 1
-                    store_net(design, statement[:cut], path, number)
-                    routing = words[-1] != ";"
-                    statement = []
-                continue
-
-            statement.extend(words)
-            if words[-1] == ";":
-                if section == "COMPONENTS":
-                    store_component(design, statement, path, number)
-                else:
-                    store_port(design, statement, path, number)
-                statement = []
-    if section is not None:
-        raise Failure(f"{path} ends inside {section}")
+            elif section == "COMPONENTS":
+                store_component(design, words, path, number)
+            elif section == "PINS":
+                store_port(design, words, path, number)
+            else:
+                name, connections = def_lines.net_connections(words, path, number)
+                design["nets"][name] = connections
+    except def_lines.DefError as error:
+        raise Failure(str(error)) from None
     for key in ("dbu", "die"):
         if key not in design:
             raise Failure(f"{path}: no {key} read")
@@ -190,17 +165,6 @@ def store_port(design, words, path, number):
     if words[0] != "-" or "DIRECTION" not in words:
         raise Failure(f"{path}:{number}: unreadable pin: {' '.join(words[:6])}")
     design["ports"][unescape(words[1])] = words[words.index("DIRECTION") + 1]
-
-
-def store_net(design, words, path, number):
-    if words[0] != "-" or len(words) < 2:
-        raise Failure(f"{path}:{number}: unreadable net: {' '.join(words[:6])}")
-    name = unescape(words[1])
-    body = " ".join(words[2:])
-    connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
-    if body.count("(") != len(connections):
-        raise Failure(f"{path}:{number}: unreadable connections of net {name}")
-    design["nets"][name] = [(unescape(owner), unescape(pin)) for owner, pin in connections]
 
 
 # CONNECTIVITY

@@ -7,26 +7,16 @@ proc fact { key value } {
 
 # Drivers without parasitics, split by whether their net has a load. A net that nothing reads
 # (an unused output) has no routing and so no SPEF entry; one with a load must have one.
+source [file join [file dirname [file normalize $::env(HANDOFF_PROCS)]] .. annotation_procs.tcl]
+
 proc annotation_facts {} {
   sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
   if { ![regexp {Found (\d+) unannotated drivers} $text -> total]
        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial] } {
     error "read-back: no annotation count"
   }
-  set loaded 0
-  foreach line [split $text \n] {
-    set name [string trim $line]
-    if { $name == "" || [string match Found* $name] } {
-      continue
-    }
-    set net [get_nets -quiet -of_objects [get_pins $name]]
-    if { $net != {} && ([get_pins -quiet -of_objects $net -filter "direction == input"] != {}
-                        || [get_ports -quiet -of_objects $net -filter "direction == output"] != {}) } {
-      incr loaded
-    }
-  }
   fact unannotated $total
-  fact unannotated_loaded $loaded
+  fact unannotated_loaded [loaded_unannotated $text]
   fact partially_unannotated $partial
 }
 
