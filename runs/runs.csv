@@ -42,3 +42,4 @@ route_unit_16,vperm,6_final,-25.4,-3437.6,9.0,1,0,2454.8,18951
 route_unit_17,vperm,6_final,-17.7,-1840.2,-0.2,1,0,2417.8,18587
 route_lane_9,vperm_lane,6_final,12.1,0.0,4.9,1,0,3064.3,21746
 route_unit_18,vperm,6_final,-18.4,-1432.0,0.2,1,0,2475.3,18563
+flat_8,vperm,6_final,2.9,0.0,8.6,,,,
