@@ -11,6 +11,8 @@ UNIT_RTL := $(call json_list,design.json,data["files"])
 LANE_RTL := $(call json_list,designs/vperm_lane.json,data["files"])
 BENCH_FILES := $(call json_list,design.json,data["bench"]["files"])
 BENCH_TOP := $(call json_list,design.json,[data["bench"]["top"]])
+ECO_SRC := $(BUILD)/eco/src
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(call json_list,design.json,data["files"]))
 
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIBERTY := $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
@@ -32,9 +34,17 @@ $(BUILD)/vperm/synth/vperm.v: $(SYNTH_SCRIPT) constraints/vperm_func.sdc $(UNIT_
 	gatesyn $(SYNTH_SCRIPT) vperm $(@D) constraints/vperm_func.sdc vperm_lane $(UNIT_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]|SLVT share" $(@D)/synth.log
 
-.PHONY: synth synth-vperm_lane synth-vperm
+# The top of the ECO variant, synthesized from the patched copy of the RTL (ECO_RTL, set in the
+# Makefile). Its netlist is the reference of the variant's sign-off, never a layout's input.
+$(BUILD)/eco/synth/vperm.v: $(SYNTH_SCRIPT) constraints/vperm_func.sdc $(ECO_SRC)/design.json
+	mkdir -p "$$(readlink -m $(@D))"
+	gatesyn $(SYNTH_SCRIPT) vperm $(@D) constraints/vperm_func.sdc vperm_lane $(ECO_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]|SLVT share" $(@D)/synth.log
+
+.PHONY: synth synth-vperm_lane synth-vperm synth-eco
 synth-vperm_lane: $(BUILD)/vperm_lane/synth/vperm_lane.v
 synth-vperm: $(BUILD)/vperm/synth/vperm.v
+synth-eco: $(BUILD)/eco/synth/vperm.v
 synth: synth-vperm_lane synth-vperm
 
 # EQUIVALENCE
@@ -125,7 +135,7 @@ sim-run:
 define slice_run
 $(call seed_of,$(1)); \
 timeout 900 poppy sim --threads 4 --seed $${seed:-1} --no-assert --stop-after-errors 1 --two-state=random:1 \
-    $(SLICE_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) $(BENCH_FILES) $(SLICE_MONITOR) --top $(BENCH_TOP) $(1) > $(2) 2>&1
+    $(SLICE_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) $(SLICE_BENCH) $(SLICE_MONITOR) --top $(BENCH_TOP) $(1) > $(2) 2>&1
 endef
 
 # OWN SIMULATION CHECKS
