@@ -151,6 +151,16 @@ lane-route: $(vperm_lane_RESULTS)/5_route.odb
 lane-gds: $(vperm_lane_RESULTS)/6_final.gds $(BUILD)/vperm_lane/routed.txt
 lane-views: $(vperm_lane_RESULTS)/vperm_lane.lef
 
+# RELEASED TOP
+# Release 1.3 ships the ECO variant of the top with release 1.2's lanes. The tap reports, the flat
+# timing, the scan check of the routed netlists and the hand-off read that variant, and
+# RELEASE_VARIANT=base takes release 1.2's top instead.
+RELEASE_VARIANT ?= eco
+RELEASE_RESULTS = $(BUILD)/vperm/flow/results/asap7/vperm/$(RELEASE_VARIANT)
+RELEASE_SDC_base =
+RELEASE_SDC_eco = $(ECO_SDC_vperm)
+RELEASE_ECO_REPORT_eco = $(BUILD)/vperm/flow/reports/asap7/vperm/eco/eco.txt
+
 # ROUTED UNIT
 # The lanes' GDS is merged into the top's. Each corner's tap report is read in a session of its own.
 $(eval $(call route_rules,vperm))
@@ -158,17 +168,17 @@ vperm_CTS_FILES += flow/vperm/clock_tree.tcl flow/vperm/clock_balance.tcl flow/v
 
 $(vperm_RESULTS)/6_final.gds: $(vperm_lane_RESULTS)/6_final.gds
 
-$(BUILD)/vperm/clock_taps.txt: $(vperm_RESULTS)/6_final.def flow/vperm/report_taps.tcl flow/vperm/tap_procs.tcl
-	$(call orfs,vperm) run RUN_SCRIPT=$(CURDIR)/flow/vperm/report_taps.tcl RUN_LOG_NAME_STEM=report_taps_slow CORNERS=slow \
-	  TAP_REPORT=$(CURDIR)/$(@:.txt=_slow.txt)
-	$(call orfs,vperm) run RUN_SCRIPT=$(CURDIR)/flow/vperm/report_taps.tcl RUN_LOG_NAME_STEM=report_taps_fast CORNERS=fast \
-	  TAP_REPORT=$(CURDIR)/$(@:.txt=_fast.txt)
+$(BUILD)/vperm/clock_taps.txt: $(RELEASE_RESULTS)/6_final.def flow/vperm/report_taps.tcl flow/vperm/tap_procs.tcl
+	$(call orfs,vperm) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/vperm/report_taps.tcl \
+	  RUN_LOG_NAME_STEM=report_taps_slow CORNERS=slow TAP_REPORT=$(CURDIR)/$(@:.txt=_slow.txt)
+	$(call orfs,vperm) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/vperm/report_taps.tcl \
+	  RUN_LOG_NAME_STEM=report_taps_fast CORNERS=fast TAP_REPORT=$(CURDIR)/$(@:.txt=_fast.txt)
 	cat $(@:.txt=_slow.txt) $(@:.txt=_fast.txt) > $@
 
 unit-cts: $(vperm_RESULTS)/4_cts.odb
 unit-grt: $(vperm_RESULTS)/5_1_grt.odb
 unit-route: $(vperm_RESULTS)/5_route.odb
-unit-gds: $(vperm_RESULTS)/6_final.gds $(BUILD)/vperm/routed.txt $(BUILD)/vperm/clock_taps.txt
+unit-gds: $(vperm_RESULTS)/6_final.gds $(BUILD)/vperm/routed.txt
 
 # METAL-ONLY ECO
 # A variant of a routed level, started from the base variant's 6_final.odb. The edit script
@@ -176,18 +186,31 @@ unit-gds: $(vperm_RESULTS)/6_final.gds $(BUILD)/vperm/routed.txt $(BUILD)/vperm/
 # GDS steps then run on the variant. The base's results are read here and never made, so that an
 # ECO can not start the base flow again.
 ECO_VARIANT ?= eco
-ECO_EDITS_vperm ?= flow/vperm/eco_trial.tcl
+ECO_EDITS_vperm ?= flow/vperm/eco_serial.tcl
+ECO_SDC_vperm ?= constraints/vperm_serial_func.sdc
+
+# ECO SOURCES
+# The change of release 1.3 is a patch to release 1.2's RTL, model and bench (eco/), applied to a
+# copy in the build folder, so that rtl/ and tb/ still build release 1.2's layouts. The copy's
+# design.json names the copy's files.
+ECO_PATCH = eco/serial.patch
+
+$(ECO_SRC)/design.json: $(ECO_PATCH) design.json $(UNIT_RTL) $(BENCH_FILES) scripts/eco_sources.py
+	python3 scripts/eco_sources.py --patch $(ECO_PATCH) --out $(ECO_SRC)
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/design.json
 
 # $(1) level
 define eco_rules
 $(1)_ECO_RESULTS := $(BUILD)/$(1)/flow/results/asap7/$(1)/$(ECO_VARIANT)
 
 $(BUILD)/$(1)/flow/$(ECO_VARIANT).sig: FORCE
-	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,FINISHING); cat flow/eco.tcl $$(ECO_EDITS_$(1)))
+	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,FINISHING); cat flow/eco.tcl $$(ECO_EDITS_$(1)) $$(ECO_SDC_$(1)))
 
 $$($(1)_ECO_RESULTS)/6_1_fill.odb: $$($(1)_RESULTS)/6_final.odb $(BUILD)/$(1)/flow/$(ECO_VARIANT).sig
 	$$(call orfs_corners,$(1)) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_BASE=$(CURDIR)/$$($(1)_RESULTS) ECO_EDITS=$(CURDIR)/$$(ECO_EDITS_$(1))
+	  ECO_BASE=$(CURDIR)/$$($(1)_RESULTS) ECO_EDITS=$(CURDIR)/$$(ECO_EDITS_$(1)) ECO_SDC=$$(addprefix $(CURDIR)/,$$(ECO_SDC_$(1)))
 
 $$($(1)_ECO_RESULTS)/6_final.def: $$($(1)_ECO_RESULTS)/6_1_fill.odb
 	$$(call orfs_corners,$(1)) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
@@ -204,16 +227,17 @@ unit-eco-gds: $(vperm_ECO_RESULTS)/6_final.gds
 
 # Sign-off of the top's ECO variant against the base it starts from ([frozen]). The lane's own
 # sign-off run (make signoff) must lie in build/signoff/vperm_lane for its levels check.
-signoff-eco: unit-eco-gds
-	signoff run signoff/vperm_eco.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/vperm_eco
+signoff-eco: unit-eco-gds eco-sources synth-eco
+	signoff run signoff/vperm_serial.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/vperm_serial
 
-# Picture of the merged GDS on M2 to M4, where the lanes' contents show (the README's picture)
+# Picture of the unit's parts, the README's: die, lanes, SRAMs, the top region and the top's clock
+# wires on M6 and M7. The stem names the top's variant, so build/vperm/unit_picture_eco.png draws the ECO.
 PYTHON_EXE ?= python3
 .PHONY: unit-picture
-unit-picture: $(BUILD)/vperm/unit_gds.png
-$(BUILD)/vperm/unit_gds.png: $(vperm_RESULTS)/6_final.gds scripts/gds_picture.py
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/gds_picture.py $< \
-	  --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --width 1200 --out $@
+unit-picture: $(BUILD)/vperm/unit_picture_eco.png
+$(BUILD)/vperm/unit_picture_%.png: $(BUILD)/vperm/flow/results/asap7/vperm/%/6_final.def $(vperm_lane_RESULTS)/6_final.def scripts/unit_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/unit_picture.py $< $(word 2,$^) \
+	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef --width 1200 --out $@
 
 # LANE VIEWS
 # Each corner's timing view is written from the routed lane in a session of its own, next to the
@@ -270,7 +294,7 @@ SCAN_STAGE ?= placed
 SCAN_DEF_placed_vperm_lane = $(BUILD)/vperm_lane/placed.def
 SCAN_DEF_placed_vperm = $(BUILD)/vperm/placed.def
 SCAN_DEF_routed_vperm_lane = $(vperm_lane_RESULTS)/6_final.def
-SCAN_DEF_routed_vperm = $(vperm_RESULTS)/6_final.def
+SCAN_DEF_routed_vperm = $(RELEASE_RESULTS)/6_final.def
 
 $(BUILD)/vperm_lane/scan_chains_$(SCAN_STAGE).sv: $(SCAN_DEF_$(SCAN_STAGE)_vperm_lane) scripts/scan_chains.py scripts/check_floorplan.py
 	python3 scripts/scan_chains.py vperm_lane --def $< --package $@ > $(@:.sv=.txt) || { tail -1 $(@:.sv=.txt); exit 1; }
@@ -285,8 +309,8 @@ $(BUILD)/vperm_lane/routed.v: $(vperm_lane_RESULTS)/6_final.def flow/write_netli
 	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_routed_netlist \
 	  NETLIST_STAGE=6_final NETLIST=$(CURDIR)/$@
 
-$(BUILD)/vperm/routed.v: $(vperm_RESULTS)/6_final.def flow/write_netlist.tcl
-	$(call orfs,vperm) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_routed_netlist \
+$(BUILD)/vperm/routed.v: $(RELEASE_RESULTS)/6_final.def flow/write_netlist.tcl
+	$(call orfs,vperm) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_routed_netlist \
 	  NETLIST_STAGE=6_final NETLIST=$(CURDIR)/$@
 
 # The kit models only its RVT cells. The LVT and SLVT cells behave alike, so their models are
@@ -310,14 +334,16 @@ $(BUILD)/checks/cells/models.txt: $(KIT_CELL_MODELS)
 # Every bench run of design.json with the slice monitor bound into the bench (slice_run in
 # tools/tools.mk). A run passes when it exits 0, its last bench verdict is BENCH PASS, and the
 # monitor's count line shows slices passed and none failed. SLICE_RTL takes another copy of the RTL.
-SLICE_DIR = $(BUILD)/slices
+SLICE_DIR ?= $(BUILD)/slices
 SLICE_RTL ?= $(UNIT_RTL)
+SLICE_BENCH ?= $(BENCH_FILES)
+SLICE_DESIGN ?= design.json
 SLICE_MONITOR = tb/vperm_slice_monitor.sv
 
 .PHONY: check-slices
-check-slices: $(SLICE_RTL) $(MACRO_MODELS) $(BENCH_FILES) $(SLICE_MONITOR)
+check-slices: $(SLICE_RTL) $(MACRO_MODELS) $(SLICE_BENCH) $(SLICE_MONITOR)
 	mkdir -p "$$(readlink -m $(SLICE_DIR))"
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SLICE_DIR)/runs.txt
+	python3 -c 'import json; print("\n".join(json.load(open("$(SLICE_DESIGN)"))["bench"]["plusargs"]))' > $(SLICE_DIR)/runs.txt
 	@passed=0; failed=0; \
 	while read -r plusargs; do \
 	    log=$(SLICE_DIR)/$$(echo "$$plusargs" | tr -d '+' | tr ' =' '_-').log; \
@@ -356,7 +382,7 @@ FLAT_LIBERTY_fast := $(subst _SS_,_FF_,$(LIBERTY))
 .PHONY: flat-inputs flat-timing
 flat-inputs:
 	mkdir -p $(FLAT_INPUTS)/vperm $(FLAT_INPUTS)/vperm_lane
-	cp -p $(addprefix $(vperm_RESULTS)/6_final.,v spef def sdc) $(FLAT_INPUTS)/vperm/
+	cp -p $(addprefix $(RELEASE_RESULTS)/6_final.,v spef def sdc) $(FLAT_INPUTS)/vperm/
 	cp -p $(addprefix $(vperm_lane_RESULTS)/6_final.,v spef def sdc) $(FLAT_INPUTS)/vperm_lane/
 	ls -l --time-style=full-iso $(FLAT_INPUTS)/vperm $(FLAT_INPUTS)/vperm_lane > $(FLAT_INPUTS)/stamps.txt
 
@@ -366,6 +392,7 @@ $(FLAT_DIR)/$(1)_$(2)/summary.txt: flow/flat_timing.tcl flow/annotation_procs.tc
 	mkdir -p "$$$$(readlink -m $$(@D))"
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_INPUTS=$(FLAT_INPUTS) FLAT_OUT=$$(@D) \
 	  FLAT_LEF="$(FLAT_LEF)" FLAT_LIBERTY="$$(FLAT_LIBERTY_$(2))" FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+	  FLAT_EXTRA_SDC="$(RELEASE_SDC_$(RELEASE_VARIANT))" \
 	  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/flat_timing.tcl > $$(@D)/flat_timing.log 2>&1 \
 	  || { rm -f $$@; tail -5 $$(@D)/flat_timing.log; exit 1; }
 	cat $$@
@@ -384,10 +411,27 @@ endef
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))
 
+# ECO CHECKS
+# The four-state and source-slice checks on the patched sources, and the ECO's record
+ECO_BENCH = $(addprefix $(ECO_SRC)/,$(call json_list,design.json,data["bench"]["files"]))
+
+.PHONY: check-four-state-eco check-slices-eco eco-record
+check-four-state-eco: eco-sources
+	$(MAKE) --no-print-directory check-four-state FOUR_STATE_RTL="$(ECO_RTL)"
+
+check-slices-eco: eco-sources
+	$(MAKE) --no-print-directory check-slices SLICE_RTL="$(ECO_RTL)" SLICE_BENCH="$(ECO_BENCH)" \
+	  SLICE_DESIGN=$(ECO_SRC)/design.json SLICE_DIR=$(BUILD)/slices_eco
+
+eco-record: $(BUILD)/vperm/eco_record.rst
+$(BUILD)/vperm/eco_record.rst: $(vperm_RESULTS)/6_final.def $(vperm_ECO_RESULTS)/6_final.def scripts/eco_record.py
+	python3 scripts/eco_record.py --base $(vperm_RESULTS)/6_final.def --eco $(vperm_ECO_RESULTS)/6_final.def \
+	  --report $(RELEASE_ECO_REPORT_eco) --lef $(FLAT_LEF) $(vperm_lane_RESULTS)/vperm_lane.lef --out $@
+
 # WHOLE SIGN-OFF
 # Every level to GDS, then the flat timing and the hand-off views, the sign-off command at each
 # level and the own checks.
 # SIGNOFF_FLAGS go to both sign-off runs: --release applies the release bars.
-signoff: lane-gds lane-views unit-gds
+signoff: lane-gds lane-views unit-gds unit-eco-gds $(BUILD)/vperm/clock_taps.txt eco-sources synth-eco
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_all.sh
 include handoff.mk

@@ -9,7 +9,8 @@ ifndef HANDOFF_VIEWS
 .PHONY: handoff handoff-check
 handoff handoff-check:
 	$(MAKE) --no-print-directory -f handoff.mk HANDOFF_VIEWS=1 BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) \
-	  FLOW_HOME=$(FLOW_HOME) FLAT_DIR=$(FLAT_DIR) FLAT_LEF="$(FLAT_LEF)" LIBERTY="$(LIBERTY)" $@
+	  FLOW_HOME=$(FLOW_HOME) FLAT_DIR=$(FLAT_DIR) FLAT_LEF="$(FLAT_LEF)" LIBERTY="$(LIBERTY)" \
+	  TOP_RESULTS=$(RELEASE_RESULTS) TOP_SDC="$(RELEASE_SDC_$(RELEASE_VARIANT))" TOP_ECO_REPORT=$(RELEASE_ECO_REPORT_$(RELEASE_VARIANT)) $@
 
 # COMMITTED VIEWS
 # views/ holds copies of the unit's text views for integrators, and sign-off's rebuilt check holds
@@ -33,7 +34,11 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 $(if $(LIBERTY),,$(error LIBERTY is empty: run 'make handoff' from the Makefile))
 $(if $(FLAT_LEF),,$(error FLAT_LEF is empty: run 'make handoff' from the Makefile))
 
-TOP_RESULTS = $(BUILD)/vperm/flow/results/asap7/vperm/base
+# The released top, its own constraints after the unit's, and the report of the ECO stage that made
+# it, if one did
+TOP_RESULTS ?= $(BUILD)/vperm/flow/results/asap7/vperm/base
+TOP_SDC ?=
+TOP_ECO_REPORT ?=
 LANE_RESULTS = $(BUILD)/vperm_lane/flow/results/asap7/vperm_lane/base
 FLAT_RUNS = func_slow func_fast shift_slow shift_fast
 CORNERS = slow typical fast
@@ -72,6 +77,7 @@ HANDOFF_COPIES = \
   spef/vperm_lane.spef:$(LANE_RESULTS)/6_final.spef:lane \
   sdc/vperm_func.sdc:constraints/vperm_func.sdc:repository \
   sdc/vperm_shift.sdc:constraints/vperm_shift.sdc:repository \
+  $(foreach sdc,$(TOP_SDC),sdc/$(notdir $(sdc)):$(sdc):repository) \
   lane/vperm_lane_func.sdc:constraints/vperm_lane_func.sdc:repository \
   lane/vperm_lane_shift.sdc:constraints/vperm_lane_shift.sdc:repository \
   lane/vperm_lane.lef:$(LANE_RESULTS)/vperm_lane.lef:lane \
@@ -115,12 +121,16 @@ $(HANDOFF_DIR)/vperm.lef: $(HANDOFF_WORK)/vperm.lef $(VIEW_HEADER_INPUTS)
 # UNIT LIBERTY
 # Both levels timed as one netlist with their own parasitics, one corner a session.
 MODEL_INPUTS = $(addprefix $(HANDOFF_DIR)/,netlist/vperm.v netlist/vperm_lane.v spef/vperm.spef spef/vperm_lane.spef) \
-  constraints/vperm_func.sdc flow/handoff/unit_model.tcl flow/annotation_procs.tcl
+  $(HANDOFF_WORK)/model_func.sdc flow/handoff/unit_model.tcl flow/annotation_procs.tcl
+
+# The unit's functional constraints with the released top's own after them
+$(HANDOFF_WORK)/model_func.sdc: constraints/vperm_func.sdc $(TOP_SDC) | $(HANDOFF_WORK)/layouts.txt
+	cat $^ > $@
 
 define unit_model
 $(HANDOFF_WORK)/vperm_$(1).lib: $(MODEL_INPUTS)
 	HANDOFF_CORNER=$(1) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_MODEL=$$@ \
-	  HANDOFF_LEF="$(FLAT_LEF)" HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$(1))" HANDOFF_SDC=constraints/vperm_func.sdc \
+	  HANDOFF_LEF="$(FLAT_LEF)" HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$(1))" HANDOFF_SDC=$(HANDOFF_WORK)/model_func.sdc \
 	  HANDOFF_UNANNOTATED_LIMIT=$(HANDOFF_UNANNOTATED_LIMIT) \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff/unit_model.tcl > $(HANDOFF_WORK)/unit_model_$(1).log 2>&1 \
 	  || { rm -f $$@; tail -5 $(HANDOFF_WORK)/unit_model_$(1).log; exit 1; }
@@ -137,8 +147,9 @@ $(foreach corner,$(CORNERS),$(eval $(call unit_model,$(corner))))
 # Every spare cell of each level, the lane's also at its four places in the unit, as CSV and as the
 # tables of the integration notes
 $(HANDOFF_WORK)/spares_vperm.rst $(HANDOFF_DIR)/spares_vperm.csv &: $(TOP_RESULTS)/6_final.def scripts/spares.py \
-  flow/spare_groups.txt | $(HANDOFF_WORK)/layouts.txt
-	python3 scripts/spares.py table $< --csv $(HANDOFF_DIR)/spares_vperm.csv --rst $(HANDOFF_WORK)/spares_vperm.rst
+  flow/spare_groups.txt $(TOP_ECO_REPORT) | $(HANDOFF_WORK)/layouts.txt
+	python3 scripts/spares.py table $< --csv $(HANDOFF_DIR)/spares_vperm.csv --rst $(HANDOFF_WORK)/spares_vperm.rst \
+	  $(if $(TOP_ECO_REPORT),--used $(TOP_ECO_REPORT))
 
 $(HANDOFF_WORK)/spares_vperm_lane.rst $(HANDOFF_DIR)/spares_vperm_lane.csv &: $(LANE_RESULTS)/6_final.def \
   $(TOP_RESULTS)/6_final.def scripts/spares.py flow/spare_groups.txt | $(HANDOFF_WORK)/layouts.txt

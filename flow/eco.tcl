@@ -4,6 +4,7 @@ namespace eval eco {
   variable touched [dict create]
   variable edits {}
   variable times {}
+  variable roles {}
 }
 
 proc eco::step { name body } {
@@ -107,6 +108,12 @@ proc eco_free_spare { inst_name } {
   puts "eco: free spare $inst_name"
 }
 
+# What a taken cell implements, for the stage's report and the ECO record
+proc eco_role { inst_name role } {
+  eco::instance $inst_name
+  lappend eco::roles $inst_name $role
+}
+
 # A pin is moved by a disconnect and a connect, so that every change of a net is named in the
 # edit script.
 proc eco_connect { inst_name pin_name net_name } {
@@ -169,6 +176,9 @@ eco::step read {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   read_db $::env(ECO_BASE)/6_final.odb
   read_sdc $::env(ECO_BASE)/6_final.sdc
+  if { [env_var_exists_and_non_empty ECO_SDC] } {
+    read_sdc $::env(ECO_SDC)
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_propagated_clock [all_clocks]
 }
@@ -211,8 +221,15 @@ eco::compare_cells $start_cells "by routing"
 # The stock final report turns 6_1_fill into the variant's 6_final files and extraction.
 eco::step write {
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  file copy -force $::env(ECO_BASE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  file copy -force $::env(ECO_BASE)/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+  # The variant's constraints are the base's with the edit's own after them.
+  set sdc [open $::env(RESULTS_DIR)/6_1_fill.sdc w]
+  foreach path [concat [list $::env(ECO_BASE)/6_final.sdc] [expr { [env_var_exists_and_non_empty ECO_SDC] ? $::env(ECO_SDC) : {} }]] {
+    set source [open $path]
+    puts -nonewline $sdc [read $source]
+    close $source
+  }
+  close $sdc
+  file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
 }
 
 set summary [open $::env(REPORTS_DIR)/eco.txt w]
@@ -221,6 +238,9 @@ foreach edit $eco::edits {
   puts $summary "  $edit"
 }
 puts $summary "touched_nets [lsort [dict keys $eco::touched]]"
+foreach {inst_name role} $eco::roles {
+  puts $summary "role $inst_name $role"
+}
 foreach {name seconds} $eco::times {
   puts $summary [format "seconds_%s %.1f" $name $seconds]
 }

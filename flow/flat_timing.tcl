@@ -86,8 +86,15 @@ proc create_clock { args } {
 
 # Output delays that name a reference pin are read as sign-off reads them (port_delay_procs).
 source flow/port_delay_procs.tcl
+# A variant's own constraints (FLAT_EXTRA_SDC) follow the mode's.
+set extra {}
+if { $mode == "func" && [info exists ::env(FLAT_EXTRA_SDC)] } {
+  set extra $::env(FLAT_EXTRA_SDC)
+}
 with_output_delays_from_reference {
-  source [need_file $sdc]
+  foreach path [concat [list $sdc] $extra] {
+    source [need_file $path]
+  }
 }
 rename create_clock {}
 rename create_clock_unpropagated create_clock

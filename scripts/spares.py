@@ -313,8 +313,9 @@ def group_rows(design, masters, groups, kinds=None):
     return rows
 
 
-def write_csv(path, rows, lanes):
-    header = ["instance", "master", "group", "x_um", "y_um", "orient"]
+# With an ECO's report the tables gain a column that tells the spares it took from those still free.
+def write_csv(path, rows, lanes, with_use=False):
+    header = ["instance", "master", "group", "x_um", "y_um", "orient"] + (["use"] if with_use else [])
     for lane in lanes:
         header += [f"{lane}_x_um", f"{lane}_y_um", f"{lane}_orient"]
     with open(path, "w", newline="") as table:
@@ -322,18 +323,20 @@ def write_csv(path, rows, lanes):
         writer.writerow(header)
         for row in rows:
             line = [row["instance"], row["master"], row["group"], row["x"], row["y"], row["orient"]]
+            line += [row["use"]] if with_use else []
             for lane in lanes:
                 line += list(row[lane])
             writer.writerow(line)
 
 
-def write_rst(path, rows, summary, lanes, sources):
+def write_rst(path, rows, summary, lanes, sources, with_use=False):
     command = " ".join(shlex.quote(word) for word in ["python3"] + sys.argv)
-    header = ["instance", "master", "group", "x (um)", "y (um)", "orient"]
+    header = ["instance", "master", "group", "x (um)", "y (um)", "orient"] + (["use"] if with_use else [])
     header += [f"{lane} (um)" for lane in lanes]
     body = []
     for row in rows:
         line = [f"``{row['instance']}``", row["master"], row["group"], row["x"], row["y"], row["orient"]]
+        line += [row["use"]] if with_use else []
         for lane in lanes:
             x, y, orient = row[lane]
             line.append(f"{x}, {y} {orient}" if x else orient)
@@ -356,6 +359,9 @@ def table(args, design, masters):
             raise Failure(f"--unit-def places lane spares, but {design['path']} holds {design['name']}")
         unit = lane_placements(read_def(args.unit_def))
     rows = spare_rows(design, masters, groups, unit)
+    used = read_used(args.used, groups)
+    for row in rows:
+        row["use"] = "ECO" if row["instance"] in used else "spare"
     kinds = group_kinds(groups, design, read_recipe(args.recipe))[0] if os.path.isfile(args.recipe) else {}
     summary = group_rows(design, masters, groups, kinds)
 
@@ -366,11 +372,34 @@ def table(args, design, masters):
     print(f"table: {len(groups)} groups, {len(rows)} cells" + (f", placed in {', '.join(unit)}" if unit else ""))
 
     if args.csv:
-        write_csv(args.csv, rows, list(unit))
+        write_csv(args.csv, rows, list(unit), bool(args.used))
     if args.rst:
         sources = [args.def_file] + ([args.unit_def] if args.unit_def else [])
-        write_rst(args.rst, rows, summary, list(unit), sources)
+        write_rst(args.rst, rows, summary, list(unit), sources, bool(args.used))
     return 0
+
+
+# SPARES IN USE
+# An ECO stage frees each spare that it takes and says so in its report.
+USED = re.compile(r"^\s*free spare (spare_g\d+_\d+)\s*$")
+
+
+def read_used(path, groups):
+    if not path:
+        return set()
+    used = set()
+    with open(path) as report:
+        for line in report:
+            match = USED.match(line)
+            if match:
+                used.add(match[1])
+    if not used:
+        raise Failure(f"{path}: no 'free spare' line")
+    members = {name for group in groups.values() for name in group["members"]}
+    missing = sorted(used - members)
+    if missing:
+        raise Failure(f"{path}: {' '.join(missing)} taken but no spare of the layout")
+    return used
 
 
 # CONNECTIVITY
@@ -559,6 +588,9 @@ def integrity(args, design, masters):
         return problems
 
     # SPARES
+    # A spare that an ECO took keeps its place, and a flop its scan and clock connections; only its
+    # own inputs and outputs leave the ties, and at least one of them must have.
+    used = read_used(args.used, groups)
     leaves = []
     flops = 0
     for number, group in groups.items():
@@ -566,7 +598,13 @@ def integrity(args, design, masters):
             master = components[name]["master"]
             if components[name]["status"] is None:
                 fault(name, "not placed")
+            if name in used:
+                pins = ["D"] if is_flop(master) else netlist.pins(name, "INPUT")
+                if len(off_own_tie(name, number, pins)) == 0:
+                    fault(name, "named as taken by the ECO, but its inputs are all on ties of its group")
             if not is_flop(master):
+                if name in used:
+                    continue
                 for problem in off_own_tie(name, number, netlist.pins(name, "INPUT")):
                     fault(name, f"input {problem}")
                 for pin in netlist.pins(name, "OUTPUT"):
@@ -578,7 +616,7 @@ def integrity(args, design, masters):
                 continue
 
             flops += 1
-            for problem in off_own_tie(name, number, ["D"]):
+            for problem in ([] if name in used else off_own_tie(name, number, ["D"])):
                 fault(name, problem)
 
             net = netlist.pin_net.get((name, "SE"))
@@ -650,8 +688,8 @@ def integrity(args, design, masters):
     ties = sum(len(group["ties"]) for group in groups.values())
     kind_count = collections.Counter(kinds.values())
     print(f"integrity: {len(groups)} groups ({', '.join(f'{count} {kind}' for kind, count in sorted(kind_count.items()))}), "
-          f"{members} spares of which {flops} flops, {ties} ties, clock ports {' '.join(sorted(clock_ports)) or 'none'}; "
-          f"{len(faults)} fault" + ("" if len(faults) == 1 else "s"))
+          f"{members} spares of which {flops} flops, {ties} ties, clock ports {' '.join(sorted(clock_ports)) or 'none'}"
+          + (f", {len(used)} taken by the ECO" if args.used else "") + f"; {len(faults)} fault" + ("" if len(faults) == 1 else "s"))
     return 1 if faults else 0
 
 
@@ -738,6 +776,7 @@ def main():
     table_command.add_argument("--csv")
     table_command.add_argument("--rst")
     table_command.add_argument("--unit-def", help="the unit's DEF, to place the lane spares in u_lane0 to u_lane3")
+    table_command.add_argument("--used", help="an ECO stage's report, whose 'free spare' lines name the spares it took")
     table_command.set_defaults(run=table)
 
     coverage_command = commands.add_parser("coverage", help="every placed cell within reach of a spare group")
@@ -748,6 +787,7 @@ def main():
     integrity_command = commands.add_parser("integrity", help="groups against the recipe, ties, outputs and flops")
     integrity_command.add_argument("def_file")
     integrity_command.add_argument("--tie-loads", type=int, default=16, help="input pins that one tie cell may drive")
+    integrity_command.add_argument("--used", help="an ECO stage's report, whose 'free spare' lines name the spares it took")
     integrity_command.add_argument("--leaf-margin", type=float, default=2.0,
                                    help="um by which a nearer leaf buffer of the same clock may lie nearer")
     integrity_command.set_defaults(run=integrity)
