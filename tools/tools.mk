@@ -12,6 +12,7 @@ LANE_RTL := $(call json_list,designs/vperm_lane.json,data["files"])
 BENCH_FILES := $(call json_list,design.json,data["bench"]["files"])
 BENCH_TOP := $(call json_list,design.json,[data["bench"]["top"]])
 ECO_SRC := $(BUILD)/eco/src
+ECO_SDC := constraints/vperm_serial_func.sdc
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(call json_list,design.json,data["files"]))
 
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -36,9 +37,11 @@ $(BUILD)/vperm/synth/vperm.v: $(SYNTH_SCRIPT) constraints/vperm_func.sdc $(UNIT_
 
 # The top of the ECO variant, synthesized from the patched copy of the RTL (ECO_RTL, set in the
 # Makefile). Its netlist is the reference of the variant's sign-off, never a layout's input.
-$(BUILD)/eco/synth/vperm.v: $(SYNTH_SCRIPT) constraints/vperm_func.sdc $(ECO_SRC)/design.json
+# It reads the variant's own constraints after the unit's.
+$(BUILD)/eco/synth/vperm.v: $(SYNTH_SCRIPT) constraints/vperm_func.sdc $(ECO_SDC) $(ECO_SRC)/design.json
 	mkdir -p "$$(readlink -m $(@D))"
-	gatesyn $(SYNTH_SCRIPT) vperm $(@D) constraints/vperm_func.sdc vperm_lane $(ECO_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	cat constraints/vperm_func.sdc $(ECO_SDC) > $(@D)/vperm_func.sdc
+	gatesyn $(SYNTH_SCRIPT) vperm $(@D) $(@D)/vperm_func.sdc vperm_lane $(ECO_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]|SLVT share" $(@D)/synth.log
 
 .PHONY: synth synth-vperm_lane synth-vperm synth-eco
@@ -101,19 +104,23 @@ export OPENROAD_EXE := /usr/local/bin/laypnr
 # SIMULATION
 # 'make sim' runs the bench once for each plusargs entry of design.json, as sign-off does, and
 # 'make sim-run PLUSARGS="+test=basic"' runs one.
-SIM_DIR = $(BUILD)/sim
+SIM_DIR ?= $(BUILD)/sim
 
 # Runs are two-state from a random start and end at the first $error, as in sign-off's simulator, which the
 # bench relies on. The bench's reseeding from +seed does not reach the simulator's random streams, so each
 # run also gets its +seed as the simulator's seed; without it +seed=1 and +seed=2 ran the same stream.
 # $(1) plusargs as shell words; sets the shell variable seed, empty without +seed
 seed_of = seed=$$(echo " $(1)" | sed -n 's/.* +seed=\([0-9][0-9]*\).*/\1/p')
-SIMULATE = poppy sim --threads 4 --stop-after-errors 1 --two-state=random:1 $(UNIT_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) $(BENCH_FILES) --top $(BENCH_TOP)
+# SIM_RTL, SIM_BENCH and SIM_DESIGN take another copy of the sources, as 'make sim-eco' does.
+SIM_RTL ?= $(UNIT_RTL)
+SIM_BENCH ?= $(BENCH_FILES)
+SIM_DESIGN ?= design.json
+SIMULATE = poppy sim --threads 4 --stop-after-errors 1 --two-state=random:1 $(SIM_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) $(SIM_BENCH) --top $(BENCH_TOP)
 
 .PHONY: sim sim-run
 sim:
 	mkdir -p "$$(readlink -m $(SIM_DIR))"
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | { \
+	python3 -c 'import json; print("\n".join(json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))' | { \
 	    while read -r plusargs; do \
 	        log=$(SIM_DIR)/$$(echo "$$plusargs" | tr -d '+' | tr ' =' '_-').log; \
 	        $(call seed_of,$$plusargs); \
