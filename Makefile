@@ -187,7 +187,7 @@ unit-gds: $(vperm_RESULTS)/6_final.gds $(BUILD)/vperm/routed.txt
 # ECO can not start the base flow again.
 ECO_VARIANT ?= eco
 ECO_EDITS_vperm ?= flow/vperm/eco_serial.tcl
-ECO_SDC_vperm ?= constraints/vperm_serial_func.sdc
+ECO_SDC_vperm ?= $(ECO_SDC)
 
 # ECO SOURCES
 # The change of release 1.3 is a patch to release 1.2's RTL, model and bench (eco/), applied to a
@@ -372,6 +372,8 @@ FLAT_INPUTS ?= $(FLAT_DIR)/inputs
 FLAT_MODES = func shift
 FLAT_CORNERS = slow fast
 FLAT_UNANNOTATED_LIMIT ?= 50
+# The endpoints of the paths that the ECO changed, reported in each session of either top
+FLAT_ENDPOINTS ?= flow/vperm/eco_endpoints.txt
 OPENROAD_EXE ?= openroad
 
 FLAT_LEF := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
@@ -392,7 +394,7 @@ $(FLAT_DIR)/$(1)_$(2)/summary.txt: flow/flat_timing.tcl flow/annotation_procs.tc
 	mkdir -p "$$$$(readlink -m $$(@D))"
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_INPUTS=$(FLAT_INPUTS) FLAT_OUT=$$(@D) \
 	  FLAT_LEF="$(FLAT_LEF)" FLAT_LIBERTY="$$(FLAT_LIBERTY_$(2))" FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
-	  FLAT_EXTRA_SDC="$(RELEASE_SDC_$(RELEASE_VARIANT))" \
+	  FLAT_EXTRA_SDC="$(RELEASE_SDC_$(RELEASE_VARIANT))" FLAT_ENDPOINTS=$(FLAT_ENDPOINTS) \
 	  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/flat_timing.tcl > $$(@D)/flat_timing.log 2>&1 \
 	  || { rm -f $$@; tail -5 $$(@D)/flat_timing.log; exit 1; }
 	cat $$@
@@ -415,7 +417,11 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 # The four-state and source-slice checks on the patched sources, and the ECO's record
 ECO_BENCH = $(addprefix $(ECO_SRC)/,$(call json_list,design.json,data["bench"]["files"]))
 
-.PHONY: check-four-state-eco check-slices-eco eco-record
+.PHONY: sim-eco check-four-state-eco check-slices-eco eco-record
+sim-eco: eco-sources
+	$(MAKE) --no-print-directory sim SIM_RTL="$(ECO_RTL)" SIM_BENCH="$(ECO_BENCH)" SIM_DESIGN=$(ECO_SRC)/design.json \
+	  SIM_DIR=$(BUILD)/sim_eco
+
 check-four-state-eco: eco-sources
 	$(MAKE) --no-print-directory check-four-state FOUR_STATE_RTL="$(ECO_RTL)"
 

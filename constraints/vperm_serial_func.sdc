@@ -1,6 +1,8 @@
 # SERIAL
-# The ECO's serial_data flop takes the AXI write data at every clk edge of a data take. Only the take
-# at the axi_clk edge is read, since the SERIAL flop loads from it only while a write response is
-# held, and no data is taken then (Agassiz-VPERM SERIAL mode bit, RTL change).
-set_multicycle_path -setup 2 -from [get_clocks axi_clk] -to [get_pins spare_g02_01/D]
-set_multicycle_path -hold 1 -from [get_clocks axi_clk] -to [get_pins spare_g02_01/D]
+# serial_data, on clk, takes the AXI write data at every clk edge of a data take, also at the middle
+# edge of an axi_clk cycle, where the write valid and data inputs may still move. A value taken there
+# is taken again at the next axi_clk edge, or the take is off because s_axi_wready is low, and that
+# register's path stays timed in one clk cycle (Agassiz-VPERM SERIAL mode bit, RTL change). No other
+# clk register reads these two inputs.
+set_multicycle_path -setup 2 -from [get_ports {s_axi_wvalid s_axi_wdata[2]}] -to [get_clocks clk]
+set_multicycle_path -hold 1 -end -from [get_ports {s_axi_wvalid s_axi_wdata[2]}] -to [get_clocks clk]

@@ -221,14 +221,18 @@ eco::compare_cells $start_cells "by routing"
 # The stock final report turns 6_1_fill into the variant's 6_final files and extraction.
 eco::step write {
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  # The variant's constraints are the base's with the edit's own after them.
-  set sdc [open $::env(RESULTS_DIR)/6_1_fill.sdc w]
-  foreach path [concat [list $::env(ECO_BASE)/6_final.sdc] [expr { [env_var_exists_and_non_empty ECO_SDC] ? $::env(ECO_SDC) : {} }]] {
-    set source [open $path]
-    puts -nonewline $sdc [read $source]
-    close $source
+  # The variant's constraints, as written by the flow and as given to it, are the base's with the
+  # edit's own after them.
+  set own [expr { [env_var_exists_and_non_empty ECO_SDC] ? $::env(ECO_SDC) : {} }]
+  foreach {from to} {6_final.sdc 6_1_fill.sdc 1_2_yosys.sdc 1_2_yosys.sdc} {
+    set sdc [open $::env(RESULTS_DIR)/$to w]
+    foreach path [concat [list $::env(ECO_BASE)/$from] $own] {
+      set source [open $path]
+      puts -nonewline $sdc [read $source]
+      close $source
+    }
+    close $sdc
   }
-  close $sdc
   file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
 }
 

@@ -215,6 +215,37 @@ puts $summary [format "%-16s insertion %7.1f ps  skew %6.1f ps" unit [lindex $sp
 close $summary
 close $report
 
+# NAMED ENDPOINTS
+# Worst setup and hold slack at each pin or port of FLAT_ENDPOINTS (a file, one name a line), for the
+# paths that an ECO changed. A name that the layout lacks, or one with no timed path, is said so.
+if { [info exists ::env(FLAT_ENDPOINTS)] } {
+  set source [open [need_file $::env(FLAT_ENDPOINTS)]]
+  set names [lsearch -all -inline -not [split [read $source] \n] {}]
+  close $source
+  set listing [open $out/endpoints.txt w]
+  foreach name $names {
+    set object [get_pins -quiet $name]
+    if { $object == {} } {
+      set object [get_ports -quiet $name]
+    }
+    if { $object == {} } {
+      puts $listing [format "%-48s absent" $name]
+      continue
+    }
+    set row [format "%-48s" $name]
+    foreach kind {max min} {
+      set slack [get_property $object slack_$kind]
+      if { $slack == "" || $slack == "INF" || abs($slack) > 1e6 } {
+        append row [format "  %-5s %9s" $kind untimed]
+      } else {
+        append row [format "  %-5s %9.1f ps" $kind $slack]
+      }
+    }
+    puts $listing $row
+  }
+  close $listing
+}
+
 # LANE PORTS
 # Each lane pin is timed at the leaf pins of its net, an input at the lane's own cells and an output
 # at the lane's own driver, so that the whole wire of the top counts as outside the lane.

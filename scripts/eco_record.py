@@ -13,7 +13,7 @@ import spares  # noqa: E402
 
 ROLE = re.compile(r"^role (\S+) (.+)$")
 SECONDS = re.compile(r"^seconds_(\S+) ([0-9.]+)$")
-WIRE_LAYER = re.compile(r"(?:ROUTED|NEW|FIXED|COVER)\s+(M\d+|Pad)\b")
+SEGMENT = re.compile(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\S+(?:\s+(?!NEW\b|ROUTED\b|;)[^\s;]+)*)")
 
 
 def read_report(path):
@@ -92,10 +92,13 @@ def main():
     before = net_statements(args.base)
     after = net_statements(args.eco)
     changed = sorted(name for name in set(before) | set(after) if before.get(name) != after.get(name))
+    # A layer counts as touched where a wire or via of a changed net is new or gone.
     layers = collections.Counter()
     for name in changed:
-        for text in (before.get(name, ""), after.get(name, "")):
-            layers.update(set(WIRE_LAYER.findall(text)))
+        old_segments = set(SEGMENT.findall(before.get(name, "")))
+        new_segments = set(SEGMENT.findall(after.get(name, "")))
+        for segment in old_segments ^ new_segments:
+            layers[segment.split()[0]] += 1
     created = [name for name in changed if name not in before]
 
     command = " ".join(shlex.quote(word) for word in ["python3"] + sys.argv)
@@ -106,12 +109,13 @@ def main():
         record.write(rst_table(["function", "cell", "master", "group", "inputs", "output", "loads",
                                 "farthest load (um)"], cone) + "\n\n")
         record.write(f"Nets whose connections or wires differ from the base: {len(changed)}, "
-                     f"{len(created)} of them new. Layers of their wires, before or after: "
-                     f"{', '.join(sorted(layers, key=lambda layer: int(layer[1:]) if layer[1:].isdigit() else 99))}.\n\n")
+                     f"{len(created)} of them new. Wire and via segments new or gone, by layer: "
+                     + ", ".join(f"{layer} {layers[layer]}" for layer in sorted(layers, key=lambda layer: (len(layer), layer)))
+                     + ".\n\n")
         record.write("Stage time: " + ", ".join(f"{step} {value:.1f} s" for step, value in seconds.items())
                      + f", {sum(seconds.values()):.1f} s in all.\n")
     print(f"eco record: {len(cone)} cells taken, {len(changed)} nets changed ({len(created)} new), "
-          f"layers {' '.join(sorted(layers))}, stage {sum(seconds.values()):.1f} s")
+          f"layers {' '.join(sorted(layers, key=lambda layer: (len(layer), layer)))}, stage {sum(seconds.values()):.1f} s")
     return 0
 
 

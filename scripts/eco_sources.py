@@ -26,9 +26,10 @@ def main():
             shutil.copy(name, out / name)
 
     # PATCH
-    # A hunk that does not apply stops the build, and patch leaves no backup or reject files.
+    # A hunk that does not apply exactly, context included, stops the build, and patch leaves no
+    # backup or reject files.
     with open(args.patch) as patch_file:
-        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-r", "-", "-s", "-d", str(out)],
+        result = subprocess.run(["patch", "-p1", "--fuzz=0", "--forward", "--no-backup-if-mismatch", "-r", "-", "-s", "-d", str(out)],
                                 stdin=patch_file)
     if result.returncode != 0:
         sys.exit(f"eco_sources: {args.patch} does not apply to the sources")

@@ -21,9 +21,11 @@ proc annotation_facts {} {
 }
 
 # Port delays count from the mean clock arrival of the built tree.
-proc read_mode { sdc } {
+proc read_mode { sdc args } {
   set ::clock_tree_built 1
-  read_sdc $sdc
+  foreach path [concat [list $sdc] $args] {
+    read_sdc $path
+  }
   set_propagated_clock [all_clocks]
   fact clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
   foreach {check kind} {max setup min hold} {

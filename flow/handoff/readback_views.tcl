@@ -37,7 +37,8 @@ annotation_facts
 
 # CONSTRAINTS
 set ::env(SIGNOFF_MODE) func
-read_mode $views/sdc/vperm_func.sdc
+# A variant's own functional constraints (vperm_*_func.sdc) follow the unit's.
+read_mode $views/sdc/vperm_func.sdc {*}[lsort [glob -nocomplain $views/sdc/vperm_*_func.sdc]]
 
 # UNIT PINS
 # Each port of the netlist must be a pin of the unit's LEF and of each corner's Liberty cell, in the
