@@ -75,6 +75,58 @@ between micro-ops (specification, Register file rules). Every register that a
 micro-op reads must stay unchanged from its acceptance up to the cycle of its
 ``wakeup_valid``, and may be written from that cycle on.
 
+SERIAL
+~~~~~~
+
+In release 1.3, MODE bit 2 (SERIAL) makes the unit take one micro-op at a
+time. While it is in effect, ``uop_ready`` is low in the cycle after an
+acceptance and in the cycle after any cycle in which STATUS[1] is high, on
+top of the rules above. A micro-op is then never taken while another one is
+taken and not yet woken, and the next one can be taken at the earliest in
+cycle ``v+2``, where ``v`` is the cycle of the last one's ``wakeup_valid``.
+SERIAL is kept on ``clk``. It takes a written value one ``clk`` cycle after
+the ``axi_clk`` edge at which the write is performed, and ``uop_ready``, a
+register, follows it one cycle later again. In the table the write is
+performed at the edge that ends cycle ``w``, whatever the order in which its
+address and data were taken, and whether or not ``s_axi_bready`` is high.
+
+==========================================  ==============================================
+case                                        outcome
+==========================================  ==============================================
+write of MODE                               SERIAL takes the new value at the edge ending
+                                            ``w+1``. A micro-op taken in cycle ``w+2`` or
+                                            earlier is taken under the old value, one taken
+                                            in ``w+3`` or later under the new one. A read of
+                                            MODE taken at the edge ending ``w`` returns the
+                                            old value, one taken later the new one
+write that changes OOB_KEEP or TAIL_KEEP    micro-ops taken in ``w+1`` and ``w+2`` carry the
+and SERIAL                                  new OOB_KEEP and TAIL_KEEP under the old SERIAL
+setting write with an acceptance in ``w``   micro-ops taken in ``w``, ``w+1`` and ``w+2`` may
+                                            all be in flight. From ``w+3`` on, none is taken
+                                            while STATUS[1] is high
+clearing write with a micro-op in flight    ``uop_ready`` may rise in ``w+3``, and micro-ops
+or taken in ``w``                           are taken as without SERIAL from then on
+SLVERR write with bit 2 set                 SERIAL keeps its value
+write while the core is in reset            takes effect as above
+``rst_n`` low, SERIAL set                   SERIAL keeps its value. Work in flight is
+                                            discarded, so STATUS[1] falls. With ``rst_n``
+                                            first sampled high at the edge ending ``d``,
+                                            ``uop_ready`` is high from ``d+2``, and the
+                                            micro-op taken then holds the next back as above
+``axi_rst_n`` low, SERIAL set               SERIAL clears at the ``clk`` edge after the
+                                            ``axi_clk`` edge ``a`` at which ``axi_rst_n`` is
+                                            first sampled low, as after a clearing write
+                                            performed at ``a``. OOB_KEEP and TAIL_KEEP clear
+                                            at the next ``axi_clk`` edge. Micro-ops in flight
+                                            are unaffected
+write of MODE performed at ``a``            OOB_KEEP and TAIL_KEEP take it at ``a`` and clear
+                                            at the next ``axi_clk`` edge. SERIAL does not
+                                            take it, since its response is dropped
+==========================================  ==============================================
+
+The release 1.2 layout of the top has no SERIAL: MODE bit 2 reads 0 there
+and writing it has no effect.
+
 Register file read port
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -137,8 +189,8 @@ decoded.
 
 A read taken at the edge at which a write of the same register is performed
 returns the old value. A micro-op taken at the edge at which a write of MODE
-is performed, or earlier, uses the old mode, and one taken later uses the new
-one.
+is performed, or earlier, uses the old OOB_KEEP and TAIL_KEEP, and one taken
+later uses the new ones. SERIAL follows two ``clk`` cycles later (SERIAL).
 
 Registers
 ---------
@@ -146,8 +198,8 @@ Registers
 =======  ========  ======  ==================================================
 address  name      access  contents
 =======  ========  ======  ==================================================
-0x000    MODE      RW      [0] OOB_KEEP, [1] TAIL_KEEP, others read 0;
-                           zero after ``axi_rst_n``
+0x000    MODE      RW      [0] OOB_KEEP, [1] TAIL_KEEP, [2] SERIAL (release
+                           1.3), others read 0; zero after ``axi_rst_n``
 0x004    STATUS    RO      [0] core in reset, [1] a micro-op taken and not yet woken
 0x010    UOPS      RO      micro-ops taken
 0x014    WAKEUPS   RO      wakeups raised

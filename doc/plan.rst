@@ -360,7 +360,11 @@ mode bit     effect when set
 ===========  =====================================================================
 OOB_KEEP     gather keeps the destination element for an out-of-range index
 TAIL_KEEP    compress keeps destination elements ``K`` and above
+SERIAL       one micro-op at a time (release 1.3, Agassiz-VPERM interface, SERIAL)
 ===========  =====================================================================
+
+SERIAL stays in the top and is not captured with the micro-op, since it
+acts on acceptance alone.
 
 The counters run on ``clk`` and are cleared by the core reset. Their
 addresses, widths and the order rules of a read that meets a count are given
