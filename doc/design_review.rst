@@ -182,3 +182,106 @@ Second review
        and the top's own cells, so its current is the whole unit's
        (drop_sum_4). Where the
        command draws a macro's current inside the macro is its own choice
+
+SERIAL change review
+--------------------
+
+The plan of the SERIAL change of release 1.3 (Agassiz-VPERM SERIAL mode
+bit) was reviewed, with the requirements, by a reviewer who had no part in
+the change, before its patch was complete. The cases worked through were a
+write during traffic, each reset alone, the bit's path between ``axi_clk``
+and ``clk``, the reach of the spare groups to the changed cone, and hold on
+the new paths. The gate functions of the edit, the cycle rules of the plan,
+every AXI ordering of the write and the four-state start were found
+correct. Runs are named by their plusargs on the patched bench, and layout
+figures by their run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - cover
+   * - 1
+     - The release 1.2 bench on the patched RTL: ``axi`` writes
+       0xFFFF_FFFD to MODE and expects 0x1 back, where SERIAL now reads 0x5,
+       and ``random`` and ``axi`` write random data to MODE in mid-traffic,
+       so SERIAL is set at random with no check of its rule.
+     - serious
+     - The model reads MODE as ``{SERIAL, TAIL_KEEP, OOB_KEEP}`` with
+       SERIAL's own timing, and the bench checks ``uop_ready`` against the
+       rule in every cycle in which SERIAL is in effect, in every run. The
+       locked throughput figures are measured with SERIAL clear.
+     - every run; ``workload`` still gives 16.000 and 64.000 cycles per
+       micro-op
+   * - 2
+     - The multicycle path of ``serial_data`` was set from the whole of
+       ``axi_clk``, so the path from ``s_axi_wready``, which holds off a
+       take at the middle ``clk`` edge, was timed in 2 ns instead of 1 ns,
+       and the plan's "never read" did not hold for a data-first write.
+     - serious
+     - The exception covers only ``s_axi_wvalid`` and ``s_axi_wdata[2]``
+       to ``clk``, and the argument is restated: a value taken at the
+       middle edge is taken again at the next ``axi_clk`` edge, or the take
+       is off because ``s_axi_wready`` is low (SERIAL mode bit, RTL change).
+     - sign-off timing of the variant (exceptions and slack), and the RTL
+       assertion that no data is taken while a response is held
+   * - 3
+     - ``set_multicycle_path -hold 1`` without ``-end`` counts in
+       ``axi_clk`` periods and put the functional hold check 1 ns before
+       the launch edge, so a 20 ps hold miss at FF showed only in shift
+       mode.
+     - minor
+     - ``-hold 1 -end``
+     - flat timing of route_unit_serial_1: +19.1 ps of hold at FF on
+       ``spare_g02_01/D``
+   * - 4
+     - The plan still gave two gates on the write data's hold path, the
+       ready term as the tightest path, and tag room as settling long
+       before the accept path, which it leads by about 5 ps at SS.
+     - minor
+     - The plan's edit and timing sections rewritten from the layout
+       as built
+     - route_unit_serial_1 (endpoint table)
+   * - 5
+     - The interface still gave MODE as two bits and every mode bit as
+       taking effect after the edge of the write.
+     - minor
+     - Agassiz-VPERM interface, SERIAL and Registers
+     - ``serial``, ``serial_reset``
+   * - 6
+     - Cases missing from the table: a MODE write at the edge where
+       ``axi_rst_n`` is first sampled low, SLVERR writes with bit 2 set,
+       ``s_axi_bready`` held low, a write during the core reset, a clearing
+       write with an acceptance in its cycle, and the order of address and
+       data.
+     - minor
+     - Rows added to the interface's table.
+     - ``serial`` (setting and clearing writes with acceptances from
+       ``w-1`` to ``w+3``, address first, data first and both, rejected
+       writes with bit 2, responses held), ``serial_reset`` (MODE writes
+       at and around both resets)
+   * - 7
+     - Notes: the plan did not name the accept net nor which spare flop is
+       which, nor that ``net772`` also feeds the ``s_axi_bresp[1]`` output
+       buffer; the ``rst_n`` row did not use the interface's words.
+     - note
+     - Named in the plan and the interface.
+     - route_unit_serial_1: ``s_axi_bresp[1]`` keeps +417.6 ps of setup
+       at SS
+
+Two more weaknesses came to light while the bench was written:
+
+- The source-slice assertion of release 1.2's top fires in the simulator
+  after a one-cycle ``rst_n`` pulse that falls on a source capture, since
+  the lanes clear their slices on the pin and the top its commands one
+  cycle later. It is a checker fault, not a design fault: with the
+  assertions off the slice monitor passes every slice of that run. The
+  patch mends the assertion for release 1.3, and release 1.2's RTL keeps it.
+- A compress can hold its context up to two cycles after its wakeup. The
+  bench's prediction of ``uop_ready`` counts a context as free only eight
+  cycles after its wakeup, a margin taken from the runs, not from the
+  specification.

@@ -454,9 +454,10 @@ puts on the critical paths. A late change in the control logic of the top
 result logic reaches a few loads near the group, which x1 and x2 drives
 serve at the least area and input load; BUFx4 and INVx2 drive a longer net
 or a fanout of several. The flow's dont-use list names the library's sub-x1
-cells (``*xp*``, ``*x1p*``) and synthesis keeps to it, but the router's
-repair does not: the final DEF of route_lane_9 holds 2,210 INVxp33 and 493
-HB1xp67 among others. The spares keep to the list, so x1 is their smallest
+cells (``*xp*``, ``*x1p*``) and synthesis keeps to it, but the setup repair
+that runs before detailed placement does not, since its session never applies
+the list: the final DEF of route_lane_9 holds 4,563 listed cells, 2,273
+INVxp33 and 717 HB1xp67 among them (sub_x1_1). The spares keep to the list, so x1 is their smallest
 drive; AND2 and OR2 start at x2 in the library. ASAP7 has no 2:1 mux cell: an AO22x1 with one of
 the group's inverters on the select forms one. The spare flop is SDFHx1,
 the scan flop that the design's own flops use; like every scan flop of the
