@@ -41,3 +41,26 @@ vperm_lane,setup_slack_ns,0.014562
 vperm_lane,synth_cells,17382
 vperm_lane,timed_endpoints,14853
 vperm_lane,wire_length_um,130136
+vperm_serial,bench_gather_uop_cycles,64
+vperm_serial,bench_serial_compress_uop_cycles,47.737
+vperm_serial,bench_serial_expand_uop_cycles,51
+vperm_serial,bench_serial_gather_uop_cycles,95
+vperm_serial,bench_serial_nop_uop_cycles,26
+vperm_serial,bench_serial_slide_down_uop_cycles,47
+vperm_serial,bench_serial_slide_up_uop_cycles,47
+vperm_serial,bench_serial_unzip_uop_cycles,55
+vperm_serial,bench_serial_zip_uop_cycles,55
+vperm_serial,bench_short_uop_cycles,16
+vperm_serial,cell_area_um2,2475.26
+vperm_serial,core_area_um2,34884.3
+vperm_serial,die_area_um2,35257.9
+vperm_serial,excepted_endpoints,2
+vperm_serial,exceptions,8
+vperm_serial,hold_slack_ns,0.009435
+vperm_serial,multicycles,3
+vperm_serial,period_ns,1
+vperm_serial,power_mw,110.431
+vperm_serial,setup_slack_ns,0.026737
+vperm_serial,synth_cells,9122
+vperm_serial,timed_endpoints,15370
+vperm_serial,wire_length_um,258246

@@ -49,7 +49,7 @@ step four-state make check-four-state-eco
 step source-slices make check-slices-eco
 step cell-shares-lane python3 scripts/cell_shares.py $LANE/6_final.def
 step cell-shares-unit python3 scripts/cell_shares.py $UNIT/6_final.def
-step drop-sum python3 scripts/drop_sum.py
+step drop-sum python3 scripts/drop_sum.py --top build/signoff/vperm_serial/report.json
 step spare-cover-lane python3 scripts/spares.py coverage $LANE/6_final.def
 step spare-cover-unit python3 scripts/spares.py coverage $UNIT/6_final.def
 step spare-cells-lane python3 scripts/spares.py integrity $LANE/6_final.def
