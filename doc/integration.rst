@@ -207,7 +207,8 @@ file or folder         contents                                          made fr
 ``netlist/``           ``vperm.v`` (top) and ``vperm_lane.v`` (lane)     final netlists
 ``spef/``              ``vperm.spef`` (top) and ``vperm_lane.spef``,     final SPEFs
                        read for each of ``u_lane0`` to ``u_lane3``
-``sdc/``               unit constraints, func and shift                  constraints/
+``sdc/``               unit constraints, func and shift, and the         constraints/
+                       variant's own after func
 ``lane/``              lane budget SDCs, ``budgets.csv``, lane LEF and   constraints/, this note,
                        timing views                                      lane's views
 ``htree/``             H-tree scripts, tap reports at SS and FF          flow/vperm/, top's reports
@@ -514,6 +515,30 @@ cut, while ``rf_wr_en`` stays low. The bench checks each reset alone in
 mid-traffic with an access in the first cycle after it, and the four-state
 check holds the control outputs known after reset in the unit's RTL and the
 placed lane.
+
+SERIAL
+------
+
+Release 1.3's top adds MODE bit 2, SERIAL, for a core that can not track
+register hazards between its permute micro-ops. The core sets it with a
+write of MODE and reads it back at MODE. While it is set, the core sees
+``uop_ready`` fall in the cycle after each acceptance and stay low until the
+second cycle after that micro-op's ``wakeup_valid``, so it never has more
+than one micro-op in the unit and needs no dependence check of its own. The
+core must still hold every register a micro-op reads until its wakeup, as
+without SERIAL. A write reaches the issue logic two ``clk`` cycles after
+OOB_KEEP and TAIL_KEEP do: micro-ops taken up to two cycles after the write's
+``axi_clk`` edge still go under the old SERIAL, so a core that needs the bit
+in effect should wait for the write's response and two more ``clk`` cycles
+before it relies on it. A core reset keeps SERIAL and the AXI reset clears
+it. The exact cycles are in the interface specification (SERIAL).
+
+Throughput with SERIAL set, from the bench of signoff_serial_1,
+is one micro-op every 26 (no-op) to 95 (gather) cycles, against 16 and
+64 without it. The hand-off's ``sdc/vperm_serial_func.sdc`` holds the
+variant's multicycle path from ``s_axi_wvalid`` and ``s_axi_wdata[2]`` to
+``clk`` and must be read after ``sdc/vperm_func.sdc``. Release 1.2's top has
+no SERIAL: MODE bit 2 reads 0 there.
 
 Power
 -----

@@ -69,6 +69,45 @@ All runs together take about 6 s of simulation. Each ends with
 The figures are the mean cycles per micro-op from the first wakeup of a stream
 to its last. The workload is the run whose activity the power check uses.
 
+Release 1.3's patch (Agassiz-VPERM SERIAL mode bit) adds two runs to the bench
+of the patched copy, and in every run there the bench predicts ``uop_ready``
+in each cycle in which SERIAL is in effect and fails on a micro-op taken
+while another is in flight. The MODE reads of ``axi`` and ``random`` expect
+SERIAL as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - plusargs
+     - what it covers
+   * - ``+test=serial``
+     - streams of 20 back-to-back micro-ops of each of the eight ops under
+       SERIAL, each free to depend on the one before, with the cycles per
+       micro-op printed as ``FIGURE serial_<op>_uop_cycles``; setting and
+       clearing writes with acceptances from ``w-1`` to ``w+3``, with
+       address and data together or either first, each with a MODE read at
+       the write's edge and after it; rejected writes with bit 2 and held
+       responses; random traffic with random MODE writes
+   * - ``+test=serial_reset``
+     - eight core resets with SERIAL set at the reset points of
+       ``reset_core``, with MODE written during some of them, and nine AXI
+       resets with MODE at 7 around wakeups and acceptances, a write and a
+       read of MODE held across the reset, and micro-ops and accesses
+       offered in the first cycle after each reset
+
+The serial figures of signoff_serial_1 are 95.0 (gather),
+47.0 (slide up and down), 47.7 (compress), 51.0 (expand), 55.0 (zip and
+unzip) and 26.0 (no-op) cycles per micro-op. Sign-off's mutant draw on the
+patched RTL caught 28 of 30 and 20 of 20, with the two survivors of release
+1.2 and none in the new logic, which the draw did not reach. Beyond the
+draw, 43 mutants of the new logic (every inverted or stuck bit of
+``serial_data``, ``serial``, their load and clear terms, the MODE read of bit
+2, the ready term and STATUS[1]) were built by hand in a copy of the sources
+and run through all 12 runs in the sign-off's own bench build: each failed
+at least one run, the lost AXI clear of SERIAL only ``serial_reset``. The
+scripts that built them are not in the repository.
+
 RTL assertions
 --------------
 

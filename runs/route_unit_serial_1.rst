@@ -27,6 +27,8 @@ nets rerouted                         40, 17 of them new
 layers touched                        M1 to M7; M8, M9 and every base layer kept
 stage time                            3.7 s (read 2.0, edits 0.4, global route 0.6, detailed route 0.6, write 0.1)
 router markers                        0
+flow's own SS setup, FF hold          -18.4 ps and +0.2 ps against the lane's budget views, as
+                                      route_unit_18 (-18.4 and +0.2)
 ====================================  ============================================================================
 
 Slack of the changed endpoints in the flat timing of both levels, route_unit_18 (before) against
@@ -45,7 +47,9 @@ endpoint                        setup SS before  setup SS after  hold FF before 
 ==============================  ===============  ==============  ==============  =============
 
 The figures come from ``flow/flat_timing.tcl`` in ``make flat-timing``, with the endpoints of
-``flow/vperm/eco_endpoints.txt``, once with ``RELEASE_VARIANT=base`` for route_unit_18. In shift
+``flow/vperm/eco_endpoints.txt``: run flat_9 on this layout with route_lane_9, and flat_8 again
+with ``RELEASE_VARIANT=base FLAT_DIR=build/flat_base`` on route_unit_18, where every other figure
+repeated flat_8's. In shift
 mode the same endpoints hold at least +19.1 ps of hold at FF. The worst setup and hold of the
 whole unit are unchanged at +2.9 ps (inside lane 0) and +18.0 ps in the flat timing, and the top's
 own sign-off timing keeps +26.7 ps of setup and +9.4 ps of hold, as route_unit_18 did.

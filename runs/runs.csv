@@ -43,3 +43,5 @@ route_unit_17,vperm,6_final,-17.7,-1840.2,-0.2,1,0,2417.8,18587
 route_lane_9,vperm_lane,6_final,12.1,0.0,4.9,1,0,3064.3,21746
 route_unit_18,vperm,6_final,-18.4,-1432.0,0.2,1,0,2475.3,18563
 flat_8,vperm,6_final,2.9,0.0,8.6,,,,
+route_unit_serial_1,vperm,6_final,-18.4,-1434.4,0.2,,0,2475.3,18563
+flat_9,vperm,6_final,2.9,0.0,8.6,,,,
