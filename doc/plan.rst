@@ -484,7 +484,15 @@ of a routed DEF: inputs on a tie net of the group, open outputs, no other
 cell on a tie net, and for each flop SE on ``scan_en``, the clock pin on a
 buffer of the tree that leads back to a clock port and lies within 2 um of
 the nearest leaf buffer of that clock, SI driven and QN with a load, so that
-it lies on a chain.
+it lies on a chain. A spare that an ECO took is named in the ECO stage's
+report, and the check then holds it only to its place, its scan and clock
+connections and a use of at least one input (``--used``).
+
+Every spare flop hangs on ``clk``, and none on ``axi_clk``, since the top's
+only ``axi_clk`` registers are the AXI slave's. Release 1.3's SERIAL bit,
+which belongs with MODE on ``axi_clk``, was therefore kept on ``clk``
+(Agassiz-VPERM SERIAL mode bit). The next release with new base layers
+should give one or two top-region groups spare flops on ``axi_clk``.
 
 Floorplan and sizes
 -------------------
