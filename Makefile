@@ -235,7 +235,8 @@ signoff-eco: unit-eco-gds eco-sources synth-eco
 PYTHON_EXE ?= python3
 .PHONY: unit-picture
 unit-picture: $(BUILD)/vperm/unit_picture_eco.png
-$(BUILD)/vperm/unit_picture_%.png: $(BUILD)/vperm/flow/results/asap7/vperm/%/6_final.def $(vperm_lane_RESULTS)/6_final.def scripts/unit_picture.py
+$(BUILD)/vperm/unit_picture_%.png: $(BUILD)/vperm/flow/results/asap7/vperm/%/6_final.def $(vperm_lane_RESULTS)/6_final.def scripts/unit_picture.py \
+  scripts/spares.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/unit_picture.py $< $(word 2,$^) \
 	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef --width 1200 --out $@
 

@@ -129,6 +129,18 @@ proc eco_connect { inst_name pin_name net_name } {
   eco::touch $net "connect $inst_name/$pin_name to $net_name"
 }
 
+# A pin moved from its tie or old net onto another net
+proc eco_move { inst_name pin_name net_name } {
+  eco_disconnect $inst_name $pin_name
+  eco_connect $inst_name $pin_name $net_name
+}
+
+# A new net driven from a cell's output
+proc eco_drive { inst_name pin_name net_name } {
+  eco_create_net $net_name
+  eco_connect $inst_name $pin_name $net_name
+}
+
 # CELL SNAPSHOT
 # Master, origin, orientation and status of every cell, fill and taps included. Any difference
 # from the start fails the stage, whatever made it.

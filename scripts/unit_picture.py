@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares  # noqa: E402
 
 CLOCK_LAYERS = ("M6", "M7")
 
@@ -36,20 +40,6 @@ POINT = re.compile(r"\(\s*(\S+)\s+(\S+)[^)]*\)")
 
 
 # INPUTS
-
-def read_sizes(paths):
-    sizes = {}
-    for path in paths:
-        with open(path) as lef:
-            name = None
-            for line in lef:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    name = words[1]
-                elif words[:1] == ["SIZE"] and name:
-                    sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
-
 
 def read_def(path, masters, wires):
     design = {"rows": [], "components": [], "wires": []}
@@ -155,7 +145,7 @@ def main():
     parser.add_argument("--width", type=int, default=1200)
     args = parser.parse_args()
 
-    sizes = read_sizes(args.macro_lef)
+    sizes = {name: (master["width"], master["height"]) for name, master in spares.read_lefs(args.macro_lef).items()}
     lane = read_def(args.lane_def, set(sizes), wires=False)
     top = read_def(args.top_def, set(sizes) | {lane["name"]}, wires=True)
     parts, labels = shapes(top, lane, sizes)

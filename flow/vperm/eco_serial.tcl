@@ -27,18 +27,6 @@ foreach spare {spare_g02_01 spare_g02_02 spare_g02_03 spare_g02_04 spare_g02_05 
   eco_free_spare $spare
 }
 
-# Moves a pin from its tie or old net onto another net
-proc eco_move { inst_name pin_name net_name } {
-  eco_disconnect $inst_name $pin_name
-  eco_connect $inst_name $pin_name $net_name
-}
-
-# Drives a new net from a spare's output
-proc eco_drive { inst_name pin_name net_name } {
-  eco_create_net $net_name
-  eco_connect $inst_name $pin_name $net_name
-}
-
 set serial_data_q [[[eco::pin $serial_data_flop QN] getNet] getName]
 set serial_q [[[eco::pin $serial_flop QN] getNet] getName]
 
