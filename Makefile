@@ -152,14 +152,13 @@ lane-gds: $(vperm_lane_RESULTS)/6_final.gds $(BUILD)/vperm_lane/routed.txt
 lane-views: $(vperm_lane_RESULTS)/vperm_lane.lef
 
 # RELEASED TOP
-# Release 1.3 ships the ECO variant of the top with release 1.2's lanes. The tap reports, the flat
-# timing, the scan check of the routed netlists and the hand-off read that variant, and
-# RELEASE_VARIANT=base takes release 1.2's top instead.
-RELEASE_VARIANT ?= eco
+# The tap reports, the flat timing, the scan check of the routed netlists and the hand-off read the
+# top's base variant; RELEASE_VARIANT names an ECO variant instead, RELEASE_SDC its further constraints
+# and RELEASE_ECO_REPORT its ECO stage's report.
+RELEASE_VARIANT ?= base
 RELEASE_RESULTS = $(BUILD)/vperm/flow/results/asap7/vperm/$(RELEASE_VARIANT)
-RELEASE_SDC_base =
-RELEASE_SDC_eco = $(ECO_SDC_vperm)
-RELEASE_ECO_REPORT_eco = $(BUILD)/vperm/flow/reports/asap7/vperm/eco/eco.txt
+RELEASE_SDC ?=
+RELEASE_ECO_REPORT ?=
 
 # ROUTED UNIT
 # The lanes' GDS is merged into the top's. Each corner's tap report is read in a session of its own.
@@ -182,24 +181,13 @@ unit-gds: $(vperm_RESULTS)/6_final.gds $(BUILD)/vperm/routed.txt
 
 # METAL-ONLY ECO
 # A variant of a routed level, started from the base variant's 6_final.odb. The edit script
-# rewires placed cells, only the nets it touches are routed again, and the stock final report and
-# GDS steps then run on the variant. The base's results are read here and never made, so that an
-# ECO can not start the base flow again.
+# (ECO_EDITS_<level>) rewires placed cells, only the nets it touches are routed again, and the stock
+# final report and GDS steps then run on the variant. ECO_SDC_<level> lists constraints that the
+# variant adds. The base's results are read here and never made, so that an ECO can not start the
+# base flow again. No edit script is committed: the next change brings its own.
 ECO_VARIANT ?= eco
-ECO_EDITS_vperm ?= flow/vperm/eco_serial.tcl
-ECO_SDC_vperm ?= $(ECO_SDC)
-
-# ECO SOURCES
-# The change of release 1.3 is a patch to release 1.2's RTL, model and bench (eco/), applied to a
-# copy in the build folder, so that rtl/ and tb/ still build release 1.2's layouts. The copy's
-# design.json names the copy's files.
-ECO_PATCH = eco/serial.patch
-
-$(ECO_SRC)/design.json: $(ECO_PATCH) design.json $(UNIT_RTL) $(BENCH_FILES) scripts/eco_sources.py
-	python3 scripts/eco_sources.py --patch $(ECO_PATCH) --out $(ECO_SRC)
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/design.json
+ECO_EDITS_vperm ?=
+ECO_SDC_vperm ?=
 
 # $(1) level
 define eco_rules
@@ -209,6 +197,7 @@ $(BUILD)/$(1)/flow/$(ECO_VARIANT).sig: FORCE
 	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,FINISHING); cat flow/eco.tcl $$(ECO_EDITS_$(1)) $$(ECO_SDC_$(1)))
 
 $$($(1)_ECO_RESULTS)/6_1_fill.odb: $$($(1)_RESULTS)/6_final.odb $(BUILD)/$(1)/flow/$(ECO_VARIANT).sig
+	@test -n "$$(ECO_EDITS_$(1))" || { echo "ECO_EDITS_$(1) names no edit script"; exit 1; }
 	$$(call orfs_corners,$(1)) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_BASE=$(CURDIR)/$$($(1)_RESULTS) ECO_EDITS=$(CURDIR)/$$(ECO_EDITS_$(1)) ECO_SDC=$$(addprefix $(CURDIR)/,$$(ECO_SDC_$(1)))
 
@@ -221,20 +210,15 @@ endef
 
 $(eval $(call eco_rules,vperm))
 
-.PHONY: unit-eco unit-eco-gds signoff-eco
+.PHONY: unit-eco unit-eco-gds
 unit-eco: $(vperm_ECO_RESULTS)/6_final.def
 unit-eco-gds: $(vperm_ECO_RESULTS)/6_final.gds
 
-# Sign-off of the top's ECO variant against the base it starts from ([frozen]). The lane's own
-# sign-off run (make signoff) must lie in build/signoff/vperm_lane for its levels check.
-signoff-eco: unit-eco-gds eco-sources synth-eco
-	signoff run signoff/vperm_serial.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/vperm_serial
-
 # Picture of the unit's parts, the README's: die, lanes, SRAMs, the top region and the top's clock
-# wires on M6 and M7. The stem names the top's variant, so build/vperm/unit_picture_eco.png draws the ECO.
+# wires on M6 and M7. The stem names the top's variant, so build/vperm/unit_picture_eco.png draws an ECO variant.
 PYTHON_EXE ?= python3
 .PHONY: unit-picture
-unit-picture: $(BUILD)/vperm/unit_picture_eco.png
+unit-picture: $(BUILD)/vperm/unit_picture_$(RELEASE_VARIANT).png
 $(BUILD)/vperm/unit_picture_%.png: $(BUILD)/vperm/flow/results/asap7/vperm/%/6_final.def $(vperm_lane_RESULTS)/6_final.def scripts/unit_picture.py \
   scripts/spares.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/unit_picture.py $< $(word 2,$^) \
@@ -373,8 +357,8 @@ FLAT_INPUTS ?= $(FLAT_DIR)/inputs
 FLAT_MODES = func shift
 FLAT_CORNERS = slow fast
 FLAT_UNANNOTATED_LIMIT ?= 50
-# The endpoints of the paths that the ECO changed, reported in each session of either top
-FLAT_ENDPOINTS ?= flow/vperm/eco_endpoints.txt
+# A file of endpoints, one a line, whose worst slack each session reports (the paths that an ECO changed)
+FLAT_ENDPOINTS ?=
 OPENROAD_EXE ?= openroad
 
 FLAT_LEF := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
@@ -395,7 +379,7 @@ $(FLAT_DIR)/$(1)_$(2)/summary.txt: flow/flat_timing.tcl flow/annotation_procs.tc
 	mkdir -p "$$$$(readlink -m $$(@D))"
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_INPUTS=$(FLAT_INPUTS) FLAT_OUT=$$(@D) \
 	  FLAT_LEF="$(FLAT_LEF)" FLAT_LIBERTY="$$(FLAT_LIBERTY_$(2))" FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
-	  FLAT_EXTRA_SDC="$(RELEASE_SDC_$(RELEASE_VARIANT))" FLAT_ENDPOINTS=$(FLAT_ENDPOINTS) \
+	  FLAT_EXTRA_SDC="$(RELEASE_SDC)" $(if $(FLAT_ENDPOINTS),FLAT_ENDPOINTS=$(FLAT_ENDPOINTS)) \
 	  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/flat_timing.tcl > $$(@D)/flat_timing.log 2>&1 \
 	  || { rm -f $$@; tail -5 $$(@D)/flat_timing.log; exit 1; }
 	cat $$@
@@ -414,31 +398,10 @@ endef
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))
 
-# ECO CHECKS
-# The four-state and source-slice checks on the patched sources, and the ECO's record
-ECO_BENCH = $(addprefix $(ECO_SRC)/,$(call json_list,design.json,data["bench"]["files"]))
-
-.PHONY: sim-eco check-four-state-eco check-slices-eco eco-record
-sim-eco: eco-sources
-	$(MAKE) --no-print-directory sim SIM_RTL="$(ECO_RTL)" SIM_BENCH="$(ECO_BENCH)" SIM_DESIGN=$(ECO_SRC)/design.json \
-	  SIM_DIR=$(BUILD)/sim_eco
-
-check-four-state-eco: eco-sources
-	$(MAKE) --no-print-directory check-four-state FOUR_STATE_RTL="$(ECO_RTL)"
-
-check-slices-eco: eco-sources
-	$(MAKE) --no-print-directory check-slices SLICE_RTL="$(ECO_RTL)" SLICE_BENCH="$(ECO_BENCH)" \
-	  SLICE_DESIGN=$(ECO_SRC)/design.json SLICE_DIR=$(BUILD)/slices_eco
-
-eco-record: $(BUILD)/vperm/eco_record.rst
-$(BUILD)/vperm/eco_record.rst: $(vperm_RESULTS)/6_final.def $(vperm_ECO_RESULTS)/6_final.def scripts/eco_record.py
-	python3 scripts/eco_record.py --base $(vperm_RESULTS)/6_final.def --eco $(vperm_ECO_RESULTS)/6_final.def \
-	  --report $(RELEASE_ECO_REPORT_eco) --lef $(FLAT_LEF) $(vperm_lane_RESULTS)/vperm_lane.lef --out $@
-
 # WHOLE SIGN-OFF
 # Every level to GDS, then the flat timing and the hand-off views, the sign-off command at each
 # level and the own checks.
 # SIGNOFF_FLAGS go to both sign-off runs: --release applies the release bars.
-signoff: lane-gds lane-views unit-gds unit-eco-gds $(BUILD)/vperm/clock_taps.txt eco-sources synth-eco
+signoff: lane-gds lane-views unit-gds $(BUILD)/vperm/clock_taps.txt
 	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_all.sh
 include handoff.mk

@@ -67,7 +67,9 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=axi",
-      "+test=workload"
+      "+test=workload",
+      "+test=serial",
+      "+test=serial_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,7 +10,7 @@ ifndef HANDOFF_VIEWS
 handoff handoff-check:
 	$(MAKE) --no-print-directory -f handoff.mk HANDOFF_VIEWS=1 BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  FLOW_HOME=$(FLOW_HOME) FLAT_DIR=$(FLAT_DIR) FLAT_LEF="$(FLAT_LEF)" LIBERTY="$(LIBERTY)" \
-	  TOP_RESULTS=$(RELEASE_RESULTS) TOP_SDC="$(RELEASE_SDC_$(RELEASE_VARIANT))" TOP_ECO_REPORT=$(RELEASE_ECO_REPORT_$(RELEASE_VARIANT)) $@
+	  TOP_RESULTS=$(RELEASE_RESULTS) TOP_SDC="$(RELEASE_SDC)" TOP_ECO_REPORT=$(RELEASE_ECO_REPORT) $@
 
 # COMMITTED VIEWS
 # views/ holds copies of the unit's text views for integrators, and sign-off's rebuilt check holds

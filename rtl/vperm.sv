@@ -80,6 +80,8 @@ module vperm
   logic                               tag_empty;
   logic                               in_flight;
   logic [MODE_BITS-1:0]               mode;
+  logic                               serial;
+  logic                               status_busy;
 
   vperm_issue u_issue (
     .clk             (clk),
@@ -89,6 +91,8 @@ module vperm
     .uop_ready       (uop_ready),
     .uop_data        (uop_data),
     .mode            (mode),
+    .serial          (serial),
+    .busy            (status_busy),
     .accept          (accept),
     .accept_context  (accept_context),
     .context_busy    (context_busy),
@@ -352,11 +356,10 @@ module vperm
 
   // STATUS
   // The tag leaves its queue when the wakeup register loads, so the micro-op counts as in flight until the wakeup cycle ends.
-  logic status_busy;
-
   assign status_busy = in_flight | wakeup_valid;
 
   vperm_axi u_axi (
+    .clk           (clk),
     .axi_clk       (axi_clk),
     .axi_rst_n     (axi_rst_n),
     .s_axi_awvalid (s_axi_awvalid),
@@ -383,7 +386,8 @@ module vperm
     .windows       (count_windows),
     .stalls        (count_stalls),
     .refused       (count_refused),
-    .mode          (mode)
+    .mode          (mode),
+    .serial        (serial)
   );
 
   // LANES
@@ -672,7 +676,9 @@ module vperm
   );
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) lane_src_valid == {LANES{capture_valid}})
+  // The lanes clear their slices on the pin and the top its commands on rst_q, so the check waits a
+  // cycle after either was low.
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) $past(rst_q) && $past(rst_n) |-> lane_src_valid == {LANES{capture_valid}})
     else $error("source slices out of step with the source commands");
 
 endmodule

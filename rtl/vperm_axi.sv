@@ -2,6 +2,7 @@
 module vperm_axi
   import vperm_pkg::*;
 (
+  input  logic                 clk,
   input  logic                 axi_clk,
   input  logic                 axi_rst_n,
 
@@ -32,7 +33,8 @@ module vperm_axi
   input  logic [31:0]          windows,
   input  logic [31:0]          stalls,
   input  logic [31:0]          refused,
-  output logic [MODE_BITS-1:0] mode
+  output logic [MODE_BITS-1:0] mode,
+  output logic                 serial
 );
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -122,6 +124,27 @@ module vperm_axi
     end
   end
 
+  // SERIAL
+  // MODE bit 2 is kept on clk. Its write data is taken at every clk edge of a data take, and only
+  // the take at the axi_clk edge is timed (a multicycle path from axi_clk), so the bit loads only
+  // while an OKAY write response is held, when no data can be taken. Bit 1 of the response tells
+  // SLVERR from OKAY.
+  logic serial_data;
+
+  always_ff @(posedge clk) begin
+    if (data_take) begin
+      serial_data <= s_axi_wdata[MODE_BITS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!axi_rst_q) begin
+      serial <= 1'b0;
+    end else if (s_axi_bvalid && !s_axi_bresp[1]) begin
+      serial <= serial_data;
+    end
+  end
+
   // READ CHANNEL
   logic        read_take;
   logic        read_busy;
@@ -135,7 +158,7 @@ module vperm_axi
     read_data = '0;
     read_resp = OKAY;
     case (s_axi_araddr)
-      ADDR_MODE: read_data = 32'(mode);
+      ADDR_MODE: read_data = 32'({serial, mode});
       ADDR_STATUS: read_data = {30'd0, in_flight, core_reset};
       ADDR_UOPS: read_data = uops;
       ADDR_WAKEUPS: read_data = wakeups;
@@ -171,5 +194,7 @@ module vperm_axi
     else $error("second write address taken");
   assert property (@(posedge axi_clk) disable iff (!axi_rst_q || !axi_rst_n) s_axi_rvalid |-> !s_axi_arready)
     else $error("read taken while a response is pending");
+  assert property (@(posedge clk) disable iff (!axi_rst_q || !axi_rst_n) s_axi_bvalid |-> !data_take)
+    else $error("write data taken while a response is held");
 
 endmodule

@@ -11,6 +11,8 @@ module vperm_issue
   output logic                             uop_ready,
   input  logic [63:0]                      uop_data,
   input  logic [MODE_BITS-1:0]             mode,
+  input  logic                             serial,
+  input  logic                             busy,
 
   // CONTEXTS
   output logic                             accept,
@@ -116,8 +118,14 @@ module vperm_issue
   assign context_free = !context_busy[allocate_next];
   assign tag_room = (tag_count + (TAG_BITS+1)'(accept)) < (TAG_BITS+1)'(TAG_DEPTH);
 
+  // With SERIAL set, ready stays low after a cycle with an acceptance or with STATUS[1] high (busy),
+  // so that a micro-op is taken only once the last one's wakeup cycle has passed.
+  logic serial_hold;
+
+  assign serial_hold = serial & (accept | busy);
+
   always_ff @(posedge clk) begin
-    uop_ready <= rst_n & rst_q & context_free & tag_room;
+    uop_ready <= rst_n & rst_q & context_free & tag_room & !serial_hold;
   end
 
   // CHECKS
@@ -129,5 +137,7 @@ module vperm_issue
     else $error("tag popped from an empty queue");
   assert property (@(posedge clk) disable iff (!rst_q || !rst_n) release_valid |-> context_busy[release_context])
     else $error("release of a free context");
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) $past(serial) && accept |-> !$past(accept) && !$past(busy))
+    else $error("micro-op accepted while another is in flight with SERIAL set");
 
 endmodule

@@ -11,9 +11,6 @@ source scripts/steps.sh
 # steps, as does the own slice check. Coverage is held to its bars at both levels from RTL freeze on.
 signoff run signoff/vperm.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-vperm > $step_logs/function-vperm.log 2>&1 &
 function_unit=$!
-step eco-sources make eco-sources
-signoff run signoff/vperm_serial.toml --only design,bench,coverage,mutants -j 6 --out build/ci/signoff-serial > $step_logs/function-serial.log 2>&1 &
-function_serial=$!
 step source-slices make check-slices
 
 # LANE LAYOUT THROUGH PLACEMENT
@@ -37,7 +34,5 @@ step early-top signoff run signoff/vperm.toml --early build/vperm/synth/vperm.v 
 step function-lane signoff run signoff/vperm_lane.toml --only lock,design,bench,coverage -j 6 --out build/ci/signoff-lane
 wait "$function_unit"
 verdict function-vperm $?
-wait "$function_serial"
-verdict function-serial $?
 
 finish ci

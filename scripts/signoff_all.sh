@@ -6,12 +6,8 @@ step_logs=build/signoff_all
 mkdir -p $step_logs
 source scripts/steps.sh
 
-# Release 1.3 ships the ECO variant of the top (UNIT) with release 1.2's lanes. Both tops get the
-# sign-off command; the own checks judge the released one.
 LANE=build/vperm_lane/flow/results/asap7/vperm_lane/base
-BASE=build/vperm/flow/results/asap7/vperm/base
-UNIT=build/vperm/flow/results/asap7/vperm/eco
-ECO_REPORT=build/vperm/flow/reports/asap7/vperm/eco/eco.txt
+UNIT=build/vperm/flow/results/asap7/vperm/base
 
 # FEED POINTS OF THE DROP RUNS
 # The lane's drop run is fed where the top's via stacks land, and the top's at the bumps on its
@@ -40,23 +36,21 @@ step handoff make handoff
 # SIGNOFF_FLAGS passes further options to both runs, such as --release.
 step signoff-lane signoff run signoff/vperm_lane.toml -j 6 ${SIGNOFF_FLAGS:-} --out build/signoff/vperm_lane
 step signoff-unit signoff run signoff/vperm.toml -j 4 ${SIGNOFF_FLAGS:-} --out build/signoff/vperm
-step signoff-eco signoff run signoff/vperm_serial.toml -j 4 ${SIGNOFF_FLAGS:-} --out build/signoff/vperm_serial
 
 # OWN CHECKS
 step floorplan make check-floorplan
 step scan-shift make check-scan SCAN_STAGE=routed
-step four-state make check-four-state-eco
-step source-slices make check-slices-eco
+step four-state make check-four-state
+step source-slices make check-slices
 step cell-shares-lane python3 scripts/cell_shares.py $LANE/6_final.def
 step cell-shares-unit python3 scripts/cell_shares.py $UNIT/6_final.def
-step drop-sum python3 scripts/drop_sum.py --top build/signoff/vperm_serial/report.json
+step drop-sum python3 scripts/drop_sum.py --top build/signoff/vperm/report.json
 step spare-cover-lane python3 scripts/spares.py coverage $LANE/6_final.def
 step spare-cover-unit python3 scripts/spares.py coverage $UNIT/6_final.def
 step spare-cells-lane python3 scripts/spares.py integrity $LANE/6_final.def
-step spare-cells-unit python3 scripts/spares.py integrity $UNIT/6_final.def --used $ECO_REPORT
+step spare-cells-unit python3 scripts/spares.py integrity $UNIT/6_final.def
 step spare-power-lane python3 scripts/spare_cost.py build/signoff/vperm_lane/power/instances.tsv
-step spare-power-unit python3 scripts/spare_cost.py build/signoff/vperm_serial/power/instances.tsv
-step eco-record make eco-record
+step spare-power-unit python3 scripts/spare_cost.py build/signoff/vperm/power/instances.tsv
 step lane-placements python3 scripts/lane_placements.py
 step port-budgets python3 scripts/port_budgets.py
 step clock-targets python3 scripts/clock_targets.py

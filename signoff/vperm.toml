@@ -14,8 +14,27 @@ sdc = ["constraints/vperm_func.sdc"]
 name = "shift"
 sdc = ["constraints/vperm_shift.sdc"]
 
-# Bit 2 of the AXI write data, which release 1.2's MODE leaves unread
-[[allow]]
-what = "unread_input"
-names = ["s_axi_wdata[2]"]
-reason = "MODE of release 1.2 holds bits 1:0 of a write, so bit 2 is ignored by definition; release 1.3's ECO variant reads it as SERIAL"
+# Committed hand-off views against those of make handoff
+[[rebuilt]]
+committed = "views/vperm.lef"
+built = "build/handoff/vperm.lef"
+
+[[rebuilt]]
+committed = "views/vperm_slow.lib"
+built = "build/handoff/vperm_slow.lib"
+
+[[rebuilt]]
+committed = "views/vperm_typical.lib"
+built = "build/handoff/vperm_typical.lib"
+
+[[rebuilt]]
+committed = "views/vperm_fast.lib"
+built = "build/handoff/vperm_fast.lib"
+
+[[rebuilt]]
+committed = "views/spares_vperm.rst"
+built = "build/handoff/spares_vperm.rst"
+
+[[rebuilt]]
+committed = "views/spares_vperm_lane.rst"
+built = "build/handoff/spares_vperm_lane.rst"

@@ -52,6 +52,14 @@ package vperm_model;
     return word;
   endfunction
 
+  // MODE REGISTER
+  // SERIAL sits above the mode bits that each micro-op takes with it.
+  localparam int MODE_SERIAL = MODE_BITS;
+
+  function automatic bit [31:0] mode_read(bit [MODE_BITS-1:0] mode, bit serial);
+    return 32'({serial, mode});
+  endfunction
+
   // REGISTER READS
   // Beats of vs1 read by the micro-op: 8, 1 (mask) or none.
   function automatic int vs1_beats(bit [63:0] word);

@@ -126,6 +126,22 @@ package vperm_stimulus;
                5'(first_source + $urandom % sources), 1'($urandom), random_amount(ew));
   endfunction
 
+  // Sources r0 to r7 or the previous destination. Indices r8 to r11, masks r12 to r15.
+  function automatic bit [63:0] chained_uop(bit [2:0] op, bit [4:0] previous);
+    /* verilator no_inline_task */
+    bit [1:0] ew;
+    bit [4:0] vs1;
+    bit [4:0] vs2;
+    ew = 2'($urandom);
+    vs2 = ($urandom % 2) ? previous : 5'($urandom % 8);
+    case (op)
+      OP_GATHER:              vs1 = 5'(8 + $urandom % 4);
+      OP_COMPRESS, OP_EXPAND: vs1 = 5'(12 + $urandom % 4);
+      default:                vs1 = ($urandom % 2) ? previous : 5'($urandom % 8);
+    endcase
+    return uop(op, ew, 5'(16 + $urandom % 16), vs1, vs2, 1'($urandom), random_amount(ew));
+  endfunction
+
   // mask with every element touching one of the given bytes
   function automatic vreg_t bytes_mask(bit [255:0] bytes, bit [1:0] ew);
     /* verilator no_inline_task */
@@ -247,6 +263,10 @@ package vperm_stimulus;
     // no-op keeps everything
     compute(uop(OP_NOP, EW_32, 0, 0, 0), 2'b11, second, counting, old, result, enable);
     if (enable != 0 || result != old) failures.push_back("model: no-op");
+
+    // MODE reads
+    if (mode_read(2'b01, 1'b1) != 32'h5 || mode_read(2'b10, 1'b0) != 32'h2 || mode_read(2'b00, 1'b1) != 32'h4)
+      failures.push_back("model: MODE read");
   endfunction
 
 endpackage
