@@ -11,9 +11,6 @@ UNIT_RTL := $(call json_list,design.json,data["files"])
 LANE_RTL := $(call json_list,designs/vperm_lane.json,data["files"])
 BENCH_FILES := $(call json_list,design.json,data["bench"]["files"])
 BENCH_TOP := $(call json_list,design.json,[data["bench"]["top"]])
-ECO_SRC := $(BUILD)/eco/src
-ECO_SDC := constraints/vperm_serial_func.sdc
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(call json_list,design.json,data["files"]))
 
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIBERTY := $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
@@ -35,19 +32,9 @@ $(BUILD)/vperm/synth/vperm.v: $(SYNTH_SCRIPT) constraints/vperm_func.sdc $(UNIT_
 	gatesyn $(SYNTH_SCRIPT) vperm $(@D) constraints/vperm_func.sdc vperm_lane $(UNIT_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]|SLVT share" $(@D)/synth.log
 
-# The top of the ECO variant, synthesized from the patched copy of the RTL (ECO_RTL, set in the
-# Makefile). Its netlist is the reference of the variant's sign-off, never a layout's input.
-# It reads the variant's own constraints after the unit's.
-$(BUILD)/eco/synth/vperm.v: $(SYNTH_SCRIPT) constraints/vperm_func.sdc $(ECO_SDC) $(ECO_SRC)/design.json
-	mkdir -p "$$(readlink -m $(@D))"
-	cat constraints/vperm_func.sdc $(ECO_SDC) > $(@D)/vperm_func.sdc
-	gatesyn $(SYNTH_SCRIPT) vperm $(@D) $(@D)/vperm_func.sdc vperm_lane $(ECO_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	grep -E "FLOW-04[0-2]|SLVT share" $(@D)/synth.log
-
-.PHONY: synth synth-vperm_lane synth-vperm synth-eco
+.PHONY: synth synth-vperm_lane synth-vperm
 synth-vperm_lane: $(BUILD)/vperm_lane/synth/vperm_lane.v
 synth-vperm: $(BUILD)/vperm/synth/vperm.v
-synth-eco: $(BUILD)/eco/synth/vperm.v
 synth: synth-vperm_lane synth-vperm
 
 # EQUIVALENCE
@@ -111,7 +98,7 @@ SIM_DIR ?= $(BUILD)/sim
 # run also gets its +seed as the simulator's seed; without it +seed=1 and +seed=2 ran the same stream.
 # $(1) plusargs as shell words; sets the shell variable seed, empty without +seed
 seed_of = seed=$$(echo " $(1)" | sed -n 's/.* +seed=\([0-9][0-9]*\).*/\1/p')
-# SIM_RTL, SIM_BENCH and SIM_DESIGN take another copy of the sources, as 'make sim-eco' does.
+# SIM_RTL, SIM_BENCH and SIM_DESIGN take another copy of the sources.
 SIM_RTL ?= $(UNIT_RTL)
 SIM_BENCH ?= $(BENCH_FILES)
 SIM_DESIGN ?= design.json
