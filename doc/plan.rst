@@ -413,6 +413,50 @@ SRAMs sit behind the wrappers ``vperm_clock_gate`` and ``vperm_sram_64x64``.
 In ``shift`` mode both clock pins run at 10 ns, ``scan_en`` and ``test_mode``
 are 1, and both resets are held inactive by case analysis.
 
+SRAM clock gates
+----------------
+
+The SRAM's Liberty puts 1.345 pJ on every edge of ``rclk`` and ``wclk``,
+whether or not the port is enabled. At 1.0 GHz that is 2.69 mW for each
+port and about 5.4 mW of each SRAM's 5.52 to 5.57 mW, so an idle port costs
+almost as much as a busy one. Each port's clock is therefore gated with its
+own enable inside ``vperm_sram_64x64``:
+
+=========  ================  ======================  ================
+macro pin  clock gate        gate enable (ENA)       test enable (SE)
+=========  ================  ======================  ================
+``rclk``   ``u_read_gate``   ``rd_en & ~test_mode``  ``scan_en``
+``wclk``   ``u_write_gate``  ``wr_en & ~test_mode``  ``scan_en``
+=========  ================  ======================  ================
+
+Both gates are instances of ``vperm_clock_gate``. The macro's ``ren_in`` and ``wen_in`` keep the same enables, so the macro
+behaves exactly as before: its read data changes only after an enabled read
+and holds otherwise, and a write needs both the enable and the edge. The
+wrapper gains a ``scan_en`` input, which the staging, queue and
+transpose-buffer modules pass down from their own.
+
+- The ICG latches ENA while its clock is low, so the enable must be stable
+  before the rising edge at the gate's CLK pin. That check is the gate's own
+  clock-gating setup and hold in the Liberty, timed at the gate at both
+  corners like any register input. The gate's CLK pin sits one leaf above the
+  registers that launch the enable, so the enable path has a cycle less that
+  leaf's delay.
+- In ``shift`` mode (``scan_en`` = 1, ``test_mode`` = 1) the gates pass the
+  clock and both enables are low, so shifting never changes the array, as
+  before. In capture (``scan_en`` = 0, ``test_mode`` = 1) ENA is 0 and the
+  SRAMs get no edge.
+- Clock tree. Each SRAM now has two gates in place of the buffer that the
+  tree stage hangs on the net above its nearest leaf (Clocking). The gates
+  are placed beside the macro's clock pins and their CLK pins take that
+  net, so each SRAM pin stays clocked at the leaf level of the registers
+  around it, with the gate's delay in place of the buffer's. The gate is
+  sized for the 25 fF pin, as the buffer was.
+- Hold at the SRAM's inputs (50 ps at every corner) is judged from the
+  gated clock, whose arrival is the gate's output.
+- Power. Gating saves ``(1 - d) x 2.69 mW`` on a port whose enable is high a
+  share ``d`` of the cycles in the sign-off workload. Each port's duty and
+  the saving it predicts are measured before the change (sram_duty_1).
+
 Spare cells
 -----------
 
