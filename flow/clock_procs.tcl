@@ -68,3 +68,76 @@ proc clock_leaf_nets { } {
   }
   return $leaves
 }
+
+# Nets above a leaf with the leaf's polarity, nearest first, up to the root net of the tree
+# builder's tree: a port, an H-tree branch or a clock gate drives that one.
+proc clock_ancestors { leaf } {
+  set nets {}
+  set net [[clock_input [[$leaf getFirstOutput] getInst]] getNet]
+  set inversions 0
+  while { 1 } {
+    if { $inversions % 2 == 0 } {
+      lappend nets $net
+    }
+    set driver [$net getFirstOutput]
+    if { [$net getBTerms] != "" || $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { ![string match clkbuf_* [$inst getName]] || !([string match BUF* $master] || [string match INV* $master]) } {
+      break
+    }
+    if { [string match INV* $master] } {
+      incr inversions
+    }
+    set net [[clock_input $inst] getNet]
+  }
+  return $nets
+}
+
+# Clock pins of the registers whose outputs reach an instance's data inputs
+proc launch_clock_pins { inst_name } {
+  set data_pins [get_pins -quiet $inst_name/* -filter "direction == input && is_clock == 0"]
+  set clock_pins {}
+  foreach cell [get_fanin -to $data_pins -startpoints_only -only_cells -flat] {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if { $clock_pin != "" } {
+      lappend clock_pins $clock_pin
+    }
+  }
+  return $clock_pins
+}
+
+proc mean_arrival { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+# A BUFx12f beside an SRAM's clock pins, driving them from the net feed
+proc hang_sram_clock { inst_name pin_names feed } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  set index [llength [$block getInsts]]
+  set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
+  set net [odb::dbNet_create $block sram_clknet_$index]
+  $net setSigType CLOCK
+  [clock_input $buffer] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] disconnect
+    [$inst findITerm $pin_name] connect $net
+  }
+  lassign [iterm_centre [$inst findITerm [lindex $pin_names 0]]] x y
+  set box [$inst getBBox]
+  if { $x < ([$box xMin] + [$box xMax]) / 2 } {
+    set x [expr { $x - [$master getWidth] }]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}

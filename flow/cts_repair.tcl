@@ -4,10 +4,13 @@ spare_flops_to_nearest_leaf [clock_leaf_nets]
 hold_spare_flops 1
 
 # SRAM CLOCK PINS
-# An SRAM clock pin loads 25 fF, as much as a whole leaf of registers. Each SRAM therefore gets a
-# buffer of its own on the net above the nearest leaf, so that it is clocked with the registers
-# at that leaf's level. Its two pins take a BUFx12f to keep their slew under 60 ps at TT.
-set block [ord::get_db_block]
+# An SRAM clock pin loads 25 fF, as much as a whole leaf of registers, so each SRAM gets a BUFx12f
+# of its own beside its clock pins (hang_sram_clock). The SRAM pins need 50 ps of hold at every
+# corner, and on the net above the nearest leaf the buffer clocked them 20 to 50 ps after the
+# registers that launch their inputs at FF, which took 1,104 hold buffers on the transpose banks'
+# write data alone (top_cells_5). The buffer therefore takes the net among the leaf's ancestors on
+# which the SRAM's clock arrives nearest to SRAM_CLOCK_LEAD ps before the mean of those registers
+# at SS. The top hangs its banks on a branch of their own instead (vperm/clock_tree.tcl).
 set leaves [clock_leaf_nets]
 set pins_of {}
 foreach entry $::sram_clock_pins {
@@ -15,34 +18,30 @@ foreach entry $::sram_clock_pins {
   dict lappend pins_of $inst_name $pin_name
 }
 dict for {inst_name pin_names} $pins_of {
-  set inst [$block findInst $inst_name]
+  set inst [[ord::get_db_block] findInst $inst_name]
   lassign [iterm_centre [$inst findITerm [lindex $pin_names 0]]] x y
-  lassign [nearest_leaf $leaves $x $y] best best_distance
-  set leaf_driver [[$best getFirstOutput] getInst]
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-  set parent [[clock_input $leaf_driver] getNet]
+  lassign [nearest_leaf $leaves $x $y] leaf leaf_distance
+  set feeds [clock_ancestors $leaf]
+  set buffer [hang_sram_clock $inst_name $pin_names [lindex $feeds 0]]
+  set sram_pins [lmap pin_name $pin_names { get_pins $inst_name/$pin_name }]
 
-  set index [llength [$block getInsts]]
-  set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
-  set net [odb::dbNet_create $block sram_clknet_$index]
-  $net setSigType CLOCK
-  [clock_input $buffer] connect $parent
-  foreach mterm [$master getMTerms] {
-    if { [$mterm getIoType] == "OUTPUT" && [$mterm getSigType] == "SIGNAL" } {
-      [$buffer findITerm [$mterm getName]] connect $net
+  estimate_parasitics -placement
+  set target [expr { [mean_arrival [launch_clock_pins $inst_name]] - $::env(SRAM_CLOCK_LEAD) }]
+  set best ""
+  foreach feed $feeds {
+    [clock_input $buffer] disconnect
+    [clock_input $buffer] connect $feed
+    estimate_parasitics -placement
+    set gap [expr { abs([mean_arrival $sram_pins] - $target) }]
+    if { $best == "" || $gap < $best_gap } {
+      set best $feed
+      set best_gap $gap
     }
   }
-  foreach pin_name $pin_names {
-    [$inst findITerm $pin_name] connect $net
-  }
-  set box [$inst getBBox]
-  if { $x < ([$box xMin] + [$box xMax]) / 2 } {
-    set x [expr { $x - [$master getWidth] }]
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "SRAM $inst_name clocked by [$buffer getName] ([$master getName]) from [$parent getName],\
-    beside leaf driver [$leaf_driver getName] [expr { $best_distance / 1000.0 }] um away"
+  [clock_input $buffer] disconnect
+  [clock_input $buffer] connect $best
+  puts [format "SRAM %s clocked by %s from %s, %.1f ps from its target of %.1f ps; nearest leaf %s, %.1f um away" \
+    $inst_name [$buffer getName] [$best getName] $best_gap $target [$leaf getName] [expr { $leaf_distance / 1000.0 }]]
 }
 global_connect
 detailed_placement

@@ -45,3 +45,9 @@ route_unit_18,vperm,6_final,-18.4,-1432.0,0.2,1,0,2475.3,18563
 flat_8,vperm,6_final,2.9,0.0,8.6,,,,
 route_unit_serial_1,vperm,6_final,-18.4,-1434.4,0.2,,0,2475.3,18563
 flat_9,vperm,6_final,2.9,0.0,8.6,,,,
+route_unit_19,vperm,6_final,,,,,,2454.3,18924
+route_lane_10,vperm_lane,6_final,16.4,0.0,5.2,1,0,3069.2,22059
+route_unit_20,vperm,6_final,-30.5,-7781.0,5.3,,0,2387.6,18523
+flat_10,vperm,6_final,19.7,0.0,7.8,,,,
+route_unit_21,vperm,6_final,-19.5,-1019.5,1.4,1,0,2313.4,17577
+flat_11,vperm,6_final,41.0,0.0,8.1,,,,

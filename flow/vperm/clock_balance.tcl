@@ -111,7 +111,8 @@ proc trim_branch { net_name sinks target } {
 
 # BALANCE
 # Targets are read at the slow corner, late. The fifth branch and the gated branch are padded up
-# to the mean of the lanes' sinks, and axi_clk up to the top's own clk sinks.
+# to the mean of the lanes' sinks, the banks' branch up to SRAM_CLOCK_LEAD before the registers
+# that launch the banks' inputs, and axi_clk up to the top's own clk sinks.
 set_propagated_clock [all_clocks]
 clock_estimates
 
@@ -121,6 +122,15 @@ foreach inst [lane_instances] {
 }
 pad_to clk_branch_own [own_sinks clk clk_branch_own] [mean $lane_sinks]
 pad_to clk_branch_gated [own_sinks clk gated] [mean $lane_sinks]
+set bank_pins {}
+set launch_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] && [[$inst getMaster] getName] != "vperm_lane" } {
+    lappend bank_pins {*}[get_pins [$inst getName]/* -filter "is_clock == 1"]
+    lappend launch_pins {*}[launch_clock_pins [$inst getName]]
+  }
+}
+pad_to clk_branch_banks $bank_pins [expr { [mean [late_arrivals $launch_pins]] - $::env(SRAM_CLOCK_LEAD) }]
 pad_to [[[[ord::get_db_block] findBTerm axi_clk] getNet] getName] [own_sinks axi_clk] \
   [mean [late_arrivals [own_sinks clk]]]
 write_tap_report $::env(REPORTS_DIR)/4_cts_taps.rpt slow

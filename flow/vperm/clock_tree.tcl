@@ -68,6 +68,31 @@ foreach side {west east} pair [list [lrange $lanes 0 1] [lrange $lanes 2 3]] {
   puts "H-tree branch $side at x [expr { $channel_x / double($dbu) }] um feeds [$first getName] and [$second getName]"
 }
 
+# TRANSPOSE BANKS
+# The banks' clock pins hang on a branch of their own off the trunk, at the centre of their pins,
+# which the balance pads to the arrival that their hold wants (clock_balance.tcl). The top's own
+# tree has one level above its leaves, and even from its root the banks came after the source
+# capture registers, which sit on a gated branch (route_unit_20).
+set bank_pins {}
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  dict lappend bank_pins $inst_name $pin_name
+}
+set sum_x 0
+set sum_y 0
+dict for {inst_name pin_names} $bank_pins {
+  lassign [iterm_centre [[$block findInst $inst_name] findITerm [lindex $pin_names 0]]] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set count [dict size $bank_pins]
+set banks [clock_buffer clk_branch_banks BUFx12f_ASAP7_75t_R [expr { $sum_x / $count }] [expr { $sum_y / $count }] $trunk]
+dict for {inst_name pin_names} $bank_pins {
+  set buffer [hang_sram_clock $inst_name $pin_names $banks]
+  puts "Bank $inst_name clocked by [$buffer getName] from [$banks getName]"
+}
+set ::sram_clock_pins {}
+
 # TREE NETS FOR THE BUILDER
 # A clock gate's output gets a tree only if it is listed, so the gates below the fifth branch
 # and the axi_clk pin are listed with it.

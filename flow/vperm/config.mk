@@ -49,6 +49,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(filter-out %/vperm_lane_budget_sl
 export SLOWHOLD_LIB_FILES = $(WC_NLDM_LIB_FILES) $(filter-out %/vperm_lane_budget_slow.lib,$(ADDITIONAL_LIBS)) \
   $(LANE_VIEWS)/vperm_lane_budget_slowhold.lib
 
+# Lead of each SRAM's clock over the registers that launch its inputs, at SS (cts_repair.tcl). A
+# register next to an SRAM pin gives about 40 ps at FF against 50 ps of pin hold and 10 ps of
+# uncertainty, so the SRAM's clock leads by about 20 ps at FF, which is 40 ps at SS.
+export SRAM_CLOCK_LEAD = 40
+
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vperm/global_route.tcl
 

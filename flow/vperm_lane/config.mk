@@ -22,5 +22,10 @@ export PLACE_DENSITY = 0.62
 export TIED_PORTS = lane_index
 export TIED_PORT_VALUES = 0 1 2 3
 
+# Lead of each SRAM's clock over the registers that launch its inputs, at SS (cts_repair.tcl). A
+# register next to an SRAM pin gives about 40 ps at FF against 50 ps of pin hold and 10 ps of
+# uncertainty, so the SRAM's clock leads by about 20 ps at FF, which is 40 ps at SS.
+export SRAM_CLOCK_LEAD = 40
+
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vperm_lane/global_route.tcl
