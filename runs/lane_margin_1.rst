@@ -3,7 +3,7 @@ Lane margin 1
 
 The lane's setup margin at SS in func mode fell between release 1.1 and release 1.2, from +23.6
 to +14.6 ps at sign-off (signoff_lane_4, signoff_lane_6) and from +36.8 to +2.9 ps in the flat
-timing inside lane 0 (flat_7, flat_8). We compared route_lane_7, built before the spare groups,
+timing inside lane 0 (flat_7, flat_8). route_lane_7, built before the spare groups, was compared
 with route_lane_9, the current lane with them, path by path. This is an analysis, and nothing in
 the design or the flow was changed. route_lane_7 was rebuilt for it from a
 checkout of release 1.1 (``make lane-gds NUM_CORES=4``), and its final DEF came out with sha1
@@ -16,7 +16,7 @@ same places.
 Paths
 -----
 
-We timed each layout from its final DEF and the flow's SPEF in OpenROAD, whose timer, like
+Each layout was timed from its final DEF and the flow's SPEF in OpenROAD, whose timer, like
 sign-off's, has no model of inputs that switch together. ``lane_index`` was left free, as
 sign-off leaves it. Slack at SS in ps:
 
@@ -49,7 +49,7 @@ The byte select path
 --------------------
 
 The worst route of route_lane_9 between these registers runs through 19 gates of the select
-cone, from ``_24135_`` and ``_22042_`` to ``_22604_``. We timed that route with ``-through`` in
+cone, from ``_24135_`` and ``_22042_`` to ``_22604_``. That route was timed with ``-through`` in
 both layouts. In route_lane_7 it had +98.6 ps with the port free and +74.0 ps at ``lane_index``
 0, and in route_lane_9 it has +28.5 and +2.9 ps.
 

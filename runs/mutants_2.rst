@@ -90,7 +90,7 @@ The draw's run of mutant 0 fails on the new check:
   $ sh -c "$(cat build/tbdev/mutants/mutants/runs/0.log.cmd)"
   BENCH FAIL 25 errors in reset_axi, first: cycle 750: transpose bank 0 read 737 times since the core reset, expected 335 (windows that are not null)
 
-The mutation was also applied by hand to a copy of the RTL outside the
+The mutation was also applied as a text edit to a copy of the RTL outside the
 repository (``read_valid`` loaded with 1 in both arms of its register) and
 ran every entry of the bench under ``make sim`` with ``UNIT_RTL`` pointing at
 the copy. The load sequencer's assertion ``window reads a row before its load

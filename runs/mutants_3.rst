@@ -46,7 +46,7 @@ errors let through, ``reset_core`` also ended with ``BENCH PASS``.
 Seen to fail
 ------------
 
-The fault was applied by hand to a copy of the RTL outside the repository, in
+The fault was applied as a text edit to a copy of the RTL outside the repository, in
 lane 0 only (``data_valid`` loaded with 1 where ``lane_index`` is 0). Under
 the project's simulator with assertions dropped, as in the draw's runs, the
 trial bench failed all 10 runs on its first idle cycle after reset:

@@ -29,7 +29,7 @@ pieces of the channels and the top region, so their rails ran on into the neighb
 pdngen then gave the merged rails vias only over the added rows: every row piece next to a lane
 strip, at y 82.08 um and above, lost its M1-to-M2 vias. This was so from ``route_unit_3`` on.
 ``flow/vperm/strip_rows.tcl`` now ends each added row four sites short of its neighbours, and each
-row piece has its own vias again (checked on a floorplan built by hand in the router).
+row piece has its own vias again (checked on a floorplan built interactively in the router).
 
 Grid for the bumps
 ------------------

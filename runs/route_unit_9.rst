@@ -30,5 +30,5 @@ M8 0.48 um every 2.0 um                               1.70%       1.70%       ex
 
 With M8 0.85 um wide, the deck asks 0.5 um between M8 straps, the strip's own VSS strap had no
 room, and the rows over lane 1 then dropped 38% on VSS; its banks read 1.77%. An M6 strap for the
-strip's VSS, tried on a floorplan by hand in the router, left the strip's VDD stubs without
+strip's VSS, tried on a floorplan built interactively in the router, left the strip's VDD stubs without
 stacks to M8. The next run (``route_unit_10``) takes M8 every 2.0 um.

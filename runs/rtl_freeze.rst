@@ -68,4 +68,4 @@ Changes after the freeze
   ignores the assertion, and the lane's synthesized netlist is byte-identical
   with and without the change (sha1 ``b33ea65d4835``). ``make sim`` then
   passes all 10 runs, the sign-off command's design and bench checks pass 14
-  of 14 each, and with one write dropped by hand the assertion still fires.
+  of 14 each, and with one write dropped from a copy the assertion still fires.

@@ -17,8 +17,8 @@ all                               4,563
 ==============  =====  ===  ====  =====
 
 The README, the specification (Spare cells) and the Tools notes (Place and route) give 2,210
-INVxp33 and 493 HB1xp67, which are the RVT cells of the two kinds alone. We counted the listed masters in every stage database of the lane and read
-how the list reaches each stage. This is an analysis, and nothing was changed.
+INVxp33 and 493 HB1xp67, which are the RVT cells of the two kinds alone. The listed masters were counted in every stage database of the lane, and the
+flow was read for how the list reaches each stage. This is an analysis, and nothing was changed.
 
 Where they come from
 --------------------
