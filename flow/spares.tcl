@@ -185,7 +185,18 @@ foreach site [lsort -index 1 -integer [spare_sites]] {
 }
 
 # GROUPS
-set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
+# Flops take the level's SPARE_CLOCK, or the clock that the sites give their kind.
+proc spare_clock_net { kind } {
+  set clock $::env(SPARE_CLOCK)
+  if { [info exists ::spare_clock_of] && [dict exists $::spare_clock_of $kind] } {
+    set clock [dict get $::spare_clock_of $kind]
+  }
+  set port [[ord::get_db_block] findBTerm $clock]
+  if { $port == "NULL" } {
+    utl::error FLW 871 "No clock port $clock for the spare flops of kind $kind."
+  }
+  return [$port getNet]
+}
 set scan_enable [$block findNet scan_en]
 set group 0
 set spare_count 0
@@ -241,7 +252,7 @@ foreach site $kept {
   foreach inst $members {
     if { [string match SDF* [[$inst getMaster] getName]] } {
       set tied [list [$inst findITerm D]]
-      [$inst findITerm CLK] connect $clock_net
+      [$inst findITerm CLK] connect [spare_clock_net $kind]
       [$inst findITerm SE] connect $scan_enable
       set output [odb::dbNet_create $block ${prefix}_q[string range [$inst getName] end-1 end]]
       [$inst findITerm QN] connect $output

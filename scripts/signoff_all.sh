@@ -46,7 +46,7 @@ step cell-shares-lane python3 scripts/cell_shares.py $LANE/6_final.def
 step cell-shares-unit python3 scripts/cell_shares.py $UNIT/6_final.def
 step drop-sum python3 scripts/drop_sum.py --top build/signoff/vperm/report.json
 step spare-cover-lane python3 scripts/spares.py coverage $LANE/6_final.def
-step spare-cover-unit python3 scripts/spares.py coverage $UNIT/6_final.def
+step spare-cover-unit python3 scripts/spares.py coverage $UNIT/6_final.def --flop-clocks axi_clk
 step spare-cells-lane python3 scripts/spares.py integrity $LANE/6_final.def
 step spare-cells-unit python3 scripts/spares.py integrity $UNIT/6_final.def
 step spare-power-lane python3 scripts/spare_cost.py build/signoff/vperm_lane/power/instances.tsv

@@ -315,14 +315,14 @@ def group_rows(design, masters, groups, kinds=None):
 
 # With an ECO's report the tables gain a column that tells the spares it took from those still free.
 def write_csv(path, rows, lanes, with_use=False):
-    header = ["instance", "master", "group", "x_um", "y_um", "orient"] + (["use"] if with_use else [])
+    header = ["instance", "master", "group", "clock", "x_um", "y_um", "orient"] + (["use"] if with_use else [])
     for lane in lanes:
         header += [f"{lane}_x_um", f"{lane}_y_um", f"{lane}_orient"]
     with open(path, "w", newline="") as table:
         writer = csv.writer(table)
         writer.writerow(header)
         for row in rows:
-            line = [row["instance"], row["master"], row["group"], row["x"], row["y"], row["orient"]]
+            line = [row["instance"], row["master"], row["group"], row["clock"], row["x"], row["y"], row["orient"]]
             line += [row["use"]] if with_use else []
             for lane in lanes:
                 line += list(row[lane])
@@ -331,11 +331,11 @@ def write_csv(path, rows, lanes, with_use=False):
 
 def write_rst(path, rows, summary, lanes, sources, with_use=False):
     command = " ".join(shlex.quote(word) for word in ["python3"] + sys.argv)
-    header = ["instance", "master", "group", "x (um)", "y (um)", "orient"] + (["use"] if with_use else [])
+    header = ["instance", "master", "group", "clock", "x (um)", "y (um)", "orient"] + (["use"] if with_use else [])
     header += [f"{lane} (um)" for lane in lanes]
     body = []
     for row in rows:
-        line = [f"``{row['instance']}``", row["master"], row["group"], row["x"], row["y"], row["orient"]]
+        line = [f"``{row['instance']}``", row["master"], row["group"], row["clock"] or "-", row["x"], row["y"], row["orient"]]
         line += [row["use"]] if with_use else []
         for lane in lanes:
             x, y, orient = row[lane]
@@ -360,8 +360,10 @@ def table(args, design, masters):
         unit = lane_placements(read_def(args.unit_def))
     rows = spare_rows(design, masters, groups, unit)
     used = read_used(args.used, groups)
+    clocks = flop_clocks(Netlist(design, masters), design, set(row["instance"] for row in rows))
     for row in rows:
         row["use"] = "ECO" if row["instance"] in used else "spare"
+        row["clock"] = clocks.get(row["instance"], "")
     kinds = group_kinds(groups, design, read_recipe(args.recipe))[0] if os.path.isfile(args.recipe) else {}
     summary = group_rows(design, masters, groups, kinds)
 
@@ -480,6 +482,19 @@ class Netlist:
 # INTEGRITY
 
 CLOCK_PATH = {"BUF": "A", "HB": "A", "ICG": "CLK"}
+
+
+def flop_clocks(netlist, design, names):
+    """The clock port that each flop among names leads back to, through buffers and clock gates."""
+    clocks = {}
+    for name in names:
+        component = design["components"].get(name)
+        if component is None or not is_flop(component["master"]) or (name, "CLK") not in netlist.pin_net:
+            continue
+        root, _ = netlist.trace_back(netlist.pin_net[(name, "CLK")], CLOCK_PATH)
+        if root and root[0] == "PIN":
+            clocks[name] = root[1]
+    return clocks
 SCAN_ENABLE_PATH = {"BUF": "A", "HB": "A", "INV": "A"}
 
 
@@ -732,7 +747,50 @@ def coverage(args, design, masters):
     print(f"worst: {name} ({master}) centred at ({centre[0]:.3f}, {centre[1]:.3f}) um, {gap:.2f} um from g{number}")
     print(f"coverage: {checked} cells checked against {len(boxes)} groups within {args.limit:g} um, "
           f"{len(misses)} beyond")
-    return 1 if misses else 0
+
+    # FLOPS BY CLOCK
+    # Every functional flop has a spare flop of its own clock within the same reach, so that a
+    # change of its register needs no crossing.
+    netlist = Netlist(design, masters)
+    flops = [name for name, component in design["components"].items()
+             if is_flop(component["master"]) and component["status"] is not None]
+    clocks = flop_clocks(netlist, design, flops)
+    spare_flops = collections.defaultdict(list)
+    functional = collections.defaultdict(list)
+    for name in flops:
+        if name not in clocks:
+            continue
+        (spare_flops if name in spares else functional)[clocks[name]].append(name)
+    # Only the clocks that --flop-clocks names fail; the others' flops beyond reach are listed.
+    required = set(args.flop_clocks.split(",")) if args.flop_clocks else set(functional)
+    unknown = required - set(functional)
+    if unknown:
+        raise Failure(f"{design['path']}: --flop-clocks names {', '.join(sorted(unknown))}, which clocks no flop")
+    flop_misses = 0
+    for clock in sorted(set(functional) | set(spare_flops)):
+        label = "FAIL " if clock in required else "beyond"
+        places = [box(design["components"][name], masters) for name in spare_flops[clock]]
+        if functional[clock] and not places:
+            print(f"{label} clock {clock}: {len(functional[clock])} flops and no spare flop")
+            flop_misses += len(functional[clock]) if clock in required else 0
+            continue
+        farthest = (0.0, "")
+        beyond = 0
+        for name in functional[clock]:
+            cell_box = box(design["components"][name], masters)
+            centre = ((cell_box[0] + cell_box[2]) / 2, (cell_box[1] + cell_box[3]) / 2)
+            gap = min(distance(centre, place) for place in places)
+            farthest = max(farthest, (gap, name))
+            if gap > args.limit:
+                print(f"{label} {name} on {clock} is {gap:.2f} um from the nearest spare flop of its clock")
+                beyond += 1
+        flop_misses += beyond if clock in required else 0
+        print(f"flops: clock {clock}{'' if clock in required else ' (not required)'}, {len(functional[clock])} flops, "
+              f"{beyond} beyond {args.limit:g} um of {len(spare_flops[clock])} spare flops, "
+              f"farthest {farthest[0]:.2f} um ({farthest[1] or 'none'})")
+    if not functional:
+        raise Failure(f"{design['path']}: no flop traced to a clock port")
+    return 1 if misses or flop_misses else 0
 
 
 # COUNT
@@ -782,6 +840,8 @@ def main():
     coverage_command = commands.add_parser("coverage", help="every placed cell within reach of a spare group")
     coverage_command.add_argument("def_file")
     coverage_command.add_argument("--limit", type=float, default=25.0, help="um from a cell's centre to a group's box")
+    coverage_command.add_argument("--flop-clocks", help="clocks, comma-separated, whose every flop must have a spare flop "
+                                  "of the same clock within the limit (default: every clock)")
     coverage_command.set_defaults(run=coverage)
 
     integrity_command = commands.add_parser("integrity", help="groups against the recipe, ties, outputs and flops")

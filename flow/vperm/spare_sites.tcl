@@ -1,9 +1,11 @@
 # A three by three grid over the top region between lanes 1 and 2, and two groups in each channel
 # at a quarter and three quarters of its height. The strips north and south of each lane get two
 # small groups, at a quarter and three quarters of its width, and the west and east edge strips
-# one each, for the ties at the outer lanes' pins. The groups over and under the lanes are kept only
+# one each, for the ties at the outer lanes' pins. The AXI group sits at the centre of the AXI4-Lite
+# slave's registers, with its flops on axi_clk. The groups over and under the lanes are kept only
 # where the design has cells that no other group reaches.
-set ::spare_window {top 4.0 channel 4.0 strip 3.0}
+set ::spare_window {top 4.0 axi 4.0 channel 4.0 strip 3.0}
+set ::spare_clock_of {axi axi_clk}
 
 proc spare_sites { } {
   set block [ord::get_db_block]
@@ -27,6 +29,21 @@ proc spare_sites { } {
       lappend sites [list top 0 [expr { $west + ($east - $west) * $column / 6.0 }] [expr { $bottom + $height * $row / 6.0 }]]
     }
   }
+
+  # AXI SLAVE
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if { [string match u_axi.* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]] } {
+      set box [$inst getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    }
+  }
+  if { [llength $xs] == 0 } {
+    utl::error FLW 870 "No register of the AXI4-Lite slave (u_axi) for its spare group."
+  }
+  lappend sites [list axi 0 [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
 
   # CHANNELS
   foreach pair [list [list $lane0 $lane1] [list $lane2 $lane3]] {
