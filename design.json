@@ -3,6 +3,7 @@
   "files": [
     "rtl/vperm_pkg.sv",
     "rtl/vperm_clock_gate.sv",
+    "rtl/vperm_sram_clock_gate.sv",
     "rtl/vperm_sram_64x64.sv",
     "rtl/vperm_lane_mask.sv",
     "rtl/vperm_lane_read.sv",

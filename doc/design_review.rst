@@ -280,8 +280,74 @@ Two more weaknesses came to light while the bench was written:
   the lanes clear their slices on the pin and the top its commands one
   cycle later. It is a checker fault, not a design fault: with the
   assertions off the slice monitor passes every slice of that run. The
-  patch mends the assertion for release 1.3, and release 1.2's RTL keeps it.
+  patch mended the assertion for release 1.3, and the RTL has kept the
+  mended form since SERIAL was folded into the sources.
 - A compress can hold its context up to two cycles after its wakeup. The
   bench's prediction of ``uop_ready`` counts a context as free only eight
   cycles after its wakeup, a margin taken from the runs, not from the
   specification.
+
+SRAM clock gate review
+----------------------
+
+The plan of the SRAM clock gates (Agassiz-VPERM specification, SRAM clock
+gates) was worked by a reviewer who had no part in it, before the RTL
+changed, with the RTL, the Liberty of the gates and the macro, and the tree
+stage's scripts. The cases that held were a read whose data is used a cycle
+later, the enables' timing and glitches at the gate, hold at ENA, each reset
+in mid-traffic, scan capture and shift, and the bench with the plan's wrapper
+(all 12 runs and the four-state check passed on a copy).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - cover
+   * - 1
+     - The plan's gate is ``vperm_clock_gate``, an ICGx1. Into one 25 fF
+       clock pin it gives 180 ps of delay and 357 ps of slew at SS and
+       220 ps of slew at TT, against sign-off's clock slew limit of 60 ps
+       at TT and the libraries' 227 to 320 ps transition limits. The plan
+       said the gate was sized for the pin, but the wrapper fixes the cell.
+     - serious
+     - The SRAM gates get a wrapper of their own,
+       ``vperm_sram_clock_gate``, with ICGx8DC (34 ps of slew at TT and
+       55 ps at SS into 28 fF). Plan text corrected.
+     - Lane and top sign-off, checks clocks and electrical; slew at every
+       ``rclk`` and ``wclk`` pin in the tree stage's log
+       (sram_gates_flow_1)
+   * - 2
+     - With ICGx1 in place of the BUFx12f on the same parent net, each SRAM
+       is clocked about 50 ps later at FF and 125 ps later at SS than its
+       registers, so all 936 SRAM inputs of the unit need about 50 ps more
+       hold delay, where the lane's hold slack is 5.3 ps (signoff_lane_6).
+     - serious
+     - Mended by the ICGx8DC of row 1 (about 24 ps at FF), hung where the
+       buffer was.
+     - Hold WNS and hold buffers at both levels before and after the
+       change (hold_buffers_1, sram_gates_flow_1), lane and top sign-off
+   * - 3
+     - The tree stage takes every macro clock pin on a clock off before the
+       tree and hangs it on a new ungated buffer after it, so the gates
+       would drive nothing and the layout would lose the gating without an
+       error. At the top, the tree script also moves every ICG's CLK pin
+       onto the gated branch beside the root, the new SRAM gates included.
+     - serious
+     - The tree stage takes the SRAM gates' CLK pins off instead, and hangs
+       each gate beside its macro pin on the net above the nearest leaf; the
+       top's gated branch leaves the SRAM gates out.
+     - An own check on each routed DEF that every ``rclk`` and ``wclk`` is
+       driven by a gate's GCLK (sram_gates_flow_1); sign-off equiv
+   * - 4
+     - In the timer, a gate whose SE is held at 1 passes no edge, so the
+       shift-mode reports of the flow, the flat timing and the hand-off read
+       no check at the SRAM pins, whose address and data inputs toggle
+       while the chains shift.
+     - minor
+     - Stated in the plan. Shift-mode hold at the SRAM pins is taken from
+       sign-off, which times them.
+     - Lane and top sign-off, check slack in mode shift

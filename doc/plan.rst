@@ -429,33 +429,44 @@ macro pin  clock gate        gate enable (ENA)       test enable (SE)
 ``wclk``   ``u_write_gate``  ``wr_en & ~test_mode``  ``scan_en``
 =========  ================  ======================  ================
 
-Both gates are instances of ``vperm_clock_gate``. The macro's ``ren_in`` and ``wen_in`` keep the same enables, so the macro
-behaves exactly as before: its read data changes only after an enabled read
-and holds otherwise, and a write needs both the enable and the edge. The
-wrapper gains a ``scan_en`` input, which the staging, queue and
+Both gates are instances of ``vperm_sram_clock_gate``, which holds the
+library's strongest gate (ICGx8DC) because the macro's clock pin loads about
+25 fF, and the x1 gate of ``vperm_clock_gate`` would drive it with 220 ps of
+slew at TT. The macro's ``ren_in`` and ``wen_in`` keep the same enables, so
+the macro behaves exactly as before: its read data changes only after an
+enabled read and holds otherwise, and a write needs both the enable and the
+edge. The wrapper gains a ``scan_en`` input, which the staging, queue and
 transpose-buffer modules pass down from their own.
 
 - The ICG latches ENA while its clock is low, so the enable must be stable
   before the rising edge at the gate's CLK pin. That check is the gate's own
   clock-gating setup and hold in the Liberty, timed at the gate at both
-  corners like any register input. The gate's CLK pin sits one leaf above the
-  registers that launch the enable, so the enable path has a cycle less that
-  leaf's delay.
+  corners like any register input. Every enable is a register output, and
+  the gate's CLK pin sits one leaf above the registers that launch it, so
+  the enable path has a cycle less that leaf's delay.
 - In ``shift`` mode (``scan_en`` = 1, ``test_mode`` = 1) the gates pass the
   clock and both enables are low, so shifting never changes the array, as
   before. In capture (``scan_en`` = 0, ``test_mode`` = 1) ENA is 0 and the
-  SRAMs get no edge.
-- Clock tree. Each SRAM now has two gates in place of the buffer that the
-  tree stage hangs on the net above its nearest leaf (Clocking). The gates
-  are placed beside the macro's clock pins and their CLK pins take that
-  net, so each SRAM pin stays clocked at the leaf level of the registers
-  around it, with the gate's delay in place of the buffer's. The gate is
-  sized for the 25 fF pin, as the buffer was.
+  SRAMs get no edge. Note that the timer passes no edge through a gate
+  whose SE is held at 1, so the flow's own shift-mode reports leave the
+  SRAM pins out. Sign-off times them in shift mode.
+- Clock tree. The tree stage takes the gates' CLK pins, not the macro's
+  clock pins, off the clock before the tree is built. After it each gate is
+  placed beside its macro pin and its CLK pin takes the net above the
+  nearest leaf, in place of the buffer that the stage hung there before
+  (Clocking). Each SRAM pin is then clocked at the leaf level of the
+  registers around it, with the gate's delay (about 24 ps at FF) in place
+  of the buffer's. The top's gated branch near the root, which serves the
+  other clock gates, leaves the SRAM gates out.
 - Hold at the SRAM's inputs (50 ps at every corner) is judged from the
   gated clock, whose arrival is the gate's output.
 - Power. Gating saves ``(1 - d) x 2.69 mW`` on a port whose enable is high a
-  share ``d`` of the cycles in the sign-off workload. Each port's duty and
-  the saving it predicts are measured before the change (sram_duty_1).
+  share ``d`` of the cycles in the sign-off workload, less about 2.5 uW for
+  the gate. In that workload the staging SRAMs are enabled in 32.9% of the
+  cycles at each port, the queue SRAMs in 20.3%, and the transpose banks in
+  93.6% (read) and 22.9% (write), which predicts about 10.5 mW for a lane
+  and 69.9 mW for the unit, as estimates on the macro's typical Liberty
+  (sram_duty_1).
 
 Spare cells
 -----------
@@ -483,6 +494,8 @@ lane       35 spares and 5 ties: 3 INVx1, 2 INVx2,    nine, a three by three gri
            2 OAI22x1, 2 AO22x1, 2 SDFHx1
 top        17 spares and 3 ties: one of each gate     nine, a three by three grid
            above, and 2 SDFHx1                        over the top region
+axi        7 spares and 1 tie: INVx1, NAND2x1,        one at the centre of the AXI
+           AOI21x1 and 4 SDFHx1 on ``axi_clk``        slave's registers
 channel    15 spares and 3 ties: the top group's      two in each channel between
            gates, no flop                             lanes 0 and 1 and lanes 2 and 3
 strip      6 spares and 1 tie: INVx2, BUFx2, BUFx4,   one in each edge strip, and up
@@ -532,11 +545,17 @@ it lies on a chain. A spare that an ECO took is named in the ECO stage's
 report, and the check then holds it only to its place, its scan and clock
 connections and a use of at least one input (``--used``).
 
-Every spare flop hangs on ``clk``, and none on ``axi_clk``, since the top's
-only ``axi_clk`` registers are the AXI slave's. Release 1.3's SERIAL bit,
-which belongs with MODE on ``axi_clk``, was therefore kept on ``clk``
-(Agassiz-VPERM SERIAL mode bit). The next release with new base layers
-should give one or two top-region groups spare flops on ``axi_clk``.
+The AXI slave's registers are the top's only ``axi_clk`` registers, so one
+group sits at their centre with four spare flops on ``axi_clk``, on that
+tree's nearest leaf and on the ``axi_clk`` chain. A change of MODE or another
+AXI register then needs no crossing to ``clk``, which release 1.3's SERIAL
+bit had to make (SERIAL mode bit). Every other spare flop hangs on ``clk``.
+``scripts/spares.py coverage`` also checks that every ``axi_clk`` flop lies
+within 25 um of a spare flop of its own clock, and lists the flops of other
+clocks that lie beyond that reach: nine ``clk`` registers of the top sit in
+the channel between lanes 0 and 1 and the strip under lane 1, beside lane
+pins, 45 to 96 um from the nearest
+spare flop. The spare tables give each flop's clock.
 
 Floorplan and sizes
 -------------------

@@ -62,6 +62,7 @@ module vperm_lane_staging
   vperm_sram_64x64 u_staging_ram (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .rd_en     (read_valid),
     .rd_addr   (read_word),
     .rd_data   (read_data),

@@ -167,6 +167,7 @@ module vperm_lane_write
   vperm_sram_64x64 u_queue_ram (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .rd_en     (writeback_valid[4]),
     .rd_addr   (writeback_seq[4][5:0]),
     .rd_data   (queue_data),

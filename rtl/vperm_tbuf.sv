@@ -49,6 +49,7 @@ module vperm_tbuf
   vperm_sram_64x64 u_bank0 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .rd_en     (read_valid),
     .rd_addr   (read_address),
     .rd_data   (bank_read[0]),
@@ -60,6 +61,7 @@ module vperm_tbuf
   vperm_sram_64x64 u_bank1 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .rd_en     (read_valid),
     .rd_addr   (read_address),
     .rd_data   (bank_read[1]),
@@ -71,6 +73,7 @@ module vperm_tbuf
   vperm_sram_64x64 u_bank2 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .rd_en     (read_valid),
     .rd_addr   (read_address),
     .rd_data   (bank_read[2]),
@@ -82,6 +85,7 @@ module vperm_tbuf
   vperm_sram_64x64 u_bank3 (
     .clk       (clk),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .rd_en     (read_valid),
     .rd_addr   (read_address),
     .rd_data   (bank_read[3]),
