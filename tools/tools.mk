@@ -132,6 +132,16 @@ timeout 900 poppy sim --threads 4 --seed $${seed:-1} --no-assert --stop-after-er
     $(SLICE_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) $(SLICE_BENCH) $(SLICE_MONITOR) --top $(BENCH_TOP) $(1) > $(2) 2>&1
 endef
 
+# SRAM DUTY RUNS
+# One bench run with the duty monitor bound into every SRAM macro, for 'make sram-duty'. It runs as
+# make sim does, assertions on, and takes the simulator's seed from +seed.
+# $(1) source files, $(2) plusargs, $(3) log, all as shell words
+define duty_run
+$(call seed_of,$(2)); \
+timeout 900 poppy sim --threads 4 --seed $${seed:-1} --stop-after-errors 1 --two-state=random:1 \
+    $(1) $(MACRO_MODELS) -v $(CELL_MODELS) $(DUTY_MONITOR) --top $(BENCH_TOP) $(2) > $(3) 2>&1
+endef
+
 # OWN SIMULATION CHECKS
 # Scan shift through every chain of the placed or the routed netlists (SCAN_STAGE, set in the
 # Makefile), and the four-state reset check of the unit's RTL and the lane's placed netlist.
