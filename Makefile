@@ -348,6 +348,36 @@ check-slices: $(SLICE_RTL) $(MACRO_MODELS) $(SLICE_BENCH) $(SLICE_MONITOR)
 	echo "check-slices: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
+# SRAM ENABLE DUTY
+# The workload run of the unit's and of the lane's bench with the duty monitor bound into every SRAM
+# macro (duty_run in tools/tools.mk), and the saving that gating each port's clock with its enable
+# predicts from the Liberty. The target fails on a failed run, a missing or unread monitor line, or
+# an enable that changed in the low phase of its clock.
+DUTY_DIR ?= $(BUILD)/sram_duty
+DUTY_MONITOR = tests/sram_duty_monitor.sv
+DUTY_PLUSARGS = +test=workload +period_ns=1
+DUTY_UNIT_FILES = $(UNIT_RTL) $(BENCH_FILES)
+DUTY_LANE_FILES = $(LANE_RTL) $(call json_list,designs/vperm_lane.json,data["bench"]["files"])
+DUTY_LANE_INSTANCE = $(call json_list,designs/vperm_lane.json,[data["bench"]["instance"]])
+DUTY_UNIT_TARGET_MW = 95.0
+DUTY_LANE_TARGET_MW = 16.0
+
+.PHONY: sram-duty
+sram-duty: $(DUTY_MONITOR) scripts/sram_duty.py $(MACRO_MODELS) $(DUTY_UNIT_FILES) $(DUTY_LANE_FILES)
+	mkdir -p "$$(readlink -m $(DUTY_DIR))"
+	@failed=0; \
+	for level in vperm vperm_lane; do rm -f $(DUTY_DIR)/$$level.log; done; \
+	$(call duty_run,$(DUTY_UNIT_FILES),$(DUTY_PLUSARGS),$(DUTY_DIR)/vperm.log) \
+	    || { echo "FAIL unit run exited $$?, see $(DUTY_DIR)/vperm.log"; failed=1; }; \
+	$(call duty_run,$(DUTY_LANE_FILES),$(DUTY_PLUSARGS),$(DUTY_DIR)/vperm_lane.log) \
+	    || { echo "FAIL lane run exited $$?, see $(DUTY_DIR)/vperm_lane.log"; failed=1; }; \
+	python3 scripts/sram_duty.py --unit-log $(DUTY_DIR)/vperm.log --lane-log $(DUTY_DIR)/vperm_lane.log \
+	    --lane-instance $(DUTY_LANE_INSTANCE) --liberty-dir $(LIBERTY_DIR) \
+	    --unit-target-mw $(DUTY_UNIT_TARGET_MW) --lane-target-mw $(DUTY_LANE_TARGET_MW) \
+	    > $(DUTY_DIR)/prediction.txt || failed=1; \
+	cat $(DUTY_DIR)/prediction.txt; \
+	[ $$failed -eq 0 ]
+
 # FLAT TIMING
 # Both routed levels timed as one netlist with their extracted parasitics, one session for each mode
 # and corner. The sessions read the copy that flat-inputs makes, so that either level can be rebuilt
