@@ -172,3 +172,12 @@ Not measured
 - The gate's power rests on an assumed transition and load, not on a
   routed clock tree, and the power check may weigh its arcs otherwise.
 - The other bench runs, and the shift mode, were not measured.
+
+After the gates landed
+----------------------
+
+The plan's review replaced the x1 gate with ICGx8DC (Agassiz-VPERM design review, SRAM clock
+gate review). The monitor is now bound into the SRAM wrapper, on its ungated ``clk`` and the
+enables of the macro's pins, so that ``make sram-duty`` counts the same cycles with the gates in
+place; the run on the gated RTL gave the same 24 counts. With ICGx8DC's cost (about 5 uW a port)
+the prediction reads 10.49 mW for the lane and 70.03 mW for the unit.

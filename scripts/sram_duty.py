@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 LANES = 4
-LINE = re.compile(r"sram duty: vperm_tb\.(\S+)\.u_macro\.u_duty_monitor (read|write) (\d+) of (\d+) edges, "
+LINE = re.compile(r"sram duty: vperm_tb\.(\S+)\.u_duty_monitor (read|write) (\d+) of (\d+) edges, "
                   r"(\d+) changes, (\d+) late, ([0-9.]+) ns")
 TOP_SRAMS = [f"dut.u_tbuf.u_bank{bank}" for bank in range(4)]
 LANE_SRAMS = ["u_staging.u_staging_ram", "u_write.u_queue_ram"]
@@ -233,7 +233,7 @@ def main():
     parser.add_argument("--lane-instance", default="dut.u_lane0", help="the lane that the lane's bench judges")
     parser.add_argument("--signoff-csv", default="runs/signoff.csv")
     parser.add_argument("--liberty-dir", required=True)
-    parser.add_argument("--gate", default="ICGx1_ASAP7_75t_R")
+    parser.add_argument("--gate", default="ICGx8DC_ASAP7_75t_R")
     parser.add_argument("--slew-ps", type=float, default=20.0, help="clock and enable transition at the gate")
     parser.add_argument("--load-ff", type=float, default=25.0, help="gated clock load, the macro's clock pin")
     parser.add_argument("--period-ns", type=float, default=1.0)

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Counts the rising edges of each SRAM clock pin and the edges at which the port's enable is high.
+// Counts the rising edges of an SRAM's core clock and the edges at which each port's enable is high.
 module sram_duty_monitor (
   input logic rclk,
   input logic wclk,
@@ -65,9 +65,11 @@ module sram_duty_monitor (
 
 endmodule
 
-bind fakeregfile_64x64 sram_duty_monitor u_duty_monitor (
-  .rclk   (rclk),
-  .wclk   (wclk),
-  .ren_in (ren_in),
-  .wen_in (wen_in)
+// The wrapper's ungated clock and the enables of the macro's pins, so that the count is the same
+// with the SRAM clock gates in place as without them.
+bind vperm_sram_64x64 sram_duty_monitor u_duty_monitor (
+  .rclk   (clk),
+  .wclk   (clk),
+  .ren_in (read_enable),
+  .wen_in (write_enable)
 );
