@@ -22,7 +22,12 @@ proc nearest_leaf { leaves x y } {
   return [list $best $best_distance]
 }
 
+# The CLK pin of a clock gate, or the input of a buffer or inverter
 proc clock_input { inst } {
+  set clock [$inst findITerm CLK]
+  if { $clock != "NULL" } {
+    return $clock
+  }
   foreach iterm [$inst getITerms] {
     if { [$iterm isInputSignal] } {
       return $iterm
@@ -117,27 +122,49 @@ proc mean_arrival { pins } {
   return [expr { $total / [llength $pins] }]
 }
 
-# A BUFx12f beside an SRAM's clock pins, driving them from the net feed
-proc hang_sram_clock { inst_name pin_names feed } {
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
-  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-  set index [llength [$block getInsts]]
-  set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
-  set net [odb::dbNet_create $block sram_clknet_$index]
-  $net setSigType CLOCK
-  [clock_input $buffer] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach pin_name $pin_names {
-    [$inst findITerm $pin_name] disconnect
-    [$inst findITerm $pin_name] connect $net
-  }
-  lassign [iterm_centre [$inst findITerm [lindex $pin_names 0]]] x y
-  set box [$inst getBBox]
+# Place a cell beside a macro pin, outside the macro
+proc place_beside { inst iterm } {
+  lassign [iterm_centre $iterm] x y
+  set box [[$iterm getInst] getBBox]
   if { $x < ([$box xMin] + [$box xMax]) / 2 } {
-    set x [expr { $x - [$master getWidth] }]
+    set x [expr { $x - [[$inst getMaster] getWidth] }]
   }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Drivers of the macro clock pins that cts_prepare.tcl took off the clock, each placed beside its
+# pins with its clock input on the net feed: a pin's own clock gate, or a BUFx12f for the pins of a
+# macro that no gate drives. Returns the driver and its macro pins, in pairs.
+proc sram_clock_drivers { entries feed } {
+  set block [ord::get_db_block]
+  set ungated {}
+  set drivers {}
+  foreach entry $entries {
+    lassign $entry inst_name pin_name gate_name
+    if { $gate_name == "" } {
+      dict lappend ungated $inst_name $pin_name
+      continue
+    }
+    set gate [$block findInst $gate_name]
+    place_beside $gate [[$block findInst $inst_name] findITerm $pin_name]
+    [clock_input $gate] connect $feed
+    lappend drivers $gate [list [get_pins $inst_name/$pin_name]]
+  }
+  dict for {inst_name pin_names} $ungated {
+    set inst [$block findInst $inst_name]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+    set index [llength [$block getInsts]]
+    set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
+    set net [odb::dbNet_create $block sram_clknet_$index]
+    $net setSigType CLOCK
+    [clock_input $buffer] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach pin_name $pin_names {
+      [$inst findITerm $pin_name] connect $net
+    }
+    place_beside $buffer [$inst findITerm [lindex $pin_names 0]]
+    lappend drivers $buffer [lmap pin_name $pin_names { get_pins $inst_name/$pin_name }]
+  }
+  return $drivers
 }

@@ -4,44 +4,45 @@ spare_flops_to_nearest_leaf [clock_leaf_nets]
 hold_spare_flops 1
 
 # SRAM CLOCK PINS
-# An SRAM clock pin loads 25 fF, as much as a whole leaf of registers, so each SRAM gets a BUFx12f
-# of its own beside its clock pins (hang_sram_clock). The SRAM pins need 50 ps of hold at every
-# corner, and on the net above the nearest leaf the buffer clocked them 20 to 50 ps after the
-# registers that launch their inputs at FF, which took 1,104 hold buffers on the transpose banks'
-# write data alone (top_cells_5). The buffer therefore takes the net among the leaf's ancestors on
-# which the SRAM's clock arrives nearest to SRAM_CLOCK_LEAD ps before the mean of those registers
-# at SS. The top hangs its banks on a branch of their own instead (vperm/clock_tree.tcl).
+# An SRAM clock pin loads 25 fF, as much as a whole leaf of registers, so each pin's clock gate is
+# placed beside it (sram_clock_drivers). The SRAM pins need 50 ps of hold at every corner, and on
+# the net above the nearest leaf the SRAM was clocked 20 to 50 ps after the registers that launch
+# its inputs at FF, which took 1,104 hold buffers on the transpose banks' write data alone
+# (top_cells_5). Each gate therefore takes the net among the leaf's ancestors on which its SRAM pin
+# is clocked nearest to SRAM_CLOCK_LEAD ps before the mean of those registers at SS (hold_buffers_1).
+# The top hangs its banks on a branch of their own instead (vperm/clock_tree.tcl).
 set leaves [clock_leaf_nets]
-set pins_of {}
+set entries_of {}
 foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name
-  dict lappend pins_of $inst_name $pin_name
+  dict lappend entries_of [lindex $entry 0] $entry
 }
-dict for {inst_name pin_names} $pins_of {
+dict for {inst_name entries} $entries_of {
   set inst [[ord::get_db_block] findInst $inst_name]
-  lassign [iterm_centre [$inst findITerm [lindex $pin_names 0]]] x y
+  lassign [iterm_centre [$inst findITerm [lindex $entries 0 1]]] x y
   lassign [nearest_leaf $leaves $x $y] leaf leaf_distance
   set feeds [clock_ancestors $leaf]
-  set buffer [hang_sram_clock $inst_name $pin_names [lindex $feeds 0]]
-  set sram_pins [lmap pin_name $pin_names { get_pins $inst_name/$pin_name }]
+  set drivers [sram_clock_drivers $entries [lindex $feeds 0]]
 
   estimate_parasitics -placement
   set target [expr { [mean_arrival [launch_clock_pins $inst_name]] - $::env(SRAM_CLOCK_LEAD) }]
-  set best ""
-  foreach feed $feeds {
-    [clock_input $buffer] disconnect
-    [clock_input $buffer] connect $feed
-    estimate_parasitics -placement
-    set gap [expr { abs([mean_arrival $sram_pins] - $target) }]
-    if { $best == "" || $gap < $best_gap } {
-      set best $feed
-      set best_gap $gap
+  foreach {driver sram_pins} $drivers {
+    set best ""
+    foreach feed $feeds {
+      [clock_input $driver] disconnect
+      [clock_input $driver] connect $feed
+      estimate_parasitics -placement
+      set gap [expr { abs([mean_arrival $sram_pins] - $target) }]
+      if { $best == "" || $gap < $best_gap } {
+        set best $feed
+        set best_gap $gap
+      }
     }
+    [clock_input $driver] disconnect
+    [clock_input $driver] connect $best
+    puts [format "SRAM %s clocked by %s (%s) from %s, %.1f ps from its target of %.1f ps; nearest leaf %s, %.1f um away" \
+      [join [lmap pin $sram_pins { get_full_name $pin }]] [$driver getName] [[$driver getMaster] getName] [$best getName] \
+      $best_gap $target [$leaf getName] [expr { $leaf_distance / 1000.0 }]]
   }
-  [clock_input $buffer] disconnect
-  [clock_input $buffer] connect $best
-  puts [format "SRAM %s clocked by %s from %s, %.1f ps from its target of %.1f ps; nearest leaf %s, %.1f um away" \
-    $inst_name [$buffer getName] [$best getName] $best_gap $target [$leaf getName] [expr { $leaf_distance / 1000.0 }]]
 }
 global_connect
 detailed_placement

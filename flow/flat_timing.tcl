@@ -181,6 +181,24 @@ foreach lane $lanes {
 }
 worst inside_top -from $starts(top) -to $ends(top)
 
+# SRAM CLOCK GATES
+# Clock-gating setup and hold at the enables of the two gates of every SRAM. In shift mode both
+# enables are held low through test_mode, so no path reaches them and the group is timed in func
+# mode alone.
+set sram_count [llength [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_64x64" *]]
+set gate_enables {}
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
+  if { [string match *u_read_gate.u_icg [get_full_name $cell]] || [string match *u_write_gate.u_icg [get_full_name $cell]] } {
+    lappend gate_enables [get_pins [get_full_name $cell]/ENA]
+  }
+}
+if { $sram_count == 0 || [llength $gate_enables] != 2 * $sram_count } {
+  error "flat timing: [llength $gate_enables] SRAM clock gates for $sram_count SRAMs"
+}
+if { $mode == "func" } {
+  worst sram_gates -to $gate_enables
+}
+
 # CLOCK ARRIVALS
 # Late rising arrival at every sink, the same measure as the top's tap report.
 proc arrivals { name pins } {

@@ -58,3 +58,48 @@ report_clock_skew > $report/${stage}_skew.rpt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $report/${stage}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $report/${stage}_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report/${stage}_electrical.rpt
+
+# SRAM CLOCK GATES
+# Clock-gating setup and hold at the enable of each gate that drives a macro clock pin, at every
+# corner. A level whose macros have such gates must show a path into each check.
+set gate_enables {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver != "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+      lappend gate_enables [get_pins [[$driver getInst] getName]/ENA]
+    }
+  }
+}
+set gate_report [open $report/${stage}_sram_gates.rpt w]
+puts $gate_report "[llength $gate_enables] gate enables"
+close $gate_report
+if { $gate_enables != {} } {
+  set summary [open $report/[expr { $stage == "6_final" ? "routed" : $stage }].txt a]
+  foreach corner $::env(CORNERS) {
+    foreach {side name} {max setup min hold} {
+      set paths [find_timing_paths -to $gate_enables -path_delay $side -corner $corner -group_path_count [llength $gate_enables] -endpoint_path_count 1]
+      if { [llength $paths] != [llength $gate_enables] } {
+        error "[llength $paths] $name paths into [llength $gate_enables] SRAM clock gate enables at $corner"
+      }
+      set worst [lindex $paths 0]
+      foreach path $paths {
+        if { [get_property $path slack] < [get_property $worst slack] } {
+          set worst $path
+        }
+      }
+      puts $summary "sram_gate_${name}_wns_$corner [format %.1f [get_property $worst slack]]"
+      report_checks -to $gate_enables -path_delay $side -corner $corner -group_path_count [llength $gate_enables] \
+        -endpoint_path_count 1 -format end >> $report/${stage}_sram_gates.rpt
+      report_checks -to [get_property $worst endpoint] -path_delay $side -corner $corner -format full_clock_expanded \
+        -digits 1 >> $report/${stage}_sram_gates.rpt
+    }
+  }
+  close $summary
+}

@@ -51,3 +51,6 @@ route_unit_20,vperm,6_final,-30.5,-7781.0,5.3,,0,2387.6,18523
 flat_10,vperm,6_final,19.7,0.0,7.8,,,,
 route_unit_21,vperm,6_final,-19.5,-1019.5,1.4,1,0,2313.4,17577
 flat_11,vperm,6_final,41.0,0.0,8.1,,,,
+route_lane_11,vperm_lane,6_final,-2.8,-4.9,2.4,12,0,3046.0,21792
+route_unit_22,vperm,6_final,-17.0,-3411.1,5.0,1,0,2387.8,17390
+flat_12,vperm,6_final,-6.1,,8.2,,,,

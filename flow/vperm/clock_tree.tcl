@@ -73,32 +73,28 @@ foreach side {west east} pair [list [lrange $lanes 0 1] [lrange $lanes 2 3]] {
 # which the balance pads to the arrival that their hold wants (clock_balance.tcl). The top's own
 # tree has one level above its leaves, and even from its root the banks came after the source
 # capture registers, which sit on a gated branch (route_unit_20).
-set bank_pins {}
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name
-  dict lappend bank_pins $inst_name $pin_name
-}
 set sum_x 0
 set sum_y 0
-dict for {inst_name pin_names} $bank_pins {
-  lassign [iterm_centre [[$block findInst $inst_name] findITerm [lindex $pin_names 0]]] x y
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  lassign [iterm_centre [[$block findInst $inst_name] findITerm $pin_name]] x y
   incr sum_x $x
   incr sum_y $y
 }
-set count [dict size $bank_pins]
+set count [llength $::sram_clock_pins]
 set banks [clock_buffer clk_branch_banks BUFx12f_ASAP7_75t_R [expr { $sum_x / $count }] [expr { $sum_y / $count }] $trunk]
-dict for {inst_name pin_names} $bank_pins {
-  set buffer [hang_sram_clock $inst_name $pin_names $banks]
-  puts "Bank $inst_name clocked by [$buffer getName] from [$banks getName]"
+foreach {driver pins} [sram_clock_drivers $::sram_clock_pins $banks] {
+  puts "Bank pins [join [lmap pin $pins { get_full_name $pin }]] clocked by [$driver getName] from [$banks getName]"
 }
+set sram_gates [lmap entry $::sram_clock_pins { lindex $entry 2 }]
 set ::sram_clock_pins {}
 
 # TREE NETS FOR THE BUILDER
 # A clock gate's output gets a tree only if it is listed, so the gates below the fifth branch
-# and the axi_clk pin are listed with it.
+# and the axi_clk pin are listed with it. The banks' gates drive one pin each and get none.
 set tree_nets [list [$own getName] [[[$block findBTerm axi_clk] getNet] getName]]
 foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
+  if { [string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $sram_gates [$inst getName]] < 0 } {
     foreach iterm [$inst getITerms] {
       if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
         lappend tree_nets [[$iterm getNet] getName]
