@@ -121,6 +121,15 @@ sim-run:
 	mkdir -p "$$(readlink -m $(SIM_DIR))"
 	$(SIMULATE) $(PLUSARGS) +period_ns=1
 
+# One bench run of a mutant's copy of the sources into SIM_LOG, for scripts/serial_mutants.py. Assertions
+# are dropped, as in sign-off's draw, so that the bench alone judges the mutant. Each run takes one thread,
+# because the script runs four at once.
+.PHONY: sim-mutant
+sim-mutant:
+	$(call seed_of,$(PLUSARGS)); \
+	timeout 900 poppy sim --threads 1 --seed $${seed:-1} --no-assert --stop-after-errors 1 --two-state=random:1 \
+	    $(SIM_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) $(SIM_BENCH) --top $(BENCH_TOP) $(PLUSARGS) +period_ns=1 > $(SIM_LOG) 2>&1
+
 # SOURCE SLICE RUNS
 # One bench run with the slice monitor bound in, for 'make check-slices'. Assertions are dropped, as
 # in sign-off's mutant draw, so that the top's own slice assertion can not stand in for the monitor.
