@@ -203,3 +203,16 @@ check-four-state-vperm_lane: $(FOUR_STATE_LANE_NETLIST) $(CHECK_MODELS) $(MACRO_
 	$(NETLIST_SIM) tests/four_state_tb.sv $(FOUR_STATE_LANE_NETLIST) \
 	    --top four_state_tb > $(CHECK_DIR)/four_state_vperm_lane.log 2>&1; status=$$?; \
 	$(call verdict,four-state reset,$(CHECK_DIR)/four_state_vperm_lane.log)
+
+# SERIAL CAPTURE
+# Two copies of the unit's RTL in four states, one with its SERIAL write inputs disturbed between
+# axi_clk edges. SERIAL_CAPTURE_RTL takes another copy of the RTL.
+SERIAL_CAPTURE_RTL ?= $(UNIT_RTL)
+SERIAL_CAPTURE_LOG ?= $(CHECK_DIR)/serial_capture.log
+
+.PHONY: check-serial-capture
+check-serial-capture: $(SERIAL_CAPTURE_RTL) $(MACRO_MODELS) tests/serial_capture_tb.sv
+	mkdir -p "$$(readlink -m $(dir $(SERIAL_CAPTURE_LOG)))"
+	$(CHECK_SIM) tests/serial_capture_tb.sv $(SERIAL_CAPTURE_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) \
+	    --top serial_capture_tb > $(SERIAL_CAPTURE_LOG) 2>&1; status=$$?; \
+	$(call verdict,serial capture,$(SERIAL_CAPTURE_LOG))
