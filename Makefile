@@ -378,6 +378,14 @@ sram-duty: $(DUTY_MONITOR) scripts/sram_duty.py $(MACRO_MODELS) $(DUTY_UNIT_FILE
 	cat $(DUTY_DIR)/prediction.txt; \
 	[ $$failed -eq 0 ]
 
+# SERIAL MUTANTS
+# Every mutant of the SERIAL logic, each a text edit of a copy of the RTL, against the bench's runs up to
+# the first that fails. The survivors that may stand are listed with their reasons in
+# tests/serial_survivors.txt, and the record is left in $(BUILD)/serial_mutants/record.rst.
+.PHONY: serial-mutants
+serial-mutants:
+	python3 scripts/serial_mutants.py --out $(BUILD)/serial_mutants --jobs 4
+
 # FLAT TIMING
 # Both routed levels timed as one netlist with their extracted parasitics, one session for each mode
 # and corner. The sessions read the copy that flat-inputs makes, so that either level can be rebuilt

@@ -12,6 +12,7 @@ source scripts/steps.sh
 signoff run signoff/vperm.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-vperm > $step_logs/function-vperm.log 2>&1 &
 function_unit=$!
 step source-slices make check-slices
+step serial-mutants make serial-mutants
 
 # LANE LAYOUT THROUGH PLACEMENT
 step place-lane make lane
