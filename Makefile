@@ -378,6 +378,22 @@ sram-duty: $(DUTY_MONITOR) scripts/sram_duty.py $(MACRO_MODELS) $(DUTY_UNIT_FILE
 	cat $(DUTY_DIR)/prediction.txt; \
 	[ $$failed -eq 0 ]
 
+# SERIAL CAPTURE
+# The capture check (check-serial-capture in tools/tools.mk) must fail on this copy of the AXI slave,
+# whose serial_data takes the write data at the middle clk edge of an axi_clk cycle alone, and the
+# fault target must therefore end in error. The sed script must change exactly one line.
+SERIAL_FAULT_DIR = $(BUILD)/owncheck/faults/serial_capture
+
+$(SERIAL_FAULT_DIR)/vperm_axi.sv: rtl/vperm_axi.sv tests/cases/serial_middle_capture.sed
+	mkdir -p "$$(readlink -m $(@D))"
+	sed -f tests/cases/serial_middle_capture.sed $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" -eq 1
+
+.PHONY: serial-capture-fault
+serial-capture-fault: $(SERIAL_FAULT_DIR)/vperm_axi.sv
+	$(MAKE) --no-print-directory check-serial-capture SERIAL_CAPTURE_RTL="$(patsubst rtl/vperm_axi.sv,$<,$(UNIT_RTL))" \
+	  SERIAL_CAPTURE_LOG=$(SERIAL_FAULT_DIR)/serial_capture.log
+
 # SERIAL MUTANTS
 # Every mutant of the SERIAL logic, each a text edit of a copy of the RTL, against the bench's runs up to
 # the first that fails. The survivors that may stand are listed with their reasons in

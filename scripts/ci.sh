@@ -13,6 +13,7 @@ signoff run signoff/vperm.toml --only lock,design,bench,coverage,mutants -j 6 --
 function_unit=$!
 step source-slices make check-slices
 step serial-mutants make serial-mutants
+step serial-capture make check-serial-capture
 
 # LANE LAYOUT THROUGH PLACEMENT
 step place-lane make lane
