@@ -100,13 +100,21 @@ The serial figures of signoff_serial_1 are 95.0 (gather),
 47.0 (slide up and down), 47.7 (compress), 51.0 (expand), 55.0 (zip and
 unzip) and 26.0 (no-op) cycles per micro-op. Sign-off's mutant draw on the
 patched RTL caught 28 of 30 and 20 of 20, with the two survivors of release
-1.2 and none in the new logic, which the draw did not reach. Beyond the
-draw, 43 mutants of the new logic (every inverted or stuck bit of
-``serial_data``, ``serial``, their load and clear terms, the MODE read of bit
-2, the ready term and STATUS[1]) were built by hand in a copy of the sources
-and run through all 12 runs in the sign-off's own bench build: each failed
-at least one run, the lost AXI clear of SERIAL only ``serial_reset``. The
-scripts that built them are not in the repository.
+1.2 and none in the new logic, which the draw did not reach.
+
+Beyond the draw, ``make serial-mutants`` (``scripts/serial_mutants.py``)
+builds 62 mutants of the SERIAL logic, each a text edit of a copy of the RTL.
+They cover the load of ``serial_data``, the load and clear of ``serial``, the
+MODE read of bit 2, the ready term and STATUS[1] where the issue logic reads
+it. Each term is inverted and stuck at 0 and 1, each operand is dropped and
+inverted, each operator and bit index is changed, ``serial`` loses its clear
+and both registers are moved to ``axi_clk``. Each mutant runs the 12 runs in order, with assertions dropped,
+up to the first that fails. The bench catches 60 (serial_mutants_1). The two
+survivors are equivalent at the ports and are listed with their reasons in
+``tests/serial_survivors.txt``: ``serial_data`` loaded whenever
+``s_axi_wready`` is high, and ``serial_data`` on ``axi_clk``. The script
+fails when the unmutated copy fails a run, when an edit does not apply
+exactly once, and when a survivor is not on that list. CI runs it.
 
 RTL assertions
 --------------
@@ -226,6 +234,23 @@ slices passed and none failed. All 10 runs take about a minute and pass on the f
 and all 10 fail at cycle 14 on a copy with survivor 11 in lane 0 (run
 slice_check_1). CI and ``make signoff`` run it.
 
+SERIAL capture check
+--------------------
+
+``serial_data`` also takes the write data at the middle ``clk`` edge of an
+``axi_clk`` cycle, which the bench can not show, since it moves the AXI
+inputs once an ``axi_clk`` cycle. ``make check-serial-capture`` runs two
+copies of the unit's RTL in four states on the same traffic. One copy sees
+``s_axi_wvalid`` and ``s_axi_wdata[2]`` wrong or unknown from the hold after
+each ``axi_clk`` edge until 1.1 ns, past the middle edge, and the true values
+from then until the hold after the next edge. SERIAL is set and cleared by
+writes in every order, with rejected writes, held responses, MODE reads and
+AXI resets, while micro-ops are offered. In every cycle the copies must agree
+on MODE, SERIAL, every AXI output and ``uop_ready``. A run that falls short
+of any of these cases fails too. The check passes on the RTL over 100,386
+cycles and fails on a copy whose SERIAL takes the value sampled at the
+middle edge, which passes the bench (serial_capture_1). CI runs it.
+
 Spare cells and the ECO stage
 -----------------------------
 
@@ -257,6 +282,8 @@ Not yet covered
   a change.
 - The source slice check runs on the RTL only. The draw's figure keeps
   survivor 11, because the draw runs the sign-off bench alone.
+- The SERIAL capture check runs the RTL with no delays, and moves only
+  ``s_axi_wvalid`` and ``s_axi_wdata[2]`` between ``axi_clk`` edges.
 - The four-state reset check runs on the unit's RTL and the lane's placed
   netlist, not on the routed netlists. The sign-off command's own gate-level
   simulation of the bench runs on the final netlists of both levels.
