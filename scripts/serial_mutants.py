@@ -259,10 +259,15 @@ def main():
         sys.exit("serial mutants: design.json lists no bench run")
 
     # copy of the RTL
+    # An earlier run's folder is cleared, and any other folder that holds files is refused.
     copy = args.out / "rtl"
-    if args.out.exists():
+    marker = args.out / ".serial_mutants"
+    if marker.exists():
         shutil.rmtree(args.out)
+    elif args.out.exists() and any(args.out.iterdir()):
+        sys.exit(f"serial mutants: {args.out} holds files of another kind, give an empty or new folder")
     copy.mkdir(parents=True)
+    marker.touch()
     sources = {}
     for path in rtl:
         shutil.copy(path, copy / Path(path).name)
