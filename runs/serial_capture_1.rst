@@ -55,7 +55,9 @@ The log counts the cases:
   SERIAL rose 489 times and fell 489 times, 2 AXI resets
   middle-edge takes with a wrong or unknown bit 2: 31831
 
-The run took 5.4 s. Both survivors of serial_mutants_1,
+The run took 5.4 s. On the RTL of commit ``531995f``, which gates the SRAM
+clocks, the check and the faulty copy below gave the same count lines. Both
+survivors of serial_mutants_1,
 ``take_without_wvalid`` and ``serial_data_on_axi_clk``, pass it with the same
 count line, as their equivalence predicts.
 

@@ -52,6 +52,10 @@ Run
 The make call exited 0. The whole run took 2 min 58 s with four mutants at
 once, each simulation on one thread.
 
+A rerun on the RTL of commit ``531995f``, which gates the SRAM clocks, caught
+the same 60 mutants in the same runs and left the same two survivors, in
+189 s.
+
 ===========================  ==================  =========================================================================================  ================  ================
 mutant                       line                edit                                                                                       kind              caught by
 ===========================  ==================  =========================================================================================  ================  ================
