@@ -121,6 +121,15 @@ sim-run:
 	mkdir -p "$$(readlink -m $(SIM_DIR))"
 	$(SIMULATE) $(PLUSARGS) +period_ns=1
 
+# One bench run of a mutant's copy of the sources into SIM_LOG, for scripts/serial_mutants.py. Assertions
+# are dropped, as in sign-off's draw, so that the bench alone judges the mutant. Each run takes one thread,
+# because the script runs four at once.
+.PHONY: sim-mutant
+sim-mutant:
+	$(call seed_of,$(PLUSARGS)); \
+	timeout 900 poppy sim --threads 1 --seed $${seed:-1} --no-assert --stop-after-errors 1 --two-state=random:1 \
+	    $(SIM_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) $(SIM_BENCH) --top $(BENCH_TOP) $(PLUSARGS) +period_ns=1 > $(SIM_LOG) 2>&1
+
 # SOURCE SLICE RUNS
 # One bench run with the slice monitor bound in, for 'make check-slices'. Assertions are dropped, as
 # in sign-off's mutant draw, so that the top's own slice assertion can not stand in for the monitor.
@@ -194,3 +203,16 @@ check-four-state-vperm_lane: $(FOUR_STATE_LANE_NETLIST) $(CHECK_MODELS) $(MACRO_
 	$(NETLIST_SIM) tests/four_state_tb.sv $(FOUR_STATE_LANE_NETLIST) \
 	    --top four_state_tb > $(CHECK_DIR)/four_state_vperm_lane.log 2>&1; status=$$?; \
 	$(call verdict,four-state reset,$(CHECK_DIR)/four_state_vperm_lane.log)
+
+# SERIAL CAPTURE
+# Two copies of the unit's RTL in four states, one with its SERIAL write inputs disturbed between
+# axi_clk edges. SERIAL_CAPTURE_RTL takes another copy of the RTL.
+SERIAL_CAPTURE_RTL ?= $(UNIT_RTL)
+SERIAL_CAPTURE_LOG ?= $(CHECK_DIR)/serial_capture.log
+
+.PHONY: check-serial-capture
+check-serial-capture: $(SERIAL_CAPTURE_RTL) $(MACRO_MODELS) tests/serial_capture_tb.sv
+	mkdir -p "$$(readlink -m $(dir $(SERIAL_CAPTURE_LOG)))"
+	$(CHECK_SIM) tests/serial_capture_tb.sv $(SERIAL_CAPTURE_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) \
+	    --top serial_capture_tb > $(SERIAL_CAPTURE_LOG) 2>&1; status=$$?; \
+	$(call verdict,serial capture,$(SERIAL_CAPTURE_LOG))
