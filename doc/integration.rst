@@ -535,10 +535,9 @@ it. The exact cycles are in the interface specification (SERIAL).
 
 Throughput with SERIAL set, from the bench of signoff_serial_1,
 is one micro-op every 26 (no-op) to 95 (gather) cycles, against 16 and
-64 without it. The hand-off's ``sdc/vperm_serial_func.sdc`` holds the
-variant's multicycle path from ``s_axi_wvalid`` and ``s_axi_wdata[2]`` to
-``clk`` and must be read after ``sdc/vperm_func.sdc``. Release 1.2's top has
-no SERIAL: MODE bit 2 reads 0 there.
+64 without it. The hand-off's ``sdc/vperm_func.sdc`` holds the multicycle
+path from ``s_axi_wvalid`` and ``s_axi_wdata[2]`` to ``clk`` (section
+SERIAL). Release 1.2's top has no SERIAL: MODE bit 2 reads 0 there.
 
 Power
 -----

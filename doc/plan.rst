@@ -451,13 +451,11 @@ transpose-buffer modules pass down from their own.
   whose SE is held at 1, so the flow's own shift-mode reports leave the
   SRAM pins out. Sign-off times them in shift mode.
 - Clock tree. The tree stage takes the gates' CLK pins, not the macro's
-  clock pins, off the clock before the tree is built. After it each gate is
-  placed beside its macro pin and its CLK pin takes the net above the
-  nearest leaf, in place of the buffer that the stage hung there before
-  (Clocking). Each SRAM pin is then clocked at the leaf level of the
-  registers around it, with the gate's delay (about 24 ps at FF) in place
-  of the buffer's. The top's gated branch near the root, which serves the
-  other clock gates, leaves the SRAM gates out.
+  clock pins, off the clock before the tree is built, and the tree builder
+  builds nothing under a gate. After the tree each gate is placed beside
+  its macro pin and its CLK pin takes a net of the tree chosen by arrival
+  (Clocking, SRAM clocks). The top's gated branch near the root, which
+  serves the other clock gates, leaves the SRAM gates out.
 - Hold at the SRAM's inputs (50 ps at every corner) is judged from the
   gated clock, whose arrival is the gate's output.
 - Power. Gating saves ``(1 - d) x 2.69 mW`` on a port whose enable is high a
@@ -611,6 +609,18 @@ the ``clk`` pin (arm plus the lane's own insertion) at SS and FF. The
 within 30 ps of the top's ``clk`` sinks at both corners. Tap arrival spread is
 at most 10 ps with extracted parasitics, insertion from a pin to any sink at
 most 595 ps, and skew across the unit at most 100 ps, for both clocks.
+
+SRAM clocks. An SRAM input needs 50 ps of hold at every corner, and its
+data comes from registers a few gates away, so each SRAM is clocked ahead of
+the registers that feed it. Among the ancestors of its nearest leaf the tree
+stage takes the net on which the SRAM's clock lands nearest to
+``SRAM_CLOCK_LEAD`` (40 ps) before the mean late arrival at SS of the
+registers in the fan-in of its data pins, and hangs the SRAM's two clock
+gates there. The top's tree has one level above its leaves, so the four
+transpose banks hang on an H-tree branch of their own,
+``clk_branch_banks``, which the balance pads to the same target. The read
+data loses those 40 ps of setup into its registers, which have the margin
+(hold_buffers_1).
 
 Budgets across the boundaries
 -----------------------------

@@ -69,8 +69,8 @@ All runs together take about 6 s of simulation. Each ends with
 The figures are the mean cycles per micro-op from the first wakeup of a stream
 to its last. The workload is the run whose activity the power check uses.
 
-Release 1.3's patch (Agassiz-VPERM SERIAL mode bit) adds two runs to the bench
-of the patched copy, and in every run there the bench predicts ``uop_ready``
+Two runs cover SERIAL (Agassiz-VPERM SERIAL mode bit), and in every run the
+bench predicts ``uop_ready``
 in each cycle in which SERIAL is in effect and fails on a micro-op taken
 while another is in flight. The MODE reads of ``axi`` and ``random`` expect
 SERIAL as written.
@@ -98,9 +98,10 @@ SERIAL as written.
 
 The serial figures of signoff_serial_1 are 95.0 (gather),
 47.0 (slide up and down), 47.7 (compress), 51.0 (expand), 55.0 (zip and
-unzip) and 26.0 (no-op) cycles per micro-op. Sign-off's mutant draw on the
-patched RTL caught 28 of 30 and 20 of 20, with the two survivors of release
-1.2 and none in the new logic, which the draw did not reach.
+unzip) and 26.0 (no-op) cycles per micro-op. Sign-off's mutant draw on
+release 1.3's patched RTL caught 28 of 30 and 20 of 20, with the two
+survivors of release 1.2 and none in the new logic, which the draw did not
+reach.
 
 Beyond the draw, ``make serial-mutants`` (``scripts/serial_mutants.py``)
 builds 62 mutants of the SERIAL logic, each a text edit of a copy of the RTL.
