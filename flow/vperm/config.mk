@@ -39,6 +39,7 @@ export PLACE_DENSITY = 0.62
 # Repairs from here on leave out the router's crosstalk cures, which sign-off does not time and
 # which put a chain of repeaters on every net into or over a lane (tools/README.rst).
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/../tools/top_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/vperm/place_repair.tcl
 
 # CLOCK TREE
 # The top's hooks build the H-tree and pad its fifth branch and axi_clk around the stock
