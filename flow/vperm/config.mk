@@ -37,7 +37,7 @@ export SCAN_CHAINS = clk:64-74 axi_clk:75
 export DONT_BUFFER_PORTS = 0
 export PLACE_DENSITY = 0.62
 # Repairs from here on leave out the router's crosstalk cures, which sign-off does not time and
-# which put a chain of repeaters on every net into or over a lane (tools/README.rst).
+# which put a chain of repeaters on every net into or over a lane (Tools, Place and route).
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/../tools/top_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/vperm/place_repair.tcl
 
