@@ -45,3 +45,16 @@ route_unit_18,vperm,6_final,-18.4,-1432.0,0.2,1,0,2475.3,18563
 flat_8,vperm,6_final,2.9,0.0,8.6,,,,
 route_unit_serial_1,vperm,6_final,-18.4,-1434.4,0.2,,0,2475.3,18563
 flat_9,vperm,6_final,2.9,0.0,8.6,,,,
+route_unit_buses_1,vperm,6_final,-13.5,-2722.0,6.4,1,0,2454.3,18924
+place_buses_1,vperm,3_place,-17.6,-70.3,-9.4,0.0991,0,2203.9,16339
+place_buses_2,vperm,3_place,-17.6,-70.2,-7.1,0.0991,0,2162.8,16482
+place_buses_3,vperm,3_place,-17.6,-70.2,-10.0,0.0991,0,2145.7,15667
+place_buses_4,vperm,3_place,-17.6,-70.3,-6.9,0.0996,0,2079.5,16330
+place_buses_5,vperm,3_place,-17.6,-70.2,-9.0,0.1000,0,1733.4,12269
+place_buses_6,vperm,3_place,-17.6,-70.2,-7.6,0.0996,0,1737.7,12699
+route_unit_buses_2,vperm,6_final,-24.6,-5393.7,-10.9,2,0,2000.8,15295
+flat_buses_1,vperm,6_final,2.9,0.0,8.6,,,,
+place_buses_7,vperm,3_place,-17.6,-70.2,-9.0,0.1000,0,1754.4,12064
+route_unit_buses_3,vperm,6_final,-17.1,-4277.5,2.0,3,0,2032.1,15156
+flat_buses_2,vperm,6_final,2.9,0.0,8.6,,,,
+grt_unit_buses_1,vperm,5_1_grt,,,,2,,,
