@@ -55,12 +55,12 @@ endef
 FORCE:
 
 # STAGES OF A LEVEL
-# $(1) level, $(2) netlist, $(3) SDC, $(4) further floorplan inputs
+# $(1) level, $(2) netlist, $(3) SDC, $(4) further floorplan inputs, $(5) further placement inputs
 define level_rules
 $(1)_RESULTS := $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 $(1)_FLOORPLAN_FILES := flow/tapcell.tcl flow/scan_swap.tcl $$(wildcard flow/$(1)/macros.tcl flow/$(1)/strip_rows.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl) $(4)
 $(1)_PLACE_FILES := flow/scan_stitch.tcl flow/place_repair.tcl flow/spares.tcl flow/spare_procs.tcl flow/spare_groups.txt \
-  flow/$(1)/spare_sites.tcl
+  flow/$(1)/spare_sites.tcl $$(wildcard flow/$(1)/place_repair.tcl) $(5)
 
 $$($(1)_RESULTS)/1_2_yosys.v: $(2)
 	$$(update)
@@ -93,8 +93,11 @@ $(BUILD)/$(1)/placed.def: $$($(1)_RESULTS)/3_place.odb flow/report_place.tcl flo
 	  REPORT_DIR=$(CURDIR)/$(BUILD)/$(1) OPENROAD_EXE=$$(shell command -v $(PICTURE_EXE))
 endef
 
+# The top's placement hook in tools/, which the top's placement settings name
+TOP_PLACE_HOOKS := tools/top_place.tcl
+
 $(eval $(call level_rules,vperm_lane,$(LANE_NETLIST),$(LANE_SDC)))
-$(eval $(call level_rules,vperm,$(UNIT_NETLIST),$(UNIT_SDC),$(BUILD)/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane.lef))
+$(eval $(call level_rules,vperm,$(UNIT_NETLIST),$(UNIT_SDC),$(BUILD)/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane.lef,$(TOP_PLACE_HOOKS)))
 
 # STAGES AFTER PLACEMENT
 # From the clock tree on, the flow repairs at the slow and the fast corner together, and the top
