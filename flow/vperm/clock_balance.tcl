@@ -45,13 +45,21 @@ proc pad_net { net_name index } {
   $buffer setPlacementStatus PLACED
 }
 
-# Pad the net until the mean arrival at the sinks is within half a pad of the target. A branch
-# buffer is padded at its input, where each pad drives one buffer.
-proc pad_to { net_name sinks target } {
+proc sink_mean { sinks corner } {
+  if { $corner == "" } {
+    return [mean [late_arrivals $sinks]]
+  }
+  return [mean [corner_arrivals $sinks $corner]]
+}
+
+# Pad the net until the mean arrival at the sinks is within half a pad of the target, read at the
+# slow corner unless another is named. A branch buffer is padded at its input, where each pad
+# drives one buffer.
+proc pad_to { net_name sinks target { corner "" } } {
   set block [ord::get_db_block]
   set step 15.0
   for { set index 0 } { $index < 40 } { incr index } {
-    set before [mean [late_arrivals $sinks]]
+    set before [sink_mean $sinks $corner]
     if { $target - $before < $step / 2 } {
       break
     }
@@ -72,25 +80,25 @@ proc pad_to { net_name sinks target } {
       pad_net $net_name $index
     }
     clock_estimates
-    set step [expr { max(5.0, [mean [late_arrivals $sinks]] - $before) }]
+    set step [expr { max(5.0, [sink_mean $sinks $corner] - $before) }]
   }
-  puts [format "Padded %s with %d buffers: sinks at %.1f ps, target %.1f ps" \
-    $net_name $index [mean [late_arrivals $sinks]] $target]
-  trim_branch $net_name $sinks $target
+  puts [format "Padded %s with %d buffers: sinks at %.1f ps, target %.1f ps%s" \
+    $net_name $index [sink_mean $sinks $corner] $target [expr { $corner == "" ? "" : " at $corner" }]]
+  trim_branch $net_name $sinks $target $corner
 }
 
 # A pad moves the sinks by 13 to 25 ps at SS, so the padding alone ended up to 10.7 ps past its
 # target (route_unit_14). A branch buffer is then sized to the master that brings the sinks'
 # mean closest to the target. Its wires keep their estimates, since a size changes no route.
 set ::trim_masters {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
-proc trim_branch { net_name sinks target } {
+proc trim_branch { net_name sinks target { corner "" } } {
   set branch [[ord::get_db_block] findInst $net_name]
   if { $branch == "NULL" } {
     return
   }
   set first [$branch getMaster]
   set best $first
-  set best_gap [expr { abs([mean [late_arrivals $sinks]] - $target) }]
+  set best_gap [expr { abs([sink_mean $sinks $corner] - $target) }]
   set first_gap $best_gap
   foreach name $::trim_masters {
     set master [[ord::get_db] findMaster ${name}_ASAP7_75t_R]
@@ -98,7 +106,7 @@ proc trim_branch { net_name sinks target } {
       error "clock balance: no master $name"
     }
     $branch swapMaster $master
-    set gap [expr { abs([mean [late_arrivals $sinks]] - $target) }]
+    set gap [expr { abs([sink_mean $sinks $corner] - $target) }]
     if { $gap < $best_gap } {
       set best $master
       set best_gap $gap
@@ -106,13 +114,13 @@ proc trim_branch { net_name sinks target } {
   }
   $branch swapMaster $best
   puts [format "Sized %s from %s to %s: sinks at %.1f ps, %.1f ps from the target (%.1f before)" \
-    $net_name [$first getName] [$best getName] [mean [late_arrivals $sinks]] $best_gap $first_gap]
+    $net_name [$first getName] [$best getName] [sink_mean $sinks $corner] $best_gap $first_gap]
 }
 
 # BALANCE
-# Targets are read at the slow corner, late. The fifth branch and the gated branch are padded up
-# to the mean of the lanes' sinks, the banks' branch up to SRAM_CLOCK_LEAD before the registers
-# that launch the banks' inputs, and axi_clk up to the top's own clk sinks.
+# Targets are read late, at the slow corner unless noted. The fifth branch and the gated branch
+# are padded up to the mean of the lanes' sinks, the banks' branch up to SRAM_CLOCK_LEAD before
+# the registers that launch the banks' inputs, and axi_clk up to the top's own clk sinks.
 set_propagated_clock [all_clocks]
 clock_estimates
 
@@ -121,7 +129,16 @@ foreach inst [lane_instances] {
   lappend lane_sinks [lindex [lane_tap $inst slow] 1]
 }
 pad_to clk_branch_own [own_sinks clk clk_branch_own] [mean $lane_sinks]
-pad_to clk_branch_gated [own_sinks clk gated] [mean $lane_sinks]
+pad_to clk_branch_gated [branch_sinks clk_branch_gated] [mean $lane_sinks]
+
+# The window branch is padded to the lanes' sinks at FF instead. Balanced at SS, the window
+# registers came 14 to 24 ps ahead of the lanes at FF, because the top's branch is mostly cells
+# and the lanes' arms mostly wire, and hold repair padded 770 window pins (hold_buffers_2).
+set lane_sinks_fast {}
+foreach inst [lane_instances] {
+  lappend lane_sinks_fast [lane_sinks_at $inst fast]
+}
+pad_to clk_branch_window [branch_sinks clk_branch_window] [mean $lane_sinks_fast] fast
 set bank_pins {}
 set launch_pins {}
 foreach inst [[ord::get_db_block] getInsts] {

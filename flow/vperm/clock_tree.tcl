@@ -36,7 +36,8 @@ proc clock_buffer { name master_name x y input_net } {
 # equal arms to its lanes' south clk pins, and a fifth branch beside the root for the top's own
 # sinks. The tree builder then works below the fifth branch only. The clock gates hang on a
 # branch of their own, because the builder would clock them with the registers and leave their
-# trees late by their whole depth.
+# trees late by their whole depth. Gates whose registers launch into the lanes (the window) take
+# a further branch, which the balance pads at FF, where their hold to the lanes binds.
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set middle [expr { ([$die yMin] + [$die yMax]) / 2 }]
@@ -48,12 +49,17 @@ lassign [iterm_centre $clk_port] clk_x
 set trunk [clock_buffer clk_root BUFx16f_ASAP7_75t_R $clk_x $middle $clk_net]
 set own [clock_buffer clk_branch_own BUFx12f_ASAP7_75t_R $clk_x [expr { $middle - 2 * $dbu }] $trunk]
 set gated [clock_buffer clk_branch_gated BUFx4_ASAP7_75t_R $clk_x [expr { $middle + 2 * $dbu }] $trunk]
+set window [clock_buffer clk_branch_window BUFx4_ASAP7_75t_R $clk_x [expr { $middle + 4 * $dbu }] $trunk]
 foreach iterm $sinks {
+  set inst [$iterm getInst]
   $iterm disconnect
-  if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
-    $iterm connect $gated
-  } else {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
     $iterm connect $own
+  } elseif { [gate_feeds_lanes $inst] } {
+    $iterm connect $window
+    puts "Clock gate [$inst getName] on [$window getName]"
+  } else {
+    $iterm connect $gated
   }
 }
 

@@ -48,20 +48,117 @@ proc lane_tap { inst corner } {
 }
 
 # Branch that clocks a register pin: the H-tree buffer reached through buffers and inverters
-# alone, or gated
-proc sink_branch { iterm } {
+# alone, or gated. With through_gates the walk goes on through clock gates to the branch above.
+proc sink_branch { iterm { through_gates 0 } } {
   set net [$iterm getNet]
   while { [set driver [$net getFirstOutput]] != "NULL" } {
     set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
     if { [string match clk_branch_* [$inst getName]] } {
       return [$inst getName]
     }
-    if { ![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]] } {
-      return gated
+    if { ![string match BUF* $master] && ![string match INV* $master] } {
+      if { !$through_gates || ![string match ICG* $master] } {
+        return gated
+      }
     }
     set net [[clock_input $inst] getNet]
   }
   return port
+}
+
+# Register clock pins of clk on the given H-tree branch, gates included
+proc branch_sinks { branch } {
+  set sinks {}
+  foreach pin [own_sinks clk] {
+    if { [sink_branch [sta::sta_to_db_pin $pin] 1] == $branch } {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+# A clock gate launches into the lanes if most of its registers drive a lane pin through buffers
+# and inverters
+proc gate_feeds_lanes { gate } {
+  set registers 0
+  set feeding 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    incr registers
+    set nets {}
+    foreach output [[$iterm getInst] getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+        lappend nets [$output getNet]
+      }
+    }
+    for { set depth 0 } { $depth < 3 && $nets != "" } { incr depth } {
+      set next {}
+      foreach net $nets {
+        foreach load [$net getITerms] {
+          set master [[$load getInst] getMaster]
+          if { [$master getName] == "vperm_lane" } {
+            incr feeding
+            set next {}
+            set depth 3
+            break
+          }
+          if { [$load isInputSignal] && [regexp {^(BUF|INV)} [$master getName]] } {
+            lappend next [[[$load getInst] findITerm Y] getNet]
+          }
+        }
+        if { $depth == 3 } {
+          break
+        }
+      }
+      set nets $next
+    }
+  }
+  return [expr { $registers > 0 && 2 * $feeding > $registers }]
+}
+
+# Late rising arrivals at register clock pins at one corner. Pin properties give the latest over
+# all corners, so each is read from the capture clock of the worst hold path into its register.
+proc corner_arrivals { pins corner } {
+  set data_pins {}
+  foreach pin $pins {
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    lappend data_pins {*}[get_pins -quiet $inst/* -filter "direction == input && is_clock == 0"]
+  }
+  set arrival {}
+  foreach path_end [find_timing_paths -path_delay min -scene $corner -to $data_pins \
+                      -group_path_count [llength $data_pins] -endpoint_path_count 1] {
+    set capture [$path_end target_clk_path]
+    if { $capture != "NULL" } {
+      dict set arrival [get_full_name [$capture pin]] [expr { [$capture arrival] * 1e12 }]
+    }
+  }
+  set arrivals {}
+  foreach pin $pins {
+    if { [dict exists $arrival [get_full_name $pin]] } {
+      lappend arrivals [dict get $arrival [get_full_name $pin]]
+    }
+  }
+  if { 2 * [llength $arrivals] < [llength $pins] } {
+    error "clock balance: [llength $arrivals] of [llength $pins] sinks timed at $corner"
+  }
+  return $arrivals
+}
+
+# Late rising arrival at a lane's own sinks at one corner, as lane_tap gives it at the slow one
+proc lane_sinks_at { inst corner } {
+  set pin [get_pins [$inst getName]/clk]
+  set inputs [get_pins [$inst getName]/* -filter "direction == input && is_clock == 0"]
+  set path_end [lindex [find_timing_paths -path_delay min -scene $corner -to $inputs -group_path_count 1] 0]
+  if { $path_end == "" || [$path_end target_clk_path] == "NULL" } {
+    error "clock balance: no hold path into [$inst getName] at $corner"
+  }
+  set tap [expr { [[$path_end target_clk_path] arrival] * 1e12 }]
+  set vertex [lindex [$pin vertices] 0]
+  set slew [$vertex slew_scenes_string rise [list [sta::find_scene $corner]] max 0 3]
+  return [expr { $tap + [lane_insertion $corner $slew] }]
 }
 
 # The top's own register clock pins of a clock on the given branches, SRAMs, lanes and gates aside
