@@ -604,7 +604,12 @@ top region above the ``clk`` pin. Two branch buffers sit at the centres of the
 lane 0/1 and lane 2/3 channels, each feeding two equal M6 arms to the
 south-edge ``clk`` pins of its lanes, and a fifth branch feeds the top's own
 tree. The top's ``clk`` sinks are balanced to the lanes' sinks as seen from
-the ``clk`` pin (arm plus the lane's own insertion) at SS and FF. The
+the ``clk`` pin (arm plus the lane's own insertion) at SS and FF. The window
+registers launch into the lanes, and their hold binds at FF, where the top's
+branches, mostly cells, run ahead of the lanes' arms, mostly wire. Their
+clock gates therefore hang on a branch of their own, ``clk_branch_window``,
+which is padded to the lanes' sinks at FF, while the fifth branch and the
+other gates' branch are padded at SS. The
 ``axi_clk`` tree starts at its own pin and is padded so that its sinks arrive
 within 30 ps of the top's ``clk`` sinks at both corners. Tap arrival spread is
 at most 10 ps with extracted parasitics, insertion from a pin to any sink at
