@@ -67,3 +67,9 @@ place_buses_7,vperm,3_place,-17.6,-70.2,-9.0,0.1000,0,1754.4,12064
 route_unit_buses_3,vperm,6_final,-17.1,-4277.5,2.0,3,0,2032.1,15156
 flat_buses_2,vperm,6_final,2.9,0.0,8.6,,,,
 grt_unit_buses_1,vperm,5_1_grt,,,,2,,,
+route_unit_hold_1,vperm,6_final,-16.8,-2198.2,5.8,1,0,1965.6,14167
+flat_hold_1,vperm,6_final,-6.1,,8.2,,,,
+cts_hold_1,vperm,4_1_cts,-46.3,,-1.6,,,,
+cts_hold_2,vperm,4_1_cts,-29.9,,-1.0,,,,
+route_unit_hold_2,vperm,6_final,-16.6,-3915.0,4.0,1,0,1911.1,13447
+flat_hold_2,vperm,6_final,-6.1,,8.2,,,,
