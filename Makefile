@@ -22,7 +22,9 @@ UNIT_NETLIST ?= $(BUILD)/vperm/synth/vperm.v
 UNIT_SDC ?= constraints/vperm_func.sdc
 
 # The platform sets the first two and bars the scan flops and clock gates. Scan flops and clock
-# gates must be free to resize, and DFFHQx4 has no scan twin.
+# gates must be free to resize, and DFFHQx4 has no scan twin. Every stage that sizes or adds
+# cells applies the list (flow/dont_use.tcl), so it is part of the platform's signature, and
+# scripts/dont_use_check.py reads it from this line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
 
 # Stock flow for level $(1)
@@ -58,8 +60,8 @@ FORCE:
 # $(1) level, $(2) netlist, $(3) SDC, $(4) further floorplan inputs
 define level_rules
 $(1)_RESULTS := $(BUILD)/$(1)/flow/results/asap7/$(1)/base
-$(1)_FLOORPLAN_FILES := flow/tapcell.tcl flow/scan_swap.tcl $$(wildcard flow/$(1)/macros.tcl flow/$(1)/strip_rows.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl) $(4)
-$(1)_PLACE_FILES := flow/scan_stitch.tcl flow/place_repair.tcl flow/spares.tcl flow/spare_procs.tcl flow/spare_groups.txt \
+$(1)_FLOORPLAN_FILES := flow/dont_use.tcl flow/tapcell.tcl flow/scan_swap.tcl $$(wildcard flow/$(1)/macros.tcl flow/$(1)/strip_rows.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl) $(4)
+$(1)_PLACE_FILES := flow/scan_stitch.tcl flow/place_repair.tcl flow/dont_use.tcl flow/spares.tcl flow/spare_procs.tcl flow/spare_groups.txt \
   flow/$(1)/spare_sites.tcl
 
 $$($(1)_RESULTS)/1_2_yosys.v: $(2)
@@ -69,7 +71,7 @@ $$($(1)_RESULTS)/1_2_yosys.sdc: $(3)
 	$$(update)
 
 $(BUILD)/$(1)/flow/platform.sig: FORCE
-	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,PLATFORM))
+	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,PLATFORM); echo '$(DONT_USE)')
 
 $(BUILD)/$(1)/flow/floorplan.sig: FORCE
 	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,FLOORPLAN); cat $$($(1)_FLOORPLAN_FILES))

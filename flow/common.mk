@@ -8,6 +8,7 @@ export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2

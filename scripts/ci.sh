@@ -18,6 +18,7 @@ step place-lane make lane
 step placed-checks-lane make check-placed-lane
 step floorplan-lane python3 scripts/check_floorplan.py vperm_lane --build build
 step spares-lane python3 scripts/spares.py integrity build/vperm_lane/placed.def
+step dont-use-lane python3 scripts/dont_use_check.py build/vperm_lane/placed.def
 step equivalence-lane make equiv-vperm_lane-placed
 step scan-shift-lane make check-scan-vperm_lane
 step four-state make check-four-state

@@ -44,6 +44,8 @@ step four-state make check-four-state
 step source-slices make check-slices
 step cell-shares-lane python3 scripts/cell_shares.py $LANE/6_final.def
 step cell-shares-unit python3 scripts/cell_shares.py $UNIT/6_final.def
+step dont-use-lane python3 scripts/dont_use_check.py $LANE/6_final.def
+step dont-use-unit python3 scripts/dont_use_check.py $UNIT/6_final.def
 step drop-sum python3 scripts/drop_sum.py --top build/signoff/vperm/report.json
 step spare-cover-lane python3 scripts/spares.py coverage $LANE/6_final.def
 step spare-cover-unit python3 scripts/spares.py coverage $UNIT/6_final.def
