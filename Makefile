@@ -107,18 +107,20 @@ CORNERS_vperm = slow fast slowhold
 
 # $(1) level
 define route_rules
-$(1)_CTS_FILES := flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_procs.tcl flow/port_delay_procs.tcl flow/spare_procs.tcl
+$(1)_CTS_FILES := flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_procs.tcl flow/port_delay_procs.tcl flow/spare_procs.tcl \
+  flow/dont_use.tcl flow/repair_procs.tcl
 
 $(BUILD)/$(1)/flow/cts.sig: FORCE
 	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,CLOCK TREE); cat $$($(1)_CTS_FILES))
 
-$(1)_GRT_FILES := $$(wildcard flow/$(1)/global_route.tcl)
+$(1)_GRT_FILES := $$(wildcard flow/$(1)/global_route.tcl) flow/grt_repair.tcl flow/dont_use.tcl flow/repair_procs.tcl \
+  tools/grt_hold.tcl
 
 $(BUILD)/$(1)/flow/grt.sig: FORCE
 	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,GLOBAL ROUTE); cat $$($(1)_GRT_FILES) /dev/null)
 
 $(BUILD)/$(1)/flow/route.sig: FORCE
-	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,DETAILED ROUTE))
+	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,DETAILED ROUTE); cat flow/route_trim.tcl flow/dont_use.tcl)
 
 $(BUILD)/$(1)/flow/finish.sig: FORCE
 	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,FINISHING))

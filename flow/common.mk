@@ -33,3 +33,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
+
+# DETAILED ROUTE
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_trim.tcl

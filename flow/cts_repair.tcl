@@ -76,26 +76,15 @@ set_propagated_clock [all_clocks]
 report_clock_skew
 
 # PLACEMENTS OF A PARTITION
-# The top ties some inputs of a partition to another value in each placement (lane_index). Where
-# both bits are equal, the timer takes the lane_number registers that load them for one signal and
-# times the gates that they reach as switching together, up to 25 ps slower in lane 0 than with
-# the port free. Setup is therefore repaired once with each placement's value held.
-if { [env_var_exists_and_non_empty TIED_PORTS] } {
-  foreach value $::env(TIED_PORT_VALUES) {
-    set held {}
-    foreach port [get_ports $::env(TIED_PORTS)] {
-      regexp {\[(\d+)\]$} [get_full_name $port] -> bit
-      set_case_analysis [expr { ($value >> $bit) & 1 }] $port
-      lappend held $port
-    }
-    puts "Setup repair with $::env(TIED_PORTS) held at $value"
-    repair_timing_helper -setup
-    unset_case_analysis $held
-  }
-}
+source $::env(FLOW_DIR)/dont_use.tcl
+source $::env(FLOW_DIR)/repair_procs.tcl
+repair_setup_in_placements 0
 
 # REPAIR
+# The free repair can undo what the placements' repair gained, so that repair runs once more at
+# the end of the stage.
 repair_timing_helper
+repair_setup_in_placements 0
 detailed_placement
 check_placement -verbose
 repair_estimates

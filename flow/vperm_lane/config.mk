@@ -18,9 +18,17 @@ export QUEUE_SRAM = *queue*
 export PLACE_DENSITY = 0.62
 
 # CLOCK TREE
-# Each placement's lane_index, held in turn for a setup repair after the tree
+# Each placement's lane_index, held in turn for a setup repair at the end of the tree and of the
+# global-route stage
 export TIED_PORTS = lane_index
 export TIED_PORT_VALUES = 0 1 2 3
 
 # GLOBAL ROUTE
+# The placements' repair there keeps 25 ps in hand, since detailed routing took 3.4 ps of the
+# slack that global routing left (route_lane_9), and the lane's worst flat path has lane_index held.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vperm_lane/global_route.tcl
+export SETUP_REPAIR_MARGIN = 25
+# Hold padding is repaired again with setup allowed to fail (HOLD_REPAIR_TCL) and trimmed after
+# routing, down to 6 ps of hold at FF (route_trim.tcl)
+export HOLD_REPAIR_TCL = $(FLOW_DIR)/../tools/grt_hold.tcl
+export TRIM_HOLD_FLOOR = 6

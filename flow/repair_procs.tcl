@@ -1,0 +1,23 @@
+# PLACEMENTS OF A PARTITION
+# The top ties some inputs of a partition to another value in each placement (lane_index). Where
+# both bits are equal, the timer takes the lane_number registers that load them for one signal and
+# times the gates that they reach as switching together, up to 25 ps slower in lane 0 than with
+# the port free. Setup is therefore repaired with each placement's value held in turn, to the
+# margin given (ps). Each of these repairs times every other path as well. A level without tied
+# ports skips it.
+proc repair_setup_in_placements { margin } {
+  if { ![env_var_exists_and_non_empty TIED_PORTS] } {
+    return
+  }
+  foreach value $::env(TIED_PORT_VALUES) {
+    set held {}
+    foreach port [get_ports $::env(TIED_PORTS)] {
+      regexp {\[(\d+)\]$} [get_full_name $port] -> bit
+      set_case_analysis [expr { ($value >> $bit) & 1 }] $port
+      lappend held $port
+    }
+    puts "Setup repair with $::env(TIED_PORTS) held at $value, margin $margin"
+    repair_timing_helper -setup -setup_margin $margin
+    unset_case_analysis $held
+  }
+}

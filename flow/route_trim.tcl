@@ -1,0 +1,99 @@
+# HOLD PADDING
+# Hold padding before a register can leave its setup short at SS where the register is clocked
+# early at SS and late at FF against the port budgets' mean arrival (the scan inputs' chain
+# heads), or where the padding went in with setup allowed to fail (grt_repair.tcl). After routing,
+# at each register input whose setup at SS is under SETUP_REPAIR_MARGIN, the buffers that feed it
+# alone are moved to LVT one at a time, while its hold at FF stays at TRIM_HOLD_FLOOR or more.
+# LVT gains about four times as much setup at SS as it costs hold at FF, and a move keeps the
+# cell's footprint, so no wire changes.
+if { ![env_var_exists_and_non_empty TRIM_HOLD_FLOOR] } {
+  return
+}
+source $::env(FLOW_DIR)/dont_use.tcl
+
+# Parasitics as the final report extracts them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/5_2_route_trim.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+proc end_slack { pin side } {
+  set scene [sta::find_scene [expr { $side == "max" ? "slow" : "fast" }]]
+  return [get_property [find_timing_paths -to $pin -path_delay $side -scene $scene] slack]
+}
+
+# Buffers and delay cells in a row before a register input, each the only load of the next
+proc feeding_buffers { pin } {
+  set chain {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while { 1 } {
+    set net [$iterm getNet]
+    set loads 0
+    foreach load [$net getITerms] {
+      incr loads [$load isInputSignal]
+    }
+    set driver [$net getFirstOutput]
+    if { $loads != 1 || $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      break
+    }
+    lappend chain $inst
+    set iterm [$inst findITerm A]
+  }
+  return $chain
+}
+
+# Each step takes the move that gains most setup with hold left at the floor, and steps end when
+# setup reaches the target or no move is left.
+set db [ord::get_db]
+set target $::env(SETUP_REPAIR_MARGIN)
+set floor $::env(TRIM_HOLD_FLOOR)
+set moved 0
+set ends [find_timing_paths -path_delay max -scene [sta::find_scene slow] -group_path_count 10000 \
+  -endpoint_path_count 1 -slack_max $target]
+foreach path_end $ends {
+  set pin [$path_end pin]
+  if { [get_property $pin is_port] } {
+    continue
+  }
+  set candidates {}
+  foreach inst [feeding_buffers $pin] {
+    set name [[$inst getMaster] getName]
+    if { [regsub {_ASAP7_75t_R$} $name _ASAP7_75t_L twin] && [lsearch -glob $::env(DONT_USE_CELLS) $twin] < 0 } {
+      lappend candidates $inst
+    }
+  }
+  set setup [end_slack $pin max]
+  while { $setup < $target && [llength $candidates] > 0 } {
+    set best ""
+    set best_setup $setup
+    foreach inst $candidates {
+      set master [$inst getMaster]
+      regsub {_ASAP7_75t_R$} [$master getName] _ASAP7_75t_L twin
+      $inst swapMaster [$db findMaster $twin]
+      set trial [end_slack $pin max]
+      if { [end_slack $pin min] >= $floor && $trial > $best_setup } {
+        set best $inst
+        set best_setup $trial
+      }
+      $inst swapMaster $master
+    }
+    if { $best == "" } {
+      break
+    }
+    regsub {_ASAP7_75t_R$} [[$best getMaster] getName] _ASAP7_75t_L twin
+    $best swapMaster [$db findMaster $twin]
+    set candidates [lsearch -all -inline -not -exact $candidates $best]
+    set setup $best_setup
+    incr moved
+    puts [format "Hold padding of %s: %s to %s, setup %.1f ps, hold %.1f ps" [get_full_name $pin] \
+      [$best getName] $twin $setup [end_slack $pin min]]
+  }
+}
+puts "Hold padding: $moved buffers moved to LVT at [llength $ends] register inputs under $target ps"
