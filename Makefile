@@ -21,11 +21,13 @@ LANE_SDC ?= constraints/vperm_lane_func.sdc
 UNIT_NETLIST ?= $(BUILD)/vperm/synth/vperm.v
 UNIT_SDC ?= constraints/vperm_func.sdc
 
-# The platform sets the first two and bars the scan flops and clock gates. Scan flops and clock
-# gates must be free to resize, and DFFHQx4 has no scan twin. Every stage that sizes or adds
-# cells applies the list (flow/dont_use.tcl), so it is part of the platform's signature, and
-# scripts/dont_use_check.py reads it from this line.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+# The platform bars the sub-x1 cells (*x1p*, *xp*), the scan flops and the clock gates. Scan flops
+# and clock gates must be free to resize, and DFFHQx4 has no scan twin. The sub-x1 cells are named
+# by family, so that the delay cells HB2xp67 to HB4xp67 stay free for hold padding (the
+# specification, Spare cells). Every stage that sizes or adds cells applies the list
+# (flow/dont_use.tcl), so it is part of the platform's signature, and scripts/dont_use_check.py
+# reads it from this line.
+DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HAxp*_ASAP7* HB1xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* DFFHQx4_* DFFLQx4_*
 
 # Stock flow for level $(1)
 define orfs

@@ -498,10 +498,16 @@ puts on the critical paths. A late change in the control logic of the top
 result logic reaches a few loads near the group, which x1 and x2 drives
 serve at the least area and input load; BUFx4 and INVx2 drive a longer net
 or a fanout of several. The flow's dont-use list names the library's sub-x1
-cells (``*xp*``, ``*x1p*``) and synthesis keeps to it, but the setup repair
-that runs before detailed placement does not, since its session never applies
-the list: the final DEF of route_lane_9 holds 4,563 listed cells, 2,273
-INVxp33 and 717 HB1xp67 among them (sub_x1_1). The spares keep to the list, so x1 is their smallest
+cells (``*xp*``, ``*x1p*``), every step that sizes or adds cells applies it,
+and no routed level holds a listed cell (sub_x1_2). The delay cells HB2xp67,
+HB3xp67 and HB4xp67 are left off the list for hold padding. At FF they give
+26, 35 and 44 ps against 20, 18 and 26 ps for the BUFx2, BUFx3 and BUFx4 of
+the same areas (the mean of rise and fall in the Liberty, at 20 ps input
+slew and 0.72 fF), so the lane's hold padding takes 1,565 cells in place of
+2,513 and its cells as placed fall from 22,325 to 21,236, with setup and
+hold at sign-off +22.4 and +6.0 ps against +26.3 and +6.1 ps
+(route_lane_margin_10, route_lane_margin_11). HB1xp67 stays listed, since
+it gives less delay than a BUFx2. The spares keep to the list, so x1 is their smallest
 drive; AND2 and OR2 start at x2 in the library. ASAP7 has no 2:1 mux cell: an AO22x1 with one of
 the group's inverters on the select forms one. The spare flop is SDFHx1,
 the scan flop that the design's own flops use; like every scan flop of the
