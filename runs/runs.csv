@@ -45,3 +45,17 @@ route_unit_18,vperm,6_final,-18.4,-1432.0,0.2,1,0,2475.3,18563
 flat_8,vperm,6_final,2.9,0.0,8.6,,,,
 route_unit_serial_1,vperm,6_final,-18.4,-1434.4,0.2,,0,2475.3,18563
 flat_9,vperm,6_final,2.9,0.0,8.6,,,,
+route_lane_margin_1,vperm_lane,6_final,14.1,0.0,0.1,,0,3155.3,22290
+route_lane_margin_2,vperm_lane,6_final,20.9,0.0,3.8,,0,3127.9,22146
+route_lane_margin_3,vperm_lane,6_final,20.5,0.0,2.9,,0,3145.9,22442
+route_lane_margin_4,vperm_lane,6_final,18.2,0.0,0.7,,0,3042.1,21235
+route_lane_margin_5,vperm_lane,6_final,20.2,0.0,5.9,,0,3146.0,22443
+route_lane_margin_6,vperm_lane,6_final,25.2,0.0,5.9,,0,3146.0,22443
+route_lane_margin_7,vperm_lane,6_final,23.5,0.0,2.0,,0,3042.9,21246
+route_lane_margin_8,vperm_lane,6_final,19.4,0.0,6.3,,,3068.4,21596
+route_lane_margin_9,vperm_lane,6_final,8.0,0.0,6.0,,,3068.4,21596
+route_lane_margin_10,vperm_lane,6_final,19.4,0.0,6.2,1,0,3068.4,21596
+route_lane_margin_11,vperm_lane,6_final,26.1,0.0,7.7,,0,3168.6,22685
+route_unit_margin_1,vperm,6_final,-29.7,-4770.0,8.3,1,0,2414.2,17760
+route_unit_margin_2,vperm,6_final,-19.3,,3.6,,,,17787
+flat_margin_1,vperm,6_final,29.9,0.0,10.1,,,,
