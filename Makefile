@@ -21,9 +21,13 @@ LANE_SDC ?= constraints/vperm_lane_func.sdc
 UNIT_NETLIST ?= $(BUILD)/vperm/synth/vperm.v
 UNIT_SDC ?= constraints/vperm_func.sdc
 
-# The platform sets the first two and bars the scan flops and clock gates. Scan flops and clock
-# gates must be free to resize, and DFFHQx4 has no scan twin.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*
+# The platform bars the sub-x1 cells (*x1p*, *xp*), the scan flops and the clock gates. Scan flops
+# and clock gates must be free to resize, and DFFHQx4 has no scan twin. The sub-x1 cells are named
+# by family, so that the delay cells HB2xp67 to HB4xp67 stay free for hold padding (the
+# specification, Spare cells). Every stage that sizes or adds cells applies the list
+# (flow/dont_use.tcl), so it is part of the platform's signature, and scripts/dont_use_check.py
+# reads it from this line.
+DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HAxp*_ASAP7* HB1xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* DFFHQx4_* DFFLQx4_*
 
 # Stock flow for level $(1)
 define orfs
@@ -58,8 +62,8 @@ FORCE:
 # $(1) level, $(2) netlist, $(3) SDC, $(4) further floorplan inputs, $(5) further placement inputs
 define level_rules
 $(1)_RESULTS := $(BUILD)/$(1)/flow/results/asap7/$(1)/base
-$(1)_FLOORPLAN_FILES := flow/tapcell.tcl flow/scan_swap.tcl $$(wildcard flow/$(1)/macros.tcl flow/$(1)/strip_rows.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl) $(4)
-$(1)_PLACE_FILES := flow/scan_stitch.tcl flow/place_repair.tcl flow/spares.tcl flow/spare_procs.tcl flow/spare_groups.txt \
+$(1)_FLOORPLAN_FILES := flow/dont_use.tcl flow/tapcell.tcl flow/scan_swap.tcl $$(wildcard flow/$(1)/macros.tcl flow/$(1)/strip_rows.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl) $(4)
+$(1)_PLACE_FILES := flow/scan_stitch.tcl flow/place_repair.tcl flow/dont_use.tcl flow/spares.tcl flow/spare_procs.tcl flow/spare_groups.txt \
   flow/$(1)/spare_sites.tcl $$(wildcard flow/$(1)/place_repair.tcl) $(5)
 
 $$($(1)_RESULTS)/1_2_yosys.v: $(2)
@@ -69,7 +73,7 @@ $$($(1)_RESULTS)/1_2_yosys.sdc: $(3)
 	$$(update)
 
 $(BUILD)/$(1)/flow/platform.sig: FORCE
-	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,PLATFORM))
+	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,PLATFORM); echo '$(DONT_USE)')
 
 $(BUILD)/$(1)/flow/floorplan.sig: FORCE
 	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,FLOORPLAN); cat $$($(1)_FLOORPLAN_FILES))
@@ -108,18 +112,20 @@ CORNERS_vperm = slow fast slowhold
 
 # $(1) level
 define route_rules
-$(1)_CTS_FILES := flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_procs.tcl flow/port_delay_procs.tcl flow/spare_procs.tcl
+$(1)_CTS_FILES := flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_procs.tcl flow/port_delay_procs.tcl flow/spare_procs.tcl \
+  flow/dont_use.tcl flow/repair_procs.tcl
 
 $(BUILD)/$(1)/flow/cts.sig: FORCE
 	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,CLOCK TREE); cat $$($(1)_CTS_FILES))
 
-$(1)_GRT_FILES := $$(wildcard flow/$(1)/global_route.tcl)
+$(1)_GRT_FILES := $$(wildcard flow/$(1)/global_route.tcl) flow/grt_repair.tcl flow/dont_use.tcl flow/repair_procs.tcl \
+  tools/grt_hold.tcl
 
 $(BUILD)/$(1)/flow/grt.sig: FORCE
 	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,GLOBAL ROUTE); cat $$($(1)_GRT_FILES) /dev/null)
 
 $(BUILD)/$(1)/flow/route.sig: FORCE
-	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,DETAILED ROUTE))
+	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,DETAILED ROUTE); cat flow/route_trim.tcl flow/dont_use.tcl)
 
 $(BUILD)/$(1)/flow/finish.sig: FORCE
 	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,FINISHING))

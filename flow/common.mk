@@ -8,6 +8,7 @@ export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -32,3 +33,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
+
+# DETAILED ROUTE
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_trim.tcl

@@ -73,3 +73,17 @@ cts_hold_1,vperm,4_1_cts,-46.3,,-1.6,,,,
 cts_hold_2,vperm,4_1_cts,-29.9,,-1.0,,,,
 route_unit_hold_2,vperm,6_final,-16.6,-3915.0,4.0,1,0,1911.1,13447
 flat_hold_2,vperm,6_final,-6.1,,8.2,,,,
+route_lane_margin_1,vperm_lane,6_final,14.1,0.0,0.1,,0,3155.3,22290
+route_lane_margin_2,vperm_lane,6_final,20.9,0.0,3.8,,0,3127.9,22146
+route_lane_margin_3,vperm_lane,6_final,20.5,0.0,2.9,,0,3145.9,22442
+route_lane_margin_4,vperm_lane,6_final,18.2,0.0,0.7,,0,3042.1,21235
+route_lane_margin_5,vperm_lane,6_final,20.2,0.0,5.9,,0,3146.0,22443
+route_lane_margin_6,vperm_lane,6_final,25.2,0.0,5.9,,0,3146.0,22443
+route_lane_margin_7,vperm_lane,6_final,23.5,0.0,2.0,,0,3042.9,21246
+route_lane_margin_8,vperm_lane,6_final,19.4,0.0,6.3,,,3068.4,21596
+route_lane_margin_9,vperm_lane,6_final,8.0,0.0,6.0,,,3068.4,21596
+route_lane_margin_10,vperm_lane,6_final,19.4,0.0,6.2,1,0,3068.4,21596
+route_lane_margin_11,vperm_lane,6_final,26.1,0.0,7.7,,0,3168.6,22685
+route_unit_margin_1,vperm,6_final,-29.7,-4770.0,8.3,1,0,2414.2,17760
+route_unit_margin_2,vperm,6_final,-19.3,,3.6,,,,17787
+flat_margin_1,vperm,6_final,29.9,0.0,10.1,,,,
