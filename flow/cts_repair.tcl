@@ -86,6 +86,13 @@ repair_setup_in_placements 0
 repair_timing_helper
 repair_setup_in_placements 0
 detailed_placement
+
+# SPARE FLOPS AGAIN
+# Legalizing the SRAM gates and the repairs move leaf buffers by a few microns, which left a
+# spare flop 3 um further from its leaf than from the nearest one, so the spares are hung again.
+hold_spare_flops 0
+spare_flops_to_nearest_leaf [clock_leaf_nets]
+hold_spare_flops 1
 check_placement -verbose
 repair_estimates
 report_worst_slack -max

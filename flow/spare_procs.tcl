@@ -30,12 +30,29 @@ proc clock_port_of { net } {
   return [[lindex [$upstream getBTerms] 0] getName]
 }
 
+proc inst_centre_of { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Distances run between cell centres, as scripts/spares.py measures them, and only leaves that
+# clock a functional flop count, so that a spare never lands on the net of an SRAM's clock gate.
 proc spare_flops_to_nearest_leaf { leaves } {
   set block [ord::get_db_block]
   set margin [expr { 2.0 * [$block getDbUnitsPerMicron] }]
   set leaves_of {}
   foreach net $leaves {
-    dict lappend leaves_of [clock_port_of $net] $net
+    set clocks_flop 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [string match SDF* [[$inst getMaster] getName]] && ![string match spare_g* [$inst getName]] } {
+        set clocks_flop 1
+        break
+      }
+    }
+    if { $clocks_flop } {
+      dict lappend leaves_of [clock_port_of $net] $net
+    }
   }
   set moved 0
   set flops 0
@@ -50,9 +67,18 @@ proc spare_flops_to_nearest_leaf { leaves } {
     if { ![dict exists $leaves_of $port] } {
       utl::error FLW 868 "No leaf net of clock $port for the spare flop [$inst getName]."
     }
-    lassign [iterm_centre $clock_pin] x y
-    lassign [nearest_leaf [dict get $leaves_of $port] $x $y] best best_distance
-    set current_distance [driver_distance $current $x $y]
+    lassign [inst_centre_of $inst] x y
+    set best ""
+    foreach net [dict get $leaves_of $port] {
+      lassign [inst_centre_of [[$net getFirstOutput] getInst]] driver_x driver_y
+      set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
+      if { $best == "" || $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    lassign [inst_centre_of [[$current getFirstOutput] getInst]] driver_x driver_y
+    set current_distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
     if { $current != $best && $current_distance > $best_distance + $margin } {
       $clock_pin disconnect
       $clock_pin connect $best
