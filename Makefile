@@ -97,11 +97,11 @@ $(BUILD)/$(1)/placed.def: $$($(1)_RESULTS)/3_place.odb flow/report_place.tcl flo
 	  REPORT_DIR=$(CURDIR)/$(BUILD)/$(1) OPENROAD_EXE=$$(shell command -v $(PICTURE_EXE))
 endef
 
-# The top's placement hook in tools/, which the top's placement settings name
-TOP_PLACE_HOOKS := tools/top_place.tcl
+# The placement hook in tools/, which the placement settings name
+PLACE_HOOKS := tools/place_settings.tcl
 
-$(eval $(call level_rules,vperm_lane,$(LANE_NETLIST),$(LANE_SDC)))
-$(eval $(call level_rules,vperm,$(UNIT_NETLIST),$(UNIT_SDC),$(BUILD)/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane.lef,$(TOP_PLACE_HOOKS)))
+$(eval $(call level_rules,vperm_lane,$(LANE_NETLIST),$(LANE_SDC),,$(PLACE_HOOKS)))
+$(eval $(call level_rules,vperm,$(UNIT_NETLIST),$(UNIT_SDC),$(BUILD)/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane.lef,$(PLACE_HOOKS)))
 
 # STAGES AFTER PLACEMENT
 # From the clock tree on, the flow repairs at the slow and the fast corner together, and the top

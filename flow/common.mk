@@ -16,6 +16,9 @@ export MACRO_ROWS_HALO_Y = 2
 export MIN_ROUTING_LAYER = M2
 
 # PLACEMENT
+# Repairs from here on leave out the router's crosstalk cures, which sign-off does not time
+# (Tools, Place and route).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/../tools/place_settings.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SPARE_CLOCK = clk
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl

@@ -36,9 +36,6 @@ export SCAN_CHAINS = clk:64-74 axi_clk:75
 # floorplan adds in the strip over each lane, between the port and the lane pin below it.
 export DONT_BUFFER_PORTS = 0
 export PLACE_DENSITY = 0.62
-# Repairs from here on leave out the router's crosstalk cures, which sign-off does not time and
-# which put a chain of repeaters on every net into or over a lane (Tools, Place and route).
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/../tools/top_place.tcl
 
 # CLOCK TREE
 # The top's hooks build the H-tree and pad its fifth branch and axi_clk around the stock
