@@ -629,8 +629,8 @@ stage takes the net on which the SRAM's clock lands nearest to
 registers in the fan-in of its data pins, and hangs the SRAM's two clock
 gates there. The top's tree has one level above its leaves, so the four
 transpose banks hang on an H-tree branch of their own,
-``clk_branch_banks``, which the balance pads to the same target. The read
-data loses those 40 ps of setup into its registers, which have the margin
+``clk_branch_banks``, which the balance pads to the same target. The paths
+into the SRAM's pins lose those 40 ps of setup, and its read data gains them
 (hold_buffers_1).
 
 Budgets across the boundaries
