@@ -23,10 +23,12 @@ export PLACE_DENSITY = 0.62
 export TIED_PORTS = lane_index
 export TIED_PORT_VALUES = 0 1 2 3
 
-# Lead of each SRAM's clock over the registers that launch its inputs, at SS (cts_repair.tcl). A
-# register next to an SRAM pin gives about 40 ps at FF against 50 ps of pin hold and 10 ps of
-# uncertainty, so the SRAM's clock leads by about 20 ps at FF, which is 40 ps at SS.
-export SRAM_CLOCK_LEAD = 40
+# Lead of each SRAM's clock over the registers that launch its inputs, at SS (cts_repair.tcl). The
+# lane's SRAM inputs come through the read engine's and the result logic's gates, which give most
+# of the pin's hold, while every picosecond of lead comes off their setup. At 40 ps the staging
+# SRAM took a net one level above the leaves and the lane 153 more cells than at 20 ps, which
+# keeps it on a leaf; hold buffers rose from 125.9 to 128.9 um2.
+export SRAM_CLOCK_LEAD = 20
 
 # GLOBAL ROUTE
 # The placements' repair there keeps 25 ps in hand, since detailed routing took 3.4 ps of the
