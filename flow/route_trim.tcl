@@ -97,3 +97,88 @@ foreach path_end $ends {
   }
 }
 puts "Hold padding: $moved buffers moved to LVT at [llength $ends] register inputs under $target ps"
+
+# SETUP IN PLACEMENTS
+# The flat timing of each placement reads the routed lane's own wires, where lane 0's select path
+# kept 2.4 ps at SS with lane_index held at 0 although global routing had repaired it to the margin.
+# With each placement's value held in turn, and the test ports at 0, the cells of the worst path to each register input under
+# SETUP_REPAIR_MARGIN move one flavour faster (RVT to LVT, LVT to SLVT), the one that gains most
+# first, while its hold at FF stays at TRIM_HOLD_FLOOR or more. A flavour keeps the footprint and
+# the pins, so no wire changes.
+proc faster_twin { master_name } {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if { [regsub "${from}\$" $master_name $to twin] } {
+      if { [lsearch -glob $::env(DONT_USE_CELLS) $twin] < 0 && [[ord::get_db] findMaster $twin] != "NULL" } {
+        return $twin
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+proc path_cells { path_end } {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin is_port] || [get_property $pin direction] != "output" } {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if { [faster_twin [[$inst getMaster] getName]] != "" && ![$inst isDoNotTouch] } {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+set swapped 0
+if { [env_var_exists_and_non_empty TIED_PORTS] } {
+  foreach value $::env(TIED_PORT_VALUES) {
+    set held {}
+    foreach port [get_ports $::env(TIED_PORTS)] {
+      regexp {\[(\d+)\]$} [get_full_name $port] -> bit
+      set_case_analysis [expr { ($value >> $bit) & 1 }] $port
+      lappend held $port
+    }
+    foreach port [get_ports -quiet $::env(FUNC_HELD_PORTS)] {
+      set_case_analysis 0 $port
+      lappend held $port
+    }
+    set ends [find_timing_paths -path_delay max -scene [sta::find_scene slow] -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $target]
+    foreach path_end $ends {
+      set pin [$path_end pin]
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      set setup [end_slack $pin max]
+      while { $setup < $target } {
+        set worst [find_timing_paths -to $pin -path_delay max -scene [sta::find_scene slow]]
+        set best ""
+        set best_setup $setup
+        foreach inst [path_cells $worst] {
+          set master [$inst getMaster]
+          $inst swapMaster [$db findMaster [faster_twin [$master getName]]]
+          set trial [end_slack $pin max]
+          if { [end_slack $pin min] >= $floor && $trial > $best_setup + 0.05 } {
+            set best $inst
+            set best_setup $trial
+          }
+          $inst swapMaster $master
+        }
+        if { $best == "" } {
+          break
+        }
+        set twin [faster_twin [[$best getMaster] getName]]
+        $best swapMaster [$db findMaster $twin]
+        set setup $best_setup
+        incr swapped
+        puts [format "Setup with %s at %s of %s: %s to %s, setup %.1f ps" $::env(TIED_PORTS) $value \
+          [get_full_name $pin] [$best getName] $twin $setup]
+      }
+    }
+    unset_case_analysis $held
+  }
+}
+puts "Setup in placements: $swapped cells moved one flavour faster"

@@ -22,6 +22,7 @@ export PLACE_DENSITY = 0.62
 # global-route stage
 export TIED_PORTS = lane_index
 export TIED_PORT_VALUES = 0 1 2 3
+export FUNC_HELD_PORTS = scan_en test_mode
 
 # Lead of each SRAM's clock over the registers that launch its inputs, at SS (cts_repair.tcl). The
 # lane's SRAM inputs come through the read engine's and the result logic's gates, which give most
