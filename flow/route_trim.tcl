@@ -6,7 +6,7 @@
 # alone are moved to LVT one at a time, while its hold at FF stays at TRIM_HOLD_FLOOR or more.
 # LVT gains about four times as much setup at SS as it costs hold at FF, and a move keeps the
 # cell's footprint, so no wire changes.
-if { ![env_var_exists_and_non_empty TRIM_HOLD_FLOOR] } {
+if { ![env_var_exists_and_non_empty TRIM_HOLD_FLOOR] && ![env_var_exists_and_non_empty TRIM_SETUP_MARGIN] } {
   return
 }
 source $::env(FLOW_DIR)/dont_use.tcl
@@ -20,9 +20,22 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
+# Setup at SS, and hold at FF and, where the level has it, at the slow corner with hold budgets
 proc end_slack { pin side } {
-  set scene [sta::find_scene [expr { $side == "max" ? "slow" : "fast" }]]
-  return [get_property [find_timing_paths -to $pin -path_delay $side -scene $scene] slack]
+  if { $side == "max" } {
+    return [get_property [find_timing_paths -to $pin -path_delay max -scene [sta::find_scene slow]] slack]
+  }
+  set worst ""
+  foreach corner {fast slowhold} {
+    if { [lsearch -exact $::env(CORNERS) $corner] < 0 } {
+      continue
+    }
+    set slack [get_property [find_timing_paths -to $pin -path_delay min -scene [sta::find_scene $corner]] slack]
+    if { $worst == "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 # Buffers and delay cells in a row before a register input, each the only load of the next
@@ -52,9 +65,10 @@ proc feeding_buffers { pin } {
 # Each step takes the move that gains most setup with hold left at the floor, and steps end when
 # setup reaches the target or no move is left.
 set db [ord::get_db]
+set moved 0
+if { [env_var_exists_and_non_empty TRIM_HOLD_FLOOR] } {
 set target $::env(SETUP_REPAIR_MARGIN)
 set floor $::env(TRIM_HOLD_FLOOR)
-set moved 0
 set ends [find_timing_paths -path_delay max -scene [sta::find_scene slow] -group_path_count 10000 \
   -endpoint_path_count 1 -slack_max $target]
 foreach path_end $ends {
@@ -97,14 +111,17 @@ foreach path_end $ends {
   }
 }
 puts "Hold padding: $moved buffers moved to LVT at [llength $ends] register inputs under $target ps"
+}
 
-# SETUP IN PLACEMENTS
+# SETUP ON THE ROUTED WIRES
 # The flat timing of each placement reads the routed lane's own wires, where lane 0's select path
-# kept 2.4 ps at SS with lane_index held at 0 although global routing had repaired it to the margin.
-# With each placement's value held in turn, and the test ports at 0, the cells of the worst path to each register input under
-# SETUP_REPAIR_MARGIN move one flavour faster (RVT to LVT, LVT to SLVT), the one that gains most
-# first, while its hold at FF stays at TRIM_HOLD_FLOOR or more. A flavour keeps the footprint and
-# the pins, so no wire changes.
+# kept 2.4 ps at SS with lane_index held at 0 although global routing had repaired it to the margin,
+# and at the top the routed wires left 62 of lane 2's register-file inputs up to 3.9 ps over their
+# budget behind an RVT port buffer. The cells of the worst path to each end under TRIM_SETUP_MARGIN
+# move one flavour faster (RVT to LVT, LVT to SLVT), the one that gains most first, while its hold
+# stays at TRIM_HOLD_FLOOR (TRIM_SETUP_HOLD_FLOOR where no padding is trimmed) or more. A partition does this with each
+# placement's value held in turn and the test ports at 0. A flavour keeps the footprint and the
+# pins, so no wire changes.
 proc faster_twin { master_name } {
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
     if { [regsub "${from}\$" $master_name $to twin] } {
@@ -133,17 +150,22 @@ proc path_cells { path_end } {
 }
 
 set swapped 0
-if { [env_var_exists_and_non_empty TIED_PORTS] } {
-  foreach value $::env(TIED_PORT_VALUES) {
+if { [env_var_exists_and_non_empty TRIM_SETUP_MARGIN] } {
+  set target $::env(TRIM_SETUP_MARGIN)
+  set floor [expr { [env_var_exists_and_non_empty TRIM_HOLD_FLOOR] ? $::env(TRIM_HOLD_FLOOR) : $::env(TRIM_SETUP_HOLD_FLOOR) }]
+  set values [expr { [env_var_exists_and_non_empty TIED_PORTS] ? $::env(TIED_PORT_VALUES) : "free" }]
+  foreach value $values {
     set held {}
-    foreach port [get_ports $::env(TIED_PORTS)] {
-      regexp {\[(\d+)\]$} [get_full_name $port] -> bit
-      set_case_analysis [expr { ($value >> $bit) & 1 }] $port
-      lappend held $port
-    }
-    foreach port [get_ports -quiet $::env(FUNC_HELD_PORTS)] {
-      set_case_analysis 0 $port
-      lappend held $port
+    if { $value != "free" } {
+      foreach port [get_ports $::env(TIED_PORTS)] {
+        regexp {\[(\d+)\]$} [get_full_name $port] -> bit
+        set_case_analysis [expr { ($value >> $bit) & 1 }] $port
+        lappend held $port
+      }
+      foreach port [get_ports -quiet $::env(FUNC_HELD_PORTS)] {
+        set_case_analysis 0 $port
+        lappend held $port
+      }
     }
     set ends [find_timing_paths -path_delay max -scene [sta::find_scene slow] -group_path_count 10000 \
       -endpoint_path_count 1 -slack_max $target]
@@ -174,11 +196,13 @@ if { [env_var_exists_and_non_empty TIED_PORTS] } {
         $best swapMaster [$db findMaster $twin]
         set setup $best_setup
         incr swapped
-        puts [format "Setup with %s at %s of %s: %s to %s, setup %.1f ps" $::env(TIED_PORTS) $value \
+        puts [format "Setup with placement %s of %s: %s to %s, setup %.1f ps" $value \
           [get_full_name $pin] [$best getName] $twin $setup]
       }
     }
-    unset_case_analysis $held
+    if { $held != {} } {
+      unset_case_analysis $held
+    }
   }
 }
-puts "Setup in placements: $swapped cells moved one flavour faster"
+puts "Setup on the routed wires: $swapped cells moved one flavour faster"

@@ -57,6 +57,12 @@ export SRAM_CLOCK_LEAD = 40
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vperm/global_route.tcl
 
+# DETAILED ROUTE
+# Setup misses left on the routed wires, against the lane's budget views too, take faster flavours
+# (route_trim.tcl)
+export TRIM_SETUP_MARGIN = 0
+export TRIM_SETUP_HOLD_FLOOR = 10
+
 # FINISHING
 export ADDITIONAL_GDS += $(LANE_VIEWS)/6_final.gds
 

@@ -40,3 +40,8 @@ export SETUP_REPAIR_MARGIN = 25
 # routing, down to 6 ps of hold at FF (route_trim.tcl)
 export HOLD_REPAIR_TCL = $(FLOW_DIR)/../tools/grt_hold.tcl
 export TRIM_HOLD_FLOOR = 6
+
+# DETAILED ROUTE
+# Paths still under the margin on the routed wires, in any placement, take faster flavours
+# (route_trim.tcl)
+export TRIM_SETUP_MARGIN = 25
