@@ -87,3 +87,6 @@ route_lane_margin_11,vperm_lane,6_final,26.1,0.0,7.7,,0,3168.6,22685
 route_unit_margin_1,vperm,6_final,-29.7,-4770.0,8.3,1,0,2414.2,17760
 route_unit_margin_2,vperm,6_final,-19.3,,3.6,,,,17787
 flat_margin_1,vperm,6_final,29.9,0.0,10.1,,,,
+route_lane_12,vperm_lane,6_final,18.9,0.0,6.0,0,0,3075.7,21729
+route_unit_23,vperm,6_final,-10.6,-2586.3,-3.8,0,0,1874.7,13130
+flat_13,vperm,6_final,9.6,0.0,10.9,,,,
