@@ -142,7 +142,7 @@ timeout 900 poppy sim --threads 4 --seed $${seed:-1} --no-assert --stop-after-er
 endef
 
 # SRAM DUTY RUNS
-# One bench run with the duty monitor bound into every SRAM macro, for 'make sram-duty'. It runs as
+# One bench run with the duty monitor bound into every SRAM wrapper, for 'make sram-duty'. It runs as
 # make sim does, assertions on, and takes the simulator's seed from +seed.
 # $(1) source files, $(2) plusargs, $(3) log, all as shell words
 define duty_run
