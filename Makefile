@@ -359,9 +359,10 @@ check-slices: $(SLICE_RTL) $(MACRO_MODELS) $(SLICE_BENCH) $(SLICE_MONITOR)
 
 # SRAM ENABLE DUTY
 # The workload run of the unit's and of the lane's bench with the duty monitor bound into every SRAM
-# macro (duty_run in tools/tools.mk), and the saving that gating each port's clock with its enable
-# predicts from the Liberty. The target fails on a failed run, a missing or unread monitor line, or
-# an enable that changed in the low phase of its clock.
+# wrapper and the gate monitor into every macro (duty_run in tools/tools.mk), and the saving that
+# gating each port's clock with its enable predicts from the Liberty. The target fails on a failed
+# run, a missing or unread monitor line, an enable that changed in the low phase of its clock, or a
+# clock edge that reached a macro pin while its port was idle.
 DUTY_DIR ?= $(BUILD)/sram_duty
 DUTY_MONITOR = tests/sram_duty_monitor.sv
 DUTY_PLUSARGS = +test=workload +period_ns=1
@@ -370,6 +371,9 @@ DUTY_LANE_FILES = $(LANE_RTL) $(call json_list,designs/vperm_lane.json,data["ben
 DUTY_LANE_INSTANCE = $(call json_list,designs/vperm_lane.json,[data["bench"]["instance"]])
 DUTY_UNIT_TARGET_MW = 95.0
 DUTY_LANE_TARGET_MW = 16.0
+# Sign-off power of release 1.3's layouts, before the SRAM clock gates (signoff_unit_8, signoff_lane_6)
+DUTY_UNIT_BEFORE_MW = 110.43
+DUTY_LANE_BEFORE_MW = 18.363
 
 .PHONY: sram-duty
 sram-duty: $(DUTY_MONITOR) scripts/sram_duty.py $(MACRO_MODELS) $(DUTY_UNIT_FILES) $(DUTY_LANE_FILES)
@@ -383,9 +387,27 @@ sram-duty: $(DUTY_MONITOR) scripts/sram_duty.py $(MACRO_MODELS) $(DUTY_UNIT_FILE
 	python3 scripts/sram_duty.py --unit-log $(DUTY_DIR)/vperm.log --lane-log $(DUTY_DIR)/vperm_lane.log \
 	    --lane-instance $(DUTY_LANE_INSTANCE) --liberty-dir $(LIBERTY_DIR) \
 	    --unit-target-mw $(DUTY_UNIT_TARGET_MW) --lane-target-mw $(DUTY_LANE_TARGET_MW) \
+	    --unit-before-mw $(DUTY_UNIT_BEFORE_MW) --lane-before-mw $(DUTY_LANE_BEFORE_MW) \
 	    > $(DUTY_DIR)/prediction.txt || failed=1; \
 	cat $(DUTY_DIR)/prediction.txt; \
 	[ $$failed -eq 0 ]
+
+# SRAM GATE FAULT
+# The gate monitor of sram-duty must fail on this copy of the SRAM clock gate, whose test enable is
+# inverted, so that the gate passes every edge in func mode; the mutant draw left that mutant
+# standing, since it changes no output. The fault target must therefore end in error.
+SRAM_GATE_FAULT_DIR = $(BUILD)/owncheck/faults/sram_gate
+
+$(SRAM_GATE_FAULT_DIR)/vperm_sram_clock_gate.sv: rtl/vperm_sram_clock_gate.sv tests/cases/sram_gate_se_inverted.sed
+	mkdir -p "$$(readlink -m $(@D))"
+	sed -f tests/cases/sram_gate_se_inverted.sed $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" -eq 1
+
+.PHONY: sram-gate-fault
+sram-gate-fault: $(SRAM_GATE_FAULT_DIR)/vperm_sram_clock_gate.sv
+	$(MAKE) --no-print-directory sram-duty DUTY_DIR=$(SRAM_GATE_FAULT_DIR) \
+	  UNIT_RTL="$(patsubst rtl/vperm_sram_clock_gate.sv,$<,$(UNIT_RTL))" \
+	  LANE_RTL="$(patsubst rtl/vperm_sram_clock_gate.sv,$<,$(LANE_RTL))"
 
 # SERIAL CAPTURE
 # The capture check (check-serial-capture in tools/tools.mk) must fail on this copy of the AXI slave,

@@ -14,6 +14,7 @@ function_unit=$!
 step source-slices make check-slices
 step serial-mutants make serial-mutants
 step serial-capture make check-serial-capture
+step sram-gates make sram-duty
 
 # LANE LAYOUT THROUGH PLACEMENT
 step place-lane make lane

@@ -10,6 +10,7 @@ from pathlib import Path
 LANES = 4
 LINE = re.compile(r"sram duty: vperm_tb\.(\S+)\.u_duty_monitor (read|write) (\d+) of (\d+) edges, "
                   r"(\d+) changes, (\d+) late, ([0-9.]+) ns")
+GATE_LINE = re.compile(r"sram gate: vperm_tb\.(\S+)\.u_macro\.u_gate_monitor (read|write) (\d+) edges, (\d+) idle")
 TOP_SRAMS = [f"dut.u_tbuf.u_bank{bank}" for bank in range(4)]
 LANE_SRAMS = ["u_staging.u_staging_ram", "u_write.u_queue_ram"]
 UNIT_SRAMS = TOP_SRAMS + [f"dut.u_lane{lane}.{sram}" for lane in range(LANES) for sram in LANE_SRAMS]
@@ -128,7 +129,16 @@ def read_log(path, expected):
     if not verdicts or verdicts[-1] != "BENCH PASS":
         raise Failure(f"{path}: the bench did not end with BENCH PASS ({verdicts[-1] if verdicts else 'no verdict'})")
     ports = {}
+    gates = {}
     for line in lines:
+        if line.startswith("sram gate:"):
+            match = GATE_LINE.fullmatch(line.strip())
+            if not match:
+                raise Failure(f"{path}: unparsed line: {line}")
+            if (match.group(1), match.group(2)) in gates:
+                raise Failure(f"{path}: gate of {match.group(1)} {match.group(2)} printed twice")
+            gates[match.group(1), match.group(2)] = (int(match.group(3)), int(match.group(4)))
+            continue
         if not line.startswith("sram duty:"):
             continue
         match = LINE.fullmatch(line.strip())
@@ -151,6 +161,19 @@ def read_log(path, expected):
     late = [f"{sram} {port}" for (sram, port), entry in ports.items() if entry["late"]]
     if late:
         raise Failure(f"{path}: enable changed between the falling and the rising edge at {', '.join(late)}")
+
+    # CLOCK GATES
+    # Each macro pin gets exactly the edges at which its port is enabled, and none while it is idle.
+    missing = [f"{sram} {port}" for sram, port in ports if (sram, port) not in gates]
+    if missing:
+        raise Failure(f"{path}: no gate line for {', '.join(missing)}")
+    for (sram, port), entry in sorted(ports.items()):
+        edges, idle = gates[sram, port]
+        if idle:
+            raise Failure(f"{path}: {sram} {port}: {idle} of {edges} clock edges reached the macro with the port idle")
+        if edges != entry["enabled"]:
+            raise Failure(f"{path}: {sram} {port}: {edges} clock edges reached the macro, {entry['enabled']} enabled")
+    print(f"sram gates: {len(gates)} ports in {path}, every edge at the macro with its enable high, none idle")
     return ports
 
 
@@ -232,6 +255,9 @@ def main():
     parser.add_argument("--lane-log", required=True, help="duty run of the lane's bench")
     parser.add_argument("--lane-instance", default="dut.u_lane0", help="the lane that the lane's bench judges")
     parser.add_argument("--signoff-csv", default="runs/signoff.csv")
+    parser.add_argument("--unit-before-mw", type=float, help="the unit's sign-off power without the gates, in place of "
+                        "the figure of runs/signoff.csv")
+    parser.add_argument("--lane-before-mw", type=float, help="the lane's sign-off power without the gates")
     parser.add_argument("--liberty-dir", required=True)
     parser.add_argument("--gate", default="ICGx8DC_ASAP7_75t_R")
     parser.add_argument("--slew-ps", type=float, default=20.0, help="clock and enable transition at the gate")
@@ -245,8 +271,8 @@ def main():
     try:
         unit = read_log(args.unit_log, UNIT_SRAMS)
         lane = read_log(args.lane_log, UNIT_SRAMS)
-        unit_now = baseline(args.signoff_csv, "vperm")
-        lane_now = baseline(args.signoff_csv, "vperm_lane")
+        unit_now = args.unit_before_mw if args.unit_before_mw is not None else baseline(args.signoff_csv, "vperm")
+        lane_now = args.lane_before_mw if args.lane_before_mw is not None else baseline(args.signoff_csv, "vperm_lane")
         model = gate_model(args)
     except (Failure, OSError, KeyError, ValueError) as error:
         print(f"FAIL {error}")
@@ -272,9 +298,9 @@ def main():
     lane_after = lane_now - lane_saving
     unit_after = unit_now - top - LANES * lane_saving
     unit_each = unit_now - top - sum(unit_lanes)
-    print(f"lane: {lane_now:.2f} mW now, {lane_after:.2f} mW predicted, target at most {args.lane_target_mw:.2f} mW: "
+    print(f"lane: {lane_now:.2f} mW without the gates, {lane_after:.2f} mW predicted, target at most {args.lane_target_mw:.2f} mW: "
           f"{'meets' if lane_after <= args.lane_target_mw else 'misses'}")
-    print(f"unit: {unit_now:.2f} mW now, {unit_after:.2f} mW predicted with each lane at the lane's own run, "
+    print(f"unit: {unit_now:.2f} mW without the gates, {unit_after:.2f} mW predicted with each lane at the lane's own run, "
           f"target at most {args.unit_target_mw:.2f} mW: {'meets' if unit_after <= args.unit_target_mw else 'misses'}")
     print(f"unit with each lane at its own duty in the unit run: {unit_each:.2f} mW")
     return 0

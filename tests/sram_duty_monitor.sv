@@ -73,3 +73,54 @@ bind vperm_sram_64x64 sram_duty_monitor u_duty_monitor (
   .ren_in (read_enable),
   .wen_in (write_enable)
 );
+
+// Counts the clock edges that reach each macro pin and those that reach it with the port's enable
+// low, which the SRAM clock gates must never pass outside scan shift.
+module sram_gate_monitor (
+  input logic rclk,
+  input logic wclk,
+  input logic ren_in,
+  input logic wen_in
+);
+
+  longint read_edges;
+  longint read_idle;
+  longint write_edges;
+  longint write_idle;
+
+  initial begin
+    read_edges = 0;
+    read_idle = 0;
+    write_edges = 0;
+    write_idle = 0;
+  end
+
+  // The random start state can give the gated clock a rising step at time 0, before the first edge
+  // of the core clock, so that step is not counted.
+  always @(posedge rclk) begin
+    if ($realtime > 0) begin
+      read_edges++;
+      if (ren_in !== 1'b1) read_idle++;
+    end
+  end
+
+  always @(posedge wclk) begin
+    if ($realtime > 0) begin
+      write_edges++;
+      if (wen_in !== 1'b1) write_idle++;
+    end
+  end
+
+  final begin
+    $display("sram gate: %m read %0d edges, %0d idle", read_edges, read_idle);
+    $display("sram gate: %m write %0d edges, %0d idle", write_edges, write_idle);
+  end
+
+endmodule
+
+bind fakeregfile_64x64 sram_gate_monitor u_gate_monitor (
+  .rclk   (rclk),
+  .wclk   (wclk),
+  .ren_in (ren_in),
+  .wen_in (wen_in)
+);

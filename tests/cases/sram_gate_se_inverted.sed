@@ -1,0 +1,1 @@
+s/^    \.SE   (scan_en),$/    .SE   (~scan_en),/
