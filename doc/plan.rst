@@ -556,10 +556,11 @@ AXI register then needs no crossing to ``clk``, which release 1.3's SERIAL
 bit had to make (SERIAL mode bit). Every other spare flop hangs on ``clk``.
 ``scripts/spares.py coverage`` also checks that every ``axi_clk`` flop lies
 within 25 um of a spare flop of its own clock, and lists the flops of other
-clocks that lie beyond that reach: nine ``clk`` registers of the top sit in
-the channel between lanes 0 and 1 and the strip under lane 1, beside lane
-pins, 45 to 96 um from the nearest
-spare flop. The spare tables give each flop's clock.
+clocks that lie beyond that reach without failing on them. Nine ``clk``
+registers of the top lay 45 to 96 um from the nearest spare flop in one
+intermediate build, beside lane pins in a channel and a strip (spares_2); in
+route_unit_23 every ``clk`` flop of the top lies within 18.7 um of one. The
+spare tables give each flop's clock.
 
 Floorplan and sizes
 -------------------

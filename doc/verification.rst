@@ -148,8 +148,9 @@ not reached are the ``else`` arms of three registers in the lane's mask,
 result and staging units whose clock gate takes the same enable as their
 ``if``, so the ``else`` arm can only run while ``scan_en`` is high.
 
-The unit's mutant draw catches 28 of 30 over all modules and all 20 in
-control logic, and the lane's draw 29 of 30 and all 20 (run mutants_2).
+The unit's mutant draw catches 27 of 30 over all modules and all 20 in
+control logic, and the lane's draw 29 of 30 and all 20 (the release record
+of release 1.4; release 1.2 caught 28 of 30 at the unit, mutants_2).
 
 The bench also counts the reads of the four transpose banks, which the ports
 do not show. Every instance of the SRAM model counts its enabled reads under
@@ -161,7 +162,7 @@ each micro-op from the window schedule (``bank_reads``). A bank that has no
 count fails the run. This check catches ``u_window.read_valid`` stuck at 1,
 which reads the banks in every cycle and survived the earlier draw (run ci_1).
 
-Two survivors remain, and no boundary that the bench may observe shows them:
+Three survivors remain, and no boundary that the bench may observe shows them:
 
 - ``u_staging.data_valid`` stuck at 1 in lane 0 raises ``src_valid`` in idle
   cycles and reloads ``src_data`` in them. The top reads ``src_valid`` only in
@@ -175,6 +176,10 @@ Two survivors remain, and no boundary that the bench may observe shows them:
   the draw and fails every bench run on this fault (run slice_check_1), so
   it stays a survivor of the draw only.
 - ``lane_number[0]`` stuck at 1 in lane 1, whose lane number is 1 already.
+- ``scan_en`` inverted at the SE pin of a transpose bank's read clock gate.
+  The gate then passes every edge in func mode, and the macro's own enable
+  still blocks the read, so only the clock power changes. The SRAM gate
+  check below catches it outside the draw (sram_gates_check_1).
 
 The lane's draw leaves ``~test_mode`` stuck at 1 in the write enable of the
 staging SRAM. It differs only while ``test_mode`` is high, and the bench
@@ -252,13 +257,35 @@ of any of these cases fails too. The check passes on the RTL over 100,386
 cycles and fails on a copy whose SERIAL takes the value sampled at the
 middle edge, which passes the bench (serial_capture_1). CI runs it.
 
+SRAM gate check
+---------------
+
+``make sram-duty`` runs the workload of both levels' benches with two
+monitors bound in: one in every SRAM wrapper counts each port's enabled
+cycles on the ungated clock, and one in every macro counts the clock edges
+that reach ``rclk`` and ``wclk`` and those that arrive with the port's enable
+low. The target fails on a failed run, a missing or unparsed monitor line, an
+edge at a macro pin with its port idle, and a pin whose edges differ from its
+enabled cycles, and it prints each port's duty and the power that gating
+predicts. It passes on the RTL and fails on a copy whose bank read gate has
+its test enable inverted (``make sram-gate-fault``, sram_gates_check_1). CI
+runs it. It runs func mode alone, since the gates pass every edge in scan
+shift.
+
 Spare cells and the ECO stage
 -----------------------------
 
 Spare cells are checked on each routed DEF, outside the bench:
 
 - ``scripts/spares.py coverage`` measures every placed standard cell's centre
-  against the nearest spare group and fails beyond 25 um.
+  against the nearest spare group and fails beyond 25 um, and every flop of
+  the clocks it names (``axi_clk`` at the top, every clock in the lane)
+  against the nearest spare flop of the same clock. It failed on a top with
+  no spare flop on ``axi_clk`` (spares_2).
+- ``scripts/dont_use_check.py`` fails on any cell that the flow's dont-use
+  list names, on the placed lane in CI and on both routed levels in ``make
+  signoff``. It failed on release 1.3's base layers, with 4,563 and 4,488
+  listed cells (sub_x1_2).
 - ``scripts/spares.py integrity`` checks each group against the recipe, its
   tie cells and tie nets, the open outputs, and each spare flop's ``scan_en``,
   chain and clock, which must come from the nearest leaf buffer of its clock
@@ -278,9 +305,10 @@ Not yet covered
 
 - Coverage and mutant figures come from the sign-off command's own checks
   (runs/); CI runs the coverage check at both levels from RTL freeze on.
-- No change of function has been built from the spares. The ECO trial keeps
-  the function, and the spare groups' mix was sized by count, not by trying
-  a change.
+- One change of function has been built from the spares, release 1.3's
+  SERIAL bit (route_unit_serial_1). The spare groups' mix was sized by count
+  and by that change alone.
+- The SRAM gate check runs the workload in func mode only.
 - The source slice check runs on the RTL only. The draw's figure keeps
   survivor 11, because the draw runs the sign-off bench alone.
 - The SERIAL capture check runs the RTL with no delays, and moves only
