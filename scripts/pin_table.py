@@ -49,6 +49,8 @@ BIT = re.compile(r"^(.*?)(?:\[(\d+)\])?$")
 RANGE = re.compile(r"^(\w+)\[(\d+):(\d+)\]$")
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+" + NUMBER + r"\s+(.+)$")
+MULTICYCLE = re.compile(r"^set_multicycle_path -(setup|hold) (\d+)( -end)? -from (\[get_ports \{[^}]*\}\]) "
+                        r"-to \[get_clocks (\w+)\]$")
 CHAIN = re.compile(r"^chain\s+(\d+)\s+(\d+) flops\s+(true|inverted)\s*$")
 CHAIN_SUMMARY = re.compile(r"^scan chains: (\d+) chains, (\d+) flops")
 
@@ -182,7 +184,7 @@ def expand(text, names):
 def read_sdc(path, names):
     if not os.path.exists(path):
         raise TableError(f"no SDC at {path}")
-    sdc = {"periods": {}, "delays": {}, "held": {}, "driver": None, "load": None}
+    sdc = {"periods": {}, "delays": {}, "held": {}, "driver": None, "load": None, "multicycle": {}}
     references = {}
     port_sets = {}
     conditional = 0
@@ -217,6 +219,13 @@ def read_sdc(path, names):
             elif command == "set_case_analysis":
                 for port in expand(text.split(None, 2)[2], names):
                     sdc["held"][port] = (words[1], conditional > 0)
+            elif command == "set_multicycle_path":
+                match = MULTICYCLE.match(text)
+                if not match:
+                    raise TableError(f"{where}: cannot read '{text}'")
+                for port in expand(match.group(4), names):
+                    sdc["multicycle"].setdefault(port, []).append(
+                        f"{match.group(1)} {match.group(2)}" + (" at the end" if match.group(3) else "") + f" to {match.group(5)}")
             elif command == "set_driving_cell":
                 sdc["driver"] = words[words.index("-lib_cell") + 1]
             elif command == "set_load":
@@ -503,6 +512,12 @@ def main():
             held.setdefault(port, []).append(f"{value} in {mode}" + (" (sign-off only)" if conditional else ""))
     for port in sorted(held):
         print(f"- ``{port}`` is held at {' and '.join(held[port])}.")
+    multicycle = {}
+    for mode, sdc in sdcs.items():
+        for port, paths in sdc["multicycle"].items():
+            multicycle.setdefault(port, []).append(f"{', '.join(paths)} in {mode}")
+    for port in sorted(multicycle):
+        print(f"- ``{port}`` has a multicycle path, {' and '.join(multicycle[port])}.")
     print(f"- Every input is driven by {drivers.pop()} and every output loaded with {loads.pop():g} fF.")
     if chains:
         print()
