@@ -86,7 +86,7 @@ largest delays split setup:
   the unit's pins, take it from 50 ps before. The unit's port delays count
   from the top's own registers, because the top is timed with the lanes as
   macros, and the clock balance that matches those registers to the lanes at
-  SS leaves them early at FF (12.3 ps on their mean in route_unit_23), and
+  SS leaves them early at FF (12.1 ps on their mean in route_unit_23), and
   more on their early clock paths. Without the early window the top had to
   pad these inputs for hold, and the padding
   spent the top's 50 ps share of the ``rf_*`` budget (port_budgets_1) and the

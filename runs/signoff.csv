@@ -29,18 +29,18 @@ vperm_eco,timed_endpoints,15366
 vperm_eco,wire_length_um,257956
 vperm_lane,bench_gather_uop_cycles,64
 vperm_lane,bench_short_uop_cycles,16
-vperm_lane,cell_area_um2,3064.26
+vperm_lane,cell_area_um2,3075.67
 vperm_lane,core_area_um2,5833.66
 vperm_lane,die_area_um2,6168.3
 vperm_lane,excepted_endpoints,0
 vperm_lane,exceptions,5
-vperm_lane,hold_slack_ns,0.005252
+vperm_lane,hold_slack_ns,0.005222
 vperm_lane,period_ns,1
-vperm_lane,power_mw,18.3633
-vperm_lane,setup_slack_ns,0.014562
-vperm_lane,synth_cells,17382
-vperm_lane,timed_endpoints,14853
-vperm_lane,wire_length_um,130136
+vperm_lane,power_mw,10.2113
+vperm_lane,setup_slack_ns,0.02823
+vperm_lane,synth_cells,17490
+vperm_lane,timed_endpoints,14705
+vperm_lane,wire_length_um,129389
 vperm_serial,bench_gather_uop_cycles,64
 vperm_serial,bench_serial_compress_uop_cycles,47.737
 vperm_serial,bench_serial_expand_uop_cycles,51
