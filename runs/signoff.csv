@@ -1,18 +1,27 @@
 name,figure,value
 vperm,bench_gather_uop_cycles,64
+vperm,bench_serial_compress_uop_cycles,47.737
+vperm,bench_serial_expand_uop_cycles,51
+vperm,bench_serial_gather_uop_cycles,95
+vperm,bench_serial_nop_uop_cycles,26
+vperm,bench_serial_slide_down_uop_cycles,47
+vperm,bench_serial_slide_up_uop_cycles,47
+vperm,bench_serial_unzip_uop_cycles,55
+vperm,bench_serial_zip_uop_cycles,55
 vperm,bench_short_uop_cycles,16
-vperm,cell_area_um2,2475.26
+vperm,cell_area_um2,1874.65
 vperm,core_area_um2,34884.3
 vperm,die_area_um2,35257.9
-vperm,excepted_endpoints,0
-vperm,exceptions,6
-vperm,hold_slack_ns,0.009436
+vperm,excepted_endpoints,2
+vperm,exceptions,8
+vperm,hold_slack_ns,0.011144
+vperm,multicycles,3
 vperm,period_ns,1
-vperm,power_mw,110.43
-vperm,setup_slack_ns,0.026733
-vperm,synth_cells,9160
-vperm,timed_endpoints,15366
-vperm,wire_length_um,257943
+vperm,power_mw,67.0819
+vperm,setup_slack_ns,0.025591
+vperm,synth_cells,9093
+vperm,timed_endpoints,15086
+vperm,wire_length_um,237109
 vperm_eco,bench_gather_uop_cycles,64
 vperm_eco,bench_short_uop_cycles,16
 vperm_eco,cell_area_um2,2475.26
