@@ -26,15 +26,15 @@ top the same step runs once with the ports free against the lane's budget views,
 floor 10 ps, and moved 124 cells, which brought 62 register-file inputs of lane 2, up to 3.9 ps
 over their 400 ps, back within budget.
 
-=======================================  ==================  ==================
-figure                                   before (int. build) route_lane_12
-=======================================  ==================  ==================
-flat setup at SS, lane_index 0 to 3      +2.4, +25.0, +25.0, +37.9, +44.6,
-                                         +19.6 ps            +44.6, +37.9 ps
-lane's sign-off setup, hold              +20.8, +6.3 ps      +28.2, +5.2 ps
-lane cells as placed                     21,377              21,369
-lane port budgets (unit)                 31 of 32            32 of 32
-=======================================  ==================  ==================
+=======================================  ====================  ====================
+figure                                   before                route_lane_12
+=======================================  ====================  ====================
+flat setup at SS, lane_index 0 to 3      +2.4, +25.0, +25.0,   +37.9, +44.6,
+                                         +19.6 ps              +44.6, +37.9 ps
+lane's sign-off setup, hold              +20.8, +6.3 ps        +28.2, +5.2 ps
+lane cells as placed                     21,377                21,369
+lane port budgets (unit)                 31 of 32              32 of 32
+=======================================  ====================  ====================
 
 The before column is an intermediate build of the same commit line, not recorded as a layout
 run; its sign-off figures come from ``--only slack,electrical``. The after column is route_lane_12
