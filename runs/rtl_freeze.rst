@@ -36,7 +36,7 @@ its own clock gate, whose enable is the same condition as the ``if``. In
 functional mode the gated clock has an edge only when that condition holds,
 so the hold branch runs only when ``scan_en`` opens the gate, which the bench
 does not do. The three surviving unit mutants are unobservable at the ports;
-doc/verification.rst gives the reason for each.
+The verification plan gives the reason for each.
 
 Outline for the limits
 ----------------------
