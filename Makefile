@@ -392,6 +392,13 @@ sram-duty: $(DUTY_MONITOR) scripts/sram_duty.py $(MACRO_MODELS) $(DUTY_UNIT_FILE
 	cat $(DUTY_DIR)/prediction.txt; \
 	[ $$failed -eq 0 ]
 
+# A faulty copy of an RTL file: the sed script named second changes exactly one line of the first
+define fault_copy
+	mkdir -p "$$(readlink -m $(@D))"
+	sed -f $(word 2,$^) $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" -eq 1
+endef
+
 # SRAM GATE FAULT
 # The gate monitor of sram-duty must fail on this copy of the SRAM clock gate, whose test enable is
 # inverted, so that the gate passes every edge in func mode; the mutant draw left that mutant
@@ -399,9 +406,7 @@ sram-duty: $(DUTY_MONITOR) scripts/sram_duty.py $(MACRO_MODELS) $(DUTY_UNIT_FILE
 SRAM_GATE_FAULT_DIR = $(BUILD)/owncheck/faults/sram_gate
 
 $(SRAM_GATE_FAULT_DIR)/vperm_sram_clock_gate.sv: rtl/vperm_sram_clock_gate.sv tests/cases/sram_gate_se_inverted.sed
-	mkdir -p "$$(readlink -m $(@D))"
-	sed -f tests/cases/sram_gate_se_inverted.sed $< > $@
-	test "$$(diff $< $@ | grep -c '^>')" -eq 1
+	$(fault_copy)
 
 .PHONY: sram-gate-fault
 sram-gate-fault: $(SRAM_GATE_FAULT_DIR)/vperm_sram_clock_gate.sv
@@ -416,9 +421,7 @@ sram-gate-fault: $(SRAM_GATE_FAULT_DIR)/vperm_sram_clock_gate.sv
 SERIAL_FAULT_DIR = $(BUILD)/owncheck/faults/serial_capture
 
 $(SERIAL_FAULT_DIR)/vperm_axi.sv: rtl/vperm_axi.sv tests/cases/serial_middle_capture.sed
-	mkdir -p "$$(readlink -m $(@D))"
-	sed -f tests/cases/serial_middle_capture.sed $< > $@
-	test "$$(diff $< $@ | grep -c '^>')" -eq 1
+	$(fault_copy)
 
 .PHONY: serial-capture-fault
 serial-capture-fault: $(SERIAL_FAULT_DIR)/vperm_axi.sv

@@ -6,21 +6,26 @@
 # margin given (ps). Each of these repairs times every other path as well. The test ports
 # (FUNC_HELD_PORTS) are held at 0 with them, as sign-off's func mode holds them: left free, they
 # hid a path of lane 0 that the flat timing read 33 ps worse. A level without tied ports skips it.
+proc hold_placement { value } {
+  set held {}
+  foreach port [get_ports $::env(TIED_PORTS)] {
+    regexp {\[(\d+)\]$} [get_full_name $port] -> bit
+    set_case_analysis [expr { ($value >> $bit) & 1 }] $port
+    lappend held $port
+  }
+  foreach port [get_ports -quiet $::env(FUNC_HELD_PORTS)] {
+    set_case_analysis 0 $port
+    lappend held $port
+  }
+  return $held
+}
+
 proc repair_setup_in_placements { margin } {
   if { ![env_var_exists_and_non_empty TIED_PORTS] } {
     return
   }
   foreach value $::env(TIED_PORT_VALUES) {
-    set held {}
-    foreach port [get_ports $::env(TIED_PORTS)] {
-      regexp {\[(\d+)\]$} [get_full_name $port] -> bit
-      set_case_analysis [expr { ($value >> $bit) & 1 }] $port
-      lappend held $port
-    }
-    foreach port [get_ports -quiet $::env(FUNC_HELD_PORTS)] {
-      set_case_analysis 0 $port
-      lappend held $port
-    }
+    set held [hold_placement $value]
     puts "Setup repair with $::env(TIED_PORTS) held at $value and $::env(FUNC_HELD_PORTS) at 0, margin $margin"
     repair_timing_helper -setup -setup_margin $margin
     unset_case_analysis $held

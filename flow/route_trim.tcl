@@ -10,6 +10,7 @@ if { ![env_var_exists_and_non_empty TRIM_HOLD_FLOOR] && ![env_var_exists_and_non
   return
 }
 source $::env(FLOW_DIR)/dont_use.tcl
+source $::env(FLOW_DIR)/repair_procs.tcl
 
 # Parasitics as the final report extracts them
 define_process_corner -ext_model_index 0 X
@@ -36,6 +37,18 @@ proc end_slack { pin side } {
     }
   }
   return $worst
+}
+
+# Register inputs with setup at SS under a target
+proc short_ends { target } {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -scene [sta::find_scene slow] -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max $target] {
+    if { ![get_property [$path_end pin] is_port] } {
+      lappend ends [$path_end pin]
+    }
+  }
+  return $ends
 }
 
 # Buffers and delay cells in a row before a register input, each the only load of the next
@@ -67,50 +80,45 @@ proc feeding_buffers { pin } {
 set db [ord::get_db]
 set moved 0
 if { [env_var_exists_and_non_empty TRIM_HOLD_FLOOR] } {
-set target $::env(SETUP_REPAIR_MARGIN)
-set floor $::env(TRIM_HOLD_FLOOR)
-set ends [find_timing_paths -path_delay max -scene [sta::find_scene slow] -group_path_count 10000 \
-  -endpoint_path_count 1 -slack_max $target]
-foreach path_end $ends {
-  set pin [$path_end pin]
-  if { [get_property $pin is_port] } {
-    continue
-  }
-  set candidates {}
-  foreach inst [feeding_buffers $pin] {
-    set name [[$inst getMaster] getName]
-    if { [regsub {_ASAP7_75t_R$} $name _ASAP7_75t_L twin] && [lsearch -glob $::env(DONT_USE_CELLS) $twin] < 0 } {
-      lappend candidates $inst
-    }
-  }
-  set setup [end_slack $pin max]
-  while { $setup < $target && [llength $candidates] > 0 } {
-    set best ""
-    set best_setup $setup
-    foreach inst $candidates {
-      set master [$inst getMaster]
-      regsub {_ASAP7_75t_R$} [$master getName] _ASAP7_75t_L twin
-      $inst swapMaster [$db findMaster $twin]
-      set trial [end_slack $pin max]
-      if { [end_slack $pin min] >= $floor && $trial > $best_setup } {
-        set best $inst
-        set best_setup $trial
+  set target $::env(SETUP_REPAIR_MARGIN)
+  set floor $::env(TRIM_HOLD_FLOOR)
+  set ends [short_ends $target]
+  foreach pin $ends {
+    set candidates {}
+    foreach inst [feeding_buffers $pin] {
+      set name [[$inst getMaster] getName]
+      if { [regsub {_ASAP7_75t_R$} $name _ASAP7_75t_L twin] && [lsearch -glob $::env(DONT_USE_CELLS) $twin] < 0 } {
+        lappend candidates $inst
       }
-      $inst swapMaster $master
     }
-    if { $best == "" } {
-      break
+    set setup [end_slack $pin max]
+    while { $setup < $target && [llength $candidates] > 0 } {
+      set best ""
+      set best_setup $setup
+      foreach inst $candidates {
+        set master [$inst getMaster]
+        regsub {_ASAP7_75t_R$} [$master getName] _ASAP7_75t_L twin
+        $inst swapMaster [$db findMaster $twin]
+        set trial [end_slack $pin max]
+        if { [end_slack $pin min] >= $floor && $trial > $best_setup } {
+          set best $inst
+          set best_setup $trial
+        }
+        $inst swapMaster $master
+      }
+      if { $best == "" } {
+        break
+      }
+      regsub {_ASAP7_75t_R$} [[$best getMaster] getName] _ASAP7_75t_L twin
+      $best swapMaster [$db findMaster $twin]
+      set candidates [lsearch -all -inline -not -exact $candidates $best]
+      set setup $best_setup
+      incr moved
+      puts [format "Hold padding of %s: %s to %s, setup %.1f ps, hold %.1f ps" [get_full_name $pin] \
+        [$best getName] $twin $setup [end_slack $pin min]]
     }
-    regsub {_ASAP7_75t_R$} [[$best getMaster] getName] _ASAP7_75t_L twin
-    $best swapMaster [$db findMaster $twin]
-    set candidates [lsearch -all -inline -not -exact $candidates $best]
-    set setup $best_setup
-    incr moved
-    puts [format "Hold padding of %s: %s to %s, setup %.1f ps, hold %.1f ps" [get_full_name $pin] \
-      [$best getName] $twin $setup [end_slack $pin min]]
   }
-}
-puts "Hold padding: $moved buffers moved to LVT at [llength $ends] register inputs under $target ps"
+  puts "Hold padding: $moved buffers moved to LVT at [llength $ends] register inputs under $target ps"
 }
 
 # SETUP ON THE ROUTED WIRES
@@ -119,9 +127,9 @@ puts "Hold padding: $moved buffers moved to LVT at [llength $ends] register inpu
 # and at the top the routed wires left 62 of lane 2's register-file inputs up to 3.9 ps over their
 # budget behind an RVT port buffer. The cells of the worst path to each end under TRIM_SETUP_MARGIN
 # move one flavour faster (RVT to LVT, LVT to SLVT), the one that gains most first, while its hold
-# stays at TRIM_HOLD_FLOOR (TRIM_SETUP_HOLD_FLOOR where no padding is trimmed) or more. A partition does this with each
-# placement's value held in turn and the test ports at 0. A flavour keeps the footprint and the
-# pins, so no wire changes.
+# stays at TRIM_HOLD_FLOOR (TRIM_SETUP_HOLD_FLOOR where no padding is trimmed) or more. A
+# partition does this with each placement's value held in turn and the test ports at 0. A flavour
+# keeps the footprint and the pins, so no wire changes.
 proc faster_twin { master_name } {
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
     if { [regsub "${from}\$" $master_name $to twin] } {
@@ -157,23 +165,9 @@ if { [env_var_exists_and_non_empty TRIM_SETUP_MARGIN] } {
   foreach value $values {
     set held {}
     if { $value != "free" } {
-      foreach port [get_ports $::env(TIED_PORTS)] {
-        regexp {\[(\d+)\]$} [get_full_name $port] -> bit
-        set_case_analysis [expr { ($value >> $bit) & 1 }] $port
-        lappend held $port
-      }
-      foreach port [get_ports -quiet $::env(FUNC_HELD_PORTS)] {
-        set_case_analysis 0 $port
-        lappend held $port
-      }
+      set held [hold_placement $value]
     }
-    set ends [find_timing_paths -path_delay max -scene [sta::find_scene slow] -group_path_count 10000 \
-      -endpoint_path_count 1 -slack_max $target]
-    foreach path_end $ends {
-      set pin [$path_end pin]
-      if { [get_property $pin is_port] } {
-        continue
-      }
+    foreach pin [short_ends $target] {
       set setup [end_slack $pin max]
       while { $setup < $target } {
         set worst [find_timing_paths -to $pin -path_delay max -scene [sta::find_scene slow]]

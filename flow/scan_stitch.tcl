@@ -17,11 +17,6 @@ proc scan_chain_ports { range } {
   return $ports
 }
 
-proc inst_centre { inst } {
-  set box [$inst getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
 # FLOPS BY CLOCK
 set groups [split $::env(SCAN_CHAINS)]
 set flops_of {}

@@ -30,7 +30,7 @@ proc clock_port_of { net } {
   return [[lindex [$upstream getBTerms] 0] getName]
 }
 
-proc inst_centre_of { inst } {
+proc inst_centre { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
@@ -67,17 +67,17 @@ proc spare_flops_to_nearest_leaf { leaves } {
     if { ![dict exists $leaves_of $port] } {
       utl::error FLW 868 "No leaf net of clock $port for the spare flop [$inst getName]."
     }
-    lassign [inst_centre_of $inst] x y
+    lassign [inst_centre $inst] x y
     set best ""
     foreach net [dict get $leaves_of $port] {
-      lassign [inst_centre_of [[$net getFirstOutput] getInst]] driver_x driver_y
+      lassign [inst_centre [[$net getFirstOutput] getInst]] driver_x driver_y
       set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
       if { $best == "" || $distance < $best_distance } {
         set best $net
         set best_distance $distance
       }
     }
-    lassign [inst_centre_of [[$current getFirstOutput] getInst]] driver_x driver_y
+    lassign [inst_centre [[$current getFirstOutput] getInst]] driver_x driver_y
     set current_distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
     if { $current != $best && $current_distance > $best_distance + $margin } {
       $clock_pin disconnect

@@ -525,12 +525,7 @@ def integrity(args, design, masters):
 
     # Clock ports are the roots of the functional flops' clocks.
     spares = {name for group in groups.values() for name in group["members"] + group["ties"]}
-    clock_ports = set()
-    for name, component in components.items():
-        if name not in spares and is_flop(component["master"]) and (name, "CLK") in netlist.pin_net:
-            root, _ = netlist.trace_back(netlist.pin_net[(name, "CLK")], CLOCK_PATH)
-            if root and root[0] == "PIN":
-                clock_ports.add(root[1])
+    clock_ports = set(flop_clocks(netlist, design, [name for name in components if name not in spares]).values())
 
     # Leaf nets of each clock port: nets that drive a functional flop's clock pin from a buffer and
     # lead back to the port through buffers alone, with no clock gate, as the flow takes them.
