@@ -11,6 +11,7 @@ UNIT_RTL := $(call json_list,design.json,data["files"])
 LANE_RTL := $(call json_list,designs/vperm_lane.json,data["files"])
 BENCH_FILES := $(call json_list,design.json,data["bench"]["files"])
 BENCH_TOP := $(call json_list,design.json,[data["bench"]["top"]])
+BENCH_PERIOD_NS := $(call json_list,design.json,[str(data["clocks"][0]["period_ns"])])
 
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIBERTY := $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
@@ -111,7 +112,7 @@ sim:
 	    while read -r plusargs; do \
 	        log=$(SIM_DIR)/$$(echo "$$plusargs" | tr -d '+' | tr ' =' '_-').log; \
 	        $(call seed_of,$$plusargs); \
-	        $(SIMULATE) --seed $${seed:-1} $$plusargs +period_ns=1 > $$log 2>&1; status=$$?; \
+	        $(SIMULATE) --seed $${seed:-1} $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	        echo "$$plusargs: $$(grep '^BENCH' $$log | tail -1)"; \
 	        [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log || failed=1; \
 	    done; \
@@ -119,7 +120,7 @@ sim:
 
 sim-run:
 	mkdir -p "$$(readlink -m $(SIM_DIR))"
-	$(SIMULATE) $(PLUSARGS) +period_ns=1
+	$(SIMULATE) $(PLUSARGS) +period_ns=$(BENCH_PERIOD_NS)
 
 # One bench run of a mutant's copy of the sources into SIM_LOG, for scripts/serial_mutants.py. Assertions
 # are dropped, as in sign-off's draw, so that the bench alone judges the mutant. Each run takes one thread,
@@ -128,7 +129,7 @@ sim-run:
 sim-mutant:
 	$(call seed_of,$(PLUSARGS)); \
 	timeout 900 poppy sim --threads 1 --seed $${seed:-1} --no-assert --stop-after-errors 1 --two-state=random:1 \
-	    $(SIM_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) $(SIM_BENCH) --top $(BENCH_TOP) $(PLUSARGS) +period_ns=1 > $(SIM_LOG) 2>&1
+	    $(SIM_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) $(SIM_BENCH) --top $(BENCH_TOP) $(PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $(SIM_LOG) 2>&1
 
 # SOURCE SLICE RUNS
 # One bench run with the slice monitor bound in, for 'make check-slices'. Assertions are dropped, as
