@@ -342,7 +342,7 @@ check-slices: $(SLICE_RTL) $(MACRO_MODELS) $(SLICE_BENCH) $(SLICE_MONITOR)
 	while read -r plusargs; do \
 	    log=$(SLICE_DIR)/$$(echo "$$plusargs" | tr -d '+' | tr ' =' '_-').log; \
 	    rm -f $$log; \
-	    $(call slice_run,$$plusargs +period_ns=1,$$log); status=$$?; \
+	    $(call slice_run,$$plusargs +period_ns=$(BENCH_PERIOD_NS),$$log); status=$$?; \
 	    bench=$$(grep -s '^BENCH' $$log | tail -1); \
 	    count=$$(grep -sE '^slice check: [0-9]+ slices passed, [0-9]+ failed$$' $$log | tail -1); \
 	    if [ $$status -eq 0 ] && [ "$$bench" = "BENCH PASS" ] && echo "$$count" | grep -Eq ': [1-9][0-9]* slices passed, 0 failed$$'; then \
@@ -365,15 +365,17 @@ check-slices: $(SLICE_RTL) $(MACRO_MODELS) $(SLICE_BENCH) $(SLICE_MONITOR)
 # clock edge that reached a macro pin while its port was idle.
 DUTY_DIR ?= $(BUILD)/sram_duty
 DUTY_MONITOR = tests/sram_duty_monitor.sv
-DUTY_PLUSARGS = +test=workload +period_ns=1
+DUTY_PLUSARGS = +test=workload +period_ns=$(BENCH_PERIOD_NS)
 DUTY_UNIT_FILES = $(UNIT_RTL) $(BENCH_FILES)
 DUTY_LANE_FILES = $(LANE_RTL) $(call json_list,designs/vperm_lane.json,data["bench"]["files"])
 DUTY_LANE_INSTANCE = $(call json_list,designs/vperm_lane.json,[data["bench"]["instance"]])
 DUTY_UNIT_TARGET_MW = 95.0
 DUTY_LANE_TARGET_MW = 16.0
-# Sign-off power of release 1.3's layouts, before the SRAM clock gates (signoff_unit_8, signoff_lane_6)
+# Sign-off power of release 1.3's layouts, before the SRAM clock gates (signoff_unit_8, signoff_lane_6).
+# Those ran at 1.0 GHz, so the saving is predicted at that clock too.
 DUTY_UNIT_BEFORE_MW = 110.43
 DUTY_LANE_BEFORE_MW = 18.363
+DUTY_PREDICTION_PERIOD_NS = 1.0
 
 .PHONY: sram-duty
 sram-duty: $(DUTY_MONITOR) scripts/sram_duty.py $(MACRO_MODELS) $(DUTY_UNIT_FILES) $(DUTY_LANE_FILES)
@@ -387,7 +389,7 @@ sram-duty: $(DUTY_MONITOR) scripts/sram_duty.py $(MACRO_MODELS) $(DUTY_UNIT_FILE
 	python3 scripts/sram_duty.py --unit-log $(DUTY_DIR)/vperm.log --lane-log $(DUTY_DIR)/vperm_lane.log \
 	    --lane-instance $(DUTY_LANE_INSTANCE) --liberty-dir $(LIBERTY_DIR) \
 	    --unit-target-mw $(DUTY_UNIT_TARGET_MW) --lane-target-mw $(DUTY_LANE_TARGET_MW) \
-	    --unit-before-mw $(DUTY_UNIT_BEFORE_MW) --lane-before-mw $(DUTY_LANE_BEFORE_MW) \
+	    --unit-before-mw $(DUTY_UNIT_BEFORE_MW) --lane-before-mw $(DUTY_LANE_BEFORE_MW) --period-ns $(DUTY_PREDICTION_PERIOD_NS) \
 	    > $(DUTY_DIR)/prediction.txt || failed=1; \
 	cat $(DUTY_DIR)/prediction.txt; \
 	[ $$failed -eq 0 ]
@@ -445,6 +447,9 @@ FLAT_INPUTS ?= $(FLAT_DIR)/inputs
 FLAT_MODES = func shift
 FLAT_CORNERS = slow fast
 FLAT_UNANNOTATED_LIMIT ?= 50
+FLAT_SCAN_INPUTS ?= scan_in*
+FLAT_SDC_func ?= constraints/vperm_func.sdc
+FLAT_SDC_shift ?= constraints/vperm_shift.sdc
 # A file of endpoints, one a line, whose worst slack each session reports (the paths that an ECO changed)
 FLAT_ENDPOINTS ?=
 OPENROAD_EXE ?= openroad
@@ -463,10 +468,11 @@ flat-inputs:
 
 # $(1) mode, $(2) corner
 define flat_rules
-$(FLAT_DIR)/$(1)_$(2)/summary.txt: flow/flat_timing.tcl flow/annotation_procs.tcl constraints/vperm_$(1).sdc FORCE
+$(FLAT_DIR)/$(1)_$(2)/summary.txt: flow/flat_timing.tcl flow/annotation_procs.tcl $(FLAT_SDC_$(1)) FORCE
 	mkdir -p "$$$$(readlink -m $$(@D))"
-	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_INPUTS=$(FLAT_INPUTS) FLAT_OUT=$$(@D) \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_INPUTS=$(FLAT_INPUTS) FLAT_OUT=$$(@D) FLAT_SDC=$(FLAT_SDC_$(1)) \
 	  FLAT_LEF="$(FLAT_LEF)" FLAT_LIBERTY="$$(FLAT_LIBERTY_$(2))" FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+	  FLAT_SCAN_INPUTS="$(FLAT_SCAN_INPUTS)" \
 	  FLAT_EXTRA_SDC="$(RELEASE_SDC)" $(if $(FLAT_ENDPOINTS),FLAT_ENDPOINTS=$(FLAT_ENDPOINTS)) \
 	  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/flat_timing.tcl > $$(@D)/flat_timing.log 2>&1 \
 	  || { rm -f $$@; tail -5 $$(@D)/flat_timing.log; exit 1; }
@@ -485,6 +491,35 @@ flat-timing: $(FLAT_DIR)/$(1)_$(2)/summary.txt $(FLAT_DIR)/lane_$(1)_$(2)/summar
 endef
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))
+
+# 1.0 GHZ GRADE
+# The same layout timed flat in func mode at the slower grade's periods, clk 1000 ps and axi_clk
+# 2000 ps, with every other constraint as the 1.1 GHz grade has it. Setup and hold of every group
+# must be 0 or more.
+GRADE_DIR = $(BUILD)/flat_grade_1000
+GRADE_SDC = $(GRADE_DIR)/vperm_func.sdc
+
+$(GRADE_SDC): constraints/vperm_func.sdc
+	mkdir -p "$$(readlink -m $(@D))"
+	sed -e 's/^create_clock -name clk -period 909 /create_clock -name clk -period 1000 /' \
+	  -e 's/^create_clock -name axi_clk -period 1818 /create_clock -name axi_clk -period 2000 /' $< > $@
+	test "$$(grep -cE '^create_clock -name (clk -period 1000|axi_clk -period 2000) ' $@)" -eq 2
+
+.PHONY: flat-grade
+flat-grade: $(GRADE_SDC)
+	$(MAKE) --no-print-directory $(GRADE_DIR)/func_slow/summary.txt $(GRADE_DIR)/func_fast/summary.txt \
+	  FLAT_DIR=$(GRADE_DIR) FLAT_INPUTS=$(FLAT_INPUTS) FLAT_SDC_func=$(GRADE_SDC)
+	awk '$$2 == "setup" || $$2 == "hold" { count++; if ($$3 < 0) { bad++; print "FAIL " FILENAME ": " $$0 } } \
+	  END { printf "1.0 GHz grade: %d figures, %d below 0\n", count, bad; exit (bad > 0 || count == 0) }' \
+	  $(GRADE_DIR)/func_slow/summary.txt $(GRADE_DIR)/func_fast/summary.txt
+
+# SCAN INPUT FAULT
+# The flat timing's scan input check must fail when it is given a port that reaches D pins (rst_n),
+# so the fault target must end in error.
+.PHONY: flat-scan-fault
+flat-scan-fault:
+	$(MAKE) --no-print-directory $(BUILD)/owncheck/faults/flat_scan/func_slow/summary.txt \
+	  FLAT_DIR=$(BUILD)/owncheck/faults/flat_scan FLAT_INPUTS=$(FLAT_INPUTS) FLAT_SCAN_INPUTS=rst_n
 
 # WHOLE SIGN-OFF
 # Every level to GDS, then the flat timing and the hand-off views, the sign-off command at each

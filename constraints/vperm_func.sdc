@@ -1,8 +1,8 @@
 # CLOCKS
 # axi_clk is clk divided by two outside the unit and arrives edge-aligned on its own pin. Both clocks start at 0,
 # so every path between them is timed on the common edges and no synchronizer is needed.
-create_clock -name clk -period 1000 [get_ports clk]
-create_clock -name axi_clk -period 2000 [get_ports axi_clk]
+create_clock -name clk -period 909 [get_ports clk]
+create_clock -name axi_clk -period 1818 [get_ports axi_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk axi_clk}]
 
@@ -76,3 +76,8 @@ set_output_delay {*}$core_outside -max 500 [get_ports {scan_out[0:74]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0:74]}]
 set_output_delay {*}$axi_outside -max 500 [get_ports {scan_out[75]}]
 set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[75]}]
+
+# SCAN INPUTS
+# As in the lane, scan_in reaches SI pins alone (flat timing checks it) and no func-mode cycle
+# depends on it, so its setup is timed in shift mode alone. Hold stays timed.
+set_false_path -setup -from [get_ports scan_in*]

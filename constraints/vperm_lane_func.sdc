@@ -1,5 +1,5 @@
 # CLOCK
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 909 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -31,14 +31,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # REGISTER FILE PORTS
-# These inputs and rst_n come from the unit's pins with no register between. The unit's port delays
-# count from the top's own registers, which at FF clock about 18 ps before the lanes' registers, so
-# the lane takes their data from 50 ps before its mean arrival.
+# These inputs come from the unit's pins with no register between. The unit's port delays count
+# from the top's own registers, which at FF clock about 18 ps before the lanes' registers, so the
+# lane takes their data from 50 ps before its mean arrival. The top's flow times these paths
+# against the lane's budget views with its reference register read late and the lane's clock pin
+# early, 45 ps more than flat timing, so the top takes 80 ps of the cycle beyond the unit's 350 ps.
 set rf_inputs [get_ports {rf_rd_gnt rf_rd_data rf_wr_slot}]
 set rf_outputs [get_ports {rf_rd_req rf_rd_addr rf_wr_en rf_wr_addr rf_wr_data rf_wr_be}]
-set_input_delay {*}$outside -max 400 $rf_inputs
+set_input_delay {*}$outside -max 430 $rf_inputs
 set_input_delay {*}$outside -min -50 $rf_inputs
-set_output_delay {*}$outside -max 400 $rf_outputs
+set_output_delay {*}$outside -max 430 $rf_outputs
 set_output_delay {*}$outside -min -40 $rf_outputs
 
 # SEQUENCER AND WINDOW COMMANDS
@@ -48,7 +50,7 @@ set_input_delay {*}$outside -min 0 $command_inputs
 
 # SOURCE SLICES AND STATUS
 set status_outputs [get_ports {src_* stat_*}]
-set_output_delay {*}$outside -max 700 $status_outputs
+set_output_delay {*}$outside -max 650 $status_outputs
 set_output_delay {*}$outside -min -40 $status_outputs
 
 # SPILL LINKS
@@ -60,11 +62,23 @@ set_output_delay {*}$outside -max 700 $spill_outputs
 set_output_delay {*}$outside -min -40 $spill_outputs
 
 # RESET, LANE NUMBER AND TEST PORTS
-# rst_n and scan_in come from the unit's pins with no register between, as the register-file inputs
-# do, and take their data from 50 ps before the mean arrival for the same reason.
+# scan_in comes from the unit's pins with no register between, as the register-file inputs do, and
+# takes its data from 50 ps before the mean arrival for the same reason. rst_n, which clears some
+# lane registers from the pin itself, is the only one of these inputs that func mode times for
+# setup, and its window is split between the levels more tightly: each ps of its hold window costs
+# about two of setup at SS in hold padding on its trunk, so the lane takes it from 10 ps before the
+# mean arrival and the top reaches the lanes up to 660 ps after it.
 set other_inputs [get_ports {rst_n lane_index scan_en test_mode scan_in}]
-set_input_delay {*}$outside -max 650 $other_inputs
+set_input_delay {*}$outside -max 660 $other_inputs
 set_input_delay {*}$outside -min 0 [get_ports {lane_index scan_en test_mode}]
-set_input_delay {*}$outside -min -50 [get_ports {rst_n scan_in}]
+set_input_delay {*}$outside -min -50 [get_ports scan_in]
+set_input_delay {*}$outside -min -10 [get_ports rst_n]
 set_output_delay {*}$outside -max 650 [get_ports scan_out]
 set_output_delay {*}$outside -min -40 [get_ports scan_out]
+
+# SCAN INPUTS
+# scan_in reaches the SI pins of the scan flops alone (flat timing checks it), and with scan_en at
+# 0 every scan flop takes D, so no func-mode cycle depends on it. Its setup is timed in shift
+# mode, since the shift-mode hold padding behind it would miss a func cycle by up to 70 ps. Hold
+# stays timed.
+set_false_path -setup -from [get_ports scan_in]

@@ -78,6 +78,9 @@ if { $mode == "func" } {
 } else {
   set sdc constraints/vperm_shift.sdc
 }
+if { [info exists ::env(FLAT_SDC)] } {
+  set sdc $::env(FLAT_SDC)
+}
 rename create_clock create_clock_unpropagated
 proc create_clock { args } {
   create_clock_unpropagated {*}$args
@@ -161,7 +164,7 @@ proc worst { name args } {
     puts $::summary [format "%-16s %-5s %9.1f ps  %s -> %s" $name $kind $slack $start $end]
     puts $::report "GROUP $name $kind"
     sta::with_output_to_variable text {
-      report_checks {*}$args -path_delay $check -format full_clock_expanded -fields {slew cap} -digits 1
+      report_checks {*}$args -path_delay $check -format full_clock_expanded -fields {slew cap input_pins} -digits 1
     }
     puts $::report $text
   }
@@ -181,11 +184,43 @@ foreach lane $lanes {
 }
 worst inside_top -from $starts(top) -to $ends(top)
 
+# PORTS AND SRAMS
+set srams [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_64x64" *]
+worst from_ports -from [all_inputs -no_clocks]
+worst to_ports -to [all_outputs]
+worst into_srams -to [get_pins -of_objects $srams -filter "direction == input && is_clock == 0"]
+worst out_of_srams -from [get_pins -of_objects $srams -filter "is_clock == 1"]
+
+# SCAN INPUTS
+# The func constraints time scan_in's setup in shift mode alone, which holds only while every path
+# from it ends at an SI pin or a scan output. FLAT_SCAN_INPUTS names the ports.
+if { $mode == "func" } {
+  set scan_ends {}
+  set stray {}
+  foreach path [find_timing_paths -from [get_ports $::env(FLAT_SCAN_INPUTS)] -path_delay min \
+    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set end [get_full_name [get_property $path endpoint]]
+    lappend scan_ends $end
+    if { ![string match */SI $end] && ![string match scan_out* $end] } {
+      lappend stray $end
+    }
+  }
+  set scan_ends [lsort -unique $scan_ends]
+  set stray [lsort -unique $stray]
+  puts $summary [format "%-16s %d endpoints from %s, %d of them neither SI nor scan_out" scan_inputs \
+    [llength $scan_ends] $::env(FLAT_SCAN_INPUTS) [llength $stray]]
+  if { $scan_ends == {} || $stray != {} } {
+    close $summary
+    error "flat timing: $::env(FLAT_SCAN_INPUTS) reach [llength $scan_ends] endpoints, [llength $stray] neither SI nor scan_out\
+      ([lrange $stray 0 4])"
+  }
+}
+
 # SRAM CLOCK GATES
 # Clock-gating setup and hold at the enables of the two gates of every SRAM. In shift mode both
 # enables are held low through test_mode, so no path reaches them and the group is timed in func
 # mode alone.
-set sram_count [llength [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_64x64" *]]
+set sram_count [llength $srams]
 set gate_enables {}
 foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
   if { [string match *u_read_gate.u_icg [get_full_name $cell]] || [string match *u_write_gate.u_icg [get_full_name $cell]] } {

@@ -52,6 +52,49 @@ if { [file exists $drc_file] } {
   close $channel
 }
 puts $summary "router_markers $markers"
+
+# FUNC MODE
+# The figures above leave the test ports free, as the repairs read them for the shift paths' hold.
+# Sign-off's func mode holds them at 0 (FUNC_HELD_PORTS), and these figures and reports do the same,
+# in each placement of a partition (TIED_PORTS) as well.
+source $::env(FLOW_DIR)/repair_procs.tcl
+set values [expr { [env_var_exists_and_non_empty TIED_PORTS] ? $::env(TIED_PORT_VALUES) : "free" }]
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  foreach side {max min} {
+    set func_worst($corner,$side) ""
+  }
+}
+foreach value $values {
+  if { $value == "free" } {
+    set held {}
+    foreach port [get_ports -quiet $::env(FUNC_HELD_PORTS)] {
+      set_case_analysis 0 $port
+      lappend held $port
+    }
+  } else {
+    set held [hold_placement $value]
+  }
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      set slack [sta::worst_slack_scene $scene $side]
+      if { $func_worst($corner,$side) == "" || $slack < $func_worst($corner,$side) } {
+        set func_worst($corner,$side) $slack
+      }
+    }
+  }
+  set suffix [expr { $value == "free" ? "" : "_$value" }]
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
+    > $report/${stage}_func_setup$suffix.rpt
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $report/${stage}_func_hold$suffix.rpt
+  unset_case_analysis $held
+}
+foreach corner $::env(CORNERS) {
+  foreach {side name} {max setup min hold} {
+    puts $summary "func_${name}_wns_$corner [sta::format_time $func_worst($corner,$side) 1]"
+  }
+}
 close $summary
 
 report_clock_skew > $report/${stage}_skew.rpt

@@ -142,6 +142,22 @@ proc faster_twin { master_name } {
   return ""
 }
 
+# Worst hold through a cell's outputs, so that a faster cell that feeds other registers too keeps
+# their hold as well as the path's own
+proc output_hold { inst } {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set slack [get_property [sta::db_to_sta_pin $iterm] slack_min]
+    if { $slack != "" && $slack != "INF" && ($worst == "" || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 proc path_cells { path_end } {
   set cells {}
   foreach point [get_property $path_end points] {
@@ -175,9 +191,12 @@ if { [env_var_exists_and_non_empty TRIM_SETUP_MARGIN] } {
         set best_setup $setup
         foreach inst [path_cells $worst] {
           set master [$inst getMaster]
+          set hold_before [output_hold $inst]
           $inst swapMaster [$db findMaster [faster_twin [$master getName]]]
           set trial [end_slack $pin max]
-          if { [end_slack $pin min] >= $floor && $trial > $best_setup + 0.05 } {
+          set hold_after [output_hold $inst]
+          set fanout_kept [expr { $hold_after == "" || $hold_after >= min($floor, $hold_before) }]
+          if { [end_slack $pin min] >= $floor && $fanout_kept && $trial > $best_setup + 0.05 } {
             set best $inst
             set best_setup $trial
           }

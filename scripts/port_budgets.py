@@ -19,16 +19,16 @@ END_LANES = ("u_lane0", "u_lane3")
 # group has no port of that direction. In shift mode every port has the same budget, and the least
 # delays of func mode.
 GROUPS = (
-    (("rf_*",), 400, 400),
+    (("rf_*",), 430, 430),
     (("seq_*", "win_*"), 500, None),
-    (("src_*", "stat_*"), None, 700),
+    (("src_*", "stat_*"), None, 650),
     (("spill_*_rx_*",), 500, None),
     (("spill_*_tx_*",), None, 700),
-    (("rst_n", "lane_index", "scan_*", "test_mode"), 650, 650),
+    (("rst_n", "lane_index", "scan_*", "test_mode"), 660, 650),
 )
-# Least input delay of the register-file inputs, rst_n and scan_in, 0 at the others, and of every
+# Least input delay of the register-file inputs, scan_in and rst_n, 0 at the others, and of every
 # output
-LEAST_INPUTS = (("rf_*", "rst_n", "scan_in"), -50)
+LEAST_INPUTS = ((("rf_*", "scan_in"), -50), (("rst_n",), -10))
 LEAST_OUTPUT = -40
 SHIFT_BUDGET = 3200
 
@@ -82,8 +82,10 @@ def budget_of(group, direction, mode):
 def least_delay(name, direction):
     if direction == "output":
         return LEAST_OUTPUT
-    patterns, least = LEAST_INPUTS
-    return least if any(fnmatch.fnmatchcase(base_name(name), pattern) for pattern in patterns) else 0
+    for patterns, least in LEAST_INPUTS:
+        if any(fnmatch.fnmatchcase(base_name(name), pattern) for pattern in patterns):
+            return least
+    return 0
 
 
 def idle_entry(lane, name, mode):

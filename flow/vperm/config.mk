@@ -65,6 +65,8 @@ export TRIM_SETUP_HOLD_FLOOR = 10
 
 # FINISHING
 export ADDITIONAL_GDS += $(LANE_VIEWS)/6_final.gds
+# The final report's func figures hold the test ports at 0, as sign-off's func mode does.
+export FUNC_HELD_PORTS = scan_en test_mode
 
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/vperm/final_rc.tcl

@@ -37,9 +37,10 @@ export SRAM_CLOCK_LEAD = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vperm_lane/global_route.tcl
 export SETUP_REPAIR_MARGIN = 25
 # Hold padding is repaired again with setup allowed to fail (HOLD_REPAIR_TCL) and trimmed after
-# routing, down to 6 ps of hold at FF (route_trim.tcl)
+# routing, down to 8 ps of hold at FF (route_trim.tcl). At 6 ps sign-off read +5.2 ps, which left
+# no room for the few ps that flat timing reads worse.
 export HOLD_REPAIR_TCL = $(FLOW_DIR)/../tools/grt_hold.tcl
-export TRIM_HOLD_FLOOR = 6
+export TRIM_HOLD_FLOOR = 8
 
 # DETAILED ROUTE
 # Paths still under the margin on the routed wires, in any placement, take faster flavours
