@@ -216,3 +216,12 @@ check-serial-capture: $(SERIAL_CAPTURE_RTL) $(MACRO_MODELS) tests/serial_capture
 	$(CHECK_SIM) tests/serial_capture_tb.sv $(SERIAL_CAPTURE_RTL) $(MACRO_MODELS) -v $(CELL_MODELS) \
 	    --top serial_capture_tb > $(SERIAL_CAPTURE_LOG) 2>&1; status=$$?; \
 	$(call verdict,serial capture,$(SERIAL_CAPTURE_LOG))
+
+# SRAM TEST MODE RUN
+# The test-mode bench on the unit's RTL or a copy of it, for 'make check-sram-test-mode', in four states as
+# the other own checks run. Assertions are dropped, because a force on an SRAM wrapper's pin holds the
+# lane's own enable net, which its queue assertions read.
+# $(1) source files, $(2) log, both as shell words
+define sram_test_run
+$(CHECK_SIM) --no-assert $(SRAM_TEST_BENCH) $(1) $(MACRO_MODELS) -v $(CELL_MODELS) --top sram_test_mode_tb > $(2) 2>&1
+endef
