@@ -414,6 +414,26 @@ sram-gate-fault: $(SRAM_GATE_FAULT_DIR)/vperm_sram_clock_gate.sv
 	  UNIT_RTL="$(patsubst rtl/vperm_sram_clock_gate.sv,$<,$(UNIT_RTL))" \
 	  LANE_RTL="$(patsubst rtl/vperm_sram_clock_gate.sv,$<,$(LANE_RTL))"
 
+# SRAM TEST MODE
+# The unit's RTL in func cycles, in scan loads of shift cycles with capture cycles between them, and in
+# func cycles again, with random enables, addresses and data forced onto every SRAM wrapper and a monitor
+# bound into each (sram_test_run in tools/tools.mk). In capture no clock edge may reach a macro pin, in
+# shift every edge must, and in both no read or write may land and no word may change. The target fails
+# on a failed run and on a missing or unparsed line. SRAM_TEST_RTL takes another copy of the RTL.
+SRAM_TEST_DIR ?= $(BUILD)/sram_test_mode
+SRAM_TEST_RTL ?= $(UNIT_RTL)
+SRAM_TEST_BENCH = tests/sram_test_mode_tb.sv
+
+.PHONY: check-sram-test-mode
+check-sram-test-mode: $(SRAM_TEST_BENCH) scripts/sram_test_mode.py scripts/sram_duty.py $(SRAM_TEST_RTL) $(MACRO_MODELS)
+	mkdir -p "$$(readlink -m $(SRAM_TEST_DIR))"
+	@rm -f $(SRAM_TEST_DIR)/run.log; \
+	$(call sram_test_run,$(SRAM_TEST_RTL),$(SRAM_TEST_DIR)/run.log); status=$$?; \
+	python3 scripts/sram_test_mode.py $(SRAM_TEST_DIR)/run.log --exit-status $$status > $(SRAM_TEST_DIR)/table.txt; \
+	checked=$$?; \
+	cat $(SRAM_TEST_DIR)/table.txt; \
+	[ $$checked -eq 0 ]
+
 # SERIAL CAPTURE
 # The capture check (check-serial-capture in tools/tools.mk) must fail on this copy of the AXI slave,
 # whose serial_data takes the write data at the middle clk edge of an axi_clk cycle alone, and the
