@@ -434,6 +434,20 @@ check-sram-test-mode: $(SRAM_TEST_BENCH) scripts/sram_test_mode.py scripts/sram_
 	cat $(SRAM_TEST_DIR)/table.txt; \
 	[ $$checked -eq 0 ]
 
+# SRAM TEST MODE FAULT
+# The test-mode check must fail on this copy of the SRAM wrapper, whose write enable ignores test_mode.
+# The lane's mutant draw left that mutant standing, since the bench holds test_mode low. The fault
+# target must therefore end in error.
+SRAM_TEST_FAULT_DIR = $(BUILD)/owncheck/faults/sram_test_mode
+
+$(SRAM_TEST_FAULT_DIR)/vperm_sram_64x64.sv: rtl/vperm_sram_64x64.sv tests/cases/sram_write_ignores_test_mode.sed
+	$(fault_copy)
+
+.PHONY: sram-test-mode-fault
+sram-test-mode-fault: $(SRAM_TEST_FAULT_DIR)/vperm_sram_64x64.sv
+	$(MAKE) --no-print-directory check-sram-test-mode SRAM_TEST_DIR=$(SRAM_TEST_FAULT_DIR) \
+	  SRAM_TEST_RTL="$(patsubst rtl/vperm_sram_64x64.sv,$<,$(UNIT_RTL))"
+
 # SERIAL CAPTURE
 # The capture check (check-serial-capture in tools/tools.mk) must fail on this copy of the AXI slave,
 # whose serial_data takes the write data at the middle clk edge of an axi_clk cycle alone, and the
