@@ -15,6 +15,7 @@ step source-slices make check-slices
 step serial-mutants make serial-mutants
 step serial-capture make check-serial-capture
 step sram-gates make sram-duty
+step sram-test-mode make check-sram-test-mode
 
 # LANE LAYOUT THROUGH PLACEMENT
 step place-lane make lane
