@@ -183,7 +183,8 @@ Three survivors remain, and no boundary that the bench may observe shows them:
 
 The lane's draw leaves ``~test_mode`` stuck at 1 in the write enable of the
 staging SRAM. It differs only while ``test_mode`` is high, and the bench
-holds ``test_mode`` low.
+holds ``test_mode`` low. The SRAM test-mode check below catches it outside
+the draw (sram_test_mode_1).
 
 Scan shift and reset checks
 ---------------------------
@@ -272,6 +273,35 @@ its test enable inverted (``make sram-gate-fault``, sram_gates_check_1). CI
 runs it. It runs func mode alone, since the gates pass every edge in scan
 shift.
 
+SRAM test-mode check
+--------------------
+
+In capture (``test_mode`` = 1, ``scan_en`` = 0) every SRAM gate's enable is
+low, so no clock edge may reach a macro pin. In shift (``scan_en`` = 1) SE
+passes every edge to both pins while ``ren_in`` and ``wen_in`` stay low, so
+no read or write may land. ``make check-sram-test-mode`` runs the unit's RTL
+for 209 func cycles (eight in reset and one more with the inputs idle), nine
+loads of 100 shift cycles with one to four capture cycles between them, and
+200 func cycles again. Random enables, addresses and data are forced onto
+the inputs of every SRAM wrapper of both levels, with one pattern for the
+four transpose banks, which share their enable and address nets. A monitor
+bound into each wrapper counts, by mode and port, the core clock cycles, the
+enabled cycles, the edges at the macro pin, the accesses that land, the read
+data changes and the array words changed across each stretch of one mode.
+Each of the 24 ports fails on:
+
+- a clock edge at the macro pin in capture, or a shift cycle without one
+- a read or write that lands, a read data change or a changed word in
+  capture or shift
+- in func, edges or landed accesses that differ from the enabled cycles, or
+  no change at all
+- an enable never high in a mode or never low in shift, an unknown enable,
+  mode or clock value, or cycle counts that differ from the bench's
+- a missing or unparsed line, or a run that did not finish or exit 0
+
+It passes on the RTL and fails on a copy whose write enable ignores
+``test_mode`` (``make sram-test-mode-fault``, sram_test_mode_1). CI runs it.
+
 Spare cells and the ECO stage
 -----------------------------
 
@@ -308,7 +338,9 @@ Not yet covered
 - One change of function has been built from the spares, release 1.3's
   SERIAL bit (route_unit_serial_1). The spare groups' mix was sized by count
   and by that change alone.
-- The SRAM gate check runs the workload in func mode only.
+- The SRAM gate check runs the workload in func mode only. The SRAM
+  test-mode check runs the RTL alone, with forced enables rather than the
+  design's traffic.
 - The source slice check runs on the RTL only. The draw's figure keeps
   survivor 11, because the draw runs the sign-off bench alone.
 - The SERIAL capture check runs the RTL with no delays, and moves only
