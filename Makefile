@@ -463,7 +463,7 @@ flat-inputs:
 
 # $(1) mode, $(2) corner
 define flat_rules
-$(FLAT_DIR)/$(1)_$(2)/summary.txt: flow/flat_timing.tcl flow/annotation_procs.tcl constraints/vperm_$(1).sdc FORCE
+$(FLAT_DIR)/$(1)_$(2)/summary.txt: flow/flat_timing.tcl flow/flat_procs.tcl flow/annotation_procs.tcl constraints/vperm_$(1).sdc FORCE
 	mkdir -p "$$$$(readlink -m $$(@D))"
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_INPUTS=$(FLAT_INPUTS) FLAT_OUT=$$(@D) \
 	  FLAT_LEF="$(FLAT_LEF)" FLAT_LIBERTY="$$(FLAT_LIBERTY_$(2))" FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \

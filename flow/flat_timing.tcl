@@ -5,100 +5,16 @@ set out $::env(FLAT_OUT)
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 file mkdir $out
 
-proc need_file { path } {
-  if { ![file readable $path] } {
-    error "flat timing: missing input $path"
-  }
-  return $path
-}
+source flow/flat_procs.tcl
+read_flat_unit $inputs $lanes
+read_flat_parasitics $inputs $lanes
+check_annotation $out/annotation.txt $::env(FLAT_UNANNOTATED_LIMIT)
 
-# LIBRARIES
-# The lane enters as its own netlist, so no view of it may be among the Liberty files.
-foreach lef [split $::env(FLAT_LEF) " "] {
-  read_lef [need_file $lef]
-}
-foreach liberty [split $::env(FLAT_LIBERTY) " "] {
-  if { [string match *vperm_lane* $liberty] } {
-    error "flat timing: $liberty is a view of the lane"
-  }
-  read_liberty [need_file $liberty]
-}
-
-# NETLISTS
-read_verilog [need_file $inputs/vperm_lane/6_final.v]
-read_verilog [need_file $inputs/vperm/6_final.v]
-link_design -hier vperm
-
-if { [get_lib_cells -quiet */vperm_lane] != {} } {
-  error "flat timing: vperm_lane linked as a library cell"
-}
-set lane_cells {}
-foreach lane $lanes {
-  set count [llength [get_cells -quiet $lane/*]]
-  if { $count == 0 } {
-    error "flat timing: $lane has no cells, not linked from the lane netlist"
-  }
-  lappend lane_cells $count
-}
-puts "Linked vperm: [join $lane_cells {, }] cells in the four lanes"
-
-# PARASITICS
-read_spef [need_file $inputs/vperm/6_final.spef]
-foreach lane $lanes {
-  read_spef -path $lane [need_file $inputs/vperm_lane/6_final.spef]
-}
-
-# Count the drivers with a load left without parasitics. A handful are tie and constant nets; a
-# missing SPEF leaves thousands, and the run must stop there rather than time those nets as ideal
-# wires.
-sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-set channel [open $out/annotation.txt w]
-puts $channel $text
-close $channel
-if { ![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
-     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial] } {
-  error "flat timing: no annotation count in $out/annotation.txt"
-}
-source flow/annotation_procs.tcl
-set loaded [loaded_unannotated $text]
-set unannotated_limit $::env(FLAT_UNANNOTATED_LIMIT)
-puts "Parasitics: $unannotated unannotated drivers, $loaded of them with a load, and $partial partially annotated\
-  (limit $unannotated_limit)"
-if { $loaded + $partial > $unannotated_limit } {
-  error "flat timing: too many drivers without parasitics, see $out/annotation.txt"
-}
-
-# CONSTRAINTS
-# The port budgets count from the registers' mean arrival, so the tree counts as built and the
-# clocks are propagated before the port delays are set.
-set ::clock_tree_built 1
-if { $mode == "func" } {
-  set ::env(SIGNOFF_MODE) func
-  set sdc constraints/vperm_func.sdc
-} else {
-  set sdc constraints/vperm_shift.sdc
-}
-rename create_clock create_clock_unpropagated
-proc create_clock { args } {
-  create_clock_unpropagated {*}$args
-  set_propagated_clock [all_clocks]
-}
-
-# Output delays that name a reference pin are read as sign-off reads them (port_delay_procs).
-source flow/port_delay_procs.tcl
-# A variant's own constraints (FLAT_EXTRA_SDC) follow the mode's.
 set extra {}
-if { $mode == "func" && [info exists ::env(FLAT_EXTRA_SDC)] } {
+if { [info exists ::env(FLAT_EXTRA_SDC)] } {
   set extra $::env(FLAT_EXTRA_SDC)
 }
-with_output_delays_from_reference {
-  foreach path [concat [list $sdc] $extra] {
-    source [need_file $path]
-  }
-}
-rename create_clock {}
-rename create_clock_unpropagated create_clock
-set_propagated_clock [all_clocks]
+read_flat_constraints $mode $extra
 
 # SINK GROUPS
 proc under { pins prefix } {
@@ -266,19 +182,7 @@ if { [info exists ::env(FLAT_ENDPOINTS)] } {
 
 # LANE PORTS
 # Each lane pin is timed at the leaf pins of its net, an input at the lane's own cells and an output
-# at the lane's own driver, so that the whole wire of the top counts as outside the lane.
-proc leaf_pins { pin } {
-  set found {}
-  set iterator [$pin connected_pin_iterator]
-  while { [$iterator has_next] } {
-    set other [$iterator next]
-    if { ![$other is_hierarchical] } {
-      lappend found $other
-    }
-  }
-  $iterator finish
-  return $found
-}
+# at the lane's own driver (leaf_pins), so that the whole wire of the top counts as outside the lane.
 
 # Data arrival or required time at a leaf pin over both transitions, as {min-side max-side
 # clocks}: earliest and latest arrival, or latest hold and earliest setup required time, with the
