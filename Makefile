@@ -486,6 +486,30 @@ endef
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))
 
+# CROSSTALK BOUND
+# The flat timing of both routed levels again, with the couplings of every net longer than
+# XTALK_MIN_LENGTH um counted twice at SS and not at all at FF. A net that crosses a lane's boundary
+# is as long as its wires at both levels together. xtalk-inputs copies both levels' final databases,
+# netlists, DEFs and SPEFs, and extracts the copies again with every coupling kept, so that either
+# level can be rebuilt meanwhile.
+XTALK_DIR ?= $(BUILD)/xtalk
+XTALK_INPUTS ?= $(XTALK_DIR)/inputs
+XTALK_MIN_LENGTH = 50
+XTALK_FACTOR_slow = 2
+XTALK_FACTOR_fast = 0
+
+.PHONY: xtalk-inputs
+xtalk-inputs:
+	mkdir -p "$$(readlink -m $(XTALK_INPUTS))/vperm" "$$(readlink -m $(XTALK_INPUTS))/vperm_lane"
+	cp -p $(addprefix $(RELEASE_RESULTS)/6_final.,v spef def odb) $(XTALK_INPUTS)/vperm/
+	cp -p $(addprefix $(vperm_lane_RESULTS)/6_final.,v spef def odb) $(XTALK_INPUTS)/vperm_lane/
+	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/coupling_rc.tcl RUN_LOG_NAME_STEM=coupling_rc \
+	  COUPLING_DB=$(abspath $(XTALK_INPUTS))/vperm_lane/6_final.odb COUPLING_OUT=$(abspath $(XTALK_INPUTS))/vperm_lane
+	$(call orfs,vperm) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/coupling_rc.tcl \
+	  RUN_LOG_NAME_STEM=coupling_rc \
+	  COUPLING_DB=$(abspath $(XTALK_INPUTS))/vperm/6_final.odb COUPLING_OUT=$(abspath $(XTALK_INPUTS))/vperm
+	ls -l --time-style=full-iso $(XTALK_INPUTS)/vperm $(XTALK_INPUTS)/vperm_lane > $(XTALK_INPUTS)/stamps.txt
+
 # WHOLE SIGN-OFF
 # Every level to GDS, then the flat timing and the hand-off views, the sign-off command at each
 # level and the own checks.
