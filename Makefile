@@ -510,6 +510,42 @@ xtalk-inputs:
 	  COUPLING_DB=$(abspath $(XTALK_INPUTS))/vperm/6_final.odb COUPLING_OUT=$(abspath $(XTALK_INPUTS))/vperm
 	ls -l --time-style=full-iso $(XTALK_INPUTS)/vperm $(XTALK_INPUTS)/vperm_lane > $(XTALK_INPUTS)/stamps.txt
 
+# One session of the bound: $(1) scope (long or all), $(2) corner, $(3) folder of the long-net SPEFs,
+# $(4) folder of the sessions
+define xtalk_session
+	mkdir -p "$$(readlink -m $(4))/$(2)"
+	FLAT_MODE=func FLAT_CORNER=$(2) FLAT_INPUTS=$(XTALK_INPUTS) FLAT_OUT=$(4)/$(2) \
+	  FLAT_LEF="$(FLAT_LEF)" FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+	  FLAT_EXTRA_SDC="$(RELEASE_SDC)" XTALK_NETS=$(3) XTALK_SCOPE=$(1) XTALK_FACTOR=$(XTALK_FACTOR_$(2)) \
+	  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/xtalk_bound.tcl > $(4)/$(2)/xtalk_bound.log 2>&1 \
+	  || { tail -5 $(4)/$(2)/xtalk_bound.log; exit 1; }
+endef
+
+# The nets of the bound, both sessions and the report: $(1) scope, $(2) folder, $(3) options of the
+# net selection, $(4) options of the report
+define xtalk_run
+	rm -rf $(2)
+	mkdir -p "$$(readlink -m $(2))"
+	python3 scripts/xtalk_nets.py --inputs $(XTALK_INPUTS) --min-length $(XTALK_MIN_LENGTH) --out $(2)/nets $(3)
+	$(call xtalk_session,$(1),slow,$(2)/nets,$(2))
+	$(call xtalk_session,$(1),fast,$(2)/nets,$(2))
+	python3 scripts/xtalk_report.py --dir $(2) --inputs $(XTALK_INPUTS) --min-length $(XTALK_MIN_LENGTH) \
+	  --unit-sdc constraints/vperm_func.sdc --lane-sdc constraints/vperm_lane_func.sdc $(4) > $(2)/report.txt; \
+	  status=$$?; cat $(2)/report.txt; exit $$status
+endef
+
+XTALK_FILES = flow/xtalk_bound.tcl flow/flat_procs.tcl flow/annotation_procs.tcl scripts/xtalk_nets.py \
+  scripts/xtalk_report.py
+
+# The long nets bounded: setup at SS and hold at FF must stay at 0 or more.
+.PHONY: xtalk-bound xtalk-all
+xtalk-bound: $(XTALK_FILES)
+	$(call xtalk_run,long,$(XTALK_DIR)/bound,,--judge)
+
+# Every net bounded, a record that never fails on slack
+xtalk-all: $(XTALK_FILES)
+	$(call xtalk_run,all,$(XTALK_DIR)/all,--all,--title "xtalk all nets")
+
 # WHOLE SIGN-OFF
 # Every level to GDS, then the flat timing and the hand-off views, the sign-off command at each
 # level and the own checks.
