@@ -538,13 +538,20 @@ XTALK_FILES = flow/xtalk_bound.tcl flow/flat_procs.tcl flow/annotation_procs.tcl
   scripts/xtalk_report.py
 
 # The long nets bounded: setup at SS and hold at FF must stay at 0 or more.
-.PHONY: xtalk-bound xtalk-all
+.PHONY: xtalk-bound xtalk-all xtalk-fault
 xtalk-bound: $(XTALK_FILES)
 	$(call xtalk_run,long,$(XTALK_DIR)/bound,,--judge)
 
 # Every net bounded, a record that never fails on slack
 xtalk-all: $(XTALK_FILES)
 	$(call xtalk_run,all,$(XTALK_DIR)/all,--all,--title "xtalk all nets")
+
+# The bound must fail on this copy of the long nets, whose window bus keeps three times its
+# couplings (six times at SS under the bound), so the fault target must end in error.
+XTALK_FAULT_BUS = window
+XTALK_FAULT_SCALE = 3
+xtalk-fault: $(XTALK_FILES)
+	$(call xtalk_run,long,$(XTALK_DIR)/fault,--fault-bus $(XTALK_FAULT_BUS) --fault-scale $(XTALK_FAULT_SCALE),--judge)
 
 # WHOLE SIGN-OFF
 # Every level to GDS, then the flat timing and the hand-off views, the sign-off command at each
