@@ -30,6 +30,10 @@ step bump-sources bump_sources
 step flat-timing make flat-inputs flat-timing
 step handoff make handoff
 
+# CROSSTALK BOUND
+# The flat timing again with the long nets' couplings bounded, from an extraction of its own.
+step xtalk-bound make xtalk-inputs xtalk-bound
+
 # SIGN-OFF COMMAND
 # The lane first: the top's levels check reads the lane's own run. The top, flat with its four
 # lanes at about 110,000 cells, runs four jobs at a time so that it fits in memory.
