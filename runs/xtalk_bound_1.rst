@@ -6,11 +6,11 @@ net's delay is timed as if its neighbours never switched. The router's crosstalk
 both levels (top_cells_6), and the buses into and over the lanes are long M6 wires. No timer here
 computes crosstalk delay, so an own check bounds it: the flat timing of both routed levels is
 repeated with the couplings of every long net counted twice at SS and not at all at FF. It ran on
-release 1.4's layouts, rebuilt in a scratch build byte for byte (top ``6_final.def`` sha1
+release 1.4's layouts, rebuilt byte for byte (top ``6_final.def`` sha1
 ``1a48f2d9a909``, route_unit_23; lane ``4c7e85cfbe41``, route_lane_12)::
 
   make NUM_CORES=4 lane-gds lane-views unit-gds
-  make xtalk-inputs xtalk-bound     # 3 s and 17 s
+  make xtalk-inputs xtalk-bound     # 3 s and 18 s
   make xtalk-all                    # 22 s
   make xtalk-fault                  # 18 s, must fail
 
