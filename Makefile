@@ -502,7 +502,7 @@ flat-inputs:
 
 # $(1) mode, $(2) corner
 define flat_rules
-$(FLAT_DIR)/$(1)_$(2)/summary.txt: flow/flat_timing.tcl flow/annotation_procs.tcl $(FLAT_SDC_$(1)) FORCE
+$(FLAT_DIR)/$(1)_$(2)/summary.txt: flow/flat_timing.tcl flow/flat_procs.tcl flow/annotation_procs.tcl $(FLAT_SDC_$(1)) FORCE
 	mkdir -p "$$$$(readlink -m $$(@D))"
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_INPUTS=$(FLAT_INPUTS) FLAT_OUT=$$(@D) FLAT_SDC=$(FLAT_SDC_$(1)) \
 	  FLAT_LEF="$(FLAT_LEF)" FLAT_LIBERTY="$$(FLAT_LIBERTY_$(2))" FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
@@ -554,6 +554,73 @@ flat-grade: $(GRADE_SDC)
 flat-scan-fault:
 	$(MAKE) --no-print-directory $(BUILD)/owncheck/faults/flat_scan/func_slow/summary.txt \
 	  FLAT_DIR=$(BUILD)/owncheck/faults/flat_scan FLAT_INPUTS=$(FLAT_INPUTS) FLAT_SCAN_INPUTS=rst_n
+
+# CROSSTALK BOUND
+# The flat timing of both routed levels again, with the couplings of every net longer than
+# XTALK_MIN_LENGTH um counted twice at SS and not at all at FF. A net that crosses a lane's boundary
+# is as long as its wires at both levels together. xtalk-inputs copies both levels' final databases,
+# netlists, DEFs and SPEFs, and extracts the copies again with every coupling kept, so that either
+# level can be rebuilt meanwhile.
+XTALK_DIR ?= $(BUILD)/xtalk
+XTALK_INPUTS ?= $(XTALK_DIR)/inputs
+XTALK_MIN_LENGTH = 50
+XTALK_FACTOR_slow = 2
+XTALK_FACTOR_fast = 0
+
+.PHONY: xtalk-inputs
+xtalk-inputs:
+	mkdir -p "$$(readlink -m $(XTALK_INPUTS))/vperm" "$$(readlink -m $(XTALK_INPUTS))/vperm_lane"
+	cp -p $(addprefix $(RELEASE_RESULTS)/6_final.,v spef def odb) $(XTALK_INPUTS)/vperm/
+	cp -p $(addprefix $(vperm_lane_RESULTS)/6_final.,v spef def odb) $(XTALK_INPUTS)/vperm_lane/
+	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/coupling_rc.tcl RUN_LOG_NAME_STEM=coupling_rc \
+	  COUPLING_DB=$(abspath $(XTALK_INPUTS))/vperm_lane/6_final.odb COUPLING_OUT=$(abspath $(XTALK_INPUTS))/vperm_lane
+	$(call orfs,vperm) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/coupling_rc.tcl \
+	  RUN_LOG_NAME_STEM=coupling_rc \
+	  COUPLING_DB=$(abspath $(XTALK_INPUTS))/vperm/6_final.odb COUPLING_OUT=$(abspath $(XTALK_INPUTS))/vperm
+	ls -l --time-style=full-iso $(XTALK_INPUTS)/vperm $(XTALK_INPUTS)/vperm_lane > $(XTALK_INPUTS)/stamps.txt
+
+# One session of the bound: $(1) scope (long or all), $(2) corner, $(3) folder of the long-net SPEFs,
+# $(4) folder of the sessions
+define xtalk_session
+	mkdir -p "$$(readlink -m $(4))/$(2)"
+	FLAT_MODE=func FLAT_CORNER=$(2) FLAT_INPUTS=$(XTALK_INPUTS) FLAT_OUT=$(4)/$(2) \
+	  FLAT_LEF="$(FLAT_LEF)" FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+	  FLAT_EXTRA_SDC="$(RELEASE_SDC)" XTALK_NETS=$(3) XTALK_SCOPE=$(1) XTALK_FACTOR=$(XTALK_FACTOR_$(2)) \
+	  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/xtalk_bound.tcl > $(4)/$(2)/xtalk_bound.log 2>&1 \
+	  || { tail -5 $(4)/$(2)/xtalk_bound.log; exit 1; }
+endef
+
+# The nets of the bound, both sessions and the report: $(1) scope, $(2) folder, $(3) options of the
+# net selection, $(4) options of the report
+define xtalk_run
+	rm -rf $(2)
+	mkdir -p "$$(readlink -m $(2))"
+	python3 scripts/xtalk_nets.py --inputs $(XTALK_INPUTS) --min-length $(XTALK_MIN_LENGTH) --out $(2)/nets $(3)
+	$(call xtalk_session,$(1),slow,$(2)/nets,$(2))
+	$(call xtalk_session,$(1),fast,$(2)/nets,$(2))
+	python3 scripts/xtalk_report.py --dir $(2) --inputs $(XTALK_INPUTS) --min-length $(XTALK_MIN_LENGTH) \
+	  --unit-sdc constraints/vperm_func.sdc --lane-sdc constraints/vperm_lane_func.sdc $(4) > $(2)/report.txt; \
+	  status=$$?; cat $(2)/report.txt; exit $$status
+endef
+
+XTALK_FILES = flow/xtalk_bound.tcl flow/flat_procs.tcl flow/annotation_procs.tcl scripts/xtalk_nets.py \
+  scripts/xtalk_report.py
+
+# The long nets bounded: setup at SS and hold at FF must stay at 0 or more.
+.PHONY: xtalk-bound xtalk-all xtalk-fault
+xtalk-bound: $(XTALK_FILES)
+	$(call xtalk_run,long,$(XTALK_DIR)/bound,,--judge)
+
+# Every net bounded, a record that never fails on slack
+xtalk-all: $(XTALK_FILES)
+	$(call xtalk_run,all,$(XTALK_DIR)/all,--all,--title "xtalk all nets")
+
+# The bound must fail on this copy of the long nets, whose window bus keeps three times its
+# couplings (six times at SS under the bound), so the fault target must end in error.
+XTALK_FAULT_BUS = window
+XTALK_FAULT_SCALE = 3
+xtalk-fault: $(XTALK_FILES)
+	$(call xtalk_run,long,$(XTALK_DIR)/fault,--fault-bus $(XTALK_FAULT_BUS) --fault-scale $(XTALK_FAULT_SCALE),--judge)
 
 # WHOLE SIGN-OFF
 # Every level to GDS, then the flat timing and the hand-off views, the sign-off command at each
