@@ -35,12 +35,12 @@ set outside [at_mean_arrival clk]
 # from the top's own registers, which at FF clock about 18 ps before the lanes' registers, so the
 # lane takes their data from 50 ps before its mean arrival. The top's flow times these paths
 # against the lane's budget views with its reference register read late and the lane's clock pin
-# early, 45 ps more than flat timing, so the top takes 80 ps of the cycle beyond the unit's 350 ps.
+# early, 45 ps more than flat timing, so the top takes 90 ps of the cycle beyond the unit's 350 ps.
 set rf_inputs [get_ports {rf_rd_gnt rf_rd_data rf_wr_slot}]
 set rf_outputs [get_ports {rf_rd_req rf_rd_addr rf_wr_en rf_wr_addr rf_wr_data rf_wr_be}]
-set_input_delay {*}$outside -max 430 $rf_inputs
+set_input_delay {*}$outside -max 440 $rf_inputs
 set_input_delay {*}$outside -min -50 $rf_inputs
-set_output_delay {*}$outside -max 430 $rf_outputs
+set_output_delay {*}$outside -max 440 $rf_outputs
 set_output_delay {*}$outside -min -40 $rf_outputs
 
 # SEQUENCER AND WINDOW COMMANDS
@@ -54,11 +54,14 @@ set_output_delay {*}$outside -max 650 $status_outputs
 set_output_delay {*}$outside -min -40 $status_outputs
 
 # SPILL LINKS
+# The outputs leave the wire between two lanes 150 ps of the cycle. At 200 ps the launching lane's
+# path from its register to the pin missed by 4.9 ps, while the wire, across a channel or the top
+# region, kept over 200 ps of slack in flat timing (speed_909_2).
 set spill_inputs [get_ports {spill_inner_rx_* spill_outer_rx_*}]
 set spill_outputs [get_ports {spill_inner_tx_* spill_outer_tx_*}]
 set_input_delay {*}$outside -max 500 $spill_inputs
 set_input_delay {*}$outside -min 0 $spill_inputs
-set_output_delay {*}$outside -max 700 $spill_outputs
+set_output_delay {*}$outside -max 650 $spill_outputs
 set_output_delay {*}$outside -min -40 $spill_outputs
 
 # RESET, LANE NUMBER AND TEST PORTS
@@ -66,13 +69,13 @@ set_output_delay {*}$outside -min -40 $spill_outputs
 # takes its data from 50 ps before the mean arrival for the same reason. rst_n, which clears some
 # lane registers from the pin itself, is the only one of these inputs that func mode times for
 # setup, and its window is split between the levels more tightly: each ps of its hold window costs
-# about two of setup at SS in hold padding on its trunk, so the lane takes it from 10 ps before the
-# mean arrival and the top reaches the lanes up to 660 ps after it.
+# about two of setup at SS in hold padding on its trunk, so the lane takes it from 15 ps before the
+# mean arrival and the top reaches the lanes up to 650 ps after it.
 set other_inputs [get_ports {rst_n lane_index scan_en test_mode scan_in}]
-set_input_delay {*}$outside -max 660 $other_inputs
+set_input_delay {*}$outside -max 650 $other_inputs
 set_input_delay {*}$outside -min 0 [get_ports {lane_index scan_en test_mode}]
 set_input_delay {*}$outside -min -50 [get_ports scan_in]
-set_input_delay {*}$outside -min -10 [get_ports rst_n]
+set_input_delay {*}$outside -min -15 [get_ports rst_n]
 set_output_delay {*}$outside -max 650 [get_ports scan_out]
 set_output_delay {*}$outside -min -40 [get_ports scan_out]
 

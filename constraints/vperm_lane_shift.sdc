@@ -27,12 +27,15 @@ set outside [at_mean_arrival clk]
 
 # ALL PORTS
 # As in func mode, the register-file inputs and scan_in take their data from 50 ps before the mean
-# arrival, rst_n from 10 ps before it, and every output holds its value for 40 ps after it.
+# arrival, rst_n from 15 ps before it, and every output holds its value for 40 ps after it. The top
+# takes 400 ps beyond the unit's 3.0 ns, since its scan inputs cross the die from the west pins
+# and carry the hold padding that shift mode and the crosstalk bound ask for (340 ps to lane 3 at SS
+# in speed_909_2).
 set unit_inputs [get_ports {rf_rd_gnt rf_rd_data rf_wr_slot scan_in}]
 set lane_inputs [get_ports {seq_* win_* spill_inner_rx_* spill_outer_rx_* lane_index scan_en test_mode}]
-set_input_delay {*}$outside -max 3200 [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 3400 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 $lane_inputs
 set_input_delay {*}$outside -min -50 $unit_inputs
-set_input_delay {*}$outside -min -10 [get_ports rst_n]
-set_output_delay {*}$outside -max 3200 [all_outputs]
+set_input_delay {*}$outside -min -15 [get_ports rst_n]
+set_output_delay {*}$outside -max 3400 [all_outputs]
 set_output_delay {*}$outside -min -40 [all_outputs]

@@ -13,7 +13,7 @@ Lane port budgets
 
 Every signal between the top and a lane, or between two lanes, leaves one
 level from a register and is captured by a register in the other, with no
-logic on the way. Each such path is therefore one cycle of 1000 ps shared by
+logic on the way. Each such path is therefore one cycle of 909 ps shared by
 the launching level, the wire between the levels and the capturing level.
 
 The longest wires are those from the top region to lane 0, which cross lane 1
@@ -33,47 +33,57 @@ DFFHQNx1 setup                       29
 total                                230
 ===================================  =======
 
-The 770 ps left over are shared out so that each level keeps room for
-buffering inside it, and the wire keeps room for the clock:
+The budgets were first set at 1.0 GHz, where the 770 ps left over were shared
+out so that each level keeps room for buffering inside it and the wire keeps
+room for the clock. The launching level got 300 ps for its clock to output,
+the buffering to its pin and its 30 ps of setup uncertainty, the wire 200 ps
+(the 130 um run with a repeater, the 100 ps of clock skew allowed across the
+unit, and the hold buffers on the lane 1 to lane 2 spill link), and the
+capturing level 500 ps.
 
-- The launching level gets 300 ps for its clock to output, the buffering to
-  its pin and its 30 ps of setup uncertainty.
-- The wire gets 200 ps. That holds the 130 um run with a repeater (about 70
-  ps), the 100 ps of clock skew allowed across the unit, and the hold buffers
-  that the top adds on the lane 1 to lane 2 spill link.
-- The capturing level gets 500 ps for its input buffer, any decode ahead of
-  the first register, setup and its own 30 ps of uncertainty.
-
-A lane input driven by the top is thus given an input delay of 500 ps
-(launch and wire), and a lane output captured by the top an output delay of
-700 ps (wire and capture). The spill links use the same split, with a lane at
-both ends.
+At 909 ps the 91 ps were taken where the routed levels had them. A lane input
+driven by the top keeps its input delay of 500 ps (launch and wire), so the
+lane's capturing paths, which had over 120 ps to spare at 1.0 GHz, give up the
+cycle. A lane output captured by the top or by the next lane gets 650 ps in
+place of 700, because the lane's paths from its output registers to its pins
+missed by 23 and 5 ps at 700 while the top's capturing registers,
+and the wire to the next lane, keep over 100 ps in flat timing
+(speed_909_1, speed_909_2).
 
 Ports that meet the unit's own pins take the unit's budget plus the top's
 part of the path. The ``rf_`` pins of a lane lie straight below the unit's
-north pins, so the top adds only its port buffer and a few microns of wire
-(50 ps). The reset, lane number and test ports come from the south centre of
-the unit across the top region, up to about 230 um with repeaters (150 ps).
-In shift mode the top adds 200 ps to the unit's 3.0 ns.
+north pins, so the top adds only its port buffer and a few microns of wire.
+It is given 90 ps for that, 40 ps more than at 1.0 GHz, because the top's
+flow times these paths against the budget views with its reference register
+read late and the lane's clock pin early, about 45 ps more pessimistic than
+the flat timing, and the lane's register-file paths keep over 50 ps. The
+reset, lane number and test ports come from the south centre of the unit
+across the top region, up to about 230 um with repeaters (150 ps). In shift
+mode the top adds 400 ps to the unit's 3.0 ns, which leaves room for the scan
+inputs that cross the die to lane 3 and for the hold padding on them.
 
 ======================================================  =====  ========  ========  ==============================
 lane ports                                              dir    max (ns)  min (ns)  made of
 ======================================================  =====  ========  ========  ==============================
-``rf_*``                                                in     0.40      -0.05     unit 0.35, top 0.05
-``rf_*``                                                out    0.40      -0.04     unit 0.35, top 0.05
+``rf_*``                                                in     0.44      -0.05     unit 0.35, top 0.09
+``rf_*``                                                out    0.44      -0.04     unit 0.35, top 0.09
 ``seq_*``, ``win_*``                                    in     0.50      0         top launch 0.30, wire 0.20
-``src_*``, ``stat_*``                                   out    0.70      -0.04     wire 0.20, top capture 0.50
+``src_*``, ``stat_*``                                   out    0.65      -0.04     wire 0.20, top capture 0.45
 ``spill_*_rx_*``                                        in     0.50      0         lane launch 0.30, wire 0.20
-``spill_*_tx_*``                                        out    0.70      -0.04     wire 0.20, lane capture 0.50
-``rst_n``, ``scan_in``                                  in     0.65      -0.05     unit 0.50, top 0.15
+``spill_*_tx_*``                                        out    0.65      -0.04     wire 0.15, lane capture 0.50
+``rst_n``                                               in     0.65      -0.015    unit 0.50, top 0.15
+``scan_in``                                             in     0.65      -0.05     unit 0.50, top 0.15
 ``lane_index``, ``scan_en``, ``test_mode``              in     0.65      0         unit 0.50, top 0.15
 ``scan_out``                                            out    0.65      -0.04     unit 0.50, top 0.15
-every port in shift mode                                both   3.2       as func   unit 3.0, top 0.2
+every port in shift mode                                both   3.4       as func   unit 3.0, top 0.4
 ======================================================  =====  ========  ========  ==============================
 
 Each input is driven by a BUFx4_ASAP7_75t_R and each output loaded with 5 fF,
-as at the unit. The least delays split hold between the levels as the
-largest delays split setup:
+as at the unit. In func mode ``scan_in`` is timed for hold alone: its setup is
+signed off in shift mode, because every path from it ends at an SI pin, which
+no func-mode cycle reads, and the hold padding that shift mode needs behind it
+would miss a 909 ps cycle. The least delays split hold between the levels as
+the largest delays split setup:
 
 - Every output holds its value for 40 ps after the lane's mean clock arrival
   (a least output delay of -0.04 ns). The lane's own paths to its outputs
@@ -82,15 +92,21 @@ largest delays split setup:
   transpose-buffer gate. A hold of 70 ps cost the lane 917 hold buffers at its
   outputs and 9.0% of its cell area in hold buffers, over the 8% allowed.
 - Inputs take their data from the mean clock arrival on, but the
-  register-file inputs, ``rst_n`` and ``scan_in``, which come straight from
-  the unit's pins, take it from 50 ps before. The unit's port delays count
-  from the top's own registers, because the top is timed with the lanes as
-  macros, and the clock balance that matches those registers to the lanes at
-  SS leaves them early at FF (12.1 ps on their mean in route_unit_23), and
-  more on their early clock paths. Without the early window the top had to
-  pad these inputs for hold, and the padding
-  spent the top's 50 ps share of the ``rf_*`` budget (port_budgets_1) and the
-  150 ps share of the ``scan_in`` budget (port_budgets_3).
+  register-file inputs and ``scan_in``, which come straight from the unit's
+  pins, take it from 50 ps before. The unit's port delays count from the
+  top's own registers, because the top is timed with the lanes as macros, and
+  the clock balance that matches those registers to the lanes at SS leaves
+  them early at FF, and more on their early clock paths. Without the early
+  window the top had to pad these inputs for hold, and the padding spent the
+  top's share of the ``rf_*`` budget (port_budgets_1) and of the ``scan_in``
+  budget (port_budgets_3).
+- ``rst_n`` also comes straight from the unit's pin, but clears several lane
+  registers from the pin itself and so binds at both levels, in setup and in
+  hold. Either level pads its hold on the reset's trunk, in front of every
+  path that it feeds, and each ps of hold window cost about two of setup at
+  SS. The lane takes the reset from 15 ps before its mean arrival, and the top
+  delivers it by 650 ps after it, which leaves both levels at least 10 ps of
+  setup (speed_909_2).
 
 These budgets bind the top as well. Its flow therefore reads budget views of
 the lane (``scripts/budget_views.py``) in place of the lane's own: copies of the

@@ -37,7 +37,7 @@ proc clock_input { inst } {
 }
 
 # Nets that drive register clock pins from a buffer and reach a clock port through buffers and
-# pairs of inverters alone. The tree builder may use inverters in the upper levels.
+# pairs of inverters alone. The tree builder may use inverters (INV, CKINVDC) in the upper levels.
 proc clock_leaf_nets { } {
   set leaves {}
   foreach pin [all_registers -clock_pins] {
@@ -59,7 +59,7 @@ proc clock_leaf_nets { } {
         break
       }
       set master [[$driver getInst] getMaster]
-      if { [string match INV* [$master getName]] } {
+      if { [string match *INV* [$master getName]] } {
         incr inversions
       } elseif { ![string match BUF* [$master getName]] } {
         set plain 0
@@ -90,10 +90,10 @@ proc clock_ancestors { leaf } {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if { ![string match clkbuf_* [$inst getName]] || !([string match BUF* $master] || [string match INV* $master]) } {
+    if { ![string match clkbuf_* [$inst getName]] || !([string match BUF* $master] || [string match *INV* $master]) } {
       break
     }
-    if { [string match INV* $master] } {
+    if { [string match *INV* $master] } {
       incr inversions
     }
     set net [[clock_input $inst] getNet]

@@ -39,6 +39,9 @@ export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
+# x1 drivers of nets spanning more than this many um take x2 (grt_repair.tcl). A net that the
+# crosstalk bound counts as long, over 50 um routed, can span less.
+export LONG_NET_DRIVER_UM = 30
 
 # DETAILED ROUTE
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_trim.tcl

@@ -19,8 +19,108 @@ if { [env_var_exists_and_non_empty TRIM_HOLD_FLOOR] } {
   repair_hold_missed 14
 }
 
+# DRIVERS OF LONG NETS
+# Under the crosstalk bound an INVx1 inside a lane, on a 24 fF net of the select logic, took 145 ps
+# at SS and its path 53 ps (speed_909_2). The x1 driver of a signal net whose pins span more than
+# LONG_NET_DRIVER_UM um takes the x2 cell of its family, which keeps the cell count.
+if { [env_var_exists_and_non_empty LONG_NET_DRIVER_UM] } {
+  set block [ord::get_db_block]
+  set span_limit [expr { $::env(LONG_NET_DRIVER_UM) * [$block getDbUnitsPerMicron] }]
+  set upsized 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "SIGNAL" || [$net isSpecial] } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    if { ![regsub {x1_ASAP7_75t_(R|L|SL)$} $name {x2_ASAP7_75t_\1} twin] || [$inst isDoNotTouch] } {
+      continue
+    }
+    set master [[ord::get_db] findMaster $twin]
+    if { $master == "NULL" || [lsearch -glob $::env(DONT_USE_CELLS) $twin] >= 0 } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { $span > $span_limit } {
+      $inst swapMaster $master
+      incr upsized
+    }
+  }
+  puts "Drivers of long nets: $upsized x1 cells moved to x2"
+}
+
+# HOLD AT SINGLE ENDS
+# A register input of this level still under HOLD_PAD_FLOOR ps of hold at FF gets a BUFx2 of its
+# own, where its setup at SS keeps 30 ps more than the floor, so that no shared net is padded.
+if { [env_var_exists_and_non_empty HOLD_PAD_FLOOR] } {
+  set floor $::env(HOLD_PAD_FLOOR)
+  set padded 0
+  foreach path_end [find_timing_paths -path_delay min -scene [sta::find_scene fast] -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $floor] {
+    set pin [$path_end pin]
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if { [[$inst getMaster] isBlock] || [get_property $pin is_clock] } {
+      continue
+    }
+    set setup [get_property [find_timing_paths -to $pin -path_delay max -scene [sta::find_scene slow]] slack]
+    if { $setup == "" || $setup < $floor + 30 } {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name hold_end -net_name hold_end
+    incr padded
+    puts [format "Hold at %s: %.1f ps at FF, setup %.1f ps at SS, padded" [get_full_name $pin] \
+      [get_property $path_end slack] $setup]
+  }
+  puts "Hold at single ends: $padded register inputs padded"
+}
+
+# SCAN INPUT HOLD
+# The scan inputs' setup is timed in shift mode alone, so hold padding behind them costs no func
+# cycle. Their least input delays, as the tree stage wrote them, are lowered by SCAN_HOLD_EXTRA ps
+# for one more hold repair, and set back after it.
+if { [env_var_exists_and_non_empty SCAN_HOLD_EXTRA] } {
+  set channel [open $::env(RESULTS_DIR)/4_cts.sdc]
+  set scan_delays {}
+  foreach line [split [read $channel] \n] {
+    if { [regexp {^set_input_delay (\S+) -clock \[get_clocks \{(\w+)\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{(scan_in\[\d+\])\}\]$} \
+      $line -> value clock reference port] } {
+      lappend scan_delays [list $value $clock $reference $port]
+    }
+  }
+  close $channel
+  if { [llength $scan_delays] != [llength [get_ports scan_in*]] } {
+    error "scan input hold: [llength $scan_delays] least delays in 4_cts.sdc for [llength [get_ports scan_in*]] scan inputs"
+  }
+  foreach entry $scan_delays {
+    lassign $entry value clock reference port
+    set_input_delay [expr { $value - $::env(SCAN_HOLD_EXTRA) }] -clock [get_clocks $clock] -min \
+      -reference_pin [get_pins $reference] [get_ports $port]
+  }
+  repair_timing_helper -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  foreach entry $scan_delays {
+    lassign $entry value clock reference port
+    set_input_delay $value -clock [get_clocks $clock] -min -reference_pin [get_pins $reference] [get_ports $port]
+  }
+}
+
 # The moved cells are legalized and their nets routed again.
-if { [env_var_exists_and_non_empty TIED_PORTS] || [env_var_exists_and_non_empty TRIM_HOLD_FLOOR] } {
+if { [env_var_exists_and_non_empty TIED_PORTS] || [env_var_exists_and_non_empty TRIM_HOLD_FLOOR]
+     || [env_var_exists_and_non_empty SCAN_HOLD_EXTRA] || [env_var_exists_and_non_empty HOLD_PAD_FLOOR]
+     || [env_var_exists_and_non_empty LONG_NET_DRIVER_UM] } {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_placements.rpt

@@ -13,9 +13,17 @@ proc hold_placement { value } {
     set_case_analysis [expr { ($value >> $bit) & 1 }] $port
     lappend held $port
   }
-  foreach port [get_ports -quiet $::env(FUNC_HELD_PORTS)] {
-    set_case_analysis 0 $port
-    lappend held $port
+  return [concat $held [hold_test_ports]]
+}
+
+# The test ports at 0, where the level names them
+proc hold_test_ports { } {
+  set held {}
+  if { [env_var_exists_and_non_empty FUNC_HELD_PORTS] } {
+    foreach port [get_ports -quiet $::env(FUNC_HELD_PORTS)] {
+      set_case_analysis 0 $port
+      lappend held $port
+    }
   }
   return $held
 }

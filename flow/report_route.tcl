@@ -66,15 +66,7 @@ foreach corner $::env(CORNERS) {
   }
 }
 foreach value $values {
-  if { $value == "free" } {
-    set held {}
-    foreach port [get_ports -quiet $::env(FUNC_HELD_PORTS)] {
-      set_case_analysis 0 $port
-      lappend held $port
-    }
-  } else {
-    set held [hold_placement $value]
-  }
+  set held [expr { $value == "free" ? [hold_test_ports] : [hold_placement $value] }]
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
     foreach side {max min} {

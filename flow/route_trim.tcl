@@ -39,12 +39,12 @@ proc end_slack { pin side } {
   return $worst
 }
 
-# Register inputs with setup at SS under a target
-proc short_ends { target } {
+# Register inputs with setup at SS under a target, and the output ports too where asked
+proc short_ends { target { with_ports 0 } } {
   set ends {}
   foreach path_end [find_timing_paths -path_delay max -scene [sta::find_scene slow] -group_path_count 10000 \
     -endpoint_path_count 1 -slack_max $target] {
-    if { ![get_property [$path_end pin] is_port] } {
+    if { $with_ports || ![get_property [$path_end pin] is_port] } {
       lappend ends [$path_end pin]
     }
   }
@@ -125,11 +125,15 @@ if { [env_var_exists_and_non_empty TRIM_HOLD_FLOOR] } {
 # The flat timing of each placement reads the routed lane's own wires, where lane 0's select path
 # kept 2.4 ps at SS with lane_index held at 0 although global routing had repaired it to the margin,
 # and at the top the routed wires left 62 of lane 2's register-file inputs up to 3.9 ps over their
-# budget behind an RVT port buffer. The cells of the worst path to each end under TRIM_SETUP_MARGIN
+# budget behind an RVT port buffer, and at 909 ps a lane's spill outputs kept 9.5 ps behind the
+# HB2xp67 that hold repair had made their port buffer. The cells of the worst path to each end, a
+# register input or an output port, under TRIM_SETUP_MARGIN
 # move one flavour faster (RVT to LVT, LVT to SLVT), the one that gains most first, while its hold
-# stays at TRIM_HOLD_FLOOR (TRIM_SETUP_HOLD_FLOOR where no padding is trimmed) or more. A
-# partition does this with each placement's value held in turn and the test ports at 0. A flavour
-# keeps the footprint and the pins, so no wire changes.
+# stays at TRIM_HOLD_FLOOR (TRIM_SETUP_HOLD_FLOOR where no padding is trimmed) or more, as does
+# the hold of every other register that the cell feeds. A partition does this with each placement's
+# value held in turn, and every level with its test ports at 0, which left free put the top's test
+# paths into the lanes' budget views first. A flavour keeps the footprint and the pins, so no wire
+# changes.
 proc faster_twin { master_name } {
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
     if { [regsub "${from}\$" $master_name $to twin] } {
@@ -158,7 +162,7 @@ proc output_hold { inst } {
   return $worst
 }
 
-proc path_cells { path_end } {
+proc path_cells { path_end { twin faster_twin } } {
   set cells {}
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
@@ -166,7 +170,10 @@ proc path_cells { path_end } {
       continue
     }
     set inst [[sta::sta_to_db_pin $pin] getInst]
-    if { [faster_twin [[$inst getMaster] getName]] != "" && ![$inst isDoNotTouch] } {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    if { [$twin [[$inst getMaster] getName]] != "" && ![$inst isDoNotTouch] } {
       lappend cells $inst
     }
   }
@@ -179,11 +186,8 @@ if { [env_var_exists_and_non_empty TRIM_SETUP_MARGIN] } {
   set floor [expr { [env_var_exists_and_non_empty TRIM_HOLD_FLOOR] ? $::env(TRIM_HOLD_FLOOR) : $::env(TRIM_SETUP_HOLD_FLOOR) }]
   set values [expr { [env_var_exists_and_non_empty TIED_PORTS] ? $::env(TIED_PORT_VALUES) : "free" }]
   foreach value $values {
-    set held {}
-    if { $value != "free" } {
-      set held [hold_placement $value]
-    }
-    foreach pin [short_ends $target] {
+    set held [expr { $value == "free" ? [hold_test_ports] : [hold_placement $value] }]
+    foreach pin [short_ends $target 1] {
       set setup [end_slack $pin max]
       while { $setup < $target } {
         set worst [find_timing_paths -to $pin -path_delay max -scene [sta::find_scene slow]]
@@ -219,3 +223,80 @@ if { [env_var_exists_and_non_empty TRIM_SETUP_MARGIN] } {
   }
 }
 puts "Setup on the routed wires: $swapped cells moved one flavour faster"
+
+# HOLD ON THE ROUTED WIRES
+# Hold repair pads in steps of a whole buffer, about 10 ps at FF and 25 at SS, and where setup and
+# hold both bind, as on the top's reset into the lanes, it stopped 0.1 ps short of hold with 16 ps
+# of setup left (speed_909_2). At each end under TRIM_HOLD_TARGET ps of hold, the cells of its
+# worst hold path move one flavour slower (SLVT to LVT, LVT to RVT), the one that gains most first,
+# while the setup through the cell's outputs stays at TRIM_HOLD_SETUP_FLOOR, or where it was if
+# lower.
+proc slower_twin { master_name } {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if { [regsub "${from}\$" $master_name $to twin] } {
+      if { [lsearch -glob $::env(DONT_USE_CELLS) $twin] < 0 && [[ord::get_db] findMaster $twin] != "NULL" } {
+        return $twin
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+proc output_setup { inst } {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+    if { $slack != "" && $slack != "INF" && ($worst == "" || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set slowed 0
+if { [env_var_exists_and_non_empty TRIM_HOLD_TARGET] } {
+  set target $::env(TRIM_HOLD_TARGET)
+  set held [hold_test_ports]
+  foreach path_end [find_timing_paths -path_delay min -scene [sta::find_scene fast] -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max $target] {
+    set pin [$path_end pin]
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set hold [end_slack $pin min]
+    while { $hold < $target } {
+      set worst [find_timing_paths -to $pin -path_delay min -scene [sta::find_scene fast]]
+      set best ""
+      set best_hold $hold
+      foreach inst [path_cells $worst slower_twin] {
+        set master [$inst getMaster]
+        set setup_before [output_setup $inst]
+        $inst swapMaster [$db findMaster [slower_twin [$master getName]]]
+        set trial [end_slack $pin min]
+        set setup_after [output_setup $inst]
+        if { $setup_before != "" && $setup_after != "" && $setup_after >= min($::env(TRIM_HOLD_SETUP_FLOOR), $setup_before)
+             && $trial > $best_hold + 0.05 } {
+          set best $inst
+          set best_hold $trial
+        }
+        $inst swapMaster $master
+      }
+      if { $best == "" } {
+        break
+      }
+      set twin [slower_twin [[$best getMaster] getName]]
+      $best swapMaster [$db findMaster $twin]
+      set hold $best_hold
+      incr slowed
+      puts [format "Hold of %s: %s to %s, hold %.1f ps" [get_full_name $pin] [$best getName] $twin $hold]
+    }
+  }
+  if { $held != {} } {
+    unset_case_analysis $held
+  }
+}
+puts "Hold on the routed wires: $slowed cells moved one flavour slower"

@@ -29,6 +29,7 @@ ARRIVAL = re.compile(r"^(\S+)\s+arrival\s+(-?[0-9.]+) -\s+(-?[0-9.]+) ps\s+\((\d
 TAP = re.compile(r"^(u_lane\d)/clk\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*$")
 OWN = re.compile(r"^own (clk|axi_clk) \*\s+-\s+(-?[0-9.]+)\s+-\s+min")
 CORNER = re.compile(r"^corner (slow|fast)\s*$")
+SCAN_INPUTS = re.compile(r"^scan_inputs\s+\d+ endpoints from \S+, \d+ of them neither SI nor scan_out\s*$")
 
 
 class Verdicts:
@@ -67,7 +68,7 @@ def read_summary(path, verdicts):
             slacks.append((match[1], match[2], float(match[3])))
         elif match := INSERTION.match(line):
             insertion = (float(match[1]), float(match[2]))
-        elif ARRIVAL.match(line):
+        elif ARRIVAL.match(line) or SCAN_INPUTS.match(line):
             continue
         else:
             verdicts.judge(False, f"{path}: line not understood: {line.strip()}")

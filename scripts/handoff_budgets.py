@@ -174,8 +174,8 @@ def write_csv(budgets, path):
         writer = csv.writer(table)
         writer.writerow(["mode", "ports", "direction", "max_ns", "min_ns", "made_of"])
         for row in budgets:
-            writer.writerow([row["mode"], " ".join(row["ports"]), row["direction"], f"{row['max_ns']:.2f}",
-                             "as func" if row["min_ns"] is None else f"{row['min_ns']:.2f}", row["made_of"]])
+            writer.writerow([row["mode"], " ".join(row["ports"]), row["direction"], f"{row['max_ns']:g}",
+                             "as func" if row["min_ns"] is None else f"{row['min_ns']:g}", row["made_of"]])
 
 
 def read_csv(path):

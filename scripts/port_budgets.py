@@ -19,18 +19,18 @@ END_LANES = ("u_lane0", "u_lane3")
 # group has no port of that direction. In shift mode every port has the same budget, and the least
 # delays of func mode.
 GROUPS = (
-    (("rf_*",), 430, 430),
+    (("rf_*",), 440, 440),
     (("seq_*", "win_*"), 500, None),
     (("src_*", "stat_*"), None, 650),
     (("spill_*_rx_*",), 500, None),
-    (("spill_*_tx_*",), None, 700),
-    (("rst_n", "lane_index", "scan_*", "test_mode"), 660, 650),
+    (("spill_*_tx_*",), None, 650),
+    (("rst_n", "lane_index", "scan_*", "test_mode"), 650, 650),
 )
 # Least input delay of the register-file inputs, scan_in and rst_n, 0 at the others, and of every
 # output
-LEAST_INPUTS = ((("rf_*", "scan_in"), -50), (("rst_n",), -10))
+LEAST_INPUTS = ((("rf_*", "scan_in"), -50), (("rst_n",), -15))
 LEAST_OUTPUT = -40
-SHIFT_BUDGET = 3200
+SHIFT_BUDGET = 3400
 
 # PINS WITHOUT A PATH
 # lanes, port, modes, status, value and source of a constant, reason. The value "lane" is the
@@ -45,6 +45,7 @@ IDLE = (
     (END_LANES, "spill_outer_rx_*", MODES, "constant", "0", "tie", "outer link tied idle at the ends of the row"),
     (END_LANES, "spill_outer_tx_*", MODES, "open", None, None, "outer link left open at the ends of the row"),
     (LANES, "src_valid", MODES, "open", None, None, "read only by an assertion in the top"),
+    (LANES, "scan_in", ("func",), "untimed", "-", "-", "setup timed in shift mode alone, where SI is read"),
 )
 
 PORT_LINE = re.compile(r"port (u_lane\d) (\S+) (input|output) (timed|constant|open|untimed|unconnected) "

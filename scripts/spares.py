@@ -481,18 +481,25 @@ class Netlist:
 
 # INTEGRITY
 
-CLOCK_PATH = {"BUF": "A", "HB": "A", "ICG": "CLK"}
+# The tree builder may drive a branch through a pair of inverters, so a clock path passes them too,
+# and a flop's clock must pass an even number of them.
+CLOCK_PATH = {"BUF": "A", "HB": "A", "ICG": "CLK", "INV": "A", "CKINV": "A"}
+
+
+def inversions(netlist, passed):
+    return sum(netlist.master(inst).startswith(("INV", "CKINV")) for inst in passed)
 
 
 def flop_clocks(netlist, design, names):
-    """The clock port that each flop among names leads back to, through buffers and clock gates."""
+    """The clock port that each flop among names leads back to, through buffers, inverter pairs and clock
+    gates."""
     clocks = {}
     for name in names:
         component = design["components"].get(name)
         if component is None or not is_flop(component["master"]) or (name, "CLK") not in netlist.pin_net:
             continue
-        root, _ = netlist.trace_back(netlist.pin_net[(name, "CLK")], CLOCK_PATH)
-        if root and root[0] == "PIN":
+        root, passed = netlist.trace_back(netlist.pin_net[(name, "CLK")], CLOCK_PATH)
+        if root and root[0] == "PIN" and inversions(netlist, passed) % 2 == 0:
             clocks[name] = root[1]
     return clocks
 SCAN_ENABLE_PATH = {"BUF": "A", "HB": "A", "INV": "A"}
@@ -650,6 +657,8 @@ def integrity(args, design, masters):
             elif not root or root[0] != "PIN" or root[1] not in clock_ports:
                 fault(name, f"CLK on {net} from {driver[0]}, which leads back to "
                       + (f"{root[0]}/{root[1]}" if root else "no driver") + ", not a clock port")
+            elif inversions(netlist, passed) % 2:
+                fault(name, f"CLK on {net}, which carries {root[1]} inverted, through {' '.join(passed)}")
             else:
                 here = netlist.position(name, "CLK")
                 there = netlist.position(*driver)

@@ -55,7 +55,7 @@ proc sink_mean { sinks corner } {
 # Pad the net until the mean arrival at the sinks is within half a pad of the target, read at the
 # slow corner unless another is named. A branch buffer is padded at its input, where each pad
 # drives one buffer.
-proc pad_to { net_name sinks target { corner "" } } {
+proc pad_to { net_name sinks target { corner "" } { ceiling "" } } {
   set block [ord::get_db_block]
   set step 15.0
   for { set index 0 } { $index < 40 } { incr index } {
@@ -84,37 +84,40 @@ proc pad_to { net_name sinks target { corner "" } } {
   }
   puts [format "Padded %s with %d buffers: sinks at %.1f ps, target %.1f ps%s" \
     $net_name $index [sink_mean $sinks $corner] $target [expr { $corner == "" ? "" : " at $corner" }]]
-  trim_branch $net_name $sinks $target $corner
+  trim_branch $net_name $sinks $target $corner $ceiling
 }
 
 # A pad moves the sinks by 13 to 25 ps at SS, so the padding alone ended up to 10.7 ps past its
 # target (route_unit_14). A branch buffer is then sized to the master that brings the sinks'
-# mean closest to the target. Its wires keep their estimates, since a size changes no route.
+# mean closest to the target. Its wires keep their estimates, since a size changes no route. A
+# branch balanced at another corner may also name a ceiling for its sinks' mean at SS, which every
+# master that it takes must keep, or the one nearest to it where none does.
 set ::trim_masters {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
-proc trim_branch { net_name sinks target { corner "" } } {
+proc trim_branch { net_name sinks target { corner "" } { ceiling "" } } {
   set branch [[ord::get_db_block] findInst $net_name]
   if { $branch == "NULL" } {
     return
   }
   set first [$branch getMaster]
-  set best $first
-  set best_gap [expr { abs([sink_mean $sinks $corner] - $target) }]
-  set first_gap $best_gap
-  foreach name $::trim_masters {
-    set master [[ord::get_db] findMaster ${name}_ASAP7_75t_R]
+  set first_gap [expr { abs([sink_mean $sinks $corner] - $target) }]
+  set best ""
+  foreach master [concat [list $first] [lmap name $::trim_masters { [ord::get_db] findMaster ${name}_ASAP7_75t_R }]] {
     if { $master == "NULL" } {
-      error "clock balance: no master $name"
+      error "clock balance: a master of the trim list is missing"
     }
     $branch swapMaster $master
     set gap [expr { abs([sink_mean $sinks $corner] - $target) }]
-    if { $gap < $best_gap } {
+    set over [expr { $ceiling == "" ? 0.0 : max(0.0, [sink_mean $sinks ""] - $ceiling) }]
+    if { $best == "" || $over < $best_over || ($over == $best_over && $gap < $best_gap) } {
       set best $master
       set best_gap $gap
+      set best_over $over
     }
   }
   $branch swapMaster $best
-  puts [format "Sized %s from %s to %s: sinks at %.1f ps, %.1f ps from the target (%.1f before)" \
-    $net_name [$first getName] [$best getName] [sink_mean $sinks $corner] $best_gap $first_gap]
+  puts [format "Sized %s from %s to %s: sinks at %.1f ps, %.1f ps from the target (%.1f before)%s" \
+    $net_name [$first getName] [$best getName] [sink_mean $sinks $corner] $best_gap $first_gap \
+    [expr { $ceiling == "" ? "" : [format ", %.1f ps at SS against a ceiling of %.1f ps" [sink_mean $sinks ""] $ceiling] }]]
 }
 
 # BALANCE
@@ -138,7 +141,12 @@ set lane_sinks_fast {}
 foreach inst [lane_instances] {
   lappend lane_sinks_fast [lane_sinks_at $inst fast]
 }
-pad_to clk_branch_window [branch_sinks clk_branch_window] [mean $lane_sinks_fast] fast
+# At SS the padding then comes out later than the lanes, and more so with a weak branch buffer, so
+# the branch is sized to keep its sinks' mean at SS within WINDOW_SLOW_CEILING ps of the lanes'
+# (route_unit_24: a BUFx2 there put the window registers 70 ps after the lanes at SS and the unit's
+# skew at 119 ps).
+pad_to clk_branch_window [branch_sinks clk_branch_window] [mean $lane_sinks_fast] fast \
+  [expr { [mean $lane_sinks] + $::env(WINDOW_SLOW_CEILING) }]
 set bank_pins {}
 set launch_pins {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -54,19 +54,45 @@ export SLOWHOLD_LIB_FILES = $(WC_NLDM_LIB_FILES) $(filter-out %/vperm_lane_budge
 # uncertainty, so the SRAM's clock leads by about 20 ps at FF, which is 40 ps at SS.
 export SRAM_CLOCK_LEAD = 40
 
+# The window branch, balanced at FF, keeps its registers' mean at SS within this many ps of the
+# lanes' (clock_balance.tcl).
+export WINDOW_SLOW_CEILING = 20
+
+# The top's repairs keep 25 ps of setup in hand. The routed wires took up to 18 ps from the reset's
+# path to the lanes after the global-route repair had kept 15 ps, since the top repairs no slew
+# and its long nets keep weak drivers (speed_909_2).
+export SETUP_SLACK_MARGIN = 25
+
+# The route trim and the final report's func figures hold the test ports at 0, as sign-off's func
+# mode does.
+export FUNC_HELD_PORTS = scan_en test_mode
+
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/vperm/global_route.tcl
+# With 15 ps of setup kept in hand, the stock hold repair gave up on the reset's paths into the
+# issue queue and the lanes, whose hold padding would share the reset's trunk, and left 1.0 ps of
+# hold at FF. Padded with setup allowed to fail instead, the trunk took the lanes' reset paths and
+# register-file inputs to -12.4 ps of setup against the budget views (speed_909_2). A register
+# input still under HOLD_PAD_FLOOR ps of hold at FF, with setup to spare, gets a buffer of its own
+# in front of it (grt_repair.tcl).
+export HOLD_PAD_FLOOR = 10
+# Under the crosstalk bound the lanes' clock nets move the scan ports' reference register by up to
+# 27 ps at FF, which left a scan input 0.2 ps short of hold at a spare flop (xtalk_bound_2). The
+# scan inputs are padded for 15 ps more hold (grt_repair.tcl).
+export SCAN_HOLD_EXTRA = 15
 
 # DETAILED ROUTE
-# Setup misses left on the routed wires, against the lane's budget views too, take faster flavours
-# (route_trim.tcl)
-export TRIM_SETUP_MARGIN = 0
+# Paths under 20 ps of setup on the routed wires, against the lane's budget views too, take faster
+# flavours (route_trim.tcl). Under the crosstalk bound a port path lost 18 ps to the lanes' clock
+# nets, which carry its reference register's clock (xtalk_bound_2).
+export TRIM_SETUP_MARGIN = 20
 export TRIM_SETUP_HOLD_FLOOR = 10
+# Ends under 5 ps of hold at FF take slower flavours while setup keeps 5 ps (route_trim.tcl).
+export TRIM_HOLD_TARGET = 5
+export TRIM_HOLD_SETUP_FLOOR = 5
 
 # FINISHING
 export ADDITIONAL_GDS += $(LANE_VIEWS)/6_final.gds
-# The final report's func figures hold the test ports at 0, as sign-off's func mode does.
-export FUNC_HELD_PORTS = scan_en test_mode
 
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/vperm/final_rc.tcl

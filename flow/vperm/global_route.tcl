@@ -20,3 +20,26 @@ set_global_routing_layer_adjustment M4 0.20
 proc ::repair_design_helper { args } {
   puts "Design repair on the global routes left out"
 }
+
+# CLOCK AND STATUS SPACING
+# The clock nets and the status bus keep twice the layers' spacing. Under the crosstalk bound the
+# status nets, with couplings of up to 86% of their load, took 45 ps of a stage from lane 1's
+# stat_mask_valid to the planner (xtalk_bound_2).
+create_ndr -name clock_spacing -spacing *2 -width *1
+assign_ndr -ndr clock_spacing -all_clocks
+create_ndr -name status_spacing -spacing *2 -width *1
+set status_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] != "vperm_lane" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [string match stat_* [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL" } {
+      lappend status_nets [[$iterm getNet] getName]
+    }
+  }
+}
+foreach net [lsort -unique $status_nets] {
+  assign_ndr -ndr status_spacing -net $net
+}
+puts "Status spacing on [llength [lsort -unique $status_nets]] nets"

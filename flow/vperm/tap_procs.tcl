@@ -57,7 +57,7 @@ proc sink_branch { iterm { through_gates 0 } } {
     if { [string match clk_branch_* [$inst getName]] } {
       return [$inst getName]
     }
-    if { ![string match BUF* $master] && ![string match INV* $master] } {
+    if { ![string match BUF* $master] && ![string match *INV* $master] } {
       if { !$through_gates || ![string match ICG* $master] } {
         return gated
       }

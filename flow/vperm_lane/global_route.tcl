@@ -5,3 +5,10 @@
 # logic, which detailed routing cleared (route_lane_3). The reserve is a sixth on M2 and M4.
 set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M4 0.15
+
+# CLOCK SPACING
+# The clock nets keep twice the layers' spacing. Longer than 50 um, the lane's leaves carried
+# couplings of up to 60% of their load, which the crosstalk bound doubles at SS on the launching
+# lane's side of a path into the top (xtalk_bound_2).
+create_ndr -name clock_spacing -spacing *2 -width *1
+assign_ndr -ndr clock_spacing -all_clocks
