@@ -28,8 +28,8 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 [[timing.port]]
 name = "rf_*"
 modes = ["func"]
-input_ns = [0.0, 0.40]
-output_ns = [0.0, 0.40]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -52,14 +52,14 @@ load_ff = 5.0
 [[timing.port]]
 name = "src_*"
 modes = ["func"]
-output_ns = [0.0, 0.70]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "stat_*"
 modes = ["func"]
-output_ns = [0.0, 0.70]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -68,7 +68,7 @@ load_ff = 5.0
 name = "spill_*"
 modes = ["func"]
 input_ns = [0.0, 0.50]
-output_ns = [0.0, 0.70]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -81,11 +81,11 @@ output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# scan shift: the unit's 3.0 ns and the top's 0.2 ns
+# scan shift: the unit's 3.0 ns and the top's 0.4 ns
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.2]
-output_ns = [0.0, 3.2]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
