@@ -90,3 +90,8 @@ flat_margin_1,vperm,6_final,29.9,0.0,10.1,,,,
 route_lane_12,vperm_lane,6_final,18.9,0.0,6.0,0,0,3075.7,21729
 route_unit_23,vperm,6_final,-10.6,-2586.3,-3.8,0,0,1874.7,13130
 flat_13,vperm,6_final,9.6,0.0,10.9,,,,
+speed_909_1_lane,vperm_lane,6_final,-83.3,-95973.8,-2.4,0,0,3131.0,22206
+speed_909_1_unit,vperm,6_final,-21.5,-5363.6,-11.9,0,0,1910.9,13573
+route_lane_13,vperm_lane,6_final,17.2,0.0,4.5,0,0,3121.6,22254
+route_unit_24,vperm,6_final,8.5,0.0,5.4,0,0,1884.4,13297
+flat_14,vperm,6_final,25.8,0.0,9.6,,,,

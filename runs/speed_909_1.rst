@@ -54,7 +54,9 @@ cycle of ``clk`` or a cycle of ``axi_clk`` timed on common edges)::
   top          937.8 ps      905.8 ps           rst_n to the lanes' rst_n pins
   flat unit    925.0 ps      904.5 ps           u_wakeup.wakeup_tag to wakeup_tag
 
-Other figures: lane cells 22,206 with its 360 spares (21,846 without), top 13,573; flat hold at
+runs/runs.csv lists this run's stock final-report figures (speed_909_1_lane, speed_909_1_unit),
+with the test ports free; the func figures that hold them came later. Other figures: lane cells
+22,206 with its 360 spares (21,846 without), top 13,573; flat hold at
 FF +10.3 ps; flat skew 86.3 ps at SS, insertion 443.6 ps; port budgets 32 of 32 on the flat
 timing; placements 32 of 32 within 3 ps.
 
