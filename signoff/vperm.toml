@@ -38,3 +38,13 @@ built = "build/handoff/spares_vperm.rst"
 [[rebuilt]]
 committed = "views/spares_vperm_lane.rst"
 built = "build/handoff/spares_vperm_lane.rst"
+
+# Scan data into the lanes: the func constraints time scan_in for hold alone, so the search takes it
+# as asynchronous. The lanes read it at SI pins alone, with scan_en at 1 in shift mode, which times
+# every chain.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan data, read by the lanes' SI pins in shift mode alone, which times it; its func-mode setup is false by design"
