@@ -19,8 +19,9 @@ value, since its registers start in any state.
 ==================  ===  =====  ======================================================
 port                dir  width  meaning
 ==================  ===  =====  ======================================================
-clk                 in   1      core clock, 1.0 ns
-axi_clk             in   1      ``clk`` divided by two, edge-aligned, 2.0 ns
+clk                 in   1      core clock, 909 ps (1.0 ns in the 1.0 GHz grade)
+axi_clk             in   1      ``clk`` divided by two, edge-aligned, 1818 ps
+                                (2.0 ns)
 rst_n               in   1      core reset, active low, synchronous to ``clk``
 axi_rst_n           in   1      AXI reset, active low, synchronous to ``axi_clk``
 uop_valid           in   1      micro-op offered

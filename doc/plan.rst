@@ -7,7 +7,9 @@ zip and unzip), reads their sources from the register file of each of four
 64-bit lanes, permutes bytes through a 256-bit window broadcast from the
 centre, and writes the result beats back to each lane's register file.
 
-The unit is built on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as two levels. The
+The unit is built on ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C), the
+controller clock of DDR5-8800 channels, as two levels, and the same layout is
+the 1.0 GHz grade for DDR5-8000 parts. The
 lane partition ``vperm_lane`` is hardened once and placed four times
 (``u_lane0`` to ``u_lane3``). The shared top ``vperm`` holds the sequencer,
 the transpose buffer, the AXI4-Lite slave and the four lanes. Ports and
@@ -417,7 +419,7 @@ SRAM clock gates
 ----------------
 
 The SRAM's Liberty puts 1.345 pJ on every edge of ``rclk`` and ``wclk``,
-whether or not the port is enabled. At 1.0 GHz that is 2.69 mW for each
+whether or not the port is enabled. At 1.0 GHz that was 2.69 mW for each
 port and about 5.4 mW of each SRAM's 5.52 to 5.57 mW, so an idle port costs
 almost as much as a busy one. Each port's clock is therefore gated with its
 own enable inside ``vperm_sram_64x64``:
@@ -602,9 +604,12 @@ under a pad as fed at points 2 um apart along the pad.
 Clocking
 --------
 
-``clk`` is 1.0 ns. ``axi_clk`` is 2.0 ns, ``clk`` divided by two outside the
+``clk`` is 909 ps. ``axi_clk`` is 1818 ps, ``clk`` divided by two outside the
 unit and delivered edge-aligned on its own pin, so every path between the two
-is timed and nothing needs a synchronizer. The lanes see only ``clk``.
+is timed and nothing needs a synchronizer. The lanes see only ``clk``. In the
+1.0 GHz grade the same layout runs ``clk`` at 1.0 ns and ``axi_clk`` at
+2.0 ns, with every port delay unchanged. Scan shift runs at 10 ns on both
+pins in both grades.
 
 The top clock is a scripted H-tree on M6 and M7. The root buffer sits in the
 top region above the ``clk`` pin. Two branch buffers sit at the centres of the

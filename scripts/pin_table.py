@@ -51,6 +51,7 @@ NUMBER = r"(-?\d+(?:\.\d+)?)"
 DELAY = re.compile(r"^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+" + NUMBER + r"\s+(.+)$")
 MULTICYCLE = re.compile(r"^set_multicycle_path -(setup|hold) (\d+)( -end)? -from (\[get_ports \{[^}]*\}\]) "
                         r"-to \[get_clocks (\w+)\]$")
+FALSE_PATH = re.compile(r"^set_false_path -(setup|hold) -from (\[get_ports \S+\])$")
 CHAIN = re.compile(r"^chain\s+(\d+)\s+(\d+) flops\s+(true|inverted)\s*$")
 CHAIN_SUMMARY = re.compile(r"^scan chains: (\d+) chains, (\d+) flops")
 
@@ -184,7 +185,7 @@ def expand(text, names):
 def read_sdc(path, names):
     if not os.path.exists(path):
         raise TableError(f"no SDC at {path}")
-    sdc = {"periods": {}, "delays": {}, "held": {}, "driver": None, "load": None, "multicycle": {}}
+    sdc = {"periods": {}, "delays": {}, "held": {}, "driver": None, "load": None, "multicycle": {}, "false": {}}
     references = {}
     port_sets = {}
     conditional = 0
@@ -226,6 +227,12 @@ def read_sdc(path, names):
                 for port in expand(match.group(4), names):
                     sdc["multicycle"].setdefault(port, []).append(
                         f"{match.group(1)} {match.group(2)}" + (" at the end" if match.group(3) else "") + f" to {match.group(5)}")
+            elif command == "set_false_path":
+                match = FALSE_PATH.match(text)
+                if not match:
+                    raise TableError(f"{where}: cannot read '{text}'")
+                for port in expand(match.group(2), names):
+                    sdc["false"].setdefault(port, []).append(match.group(1))
             elif command == "set_driving_cell":
                 sdc["driver"] = words[words.index("-lib_cell") + 1]
             elif command == "set_load":
@@ -248,6 +255,29 @@ def read_sdc(path, names):
     if conditional != 0:
         raise TableError(f"{path}: unbalanced braces")
     return sdc
+
+
+def port_ranges(ports):
+    """Ports written as ``bus[low..high]`` where their bits run without a gap."""
+    buses = {}
+    for port in ports:
+        match = BIT.match(port)
+        buses.setdefault(match.group(1), []).append(None if match.group(2) is None else int(match.group(2)))
+    parts = []
+    for bus, bits in sorted(buses.items()):
+        if bits == [None]:
+            parts.append(f"``{bus}``")
+            continue
+        bits = sorted(bit for bit in bits if bit is not None)
+        start = previous = bits[0]
+        for bit in bits[1:] + [None]:
+            if bit is not None and bit == previous + 1:
+                previous = bit
+                continue
+            parts.append(f"``{bus}[{start}]``" if start == previous else f"``{bus}[{start}..{previous}]``")
+            if bit is not None:
+                start = previous = bit
+    return ", ".join(parts)
 
 
 # LIMITS
@@ -518,6 +548,13 @@ def main():
             multicycle.setdefault(port, []).append(f"{', '.join(paths)} in {mode}")
     for port in sorted(multicycle):
         print(f"- ``{port}`` has a multicycle path, {' and '.join(multicycle[port])}.")
+    for mode, sdc in sdcs.items():
+        checks = {}
+        for port, kinds in sdc["false"].items():
+            checks.setdefault(" and ".join(kinds), []).append(port)
+        for kind, ports in sorted(checks.items()):
+            print(f"- {port_ranges(ports)} {'has' if len(ports) == 1 else 'have'} no {kind} check in {mode} mode "
+                  f"(a false path from the port).")
     print(f"- Every input is driven by {drivers.pop()} and every output loaded with {loads.pop():g} fF.")
     if chains:
         print()
