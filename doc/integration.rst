@@ -8,6 +8,15 @@ timing views. The unit's port budgets are locked. The lane's are not, so they
 are derived here from the unit budgets and from the paths that cross the lane
 boundary.
 
+The unit comes in two speed grades, with one layout. It is signed off at
+1.1 GHz (``clk`` 909 ps, ``axi_clk`` 1818 ps), for parts whose memory channels
+run DDR5-8800. The 1.0 GHz grade (1.0 and 2.0 ns), for DDR5-8000 parts, is
+the same layout timed flat at the longer periods, where every path gains the
+91 ps and no check moves otherwise (grade_1000_1). Every port delay is the
+same absolute number in both grades, and so are the hand-off views, which are
+written at 909 ps: a core integrating the 1.0 GHz grade reads them with its
+own clock period.
+
 Lane port budgets
 -----------------
 
@@ -114,8 +123,8 @@ lane's views whose setup checks ask each input for its data by the budget, whose
 hold checks take it from the least delay, and whose outputs switch at the
 budget's latest and least times. They count from the lane's mean register
 clock arrival, which the session that writes each view measures on the routed
-lane, with 10 ps in hand for setup and 5 ps for hold (184.59 ps from the
-``clk`` pin at SS and 103.66 ps at FF, route_lane_12). The views' clock tree
+lane, with 10 ps in hand for setup and 5 ps for hold (166.98 ps from the
+``clk`` pin at SS and 97.40 ps at FF, route_lane_13). The views' clock tree
 paths move to that mean
 too, so that the top's clock balance aims at it. The top repairs
 setup at SS, and hold at FF and at SS, each on its own view. Hold must be
@@ -126,46 +135,54 @@ holds them (port_budgets_3). The top's repair then keeps its window, command,
 source and report registers within their side of each path. Sign-off reads
 the lane's own views.
 
+The top's flow meets these budgets at its end: against the budget views, with
+``scan_en`` and ``test_mode`` held at 0 as sign-off's func mode holds them, it
+keeps +8.5 ps of setup at SS, +5.4 ps of hold at FF and +19.1 ps of hold at
+SS (route_unit_24). Its repairs keep 25 ps of setup in hand, because the
+routed wires of the reset's path to the lanes came out up to 18 ps slower
+than global routing had estimated, and its route trim moves cells one flavour
+slower where hold falls short and setup allows (speed_909_2).
+
 ``scripts/port_budgets.py`` checks every budget in each of the four
 placements on the flat timing of both routed levels. Its worst pins for each
-lane and group, in ps, as the script writes them with ``--rst`` for flat_8
-(port_budgets_5); a hold figure is judged against the least delay beside it:
+lane and group, in ps, as the script writes them with ``--rst`` for flat_14;
+a hold figure is judged against the least delay beside it:
 
 =======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
 lane     ports                                                 dir  setup, worst pin             ps      budget  hold, worst pin              ps     least
 =======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
-u_lane0  ``rf_*``                                              in   ``rf_rd_gnt``                +390.4  400     ``rf_rd_data[9]``            -2.3   -50
-u_lane0  ``rf_*``                                              out  ``rf_wr_addr[4]``            +381.7  400     ``rf_wr_data[55]``           +13.4  -40
-u_lane0  ``seq_*``, ``win_*``                                  in   ``win_cmd_last``             +377.1  500     ``win_data[65]``             +75.4  0
-u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +520.1  700     ``stat_staged_valid``        +20.3  -40
-u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[31]``  +299.0  500     ``spill_inner_rx_mask[3]``   +79.5  0
-u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +432.0  700     ``spill_inner_tx_lane[0]``   +34.7  -40
-u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[11]``              +630.5  650     ``scan_in[2]``               +29.7  -50
-u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[6]``              +622.4  650     ``scan_out[11]``             +50.2  -40
-u_lane1  ``rf_*``                                              in   ``rf_rd_data[54]``           +389.5  400     ``rf_rd_data[11]``           -3.0   -50
-u_lane1  ``rf_*``                                              out  ``rf_wr_addr[4]``            +382.9  400     ``rf_wr_data[55]``           +14.3  -40
-u_lane1  ``seq_*``, ``win_*``                                  in   ``win_cmd_buf``              +321.2  500     ``seq_beat_addr[1]``         +47.1  0
-u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +511.8  700     ``src_data[46]``             -6.2   -40
-u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[7]``   +319.4  500     ``spill_outer_rx_mask[25]``  +69.6  0
-u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[0]``   +482.0  700     ``spill_outer_tx_mask[30]``  +45.3  -40
-u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[15]``              +578.0  650     ``scan_in[0]``               +3.6   -50
-u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[9]``              +621.2  650     ``scan_out[0]``              +23.2  -40
-u_lane2  ``rf_*``                                              in   ``rf_rd_data[55]``           +389.2  400     ``rf_rd_data[11]``           -3.2   -50
-u_lane2  ``rf_*``                                              out  ``rf_wr_addr[4]``            +383.4  400     ``rf_wr_data[55]``           +14.5  -40
-u_lane2  ``seq_*``, ``win_*``                                  in   ``win_cmd_row[1]``           +320.9  500     ``win_data[75]``             +46.2  0
-u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +468.3  700     ``stat_mask_count[34]``      +7.6   -40
-u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[40]``  +323.2  500     ``spill_outer_rx_mask[13]``  +70.0  0
-u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +496.7  700     ``spill_outer_tx_mask[6]``   +52.1  -40
-u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[11]``              +618.7  650     ``scan_in[0]``               +14.9  -50
-u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[14]``             +621.7  650     ``scan_out[1]``              +21.4  -40
-u_lane3  ``rf_*``                                              in   ``rf_rd_gnt``                +390.6  400     ``rf_rd_data[11]``           -1.8   -50
-u_lane3  ``rf_*``                                              out  ``rf_wr_addr[4]``            +381.3  400     ``rf_wr_data[55]``           +12.9  -40
-u_lane3  ``seq_*``, ``win_*``                                  in   ``win_data[20]``             +341.9  500     ``win_data[65]``             +71.9  0
-u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +513.2  700     ``src_data[15]``             +26.2  -40
-u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[49]``  +296.8  500     ``spill_inner_rx_mask[14]``  +78.7  0
-u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +432.3  700     ``spill_inner_tx_lane[0]``   +34.1  -40
-u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[12]``              +644.8  650     ``rst_n``                    +36.2  -50
-u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[14]``             +621.8  650     ``scan_out[3]``              +50.2  -40
+u_lane0  ``rf_*``                                              in   ``rf_rd_data[13]``           +399.4  440     ``rf_rd_data[38]``           -5.6   -50
+u_lane0  ``rf_*``                                              out  ``rf_wr_addr[6]``            +389.0  440     ``rf_wr_data[62]``           +18.6  -40
+u_lane0  ``seq_*``, ``win_*``                                  in   ``seq_pf_reg[0]``            +342.1  500     ``win_cmd_total[3]``         +52.8  0
+u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +470.4  650     ``stat_mask_count[41]``      -15.7  -40
+u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[58]``  +263.5  500     ``spill_inner_rx_mask[47]``  +50.7  0
+u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +351.2  650     ``spill_inner_tx_mask[11]``  +21.0  -40
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +596.0  650     ``rst_n``                    +22.9  -15
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +631.1  650     ``scan_out[11]``             +38.6  -40
+u_lane1  ``rf_*``                                              in   ``rf_rd_data[13]``           +399.6  440     ``rf_rd_data[24]``           -5.4   -50
+u_lane1  ``rf_*``                                              out  ``rf_wr_addr[6]``            +389.0  440     ``rf_wr_data[62]``           +18.5  -40
+u_lane1  ``seq_*``, ``win_*``                                  in   ``seq_pf_slot[2]``           +302.1  500     ``win_data[84]``             +49.8  0
+u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +437.5  650     ``stat_mask_count[13]``      -26.7  -40
+u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_lane[1]``   +339.9  500     ``spill_outer_rx_mask[21]``  +47.7  0
+u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +437.5  650     ``spill_outer_tx_mask[33]``  +31.5  -40
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +611.0  650     ``rst_n``                    +26.2  -15
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[1]``              +578.1  650     ``scan_out[8]``              +30.3  -40
+u_lane2  ``rf_*``                                              in   ``rf_rd_data[13]``           +399.9  440     ``rf_rd_data[36]``           -5.1   -50
+u_lane2  ``rf_*``                                              out  ``rf_wr_addr[6]``            +388.3  440     ``rf_wr_data[15]``           +18.3  -40
+u_lane2  ``seq_*``, ``win_*``                                  in   ``win_data[195]``            +388.9  500     ``win_data[110]``            +52.0  0
+u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +388.8  650     ``stat_mask_valid``          -19.0  -40
+u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[27]``  +298.7  500     ``spill_outer_rx_mask[21]``  +47.3  0
+u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +469.8  650     ``spill_outer_tx_mask[8]``   +31.0  -40
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +612.2  650     ``rst_n``                    +24.5  -15
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[3]``              +561.4  650     ``scan_out[2]``              +24.0  -40
+u_lane3  ``rf_*``                                              in   ``rf_rd_data[13]``           +400.3  440     ``rf_rd_data[38]``           -4.7   -50
+u_lane3  ``rf_*``                                              out  ``rf_wr_addr[6]``            +387.7  440     ``rf_wr_data[15]``           +17.9  -40
+u_lane3  ``seq_*``, ``win_*``                                  in   ``win_data[195]``            +397.9  500     ``win_cmd_mode[0]``          +50.6  0
+u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +476.1  650     ``stat_mask_count[29]``      -29.4  -40
+u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[58]``  +259.7  500     ``spill_inner_rx_lane[1]``   +50.9  0
+u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +350.3  650     ``spill_inner_tx_mask[11]``  +20.5  -40
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +622.0  650     ``rst_n``                    +32.6  -15
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +605.3  650     ``scan_out[6]``              +40.8  -40
 =======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
 
 Outline
@@ -346,9 +363,9 @@ on either side of the ``clk`` pin. VDD and VSS are pins on M9 over the whole
 die (Power).
 
 The tables below are generated by ``scripts/pin_table.py`` from the top's
-final DEF of route_unit_23 (sha1 ``1a48f2d9a909``), the unit's func and shift
-SDCs, the locked limits and the chain reports of route_unit_23 and
-route_lane_12, and are pasted here unchanged. The script fails on a pin that
+final DEF of route_unit_24 (sha1 ``be86165052af``), the unit's func and shift
+SDCs, the locked limits and the chain reports of route_unit_24 and
+route_lane_13, and are pasted here unchanged. The script fails on a pin that
 falls into no bus group or into two, on a signal pin that does not lie on
 exactly one edge of the die or lies on another edge than its group's, on a
 port without a largest and a least delay in either mode, on a delay that the
@@ -374,37 +391,37 @@ of the 76 chains in the same DEF, through buffers and inverters, and requires
 chain ``16l+j`` to pass chain ``j`` of ``u_lane<l>`` and to hold the flops that
 the routed chain reports give. Every chain of both routed levels, 16 in the
 lane and 76 in the unit, passes the scan shift step of the release run
-(release_5). Shift runs at 10 ns on both clock pins with ``scan_en`` and
+(release_6). Shift runs at 10 ns on both clock pins with ``scan_en`` and
 ``test_mode`` at 1 and both resets held at 1. Chain 75 shifts on ``axi_clk``
 with the AXI slave, and the others on ``clk``.
 
-.. Generated by scripts/pin_table.py from build/vperm/flow/results/asap7/vperm/base/6_final.def (sha1 1a48f2d9a909),
+.. Generated by scripts/pin_table.py from build/vperm/flow/results/asap7/vperm/base/6_final.def (sha1 be86165052af),
    constraints/vperm_func.sdc, constraints/vperm_shift.sdc, signoff/vperm.limits.toml, build/vperm/scan_chains_routed.txt and build/vperm_lane/scan_chains_routed.txt.
 
 ================  =====  ====  ============  =====  ===============================================  ================  =============  =============  ==============
 ports             dir    pins  edge          layer  position (um)                                    clock             func max (ns)  func min (ns)  shift max (ns)
 ================  =====  ====  ============  =====  ===============================================  ================  =============  =============  ==============
-``rf_*``, lane 0  in     66    N             M5     x 11.9 to 66.1                                   clk               0.35           0              3.00
-``rf_*``, lane 0  out    90    N             M5     x 12.1 to 68.0                                   clk               0.35           0              3.00
-``rf_*``, lane 1  in     66    N             M5     x 99.6 to 153.7                                  clk               0.35           0              3.00
-``rf_*``, lane 1  out    90    N             M5     x 99.8 to 155.6                                  clk               0.35           0              3.00
-``rf_*``, lane 2  in     66    N             M5     x 269.0 to 323.1                                 clk               0.35           0              3.00
-``rf_*``, lane 2  out    90    N             M5     x 267.1 to 323.0                                 clk               0.35           0              3.00
-``rf_*``, lane 3  in     66    N             M5     x 356.7 to 410.8                                 clk               0.35           0              3.00
-``rf_*``, lane 3  out    90    N             M5     x 354.7 to 410.6                                 clk               0.35           0              3.00
-``uop_*``         in     65    S             M5     x 212.5 to 220.4                                 clk               0.50           0              3.00
-``uop_*``         out    1     S             M5     x 220.332                                        clk               0.50           0              3.00
-``wakeup_*``      out    9     S             M5     x 220.5 to 221.9                                 clk               0.50           0              3.00
-``s_axi_*``       in     65    S             M5     x 197.2 to 210.2                                 axi_clk           1.10           0              3.00
-``s_axi_*``       out    41    S             M5     x 198.9 to 209.7                                 axi_clk           1.10           0              3.00
-``rst_n``         in     1     S             M5     x 212.364                                        clk               0.50           0              held 1
-``axi_rst_n``     in     1     S             M5     x 210.252                                        axi_clk           0.50           0              held 1
-``scan_en``       in     1     S             M5     x 221.964                                        clk               0.50           0              held 1
-``test_mode``     in     1     S             M5     x 222.060                                        clk               0.50           0              held 1
-``scan_in``       in     75    S             M5     x 187.2 to 197.0                                 clk               0.50           0              3.00
-``scan_in``       in     1     S             M5     x 197.100                                        axi_clk           0.50           0              3.00
-``scan_out``      out    75    S             M5     x 222.2 to 231.4                                 clk               0.50           0              3.00
-``scan_out``      out    1     S             M5     x 231.516                                        axi_clk           0.50           0              3.00
+``rf_*``, lane 0  in     66    N             M5     x 11.9 to 66.1                                   clk               0.39           0              3.00
+``rf_*``, lane 0  out    90    N             M5     x 12.1 to 68.0                                   clk               0.39           0              3.00
+``rf_*``, lane 1  in     66    N             M5     x 99.6 to 153.7                                  clk               0.39           0              3.00
+``rf_*``, lane 1  out    90    N             M5     x 99.8 to 155.6                                  clk               0.39           0              3.00
+``rf_*``, lane 2  in     66    N             M5     x 269.0 to 323.1                                 clk               0.39           0              3.00
+``rf_*``, lane 2  out    90    N             M5     x 267.1 to 323.0                                 clk               0.39           0              3.00
+``rf_*``, lane 3  in     66    N             M5     x 356.7 to 410.8                                 clk               0.39           0              3.00
+``rf_*``, lane 3  out    90    N             M5     x 354.7 to 410.6                                 clk               0.39           0              3.00
+``uop_*``         in     65    S             M5     x 212.5 to 220.4                                 clk               0.55           0              3.00
+``uop_*``         out    1     S             M5     x 220.332                                        clk               0.55           0              3.00
+``wakeup_*``      out    9     S             M5     x 220.5 to 221.9                                 clk               0.55           0              3.00
+``s_axi_*``       in     65    S             M5     x 197.2 to 210.2                                 axi_clk           1.21           0              3.00
+``s_axi_*``       out    41    S             M5     x 198.9 to 209.7                                 axi_clk           1.21           0              3.00
+``rst_n``         in     1     S             M5     x 212.364                                        clk               0.55           0              held 1
+``axi_rst_n``     in     1     S             M5     x 210.252                                        axi_clk           0.55           0              held 1
+``scan_en``       in     1     S             M5     x 221.964                                        clk               0.55           0              held 1
+``test_mode``     in     1     S             M5     x 222.060                                        clk               0.55           0              held 1
+``scan_in``       in     75    S             M5     x 187.2 to 197.0                                 clk               0.55           0              3.00
+``scan_in``       in     1     S             M5     x 197.100                                        axi_clk           0.55           0              3.00
+``scan_out``      out    75    S             M5     x 222.2 to 231.4                                 clk               0.55           0              3.00
+``scan_out``      out    1     S             M5     x 231.516                                        axi_clk           0.55           0              3.00
 ``clk``           in     1     S             M5     x 211.356                                        clk (source)      none           none           none
 ``axi_clk``       in     1     S             M5     x 210.348                                        axi_clk (source)  none           none           none
 ``VDD``           inout  1     over the die  M9     39 straps, x 9.6 to 420.0, 3.2 wide, every 10.8  none              none           none           none
@@ -417,6 +434,7 @@ ports             dir    pins  edge          layer  position (um)               
 - ``test_mode`` is held at 0 in func (sign-off only) and 1 in shift.
 - ``s_axi_wdata[2]`` has a multicycle path, setup 2 to clk, hold 1 at the end to clk in func.
 - ``s_axi_wvalid`` has a multicycle path, setup 2 to clk, hold 1 at the end to clk in func.
+- ``scan_in[0..75]`` have no setup check in func mode (a false path from the port).
 - Every input is driven by BUFx4_ASAP7_75t_R and every output loaded with 5 fF.
 
 ========  =======  ===============================  =======  ===================  ========
@@ -458,37 +476,40 @@ Insertion from each clock pin, in ps:
 ==========================================  ===============  ===============  ==============
 sinks                                       SS               FF               run
 ==========================================  ===============  ===============  ==============
-``clk`` to the lanes' ``clk`` pins (taps)   148.8 to 149.6   86.2 to 86.9     route_unit_23
-``clk`` to the lanes' registers, mean       352.9 to 354.0   200.4 to 201.3   route_unit_23
-``clk`` to the top's registers, mean        368.4            188.9            route_unit_23
-``clk`` to the top's registers, range       342.8 to 406.1   172.1 to 208.5   route_unit_23
-``axi_clk`` to its registers, mean          385.5            190.6            route_unit_23
-``clk`` to the lanes' sinks, flat           334.5 to 368.4   187.3 to 216.3   flat_13
-``clk`` to the top's sinks, flat            316.2 to 406.1   154.8 to 208.5   flat_13
-``axi_clk`` to its sinks, flat              384.7 to 386.2   189.4 to 191.7   flat_13
-``clk`` to every sink, flat                 316.2 to 406.1   154.8 to 216.3   flat_13
-``clk``, mean as sign-off takes it          337.2            174.0            signoff_unit_9
-``axi_clk``, mean as sign-off takes it      352.9            176.0            signoff_unit_9
+``clk`` to the lanes' ``clk`` pins (taps)   154.2 to 155.1   91.7 to 92.5     route_unit_24
+``clk`` to the lanes' registers, mean       349.0 to 350.1   201.7 to 202.6   route_unit_24
+``clk`` to the top's registers, mean        365.5            186.5            route_unit_24
+``clk`` to the top's registers, range       341.0 to 402.2   171.9 to 205.0   route_unit_24
+``axi_clk`` to its registers, mean          379.6            188.3            route_unit_24
+``clk`` to the lanes' sinks, flat           335.6 to 362.5   189.6 to 212.9   flat_14
+``clk`` to the top's sinks, flat            312.6 to 402.2   155.0 to 205.0   flat_14
+``axi_clk`` to its sinks, flat              378.5 to 380.5   186.9 to 189.2   flat_14
+``clk`` to every sink, flat                 312.6 to 402.2   155.0 to 212.9   flat_14
+``clk``, mean as sign-off takes it          334.1            171.6            signoff_unit_10
+``axi_clk``, mean as sign-off takes it      348.4            174.3            signoff_unit_10
 ==========================================  ===============  ===============  ==============
 
 The first five rows come from the tap reports of the extracted top, one
 corner a session. A lane's mean there is its tap plus the lane's mean
 register arrival, which the session that writes the lane's views measures.
-The taps spread 0.8 ps at SS and 0.7 ps at FF, against 10 ps allowed. The
-top's own registers behind the fifth branch arrive 8.0 ps after the lanes'
+The taps spread 0.9 ps at SS and 0.8 ps at FF, against 10 ps allowed. The
+top's own registers behind the fifth branch arrive 8.2 ps after the lanes'
 mean at SS, where the balance is made. The gated registers, the window
-registers among them, are the top's latest sinks, up to 406.1 ps at SS.
+registers among them, are the top's latest sinks, up to 402.2 ps at SS. The
+window branch, padded to the lanes at FF, is sized so that its registers'
+mean at SS stays within 20 ps of the lanes'.
 
 The flat rows come from the flat timing of both routed levels. Each lane has
 3,468 clock sinks and the top's ``clk`` 2,354, and 18 of the sinks at each
-level are spare flops. The unit's insertion is 406.1 ps (SS) and 216.3 ps
-(FF), and its skew 89.9 ps and 61.4 ps, against 595 ps and 100 ps allowed
-(flat_13). The earliest top sinks are the transpose banks' SRAM pins, which
+level are spare flops. The unit's insertion is 402.2 ps (SS) and 212.9 ps
+(FF), and its skew 89.6 ps and 57.9 ps, against 595 ps and 100 ps allowed
+(flat_14). The clock nets of both levels route at twice the layers' spacing,
+which the crosstalk bound asked for (xtalk_bound_2). The earliest top sinks are the transpose banks' SRAM pins, which
 lead the registers that feed them by design (the specification, Clocking).
 
 The last two rows are the sign-off's own mean arrivals at the port
-registers, from which the port delays count. At TT they are 232.3 ps and
-240.6 ps.
+registers, from which the port delays count. At TT they are 229.6 ps and
+238.0 ps (signoff_unit_10).
 
 The core treats each clock pin as one sink. It must balance the registers that
 launch into the unit and capture from it to its own arrival at the unit's pin
@@ -499,8 +520,8 @@ difference with its own clock to output or its own hold margin. The hand-off
 timing models hold these latencies in their arcs from the clock pins.
 
 The two clock pins must also see the same edge at the same time. The unit
-places its ``axi_clk`` sinks 17.1 ps after its own ``clk`` sinks at SS and
-1.7 ps after them at FF (route_unit_23), against the 30 ps that the
+places its ``axi_clk`` sinks 14.1 ps after its own ``clk`` sinks at SS and
+1.8 ps after them at FF (route_unit_24), against the 30 ps that the
 specification allows, and any offset between the two pins adds to that on
 every path between the clocks.
 
@@ -564,6 +585,41 @@ is one micro-op every 26 (no-op) to 95 (gather) cycles, against 16 and
 path from ``s_axi_wvalid`` and ``s_axi_wdata[2]`` to ``clk`` (section
 SERIAL). Release 1.2's top has no SERIAL: MODE bit 2 reads 0 there.
 
+Crosstalk
+---------
+
+Sign-off times every coupling as a capacitance to ground, and the router's
+crosstalk cures are off. An own check bounds crosstalk instead
+(``make xtalk-bound``): the flat timing of both routed levels, extracted with
+every coupling kept, with the couplings of every net whose routed length
+exceeds 50 um counted twice at SS and not at all at FF, and the long clock
+nets at both factors in turn. The clock nets of both levels and the top's
+status nets route at twice the layers' spacing, and x1 drivers of nets
+spanning over 30 um are x2 (speed_909_2).
+
+On route_lane_13 and route_unit_24 hold under the bound is +3.0 ps at FF,
+and setup is -15.3 ps at SS, inside the lanes' select logic
+(``u_select.command_op`` to ``u_select.early_prefix``), against +25.8 ps as
+extracted; the release lists it as open (xtalk_bound_2). Every bus between the
+levels keeps over 100 ps of setup under the bound:
+
+==========  ========  ============  ========================================  =================
+bus         long      worst share   costliest nets at SS (lane pin)           setup at SS (ps)
+            nets      of coupling
+==========  ========  ============  ========================================  =================
+window      603       0.829         ``win_data[245]``, ``[191]`` of lane 2,   +259.2 > +226.5
+                                    +47.0 and +46.9 ps a stage
+source      105       0.806         ``src_data[31]`` of lane 0, +59.5 ps      +411.3 > +331.5
+spill       177       0.811         ``spill_inner_tx_mask[61]`` of lane 1,    +199.5 > +147.8
+                                    +42.6 ps
+status      150       0.591         ``stat_commit_last`` of lane 3, +21.4 ps  +232.3 > +198.9
+result      0         0.609         none long                                 +106.1 > +104.8
+==========  ========  ============  ========================================  =================
+
+A core that places long wires of its own beside the unit's pins, or that
+needs crosstalk timed with timing windows, must do so with its own tools; the
+bound takes no timing windows and leaves nets of 50 um or less as extracted.
+
 Power
 -----
 
@@ -612,15 +668,17 @@ That makes eight bumps of each net a row and 16 a rail, 25 um apart along a row
 with the nets alternating. A core with other bump positions must run the top's
 drop again at its own points.
 
-Workload power at TT (0.70 V, 25 C), in func mode at 1.0 GHz, with the
-activity of the workload run:
+Workload power at TT (0.70 V, 25 C), in func mode with the activity of the
+workload run, at 1.1 GHz for release 1.5 and at 1.0 GHz for the earlier rows:
 
 ======================  ======  ===================  ==========  =========  ======  ==============
 level and layout        total   SRAMs                lanes       cells      a rail  run
                         (mW)    (mW)                 (mW)        (mW)       (mA)
 ======================  ======  ===================  ==========  =========  ======  ==============
+lane, route_lane_13     10.90   6.48, two SRAMs      none        4.42       15.6    signoff_lane_8
 lane, route_lane_12     10.21   6.19, two SRAMs      none        4.02       14.6    signoff_lane_7
 lane, route_lane_9      18.36   14.09, two SRAMs     none        4.27       26.2    signoff_lane_6
+unit, route_unit_24     71.69   20.37, four SRAMs    43.60       7.72       102.4   signoff_unit_10
 unit, route_unit_23     67.08   19.12, four SRAMs    40.85       7.12       95.8    signoff_unit_9
 unit, route_unit_18     110.43  28.16, four SRAMs    73.45       8.82       157.8   signoff_unit_8
 ======================  ======  ===================  ==========  =========  ======  ==============
@@ -628,13 +686,16 @@ unit, route_unit_18     110.43  28.16, four SRAMs    73.45       8.82       157.
 The unit rows are the top's run, which counts each lane at the power of the
 lane's own run. Each SRAM counts its Liberty power plus the 1.5 mW that the
 locked limits give for it, since the sign-off adds that figure to each
-instance. Release 1.4 gates every SRAM port's clock with its enable, and the
-macro's Liberty puts 1.345 pJ on every edge of ``rclk`` and ``wclk``, so an
-SRAM now draws 3.10 mW in a lane and 4.78 mW at the top (with the 1.5 mW),
-against 7.0 mW before. In the workload the staging SRAMs' ports are enabled
-in 32.9% of the cycles, the queue SRAMs' in 20.3%, and the transpose banks'
-in 93.6% (read) and 22.9% (write), which predicted 10.49 mW for the lane and
-70.03 mW for the unit (sram_duty_1). The current a rail is the total at
+instance. Since release 1.4 every SRAM port's clock is gated with its
+enable, and the macro's Liberty puts 1.345 pJ on every edge of ``rclk`` and
+``wclk``, so an SRAM draws 3.24 mW in a lane and 5.09 mW at the top at
+1.1 GHz (with the 1.5 mW), against 3.10 and 4.78 mW at 1.0 GHz and 7.0 mW
+before the gates. The 1.5 mW does not scale with the clock, so the unit's
+power rose 6.9% for a clock 10% faster; release 1.4's figures scale to
+73.8 mW for the unit and 11.2 mW for a lane. In the workload the staging
+SRAMs' ports are enabled in 32.9% of the cycles, the queue SRAMs' in 20.3%,
+and the transpose banks' in 93.6% (read) and 22.9% (write), which predicted
+10.49 mW for the lane and 70.03 mW for the unit at 1.0 GHz (sram_duty_1). The current a rail is the total at
 0.70 V, which VDD brings in and VSS takes back.
 
 The SRAM clock gates are ICGx8DC cells inside the SRAM wrapper, two a macro
@@ -643,21 +704,23 @@ the tree and each macro clock pin. In shift mode they pass every edge, and
 the SRAMs' enables are held low by ``test_mode``.
 
 The static drop is shared between the levels, each fed at ideal points, at
-the power of route_lane_12 and route_unit_23 above:
+the power of route_lane_13 and route_unit_24 above:
 
 =====  ==============================  ==============================  ==============
 rail   lane share (1% allowed)         top share (2% allowed)          sum (3%)
 =====  ==============================  ==============================  ==============
-VDD    0.23%, 1.62 mV, a clock buffer  1.16%, 8.10 mV, bank 2          1.39%
-VSS    0.28%, 1.94 mV, a clock buffer  1.16%, 8.13 mV, bank 1          1.44%
-run    signoff_lane_7                  signoff_unit_9                  signoff_unit_9
+VDD    0.25%, 1.73 mV, a clock buffer  1.24%, 8.66 mV, bank 2          1.48%
+VSS    0.28%, 1.99 mV, a hold buffer   1.25%, 8.72 mV, bank 1          1.53%
+run    signoff_lane_8                  signoff_unit_10                 signoff_unit_10
 =====  ==============================  ==============================  ==============
 
 The lane's share is fed only at the top's 780 landings a rail, and the top's at
 the bumps. The sum adds the worst point of each level, and the two lie at
 different places. With the SRAM clocks gated, the lane's worst points moved
-from its SRAMs to leaf clock buffers near them. Release 1.3 read 0.46% and
-0.44% in the lane and 1.69% and 1.70% at the top (signoff_lane_6,
+from its SRAMs to a leaf clock buffer near them (VDD) and a hold buffer at
+the lane's west edge (VSS). Release 1.4 read 0.23% and 0.28% in the lane
+and 1.16% and 1.16% at the top at 1.0 GHz (signoff_lane_7, signoff_unit_9),
+and release 1.3 0.46% and 0.44% and 1.69% and 1.70% (signoff_lane_6,
 signoff_unit_8).
 
 Figures on the SRAM's typical view
@@ -671,18 +734,20 @@ its LEF pins. These figures rest on the view and are estimates:
 =========================================  ==========================================  ==============
 figure                                     value                                       run
 =========================================  ==========================================  ==============
-power of one SRAM                          3.10 mW in a lane and 4.78 mW at the top,   signoff_lane_7,
-                                           each with the 1.5 mW added, against the     signoff_unit_9
+power of one SRAM                          3.24 mW in a lane and 5.09 mW at the top,   signoff_lane_8,
+                                           each with the 1.5 mW added, against the     signoff_unit_10
                                            1.5 mW that the drop budget assumes
-unit power                                 67.1 mW, 43.9 mW of it in the 12 SRAMs      signoff_unit_9
-static drop of both levels                 worst points at the banks in the top and    signoff_lane_7,
-                                           at leaf clock buffers in the lane           signoff_unit_9
-timing at the SRAM pins at SS and FF       typical arcs with the derate above          signoff_lane_7,
-                                                                                       signoff_unit_9,
-                                                                                       flat_13
-hold buffers at the transpose banks        140 of the top's 1,084 hold buffers, on     route_unit_23
-                                           the banks' write data, with the banks'
-                                           clock 40 ps ahead of their registers
+unit power                                 71.7 mW, 46.3 mW of it in the 12 SRAMs      signoff_unit_10
+static drop of both levels                 worst points at the banks in the top and    signoff_lane_8,
+                                           at buffers in the lane                      signoff_unit_10
+timing at the SRAM pins at SS and FF       typical arcs with the derate above          signoff_lane_8,
+                                                                                       signoff_unit_10,
+                                                                                       flat_14
+hold buffers at the transpose banks        88 of the top's 1,061 hold buffers, on      route_unit_24
+                                           the banks' write data (counted back from
+                                           the banks' pins in the final netlist),
+                                           the banks' clock pins being the top's
+                                           earliest sinks (Clocking)
 hand-off timing models at SS, TT and FF    SRAM arcs from the one view                 the release
                                                                                        record
 =========================================  ==========================================  ==============
@@ -691,12 +756,11 @@ Open and not checked
 --------------------
 
 - The lane port budgets hold in all 32 groups of the four placements
-  (flat_13). The closest are the register-file inputs, which the route trim
-  brought back within their 400 ps (lane 2 at +392 to +400 ps), and the
-  hold of the register-file inputs at FF, within 4.1 ps of the budget's
-  floor, which the budget allows.
-- Hold buffers take 4.2% of the lane's cell area and 4.4% of the top's,
-  against the 8% allowed and the 6% asked (route_lane_12, route_unit_23).
+  (flat_14). The closest are the register-file inputs at setup (up to
+  +417 ps against 440) and their hold at FF, within a few ps of the
+  budget's floor of -50 ps, which the budget allows.
+- Hold buffers take 4.1% of the lane's cell area and 4.3% of the top's,
+  against the 6% asked (route_lane_13, route_unit_24).
 - Sign-off takes a register's clock arrival midway between its early and
   late clock paths, with the derates of 0.95 and 1.05, and over the top's
   own registers alone, since the lanes are macros there. Its mean therefore
@@ -705,24 +769,26 @@ Open and not checked
   figure.
 - The paths between ``clk`` and ``axi_clk`` were timed only with both pins
   arriving at the same time. No offset between the pins was tried.
-- The flat setup margin at SS is +37.9, +44.6, +44.6 and +37.9 ps inside
-  the four lanes, each equal to the lane alone at its ``lane_index``, and
-  +9.6 ps inside the top (flat_13). The lane's flow repairs setup with each
-  placement's value held and the test ports at 0, since with them free the
-  router's timer read lane 0's select path 33 ps better (lane_margin_2).
-- Sign-off meets hold by +5.2 ps in the lane and +11.1 ps in the top
-  (signoff_lane_7, signoff_unit_9), and the flat timing by +10.9 ps at FF
-  inside lane 2 (flat_13).
-- The top's flow ends at -10.6 ps of setup and -3.8 ps of hold against the
-  lane's budget views (route_unit_23). Sign-off, the flat timing and the port
-  budgets pass.
+- The flat setup margin at SS is +25.8 ps inside each of the four lanes,
+  each within 3 ps of the lane alone at its ``lane_index``, and +35.6 ps
+  inside the top (flat_14). The 1.0 GHz grade adds 91 ps to each
+  (grade_1000_1).
+- Sign-off meets hold by +9.1 ps in the lane and in the top (signoff_lane_8,
+  signoff_unit_10), and the flat timing by +9.6 ps at FF inside lane 2 and
+  +6.3 ps at SS at the issue queue's ``uop_valid`` input (flat_14).
+- The top's flow ends at +8.5 ps of setup and +5.4 ps of hold against the
+  lane's budget views, with the test ports held at 0 (route_unit_24).
+  Across the layout runs of speed_909_2 the same settings moved these by up
+  to 15 ps, mostly on the reset's path to the lanes.
+- The crosstalk bound fails setup by 15.3 ps inside the lanes' select
+  logic, and is open (Crosstalk).
 - The SRAM clock gates pass every edge in shift mode, where the timer passes
   none through a gate whose SE is held at 1; only sign-off times the SRAM
   pins in shift mode.
 - The drop is static only. Dynamic drop and current density were not checked,
   and the bump map is the specification's assumption, not a package's.
 - Global routing ends with no gcell over capacity at either level, and
-  detailed routing with no marker (route_lane_12, route_unit_23).
+  detailed routing with no marker (route_lane_13, route_unit_24).
 - The four-state reset check runs on the unit's RTL and the placed lane, not
   on the routed netlists.
 - The unit SDCs take ``at_mean_arrival`` from the sign-off command's own

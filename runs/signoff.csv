@@ -9,19 +9,19 @@ vperm,bench_serial_slide_up_uop_cycles,47
 vperm,bench_serial_unzip_uop_cycles,55
 vperm,bench_serial_zip_uop_cycles,55
 vperm,bench_short_uop_cycles,16
-vperm,cell_area_um2,1874.65
+vperm,cell_area_um2,1884.36
 vperm,core_area_um2,34884.3
 vperm,die_area_um2,35257.9
-vperm,excepted_endpoints,2
-vperm,exceptions,8
-vperm,hold_slack_ns,0.011144
+vperm,excepted_endpoints,78
+vperm,exceptions,9
+vperm,hold_slack_ns,0.009089
 vperm,multicycles,3
-vperm,period_ns,1
-vperm,power_mw,67.0819
-vperm,setup_slack_ns,0.025591
-vperm,synth_cells,9093
-vperm,timed_endpoints,15086
-vperm,wire_length_um,237109
+vperm,period_ns,0.909
+vperm,power_mw,71.6925
+vperm,setup_slack_ns,0.044337
+vperm,synth_cells,9138
+vperm,timed_endpoints,14946
+vperm,wire_length_um,238060
 vperm_eco,bench_gather_uop_cycles,64
 vperm_eco,bench_short_uop_cycles,16
 vperm_eco,cell_area_um2,2475.26
@@ -38,18 +38,18 @@ vperm_eco,timed_endpoints,15366
 vperm_eco,wire_length_um,257956
 vperm_lane,bench_gather_uop_cycles,64
 vperm_lane,bench_short_uop_cycles,16
-vperm_lane,cell_area_um2,3075.67
+vperm_lane,cell_area_um2,3121.58
 vperm_lane,core_area_um2,5833.66
 vperm_lane,die_area_um2,6168.3
-vperm_lane,excepted_endpoints,0
-vperm_lane,exceptions,5
-vperm_lane,hold_slack_ns,0.005222
-vperm_lane,period_ns,1
-vperm_lane,power_mw,10.2113
-vperm_lane,setup_slack_ns,0.02823
-vperm_lane,synth_cells,17490
-vperm_lane,timed_endpoints,14705
-vperm_lane,wire_length_um,129389
+vperm_lane,excepted_endpoints,16
+vperm_lane,exceptions,6
+vperm_lane,hold_slack_ns,0.009072
+vperm_lane,period_ns,0.909
+vperm_lane,power_mw,10.9005
+vperm_lane,setup_slack_ns,0.016233
+vperm_lane,synth_cells,17394
+vperm_lane,timed_endpoints,14689
+vperm_lane,wire_length_um,128975
 vperm_serial,bench_gather_uop_cycles,64
 vperm_serial,bench_serial_compress_uop_cycles,47.737
 vperm_serial,bench_serial_expand_uop_cycles,51
