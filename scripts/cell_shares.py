@@ -49,7 +49,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--slvt-max", type=float, default=32.0, help="percent of cells")
-    parser.add_argument("--hold-max", type=float, default=8.0, help="percent of cell area")
+    parser.add_argument("--hold-max", type=float, default=6.0, help="percent of cell area")
     arguments = parser.parse_args()
 
     masters = read_masters(CELL_LEFS)
