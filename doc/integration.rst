@@ -502,7 +502,7 @@ mean at SS stays within 20 ps of the lanes'.
 The flat rows come from the flat timing of both routed levels. Each lane has
 3,468 clock sinks and the top's ``clk`` 2,354, and 18 of the sinks at each
 level are spare flops. The unit's insertion is 402.2 ps (SS) and 212.9 ps
-(FF), and its skew 89.6 ps and 57.9 ps, against 595 ps and 100 ps allowed
+(FF), and its skew 89.6 ps and 57.8 ps, against 595 ps and 100 ps allowed
 (flat_14). The clock nets of both levels route at twice the layers' spacing,
 which the crosstalk bound asked for (xtalk_bound_2). The earliest top sinks are the transpose banks' SRAM pins, which
 lead the registers that feed them by design (the specification, Clocking).

@@ -29,7 +29,7 @@ setup at SS inside the top      +9.6            +35.6
 hold at FF                      +10.9           +9.6
 hold at SS                      not listed      +6.3
 insertion at SS                 406.1           402.2
-skew at SS, at FF               89.9, 61.4      89.6, 57.9
+skew at SS, at FF               89.9, 61.4      89.6, 57.8
 scan inputs to SI alone         not checked     76 of 76
 ==============================  ==============  ==============
 
