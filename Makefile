@@ -1,3 +1,30 @@
+# PRODUCTS
+# The unit is laid out in two outlines from the same netlists: vperm, at a lane pitch of 88 um, and
+# vperm_wide, at 109.3 um. PRODUCT picks the one that the lane, unit and later targets work on; each
+# product's flat timing, crosstalk bound and hand-off go to a folder of its own.
+PRODUCT ?= vperm
+LANE_LEVEL_vperm = vperm_lane
+LANE_LEVEL_vperm_wide = vperm_wide_lane
+LANE_LEVEL = $(LANE_LEVEL_$(PRODUCT))
+UNIT_LEVEL = $(PRODUCT)
+PRODUCT_DIR_vperm = $(BUILD)
+PRODUCT_DIR_vperm_wide = $(BUILD)/vperm_wide
+PRODUCT_DIR = $(PRODUCT_DIR_$(PRODUCT))
+ifeq ($(LANE_LEVEL),)
+$(error PRODUCT is vperm or vperm_wide, not $(PRODUCT))
+endif
+
+# Settings files and script folders of each level. A wide-pitch level takes its narrow twin's and
+# overrides the outline and pins.
+CONFIGS_vperm_lane = flow/common.mk flow/vperm_lane/config.mk
+CONFIGS_vperm_wide_lane = $(CONFIGS_vperm_lane) flow/vperm_wide_lane/config.mk
+CONFIGS_vperm = flow/common.mk flow/vperm/config.mk
+CONFIGS_vperm_wide = $(CONFIGS_vperm) flow/vperm_wide/config.mk
+SCRIPTS_vperm_lane = flow/vperm_lane
+SCRIPTS_vperm_wide_lane = flow/vperm_lane flow/vperm_wide_lane
+SCRIPTS_vperm = flow/vperm
+SCRIPTS_vperm_wide = flow/vperm flow/vperm_wide
+
 -include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -13,8 +40,8 @@ all: lane unit
 # Each level runs the stock flow in build/LEVEL/flow. This file decides which stage is stale: a
 # stage's signature changes only when the content of its inputs does, and the flow is then
 # asked to redo that stage and everything after it.
-lane: $(BUILD)/vperm_lane/placed.def
-unit: $(BUILD)/vperm/placed.def
+lane: $(BUILD)/$(LANE_LEVEL)/placed.def
+unit: $(BUILD)/$(UNIT_LEVEL)/placed.def
 
 LANE_NETLIST ?= $(BUILD)/vperm_lane/synth/vperm_lane.v
 LANE_SDC ?= constraints/vperm_lane_func.sdc
@@ -32,7 +59,7 @@ DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HAxp*_ASAP7* HB1xp*_ASAP7* I*x
 # Stock flow for level $(1)
 define orfs
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(lastword $(CONFIGS_$(1))) \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/flow \
   BUILD_DIR=$(CURDIR)/$(BUILD) \
   NUM_CORES=$(NUM_CORES) \
@@ -41,6 +68,9 @@ endef
 
 # Lines of the settings files under the section heading $(2)
 section = awk '/^\# [A-Z ]+$$/ { keep = ($$0 == "\# $(2)") } keep' $(1)
+
+# Scripts of a level's own folders: $(1) level, $(2) file names
+level_scripts = $(wildcard $(foreach folder,$(SCRIPTS_$(1)),$(addprefix $(folder)/,$(2))))
 
 # Signature of a stage: rewritten only when its text changes
 define signature
@@ -62,9 +92,10 @@ FORCE:
 # $(1) level, $(2) netlist, $(3) SDC, $(4) further floorplan inputs, $(5) further placement inputs
 define level_rules
 $(1)_RESULTS := $(BUILD)/$(1)/flow/results/asap7/$(1)/base
-$(1)_FLOORPLAN_FILES := flow/dont_use.tcl flow/tapcell.tcl flow/scan_swap.tcl $$(wildcard flow/$(1)/macros.tcl flow/$(1)/strip_rows.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl) $(4)
+$(1)_FLOORPLAN_FILES := flow/dont_use.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/pin_procs.tcl \
+  $$(call level_scripts,$(1),macros.tcl strip_rows.tcl pdn.tcl pins.tcl) $(4)
 $(1)_PLACE_FILES := flow/scan_stitch.tcl flow/place_repair.tcl flow/dont_use.tcl flow/spares.tcl flow/spare_procs.tcl flow/spare_groups.txt \
-  flow/$(1)/spare_sites.tcl $$(wildcard flow/$(1)/place_repair.tcl) $(5)
+  $$(call level_scripts,$(1),spare_sites.tcl place_repair.tcl) $(5)
 
 $$($(1)_RESULTS)/1_2_yosys.v: $(2)
 	$$(update)
@@ -73,13 +104,13 @@ $$($(1)_RESULTS)/1_2_yosys.sdc: $(3)
 	$$(update)
 
 $(BUILD)/$(1)/flow/platform.sig: FORCE
-	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,PLATFORM); echo '$(DONT_USE)')
+	$$(call signature,$$(call section,$(CONFIGS_$(1)),PLATFORM); echo '$(DONT_USE)')
 
 $(BUILD)/$(1)/flow/floorplan.sig: FORCE
-	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,FLOORPLAN); cat $$($(1)_FLOORPLAN_FILES))
+	$$(call signature,$$(call section,$(CONFIGS_$(1)),FLOORPLAN); cat $$($(1)_FLOORPLAN_FILES))
 
 $(BUILD)/$(1)/flow/place.sig: FORCE
-	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,PLACEMENT); cat $$($(1)_PLACE_FILES))
+	$$(call signature,$$(call section,$(CONFIGS_$(1)),PLACEMENT); cat $$($(1)_PLACE_FILES))
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc $(BUILD)/$(1)/flow/platform.sig
 	$$(call orfs,$(1)) do-1_synth
@@ -101,14 +132,18 @@ endef
 PLACE_HOOKS := tools/place_settings.tcl
 
 $(eval $(call level_rules,vperm_lane,$(LANE_NETLIST),$(LANE_SDC),,$(PLACE_HOOKS)))
+$(eval $(call level_rules,vperm_wide_lane,$(LANE_NETLIST),$(LANE_SDC),,$(PLACE_HOOKS)))
 $(eval $(call level_rules,vperm,$(UNIT_NETLIST),$(UNIT_SDC),$(BUILD)/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane.lef,$(PLACE_HOOKS)))
+$(eval $(call level_rules,vperm_wide,$(UNIT_NETLIST),$(UNIT_SDC),$(BUILD)/vperm_wide_lane/flow/results/asap7/vperm_wide_lane/base/vperm_lane.lef,$(PLACE_HOOKS)))
 
 # STAGES AFTER PLACEMENT
 # From the clock tree on, the flow repairs at the slow and the fast corner together, and the top
 # repairs hold at SS against the lane's budgets as well (scripts/budget_views.py).
 orfs_corners = $(call orfs,$(1)) CORNERS="$(CORNERS_$(1))"
 CORNERS_vperm_lane = slow fast
+CORNERS_vperm_wide_lane = slow fast
 CORNERS_vperm = slow fast slowhold
+CORNERS_vperm_wide = slow fast slowhold
 
 # $(1) level
 define route_rules
@@ -116,19 +151,19 @@ $(1)_CTS_FILES := flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_procs.tcl 
   flow/dont_use.tcl flow/repair_procs.tcl
 
 $(BUILD)/$(1)/flow/cts.sig: FORCE
-	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,CLOCK TREE); cat $$($(1)_CTS_FILES))
+	$$(call signature,$$(call section,$(CONFIGS_$(1)),CLOCK TREE); cat $$($(1)_CTS_FILES))
 
-$(1)_GRT_FILES := $$(wildcard flow/$(1)/global_route.tcl) flow/grt_repair.tcl flow/dont_use.tcl flow/repair_procs.tcl \
+$(1)_GRT_FILES := $$(call level_scripts,$(1),global_route.tcl) flow/grt_repair.tcl flow/dont_use.tcl flow/repair_procs.tcl \
   tools/grt_hold.tcl
 
 $(BUILD)/$(1)/flow/grt.sig: FORCE
-	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,GLOBAL ROUTE); cat $$($(1)_GRT_FILES) /dev/null)
+	$$(call signature,$$(call section,$(CONFIGS_$(1)),GLOBAL ROUTE); cat $$($(1)_GRT_FILES) /dev/null)
 
 $(BUILD)/$(1)/flow/route.sig: FORCE
-	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,DETAILED ROUTE); cat flow/route_trim.tcl flow/dont_use.tcl)
+	$$(call signature,$$(call section,$(CONFIGS_$(1)),DETAILED ROUTE); cat flow/route_trim.tcl flow/dont_use.tcl)
 
 $(BUILD)/$(1)/flow/finish.sig: FORCE
-	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,FINISHING))
+	$$(call signature,$$(call section,$(CONFIGS_$(1)),FINISHING))
 
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $(BUILD)/$(1)/flow/cts.sig
 	$$(call orfs_corners,$(1)) do-cts
@@ -153,40 +188,46 @@ $(BUILD)/$(1)/routed.txt: $$($(1)_RESULTS)/6_final.def flow/report_route.tcl flo
 endef
 
 $(eval $(call route_rules,vperm_lane))
+$(eval $(call route_rules,vperm_wide_lane))
 
-lane-cts: $(vperm_lane_RESULTS)/4_cts.odb
-lane-grt: $(vperm_lane_RESULTS)/5_1_grt.odb
-lane-route: $(vperm_lane_RESULTS)/5_route.odb
-lane-gds: $(vperm_lane_RESULTS)/6_final.gds $(BUILD)/vperm_lane/routed.txt
-lane-views: $(vperm_lane_RESULTS)/vperm_lane.lef
+LANE_RESULTS_DIR = $($(LANE_LEVEL)_RESULTS)
+lane-cts: $(LANE_RESULTS_DIR)/4_cts.odb
+lane-grt: $(LANE_RESULTS_DIR)/5_1_grt.odb
+lane-route: $(LANE_RESULTS_DIR)/5_route.odb
+lane-gds: $(LANE_RESULTS_DIR)/6_final.gds $(BUILD)/$(LANE_LEVEL)/routed.txt
+lane-views: $(LANE_RESULTS_DIR)/vperm_lane.lef
 
 # RELEASED TOP
 # The tap reports, the flat timing, the scan check of the routed netlists and the hand-off read the
 # top's base variant; RELEASE_VARIANT names an ECO variant instead, RELEASE_SDC its further constraints
 # and RELEASE_ECO_REPORT its ECO stage's report.
 RELEASE_VARIANT ?= base
-RELEASE_RESULTS = $(BUILD)/vperm/flow/results/asap7/vperm/$(RELEASE_VARIANT)
+RELEASE_RESULTS = $(BUILD)/$(UNIT_LEVEL)/flow/results/asap7/$(UNIT_LEVEL)/$(RELEASE_VARIANT)
 RELEASE_SDC ?=
 RELEASE_ECO_REPORT ?=
 
 # ROUTED UNIT
 # The lanes' GDS is merged into the top's. Each corner's tap report is read in a session of its own.
 $(eval $(call route_rules,vperm))
+$(eval $(call route_rules,vperm_wide))
 vperm_CTS_FILES += flow/vperm/clock_tree.tcl flow/vperm/clock_balance.tcl flow/vperm/tap_procs.tcl
+vperm_wide_CTS_FILES += flow/vperm/clock_tree.tcl flow/vperm/clock_balance.tcl flow/vperm/tap_procs.tcl
 
 $(vperm_RESULTS)/6_final.gds: $(vperm_lane_RESULTS)/6_final.gds
+$(vperm_wide_RESULTS)/6_final.gds: $(vperm_wide_lane_RESULTS)/6_final.gds
 
-$(BUILD)/vperm/clock_taps.txt: $(RELEASE_RESULTS)/6_final.def flow/vperm/report_taps.tcl flow/vperm/tap_procs.tcl
-	$(call orfs,vperm) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/vperm/report_taps.tcl \
+$(BUILD)/$(UNIT_LEVEL)/clock_taps.txt: $(RELEASE_RESULTS)/6_final.def flow/vperm/report_taps.tcl flow/vperm/tap_procs.tcl
+	$(call orfs,$(UNIT_LEVEL)) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/vperm/report_taps.tcl \
 	  RUN_LOG_NAME_STEM=report_taps_slow CORNERS=slow TAP_REPORT=$(CURDIR)/$(@:.txt=_slow.txt)
-	$(call orfs,vperm) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/vperm/report_taps.tcl \
+	$(call orfs,$(UNIT_LEVEL)) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/vperm/report_taps.tcl \
 	  RUN_LOG_NAME_STEM=report_taps_fast CORNERS=fast TAP_REPORT=$(CURDIR)/$(@:.txt=_fast.txt)
 	cat $(@:.txt=_slow.txt) $(@:.txt=_fast.txt) > $@
 
-unit-cts: $(vperm_RESULTS)/4_cts.odb
-unit-grt: $(vperm_RESULTS)/5_1_grt.odb
-unit-route: $(vperm_RESULTS)/5_route.odb
-unit-gds: $(vperm_RESULTS)/6_final.gds $(BUILD)/vperm/routed.txt
+UNIT_RESULTS_DIR = $($(UNIT_LEVEL)_RESULTS)
+unit-cts: $(UNIT_RESULTS_DIR)/4_cts.odb
+unit-grt: $(UNIT_RESULTS_DIR)/5_1_grt.odb
+unit-route: $(UNIT_RESULTS_DIR)/5_route.odb
+unit-gds: $(UNIT_RESULTS_DIR)/6_final.gds $(BUILD)/$(UNIT_LEVEL)/routed.txt
 
 # METAL-ONLY ECO
 # A variant of a routed level, started from the base variant's 6_final.odb. The edit script
@@ -203,7 +244,7 @@ define eco_rules
 $(1)_ECO_RESULTS := $(BUILD)/$(1)/flow/results/asap7/$(1)/$(ECO_VARIANT)
 
 $(BUILD)/$(1)/flow/$(ECO_VARIANT).sig: FORCE
-	$$(call signature,$$(call section,flow/common.mk flow/$(1)/config.mk,FINISHING); cat flow/eco.tcl $$(ECO_EDITS_$(1)) $$(ECO_SDC_$(1)))
+	$$(call signature,$$(call section,$(CONFIGS_$(1)),FINISHING); cat flow/eco.tcl $$(ECO_EDITS_$(1)) $$(ECO_SDC_$(1)))
 
 $$($(1)_ECO_RESULTS)/6_1_fill.odb: $$($(1)_RESULTS)/6_final.odb $(BUILD)/$(1)/flow/$(ECO_VARIANT).sig
 	@test -n "$$(ECO_EDITS_$(1))" || { echo "ECO_EDITS_$(1) names no edit script"; exit 1; }
@@ -227,48 +268,51 @@ unit-eco-gds: $(vperm_ECO_RESULTS)/6_final.gds
 # wires on M6 and M7. The stem names the top's variant, so build/vperm/unit_picture_eco.png draws an ECO variant.
 PYTHON_EXE ?= python3
 .PHONY: unit-picture
-unit-picture: $(BUILD)/vperm/unit_picture_$(RELEASE_VARIANT).png
-$(BUILD)/vperm/unit_picture_%.png: $(BUILD)/vperm/flow/results/asap7/vperm/%/6_final.def $(vperm_lane_RESULTS)/6_final.def scripts/unit_picture.py \
+unit-picture: $(BUILD)/$(UNIT_LEVEL)/unit_picture_$(RELEASE_VARIANT).png
+$(BUILD)/$(UNIT_LEVEL)/unit_picture_%.png: $(BUILD)/$(UNIT_LEVEL)/flow/results/asap7/$(UNIT_LEVEL)/%/6_final.def $(LANE_RESULTS_DIR)/6_final.def scripts/unit_picture.py \
   scripts/spares.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/unit_picture.py $< $(word 2,$^) \
 	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef --width 1200 --out $@
 
 # LANE VIEWS
 # Each corner's timing view is written from the routed lane in a session of its own, next to the
-# lane's databases.
-LANE_VIEWS := $(vperm_lane_RESULTS)
-
-$(LANE_VIEWS)/vperm_lane.lef: $(vperm_lane_RESULTS)/6_final.def flow/views.tcl
-	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow CORNER=WC
-	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical CORNER=TC
-	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast CORNER=BC
+# lane's databases. $(1) lane level, $(2) its top level
+define view_rules
+$$($(1)_RESULTS)/vperm_lane.lef: $$($(1)_RESULTS)/6_final.def flow/views.tcl
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow CORNER=WC
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_typical VIEW_CORNER=typical CORNER=TC
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast CORNER=BC
 
 # The top's flow reads budget views of the lane: the lane's own views with their setup and hold
 # checks and their output delays set by the lane's port budgets, so that the top's repair keeps to
 # its side of each budget. Sign-off reads the lane's own views.
 # The slowhold view is written from the slow view.
-$(LANE_VIEWS)/vperm_lane_budget_%.lib: $(LANE_VIEWS)/vperm_lane.lef scripts/budget_views.py constraints/vperm_lane_func.sdc
-	python3 scripts/budget_views.py $(LANE_VIEWS)/vperm_lane_$(*:slowhold=slow).lib constraints/vperm_lane_func.sdc \
-	  --corner $* --insertion $(LANE_VIEWS)/vperm_lane_$(*:slowhold=slow).insertion --out $@
+$$($(1)_RESULTS)/vperm_lane_budget_%.lib: $$($(1)_RESULTS)/vperm_lane.lef scripts/budget_views.py constraints/vperm_lane_func.sdc
+	python3 scripts/budget_views.py $$($(1)_RESULTS)/vperm_lane_$$(*:slowhold=slow).lib constraints/vperm_lane_func.sdc \
+	  --corner $$* --insertion $$($(1)_RESULTS)/vperm_lane_$$(*:slowhold=slow).insertion --out $$@
 
-$(vperm_RESULTS)/1_synth.odb: $(LANE_VIEWS)/vperm_lane.lef $(addprefix $(LANE_VIEWS)/vperm_lane_budget_,slow.lib fast.lib slowhold.lib)
+$$($(2)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/vperm_lane.lef $$(addprefix $$($(1)_RESULTS)/vperm_lane_budget_,slow.lib fast.lib slowhold.lib)
+endef
+
+$(eval $(call view_rules,vperm_lane,vperm))
+$(eval $(call view_rules,vperm_wide_lane,vperm_wide))
 
 # PLACED LANE
 # Netlist of the placed lane for the equivalence check, and the checks that CI holds the placement to.
-$(BUILD)/vperm_lane/placed.v: $(vperm_lane_RESULTS)/3_place.odb flow/write_netlist.tcl
-	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist NETLIST=$(CURDIR)/$@
+$(BUILD)/$(LANE_LEVEL)/placed.v: $(LANE_RESULTS_DIR)/3_place.odb flow/write_netlist.tcl
+	$(call orfs,$(LANE_LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_netlist NETLIST=$(CURDIR)/$@
 
 .PHONY: check-placed-lane
 check-placed-lane: $(BUILD)/vperm_lane/placed.def flow/ci_checks.tcl
 	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks REPORT_DIR=$(CURDIR)/$(BUILD)/vperm_lane
 
 # CHECKS
-check-floorplan: $(BUILD)/vperm_lane/placed.def $(BUILD)/vperm/placed.def
-	python3 scripts/check_floorplan.py vperm_lane --build $(BUILD)
-	python3 scripts/check_floorplan.py vperm --build $(BUILD)
+check-floorplan: $(BUILD)/$(LANE_LEVEL)/placed.def $(BUILD)/$(UNIT_LEVEL)/placed.def
+	python3 scripts/check_floorplan.py $(LANE_LEVEL) --build $(BUILD)
+	python3 scripts/check_floorplan.py $(UNIT_LEVEL) --build $(BUILD)
 
 clean-layout:
-	rm -rf $(BUILD)/vperm_lane/flow $(BUILD)/vperm/flow
+	rm -rf $(BUILD)/$(LANE_LEVEL)/flow $(BUILD)/$(UNIT_LEVEL)/flow
 
 # LANDING CHECKS
 ci:
@@ -285,26 +329,26 @@ $(BUILD)/vperm/placed.v: $(vperm_RESULTS)/3_place.odb flow/write_netlist.tcl
 # netlists (CI) or the routed ones (make signoff). Each chain's length and polarity are traced in
 # the same stage's DEF, so that the simulated netlist is held to the layout's own stitching.
 SCAN_STAGE ?= placed
-SCAN_DEF_placed_vperm_lane = $(BUILD)/vperm_lane/placed.def
-SCAN_DEF_placed_vperm = $(BUILD)/vperm/placed.def
-SCAN_DEF_routed_vperm_lane = $(vperm_lane_RESULTS)/6_final.def
+SCAN_DEF_placed_vperm_lane = $(BUILD)/$(LANE_LEVEL)/placed.def
+SCAN_DEF_placed_vperm = $(BUILD)/$(UNIT_LEVEL)/placed.def
+SCAN_DEF_routed_vperm_lane = $(LANE_RESULTS_DIR)/6_final.def
 SCAN_DEF_routed_vperm = $(RELEASE_RESULTS)/6_final.def
 
-$(BUILD)/vperm_lane/scan_chains_$(SCAN_STAGE).sv: $(SCAN_DEF_$(SCAN_STAGE)_vperm_lane) scripts/scan_chains.py scripts/check_floorplan.py
+$(BUILD)/$(LANE_LEVEL)/scan_chains_$(SCAN_STAGE).sv: $(SCAN_DEF_$(SCAN_STAGE)_vperm_lane) scripts/scan_chains.py scripts/check_floorplan.py
 	python3 scripts/scan_chains.py vperm_lane --def $< --package $@ > $(@:.sv=.txt) || { tail -1 $(@:.sv=.txt); exit 1; }
 	tail -1 $(@:.sv=.txt)
 
-$(BUILD)/vperm/scan_chains_$(SCAN_STAGE).sv: $(SCAN_DEF_$(SCAN_STAGE)_vperm) $(SCAN_DEF_$(SCAN_STAGE)_vperm_lane) scripts/scan_chains.py scripts/check_floorplan.py
+$(BUILD)/$(UNIT_LEVEL)/scan_chains_$(SCAN_STAGE).sv: $(SCAN_DEF_$(SCAN_STAGE)_vperm) $(SCAN_DEF_$(SCAN_STAGE)_vperm_lane) scripts/scan_chains.py scripts/check_floorplan.py
 	python3 scripts/scan_chains.py vperm --def $< --lane-def $(SCAN_DEF_$(SCAN_STAGE)_vperm_lane) --package $@ > $(@:.sv=.txt) || { tail -1 $(@:.sv=.txt); exit 1; }
 	tail -1 $(@:.sv=.txt)
 
 # Netlists of the routed levels for the scan shift check, without taps and fill.
-$(BUILD)/vperm_lane/routed.v: $(vperm_lane_RESULTS)/6_final.def flow/write_netlist.tcl
-	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_routed_netlist \
+$(BUILD)/$(LANE_LEVEL)/routed.v: $(LANE_RESULTS_DIR)/6_final.def flow/write_netlist.tcl
+	$(call orfs,$(LANE_LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_routed_netlist \
 	  NETLIST_STAGE=6_final NETLIST=$(CURDIR)/$@
 
-$(BUILD)/vperm/routed.v: $(RELEASE_RESULTS)/6_final.def flow/write_netlist.tcl
-	$(call orfs,vperm) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_routed_netlist \
+$(BUILD)/$(UNIT_LEVEL)/routed.v: $(RELEASE_RESULTS)/6_final.def flow/write_netlist.tcl
+	$(call orfs,$(UNIT_LEVEL)) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=write_routed_netlist \
 	  NETLIST_STAGE=6_final NETLIST=$(CURDIR)/$@
 
 # The kit models only its RVT cells. The LVT and SLVT cells behave alike, so their models are
@@ -476,7 +520,7 @@ serial-mutants:
 # Both routed levels timed as one netlist with their extracted parasitics, one session for each mode
 # and corner. The sessions read the copy that flat-inputs makes, so that either level can be rebuilt
 # meanwhile.
-FLAT_DIR ?= $(BUILD)/flat
+FLAT_DIR ?= $(PRODUCT_DIR)/flat
 FLAT_INPUTS ?= $(FLAT_DIR)/inputs
 FLAT_MODES = func shift
 FLAT_CORNERS = slow fast
@@ -497,7 +541,7 @@ FLAT_LIBERTY_fast := $(subst _SS_,_FF_,$(LIBERTY))
 flat-inputs:
 	mkdir -p $(FLAT_INPUTS)/vperm $(FLAT_INPUTS)/vperm_lane
 	cp -p $(addprefix $(RELEASE_RESULTS)/6_final.,v spef def sdc) $(FLAT_INPUTS)/vperm/
-	cp -p $(addprefix $(vperm_lane_RESULTS)/6_final.,v spef def sdc) $(FLAT_INPUTS)/vperm_lane/
+	cp -p $(addprefix $(LANE_RESULTS_DIR)/6_final.,v spef def sdc) $(FLAT_INPUTS)/vperm_lane/
 	ls -l --time-style=full-iso $(FLAT_INPUTS)/vperm $(FLAT_INPUTS)/vperm_lane > $(FLAT_INPUTS)/stamps.txt
 
 # $(1) mode, $(2) corner
@@ -530,7 +574,7 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 # The same layout timed flat in func mode at the slower grade's periods, clk 1000 ps and axi_clk
 # 2000 ps, with every other constraint as the 1.1 GHz grade has it. Setup and hold of every group
 # must be 0 or more.
-GRADE_DIR = $(BUILD)/flat_grade_1000
+GRADE_DIR = $(PRODUCT_DIR)/flat_grade_1000
 GRADE_SDC = $(GRADE_DIR)/vperm_func.sdc
 
 $(GRADE_SDC): constraints/vperm_func.sdc
@@ -561,7 +605,7 @@ flat-scan-fault:
 # is as long as its wires at both levels together. xtalk-inputs copies both levels' final databases,
 # netlists, DEFs and SPEFs, and extracts the copies again with every coupling kept, so that either
 # level can be rebuilt meanwhile.
-XTALK_DIR ?= $(BUILD)/xtalk
+XTALK_DIR ?= $(PRODUCT_DIR)/xtalk
 XTALK_INPUTS ?= $(XTALK_DIR)/inputs
 XTALK_MIN_LENGTH = 50
 XTALK_FACTOR_slow = 2
@@ -571,10 +615,10 @@ XTALK_FACTOR_fast = 0
 xtalk-inputs:
 	mkdir -p "$$(readlink -m $(XTALK_INPUTS))/vperm" "$$(readlink -m $(XTALK_INPUTS))/vperm_lane"
 	cp -p $(addprefix $(RELEASE_RESULTS)/6_final.,v spef def odb) $(XTALK_INPUTS)/vperm/
-	cp -p $(addprefix $(vperm_lane_RESULTS)/6_final.,v spef def odb) $(XTALK_INPUTS)/vperm_lane/
-	$(call orfs,vperm_lane) run RUN_SCRIPT=$(CURDIR)/flow/coupling_rc.tcl RUN_LOG_NAME_STEM=coupling_rc \
+	cp -p $(addprefix $(LANE_RESULTS_DIR)/6_final.,v spef def odb) $(XTALK_INPUTS)/vperm_lane/
+	$(call orfs,$(LANE_LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/coupling_rc.tcl RUN_LOG_NAME_STEM=coupling_rc \
 	  COUPLING_DB=$(abspath $(XTALK_INPUTS))/vperm_lane/6_final.odb COUPLING_OUT=$(abspath $(XTALK_INPUTS))/vperm_lane
-	$(call orfs,vperm) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/coupling_rc.tcl \
+	$(call orfs,$(UNIT_LEVEL)) FLOW_VARIANT=$(RELEASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/coupling_rc.tcl \
 	  RUN_LOG_NAME_STEM=coupling_rc \
 	  COUPLING_DB=$(abspath $(XTALK_INPUTS))/vperm/6_final.odb COUPLING_OUT=$(abspath $(XTALK_INPUTS))/vperm
 	ls -l --time-style=full-iso $(XTALK_INPUTS)/vperm $(XTALK_INPUTS)/vperm_lane > $(XTALK_INPUTS)/stamps.txt
@@ -626,6 +670,15 @@ xtalk-fault: $(XTALK_FILES)
 # Every level to GDS, then the flat timing and the hand-off views, the sign-off command at each
 # level and the own checks.
 # SIGNOFF_FLAGS go to both sign-off runs: --release applies the release bars.
-signoff: lane-gds lane-views unit-gds $(BUILD)/vperm/clock_taps.txt
-	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_all.sh
+# 'make signoff' signs off both products, one after the other, and fails if either does.
+.PHONY: signoff-product
+signoff:
+	@status=0; \
+	for product in vperm vperm_wide; do \
+	    $(MAKE) --no-print-directory signoff-product PRODUCT=$$product SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	done; \
+	exit $$status
+
+signoff-product: lane-gds lane-views unit-gds $(BUILD)/$(UNIT_LEVEL)/clock_taps.txt
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_all.sh $(PRODUCT)
 include handoff.mk

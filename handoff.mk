@@ -2,7 +2,7 @@
 # The Makefile passes 'handoff' and 'handoff-check' on to a make of this file alone, which holds no
 # rule for a layout stage. Sources that look newer than the layouts (as after a checkout) then start
 # no synthesis or placement, even under 'make -n', and a missing final file stops the build.
-HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_DIR ?= $(PRODUCT_DIR)/handoff
 
 ifndef HANDOFF_VIEWS
 
@@ -10,16 +10,21 @@ ifndef HANDOFF_VIEWS
 handoff handoff-check:
 	$(MAKE) --no-print-directory -f handoff.mk HANDOFF_VIEWS=1 BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  FLOW_HOME=$(FLOW_HOME) FLAT_DIR=$(FLAT_DIR) FLAT_LEF="$(FLAT_LEF)" LIBERTY="$(LIBERTY)" \
-	  TOP_RESULTS=$(RELEASE_RESULTS) TOP_SDC="$(RELEASE_SDC)" TOP_ECO_REPORT=$(RELEASE_ECO_REPORT) $@
+	  TOP_RESULTS=$(RELEASE_RESULTS) TOP_SDC="$(RELEASE_SDC)" TOP_ECO_REPORT=$(RELEASE_ECO_REPORT) \
+	  LANE_RESULTS=$(LANE_RESULTS_DIR) TAP_DIR=$(BUILD)/$(UNIT_LEVEL) $@
 
 # COMMITTED VIEWS
-# views/ holds copies of the unit's text views for integrators, and sign-off's rebuilt check holds
-# them equal to the ones just built. Refresh them with make views once the layout runs are recorded.
+# views/ holds copies of the unit's text views for integrators, those of the wide-pitch product in
+# views/vperm_wide, and sign-off's rebuilt check holds them equal to the ones just built. Refresh them
+# with make views once the layout runs are recorded.
 COMMITTED_VIEWS = vperm.lef vperm_slow.lib vperm_typical.lib vperm_fast.lib spares_vperm.rst spares_vperm_lane.rst
+VIEWS_DIR_vperm = views
+VIEWS_DIR_vperm_wide = views/vperm_wide
 
 .PHONY: views
 views: handoff
-	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/
+	mkdir -p $(VIEWS_DIR_$(PRODUCT))
+	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) $(VIEWS_DIR_$(PRODUCT))/
 
 else
 
@@ -39,7 +44,8 @@ $(if $(FLAT_LEF),,$(error FLAT_LEF is empty: run 'make handoff' from the Makefil
 TOP_RESULTS ?= $(BUILD)/vperm/flow/results/asap7/vperm/base
 TOP_SDC ?=
 TOP_ECO_REPORT ?=
-LANE_RESULTS = $(BUILD)/vperm_lane/flow/results/asap7/vperm_lane/base
+LANE_RESULTS ?= $(BUILD)/vperm_lane/flow/results/asap7/vperm_lane/base
+TAP_DIR ?= $(BUILD)/vperm
 FLAT_RUNS = func_slow func_fast shift_slow shift_fast
 CORNERS = slow typical fast
 
@@ -57,7 +63,7 @@ handoff: $(HANDOFF_DIR)/manifest.csv
 # manifest takes them again and fails if a level was replaced meanwhile.
 LAYOUT_FILES = $(addprefix $(TOP_RESULTS)/6_final.,def odb gds v spef) \
   $(addprefix $(LANE_RESULTS)/,6_final.def 6_final.v 6_final.spef vperm_lane.lef $(CORNERS:%=vperm_lane_%.lib)) \
-  $(BUILD)/vperm/clock_taps_slow.txt $(BUILD)/vperm/clock_taps_fast.txt \
+  $(TAP_DIR)/clock_taps_slow.txt $(TAP_DIR)/clock_taps_fast.txt \
   $(FLAT_DIR)/inputs/vperm/6_final.def $(FLAT_DIR)/inputs/vperm_lane/6_final.def \
   $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/summary.txt $(FLAT_DIR)/$(run)/paths.txt)
 
@@ -83,7 +89,7 @@ HANDOFF_COPIES = \
   lane/vperm_lane.lef:$(LANE_RESULTS)/vperm_lane.lef:lane \
   $(foreach corner,$(CORNERS),lane/vperm_lane_$(corner).lib:$(LANE_RESULTS)/vperm_lane_$(corner).lib:lane) \
   $(foreach script,clock_tree clock_balance tap_procs,htree/$(script).tcl:flow/vperm/$(script).tcl:repository) \
-  $(foreach corner,slow fast,htree/clock_taps_$(corner).txt:$(BUILD)/vperm/clock_taps_$(corner).txt:top) \
+  $(foreach corner,slow fast,htree/clock_taps_$(corner).txt:$(TAP_DIR)/clock_taps_$(corner).txt:top) \
   $(foreach run,$(FLAT_RUNS),$(foreach report,summary paths,flat/$(run)/$(report).txt:$(FLAT_DIR)/$(run)/$(report).txt:unit))
 
 define handoff_copy
@@ -176,7 +182,7 @@ BUILT_VIEWS = $(HANDOFF_DIR)/vperm.lef $(CORNERS:%=$(HANDOFF_DIR)/vperm_%.lib) $
 
 $(HANDOFF_DIR)/manifest.csv: $(COPIED_VIEWS) $(BUILT_VIEWS) $(HANDOFF_WORK)/layouts.txt scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK) \
-	  --top $(TOP_RESULTS) --lane $(LANE_RESULTS) --flat $(FLAT_DIR) --taps $(BUILD)/vperm \
+	  --top $(TOP_RESULTS) --lane $(LANE_RESULTS) --flat $(FLAT_DIR) --taps $(TAP_DIR) \
 	  $(addprefix --copy ,$(HANDOFF_COPIES)) --view vperm.lef:top $(CORNERS:%=--view vperm_%.lib:unit) \
 	  --view lane/budgets.csv:repository --view spares_vperm.csv:top --view spares_vperm.rst:top \
 	  --view spares_vperm_lane.csv:unit --view spares_vperm_lane.rst:unit

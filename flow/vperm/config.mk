@@ -4,7 +4,8 @@ include $(FLOW_DIR)/common.mk
 
 # PLATFORM
 export BUILD_DIR ?= $(abspath $(FLOW_DIR)/../build)
-LANE_VIEWS = $(BUILD_DIR)/vperm_lane/flow/results/asap7/vperm_lane/base
+LANE_LEVEL ?= vperm_lane
+LANE_VIEWS = $(BUILD_DIR)/$(LANE_LEVEL)/flow/results/asap7/$(LANE_LEVEL)/base
 export ADDITIONAL_LEFS += $(LANE_VIEWS)/vperm_lane.lef
 # The lane's budget views (see the Makefile), not its own, so that repair keeps to the top's side
 # of each port budget.
@@ -14,10 +15,10 @@ export ADDITIONAL_LIBS += $(LANE_VIEWS)/vperm_lane_budget_slow.lib
 # West to east: a strip, lanes 0 and 1, the top region between two channels, lanes 2 and 3 and a
 # strip. The lanes' size comes from their own outline. The top region is wider than its cells need
 # at 54%, to hold the repeaters of the buses that cross lanes 1 and 2 to lanes 0 and 3.
-LANE_DIE := $(shell sed -n 's/^export DIE_AREA = //p' $(FLOW_DIR)/vperm_lane/config.mk)
+LANE_DIE := $(shell sed -n 's/^export DIE_AREA = //p' $(FLOW_DIR)/$(LANE_LEVEL)/config.mk)
 EDGE_STRIP = 2.016
 export LANE_CHANNEL = 9.96
-TOP_REGION = 68.0
+TOP_REGION ?= 68.0
 export DIE_AREA := $(shell awk -v lane="$(LANE_DIE)" 'BEGIN { split(lane, size); \
   printf "0 0 %.3f %.3f", 2 * $(EDGE_STRIP) + 4 * size[3] + 4 * $(LANE_CHANNEL) + $(TOP_REGION), size[4] + 2 * $(EDGE_STRIP) }')
 export CORE_AREA := $(shell awk -v die="$(DIE_AREA)" 'BEGIN { split(die, size); \

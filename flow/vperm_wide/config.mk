@@ -1,0 +1,11 @@
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# PLATFORM
+LANE_LEVEL = vperm_wide_lane
+
+# FLOORPLAN
+# The top region keeps the unit's area at the wider lane pitch of 109.3 um.
+TOP_REGION = 92.0
+
+include $(FLOW_DIR)/vperm/config.mk
+export DESIGN_NICKNAME = vperm_wide
