@@ -160,10 +160,10 @@ endef
 CHECK_DIR = $(BUILD)/checks
 CHECK_MODELS = $(CHECK_DIR)/cells/models.txt
 SCAN_STAGE ?= placed
-SCAN_LANE_NETLIST ?= $(BUILD)/vperm_lane/$(SCAN_STAGE).v
-SCAN_UNIT_NETLIST ?= $(BUILD)/vperm/$(SCAN_STAGE).v
+SCAN_LANE_NETLIST ?= $(BUILD)/$(LANE_LEVEL)/$(SCAN_STAGE).v
+SCAN_UNIT_NETLIST ?= $(BUILD)/$(UNIT_LEVEL)/$(SCAN_STAGE).v
 FOUR_STATE_RTL ?= $(UNIT_RTL)
-FOUR_STATE_LANE_NETLIST ?= $(BUILD)/vperm_lane/placed.v
+FOUR_STATE_LANE_NETLIST ?= $(BUILD)/$(LANE_LEVEL)/placed.v
 
 CHECK_SIM = timeout 900 poppy sim --threads 4 --seed 1
 NETLIST_SIM = $(CHECK_SIM) -nospecify $(MACRO_MODELS) $$(sed 's/^/-v /' $(CHECK_MODELS))
@@ -179,19 +179,19 @@ endef
 check-scan: check-scan-vperm_lane check-scan-vperm
 check-four-state: check-four-state-vperm check-four-state-vperm_lane
 
-check-scan-vperm_lane: $(SCAN_LANE_NETLIST) $(BUILD)/vperm_lane/scan_chains_$(SCAN_STAGE).sv $(CHECK_MODELS) tests/scan_shift_tb.sv $(MACRO_MODELS)
+check-scan-vperm_lane: $(SCAN_LANE_NETLIST) $(BUILD)/$(LANE_LEVEL)/scan_chains_$(SCAN_STAGE).sv $(CHECK_MODELS) tests/scan_shift_tb.sv $(MACRO_MODELS)
 	mkdir -p "$$(readlink -m $(CHECK_DIR))"
-	$(NETLIST_SIM) $(BUILD)/vperm_lane/scan_chains_$(SCAN_STAGE).sv tests/scan_shift_tb.sv $(SCAN_LANE_NETLIST) \
-	    --top scan_shift_tb > $(CHECK_DIR)/scan_vperm_lane_$(SCAN_STAGE).log 2>&1; status=$$?; \
-	$(call verdict,scan shift,$(CHECK_DIR)/scan_vperm_lane_$(SCAN_STAGE).log)
+	$(NETLIST_SIM) $(BUILD)/$(LANE_LEVEL)/scan_chains_$(SCAN_STAGE).sv tests/scan_shift_tb.sv $(SCAN_LANE_NETLIST) \
+	    --top scan_shift_tb > $(CHECK_DIR)/scan_$(LANE_LEVEL)_$(SCAN_STAGE).log 2>&1; status=$$?; \
+	$(call verdict,scan shift,$(CHECK_DIR)/scan_$(LANE_LEVEL)_$(SCAN_STAGE).log)
 
 # The lanes are hard macros at the top, so their placed netlist is read beside the top's and every
 # chain of the unit is shifted end to end.
-check-scan-vperm: $(SCAN_UNIT_NETLIST) $(SCAN_LANE_NETLIST) $(BUILD)/vperm/scan_chains_$(SCAN_STAGE).sv $(CHECK_MODELS) tests/scan_shift_tb.sv $(MACRO_MODELS)
+check-scan-vperm: $(SCAN_UNIT_NETLIST) $(SCAN_LANE_NETLIST) $(BUILD)/$(UNIT_LEVEL)/scan_chains_$(SCAN_STAGE).sv $(CHECK_MODELS) tests/scan_shift_tb.sv $(MACRO_MODELS)
 	mkdir -p "$$(readlink -m $(CHECK_DIR))"
-	$(NETLIST_SIM) +define+SCAN_UNIT $(BUILD)/vperm/scan_chains_$(SCAN_STAGE).sv tests/scan_shift_tb.sv $(SCAN_UNIT_NETLIST) $(SCAN_LANE_NETLIST) \
-	    --top scan_shift_tb > $(CHECK_DIR)/scan_vperm_$(SCAN_STAGE).log 2>&1; status=$$?; \
-	$(call verdict,scan shift,$(CHECK_DIR)/scan_vperm_$(SCAN_STAGE).log)
+	$(NETLIST_SIM) +define+SCAN_UNIT $(BUILD)/$(UNIT_LEVEL)/scan_chains_$(SCAN_STAGE).sv tests/scan_shift_tb.sv $(SCAN_UNIT_NETLIST) $(SCAN_LANE_NETLIST) \
+	    --top scan_shift_tb > $(CHECK_DIR)/scan_$(UNIT_LEVEL)_$(SCAN_STAGE).log 2>&1; status=$$?; \
+	$(call verdict,scan shift,$(CHECK_DIR)/scan_$(UNIT_LEVEL)_$(SCAN_STAGE).log)
 
 check-four-state-vperm: $(FOUR_STATE_RTL) $(MACRO_MODELS) tests/four_state_tb.sv
 	mkdir -p "$$(readlink -m $(CHECK_DIR))"
@@ -202,8 +202,8 @@ check-four-state-vperm: $(FOUR_STATE_RTL) $(MACRO_MODELS) tests/four_state_tb.sv
 check-four-state-vperm_lane: $(FOUR_STATE_LANE_NETLIST) $(CHECK_MODELS) $(MACRO_MODELS) tests/four_state_tb.sv
 	mkdir -p "$$(readlink -m $(CHECK_DIR))"
 	$(NETLIST_SIM) tests/four_state_tb.sv $(FOUR_STATE_LANE_NETLIST) \
-	    --top four_state_tb > $(CHECK_DIR)/four_state_vperm_lane.log 2>&1; status=$$?; \
-	$(call verdict,four-state reset,$(CHECK_DIR)/four_state_vperm_lane.log)
+	    --top four_state_tb > $(CHECK_DIR)/four_state_$(LANE_LEVEL).log 2>&1; status=$$?; \
+	$(call verdict,four-state reset,$(CHECK_DIR)/four_state_$(LANE_LEVEL).log)
 
 # SERIAL CAPTURE
 # Two copies of the unit's RTL in four states, one with its SERIAL write inputs disturbed between
