@@ -60,6 +60,59 @@ if { [env_var_exists_and_non_empty LONG_NET_DRIVER_UM] } {
   puts "Drivers of long nets: $upsized x1 cells moved to x2"
 }
 
+# STRONGER DRIVERS OF LONG NETS
+# Under the crosstalk bound the select logic's x2 and x4 drivers of 25 fF nets took up to 81 ps a
+# stage at SS (xtalk_bound_2). The driver of a net whose pins span more than LONG_NET_STRONG_UM um
+# takes the next drive of its family, where the family has one and no list bars it.
+if { [env_var_exists_and_non_empty LONG_NET_STRONG_UM] } {
+  set block [ord::get_db_block]
+  set span_limit [expr { $::env(LONG_NET_STRONG_UM) * [$block getDbUnitsPerMicron] }]
+  set drives {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if { [regexp {^([A-Z][A-Z0-9]*)x(\d+)(p\d+)?_ASAP7_75t_(R|L|SL)$} [$master getName] -> family whole fraction flavour]
+           && ![string match {*DC} $family] && [lsearch -glob $::env(DONT_USE_CELLS) [$master getName]] < 0 } {
+        set drive [expr { $whole + ($fraction == "" ? 0 : double("0.[string range $fraction 1 end]")) }]
+        dict lappend drives ${family}_$flavour [list $drive [$master getName]]
+      }
+    }
+  }
+  set strengthened 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "SIGNAL" || [$net isSpecial] } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    if { [$inst isDoNotTouch] || [string match {S*DF*} $name] || [string match {DFF*} $name]
+         || ![regexp {^([A-Z][A-Z0-9]*)x(\d+)(p\d+)?_ASAP7_75t_(R|L|SL)$} $name -> family whole fraction flavour]
+         || ![dict exists $drives ${family}_$flavour] } {
+      continue
+    }
+    set box [$net getTermBBox]
+    if { [$box dx] + [$box dy] <= $span_limit } {
+      continue
+    }
+    set drive [expr { $whole + ($fraction == "" ? 0 : double("0.[string range $fraction 1 end]")) }]
+    set next ""
+    foreach entry [lsort -real -index 0 [dict get $drives ${family}_$flavour]] {
+      if { [lindex $entry 0] > $drive } {
+        set next [lindex $entry 1]
+        break
+      }
+    }
+    if { $next != "" } {
+      $inst swapMaster [[ord::get_db] findMaster $next]
+      incr strengthened
+    }
+  }
+  puts "Stronger drivers of long nets: $strengthened cells one drive up"
+}
+
 # HOLD AT SINGLE ENDS
 # A register input of this level still under HOLD_PAD_FLOOR ps of hold at FF gets a BUFx2 of its
 # own, where its setup at SS keeps 30 ps more than the floor, so that no shared net is padded.
@@ -120,7 +173,7 @@ if { [env_var_exists_and_non_empty SCAN_HOLD_EXTRA] } {
 # The moved cells are legalized and their nets routed again.
 if { [env_var_exists_and_non_empty TIED_PORTS] || [env_var_exists_and_non_empty TRIM_HOLD_FLOOR]
      || [env_var_exists_and_non_empty SCAN_HOLD_EXTRA] || [env_var_exists_and_non_empty HOLD_PAD_FLOOR]
-     || [env_var_exists_and_non_empty LONG_NET_DRIVER_UM] } {
+     || [env_var_exists_and_non_empty LONG_NET_DRIVER_UM] || [env_var_exists_and_non_empty LONG_NET_STRONG_UM] } {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_placements.rpt

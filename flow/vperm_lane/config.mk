@@ -41,6 +41,11 @@ export SETUP_REPAIR_MARGIN = 25
 # no room for the few ps that flat timing reads worse.
 export HOLD_REPAIR_TCL = $(FLOW_DIR)/../tools/grt_hold.tcl
 export TRIM_HOLD_FLOOR = 8
+# Nets spanning more than these many um keep twice the spacing (global_route.tcl), and their
+# drivers take the next drive up (grt_repair.tcl). The crosstalk bound doubles the couplings of nets
+# routed over 50 um, and a net's pins can span less than its wires.
+export LONG_NET_SPACING_UM = 35
+export LONG_NET_STRONG_UM = 35
 
 # DETAILED ROUTE
 # Paths still under the margin on the routed wires, in any placement, take faster flavours
