@@ -221,8 +221,10 @@ check-serial-capture: $(SERIAL_CAPTURE_RTL) $(MACRO_MODELS) tests/serial_capture
 # SRAM TEST MODE RUN
 # The test-mode bench on the unit's RTL or a copy of it, for 'make check-sram-test-mode', in four states as
 # the other own checks run. Assertions are dropped, because a force on an SRAM wrapper's pin holds the
-# lane's own enable net, which its queue assertions read.
-# $(1) source files, $(2) log, both as shell words
+# lane's own enable net, which its queue assertions read. The seed goes to the simulator and to the
+# bench's +seed, from which the bench reseeds its process.
+# $(1) source files, $(2) seed, $(3) log, all as shell words
 define sram_test_run
-$(CHECK_SIM) --no-assert $(SRAM_TEST_BENCH) $(1) $(MACRO_MODELS) -v $(CELL_MODELS) --top sram_test_mode_tb > $(2) 2>&1
+timeout 900 poppy sim --threads 4 --seed $(2) --no-assert $(SRAM_TEST_BENCH) $(1) $(MACRO_MODELS) -v $(CELL_MODELS) \
+    --top sram_test_mode_tb +seed=$(2) > $(3) 2>&1
 endef
