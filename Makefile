@@ -420,26 +420,42 @@ sram-gate-fault: $(SRAM_GATE_FAULT_DIR)/vperm_sram_clock_gate.sv
 # The unit's RTL in func cycles, in scan loads of shift cycles with capture cycles between them, and in
 # func cycles again, with random enables, addresses and data forced onto every SRAM wrapper and a monitor
 # bound into each (sram_test_run in tools/tools.mk). In capture no clock edge may reach a macro pin, in
-# shift every edge must, and in both no read or write may land and no word may change. The target fails
-# on a failed run and on a missing or unparsed line. SRAM_TEST_RTL takes another copy of the RTL.
+# shift every edge must, and in both no read or write may land and no word may change. Each seed of
+# SRAM_TEST_SEEDS is a run of its own with its own table and verdict. The target fails on a failed run, on
+# a missing or unparsed line, and on two seeds that drew the same stream. SRAM_TEST_RTL takes another copy
+# of the RTL.
 SRAM_TEST_DIR ?= $(BUILD)/sram_test_mode
 SRAM_TEST_RTL ?= $(UNIT_RTL)
 SRAM_TEST_BENCH = tests/sram_test_mode_tb.sv
+SRAM_TEST_SEEDS = 1 2
+
+# $(1) folder, $(2) run of tools/tools.mk, $(3) its sources
+define sram_test_seeds
+	mkdir -p "$$(readlink -m $(1))"
+	@failed=0; \
+	for seed in $(SRAM_TEST_SEEDS); do \
+	    rm -f $(1)/seed_$$seed.log; \
+	    $(call $(2),$(3),$$seed,$(1)/seed_$$seed.log); status=$$?; \
+	    python3 scripts/sram_test_mode.py $(1)/seed_$$seed.log --seed $$seed --exit-status $$status \
+	        > $(1)/table_$$seed.txt || failed=1; \
+	    cat $(1)/table_$$seed.txt; \
+	done; \
+	streams=$$(sed -n 's/^seed [0-9]*, stream //p' $(foreach seed,$(SRAM_TEST_SEEDS),$(1)/table_$(seed).txt) | sort -u | wc -l); \
+	if [ $$streams -ne $(words $(SRAM_TEST_SEEDS)) ]; then \
+	    echo "FAIL $(words $(SRAM_TEST_SEEDS)) seeds drew $$streams different streams"; \
+	    failed=1; \
+	fi; \
+	[ $$failed -eq 0 ]
+endef
 
 .PHONY: check-sram-test-mode
 check-sram-test-mode: $(SRAM_TEST_BENCH) scripts/sram_test_mode.py scripts/sram_duty.py $(SRAM_TEST_RTL) $(MACRO_MODELS)
-	mkdir -p "$$(readlink -m $(SRAM_TEST_DIR))"
-	@rm -f $(SRAM_TEST_DIR)/run.log; \
-	$(call sram_test_run,$(SRAM_TEST_RTL),$(SRAM_TEST_DIR)/run.log); status=$$?; \
-	python3 scripts/sram_test_mode.py $(SRAM_TEST_DIR)/run.log --exit-status $$status > $(SRAM_TEST_DIR)/table.txt; \
-	checked=$$?; \
-	cat $(SRAM_TEST_DIR)/table.txt; \
-	[ $$checked -eq 0 ]
+	$(call sram_test_seeds,$(SRAM_TEST_DIR),sram_test_run,$(SRAM_TEST_RTL))
 
 # SRAM TEST MODE FAULT
-# The test-mode check must fail on this copy of the SRAM wrapper, whose write enable ignores test_mode.
-# The lane's mutant draw left that mutant standing, since the bench holds test_mode low. The fault
-# target must therefore end in error.
+# The test-mode check must fail on this copy of the SRAM wrapper, whose write enable ignores test_mode,
+# with every seed. The lane's mutant draw left that mutant standing, since the bench holds test_mode low.
+# The fault target must therefore end in error.
 SRAM_TEST_FAULT_DIR = $(BUILD)/owncheck/faults/sram_test_mode
 
 $(SRAM_TEST_FAULT_DIR)/vperm_sram_64x64.sv: rtl/vperm_sram_64x64.sv tests/cases/sram_write_ignores_test_mode.sed

@@ -8,7 +8,8 @@ from sram_duty import PORTS, UNIT_SRAMS
 
 MODES = ["func before", "capture", "shift", "func after"]
 FIGURES = ["cycles", "enabled", "edges", "landed", "changed", "unknown"]
-RUN_LINE = re.compile(r"sram test run: (\d+) func before, (\d+) capture, (\d+) shift, (\d+) func after cycles")
+RUN_LINE = re.compile(r"sram test run: seed (\d+), stream ([0-9a-f]{8}), (\d+) func before, (\d+) capture, "
+                      r"(\d+) shift, (\d+) func after cycles")
 PORT_LINE = re.compile(r"sram test port: sram_test_mode_tb\.(\S+)\.u_test_monitor (read|write) "
                        r"(func before|capture|shift|func after): (\d+) cycles, (\d+) enabled, (\d+) edges, "
                        r"(\d+) landed, (\d+) changed, (\d+) unknown")
@@ -18,6 +19,7 @@ PORT_LINE = re.compile(r"sram test port: sram_test_mode_tb\.(\S+)\.u_test_monito
 def read_log(path):
     lines = Path(path).read_text().splitlines()
     cycles = None
+    stream = None
     counts = {}
     problems = []
     for line in lines:
@@ -27,7 +29,8 @@ def read_log(path):
             if not match or cycles is not None:
                 problems.append(f"unparsed or repeated line: {line}")
                 continue
-            cycles = dict(zip(MODES, (int(value) for value in match.groups())))
+            stream = (int(match.group(1)), match.group(2))
+            cycles = dict(zip(MODES, (int(value) for value in match.groups()[2:])))
         elif line.startswith("sram test port:"):
             match = PORT_LINE.fullmatch(line)
             if not match:
@@ -43,7 +46,7 @@ def read_log(path):
     extra = sorted({sram for sram, _, _ in counts if sram not in UNIT_SRAMS})
     if extra:
         problems.append(f"lines for SRAMs not expected: {', '.join(extra)}")
-    return cycles, counts, problems
+    return cycles, stream, counts, problems
 
 
 # RULES
@@ -106,14 +109,19 @@ def main():
                                      "in func, capture and shift cycles")
     parser.add_argument("log", help="the test-mode bench's log")
     parser.add_argument("--exit-status", type=int, default=0, help="the simulator's exit status")
+    parser.add_argument("--seed", type=int, required=True, help="the seed that the run was given")
     args = parser.parse_args()
 
     try:
-        cycles, counts, problems = read_log(args.log)
+        cycles, stream, counts, problems = read_log(args.log)
     except OSError as error:
-        cycles, counts, problems = None, {}, [f"cannot read {args.log}: {error}"]
+        cycles, stream, counts, problems = None, None, {}, [f"cannot read {args.log}: {error}"]
     if args.exit_status != 0:
         problems.append(f"the run exited {args.exit_status}")
+    if stream:
+        print(f"seed {stream[0]}, stream {stream[1]}")
+        if stream[0] != args.seed:
+            problems.append(f"the bench ran seed {stream[0]}, not {args.seed}")
 
     if cycles:
         print(f"cycles: {cycles['func before']} func before, {cycles['capture']} capture, {cycles['shift']} shift, "

@@ -205,17 +205,25 @@ module sram_test_mode_tb;
   logic [5:0]  write_address [CONTROLS];
   logic [63:0] write_data [SRAMS];
 
+  // The signature of every value drawn shows that a seed changed the stream.
+  bit [31:0] stream;
+
+  function automatic bit [31:0] draw();
+    bit [31:0] value;
+    value = $urandom;
+    stream = {stream[30:0], stream[31]} ^ value;
+    return value;
+  endfunction
+
   task automatic draw_inputs(bit idle);
     for (int control = 0; control < CONTROLS; control++) begin
-      read_enable[control] = !idle && $urandom % 2;
-      read_address[control] = 6'($urandom);
-      write_enable[control] = !idle && $urandom % 2;
-      write_address[control] = 6'($urandom);
+      read_enable[control] = !idle && draw() % 2;
+      read_address[control] = 6'(draw());
+      write_enable[control] = !idle && draw() % 2;
+      write_address[control] = 6'(draw());
     end
-    for (int sram = 0; sram < SRAMS; sram++) write_data[sram] = {$urandom, $urandom};
+    for (int sram = 0; sram < SRAMS; sram++) write_data[sram] = {draw(), draw()};
   endtask
-
-  initial draw_inputs(1'b1);
 
 `define SRAM_INPUTS(PATH, CONTROL, DATA) \
   initial begin \
@@ -267,7 +275,14 @@ module sram_test_mode_tb;
     end
   endtask
 
+  // Every draw is made in this process, from +seed.
+  int seed = 1;
+
   initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    draw_inputs(1'b1);
+
     repeat (RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
@@ -281,8 +296,8 @@ module sram_test_mode_tb;
     run(1'b0, 1'b0, FUNC_CYCLES);
     @(negedge clk);
 
-    $display("sram test run: %0d func before, %0d capture, %0d shift, %0d func after cycles",
-             cycles[FUNC_BEFORE], cycles[CAPTURE], cycles[SHIFT], cycles[FUNC_AFTER]);
+    $display("sram test run: seed %0d, stream %h, %0d func before, %0d capture, %0d shift, %0d func after cycles",
+             seed, stream, cycles[FUNC_BEFORE], cycles[CAPTURE], cycles[SHIFT], cycles[FUNC_AFTER]);
     $finish;
   end
 
