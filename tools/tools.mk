@@ -22,16 +22,20 @@ MACRO_MODELS := models/fakeregfile_64x64.sv
 # SYNTHESIS
 SYNTH_SCRIPT := tools/synth.tcl
 
+# $(1) top, $(2) folder, $(3) SDC, $(4) black boxes, $(5) sources. The fault targets synthesize their
+# copies of the RTL with it too.
+define synthesize
+	mkdir -p "$$(readlink -m $(2))"
+	gatesyn $(SYNTH_SCRIPT) $(1) $(2) $(3) "$(4)" $(5) > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
+	grep -E "FLOW-04[0-2]|SLVT share" $(2)/synth.log
+endef
+
 $(BUILD)/vperm_lane/synth/vperm_lane.v: $(SYNTH_SCRIPT) constraints/vperm_lane_func.sdc $(LANE_RTL) designs/vperm_lane.json
-	mkdir -p "$$(readlink -m $(@D))"
-	gatesyn $(SYNTH_SCRIPT) vperm_lane $(@D) constraints/vperm_lane_func.sdc "" $(LANE_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	grep -E "FLOW-04[0-2]|SLVT share" $(@D)/synth.log
+	$(call synthesize,vperm_lane,$(@D),constraints/vperm_lane_func.sdc,,$(LANE_RTL))
 
 # The lanes are hardened apart, so the top is built around them as black boxes.
 $(BUILD)/vperm/synth/vperm.v: $(SYNTH_SCRIPT) constraints/vperm_func.sdc $(UNIT_RTL) design.json
-	mkdir -p "$$(readlink -m $(@D))"
-	gatesyn $(SYNTH_SCRIPT) vperm $(@D) constraints/vperm_func.sdc vperm_lane $(UNIT_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	grep -E "FLOW-04[0-2]|SLVT share" $(@D)/synth.log
+	$(call synthesize,vperm,$(@D),constraints/vperm_func.sdc,vperm_lane,$(UNIT_RTL))
 
 .PHONY: synth synth-vperm_lane synth-vperm
 synth-vperm_lane: $(BUILD)/vperm_lane/synth/vperm_lane.v
@@ -218,7 +222,7 @@ check-serial-capture: $(SERIAL_CAPTURE_RTL) $(MACRO_MODELS) tests/serial_capture
 	    --top serial_capture_tb > $(SERIAL_CAPTURE_LOG) 2>&1; status=$$?; \
 	$(call verdict,serial capture,$(SERIAL_CAPTURE_LOG))
 
-# SRAM TEST MODE RUN
+# SRAM TEST MODE RUNS
 # The test-mode bench on the unit's RTL or a copy of it, for 'make check-sram-test-mode', in four states as
 # the other own checks run. Assertions are dropped, because a force on an SRAM wrapper's pin holds the
 # lane's own enable net, which its queue assertions read. The seed goes to the simulator and to the
@@ -227,4 +231,12 @@ check-serial-capture: $(SERIAL_CAPTURE_RTL) $(MACRO_MODELS) tests/serial_capture
 define sram_test_run
 timeout 900 poppy sim --threads 4 --seed $(2) --no-assert $(SRAM_TEST_BENCH) $(1) $(MACRO_MODELS) -v $(CELL_MODELS) \
     --top sram_test_mode_tb +seed=$(2) > $(3) 2>&1
+endef
+
+# The same bench on the netlists of both levels, for 'make check-sram-test-mode-netlist', from X with the
+# kit's cell models and no timing, as the scan check runs them.
+# $(1) the bench module of scripts/sram_test_nets.py and the netlists, $(2) seed, $(3) log
+define sram_test_netlist_run
+timeout 900 poppy sim --threads 4 --seed $(2) -nospecify +define+SRAM_TEST_NETLIST $(SRAM_TEST_BENCH) $(1) $(MACRO_MODELS) \
+    $$(sed 's/^/-v /' $(CHECK_MODELS)) --top sram_test_mode_tb +seed=$(2) > $(3) 2>&1
 endef
