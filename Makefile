@@ -452,19 +452,57 @@ endef
 check-sram-test-mode: $(SRAM_TEST_BENCH) scripts/sram_test_mode.py scripts/sram_duty.py $(SRAM_TEST_RTL) $(MACRO_MODELS)
 	$(call sram_test_seeds,$(SRAM_TEST_DIR),sram_test_run,$(SRAM_TEST_RTL))
 
+# SRAM TEST MODE ON NETLISTS
+# The same runs on the routed netlists of the top and the lane, read together as the scan check reads
+# them. The wrappers are flattened there, so scripts/sram_test_nets.py traces each macro's enable pins
+# and clock gates back to the cell that gates them with test_mode, and writes a bench module that forces
+# the enable at that cell's other input and the address and data nets at the macro's pins, and attaches
+# a monitor to the macro's pins. The synthesized gates and clock gates, the clock tree and the buffer
+# trees of test_mode and scan_en are then under test. SRAM_TEST_UNIT_NETLIST and SRAM_TEST_LANE_NETLIST
+# take other netlists.
+SRAM_TEST_NETLIST_DIR ?= $(BUILD)/sram_test_mode_netlist
+SRAM_TEST_UNIT_NETLIST ?= $(BUILD)/vperm/routed.v
+SRAM_TEST_LANE_NETLIST ?= $(BUILD)/vperm_lane/routed.v
+SRAM_TEST_NETS = $(SRAM_TEST_NETLIST_DIR)/sram_test_netlist.sv
+
+$(SRAM_TEST_NETS): $(SRAM_TEST_UNIT_NETLIST) $(SRAM_TEST_LANE_NETLIST) scripts/sram_test_nets.py scripts/sram_duty.py
+	mkdir -p "$$(readlink -m $(@D))"
+	python3 scripts/sram_test_nets.py --unit $(SRAM_TEST_UNIT_NETLIST) --lane $(SRAM_TEST_LANE_NETLIST) \
+	  --liberty $(LIBERTY) --out $@ > $(@:.sv=.txt) || { rm -f $@; tail -1 $(@:.sv=.txt); exit 1; }
+	tail -1 $(@:.sv=.txt)
+
+.PHONY: check-sram-test-mode-netlist
+check-sram-test-mode-netlist: $(SRAM_TEST_NETS) $(SRAM_TEST_BENCH) scripts/sram_test_mode.py $(CHECK_MODELS) $(MACRO_MODELS)
+	$(call sram_test_seeds,$(SRAM_TEST_NETLIST_DIR),sram_test_netlist_run,$(SRAM_TEST_NETS) $(SRAM_TEST_UNIT_NETLIST) $(SRAM_TEST_LANE_NETLIST))
+
 # SRAM TEST MODE FAULT
 # The test-mode check must fail on this copy of the SRAM wrapper, whose write enable ignores test_mode,
 # with every seed. The lane's mutant draw left that mutant standing, since the bench holds test_mode low.
-# The fault target must therefore end in error.
+# The fault targets must therefore end in error, on the RTL and on netlists synthesized from the copy.
 SRAM_TEST_FAULT_DIR = $(BUILD)/owncheck/faults/sram_test_mode
+SRAM_TEST_FAULT_WRAPPER = $(SRAM_TEST_FAULT_DIR)/vperm_sram_64x64.sv
 
-$(SRAM_TEST_FAULT_DIR)/vperm_sram_64x64.sv: rtl/vperm_sram_64x64.sv tests/cases/sram_write_ignores_test_mode.sed
+$(SRAM_TEST_FAULT_WRAPPER): rtl/vperm_sram_64x64.sv tests/cases/sram_write_ignores_test_mode.sed
 	$(fault_copy)
 
 .PHONY: sram-test-mode-fault
-sram-test-mode-fault: $(SRAM_TEST_FAULT_DIR)/vperm_sram_64x64.sv
+sram-test-mode-fault: $(SRAM_TEST_FAULT_WRAPPER)
 	$(MAKE) --no-print-directory check-sram-test-mode SRAM_TEST_DIR=$(SRAM_TEST_FAULT_DIR) \
 	  SRAM_TEST_RTL="$(patsubst rtl/vperm_sram_64x64.sv,$<,$(UNIT_RTL))"
+
+SRAM_TEST_FAULT_LANE_RTL = $(patsubst rtl/vperm_sram_64x64.sv,$(SRAM_TEST_FAULT_WRAPPER),$(LANE_RTL))
+SRAM_TEST_FAULT_UNIT_RTL = $(patsubst rtl/vperm_sram_64x64.sv,$(SRAM_TEST_FAULT_WRAPPER),$(UNIT_RTL))
+
+$(SRAM_TEST_FAULT_DIR)/vperm_lane/vperm_lane.v: $(SYNTH_SCRIPT) constraints/vperm_lane_func.sdc $(SRAM_TEST_FAULT_LANE_RTL)
+	$(call synthesize,vperm_lane,$(@D),constraints/vperm_lane_func.sdc,,$(SRAM_TEST_FAULT_LANE_RTL))
+
+$(SRAM_TEST_FAULT_DIR)/vperm/vperm.v: $(SYNTH_SCRIPT) constraints/vperm_func.sdc $(SRAM_TEST_FAULT_UNIT_RTL)
+	$(call synthesize,vperm,$(@D),constraints/vperm_func.sdc,vperm_lane,$(SRAM_TEST_FAULT_UNIT_RTL))
+
+.PHONY: sram-test-mode-netlist-fault
+sram-test-mode-netlist-fault: $(SRAM_TEST_FAULT_DIR)/vperm/vperm.v $(SRAM_TEST_FAULT_DIR)/vperm_lane/vperm_lane.v
+	$(MAKE) --no-print-directory check-sram-test-mode-netlist SRAM_TEST_NETLIST_DIR=$(SRAM_TEST_FAULT_DIR)/netlist \
+	  SRAM_TEST_UNIT_NETLIST=$< SRAM_TEST_LANE_NETLIST=$(word 2,$^)
 
 # SERIAL CAPTURE
 # The capture check (check-serial-capture in tools/tools.mk) must fail on this copy of the AXI slave,

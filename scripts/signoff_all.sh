@@ -44,6 +44,7 @@ step signoff-unit signoff run signoff/vperm.toml -j 4 ${SIGNOFF_FLAGS:-} --out b
 # OWN CHECKS
 step floorplan make check-floorplan
 step scan-shift make check-scan SCAN_STAGE=routed
+step sram-test-mode-netlist make check-sram-test-mode-netlist
 step four-state make check-four-state
 step source-slices make check-slices
 step cell-shares-lane python3 scripts/cell_shares.py $LANE/6_final.def

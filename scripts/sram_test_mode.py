@@ -10,7 +10,7 @@ MODES = ["func before", "capture", "shift", "func after"]
 FIGURES = ["cycles", "enabled", "edges", "landed", "changed", "unknown"]
 RUN_LINE = re.compile(r"sram test run: seed (\d+), stream ([0-9a-f]{8}), (\d+) func before, (\d+) capture, "
                       r"(\d+) shift, (\d+) func after cycles")
-PORT_LINE = re.compile(r"sram test port: sram_test_mode_tb\.(\S+)\.u_test_monitor (read|write) "
+PORT_LINE = re.compile(r"sram test port: (\S+) (read|write) "
                        r"(func before|capture|shift|func after): (\d+) cycles, (\d+) enabled, (\d+) edges, "
                        r"(\d+) landed, (\d+) changed, (\d+) unknown")
 

@@ -2,7 +2,9 @@
 
 // Counts the clock edges at an SRAM's macro pins, the reads and writes that land, and the changes of
 // its read data and array, in func, capture and shift cycles.
-module sram_test_mode_monitor (
+module sram_test_mode_monitor #(
+  parameter string NAME = ""    // the SRAM's path below the bench, taken from the instance path if empty
+) (
   input logic        clk,
   input logic        test_mode,
   input logic        scan_en,
@@ -90,14 +92,32 @@ module sram_test_mode_monitor (
   // END OF RUN
   string names [MODES] = '{"func before", "capture", "shift", "func after"};
   string ports [2] = '{"read", "write"};
+  string sram;
+
+  // Without a NAME the monitor is bound into the wrapper, so the SRAM's path is its own less the
+  // bench's name and its instance name.
+  initial begin
+    string path;
+    int first;
+    int last;
+    sram = NAME;
+    if (sram == "") begin
+      path = $sformatf("%m");
+      first = 0;
+      last = path.len() - 1;
+      while (first < last && path[first] != ".") first++;
+      while (last > first && path[last] != ".") last--;
+      sram = path.substr(first + 1, last - 1);
+    end
+  end
 
   final begin
     if (started && rdata !== last_rdata) changed[READ][stretch]++;
     if (started) close_stretch();
     for (int port = 0; port < 2; port++) begin
       for (int mode = 0; mode < MODES; mode++) begin
-        $display("sram test port: %m %s %s: %0d cycles, %0d enabled, %0d edges, %0d landed, %0d changed, %0d unknown",
-                 ports[port], names[mode], cycles[port][mode], enabled[port][mode], edges[port][mode],
+        $display("sram test port: %s %s %s: %0d cycles, %0d enabled, %0d edges, %0d landed, %0d changed, %0d unknown",
+                 sram, ports[port], names[mode], cycles[port][mode], enabled[port][mode], edges[port][mode],
                  landed[port][mode], changed[port][mode], unknown[port][mode]);
       end
     end
@@ -105,6 +125,7 @@ module sram_test_mode_monitor (
 
 endmodule
 
+`ifndef SRAM_TEST_NETLIST
 bind vperm_sram_64x64 sram_test_mode_monitor u_test_monitor (
   .clk       (clk),
   .test_mode (test_mode),
@@ -118,9 +139,11 @@ bind vperm_sram_64x64 sram_test_mode_monitor u_test_monitor (
   .rdata     (u_macro.rdata_out),
   .words     (u_macro.mem)
 );
+`endif
 
 // Runs the unit in func cycles, then in scan patterns of shift and capture cycles, then in func cycles
-// again, with random enables, addresses and data forced onto every SRAM wrapper's inputs.
+// again, with random enables, addresses and data forced onto every SRAM wrapper's inputs, or in a
+// netlist onto the nets in front of each macro's gating.
 module sram_test_mode_tb;
 
   localparam int SRAMS = 12;
@@ -196,7 +219,9 @@ module sram_test_mode_tb;
   // Each wrapper's enables, addresses and write data are forced at its input pins, so that the
   // wrapper's own gating of the enables is what the run tests. A force on a pin holds the net that
   // drives it, and the four transpose banks share their enable and address nets, so they take one
-  // control pattern and a data pattern each.
+  // control pattern and a data pattern each. A netlist has no wrappers, so there the module that
+  // scripts/sram_test_nets.py writes forces the nets in front of each macro's test-mode gates and
+  // at its address and data pins, and attaches a monitor to each macro's pins.
   localparam int CONTROLS = 9;
 
   logic        read_enable [CONTROLS];
@@ -225,6 +250,9 @@ module sram_test_mode_tb;
     for (int sram = 0; sram < SRAMS; sram++) write_data[sram] = {draw(), draw()};
   endtask
 
+`ifdef SRAM_TEST_NETLIST
+  sram_test_netlist u_netlist ();
+`else
 `define SRAM_INPUTS(PATH, CONTROL, DATA) \
   initial begin \
     force PATH.rd_en = read_enable[CONTROL]; \
@@ -248,6 +276,7 @@ module sram_test_mode_tb;
   `SRAM_INPUTS(dut.u_lane3.u_write.u_queue_ram, 8, 11)
 
 `undef SRAM_INPUTS
+`endif
 
   // CYCLE COUNT
   typedef enum int {FUNC_BEFORE, CAPTURE, SHIFT, FUNC_AFTER} mode_t;
