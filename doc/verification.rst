@@ -299,8 +299,26 @@ Each of the 24 ports fails on:
   mode or clock value, or cycle counts that differ from the bench's
 - a missing or unparsed line, or a run that did not finish or exit 0
 
-It passes on the RTL and fails on a copy whose write enable ignores
-``test_mode`` (``make sram-test-mode-fault``, sram_test_mode_1). CI runs it.
+Each run is made with seeds 1 and 2, each with its own table and verdict,
+and two seeds that drew the same random stream fail the check. ``make
+check-sram-test-mode-netlist`` runs the same bench on the routed netlists of
+the top and the lane, read together. The wrappers are flattened there, so
+``scripts/sram_test_nets.py`` traces each macro's ``ren_in``, ``wen_in`` and
+the ``ENA`` of both its clock gates back through buffers and inverters to the
+two-input cell that gates the enable with ``test_mode``. The bench forces the
+enable at that cell's other input and the address and data nets at the
+macro's pins, and a monitor is attached to the macro's pins. The synthesized
+gates, clock gates, clock tree and ``test_mode`` and ``scan_en`` buffer trees
+are then part of the run. Where the first cell behind a pin takes no
+``test_mode``, the enable is forced at that cell's output, so that a missing
+gate fails in the run.
+
+The check passes on the RTL and on the routed netlists, and fails on a copy
+whose write enable ignores ``test_mode``, on its RTL (``make
+sram-test-mode-fault``) and on the netlists synthesized from it (``make
+sram-test-mode-netlist-fault``), with both seeds (sram_test_mode_1,
+sram_test_mode_2). CI runs it on the RTL and ``make signoff`` on the routed
+netlists.
 
 Spare cells and the ECO stage
 -----------------------------
@@ -339,8 +357,8 @@ Not yet covered
   SERIAL bit (route_unit_serial_1). The spare groups' mix was sized by count
   and by that change alone.
 - The SRAM gate check runs the workload in func mode only. The SRAM
-  test-mode check runs the RTL alone, with forced enables rather than the
-  design's traffic.
+  test-mode check forces the enables rather than running the design's
+  traffic, and runs the netlists with no delays.
 - The source slice check runs on the RTL only. The draw's figure keeps
   survivor 11, because the draw runs the sign-off bench alone.
 - The SERIAL capture check runs the RTL with no delays, and moves only
