@@ -53,9 +53,11 @@ step signoff-unit signoff run signoff/$unit_level.toml -j 4 ${SIGNOFF_FLAGS:-} -
 step floorplan make PRODUCT=$product check-floorplan
 step scan-shift make PRODUCT=$product check-scan SCAN_STAGE=routed
 step four-state make PRODUCT=$product check-four-state
-# The slice check runs the RTL alone, which both products share.
+# The slice check runs the RTL alone, which both products share, and the SRAM test-mode check on
+# netlists reads the routed netlists of the current product's two levels.
 if [ "$product" = vperm ]; then
   step source-slices make check-slices
+  step sram-test-mode-netlist make check-sram-test-mode-netlist
 fi
 step cell-shares-lane python3 scripts/cell_shares.py $LANE/6_final.def
 step cell-shares-unit python3 scripts/cell_shares.py $UNIT/6_final.def
