@@ -45,6 +45,16 @@ unit: $(BUILD)/$(UNIT_LEVEL)/placed.def
 
 LANE_NETLIST ?= $(BUILD)/vperm_lane/synth/vperm_lane.v
 LANE_SDC ?= constraints/vperm_lane_func.sdc
+
+# The wide-pitch lane reads the lane's func constraints and then its own, which move the reset's
+# hold window. Both levels share the netlist, which synthesis makes with the lane's constraints.
+FUNC_SDC_vperm_lane = $(LANE_SDC)
+FUNC_SDC_vperm_wide_lane = $(BUILD)/vperm_wide_lane/func.sdc
+
+$(FUNC_SDC_vperm_wide_lane): $(LANE_SDC) constraints/vperm_wide_lane_func.sdc
+	mkdir -p $(@D)
+	cat $^ > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 UNIT_NETLIST ?= $(BUILD)/vperm/synth/vperm.v
 UNIT_SDC ?= constraints/vperm_func.sdc
 
@@ -132,7 +142,7 @@ endef
 PLACE_HOOKS := tools/place_settings.tcl
 
 $(eval $(call level_rules,vperm_lane,$(LANE_NETLIST),$(LANE_SDC),,$(PLACE_HOOKS)))
-$(eval $(call level_rules,vperm_wide_lane,$(LANE_NETLIST),$(LANE_SDC),,$(PLACE_HOOKS)))
+$(eval $(call level_rules,vperm_wide_lane,$(LANE_NETLIST),$(FUNC_SDC_vperm_wide_lane),,$(PLACE_HOOKS)))
 $(eval $(call level_rules,vperm,$(UNIT_NETLIST),$(UNIT_SDC),$(BUILD)/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane.lef,$(PLACE_HOOKS)))
 $(eval $(call level_rules,vperm_wide,$(UNIT_NETLIST),$(UNIT_SDC),$(BUILD)/vperm_wide_lane/flow/results/asap7/vperm_wide_lane/base/vperm_lane.lef,$(PLACE_HOOKS)))
 
@@ -287,8 +297,8 @@ $$($(1)_RESULTS)/vperm_lane.lef: $$($(1)_RESULTS)/6_final.def flow/views.tcl
 # checks and their output delays set by the lane's port budgets, so that the top's repair keeps to
 # its side of each budget. Sign-off reads the lane's own views.
 # The slowhold view is written from the slow view.
-$$($(1)_RESULTS)/vperm_lane_budget_%.lib: $$($(1)_RESULTS)/vperm_lane.lef scripts/budget_views.py constraints/vperm_lane_func.sdc
-	python3 scripts/budget_views.py $$($(1)_RESULTS)/vperm_lane_$$(*:slowhold=slow).lib constraints/vperm_lane_func.sdc \
+$$($(1)_RESULTS)/vperm_lane_budget_%.lib: $$($(1)_RESULTS)/vperm_lane.lef scripts/budget_views.py $$(FUNC_SDC_$(1))
+	python3 scripts/budget_views.py $$($(1)_RESULTS)/vperm_lane_$$(*:slowhold=slow).lib $$(FUNC_SDC_$(1)) \
 	  --corner $$* --insertion $$($(1)_RESULTS)/vperm_lane_$$(*:slowhold=slow).insertion --out $$@
 
 $$($(2)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/vperm_lane.lef $$(addprefix $$($(1)_RESULTS)/vperm_lane_budget_,slow.lib fast.lib slowhold.lib)
@@ -697,7 +707,7 @@ define xtalk_run
 	$(call xtalk_session,$(1),slow,$(2)/nets,$(2))
 	$(call xtalk_session,$(1),fast,$(2)/nets,$(2))
 	python3 scripts/xtalk_report.py --dir $(2) --inputs $(XTALK_INPUTS) --min-length $(XTALK_MIN_LENGTH) \
-	  --unit-sdc constraints/vperm_func.sdc --lane-sdc constraints/vperm_lane_func.sdc $(4) > $(2)/report.txt; \
+	  --unit-sdc constraints/vperm_func.sdc --lane-sdc $(FUNC_SDC_$(LANE_LEVEL)) $(4) > $(2)/report.txt; \
 	  status=$$?; cat $(2)/report.txt; exit $$status
 endef
 

@@ -126,10 +126,14 @@ if { [env_var_exists_and_non_empty HOLD_PAD_FLOOR] } {
       continue
     }
     set inst [[sta::sta_to_db_pin $pin] getInst]
-    if { [[$inst getMaster] isBlock] || [get_property $pin is_clock] } {
+    if { [[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [get_property $pin is_clock] } {
       continue
     }
-    set setup [get_property [find_timing_paths -to $pin -path_delay max -scene [sta::find_scene slow]] slack]
+    set setup_path [find_timing_paths -to $pin -path_delay max -scene [sta::find_scene slow]]
+    if { $setup_path == "" } {
+      continue
+    }
+    set setup [get_property $setup_path slack]
     if { $setup == "" || $setup < $floor + 30 } {
       continue
     }

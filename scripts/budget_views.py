@@ -69,6 +69,11 @@ def port_delay(delays, direction, kind, pin):
     found = [value for delay_direction, delay_kind, value, ports in delays
              if delay_direction == direction and delay_kind == kind
              and any(fnmatch.fnmatchcase(name, port) for port in ports)]
+    # A later line that names the port alone replaces the earlier ones, as in SDC.
+    named = [value for delay_direction, delay_kind, value, ports in delays
+             if delay_direction == direction and delay_kind == kind and ports == [name]]
+    if len(found) > 1 and named:
+        return named[-1]
     if len(found) != 1:
         raise ViewError(f"{direction} {pin}: {len(found)} {kind} delays in the lane's constraints")
     return found[0]

@@ -2,12 +2,6 @@
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
-[[macro]]
-name = "vperm_lane"
-lef = "build/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane.lef"
-gds = "build/vperm_lane/flow/results/asap7/vperm_lane/base/6_final.gds"
-lib = { slow = "build/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane_slow.lib", typical = "build/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane_typical.lib", fast = "build/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane_fast.lib" }
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -6,6 +6,12 @@ synth = "build/vperm/synth/vperm.v"
 def = "build/vperm/flow/results/asap7/vperm/base/6_final.def"
 gds = "build/vperm/flow/results/asap7/vperm/base/6_final.gds"
 
+[[macro]]
+name = "vperm_lane"
+lef = "build/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane.lef"
+gds = "build/vperm_lane/flow/results/asap7/vperm_lane/base/6_final.gds"
+lib = { slow = "build/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane_slow.lib", typical = "build/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane_typical.lib", fast = "build/vperm_lane/flow/results/asap7/vperm_lane/base/vperm_lane_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vperm_func.sdc"]

@@ -110,3 +110,14 @@ foreach inst [$block getInsts] {
 }
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
 puts "Tree builder nets: $tree_nets"
+
+# RESET TRUNK
+# With RESET_TRUNK_FREE set, the net from the rst_n pin to its input buffer takes no hold padding.
+# In the wide-pitch outline a delay cell there took 44 ps at SS from every lane's reset, whose
+# budget it broke by 41 ps, while only the top's own synchronizer needs the hold; repair then pads
+# that branch alone.
+if { [env_var_exists_and_non_empty RESET_TRUNK_FREE] } {
+  set reset_trunk [[$block findBTerm rst_n] getNet]
+  $reset_trunk setDoNotTouch 1
+  puts "Reset trunk [$reset_trunk getName] kept from hold padding"
+}

@@ -43,3 +43,35 @@ foreach net [lsort -unique $status_nets] {
   assign_ndr -ndr status_spacing -net $net
 }
 puts "Status spacing on [llength [lsort -unique $status_nets]] nets"
+
+# RESET SPACING
+# In the wide-pitch outline the reset runs about 264 um from the unit's pin to lane 3's outer edge,
+# and under the crosstalk bound its nets took the path to lane 3's write logic 39 ps past its
+# nominal delay. With RESET_SPACING set, the nets from rst_n through its buffers to the lanes'
+# pins keep twice the spacing as well.
+if { [env_var_exists_and_non_empty RESET_SPACING] } {
+  set block [ord::get_db_block]
+  set reset_nets {}
+  set frontier [list [[$block findBTerm rst_n] getNet]]
+  while { [llength $frontier] > 0 } {
+    set following {}
+    foreach net $frontier {
+      lappend reset_nets [$net getName]
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if { [$iterm isInputSignal] && [regexp {^(BUF|HB)} [$master getName]] } {
+          foreach output [[$iterm getInst] getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+              lappend following [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $following
+  }
+  foreach net [lsort -unique $reset_nets] {
+    assign_ndr -ndr status_spacing -net $net
+  }
+  puts "Reset spacing on [llength [lsort -unique $reset_nets]] nets"
+}

@@ -9,3 +9,10 @@ TOP_REGION = 92.0
 
 include $(FLOW_DIR)/vperm/config.mk
 export DESIGN_NICKNAME = vperm_wide
+
+# CLOCK TREE
+export RESET_TRUNK_FREE = 1
+
+# GLOBAL ROUTE
+export RESET_SPACING = 1
+export HOLD_PAD_FLOOR = 20
