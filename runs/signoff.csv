@@ -9,19 +9,19 @@ vperm,bench_serial_slide_up_uop_cycles,47
 vperm,bench_serial_unzip_uop_cycles,55
 vperm,bench_serial_zip_uop_cycles,55
 vperm,bench_short_uop_cycles,16
-vperm,cell_area_um2,1884.36
+vperm,cell_area_um2,1894.48
 vperm,core_area_um2,34884.3
 vperm,die_area_um2,35257.9
 vperm,excepted_endpoints,78
 vperm,exceptions,9
-vperm,hold_slack_ns,0.009089
+vperm,hold_slack_ns,0.011014
 vperm,multicycles,3
 vperm,period_ns,0.909
-vperm,power_mw,71.6925
-vperm,setup_slack_ns,0.044337
+vperm,power_mw,71.7221
+vperm,setup_slack_ns,0.039453
 vperm,synth_cells,9138
 vperm,timed_endpoints,14946
-vperm,wire_length_um,238060
+vperm,wire_length_um,234977
 vperm_eco,bench_gather_uop_cycles,64
 vperm_eco,bench_short_uop_cycles,16
 vperm_eco,cell_area_um2,2475.26
@@ -38,18 +38,18 @@ vperm_eco,timed_endpoints,15366
 vperm_eco,wire_length_um,257956
 vperm_lane,bench_gather_uop_cycles,64
 vperm_lane,bench_short_uop_cycles,16
-vperm_lane,cell_area_um2,3121.58
+vperm_lane,cell_area_um2,3103.44
 vperm_lane,core_area_um2,5833.66
 vperm_lane,die_area_um2,6168.3
 vperm_lane,excepted_endpoints,16
 vperm_lane,exceptions,6
-vperm_lane,hold_slack_ns,0.009072
+vperm_lane,hold_slack_ns,0.006498
 vperm_lane,period_ns,0.909
-vperm_lane,power_mw,10.9005
-vperm_lane,setup_slack_ns,0.016233
+vperm_lane,power_mw,10.902
+vperm_lane,setup_slack_ns,0.01779
 vperm_lane,synth_cells,17394
 vperm_lane,timed_endpoints,14689
-vperm_lane,wire_length_um,128975
+vperm_lane,wire_length_um,136695
 vperm_serial,bench_gather_uop_cycles,64
 vperm_serial,bench_serial_compress_uop_cycles,47.737
 vperm_serial,bench_serial_expand_uop_cycles,51

@@ -74,6 +74,18 @@ foreach side {west east} pair [list [lrange $lanes 0 1] [lrange $lanes 2 3]] {
   puts "H-tree branch $side at x [expr { $channel_x / double($dbu) }] um feeds [$first getName] and [$second getName]"
 }
 
+# WINDOW BRANCH ON AN ARM
+# With WINDOW_FROM_ARM set, the window branch takes its clock from the west arm's buffer, so that
+# its insertion holds as much wire as the lanes' own arms. Fed from the root in the wide-pitch
+# outline, it needed eight pad cells to meet the lanes at FF, which put its registers 41 ps after
+# the lanes at SS and the unit's skew at 100.1 ps (speed_wide_1).
+if { [env_var_exists_and_non_empty WINDOW_FROM_ARM] } {
+  set window_buffer [$block findInst clk_branch_window]
+  [clock_input $window_buffer] disconnect
+  [clock_input $window_buffer] connect [$block findNet clk_branch_west_out]
+  puts "Window branch fed from clk_branch_west"
+}
+
 # TRANSPOSE BANKS
 # The banks' clock pins hang on a branch of their own off the trunk, at the centre of their pins,
 # which the balance pads to the arrival that their hold wants (clock_balance.tcl). The top's own

@@ -12,6 +12,7 @@ export DESIGN_NICKNAME = vperm_wide
 
 # CLOCK TREE
 export RESET_TRUNK_FREE = 1
+export WINDOW_FROM_ARM = 1
 
 # GLOBAL ROUTE
 export RESET_SPACING = 1
