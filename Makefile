@@ -51,7 +51,10 @@ LANE_SDC ?= constraints/vperm_lane_func.sdc
 FUNC_SDC_vperm_lane = $(LANE_SDC)
 FUNC_SDC_vperm_wide_lane = $(BUILD)/vperm_wide_lane/func.sdc
 
-$(FUNC_SDC_vperm_wide_lane): $(LANE_SDC) constraints/vperm_wide_lane_func.sdc
+FUNC_SDC_INPUTS_vperm_lane = $(LANE_SDC)
+FUNC_SDC_INPUTS_vperm_wide_lane = $(LANE_SDC) constraints/vperm_wide_lane_func.sdc
+
+$(FUNC_SDC_vperm_wide_lane): $(FUNC_SDC_INPUTS_vperm_wide_lane)
 	mkdir -p $(@D)
 	cat $^ > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@

@@ -11,7 +11,8 @@ handoff handoff-check:
 	$(MAKE) --no-print-directory -f handoff.mk HANDOFF_VIEWS=1 BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  FLOW_HOME=$(FLOW_HOME) FLAT_DIR=$(FLAT_DIR) FLAT_LEF="$(FLAT_LEF)" LIBERTY="$(LIBERTY)" \
 	  TOP_RESULTS=$(RELEASE_RESULTS) TOP_SDC="$(RELEASE_SDC)" TOP_ECO_REPORT=$(RELEASE_ECO_REPORT) \
-	  LANE_RESULTS=$(LANE_RESULTS_DIR) TAP_DIR=$(BUILD)/$(UNIT_LEVEL) $@
+	  LANE_RESULTS=$(LANE_RESULTS_DIR) TAP_DIR=$(BUILD)/$(UNIT_LEVEL) \
+	  LANE_EXTRA_SDC="$(filter-out $(LANE_SDC),$(filter constraints/%,$(FUNC_SDC_INPUTS_$(LANE_LEVEL))))" $@
 
 # COMMITTED VIEWS
 # views/ holds copies of the unit's text views for integrators, those of the wide-pitch product in
@@ -86,6 +87,7 @@ HANDOFF_COPIES = \
   $(foreach sdc,$(TOP_SDC),sdc/$(notdir $(sdc)):$(sdc):repository) \
   lane/vperm_lane_func.sdc:constraints/vperm_lane_func.sdc:repository \
   lane/vperm_lane_shift.sdc:constraints/vperm_lane_shift.sdc:repository \
+  $(foreach sdc,$(LANE_EXTRA_SDC),lane/$(notdir $(sdc)):$(sdc):repository) \
   lane/vperm_lane.lef:$(LANE_RESULTS)/vperm_lane.lef:lane \
   $(foreach corner,$(CORNERS),lane/vperm_lane_$(corner).lib:$(LANE_RESULTS)/vperm_lane_$(corner).lib:lane) \
   $(foreach script,clock_tree clock_balance tap_procs,htree/$(script).tcl:flow/vperm/$(script).tcl:repository) \
