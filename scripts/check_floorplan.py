@@ -15,23 +15,40 @@ CHANNEL_MAX = 10.0            # um between lanes 0 and 1, and 2 and 3
 STRIP_MIN = 2.0               # um of top area at every die edge
 STRIP_MAX = 2.1
 MACRO_ORIENTATIONS = {"N", "FN"}          # R0 and MY in DEF terms
-TOP_LAYER = {"vperm_lane": "M5", "vperm": "M7"}
-SUPPLY_LAYER = {"vperm_lane": "M5", "vperm": "M9"}
+LANE_MASTER = "vperm_lane"    # the lane partition's module and macro in both products
+
+# Levels of the two products: each top and the lane level whose abstract it places. Both lane levels
+# harden the module vperm_lane.
+LANE_OF_TOP = {"vperm": "vperm_lane", "vperm_wide": "vperm_wide_lane"}
+TOP_LAYER = {"lane": "M5", "top": "M7"}
+SUPPLY_LAYER = {"lane": "M5", "top": "M9"}
 CHAIN_MAX = 250
 LANE_CHAINS = 16
 TOP_CHAINS = 12
 ALIGN_TOLERANCE = 0.05        # um between a north unit pin and the lane pin below it
 
+# Edge of each signal pin, by the first pattern that its name matches
 LANE_SIDES = [
     (r"rf_", "N"),
     (r"spill_outer_", "E"),
     (r"(seq_|win_|src_|stat_|spill_inner_|rst_n$|scan_|test_mode$|lane_index)", "W"),
     (r"clk$", "S"),
 ]
+# The wide lane's inner edge is too short for every pin of the lane's west edge, so the groups that
+# the top's south half serves move to the south edge.
+WIDE_LANE_SOUTH = r"(seq_|stat_|rst_n$|test_mode$|scan_en$|lane_index|scan_in|scan_out)"
+WIDE_LANE_SIDES = [
+    (r"rf_", "N"),
+    (r"spill_outer_", "E"),
+    (r"(spill_inner_|win_|src_)", "W"),
+    (WIDE_LANE_SOUTH, "S"),
+    (r"clk$", "S"),
+]
 UNIT_SIDES = [
     (r"rf_", "N"),
     (r".", "S"),
 ]
+SIDES = {"vperm_lane": LANE_SIDES, "vperm_wide_lane": WIDE_LANE_SIDES, "vperm": UNIT_SIDES, "vperm_wide": UNIT_SIDES}
 
 
 def read_lef(paths):
@@ -129,9 +146,31 @@ def parse_entry(design, section, words):
         design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)
 
 
+def config_files(level):
+    """The level's settings files in the order of the Makefile's CONFIGS_<level> list."""
+    lists = {}
+    with open(os.path.join(ROOT, "Makefile")) as makefile:
+        for line in makefile:
+            match = re.match(r"CONFIGS_(\w+)\s*=\s*(.*)$", line.strip())
+            if match:
+                lists[match.group(1)] = match.group(2).split()
+
+    def expand(name, depth):
+        if name not in lists or depth > 4:
+            raise SystemExit(f"the Makefile has no list CONFIGS_{name}")
+        files = []
+        for word in lists[name]:
+            reference = re.fullmatch(r"\$\(CONFIGS_(\w+)\)", word)
+            files.extend(expand(reference.group(1), depth + 1) if reference else [word])
+        return files
+
+    return [os.path.join(ROOT, path) for path in expand(level, 0)]
+
+
 def read_config(level):
+    """Exported settings of the level, a later file's overriding an earlier one's."""
     settings = {}
-    for path in (os.path.join(ROOT, "flow", "common.mk"), os.path.join(ROOT, "flow", level, "config.mk")):
+    for path in config_files(level):
         with open(path) as config:
             for line in config:
                 match = re.match(r"export\s+(\w+)\s*\??=\s*(.*)$", line.strip())
@@ -193,22 +232,28 @@ class Report:
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("level", choices=["vperm_lane", "vperm"])
+    parser.add_argument("level", choices=sorted(SIDES))
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--netlist")
     args = parser.parse_args()
 
     level = args.level
+    role = "top" if level in LANE_OF_TOP else "lane"
     level_dir = os.path.join(args.build, level)
     def_file = args.def_file or os.path.join(level_dir, "placed.def")
     netlist = args.netlist or os.path.join(level_dir, "flow", "results", "asap7", level, "base", "1_2_yosys.v")
-    lane_lef = os.path.join(args.build, "vperm_lane", "flow", "results", "asap7", "vperm_lane", "base", "vperm_lane.lef")
 
-    lefs = glob.glob(os.path.join(PLATFORM_LEF, "asap7sc7p5t_28_*_1x_220121a.lef"))
-    lefs.append(os.path.join(PLATFORM_LEF, "fakeregfile_64x64.lef"))
-    if level == "vperm":
-        lefs.append(lane_lef)
+    cell_lefs = glob.glob(os.path.join(PLATFORM_LEF, "asap7sc7p5t_28_*_1x_220121a.lef"))
+    lefs = cell_lefs + [os.path.join(PLATFORM_LEF, "fakeregfile_64x64.lef")]
+    if role == "top":
+        lane_level = LANE_OF_TOP[level]
+        lefs.append(os.path.join(args.build, lane_level, "flow", "results", "asap7", lane_level, "base", f"{LANE_MASTER}.lef"))
+    # A check that can not read its inputs has not passed.
+    missing = [path for path in [def_file, netlist] + lefs if not os.path.isfile(path)]
+    if missing or not cell_lefs:
+        print(f"{level}: cannot run, missing {' '.join(missing) or 'the kit cell LEFs'}")
+        return 2
     sizes, macro_pins = read_lef(lefs)
     design = read_def(def_file)
     settings = read_config(level)
@@ -219,7 +264,7 @@ def main():
     print(f"{level}: {def_file}")
 
     macros = {name: component for name, component in design["components"].items()
-              if component["cell"] in ("fakeregfile_64x64", "vperm_lane")}
+              if component["cell"] in ("fakeregfile_64x64", LANE_MASTER)}
     cells = {name: component for name, component in design["components"].items() if name not in macros}
 
     # UTILIZATION AT THE START
@@ -231,11 +276,11 @@ def main():
     # Flops count as the scan twins that replace them at the floorplan.
     start_cells = [re.sub(r"^DFF([HL])QNx(\d)_", r"SDF\1x\2_", cell) for cell in netlist_instances(netlist)]
     cell_area = sum(sizes[cell][0] * sizes[cell][1] for cell in start_cells
-                    if cell in sizes and cell not in ("fakeregfile_64x64", "vperm_lane"))
+                    if cell in sizes and cell not in ("fakeregfile_64x64", LANE_MASTER))
     sram_area = sum(sizes[cell][0] * sizes[cell][1] for cell in start_cells if cell == "fakeregfile_64x64")
-    lane_area = sum(sizes[cell][0] * sizes[cell][1] for cell in start_cells if cell == "vperm_lane")
+    lane_area = sum(sizes[cell][0] * sizes[cell][1] for cell in start_cells if cell == LANE_MASTER)
     utilization = 100.0 * (cell_area + sram_area) / (core_area - lane_area)
-    if level == "vperm_lane":
+    if role == "lane":
         report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                      f"utilization at the start {utilization:.1f}% ({cell_area:.0f} um2 cells, {sram_area:.0f} um2 SRAMs, "
                      f"core {core_area:.0f} um2), target {UTILIZATION}%")
@@ -268,9 +313,9 @@ def main():
                      + (f" ({len(intruders)}, such as {intruders[0]})" if intruders else ""))
 
     # LANES IN THE UNIT
-    if level == "vperm":
-        lanes = sorted((component["x"], name) for name, component in macros.items() if component["cell"] == "vperm_lane")
-        boxes = [box_of(macros[name], sizes["vperm_lane"], dbu) for _, name in lanes]
+    if role == "top":
+        lanes = sorted((component["x"], name) for name, component in macros.items() if component["cell"] == LANE_MASTER)
+        boxes = [box_of(macros[name], sizes[LANE_MASTER], dbu) for _, name in lanes]
         names = [name for _, name in lanes]
         report.check(len(boxes) == 4, f"four lanes, found {len(boxes)}")
         expected = {"u_lane0": "FN", "u_lane1": "FN", "u_lane2": "N", "u_lane3": "N"}
@@ -292,7 +337,7 @@ def main():
                 report.check(STRIP_MIN <= strip <= STRIP_MAX, f"{side} strip {strip:.3f} um, {STRIP_MIN} to {STRIP_MAX}")
 
     # PINS
-    sides = LANE_SIDES if level == "vperm_lane" else UNIT_SIDES
+    sides = SIDES[level]
     misplaced = []
     supply_layers = set()
     for name, pin in design["pins"].items():
@@ -305,19 +350,21 @@ def main():
         x, y = pin["x"] / dbu, pin["y"] / dbu
         side = {"W": abs(x - die[0]) < 0.5, "E": abs(x - die[2]) < 0.5,
                 "S": abs(y - die[1]) < 0.5, "N": abs(y - die[3]) < 0.5}
-        wanted = next(edge for pattern, edge in sides if re.match(pattern, name))
-        if not side[wanted]:
+        wanted = next((edge for pattern, edge in sides if re.match(pattern, name)), None)
+        if wanted is None:
+            misplaced.append(f"{name} has no planned edge")
+        elif not side[wanted]:
             misplaced.append(f"{name} not on the {wanted} edge")
     report.check(not misplaced, "every signal pin on its edge" + (f" ({len(misplaced)}, such as {misplaced[0]})" if misplaced else ""))
     clock = design["pins"].get("clk")
-    if level == "vperm_lane" and clock and clock["status"]:
+    if role == "lane" and clock and clock["status"]:
         offset = clock["x"] / dbu - (die[0] + die[2]) / 2
         report.check(abs(offset) <= 1.0, f"clk {offset:+.3f} um from the middle of the south edge")
 
     # North unit pins stand above the lane pins that they feed.
-    if level == "vperm":
-        lane_pins = macro_pins.get("vperm_lane", {})
-        width = sizes["vperm_lane"][0]
+    if role == "top":
+        lane_pins = macro_pins.get(LANE_MASTER, {})
+        width = sizes[LANE_MASTER][0]
         off_line = []
         for name, pin in design["pins"].items():
             if not name.startswith("rf_"):
@@ -339,14 +386,14 @@ def main():
 
     # LAYERS
     layer_number = lambda layer: int(layer[1:]) if layer and layer[0] == "M" else 0
-    top_layer = TOP_LAYER[level]
+    top_layer = TOP_LAYER[role]
     report.check(settings.get("MAX_ROUTING_LAYER") == top_layer,
                  f"signal routing up to {settings.get('MAX_ROUTING_LAYER')}, planned {top_layer}")
     high_pins = [name for name, pin in design["pins"].items()
                  if pin["use"] not in ("POWER", "GROUND") and layer_number(pin["layer"]) > layer_number(top_layer)]
     report.check(not high_pins, f"no signal pin above {top_layer}" + (f" ({high_pins[0]})" if high_pins else ""))
-    report.check(supply_layers == {SUPPLY_LAYER[level]},
-                 f"supply pins on {' '.join(sorted(supply_layers)) or 'no layer'}, planned {SUPPLY_LAYER[level]}")
+    report.check(supply_layers == {SUPPLY_LAYER[role]},
+                 f"supply pins on {' '.join(sorted(supply_layers)) or 'no layer'}, planned {SUPPLY_LAYER[role]}")
 
     # SCAN
     plain = [name for name, cell in cells.items() if re.match(r"(DFF|DHL|DLL)", cell["cell"])]
@@ -373,8 +420,8 @@ def main():
             frontier = [current for current in following if current]
         return None, None
 
-    chains = LANE_CHAINS if level == "vperm_lane" else TOP_CHAINS
-    first = 0 if level == "vperm_lane" else 64
+    chains = LANE_CHAINS if role == "lane" else TOP_CHAINS
+    first = 0 if role == "lane" else 64
     lengths = []
     broken = []
     for index in range(first, first + chains):
