@@ -9,17 +9,15 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM_LEF = os.path.join(FLOW_HOME, "platforms", "asap7", "lef")
 
-UTILIZATION = 54.0            # partitions at the start, scan flops and macros counted, in percent
-UTILIZATION_TOLERANCE = 1.5
+UTILIZATION_TOLERANCE = 1.5   # points of the planned utilization at the start
 CHANNEL_MAX = 10.0            # um between lanes 0 and 1, and 2 and 3
+DIE_TOLERANCE = 0.01          # um of a die edge from its planned length
+PITCH_TOLERANCE = 0.1         # um of a lane pitch or the top region from its plan, and of a channel
+                              # short of it: the lanes land on the M5 pitch, a few hundredths off each
 STRIP_MIN = 2.0               # um of top area at every die edge
 STRIP_MAX = 2.1
 MACRO_ORIENTATIONS = {"N", "FN"}          # R0 and MY in DEF terms
 LANE_MASTER = "vperm_lane"    # the lane partition's module and macro in both products
-
-# Levels of the two products: each top and the lane level whose abstract it places. Both lane levels
-# harden the module vperm_lane.
-LANE_OF_TOP = {"vperm": "vperm_lane", "vperm_wide": "vperm_wide_lane"}
 TOP_LAYER = {"lane": "M5", "top": "M7"}
 SUPPLY_LAYER = {"lane": "M5", "top": "M9"}
 CHAIN_MAX = 250
@@ -48,7 +46,35 @@ UNIT_SIDES = [
     (r"rf_", "N"),
     (r".", "S"),
 ]
-SIDES = {"vperm_lane": LANE_SIDES, "vperm_wide_lane": WIDE_LANE_SIDES, "vperm": UNIT_SIDES, "vperm_wide": UNIT_SIDES}
+
+# PLANNED OUTLINES
+# Each level's planned figures, stated once. A lane level is held to its die, and to its rows and
+# sites inside the margin at its south-west corner. A top names the lane level whose abstract it
+# places; its die and lane pitches follow from that lane's die, the edge strip, the channel and the
+# top region, as its config.mk computes them: west to east a strip, lanes 0 and 1 (MY) with a channel
+# between them, a channel, the top region, a channel, lanes 2 and 3 (R0) with a channel, a strip. The
+# current product's figures are those of the integration notes (Outline); the wide-pitch product's
+# lane keeps the lane's area with 222 rows, and its top region keeps the unit's area. A lane starts at
+# its utilization, a top's core outside the lanes at most at it.
+PLANS = {
+    "vperm_lane": {"die": (77.706, 79.38), "margin": 1.08, "sites": 1399, "rows": 286,
+                   "utilization": 54.0, "sides": LANE_SIDES},
+    "vperm_wide_lane": {"die": (99.306, 62.1), "margin": 1.08, "sites": 1799, "rows": 222,
+                        "utilization": 54.0, "sides": WIDE_LANE_SIDES},
+    "vperm": {"lane_level": "vperm_lane", "strip": 2.016, "channel": 9.96, "top_region": 68.0,
+              "utilization": 54.0, "sides": UNIT_SIDES},
+    "vperm_wide": {"lane_level": "vperm_wide_lane", "strip": 2.016, "channel": 9.96, "top_region": 92.0,
+                   "utilization": 54.0, "sides": UNIT_SIDES},
+}
+
+
+def planned_top(plan):
+    """A top's die and lane pitches (centre to centre), from its lane level's die."""
+    lane_width, lane_height = PLANS[plan["lane_level"]]["die"]
+    die = (2 * plan["strip"] + 4 * lane_width + 4 * plan["channel"] + plan["top_region"], lane_height + 2 * plan["strip"])
+    outer = lane_width + plan["channel"]
+    inner = lane_width + 2 * plan["channel"] + plan["top_region"]
+    return die, outer, inner
 
 
 def read_lef(paths):
@@ -98,6 +124,7 @@ def read_def(path):
             elif words[0] == "ROW":
                 x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
                 design["rows"].append((x, y, x + count * step))
+                design["row_step"] = step
             elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                 section = words[0]
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -232,14 +259,15 @@ class Report:
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("level", choices=sorted(SIDES))
+    parser.add_argument("level", choices=sorted(PLANS))
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--netlist")
     args = parser.parse_args()
 
     level = args.level
-    role = "top" if level in LANE_OF_TOP else "lane"
+    plan = PLANS[level]
+    role = "top" if "lane_level" in plan else "lane"
     level_dir = os.path.join(args.build, level)
     def_file = args.def_file or os.path.join(level_dir, "placed.def")
     netlist = args.netlist or os.path.join(level_dir, "flow", "results", "asap7", level, "base", "1_2_yosys.v")
@@ -247,7 +275,7 @@ def main():
     cell_lefs = glob.glob(os.path.join(PLATFORM_LEF, "asap7sc7p5t_28_*_1x_220121a.lef"))
     lefs = cell_lefs + [os.path.join(PLATFORM_LEF, "fakeregfile_64x64.lef")]
     if role == "top":
-        lane_level = LANE_OF_TOP[level]
+        lane_level = plan["lane_level"]
         lefs.append(os.path.join(args.build, lane_level, "flow", "results", "asap7", lane_level, "base", f"{LANE_MASTER}.lef"))
     # A check that can not read its inputs has not passed.
     missing = [path for path in [def_file, netlist] + lefs if not os.path.isfile(path)]
@@ -262,6 +290,26 @@ def main():
     die = [value / dbu for value in design["die"]]
     report = Report()
     print(f"{level}: {def_file}")
+
+    # OUTLINE
+    width, height = die[2] - die[0], die[3] - die[1]
+    if role == "lane":
+        planned_die = plan["die"]
+    else:
+        planned_die, outer_pitch, inner_pitch = planned_top(plan)
+    report.check(abs(width - planned_die[0]) <= DIE_TOLERANCE and abs(height - planned_die[1]) <= DIE_TOLERANCE,
+                 f"die {width:.3f} x {height:.3f} um, planned {planned_die[0]:.3f} x {planned_die[1]:.3f}")
+    if role == "lane":
+        step = design["row_step"] / dbu
+        row_ys = sorted({row[1] for row in design["rows"]})
+        west = min(row[0] for row in design["rows"]) / dbu
+        sites = round((max(row[2] for row in design["rows"]) / dbu - west) / step)
+        south = row_ys[0] / dbu
+        margin = plan["margin"]
+        report.check(len(row_ys) == plan["rows"] and sites == plan["sites"],
+                     f"{len(row_ys)} rows of {sites} sites, planned {plan['rows']} of {plan['sites']}")
+        report.check(abs(west - die[0] - margin) <= DIE_TOLERANCE and abs(south - die[1] - margin) <= DIE_TOLERANCE,
+                     f"rows from ({west - die[0]:.3f}, {south - die[1]:.3f}) um of the die's corner, margin {margin}")
 
     macros = {name: component for name, component in design["components"].items()
               if component["cell"] in ("fakeregfile_64x64", LANE_MASTER)}
@@ -280,13 +328,14 @@ def main():
     sram_area = sum(sizes[cell][0] * sizes[cell][1] for cell in start_cells if cell == "fakeregfile_64x64")
     lane_area = sum(sizes[cell][0] * sizes[cell][1] for cell in start_cells if cell == LANE_MASTER)
     utilization = 100.0 * (cell_area + sram_area) / (core_area - lane_area)
+    target = plan["utilization"]
     if role == "lane":
-        report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+        report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
                      f"utilization at the start {utilization:.1f}% ({cell_area:.0f} um2 cells, {sram_area:.0f} um2 SRAMs, "
-                     f"core {core_area:.0f} um2), target {UTILIZATION}%")
+                     f"core {core_area:.0f} um2), target {target}%")
     else:
-        report.check(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
-                     f"top utilization at the start {utilization:.1f}% of the core outside the lanes, at most {UTILIZATION}%")
+        report.check(utilization <= target + UTILIZATION_TOLERANCE,
+                     f"top utilization at the start {utilization:.1f}% of the core outside the lanes, at most {target}%")
 
     # MACROS
     for name, macro in sorted(macros.items()):
@@ -323,10 +372,28 @@ def main():
         for name, orient in expected.items():
             if name in macros:
                 report.check(macros[name]["orient"] == orient, f"{name} is {macros[name]['orient']}, planned {orient}")
+        lane_plan = PLANS[plan["lane_level"]]["die"]
+        lane_size = sizes[LANE_MASTER]
+        report.check(abs(lane_size[0] - lane_plan[0]) <= DIE_TOLERANCE and abs(lane_size[1] - lane_plan[1]) <= DIE_TOLERANCE,
+                     f"lane abstract {lane_size[0]:.3f} x {lane_size[1]:.3f} um, planned ({plan['lane_level']}) "
+                     f"{lane_plan[0]:.3f} x {lane_plan[1]:.3f}")
         if len(boxes) == 4:
+            centres = [(box[0] + box[2]) / 2 for box in boxes]
+            for left, right, planned in ((0, 1, outer_pitch), (2, 3, outer_pitch), (1, 2, inner_pitch)):
+                pitch = centres[right] - centres[left]
+                report.check(abs(pitch - planned) <= PITCH_TOLERANCE,
+                             f"lane pitch {names[left]} to {names[right]} {pitch:.3f} um, planned {planned:.3f} +- {PITCH_TOLERANCE}")
+            channel_floor = plan["channel"] - PITCH_TOLERANCE
             for left, right in ((0, 1), (2, 3)):
                 channel = boxes[right][0] - boxes[left][2]
-                report.check(0 < channel <= CHANNEL_MAX, f"channel between {names[left]} and {names[right]} {channel:.3f} um, at most {CHANNEL_MAX}")
+                report.check(channel_floor <= channel <= CHANNEL_MAX,
+                             f"channel between {names[left]} and {names[right]} {channel:.3f} um, "
+                             f"{channel_floor:.2f} to {CHANNEL_MAX} (planned {plan['channel']})")
+            # The top region lies between the channels beside lanes 1 and 2.
+            region = boxes[2][0] - boxes[1][2] - 2 * plan["channel"]
+            report.check(abs(region - plan["top_region"]) <= PITCH_TOLERANCE,
+                         f"top region {region:.3f} um (lanes 1 to 2 less two channels of {plan['channel']}), "
+                         f"planned {plan['top_region']} +- {PITCH_TOLERANCE}")
             strips = {
                 "west": boxes[0][0] - die[0],
                 "east": die[2] - boxes[3][2],
@@ -337,7 +404,7 @@ def main():
                 report.check(STRIP_MIN <= strip <= STRIP_MAX, f"{side} strip {strip:.3f} um, {STRIP_MIN} to {STRIP_MAX}")
 
     # PINS
-    sides = SIDES[level]
+    sides = plan["sides"]
     misplaced = []
     supply_layers = set()
     for name, pin in design["pins"].items():
