@@ -33,7 +33,8 @@ LANE_SIDES = [
     (r"clk$", "S"),
 ]
 # The wide lane's inner edge is too short for every pin of the lane's west edge, so the groups that
-# the top's south half serves move to the south edge.
+# the top's south half serves move to the south edge, on M5 within a reach of the inner (west)
+# corner, with the reset first at the corner (the plan's corner_group).
 WIDE_LANE_SOUTH = r"(seq_|stat_|rst_n$|test_mode$|scan_en$|lane_index|scan_in|scan_out)"
 WIDE_LANE_SIDES = [
     (r"rf_", "N"),
@@ -60,7 +61,8 @@ PLANS = {
     "vperm_lane": {"die": (77.706, 79.38), "margin": 1.08, "sites": 1399, "rows": 286,
                    "utilization": 54.0, "sides": LANE_SIDES},
     "vperm_wide_lane": {"die": (99.306, 62.1), "margin": 1.08, "sites": 1799, "rows": 222,
-                        "utilization": 54.0, "sides": WIDE_LANE_SIDES},
+                        "utilization": 54.0, "sides": WIDE_LANE_SIDES,
+                        "corner_group": {"pattern": WIDE_LANE_SOUTH, "reach": 25.0, "first": "rst_n", "layer": "M5"}},
     "vperm": {"lane_level": "vperm_lane", "strip": 2.016, "channel": 9.96, "top_region": 68.0,
               "utilization": 54.0, "sides": UNIT_SIDES},
     "vperm_wide": {"lane_level": "vperm_wide_lane", "strip": 2.016, "channel": 9.96, "top_region": 92.0,
@@ -423,6 +425,32 @@ def main():
         elif not side[wanted]:
             misplaced.append(f"{name} not on the {wanted} edge")
     report.check(not misplaced, "every signal pin on its edge" + (f" ({len(misplaced)}, such as {misplaced[0]})" if misplaced else ""))
+    group = plan.get("corner_group")
+    if group:
+        members = {name: pin for name, pin in design["pins"].items()
+                   if pin["use"] not in ("POWER", "GROUND") and re.match(group["pattern"], name)}
+        away = []
+        for name, pin in sorted(members.items()):
+            if pin["status"] is None:
+                away.append(f"{name} unplaced")
+            elif abs(pin["y"] / dbu - die[1]) >= 0.5:
+                away.append(f"{name} not on the S edge")
+            elif pin["x"] / dbu - die[0] > group["reach"]:
+                away.append(f"{name} {pin['x'] / dbu - die[0]:.3f} um from the corner")
+            elif pin["layer"] != group["layer"]:
+                away.append(f"{name} on {pin['layer']}")
+        spread = sorted(pin["x"] / dbu - die[0] for pin in members.values() if pin["status"])
+        report.check(members and not away,
+                     f"{len(members)} pins of the south groups on the S edge on {group['layer']} within {group['reach']} um "
+                     f"of the inner (west) corner" + (f", {spread[0]:.3f} to {spread[-1]:.3f} um" if spread else "")
+                     + (f" ({len(away)} not, such as {away[0]})" if away else ""))
+        first = members.get(group["first"])
+        placed = sorted((pin["x"] / dbu, name) for name, pin in members.items() if pin["status"])
+        report.check(first is not None and first["status"] is not None and abs(first["y"] / dbu - die[1]) < 0.5
+                     and placed[0][1] == group["first"] and (len(placed) == 1 or placed[1][0] > placed[0][0]),
+                     f"{group['first']} nearest the inner corner of the south groups"
+                     + (f": {placed[0][1]} at {placed[0][0] - die[0]:.3f} um" if placed else "")
+                     + (f", then {placed[1][1]} at {placed[1][0] - die[0]:.3f} um" if len(placed) > 1 else ""))
     clock = design["pins"].get("clk")
     if role == "lane" and clock and clock["status"]:
         offset = clock["x"] / dbu - (die[0] + die[2]) / 2
