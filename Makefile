@@ -321,6 +321,34 @@ check-floorplan: $(BUILD)/$(LANE_LEVEL)/placed.def $(BUILD)/$(UNIT_LEVEL)/placed
 	python3 scripts/check_floorplan.py $(LANE_LEVEL) --build $(BUILD)
 	python3 scripts/check_floorplan.py $(UNIT_LEVEL) --build $(BUILD)
 
+# OUTLINE FAULT
+# Each level's floorplan check holds it to its own product's outline, so it must reject the other
+# product's placed layout of the same level: the wide lane's check on the current lane's DEF and the
+# reverse, and each top's check on the other top's DEF. As with the other fault targets, this one
+# must end in error: it fails when every cross run failed on the die and ran to its count of failed
+# items, and passes, the sign of a broken check, when a cross run passed or could not run.
+OUTLINE_FAULT_DIR = $(BUILD)/owncheck/faults/outline
+# check level:level of the layout
+OUTLINE_CROSS = vperm_wide_lane:vperm_lane vperm_lane:vperm_wide_lane vperm_wide:vperm vperm:vperm_wide
+
+.PHONY: outline-fault
+outline-fault: $(foreach level,vperm_lane vperm_wide_lane vperm vperm_wide,$(BUILD)/$(level)/placed.def) scripts/check_floorplan.py
+	mkdir -p "$$(readlink -m $(OUTLINE_FAULT_DIR))"
+	@rejected=0; \
+	for cross in $(OUTLINE_CROSS); do \
+	    level=$${cross%%:*}; layout=$${cross##*:}; log=$(OUTLINE_FAULT_DIR)/$${level}_on_$$layout.txt; \
+	    python3 scripts/check_floorplan.py $$level --build $(BUILD) --def $(BUILD)/$$layout/placed.def > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q '^FAIL  die ' $$log && grep -Eq '^[1-9][0-9]* failed$$' $$log; then \
+	        rejected=$$((rejected + 1)); echo "rejected: $$level check on the $$layout layout, $$(tail -1 $$log)"; \
+	    else \
+	        echo "NOT REJECTED: $$level check on the $$layout layout, exit $$status"; \
+	    fi; \
+	    grep -m 1 '^FAIL  die ' $$log || tail -2 $$log; \
+	done; \
+	echo "outline fault: $$rejected of $(words $(OUTLINE_CROSS)) wrong outlines rejected"; \
+	[ $$rejected -ne $(words $(OUTLINE_CROSS)) ]
+
 clean-layout:
 	rm -rf $(BUILD)/$(LANE_LEVEL)/flow $(BUILD)/$(UNIT_LEVEL)/flow
 
