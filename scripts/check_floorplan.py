@@ -9,29 +9,74 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM_LEF = os.path.join(FLOW_HOME, "platforms", "asap7", "lef")
 
-UTILIZATION = 54.0            # partitions at the start, scan flops and macros counted, in percent
-UTILIZATION_TOLERANCE = 1.5
+UTILIZATION_TOLERANCE = 1.5   # points of the planned utilization at the start
 CHANNEL_MAX = 10.0            # um between lanes 0 and 1, and 2 and 3
+DIE_TOLERANCE = 0.01          # um of a die edge from its planned length
+PITCH_TOLERANCE = 0.1         # um of a lane pitch or the top region from its plan, and of a channel
+                              # short of it: the lanes land on the M5 pitch, a few hundredths off each
 STRIP_MIN = 2.0               # um of top area at every die edge
 STRIP_MAX = 2.1
 MACRO_ORIENTATIONS = {"N", "FN"}          # R0 and MY in DEF terms
-TOP_LAYER = {"vperm_lane": "M5", "vperm": "M7"}
-SUPPLY_LAYER = {"vperm_lane": "M5", "vperm": "M9"}
+LANE_MASTER = "vperm_lane"    # the lane partition's module and macro in both products
+TOP_LAYER = {"lane": "M5", "top": "M7"}
+SUPPLY_LAYER = {"lane": "M5", "top": "M9"}
 CHAIN_MAX = 250
 LANE_CHAINS = 16
 TOP_CHAINS = 12
 ALIGN_TOLERANCE = 0.05        # um between a north unit pin and the lane pin below it
 
+# Edge of each signal pin, by the first pattern that its name matches
 LANE_SIDES = [
     (r"rf_", "N"),
     (r"spill_outer_", "E"),
     (r"(seq_|win_|src_|stat_|spill_inner_|rst_n$|scan_|test_mode$|lane_index)", "W"),
     (r"clk$", "S"),
 ]
+# The wide lane's inner edge is too short for every pin of the lane's west edge, so the groups that
+# the top's south half serves move to the south edge, on M5 within a reach of the inner (west)
+# corner, with the reset first at the corner (the plan's corner_group).
+WIDE_LANE_SOUTH = r"(seq_|stat_|rst_n$|test_mode$|scan_en$|lane_index|scan_in|scan_out)"
+WIDE_LANE_SIDES = [
+    (r"rf_", "N"),
+    (r"spill_outer_", "E"),
+    (r"(spill_inner_|win_|src_)", "W"),
+    (WIDE_LANE_SOUTH, "S"),
+    (r"clk$", "S"),
+]
 UNIT_SIDES = [
     (r"rf_", "N"),
     (r".", "S"),
 ]
+
+# PLANNED OUTLINES
+# Each level's planned figures, stated once. A lane level is held to its die, and to its rows and
+# sites inside the margin at its south-west corner. A top names the lane level whose abstract it
+# places; its die and lane pitches follow from that lane's die, the edge strip, the channel and the
+# top region, as its config.mk computes them: west to east a strip, lanes 0 and 1 (MY) with a channel
+# between them, a channel, the top region, a channel, lanes 2 and 3 (R0) with a channel, a strip. The
+# current product's figures are those of the integration notes (Outline); the wide-pitch product's
+# lane keeps the lane's area with 222 rows, and its top region keeps the unit's area. A lane starts at
+# its utilization, a top's core outside the lanes at most at it.
+PLANS = {
+    "vperm_lane": {"die": (77.706, 79.38), "margin": 1.08, "sites": 1399, "rows": 286,
+                   "utilization": 54.0, "sides": LANE_SIDES},
+    "vperm_wide_lane": {"die": (99.306, 62.1), "margin": 1.08, "sites": 1799, "rows": 222,
+                        "utilization": 54.0, "sides": WIDE_LANE_SIDES,
+                        "corner_group": {"pattern": WIDE_LANE_SOUTH, "reach": 25.0, "first": "rst_n", "layer": "M5"}},
+    "vperm": {"lane_level": "vperm_lane", "strip": 2.016, "channel": 9.96, "top_region": 68.0,
+              "utilization": 54.0, "sides": UNIT_SIDES},
+    "vperm_wide": {"lane_level": "vperm_wide_lane", "strip": 2.016, "channel": 9.96, "top_region": 92.0,
+                   "utilization": 54.0, "sides": UNIT_SIDES},
+}
+
+
+def planned_top(plan):
+    """A top's die and lane pitches (centre to centre), from its lane level's die."""
+    lane_width, lane_height = PLANS[plan["lane_level"]]["die"]
+    die = (2 * plan["strip"] + 4 * lane_width + 4 * plan["channel"] + plan["top_region"], lane_height + 2 * plan["strip"])
+    outer = lane_width + plan["channel"]
+    inner = lane_width + 2 * plan["channel"] + plan["top_region"]
+    return die, outer, inner
 
 
 def read_lef(paths):
@@ -81,6 +126,7 @@ def read_def(path):
             elif words[0] == "ROW":
                 x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
                 design["rows"].append((x, y, x + count * step))
+                design["row_step"] = step
             elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                 section = words[0]
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -129,9 +175,31 @@ def parse_entry(design, section, words):
         design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)
 
 
+def config_files(level):
+    """The level's settings files in the order of the Makefile's CONFIGS_<level> list."""
+    lists = {}
+    with open(os.path.join(ROOT, "Makefile")) as makefile:
+        for line in makefile:
+            match = re.match(r"CONFIGS_(\w+)\s*=\s*(.*)$", line.strip())
+            if match:
+                lists[match.group(1)] = match.group(2).split()
+
+    def expand(name, depth):
+        if name not in lists or depth > 4:
+            raise SystemExit(f"the Makefile has no list CONFIGS_{name}")
+        files = []
+        for word in lists[name]:
+            reference = re.fullmatch(r"\$\(CONFIGS_(\w+)\)", word)
+            files.extend(expand(reference.group(1), depth + 1) if reference else [word])
+        return files
+
+    return [os.path.join(ROOT, path) for path in expand(level, 0)]
+
+
 def read_config(level):
+    """Exported settings of the level, a later file's overriding an earlier one's."""
     settings = {}
-    for path in (os.path.join(ROOT, "flow", "common.mk"), os.path.join(ROOT, "flow", level, "config.mk")):
+    for path in config_files(level):
         with open(path) as config:
             for line in config:
                 match = re.match(r"export\s+(\w+)\s*\??=\s*(.*)$", line.strip())
@@ -193,22 +261,29 @@ class Report:
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("level", choices=["vperm_lane", "vperm"])
+    parser.add_argument("level", choices=sorted(PLANS))
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--netlist")
     args = parser.parse_args()
 
     level = args.level
+    plan = PLANS[level]
+    role = "top" if "lane_level" in plan else "lane"
     level_dir = os.path.join(args.build, level)
     def_file = args.def_file or os.path.join(level_dir, "placed.def")
     netlist = args.netlist or os.path.join(level_dir, "flow", "results", "asap7", level, "base", "1_2_yosys.v")
-    lane_lef = os.path.join(args.build, "vperm_lane", "flow", "results", "asap7", "vperm_lane", "base", "vperm_lane.lef")
 
-    lefs = glob.glob(os.path.join(PLATFORM_LEF, "asap7sc7p5t_28_*_1x_220121a.lef"))
-    lefs.append(os.path.join(PLATFORM_LEF, "fakeregfile_64x64.lef"))
-    if level == "vperm":
-        lefs.append(lane_lef)
+    cell_lefs = glob.glob(os.path.join(PLATFORM_LEF, "asap7sc7p5t_28_*_1x_220121a.lef"))
+    lefs = cell_lefs + [os.path.join(PLATFORM_LEF, "fakeregfile_64x64.lef")]
+    if role == "top":
+        lane_level = plan["lane_level"]
+        lefs.append(os.path.join(args.build, lane_level, "flow", "results", "asap7", lane_level, "base", f"{LANE_MASTER}.lef"))
+    # A check that can not read its inputs has not passed.
+    missing = [path for path in [def_file, netlist] + lefs if not os.path.isfile(path)]
+    if missing or not cell_lefs:
+        print(f"{level}: cannot run, missing {' '.join(missing) or 'the kit cell LEFs'}")
+        return 2
     sizes, macro_pins = read_lef(lefs)
     design = read_def(def_file)
     settings = read_config(level)
@@ -218,8 +293,28 @@ def main():
     report = Report()
     print(f"{level}: {def_file}")
 
+    # OUTLINE
+    width, height = die[2] - die[0], die[3] - die[1]
+    if role == "lane":
+        planned_die = plan["die"]
+    else:
+        planned_die, outer_pitch, inner_pitch = planned_top(plan)
+    report.check(abs(width - planned_die[0]) <= DIE_TOLERANCE and abs(height - planned_die[1]) <= DIE_TOLERANCE,
+                 f"die {width:.3f} x {height:.3f} um, planned {planned_die[0]:.3f} x {planned_die[1]:.3f}")
+    if role == "lane":
+        step = design["row_step"] / dbu
+        row_ys = sorted({row[1] for row in design["rows"]})
+        west = min(row[0] for row in design["rows"]) / dbu
+        sites = round((max(row[2] for row in design["rows"]) / dbu - west) / step)
+        south = row_ys[0] / dbu
+        margin = plan["margin"]
+        report.check(len(row_ys) == plan["rows"] and sites == plan["sites"],
+                     f"{len(row_ys)} rows of {sites} sites, planned {plan['rows']} of {plan['sites']}")
+        report.check(abs(west - die[0] - margin) <= DIE_TOLERANCE and abs(south - die[1] - margin) <= DIE_TOLERANCE,
+                     f"rows from ({west - die[0]:.3f}, {south - die[1]:.3f}) um of the die's corner, margin {margin}")
+
     macros = {name: component for name, component in design["components"].items()
-              if component["cell"] in ("fakeregfile_64x64", "vperm_lane")}
+              if component["cell"] in ("fakeregfile_64x64", LANE_MASTER)}
     cells = {name: component for name, component in design["components"].items() if name not in macros}
 
     # UTILIZATION AT THE START
@@ -231,17 +326,18 @@ def main():
     # Flops count as the scan twins that replace them at the floorplan.
     start_cells = [re.sub(r"^DFF([HL])QNx(\d)_", r"SDF\1x\2_", cell) for cell in netlist_instances(netlist)]
     cell_area = sum(sizes[cell][0] * sizes[cell][1] for cell in start_cells
-                    if cell in sizes and cell not in ("fakeregfile_64x64", "vperm_lane"))
+                    if cell in sizes and cell not in ("fakeregfile_64x64", LANE_MASTER))
     sram_area = sum(sizes[cell][0] * sizes[cell][1] for cell in start_cells if cell == "fakeregfile_64x64")
-    lane_area = sum(sizes[cell][0] * sizes[cell][1] for cell in start_cells if cell == "vperm_lane")
+    lane_area = sum(sizes[cell][0] * sizes[cell][1] for cell in start_cells if cell == LANE_MASTER)
     utilization = 100.0 * (cell_area + sram_area) / (core_area - lane_area)
-    if level == "vperm_lane":
-        report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    target = plan["utilization"]
+    if role == "lane":
+        report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
                      f"utilization at the start {utilization:.1f}% ({cell_area:.0f} um2 cells, {sram_area:.0f} um2 SRAMs, "
-                     f"core {core_area:.0f} um2), target {UTILIZATION}%")
+                     f"core {core_area:.0f} um2), target {target}%")
     else:
-        report.check(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
-                     f"top utilization at the start {utilization:.1f}% of the core outside the lanes, at most {UTILIZATION}%")
+        report.check(utilization <= target + UTILIZATION_TOLERANCE,
+                     f"top utilization at the start {utilization:.1f}% of the core outside the lanes, at most {target}%")
 
     # MACROS
     for name, macro in sorted(macros.items()):
@@ -268,9 +364,9 @@ def main():
                      + (f" ({len(intruders)}, such as {intruders[0]})" if intruders else ""))
 
     # LANES IN THE UNIT
-    if level == "vperm":
-        lanes = sorted((component["x"], name) for name, component in macros.items() if component["cell"] == "vperm_lane")
-        boxes = [box_of(macros[name], sizes["vperm_lane"], dbu) for _, name in lanes]
+    if role == "top":
+        lanes = sorted((component["x"], name) for name, component in macros.items() if component["cell"] == LANE_MASTER)
+        boxes = [box_of(macros[name], sizes[LANE_MASTER], dbu) for _, name in lanes]
         names = [name for _, name in lanes]
         report.check(len(boxes) == 4, f"four lanes, found {len(boxes)}")
         expected = {"u_lane0": "FN", "u_lane1": "FN", "u_lane2": "N", "u_lane3": "N"}
@@ -278,10 +374,28 @@ def main():
         for name, orient in expected.items():
             if name in macros:
                 report.check(macros[name]["orient"] == orient, f"{name} is {macros[name]['orient']}, planned {orient}")
+        lane_plan = PLANS[plan["lane_level"]]["die"]
+        lane_size = sizes[LANE_MASTER]
+        report.check(abs(lane_size[0] - lane_plan[0]) <= DIE_TOLERANCE and abs(lane_size[1] - lane_plan[1]) <= DIE_TOLERANCE,
+                     f"lane abstract {lane_size[0]:.3f} x {lane_size[1]:.3f} um, planned ({plan['lane_level']}) "
+                     f"{lane_plan[0]:.3f} x {lane_plan[1]:.3f}")
         if len(boxes) == 4:
+            centres = [(box[0] + box[2]) / 2 for box in boxes]
+            for left, right, planned in ((0, 1, outer_pitch), (2, 3, outer_pitch), (1, 2, inner_pitch)):
+                pitch = centres[right] - centres[left]
+                report.check(abs(pitch - planned) <= PITCH_TOLERANCE,
+                             f"lane pitch {names[left]} to {names[right]} {pitch:.3f} um, planned {planned:.3f} +- {PITCH_TOLERANCE}")
+            channel_floor = plan["channel"] - PITCH_TOLERANCE
             for left, right in ((0, 1), (2, 3)):
                 channel = boxes[right][0] - boxes[left][2]
-                report.check(0 < channel <= CHANNEL_MAX, f"channel between {names[left]} and {names[right]} {channel:.3f} um, at most {CHANNEL_MAX}")
+                report.check(channel_floor <= channel <= CHANNEL_MAX,
+                             f"channel between {names[left]} and {names[right]} {channel:.3f} um, "
+                             f"{channel_floor:.2f} to {CHANNEL_MAX} (planned {plan['channel']})")
+            # The top region lies between the channels beside lanes 1 and 2.
+            region = boxes[2][0] - boxes[1][2] - 2 * plan["channel"]
+            report.check(abs(region - plan["top_region"]) <= PITCH_TOLERANCE,
+                         f"top region {region:.3f} um (lanes 1 to 2 less two channels of {plan['channel']}), "
+                         f"planned {plan['top_region']} +- {PITCH_TOLERANCE}")
             strips = {
                 "west": boxes[0][0] - die[0],
                 "east": die[2] - boxes[3][2],
@@ -292,7 +406,7 @@ def main():
                 report.check(STRIP_MIN <= strip <= STRIP_MAX, f"{side} strip {strip:.3f} um, {STRIP_MIN} to {STRIP_MAX}")
 
     # PINS
-    sides = LANE_SIDES if level == "vperm_lane" else UNIT_SIDES
+    sides = plan["sides"]
     misplaced = []
     supply_layers = set()
     for name, pin in design["pins"].items():
@@ -305,19 +419,47 @@ def main():
         x, y = pin["x"] / dbu, pin["y"] / dbu
         side = {"W": abs(x - die[0]) < 0.5, "E": abs(x - die[2]) < 0.5,
                 "S": abs(y - die[1]) < 0.5, "N": abs(y - die[3]) < 0.5}
-        wanted = next(edge for pattern, edge in sides if re.match(pattern, name))
-        if not side[wanted]:
+        wanted = next((edge for pattern, edge in sides if re.match(pattern, name)), None)
+        if wanted is None:
+            misplaced.append(f"{name} has no planned edge")
+        elif not side[wanted]:
             misplaced.append(f"{name} not on the {wanted} edge")
     report.check(not misplaced, "every signal pin on its edge" + (f" ({len(misplaced)}, such as {misplaced[0]})" if misplaced else ""))
+    group = plan.get("corner_group")
+    if group:
+        members = {name: pin for name, pin in design["pins"].items()
+                   if pin["use"] not in ("POWER", "GROUND") and re.match(group["pattern"], name)}
+        away = []
+        for name, pin in sorted(members.items()):
+            if pin["status"] is None:
+                away.append(f"{name} unplaced")
+            elif abs(pin["y"] / dbu - die[1]) >= 0.5:
+                away.append(f"{name} not on the S edge")
+            elif pin["x"] / dbu - die[0] > group["reach"]:
+                away.append(f"{name} {pin['x'] / dbu - die[0]:.3f} um from the corner")
+            elif pin["layer"] != group["layer"]:
+                away.append(f"{name} on {pin['layer']}")
+        spread = sorted(pin["x"] / dbu - die[0] for pin in members.values() if pin["status"])
+        report.check(members and not away,
+                     f"{len(members)} pins of the south groups on the S edge on {group['layer']} within {group['reach']} um "
+                     f"of the inner (west) corner" + (f", {spread[0]:.3f} to {spread[-1]:.3f} um" if spread else "")
+                     + (f" ({len(away)} not, such as {away[0]})" if away else ""))
+        first = members.get(group["first"])
+        placed = sorted((pin["x"] / dbu, name) for name, pin in members.items() if pin["status"])
+        report.check(first is not None and first["status"] is not None and abs(first["y"] / dbu - die[1]) < 0.5
+                     and placed[0][1] == group["first"] and (len(placed) == 1 or placed[1][0] > placed[0][0]),
+                     f"{group['first']} nearest the inner corner of the south groups"
+                     + (f": {placed[0][1]} at {placed[0][0] - die[0]:.3f} um" if placed else "")
+                     + (f", then {placed[1][1]} at {placed[1][0] - die[0]:.3f} um" if len(placed) > 1 else ""))
     clock = design["pins"].get("clk")
-    if level == "vperm_lane" and clock and clock["status"]:
+    if role == "lane" and clock and clock["status"]:
         offset = clock["x"] / dbu - (die[0] + die[2]) / 2
         report.check(abs(offset) <= 1.0, f"clk {offset:+.3f} um from the middle of the south edge")
 
     # North unit pins stand above the lane pins that they feed.
-    if level == "vperm":
-        lane_pins = macro_pins.get("vperm_lane", {})
-        width = sizes["vperm_lane"][0]
+    if role == "top":
+        lane_pins = macro_pins.get(LANE_MASTER, {})
+        width = sizes[LANE_MASTER][0]
         off_line = []
         for name, pin in design["pins"].items():
             if not name.startswith("rf_"):
@@ -339,14 +481,14 @@ def main():
 
     # LAYERS
     layer_number = lambda layer: int(layer[1:]) if layer and layer[0] == "M" else 0
-    top_layer = TOP_LAYER[level]
+    top_layer = TOP_LAYER[role]
     report.check(settings.get("MAX_ROUTING_LAYER") == top_layer,
                  f"signal routing up to {settings.get('MAX_ROUTING_LAYER')}, planned {top_layer}")
     high_pins = [name for name, pin in design["pins"].items()
                  if pin["use"] not in ("POWER", "GROUND") and layer_number(pin["layer"]) > layer_number(top_layer)]
     report.check(not high_pins, f"no signal pin above {top_layer}" + (f" ({high_pins[0]})" if high_pins else ""))
-    report.check(supply_layers == {SUPPLY_LAYER[level]},
-                 f"supply pins on {' '.join(sorted(supply_layers)) or 'no layer'}, planned {SUPPLY_LAYER[level]}")
+    report.check(supply_layers == {SUPPLY_LAYER[role]},
+                 f"supply pins on {' '.join(sorted(supply_layers)) or 'no layer'}, planned {SUPPLY_LAYER[role]}")
 
     # SCAN
     plain = [name for name, cell in cells.items() if re.match(r"(DFF|DHL|DLL)", cell["cell"])]
@@ -373,8 +515,8 @@ def main():
             frontier = [current for current in following if current]
         return None, None
 
-    chains = LANE_CHAINS if level == "vperm_lane" else TOP_CHAINS
-    first = 0 if level == "vperm_lane" else 64
+    chains = LANE_CHAINS if role == "lane" else TOP_CHAINS
+    first = 0 if role == "lane" else 64
     lengths = []
     broken = []
     for index in range(first, first + chains):
