@@ -730,6 +730,51 @@ XTALK_FAULT_SCALE = 3
 xtalk-fault: $(XTALK_FILES)
 	$(call xtalk_run,long,$(XTALK_DIR)/fault,--fault-bus $(XTALK_FAULT_BUS) --fault-scale $(XTALK_FAULT_SCALE),--judge)
 
+# TRIAL ROUTE
+# The top placed and routed globally around an abstract of the lane's floorplan, before the lane is
+# hardened, to see whether the layers over the lanes carry the top's nets. The trial has a build
+# folder of its own and stops at the global route. Its timing views of the lane are the routed
+# lane's budget views, which only the top's repairs read, so a trial that comes before the lane's
+# routing must take an earlier lane's.
+TRIAL_LEVEL = $(UNIT_LEVEL)_trial
+TRIAL_DIR = $(BUILD)/$(TRIAL_LEVEL)
+TRIAL_VIEWS = $(TRIAL_DIR)/views
+TRIAL_RESULTS = $(TRIAL_DIR)/flow/results/asap7/$(UNIT_LEVEL)/base
+CONFIGS_$(TRIAL_LEVEL) = $(CONFIGS_$(UNIT_LEVEL))
+trial_orfs = $(call orfs,$(TRIAL_LEVEL)) LANE_VIEWS=$(CURDIR)/$(TRIAL_VIEWS)
+
+$(TRIAL_VIEWS)/vperm_lane.lef: $(LANE_RESULTS_DIR)/2_floorplan.odb flow/trial_abstract.tcl
+	mkdir -p "$$(readlink -m $(@D))"
+	$(call orfs,$(LANE_LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/trial_abstract.tcl RUN_LOG_NAME_STEM=trial_abstract \
+	  TRIAL_LEF=$(abspath $@)
+
+$(TRIAL_VIEWS)/vperm_lane_budget_%.lib: $(LANE_RESULTS_DIR)/vperm_lane_budget_%.lib
+	$(update)
+
+$(TRIAL_RESULTS)/1_2_yosys.v: $(UNIT_NETLIST)
+	$(update)
+
+$(TRIAL_RESULTS)/1_2_yosys.sdc: $(UNIT_SDC)
+	$(update)
+
+TRIAL_VIEW_FILES = $(addprefix $(TRIAL_VIEWS)/,vperm_lane.lef vperm_lane_budget_slow.lib vperm_lane_budget_fast.lib \
+  vperm_lane_budget_slowhold.lib)
+
+$(TRIAL_RESULTS)/3_place.odb: $(TRIAL_RESULTS)/1_2_yosys.v $(TRIAL_RESULTS)/1_2_yosys.sdc $(TRIAL_VIEW_FILES)
+	$(trial_orfs) do-1_synth
+	$(trial_orfs) do-floorplan
+	$(trial_orfs) do-place
+
+$(TRIAL_RESULTS)/4_cts.odb: $(TRIAL_RESULTS)/3_place.odb
+	$(trial_orfs) CORNERS="$(CORNERS_$(UNIT_LEVEL))" do-cts
+
+$(TRIAL_RESULTS)/5_1_grt.odb: $(TRIAL_RESULTS)/4_cts.odb
+	$(trial_orfs) CORNERS="$(CORNERS_$(UNIT_LEVEL))" do-grt
+
+.PHONY: trial-route trial-abstract
+trial-abstract: $(TRIAL_VIEWS)/vperm_lane.lef
+trial-route: $(TRIAL_RESULTS)/5_1_grt.odb
+
 # WHOLE SIGN-OFF
 # Every level to GDS, then the flat timing and the hand-off views, the sign-off command at each
 # level and the own checks.
