@@ -771,9 +771,30 @@ $(TRIAL_RESULTS)/4_cts.odb: $(TRIAL_RESULTS)/3_place.odb
 $(TRIAL_RESULTS)/5_1_grt.odb: $(TRIAL_RESULTS)/4_cts.odb
 	$(trial_orfs) CORNERS="$(CORNERS_$(UNIT_LEVEL))" do-grt
 
-.PHONY: trial-route trial-abstract
+# Track use of every layer over the whole unit and over each lane, and the router's own final
+# report by layer, of the trial's global route or of the product's. $(1) database
+define route_use
+	ROUTE_USE_DB=$(abspath $(1)) ROUTE_USE_REPORT=$(abspath $@.table) \
+	  $(OPENROAD_EXE) -exit -no_init flow/route_use.tcl > $(@:.txt=.log) 2>&1 || { tail -5 $(@:.txt=.log); exit 1; }
+	awk '/Final congestion report/ { count = 11 } count-- > 0' $(subst /results/,/logs/,$(dir $(1)))5_1_grt.log > $@.router
+	test -s $@.router
+	{ printf 'layout %s sha1 %.12s\n' $(1) "$$(sha1sum < $(1))"; cat $@.table; echo; cat $@.router; } > $@
+	rm $@.table $@.router
+	cat $@
+endef
+
+ROUTE_USE_FILES = flow/route_use.tcl
+
+$(TRIAL_DIR)/route_use.txt: $(TRIAL_RESULTS)/5_1_grt.odb $(ROUTE_USE_FILES)
+	$(call route_use,$<)
+
+$(BUILD)/$(UNIT_LEVEL)/route_use.txt: $(UNIT_RESULTS_DIR)/5_1_grt.odb $(ROUTE_USE_FILES)
+	$(call route_use,$<)
+
+.PHONY: trial-route trial-abstract route-use
 trial-abstract: $(TRIAL_VIEWS)/vperm_lane.lef
-trial-route: $(TRIAL_RESULTS)/5_1_grt.odb
+trial-route: $(TRIAL_DIR)/route_use.txt
+route-use: $(BUILD)/$(UNIT_LEVEL)/route_use.txt
 
 # WHOLE SIGN-OFF
 # Every level to GDS, then the flat timing and the hand-off views, the sign-off command at each
