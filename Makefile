@@ -791,10 +791,38 @@ $(TRIAL_DIR)/route_use.txt: $(TRIAL_RESULTS)/5_1_grt.odb $(ROUTE_USE_FILES)
 $(BUILD)/$(UNIT_LEVEL)/route_use.txt: $(UNIT_RESULTS_DIR)/5_1_grt.odb $(ROUTE_USE_FILES)
 	$(call route_use,$<)
 
-.PHONY: trial-route trial-abstract route-use
+# CLOCK BUDGET
+# The top's H-tree before routing, at its clock tree stage, with the lane's own views: the trunk
+# to each branch, the arms to the lanes' pins, the window and bank branches, the lanes' trees and
+# the skew that they give across the unit. Each corner is read in a session of its own.
+# $(1) level, $(2) database, $(3) further flow variables
+CLOCK_BUDGET_FILES = flow/clock_budget.tcl flow/clock_procs.tcl flow/vperm/tap_procs.tcl \
+  $(addprefix $(LANE_RESULTS_DIR)/vperm_lane_,slow.lib slow.insertion fast.lib fast.insertion)
+
+define clock_budget
+	$(foreach corner,slow fast,$(call orfs,$(1)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/clock_budget.tcl \
+	  RUN_LOG_NAME_STEM=clock_budget_$(corner) CORNERS=$(corner) BUDGET_STAGE=$(basename $(notdir $(2))) \
+	  BUDGET_LANE_VIEW=$(abspath $(LANE_RESULTS_DIR))/vperm_lane_$(corner).lib \
+	  BUDGET_LANE_INSERTION=$(abspath $(LANE_RESULTS_DIR))/vperm_lane_$(corner).insertion \
+	  BUDGET_REPORT=$(abspath $(@:.txt=_$(corner).txt)) &&) true
+	{ printf 'layout %s sha1 %.12s\n' $(2) "$$(sha1sum < $(2))"; \
+	  printf 'lane %s sha1 %.12s\n' $(LANE_RESULTS_DIR)/6_final.def "$$(sha1sum < $(LANE_RESULTS_DIR)/6_final.def)"; \
+	  cat $(@:.txt=_slow.txt) $(@:.txt=_fast.txt); } > $@
+	cat $@
+endef
+
+$(TRIAL_DIR)/clock_budget.txt: $(TRIAL_RESULTS)/4_cts.odb $(CLOCK_BUDGET_FILES)
+	$(call clock_budget,$(TRIAL_LEVEL),$<,LANE_VIEWS=$(CURDIR)/$(TRIAL_VIEWS))
+
+$(BUILD)/$(UNIT_LEVEL)/clock_budget.txt: $(UNIT_RESULTS_DIR)/4_cts.odb $(CLOCK_BUDGET_FILES)
+	$(call clock_budget,$(UNIT_LEVEL),$<)
+
+.PHONY: trial-route trial-abstract trial-clock-budget route-use clock-budget
 trial-abstract: $(TRIAL_VIEWS)/vperm_lane.lef
 trial-route: $(TRIAL_DIR)/route_use.txt
+trial-clock-budget: $(TRIAL_DIR)/clock_budget.txt
 route-use: $(BUILD)/$(UNIT_LEVEL)/route_use.txt
+clock-budget: $(BUILD)/$(UNIT_LEVEL)/clock_budget.txt
 
 # WHOLE SIGN-OFF
 # Every level to GDS, then the flat timing and the hand-off views, the sign-off command at each
