@@ -761,6 +761,100 @@ XTALK_FAULT_SCALE = 3
 xtalk-fault: $(XTALK_FILES)
 	$(call xtalk_run,long,$(XTALK_DIR)/fault,--fault-bus $(XTALK_FAULT_BUS) --fault-scale $(XTALK_FAULT_SCALE),--judge)
 
+# TRIAL ROUTE
+# The top placed and routed globally around an abstract of the lane's floorplan, before the lane is
+# hardened, to see whether the layers over the lanes carry the top's nets. The trial has a build
+# folder of its own and stops at the global route. Its timing views of the lane are the routed
+# lane's budget views, which only the top's repairs read, so a trial that comes before the lane's
+# routing must take an earlier lane's.
+TRIAL_LEVEL = $(UNIT_LEVEL)_trial
+TRIAL_DIR = $(BUILD)/$(TRIAL_LEVEL)
+TRIAL_VIEWS = $(TRIAL_DIR)/views
+TRIAL_RESULTS = $(TRIAL_DIR)/flow/results/asap7/$(UNIT_LEVEL)/base
+CONFIGS_$(TRIAL_LEVEL) = $(CONFIGS_$(UNIT_LEVEL))
+trial_orfs = $(call orfs,$(TRIAL_LEVEL)) LANE_VIEWS=$(CURDIR)/$(TRIAL_VIEWS)
+
+$(TRIAL_VIEWS)/vperm_lane.lef: $(LANE_RESULTS_DIR)/2_floorplan.odb flow/trial_abstract.tcl
+	mkdir -p "$$(readlink -m $(@D))"
+	$(call orfs,$(LANE_LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/trial_abstract.tcl RUN_LOG_NAME_STEM=trial_abstract \
+	  TRIAL_LEF=$(abspath $@)
+
+$(TRIAL_VIEWS)/vperm_lane_budget_%.lib: $(LANE_RESULTS_DIR)/vperm_lane_budget_%.lib
+	$(update)
+
+$(TRIAL_RESULTS)/1_2_yosys.v: $(UNIT_NETLIST)
+	$(update)
+
+$(TRIAL_RESULTS)/1_2_yosys.sdc: $(UNIT_SDC)
+	$(update)
+
+TRIAL_VIEW_FILES = $(addprefix $(TRIAL_VIEWS)/,vperm_lane.lef vperm_lane_budget_slow.lib vperm_lane_budget_fast.lib \
+  vperm_lane_budget_slowhold.lib)
+
+$(TRIAL_RESULTS)/3_place.odb: $(TRIAL_RESULTS)/1_2_yosys.v $(TRIAL_RESULTS)/1_2_yosys.sdc $(TRIAL_VIEW_FILES)
+	$(trial_orfs) do-1_synth
+	$(trial_orfs) do-floorplan
+	$(trial_orfs) do-place
+
+$(TRIAL_RESULTS)/4_cts.odb: $(TRIAL_RESULTS)/3_place.odb
+	$(trial_orfs) CORNERS="$(CORNERS_$(UNIT_LEVEL))" do-cts
+
+$(TRIAL_RESULTS)/5_1_grt.odb: $(TRIAL_RESULTS)/4_cts.odb
+	$(trial_orfs) CORNERS="$(CORNERS_$(UNIT_LEVEL))" do-grt
+
+# Track use of every layer over the whole unit and over each lane, and the router's own final
+# report by layer, of the trial's global route or of the product's. $(1) database
+define route_use
+	ROUTE_USE_DB=$(abspath $(1)) ROUTE_USE_REPORT=$(abspath $@.table) \
+	  $(OPENROAD_EXE) -exit -no_init flow/route_use.tcl > $(@:.txt=.log) 2>&1 || { tail -5 $(@:.txt=.log); exit 1; }
+	awk '/Final congestion report/ { count = 11 } count-- > 0' $(subst /results/,/logs/,$(dir $(1)))5_1_grt.log > $@.router
+	test -s $@.router
+	{ printf 'layout %s sha1 %.12s\n' $(1) "$$(sha1sum < $(1))"; cat $@.table; echo; cat $@.router; } > $@
+	rm $@.table $@.router
+	cat $@
+endef
+
+ROUTE_USE_FILES = flow/route_use.tcl
+
+$(TRIAL_DIR)/route_use.txt: $(TRIAL_RESULTS)/5_1_grt.odb $(ROUTE_USE_FILES)
+	$(call route_use,$<)
+
+$(BUILD)/$(UNIT_LEVEL)/route_use.txt: $(UNIT_RESULTS_DIR)/5_1_grt.odb $(ROUTE_USE_FILES)
+	$(call route_use,$<)
+
+# CLOCK BUDGET
+# The top's H-tree before routing, at its clock tree stage, with the lane's own views: the trunk
+# to each branch, the arms to the lanes' pins, the window and bank branches, the lanes' trees and
+# the skew that they give across the unit. Each corner is read in a session of its own.
+# $(1) level, $(2) database, $(3) further flow variables
+CLOCK_BUDGET_FILES = flow/clock_budget.tcl flow/clock_procs.tcl flow/vperm/tap_procs.tcl \
+  $(addprefix $(LANE_RESULTS_DIR)/vperm_lane_,slow.lib slow.insertion fast.lib fast.insertion)
+
+define clock_budget
+	$(foreach corner,slow fast,$(call orfs,$(1)) $(3) run RUN_SCRIPT=$(CURDIR)/flow/clock_budget.tcl \
+	  RUN_LOG_NAME_STEM=clock_budget_$(corner) CORNERS=$(corner) BUDGET_STAGE=$(basename $(notdir $(2))) \
+	  BUDGET_LANE_VIEW=$(abspath $(LANE_RESULTS_DIR))/vperm_lane_$(corner).lib \
+	  BUDGET_LANE_INSERTION=$(abspath $(LANE_RESULTS_DIR))/vperm_lane_$(corner).insertion \
+	  BUDGET_REPORT=$(abspath $(@:.txt=_$(corner).txt)) &&) true
+	{ printf 'layout %s sha1 %.12s\n' $(2) "$$(sha1sum < $(2))"; \
+	  printf 'lane %s sha1 %.12s\n' $(LANE_RESULTS_DIR)/6_final.def "$$(sha1sum < $(LANE_RESULTS_DIR)/6_final.def)"; \
+	  cat $(@:.txt=_slow.txt) $(@:.txt=_fast.txt); } > $@
+	cat $@
+endef
+
+$(TRIAL_DIR)/clock_budget.txt: $(TRIAL_RESULTS)/4_cts.odb $(CLOCK_BUDGET_FILES)
+	$(call clock_budget,$(TRIAL_LEVEL),$<,LANE_VIEWS=$(CURDIR)/$(TRIAL_VIEWS))
+
+$(BUILD)/$(UNIT_LEVEL)/clock_budget.txt: $(UNIT_RESULTS_DIR)/4_cts.odb $(CLOCK_BUDGET_FILES)
+	$(call clock_budget,$(UNIT_LEVEL),$<)
+
+.PHONY: trial-route trial-abstract trial-clock-budget route-use clock-budget
+trial-abstract: $(TRIAL_VIEWS)/vperm_lane.lef
+trial-route: $(TRIAL_DIR)/route_use.txt
+trial-clock-budget: $(TRIAL_DIR)/clock_budget.txt
+route-use: $(BUILD)/$(UNIT_LEVEL)/route_use.txt
+clock-budget: $(BUILD)/$(UNIT_LEVEL)/clock_budget.txt
+
 # WHOLE SIGN-OFF
 # Every level to GDS, then the flat timing and the hand-off views, the sign-off command at each
 # level and the own checks.
