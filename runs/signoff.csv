@@ -73,3 +73,17 @@ vperm_serial,setup_slack_ns,0.026737
 vperm_serial,synth_cells,9122
 vperm_serial,timed_endpoints,15370
 vperm_serial,wire_length_um,258246
+vperm_wide_lane,bench_gather_uop_cycles,64
+vperm_wide_lane,bench_short_uop_cycles,16
+vperm_wide_lane,cell_area_um2,3113.08
+vperm_wide_lane,core_area_um2,5822.93
+vperm_wide_lane,die_area_um2,6166.9
+vperm_wide_lane,excepted_endpoints,16
+vperm_wide_lane,exceptions,6
+vperm_wide_lane,hold_slack_ns,0.004227
+vperm_wide_lane,period_ns,0.909
+vperm_wide_lane,power_mw,11.0682
+vperm_wide_lane,setup_slack_ns,0.008596
+vperm_wide_lane,synth_cells,17394
+vperm_wide_lane,timed_endpoints,14689
+vperm_wide_lane,wire_length_um,137255

@@ -145,8 +145,12 @@ foreach inst [lane_instances] {
 # the branch is sized to keep its sinks' mean at SS within WINDOW_SLOW_CEILING ps of the lanes'
 # (route_unit_24: a BUFx2 there put the window registers 70 ps after the lanes at SS and the unit's
 # skew at 119 ps).
-pad_to clk_branch_window [branch_sinks clk_branch_window] [mean $lane_sinks_fast] fast \
-  [expr { [mean $lane_sinks] + $::env(WINDOW_SLOW_CEILING) }]
+foreach window_branch {clk_branch_window clk_branch_window_east} {
+  if { [[ord::get_db_block] findInst $window_branch] != "NULL" } {
+    pad_to $window_branch [branch_sinks $window_branch] [mean $lane_sinks_fast] fast \
+      [expr { [mean $lane_sinks] + $::env(WINDOW_SLOW_CEILING) }]
+  }
+}
 set bank_pins {}
 set launch_pins {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -74,16 +74,28 @@ foreach side {west east} pair [list [lrange $lanes 0 1] [lrange $lanes 2 3]] {
   puts "H-tree branch $side at x [expr { $channel_x / double($dbu) }] um feeds [$first getName] and [$second getName]"
 }
 
-# WINDOW BRANCH ON AN ARM
-# With WINDOW_FROM_ARM set, the window branch takes its clock from the west arm's buffer, so that
-# its insertion holds as much wire as the lanes' own arms. Fed from the root in the wide-pitch
-# outline, it needed eight pad cells to meet the lanes at FF, which put its registers 41 ps after
-# the lanes at SS and the unit's skew at 100.1 ps (speed_wide_1).
+# WINDOW BRANCHES ON THE ARMS
+# With WINDOW_FROM_ARM set, the window's west and east gates take their clock from the west and
+# the east arm's buffer, each through a branch of its own, so that their insertion holds as much
+# wire as the lanes' arms and both arms carry the same load. Fed from the root in the wide-pitch
+# outline, the window branch needed eight pad cells to meet the lanes at FF, which put its
+# registers 41 ps after the lanes at SS and the unit's skew at 100.1 ps; on the west arm alone it
+# spread the H-tree's taps by 15.6 ps (speed_wide_1).
 if { [env_var_exists_and_non_empty WINDOW_FROM_ARM] } {
   set window_buffer [$block findInst clk_branch_window]
   [clock_input $window_buffer] disconnect
   [clock_input $window_buffer] connect [$block findNet clk_branch_west_out]
-  puts "Window branch fed from clk_branch_west"
+  set window_east [clock_buffer clk_branch_window_east [[$window_buffer getMaster] getName] $clk_x \
+    [expr { $middle + 6 * $dbu }] [$block findNet clk_branch_east_out]]
+  foreach iterm [$window getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]] && [string match *east* [$inst getName]] } {
+      $iterm disconnect
+      $iterm connect $window_east
+      puts "Clock gate [$inst getName] on [$window_east getName]"
+    }
+  }
+  puts "Window branches fed from clk_branch_west and clk_branch_east"
 }
 
 # TRANSPOSE BANKS

@@ -16,4 +16,3 @@ export WINDOW_FROM_ARM = 1
 
 # GLOBAL ROUTE
 export RESET_SPACING = 1
-export HOLD_PAD_FLOOR = 20
