@@ -95,3 +95,11 @@ speed_909_1_unit,vperm,6_final,-21.5,-5363.6,-11.9,0,0,1910.9,13573
 route_lane_13,vperm_lane,6_final,17.2,0.0,4.5,0,0,3121.6,22254
 route_unit_24,vperm,6_final,8.5,0.0,5.4,0,0,1884.4,13297
 flat_14,vperm,6_final,25.8,0.0,9.6,,,,
+route_lane_14,vperm_lane,6_final,17.0,0.0,4.0,1214,0,3103.4,21743
+route_unit_25,vperm,6_final,13.0,0.0,9.1,3,0,1894.5,13315
+flat_15,vperm,6_final,44.5,0.0,10.6,,,,
+speed_wide_1_lane,vperm_wide_lane,6_final,30.9,0.0,1.4,,0,3095.0,21708
+speed_wide_1_unit,vperm_wide,6_final,-40.8,,11.3,,0,2042.8,15133
+route_wide_lane_1,vperm_wide_lane,6_final,5.8,0.0,3.0,0,0,3113.1,21869
+route_wide_1,vperm_wide,6_final,-28.3,,7.5,30,0,2035.1,15114
+flat_wide_1,vperm_wide,6_final,13.4,0.0,7.5,,,,

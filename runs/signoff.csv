@@ -73,6 +73,29 @@ vperm_serial,setup_slack_ns,0.026737
 vperm_serial,synth_cells,9122
 vperm_serial,timed_endpoints,15370
 vperm_serial,wire_length_um,258246
+vperm_wide,bench_gather_uop_cycles,64
+vperm_wide,bench_serial_compress_uop_cycles,47.737
+vperm_wide,bench_serial_expand_uop_cycles,51
+vperm_wide,bench_serial_gather_uop_cycles,95
+vperm_wide,bench_serial_nop_uop_cycles,26
+vperm_wide,bench_serial_slide_down_uop_cycles,47
+vperm_wide,bench_serial_slide_up_uop_cycles,47
+vperm_wide,bench_serial_unzip_uop_cycles,55
+vperm_wide,bench_serial_zip_uop_cycles,55
+vperm_wide,bench_short_uop_cycles,16
+vperm_wide,cell_area_um2,2035.12
+vperm_wide,core_area_um2,34803.7
+vperm_wide,die_area_um2,35254.7
+vperm_wide,excepted_endpoints,78
+vperm_wide,exceptions,9
+vperm_wide,hold_slack_ns,0.008635
+vperm_wide,multicycles,3
+vperm_wide,period_ns,0.909
+vperm_wide,power_mw,73.3183
+vperm_wide,setup_slack_ns,0.022017
+vperm_wide,synth_cells,9138
+vperm_wide,timed_endpoints,14946
+vperm_wide,wire_length_um,293830
 vperm_wide_lane,bench_gather_uop_cycles,64
 vperm_wide_lane,bench_short_uop_cycles,16
 vperm_wide_lane,cell_area_um2,3113.08
