@@ -6,13 +6,18 @@ HANDOFF_DIR ?= $(PRODUCT_DIR)/handoff
 
 ifndef HANDOFF_VIEWS
 
+# Section of the integration notes that holds each product's table of lane port budgets
+BUDGET_SECTION_vperm = Lane port budgets
+BUDGET_SECTION_vperm_wide = Port budgets of the wide lane
+
 .PHONY: handoff handoff-check
 handoff handoff-check:
 	$(MAKE) --no-print-directory -f handoff.mk HANDOFF_VIEWS=1 BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  FLOW_HOME=$(FLOW_HOME) FLAT_DIR=$(FLAT_DIR) FLAT_LEF="$(FLAT_LEF)" LIBERTY="$(LIBERTY)" \
 	  TOP_RESULTS=$(RELEASE_RESULTS) TOP_SDC="$(RELEASE_SDC)" TOP_ECO_REPORT=$(RELEASE_ECO_REPORT) \
 	  LANE_RESULTS=$(LANE_RESULTS_DIR) TAP_DIR=$(BUILD)/$(UNIT_LEVEL) \
-	  LANE_EXTRA_SDC="$(filter-out $(LANE_SDC),$(filter constraints/%,$(FUNC_SDC_INPUTS_$(LANE_LEVEL))))" $@
+	  LANE_EXTRA_SDC="$(filter-out $(LANE_SDC),$(filter constraints/%,$(FUNC_SDC_INPUTS_$(LANE_LEVEL))))" \
+	  BUDGET_SECTION="$(BUDGET_SECTION_$(PRODUCT))" $@
 
 # COMMITTED VIEWS
 # views/ holds copies of the unit's text views for integrators, those of the wide-pitch product in
@@ -173,10 +178,15 @@ $(HANDOFF_DIR)/spares_vperm_lane.rst: $(HANDOFF_WORK)/spares_vperm_lane.rst $(VI
 	  --lane $(LANE_RESULTS)/6_final.def --generator "make handoff with scripts/spares.py" $< $@
 
 # LANE BUDGETS
-$(HANDOFF_DIR)/lane/budgets.csv: doc/integration.rst constraints/vperm_lane_func.sdc constraints/vperm_lane_shift.sdc scripts/handoff_budgets.py
+# A product's own lane constraints are read after the lane's and replace its delays port by port,
+# as the lane's flow reads them, so the table is held against the merged delays.
+BUDGET_SECTION ?= Lane port budgets
+LANE_FUNC_SDC = $(strip constraints/vperm_lane_func.sdc $(LANE_EXTRA_SDC))
+
+$(HANDOFF_DIR)/lane/budgets.csv: doc/integration.rst $(LANE_FUNC_SDC) constraints/vperm_lane_shift.sdc scripts/handoff_budgets.py
 	mkdir -p $(@D)
-	python3 scripts/handoff_budgets.py --doc doc/integration.rst --func constraints/vperm_lane_func.sdc \
-	  --shift constraints/vperm_lane_shift.sdc --out $@
+	python3 scripts/handoff_budgets.py --doc doc/integration.rst --section "$(BUDGET_SECTION)" \
+	  --func $(LANE_FUNC_SDC) --shift constraints/vperm_lane_shift.sdc --out $@
 
 # MANIFEST
 SPARE_VIEWS = $(foreach level,vperm vperm_lane,$(HANDOFF_DIR)/spares_$(level).csv $(HANDOFF_DIR)/spares_$(level).rst)
@@ -194,7 +204,7 @@ $(HANDOFF_DIR)/manifest.csv: $(COPIED_VIEWS) $(BUILT_VIEWS) $(HANDOFF_WORK)/layo
 # value fails the target, and readback.txt records what was and was not read.
 READBACK = python3 scripts/handoff_readback.py --dir $(HANDOFF_DIR) --router $(OPENROAD_EXE) --python $(PYTHON_EXE) \
   --threads $(HANDOFF_THREADS) --lef "$(FLAT_LEF)" --liberty "$(LIBERTY)" \
-  --layouts $(TOP_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.def
+  --lane-func $(notdir $(LANE_FUNC_SDC)) --layouts $(TOP_RESULTS)/6_final.def $(LANE_RESULTS)/6_final.def
 
 handoff-check:
 	$(READBACK)

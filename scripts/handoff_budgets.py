@@ -16,17 +16,28 @@ class BudgetError(Exception):
 
 
 def section_lines(path, title):
+    """Lines of the section or subsection under the heading, up to the next heading of its level or
+    above. Levels follow the order in which the underline characters first appear."""
     with open(path) as document:
         lines = document.read().splitlines()
 
-    def heading(index):
-        underline = lines[index + 1].strip() if index + 1 < len(lines) else ""
-        return bool(lines[index].strip()) and not lines[index].startswith(" ") \
-            and re.fullmatch(r"-{3,}|={3,}", underline) is not None and len(underline) >= len(lines[index].strip())
+    def underline(index):
+        line = lines[index + 1].strip() if index + 1 < len(lines) else ""
+        if lines[index].strip() and not lines[index].startswith(" ") \
+                and re.fullmatch(r"([-=~^])\1{2,}", line) and len(line) >= len(lines[index].strip()):
+            return line[0]
+        return None
 
+    levels = []
     for index in range(len(lines)):
-        if lines[index].strip() == title and heading(index):
-            end = next((later for later in range(index + 2, len(lines)) if heading(later)), len(lines))
+        character = underline(index)
+        if character and character not in levels:
+            levels.append(character)
+    for index in range(len(lines)):
+        if lines[index].strip() == title and underline(index):
+            level = levels.index(underline(index))
+            end = next((later for later in range(index + 2, len(lines))
+                        if underline(later) and levels.index(underline(later)) <= level), len(lines))
             return lines[index + 2:end]
     raise BudgetError(f"{path}: no section '{title}'")
 
@@ -70,10 +81,10 @@ def simple_tables(lines):
     return tables
 
 
-def budget_rows(path):
-    tables = [table for table in simple_tables(section_lines(path, SECTION)) if table[0][0] == "lane ports"]
+def budget_rows(path, section=SECTION):
+    tables = [table for table in simple_tables(section_lines(path, section)) if table[0][0] == "lane ports"]
     if len(tables) != 1:
-        raise BudgetError(f"{path}: expected one 'lane ports' table under '{SECTION}', found {len(tables)}")
+        raise BudgetError(f"{path}: expected one 'lane ports' table under '{section}', found {len(tables)}")
     header, rows = tables[0]
     if header[:5] != ["lane ports", "dir", "max (ns)", "min (ns)", "made of"]:
         raise BudgetError(f"{path}: unexpected columns {header}")
@@ -127,6 +138,17 @@ def sdc_delays(path):
     if not delays:
         raise BudgetError(f"{path}: no port delays")
     return delays
+
+
+def merged_delays(paths):
+    """Port delays of SDC files read in order, one port a line. As in SDC, a later delay replaces an
+    earlier one of the same port, direction and bound."""
+    merged = {}
+    for path in paths:
+        for direction, kind, value, ports in sdc_delays(path):
+            for port in ports:
+                merged[(direction, kind, port)] = value
+    return [(direction, kind, value, [port]) for (direction, kind, port), value in merged.items()]
 
 
 def check(budgets, mode, delays, path):
@@ -192,14 +214,17 @@ def read_csv(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--doc", default="doc/integration.rst")
-    parser.add_argument("--func", required=True, help="lane SDC of the func mode")
+    parser.add_argument("--section", default=SECTION, help="section or subsection that holds the table")
+    parser.add_argument("--func", required=True, nargs="+",
+                        help="lane SDC files of the func mode, in the order that they are read")
     parser.add_argument("--shift", required=True, help="lane SDC of the shift mode")
     parser.add_argument("--out", help="CSV of the table; without it, the table is only checked")
     args = parser.parse_args()
 
+    func_name = " then ".join(args.func)
     try:
-        budgets = budget_rows(args.doc)
-        problems = check(budgets, "func", sdc_delays(args.func), args.func) \
+        budgets = budget_rows(args.doc, args.section)
+        problems = check(budgets, "func", merged_delays(args.func), func_name) \
             + check(budgets, "shift", sdc_delays(args.shift), args.shift)
     except (OSError, BudgetError) as error:
         print(f"lane budgets: {error}", file=sys.stderr)
@@ -212,7 +237,8 @@ def main():
     if args.out:
         write_csv(budgets, args.out)
     modes = {mode: sum(row["mode"] == mode for row in budgets) for mode in ("func", "shift")}
-    print(f"lane budgets: {modes['func']} func rows and {modes['shift']} shift row match both lane SDCs")
+    print(f"lane budgets: {modes['func']} func rows and {modes['shift']} shift row of '{args.section}' "
+          f"match {func_name} and {args.shift}")
     return 0
 
 

@@ -171,16 +171,17 @@ def check_liberty(folder):
 
 
 # LANE BUDGETS
-def check_budgets(folder):
+def check_budgets(folder, func_names):
     rows = handoff_budgets.read_csv(os.path.join(folder, "lane", "budgets.csv"))
     expect(rows, "budgets.csv is empty")
+    func = [os.path.join(folder, "lane", name) for name in func_names]
+    shift = os.path.join(folder, "lane", "vperm_lane_shift.sdc")
     problems = []
-    for mode in ("func", "shift"):
-        sdc = os.path.join(folder, "lane", f"vperm_lane_{mode}.sdc")
-        try:
-            problems += handoff_budgets.check(rows, mode, handoff_budgets.sdc_delays(sdc), sdc)
-        except handoff_budgets.BudgetError as error:
-            problems.append(str(error))
+    try:
+        problems += handoff_budgets.check(rows, "func", handoff_budgets.merged_delays(func), " then ".join(func))
+        problems += handoff_budgets.check(rows, "shift", handoff_budgets.sdc_delays(shift), shift)
+    except handoff_budgets.BudgetError as error:
+        problems.append(str(error))
     expect(not problems, "; ".join(problems[:3]))
     return len(rows)
 
@@ -193,6 +194,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--lef", required=True, help="technology, cell and SRAM LEF files")
     parser.add_argument("--liberty", required=True, help="SS Liberty files of the cells and the SRAM")
+    parser.add_argument("--lane-func", nargs="+", default=["vperm_lane_func.sdc"],
+                        help="lane SDC files of the func mode in lane/, in the order that they are read")
     parser.add_argument("--layouts", nargs=2, metavar=("TOP_DEF", "LANE_DEF"),
                         help="current 6_final.def of each level, which the manifest must name")
     args = parser.parse_args()
@@ -288,7 +291,8 @@ def main():
         return "every spare of the netlists listed, " + ", ".join(counts)
 
     def budgets():
-        return f"{check_budgets(args.dir)} rows of budgets.csv match lane/vperm_lane_func.sdc and _shift.sdc"
+        func = " then ".join(f"lane/{name}" for name in args.lane_func)
+        return f"{check_budgets(args.dir, args.lane_func)} rows of budgets.csv match {func} and lane/vperm_lane_shift.sdc"
 
     step("manifest", manifest)
     step("netlist, LEF, Liberty, SPEF, func SDC", views)
