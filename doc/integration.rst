@@ -218,6 +218,298 @@ um, so the budgets above stand. A lane whose
 starting utilization moves by more than 1.5 points fails the floorplan check,
 and the outline is then derived again.
 
+Wide-pitch outline
+------------------
+
+The wide-pitch product places the same lane four times at a pitch of
+109.248 um, in a strip 66.132 um high. The lane is hardened again as
+``vperm_wide_lane`` from the same netlist (module ``vperm_lane``), and the top
+``vperm_wide`` is built from the same top netlist. The unit's ports, RTL and
+constraints are those of the current product, and the wide lane adds one line
+of its own (Port budgets of the wide lane). Lanes 0 and 1 are placed MY and
+lanes 2 and 3 R0, as before.
+
+=================================  =====================================
+item                               value
+=================================  =====================================
+lane core, the current lane's      5,823 um2 (1,799 sites x 222 rows)
+area on the wider pitch
+lane core                          97.146 x 59.94 um
+lane outline (1.08 um margin)      99.306 x 62.1 um (6,166.9 um2)
+lane utilization at the start      54.4%
+channels                           9.942 um, as in the current product
+lane pitch                         109.248 um
+top region                         92 um wide
+die edge strips                    2.016 um at every edge
+unit die                           533.096 x 66.132 um (8.06 to 1),
+                                   35,254 um2
+=================================  =====================================
+
+The lane's width follows from the pitch less one channel, and its 222 rows
+give it the current lane's core area within 0.2%. The top region is 92 um
+wide so that the unit keeps the current product's area (35,254 against
+35,258 um2), and with it the top's area outside the lanes, where the top's
+cells start at 24.2% against 24.1%. The floorplan check holds both levels to
+these figures (outline_check_1). Lane 0's centre lies 214.8 um from the
+unit's centre and its centre-facing pins 165.2 um, against 170.5 and
+131.6 um in the current product, and the top's reset runs up to 264 um, to
+lane 3's outer edge.
+
+Pins of the wide lane
+~~~~~~~~~~~~~~~~~~~~~
+
+Positions are given in the lane's own frame (R0), from its south-west
+corner, and are those of route_wide_lane_1 (``6_final.def`` sha1
+``62e4bd4fda3f``). In lanes 0 and 1, which are mirrored, the inner edge is
+the east edge of the lane in the unit.
+
+==========================================  ====  =====  =====  ==========================
+ports                                       pins  edge   layer  position (um)
+==========================================  ====  =====  =====  ==========================
+``spill_inner_*``                           134   W      M4     y 1.98 to 17.34
+``win_*``                                   305   W      M4     y 17.48 to 52.57
+``src_*``                                   65    W      M4     y 52.72 to 60.11
+``rst_n``                                   1     S      M5     x 1.020
+``test_mode``, ``scan_en``, ``lane_index``  4     S      M5     x 1.164 to 1.596
+``scan_in``                                 16    S      M5     x 1.740 to 4.332
+``scan_out``                                16    S      M5     x 4.476 to 6.636
+``seq_*``                                   32    S      M5     x 6.780 to 11.580
+``stat_*``                                  60    S      M5     x 11.724 to 20.940
+``clk``                                     1     S      M5     x 49.644, the middle
+``rf_rd_*``                                 74    N      M5     x 22.57 to 38.32
+``rf_wr_*``                                 82    N      M5     x 61.02 to 78.64
+``spill_outer_*``                           134   E      M4     y 21.04 to 41.05
+==========================================  ====  =====  =====  ==========================
+
+The inner edge of the wide lane leaves 58 um of M4 between its 2 um corner
+keep-outs, where pins at a pitch of two tracks fit 604, and the current lane has
+633 pins on its inner edge. The 129 pins that the sequencer in the south half
+of the top region serves were therefore moved to the south edge, on M5 within
+21 um of the inner corner, with ``rst_n`` at the corner, nearest the unit's
+reset pin. The top reaches them on M6 over the lane with a via drop at each
+pin, because the 2 um south strip cannot carry 129 nets. The register-file
+pins stay straight below the unit's north pins, and the window, source and
+inner spill pins stay on the inner edge facing the transpose buffer.
+
+Pins of the wide top
+~~~~~~~~~~~~~~~~~~~~
+
+The wide top does not move the unit's pins. It has the same 963 signal pins
+on M5, in the same groups and order, on the same edges and with the same port
+delays as the pin table of Pins and scan chains gives. Only their
+positions follow the outline: the south pins keep their order around ``clk``
+and the same span of 44.35 um, 53.1 to 55.8 um further east, and each lane's
+``rf_*`` pins stand above that lane's own. From the top's ``6_final.def`` of
+route_wide_1 (sha1 ``2fb681854344``):
+
+================  =====  ====  ============  =====  ==================================================
+ports             dir    pins  edge          layer  position (um)
+================  =====  ====  ============  =====  ==================================================
+``rf_*``, lane 0  in     66    N             M5     x 22.7 to 76.9
+``rf_*``, lane 0  out    90    N             M5     x 22.9 to 78.8
+``rf_*``, lane 1  in     66    N             M5     x 132.0 to 186.1
+``rf_*``, lane 1  out    90    N             M5     x 132.2 to 188.0
+``rf_*``, lane 2  in     66    N             M5     x 347.0 to 401.1
+``rf_*``, lane 2  out    90    N             M5     x 345.1 to 401.0
+``rf_*``, lane 3  in     66    N             M5     x 456.3 to 510.4
+``rf_*``, lane 3  out    90    N             M5     x 454.3 to 510.2
+every south pin   both   339   S             M5     x 240.972 to 285.324 (``clk`` at 266.556)
+``VDD``           inout  1     over the die  M9     49 straps, x 9.6 to 528.0, 3.2 wide, every 10.8
+``VSS``           inout  1     over the die  M9     49 straps, x 4.2 to 522.6, 3.2 wide, every 10.8
+================  =====  ====  ============  =====  ==================================================
+
+Port budgets of the wide lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's budgets are those of Lane port budgets, with one exception. In
+this outline the top's reset runs up to 264 um, to lane 3's outer edge, and
+with the current split at 650 ps the top's hold padding for the lane's 15 ps
+window in front of lane 2's pin left the top 13 ps short, while the lane's
+own reset paths kept over 50 ps (speed_wide_1). The split therefore moves by
+25 ps: the top delivers the reset to the lanes by 675 ps after the lane's
+mean clock arrival, and the lane still takes it from 15 ps before that
+arrival. The wide lane reads its own constraints after the lane's, and
+their ``rst_n`` line replaces the lane's.
+
+======================================================  =====  ========  ========  ==============================
+lane ports                                              dir    max (ns)  min (ns)  made of
+======================================================  =====  ========  ========  ==============================
+``rf_*``                                                in     0.44      -0.05     unit 0.35, top 0.09
+``rf_*``                                                out    0.44      -0.04     unit 0.35, top 0.09
+``seq_*``, ``win_*``                                    in     0.50      0         top launch 0.30, wire 0.20
+``src_*``, ``stat_*``                                   out    0.65      -0.04     wire 0.20, top capture 0.45
+``spill_*_rx_*``                                        in     0.50      0         lane launch 0.30, wire 0.20
+``spill_*_tx_*``                                        out    0.65      -0.04     wire 0.15, lane capture 0.50
+``rst_n``                                               in     0.675     -0.015    unit 0.50, top 0.175
+``scan_in``                                             in     0.65      -0.05     unit 0.50, top 0.15
+``lane_index``, ``scan_en``, ``test_mode``              in     0.65      0         unit 0.50, top 0.15
+``scan_out``                                            out    0.65      -0.04     unit 0.50, top 0.15
+every port in shift mode                                both   3.4       as func   unit 3.0, top 0.4
+======================================================  =====  ========  ========  ==============================
+
+The worst pins of each lane and group on the flat timing of both routed
+levels, in ps, as ``scripts/port_budgets.py`` writes them with ``--rst`` for
+flat_wide_1. The script holds the reset group to the current lane's 650 ps,
+which every lane's ``rst_n`` meets as well (646.2 ps at most). Four of the 32
+groups fail, as the list below the table says:
+
+=======  ====================================================  ===  ===========================  =======  ======  ===========================  =====  =====
+lane     ports                                                 dir  setup, worst pin             ps       budget  hold, worst pin              ps     least
+=======  ====================================================  ===  ===========================  =======  ======  ===========================  =====  =====
+u_lane0  ``rf_*``                                              in   ``rf_wr_slot``               +399.5   440     ``rf_rd_data[7]``            -0.8   -50
+u_lane0  ``rf_*``                                              out  ``rf_wr_data[13]``           +384.0   440     ``rf_wr_data[61]``           +12.6  -40
+u_lane0  ``seq_*``, ``win_*``                                  in   ``seq_beat_valid``           +416.9   500     ``win_data[105]``            +63.0  0
+u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +545.6   650     ``src_data[3]``              +2.6   -40
+u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[34]``  +247.9   500     ``spill_inner_rx_mask[55]``  +63.7  0
+u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +401.0   650     ``spill_inner_tx_mask[4]``   +22.5  -40
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +646.2   650     ``rst_n``                    +61.7  -15
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[12]``             +630.3   650     ``scan_out[7]``              +56.1  -40
+u_lane1  ``rf_*``                                              in   ``rf_rd_data[9]``            +424.9   440     ``rf_rd_data[13]``           +1.4   -50
+u_lane1  ``rf_*``                                              out  ``rf_wr_data[13]``           +397.3   440     ``rf_wr_data[18]``           +23.8  -40
+u_lane1  ``seq_*``, ``win_*``                                  in   ``win_cmd_offset[4]``        +386.6   500     ``win_data[8]``              +37.7  0
+u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +490.7   650     ``stat_mask_count[17]``      -42.1  -40
+u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_lane[1]``   +327.4   500     ``spill_outer_rx_mask[51]``  +59.4  0
+u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +495.0   650     ``spill_outer_tx_mask[41]``  +52.3  -40
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +620.0   650     ``rst_n``                    +33.5  -15
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +610.4   650     ``scan_out[13]``             +43.1  -40
+u_lane2  ``rf_*``                                              in   ``rf_rd_data[36]``           +444.2   440     ``rf_rd_data[30]``           +2.5   -50
+u_lane2  ``rf_*``                                              out  ``rf_wr_data[14]``           +396.6   440     ``rf_wr_data[47]``           +23.1  -40
+u_lane2  ``seq_*``, ``win_*``                                  in   ``seq_pf_slot[1]``           +389.9   500     ``win_data[253]``            +36.5  0
+u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +475.5   650     ``stat_mask_count[41]``      -48.3  -40
+u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_lane[1]``   +318.9   500     ``spill_outer_rx_valid``     +53.0  0
+u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +492.7   650     ``spill_outer_tx_mask[41]``  +50.3  -40
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +641.7   650     ``rst_n``                    +41.7  -15
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +591.0   650     ``scan_out[5]``              +38.1  -40
+u_lane3  ``rf_*``                                              in   ``rf_wr_slot``               +418.0   440     ``rf_rd_data[7]``            +6.2   -50
+u_lane3  ``rf_*``                                              out  ``rf_wr_data[34]``           +382.5   440     ``rf_wr_data[61]``           +11.2  -40
+u_lane3  ``seq_*``, ``win_*``                                  in   ``seq_stg_word[4]``          +418.6   500     ``win_data[212]``            +77.2  0
+u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +574.7   650     ``src_data[49]``             +18.7  -40
+u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[44]``  +245.4   500     ``spill_inner_rx_mask[55]``  +66.1  0
+u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[0]``   +370.2   650     ``spill_inner_tx_mask[7]``   +20.3  -40
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[14]``              +3424.5  3400    ``rst_n``                    +64.8  -15
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +641.2   650     ``scan_out[4]``              +32.4  -40
+=======  ====================================================  ===  ===========================  =======  ======  ===========================  =====  =====
+
+- The source and status outputs of lanes 1 and 2 change up to 8.3 ps before
+  the least output delay of -40 ps allows (``stat_mask_count[41]`` of lane 2
+  at -48.3 ps, six pins in all, at SS).
+- Six register-file inputs of lane 2 need their data up to 4.2 ps after the
+  budget of 440 ps (``rf_rd_data[36]`` at 444.2 ps, SS).
+- Three scan inputs of lane 3 need theirs up to 24.5 ps after the shift
+  budget of 3.4 ns (``scan_in[14]`` at 3424.5 ps, SS).
+
+The top's own flow ends at -28.3 ps of setup at SS against the lane's budget
+views, and at +8.9 ps (FF) and +7.5 ps (SS) of hold (route_wide_1).
+
+Clocking of the wide top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The H-tree is that of Clocking. The root sits above the ``clk`` pin, the
+trunk runs to the west and east branch buffers at the centres of the
+channels (x 106.3 and 426.8 um), and each branch drives two M6 arms to the
+south ``clk`` pins of its lanes. In this product the window's clock gates do
+not hang on a branch from the root. The west gate hangs on
+``clk_branch_window`` and the east gate on ``clk_branch_window_east``,
+branches of their own fed from the west and east arms' net, so that their
+insertion holds as much wire as the lanes' arms and both arms carry the same
+load. At the clock tree stage each was sized to meet the lanes' sinks at FF
+(250.1 ps), which put its registers at 407.9 and 406.6 ps at SS, under a
+ceiling of 443.3 ps.
+
+==========================================  ===============  ===============  ==============
+sinks                                       SS               FF               run
+==========================================  ===============  ===============  ==============
+``clk`` to the lanes' ``clk`` pins (taps)   162.4 to 173.4   93.7 to 104.8    route_wide_1
+``clk`` to the lanes' registers, mean       373.8 to 387.9   209.9 to 223.9   route_wide_1
+``clk`` to the top's registers, mean        389.2            208.0            route_wide_1
+``clk`` to the top's registers, range       338.2 to 407.2   203.1 to 213.6   route_wide_1
+``axi_clk`` to its registers, mean          407.7            205.8            route_wide_1
+``clk`` to the lanes' sinks, flat           340.2 to 408.0   191.1 to 238.5   flat_wide_1
+``clk`` to the top's sinks, flat            338.1 to 407.2   174.3 to 213.6   flat_wide_1
+``axi_clk`` to its sinks, flat              406.7 to 408.5   204.9 to 206.4   flat_wide_1
+``clk`` to every sink, flat                 338.1 to 408.5   174.3 to 238.5   flat_wide_1
+==========================================  ===============  ===============  ==============
+
+The unit's insertion is 408.5 ps (SS) and 238.5 ps (FF) and its skew 70.4 ps
+and 64.2 ps, against 595 ps and 100 ps allowed (flat_wide_1). The taps do
+not meet the 10 ps allowed. Lanes 1 and 2 arrive 9.6 and 10.0 ps after
+lanes 0 and 3 at SS, a spread of 11.0 ps at SS and 11.1 ps at FF, which
+``scripts/clock_targets.py`` fails at both corners. The ``axi_clk`` sinks
+arrive 18.5 ps after the top's ``clk`` sinks at SS and 2.2 ps at FF.
+
+Grades, crosstalk and power of the wide product
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 909 ps grade is timed flat on both routed levels. In func mode:
+
+========================  ==========  ==========  ==========  ==========  ==================
+check                     909 ps, SS  909 ps, FF  1.0 ns, SS  1.0 ns, FF  runs
+========================  ==========  ==========  ==========  ==========  ==================
+setup, whole unit         +13.4       +145.4      +101.3      +263.5      flat_wide_1,
+                                                                          grade_1000_wide_1
+setup inside each lane    +28.1       +387.6      +119.1      +478.6
+setup inside the top      +20.3       +425.5      +110.8      +512.0
+hold, whole unit          +7.5        +8.9        +3.2        +9.6
+skew                      70.4        64.2        82.8        64.9
+========================  ==========  ==========  ==========  ==========  ==================
+
+The unit's worst setup path at 909 ps is the ``wakeup_tag[0]`` output, and
+its worst hold a scan path inside the top. The 1.0 ns columns are not those
+of the current top. The run grade_1000_wide_1 read the top's layout before
+route_wide_1 replaced it, with the window branch on the west arm alone and a
+skew of 82.8 ps at SS, so it is not the grade of ``2fb681854344``. The lanes
+are the same layout in both, and their setup gains exactly the 91 ps.
+
+The crosstalk bound of Crosstalk fails on these layouts (xtalk_bound_3):
+setup falls to -27.1 ps at SS, on the path from ``u_load.pf_valid[0]`` to
+``scan_out[65]``, and hold to -0.2 ps at FF, inside the top's scan chain
+(``u_tbuf.win_data_east[75]`` to ``u_tbuf.source[130]``). Every bus between
+the levels keeps over 40 ps of setup and hold under the bound.
+
+Both levels pass sign-off, the wide lane with +8.6 ps of setup at SS and
++4.2 ps of hold at FF (signoff_wide_lane_1), and the wide top with +22.0 ps
+of setup at SS and +8.6 ps of hold at FF (signoff_wide_1). Workload power at
+TT, at 1.1 GHz, counted as in Power:
+
+=====================  ======  ===================  ======  =====  ======  ===================
+level and layout       total   SRAMs                lanes   cells  a rail  run
+                       (mW)    (mW)                 (mW)    (mW)   (mA)
+=====================  ======  ===================  ======  =====  ======  ===================
+wide lane,             11.07   6.49, two SRAMs      none    4.58   15.8    signoff_wide_lane_1
+route_wide_lane_1
+unit, route_wide_1     73.32   20.38, four SRAMs    44.27   8.67   104.7   signoff_wide_1
+=====================  ======  ===================  ======  =====  ======  ===================
+
+The unit draws 1.63 mW more than the current product (71.69 mW,
+signoff_unit_10): 0.95 mW in the top's cells, 0.67 mW in the four lanes and
+0.01 mW in the SRAMs. The static drop:
+
+=====  ==============================  ==============================  =====
+rail   lane share (1% allowed)         top share (2% allowed)          sum
+=====  ==============================  ==============================  =====
+VDD    0.23%, 1.59 mV, staging SRAM    1.12%, 7.85 mV, bank 2          1.35%
+VSS    0.24%, 1.65 mV, a clock buffer  1.14%, 8.00 mV, bank 0          1.38%
+run    signoff_wide_lane_1             signoff_wide_1                  both
+=====  ==============================  ==============================  =====
+
+The lane's share is fed at the 720 points a rail where the top's via stacks
+land, and the top's at the bumps of the specification's map over the wider
+die (288 points on VDD and 279 on VSS).
+
+Open in the wide product
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Four lane port budgets fail on flat_wide_1 (Port budgets of the wide
+  lane), and the top's flow ends 28.3 ps short of setup against the budget
+  views (route_wide_1).
+- The H-tree's taps spread 11.0 ps at SS and 11.1 ps at FF, over the 10 ps
+  allowed (route_wide_1).
+- The crosstalk bound fails by 27.1 ps of setup and 0.2 ps of hold
+  (xtalk_bound_3).
+- The 1.0 GHz grade has not been timed on the current top layout.
+- The pin table and the chain check of Pins and scan chains were not run on
+  the wide top.
+
 Hand-off views
 --------------
 
@@ -289,7 +581,10 @@ has one Liberty view, which every corner reads.
 
 ``budgets.csv`` is taken from the table of lane ports in Lane port budgets and
 checked against both lane SDCs, value by value. The script finds the table by
-its first three column titles (lane ports, dir, max (ns)).
+its first three column titles (lane ports, dir, max (ns)). For the wide-pitch
+product the table comes from Port budgets of the wide lane, and the func
+delays are those of the lane's func SDC with the wide lane's own read after
+it, a later line replacing an earlier one for the same port as in SDC.
 
 The manifest lists every file with its size, sha1, origin and the sha1 of
 each level's ``6_final.def`` it comes from, the route runs whose records in
@@ -312,7 +607,8 @@ The read-back runs in fresh sessions and fails on any read that fails:
   SRAMs as the netlists hold (four in the top, two in each lane)
 - the three Liberty files, with the same arcs and their clock-to-output
   delays falling from SS to FF
-- ``budgets.csv`` against the two lane SDCs in the folder
+- ``budgets.csv`` against the lane SDCs in the folder, the wide lane's own
+  func SDC after the lane's for the wide-pitch product
 - each spare table against its level's netlist: the same spare instances,
   and for the lane a place in each of the four lanes
 
@@ -360,7 +656,8 @@ The unit has 963 signal pins, all on M5 and on two edges. The register-file
 ports of each lane stand on the north edge straight above that lane's own
 pins, and every other signal pin lies on the south edge below the top region,
 on either side of the ``clk`` pin. VDD and VSS are pins on M9 over the whole
-die (Power).
+die (Power). The wide-pitch product has the same pins at the places of its
+own outline (Pins of the wide top).
 
 The tables below are generated by ``scripts/pin_table.py`` from the top's
 final DEF of route_unit_24 (sha1 ``be86165052af``), the unit's func and shift
