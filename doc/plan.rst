@@ -601,6 +601,42 @@ each row, 16 in all on a 422.7 um die. A bump's pad is 16 um square and joins
 the M9 straps of its net that lie under it. The drop runs take each strap
 under a pad as fed at points 2 um apart along the pad.
 
+Wide-pitch outline. A second product, ``vperm_wide``, places the same lane
+netlist at a lane pitch of 109.3 um in a lower strip. The lane is hardened
+again as ``vperm_wide_lane``, with its width set by the pitch less one
+channel and its rows chosen to keep the lane's core area at 54%, and the top
+region is widened so that the unit keeps its area. Strips, channels, layers,
+lane orientations and the supply grid are as above, and the bump rows are
+laid over the wider die by the same rule.
+
+===================  =====================  =====================
+figure               ``vperm``              ``vperm_wide``
+===================  =====================  =====================
+lane outline         77.706 x 79.38 um      99.306 x 62.1 um
+lane core            1,399 sites, 286 rows  1,799 sites, 222 rows
+lane pitch           87.648 um              109.248 um
+top region           68 um                  92 um
+unit die             422.696 x 83.412 um    533.096 x 66.132 um
+unit area            35,258 um2             35,254 um2
+===================  =====================  =====================
+
+The wide lane's inner edge is 62.1 um high, and with 2 um kept clear at each
+corner it holds 604 pins on M4 at two tracks apart, fewer than the 633 that
+the lane has on that edge. The groups that the south half of the top region
+serves (``seq_*``, ``stat_*``, ``rst_n``, ``test_mode``, ``scan_en``,
+``lane_index``, ``scan_in`` and ``scan_out``, 129 pins) are therefore placed
+on the lane's south edge on M5, within 25 um of the inner corner, with
+``rst_n`` nearest it. The top reaches them on M6 over the lane, since the
+2 um south strip cannot carry them. The window, source and inner spill pins
+stay on the inner edge, the register-file pins on the north edge below the
+unit's own, and the outer spill pins on the outer edge.
+
+At this pitch the top's reset crosses up to 264 um to the far end of lane 3,
+so the wide lane takes ``rst_n`` 25 ps later than the lane, at 675 ps after
+its mean clock arrival, from constraints of its own read after the lane's.
+Every other budget is unchanged. The figures of this product are given in
+the integration notes (Wide-pitch outline).
+
 Clocking
 --------
 
