@@ -241,6 +241,21 @@ faulty wrapper, synthesized netlists           not run           12 ports fail w
 two seeds drawing the same stream              not checked       fails the check
 =============================================  ================  ============================
 
+Release 1.6 layouts
+-------------------
+
+``make check-sram-test-mode-netlist`` on the routed netlists of release 1.6's current product
+(lane ``28d1ade82fc8``, route_lane_14; top ``512c4e7bfa39``, route_unit_25) gave the same
+result as on release 1.5's::
+
+  seed 1, stream eb09bd70
+  sram test mode: 24 ports passed, 0 failed
+  seed 2, stream 4b4ced99
+  sram test mode: 24 ports passed, 0 failed
+
+The check was not run on the wide-pitch product's netlists, which hold the same gates in another
+placement.
+
 Open
 ----
 
