@@ -83,159 +83,8 @@ Both passed, every item of every level; the wide product passes the
 existing items (keep-outs, pins, north pin alignment, layers, scan chains)
 as well as the new ones.
 
-Current product (``d9497681fc13``, ``b670e205ccb4``)::
-
-  vperm_lane: build/vperm_lane/placed.def
-  pass  die 77.706 x 79.380 um, planned 77.706 x 79.380
-  pass  286 rows of 1399 sites, planned 286 of 1399
-  pass  rows from (1.080, 1.080) um of the die's corner, margin 1.08
-  pass  utilization at the start 54.3% (2700 um2 cells, 468 um2 SRAMs, core 5834 um2), target 54.0%
-  pass  u_staging.u_staging_ram.u_macro (fakeregfile_64x64) placed N, allowed R0 (N) or MY (FN)
-  pass  u_staging.u_staging_ram.u_macro inside the die
-  pass  u_write.u_queue_ram.u_macro (fakeregfile_64x64) placed FN, allowed R0 (N) or MY (FN)
-  pass  u_write.u_queue_ram.u_macro inside the die
-  pass  no cell within 2.0 x 2.0 um of u_staging.u_staging_ram.u_macro
-  pass  no cell within 2.0 x 2.0 um of u_write.u_queue_ram.u_macro
-  pass  every signal pin on its edge
-  pass  clk -0.009 um from the middle of the south edge
-  pass  signal routing up to M5, planned M5
-  pass  no signal pin above M5
-  pass  supply pins on M5, planned M5
-  pass  3462 scan flops, 0 others
-  pass  16 chains from scan_in to scan_out
-  pass  chains of 207 to 217 flops, at most 250, 3462 of 3462 scan flops
-  0 failed
-  vperm: build/vperm/placed.def
-  pass  die 422.696 x 83.412 um, planned 422.696 x 83.412
-  pass  top utilization at the start 24.1% of the core outside the lanes, at most 54.0%
-  pass  u_lane0 (vperm_lane) placed FN, allowed R0 (N) or MY (FN)
-  pass  u_lane0 inside the die
-  pass  u_lane1 (vperm_lane) placed FN, allowed R0 (N) or MY (FN)
-  pass  u_lane1 inside the die
-  pass  u_lane2 (vperm_lane) placed N, allowed R0 (N) or MY (FN)
-  pass  u_lane2 inside the die
-  pass  u_lane3 (vperm_lane) placed N, allowed R0 (N) or MY (FN)
-  pass  u_lane3 inside the die
-  pass  u_tbuf.u_bank0.u_macro (fakeregfile_64x64) placed FN, allowed R0 (N) or MY (FN)
-  pass  u_tbuf.u_bank0.u_macro inside the die
-  pass  u_tbuf.u_bank1.u_macro (fakeregfile_64x64) placed FN, allowed R0 (N) or MY (FN)
-  pass  u_tbuf.u_bank1.u_macro inside the die
-  pass  u_tbuf.u_bank2.u_macro (fakeregfile_64x64) placed N, allowed R0 (N) or MY (FN)
-  pass  u_tbuf.u_bank2.u_macro inside the die
-  pass  u_tbuf.u_bank3.u_macro (fakeregfile_64x64) placed N, allowed R0 (N) or MY (FN)
-  pass  u_tbuf.u_bank3.u_macro inside the die
-  pass  no cell within 1.0 x 0.54 um of u_lane0
-  pass  no cell within 1.0 x 0.54 um of u_lane1
-  pass  no cell within 1.0 x 0.54 um of u_lane2
-  pass  no cell within 1.0 x 0.54 um of u_lane3
-  pass  no cell within 1.0 x 0.54 um of u_tbuf.u_bank0.u_macro
-  pass  no cell within 1.0 x 0.54 um of u_tbuf.u_bank1.u_macro
-  pass  no cell within 1.0 x 0.54 um of u_tbuf.u_bank2.u_macro
-  pass  no cell within 1.0 x 0.54 um of u_tbuf.u_bank3.u_macro
-  pass  four lanes, found 4
-  pass  lanes from west to east: u_lane0 u_lane1 u_lane2 u_lane3
-  pass  u_lane0 is FN, planned FN
-  pass  u_lane1 is FN, planned FN
-  pass  u_lane2 is N, planned N
-  pass  u_lane3 is N, planned N
-  pass  lane abstract 77.706 x 79.380 um, planned (vperm_lane) 77.706 x 79.380
-  pass  lane pitch u_lane0 to u_lane1 87.648 um, planned 87.666 +- 0.1
-  pass  lane pitch u_lane2 to u_lane3 87.648 um, planned 87.666 +- 0.1
-  pass  lane pitch u_lane1 to u_lane2 165.618 um, planned 165.626 +- 0.1
-  pass  channel between u_lane0 and u_lane1 9.942 um, 9.86 to 10.0 (planned 9.96)
-  pass  channel between u_lane2 and u_lane3 9.942 um, 9.86 to 10.0 (planned 9.96)
-  pass  top region 67.992 um (lanes 1 to 2 less two channels of 9.96), planned 68.0 +- 0.1
-  pass  west strip 2.046 um, 2.0 to 2.1
-  pass  east strip 2.030 um, 2.0 to 2.1
-  pass  south strip 2.016 um, 2.0 to 2.1
-  pass  north strip 2.016 um, 2.0 to 2.1
-  pass  every signal pin on its edge
-  pass  north pins straight above their lane pins
-  pass  signal routing up to M7, planned M7
-  pass  no signal pin above M7
-  pass  supply pins on M9, planned M9
-  pass  2418 scan flops, 0 others
-  pass  12 chains from scan_in to scan_out
-  pass  chains of 68 to 214 flops, at most 250, 2418 of 2418 scan flops
-  0 failed
-
-Wide-pitch product (``f404bfadc8c4``, ``1198a864b578``)::
-
-  vperm_wide_lane: build/vperm_wide_lane/placed.def
-  pass  die 99.306 x 62.100 um, planned 99.306 x 62.100
-  pass  222 rows of 1799 sites, planned 222 of 1799
-  pass  rows from (1.080, 1.080) um of the die's corner, margin 1.08
-  pass  utilization at the start 54.4% (2700 um2 cells, 468 um2 SRAMs, core 5823 um2), target 54.0%
-  pass  u_staging.u_staging_ram.u_macro (fakeregfile_64x64) placed N, allowed R0 (N) or MY (FN)
-  pass  u_staging.u_staging_ram.u_macro inside the die
-  pass  u_write.u_queue_ram.u_macro (fakeregfile_64x64) placed FN, allowed R0 (N) or MY (FN)
-  pass  u_write.u_queue_ram.u_macro inside the die
-  pass  no cell within 2.0 x 2.0 um of u_staging.u_staging_ram.u_macro
-  pass  no cell within 2.0 x 2.0 um of u_write.u_queue_ram.u_macro
-  pass  every signal pin on its edge
-  pass  129 pins of the south groups on the S edge on M5 within 25.0 um of the inner (west) corner, 1.020 to 20.940 um
-  pass  rst_n nearest the inner corner of the south groups: rst_n at 1.020 um, then test_mode at 1.164 um
-  pass  clk -0.009 um from the middle of the south edge
-  pass  signal routing up to M5, planned M5
-  pass  no signal pin above M5
-  pass  supply pins on M5, planned M5
-  pass  3462 scan flops, 0 others
-  pass  16 chains from scan_in to scan_out
-  pass  chains of 207 to 217 flops, at most 250, 3462 of 3462 scan flops
-  0 failed
-  vperm_wide: build/vperm_wide/placed.def
-  pass  die 533.096 x 66.132 um, planned 533.096 x 66.132
-  pass  top utilization at the start 24.2% of the core outside the lanes, at most 54.0%
-  pass  u_lane0 (vperm_lane) placed FN, allowed R0 (N) or MY (FN)
-  pass  u_lane0 inside the die
-  pass  u_lane1 (vperm_lane) placed FN, allowed R0 (N) or MY (FN)
-  pass  u_lane1 inside the die
-  pass  u_lane2 (vperm_lane) placed N, allowed R0 (N) or MY (FN)
-  pass  u_lane2 inside the die
-  pass  u_lane3 (vperm_lane) placed N, allowed R0 (N) or MY (FN)
-  pass  u_lane3 inside the die
-  pass  u_tbuf.u_bank0.u_macro (fakeregfile_64x64) placed FN, allowed R0 (N) or MY (FN)
-  pass  u_tbuf.u_bank0.u_macro inside the die
-  pass  u_tbuf.u_bank1.u_macro (fakeregfile_64x64) placed FN, allowed R0 (N) or MY (FN)
-  pass  u_tbuf.u_bank1.u_macro inside the die
-  pass  u_tbuf.u_bank2.u_macro (fakeregfile_64x64) placed N, allowed R0 (N) or MY (FN)
-  pass  u_tbuf.u_bank2.u_macro inside the die
-  pass  u_tbuf.u_bank3.u_macro (fakeregfile_64x64) placed N, allowed R0 (N) or MY (FN)
-  pass  u_tbuf.u_bank3.u_macro inside the die
-  pass  no cell within 1.0 x 0.54 um of u_lane0
-  pass  no cell within 1.0 x 0.54 um of u_lane1
-  pass  no cell within 1.0 x 0.54 um of u_lane2
-  pass  no cell within 1.0 x 0.54 um of u_lane3
-  pass  no cell within 1.0 x 0.54 um of u_tbuf.u_bank0.u_macro
-  pass  no cell within 1.0 x 0.54 um of u_tbuf.u_bank1.u_macro
-  pass  no cell within 1.0 x 0.54 um of u_tbuf.u_bank2.u_macro
-  pass  no cell within 1.0 x 0.54 um of u_tbuf.u_bank3.u_macro
-  pass  four lanes, found 4
-  pass  lanes from west to east: u_lane0 u_lane1 u_lane2 u_lane3
-  pass  u_lane0 is FN, planned FN
-  pass  u_lane1 is FN, planned FN
-  pass  u_lane2 is N, planned N
-  pass  u_lane3 is N, planned N
-  pass  lane abstract 99.306 x 62.100 um, planned (vperm_wide_lane) 99.306 x 62.100
-  pass  lane pitch u_lane0 to u_lane1 109.248 um, planned 109.266 +- 0.1
-  pass  lane pitch u_lane2 to u_lane3 109.248 um, planned 109.266 +- 0.1
-  pass  lane pitch u_lane1 to u_lane2 211.218 um, planned 211.226 +- 0.1
-  pass  channel between u_lane0 and u_lane1 9.942 um, 9.86 to 10.0 (planned 9.96)
-  pass  channel between u_lane2 and u_lane3 9.942 um, 9.86 to 10.0 (planned 9.96)
-  pass  top region 91.992 um (lanes 1 to 2 less two channels of 9.96), planned 92.0 +- 0.1
-  pass  west strip 2.046 um, 2.0 to 2.1
-  pass  east strip 2.030 um, 2.0 to 2.1
-  pass  south strip 2.016 um, 2.0 to 2.1
-  pass  north strip 2.016 um, 2.0 to 2.1
-  pass  every signal pin on its edge
-  pass  north pins straight above their lane pins
-  pass  signal routing up to M7, planned M7
-  pass  no signal pin above M7
-  pass  supply pins on M9, planned M9
-  pass  2418 scan flops, 0 others
-  pass  12 chains from scan_in to scan_out
-  pass  chains of 68 to 214 flops, at most 250, 2418 of 2418 scan flops
-  0 failed
+The full outputs are left in the build folder (build/owncheck/faults/outline and the
+make output); the die, rows, pitch, channel and top-region lines are those of the table above.
 
 Wrong outlines
 --------------
@@ -262,69 +111,6 @@ vperm_wide:vperm"`` the current lane's check passed on its own layout, was
 reported as not rejected, and the target passed with 1 of 2 rejected; with
 ``OUTLINE_CROSS=vperm_lane:nolevel`` the check ended with exit 2 on the
 missing DEF, and the target passed with 0 of 1.
-
-The failed lines of each cross run (the other lines passed):
-
-``vperm_wide_lane`` on the current lane (``d9497681fc13``)::
-
-  vperm_wide_lane: build/vperm_lane/placed.def
-  FAIL  die 77.706 x 79.380 um, planned 99.306 x 62.100
-  FAIL  286 rows of 1399 sites, planned 222 of 1799
-  FAIL  every signal pin on its edge (129, such as lane_index[0] not on the S edge)
-  FAIL  129 pins of the south groups on the S edge on M5 within 25.0 um of the inner (west) corner, 0.042 to 0.042 um (129 not, such as lane_index[0] not on the S edge)
-  FAIL  rst_n nearest the inner corner of the south groups: lane_index[0] at 0.042 um, then lane_index[1] at 0.042 um
-  5 failed
-
-``vperm_lane`` on the wide lane (``f404bfadc8c4``)::
-
-  vperm_lane: build/vperm_wide_lane/placed.def
-  FAIL  die 99.306 x 62.100 um, planned 77.706 x 79.380
-  FAIL  222 rows of 1799 sites, planned 286 of 1399
-  FAIL  every signal pin on its edge (129, such as lane_index[0] not on the W edge)
-  3 failed
-
-``vperm_wide`` on the current top (``b670e205ccb4``)::
-
-  vperm_wide: build/vperm/placed.def
-  FAIL  die 422.696 x 83.412 um, planned 533.096 x 66.132
-  FAIL  u_lane3 inside the die
-  FAIL  no cell within 1.0 x 0.54 um of u_lane0 (566, such as PHY_EDGE_ROW_100_2_Left_2454)
-  FAIL  no cell within 1.0 x 0.54 um of u_lane1 (1024, such as PHY_EDGE_ROW_100_3_Left_1850)
-  FAIL  no cell within 1.0 x 0.54 um of u_lane2 (555, such as PHY_EDGE_ROW_100_4_Left_398)
-  FAIL  no cell within 1.0 x 0.54 um of u_lane3 (544, such as PHY_EDGE_ROW_100_5_Left_3670)
-  FAIL  lane pitch u_lane0 to u_lane1 87.648 um, planned 109.266 +- 0.1
-  FAIL  lane pitch u_lane2 to u_lane3 87.648 um, planned 109.266 +- 0.1
-  FAIL  lane pitch u_lane1 to u_lane2 165.618 um, planned 211.226 +- 0.1
-  FAIL  channel between u_lane0 and u_lane1 -11.658 um, 9.86 to 10.0 (planned 9.96)
-  FAIL  channel between u_lane2 and u_lane3 -11.658 um, 9.86 to 10.0 (planned 9.96)
-  FAIL  top region 46.392 um (lanes 1 to 2 less two channels of 9.96), planned 92.0 +- 0.1
-  FAIL  east strip -19.570 um, 2.0 to 2.1
-  FAIL  north strip 19.296 um, 2.0 to 2.1
-  FAIL  north pins straight above their lane pins (624, such as rf_rd_addr[0] -10.800 um from u_lane0/rf_rd_addr[0])
-  15 failed
-
-``vperm`` on the wide top (``1198a864b578``)::
-
-  vperm: build/vperm_wide/placed.def
-  FAIL  die 533.096 x 66.132 um, planned 422.696 x 83.412
-  FAIL  u_lane0 inside the die
-  FAIL  u_lane1 inside the die
-  FAIL  u_lane2 inside the die
-  FAIL  u_lane3 inside the die
-  FAIL  no cell within 1.0 x 0.54 um of u_lane0 (183, such as STRIP_ROW_u_lane0_240_TAP_0)
-  FAIL  no cell within 1.0 x 0.54 um of u_lane1 (261, such as STRIP_ROW_u_lane1_240_TAP_0)
-  FAIL  no cell within 1.0 x 0.54 um of u_lane2 (268, such as STRIP_ROW_u_lane2_240_TAP_0)
-  FAIL  no cell within 1.0 x 0.54 um of u_lane3 (183, such as STRIP_ROW_u_lane3_240_TAP_0)
-  FAIL  lane pitch u_lane0 to u_lane1 109.248 um, planned 87.666 +- 0.1
-  FAIL  lane pitch u_lane2 to u_lane3 109.248 um, planned 87.666 +- 0.1
-  FAIL  lane pitch u_lane1 to u_lane2 211.218 um, planned 165.626 +- 0.1
-  FAIL  channel between u_lane0 and u_lane1 31.542 um, 9.86 to 10.0 (planned 9.96)
-  FAIL  channel between u_lane2 and u_lane3 31.542 um, 9.86 to 10.0 (planned 9.96)
-  FAIL  top region 113.592 um (lanes 1 to 2 less two channels of 9.96), planned 68.0 +- 0.1
-  FAIL  east strip 23.630 um, 2.0 to 2.1
-  FAIL  north strip -15.264 um, 2.0 to 2.1
-  FAIL  north pins straight above their lane pins (624, such as rf_rd_addr[0] +10.800 um from u_lane0/rf_rd_addr[0])
-  18 failed
 
 Reset at the corner
 -------------------
