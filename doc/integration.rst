@@ -12,7 +12,7 @@ The unit comes in two speed grades, with one layout. It is signed off at
 1.1 GHz (``clk`` 909 ps, ``axi_clk`` 1818 ps), for parts whose memory channels
 run DDR5-8800. The 1.0 GHz grade (1.0 and 2.0 ns), for DDR5-8000 parts, is
 the same layout timed flat at the longer periods, where every path gains the
-91 ps and no check moves otherwise (grade_1000_1). Every port delay is the
+91 ps and no check moves otherwise (grade_1000_wide_1). Every port delay is the
 same absolute number in both grades, and so are the hand-off views, which are
 written at 909 ps: a core integrating the 1.0 GHz grade reads them with its
 own clock period.
@@ -123,8 +123,8 @@ lane's views whose setup checks ask each input for its data by the budget, whose
 hold checks take it from the least delay, and whose outputs switch at the
 budget's latest and least times. They count from the lane's mean register
 clock arrival, which the session that writes each view measures on the routed
-lane, with 10 ps in hand for setup and 5 ps for hold (166.98 ps from the
-``clk`` pin at SS and 97.40 ps at FF, route_lane_13). The views' clock tree
+lane, with 10 ps in hand for setup and 5 ps for hold (167.56 ps from the
+``clk`` pin at SS and 97.73 ps at FF, route_lane_14). The views' clock tree
 paths move to that mean
 too, so that the top's clock balance aims at it. The top repairs
 setup at SS, and hold at FF and at SS, each on its own view. Hold must be
@@ -137,52 +137,53 @@ the lane's own views.
 
 The top's flow meets these budgets at its end: against the budget views, with
 ``scan_en`` and ``test_mode`` held at 0 as sign-off's func mode holds them, it
-keeps +8.5 ps of setup at SS, +5.4 ps of hold at FF and +19.1 ps of hold at
-SS (route_unit_24). Its repairs keep 25 ps of setup in hand, because the
+keeps +13.0 ps of setup at SS and +9.1 ps of hold at FF (route_unit_25). Hold
+at SS against the hold budgets was last read on release 1.5's top, at
++19.1 ps (route_unit_24). Its repairs keep 25 ps of setup in hand, because the
 routed wires of the reset's path to the lanes came out up to 18 ps slower
 than global routing had estimated, and its route trim moves cells one flavour
 slower where hold falls short and setup allows (speed_909_2).
 
 ``scripts/port_budgets.py`` checks every budget in each of the four
 placements on the flat timing of both routed levels. Its worst pins for each
-lane and group, in ps, as the script writes them with ``--rst`` for flat_14;
+lane and group, in ps, as the script writes them with ``--rst`` for flat_15;
 a hold figure is judged against the least delay beside it:
 
 =======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
 lane     ports                                                 dir  setup, worst pin             ps      budget  hold, worst pin              ps     least
 =======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
-u_lane0  ``rf_*``                                              in   ``rf_rd_data[13]``           +399.4  440     ``rf_rd_data[38]``           -5.6   -50
-u_lane0  ``rf_*``                                              out  ``rf_wr_addr[6]``            +389.0  440     ``rf_wr_data[62]``           +18.6  -40
-u_lane0  ``seq_*``, ``win_*``                                  in   ``seq_pf_reg[0]``            +342.1  500     ``win_cmd_total[3]``         +52.8  0
-u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +470.4  650     ``stat_mask_count[41]``      -15.7  -40
-u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[58]``  +263.5  500     ``spill_inner_rx_mask[47]``  +50.7  0
-u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +351.2  650     ``spill_inner_tx_mask[11]``  +21.0  -40
-u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +596.0  650     ``rst_n``                    +22.9  -15
-u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +631.1  650     ``scan_out[11]``             +38.6  -40
-u_lane1  ``rf_*``                                              in   ``rf_rd_data[13]``           +399.6  440     ``rf_rd_data[24]``           -5.4   -50
-u_lane1  ``rf_*``                                              out  ``rf_wr_addr[6]``            +389.0  440     ``rf_wr_data[62]``           +18.5  -40
-u_lane1  ``seq_*``, ``win_*``                                  in   ``seq_pf_slot[2]``           +302.1  500     ``win_data[84]``             +49.8  0
-u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +437.5  650     ``stat_mask_count[13]``      -26.7  -40
-u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_lane[1]``   +339.9  500     ``spill_outer_rx_mask[21]``  +47.7  0
-u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +437.5  650     ``spill_outer_tx_mask[33]``  +31.5  -40
-u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +611.0  650     ``rst_n``                    +26.2  -15
-u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[1]``              +578.1  650     ``scan_out[8]``              +30.3  -40
-u_lane2  ``rf_*``                                              in   ``rf_rd_data[13]``           +399.9  440     ``rf_rd_data[36]``           -5.1   -50
-u_lane2  ``rf_*``                                              out  ``rf_wr_addr[6]``            +388.3  440     ``rf_wr_data[15]``           +18.3  -40
-u_lane2  ``seq_*``, ``win_*``                                  in   ``win_data[195]``            +388.9  500     ``win_data[110]``            +52.0  0
-u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +388.8  650     ``stat_mask_valid``          -19.0  -40
-u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[27]``  +298.7  500     ``spill_outer_rx_mask[21]``  +47.3  0
-u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +469.8  650     ``spill_outer_tx_mask[8]``   +31.0  -40
-u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +612.2  650     ``rst_n``                    +24.5  -15
-u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[3]``              +561.4  650     ``scan_out[2]``              +24.0  -40
-u_lane3  ``rf_*``                                              in   ``rf_rd_data[13]``           +400.3  440     ``rf_rd_data[38]``           -4.7   -50
-u_lane3  ``rf_*``                                              out  ``rf_wr_addr[6]``            +387.7  440     ``rf_wr_data[15]``           +17.9  -40
-u_lane3  ``seq_*``, ``win_*``                                  in   ``win_data[195]``            +397.9  500     ``win_cmd_mode[0]``          +50.6  0
-u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +476.1  650     ``stat_mask_count[29]``      -29.4  -40
-u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[58]``  +259.7  500     ``spill_inner_rx_lane[1]``   +50.9  0
-u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +350.3  650     ``spill_inner_tx_mask[11]``  +20.5  -40
-u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +622.0  650     ``rst_n``                    +32.6  -15
-u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +605.3  650     ``scan_out[6]``              +40.8  -40
+u_lane0  ``rf_*``                                              in   ``rf_wr_slot``               +400.7  440     ``rf_rd_data[38]``           -6.6   -50
+u_lane0  ``rf_*``                                              out  ``rf_wr_addr[2]``            +389.5  440     ``rf_wr_data[32]``           +17.5  -40
+u_lane0  ``seq_*``, ``win_*``                                  in   ``seq_beat_addr[4]``         +371.6  500     ``win_cmd_offset[8]``        +53.0  0
+u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +579.9  650     ``stat_staged_word[3]``      +3.1   -40
+u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[48]``  +258.3  500     ``spill_inner_rx_mask[57]``  +47.7  0
+u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +420.8  650     ``spill_inner_tx_mask[39]``  +17.2  -40
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +616.5  650     ``rst_n``                    +31.4  -15
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +614.1  650     ``scan_out[7]``              +36.5  -40
+u_lane1  ``rf_*``                                              in   ``rf_wr_slot``               +400.9  440     ``rf_rd_data[29]``           -6.3   -50
+u_lane1  ``rf_*``                                              out  ``rf_wr_addr[2]``            +389.4  440     ``rf_wr_data[63]``           +17.4  -40
+u_lane1  ``seq_*``, ``win_*``                                  in   ``win_cmd_total[8]``         +303.4  500     ``win_data[19]``             +46.6  0
+u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +535.6  650     ``stat_mask_count[20]``      -24.7  -40
+u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[2]``   +302.1  500     ``spill_outer_rx_mask[34]``  +43.9  0
+u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +450.6  650     ``spill_outer_tx_mask[30]``  +24.1  -40
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +609.0  650     ``rst_n``                    +25.2  -15
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[15]``             +576.0  650     ``scan_out[12]``             +31.2  -40
+u_lane2  ``rf_*``                                              in   ``rf_rd_gnt``                +399.9  440     ``rf_rd_data[29]``           -5.8   -50
+u_lane2  ``rf_*``                                              out  ``rf_wr_addr[2]``            +388.9  440     ``rf_wr_data[63]``           +17.0  -40
+u_lane2  ``seq_*``, ``win_*``                                  in   ``seq_pf_full``              +306.9  500     ``win_data[185]``            +47.3  0
+u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +480.0  650     ``stat_written``             -12.4  -40
+u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[42]``  +288.1  500     ``spill_outer_rx_mask[34]``  +42.8  0
+u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +458.2  650     ``spill_outer_tx_mask[46]``  +24.5  -40
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +610.2  650     ``rst_n``                    +26.5  -15
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[2]``              +562.3  650     ``scan_out[5]``              +23.3  -40
+u_lane3  ``rf_*``                                              in   ``rf_rd_gnt``                +400.1  440     ``rf_rd_data[16]``           -5.4   -50
+u_lane3  ``rf_*``                                              out  ``rf_wr_addr[2]``            +388.1  440     ``rf_wr_data[37]``           +16.5  -40
+u_lane3  ``seq_*``, ``win_*``                                  in   ``seq_beat_addr[6]``         +375.9  500     ``seq_beat_addr[3]``         +46.8  0
+u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +541.9  650     ``stat_mask_count[24]``      -27.3  -40
+u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[17]``  +307.0  500     ``spill_inner_rx_mask[20]``  +49.0  0
+u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +421.3  650     ``spill_inner_tx_mask[39]``  +17.0  -40
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +618.0  650     ``rst_n``                    +33.1  -15
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[3]``              +618.4  650     ``scan_out[6]``              +34.2  -40
 =======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
 
 Outline
