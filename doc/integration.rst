@@ -774,40 +774,40 @@ Insertion from each clock pin, in ps:
 ==========================================  ===============  ===============  ==============
 sinks                                       SS               FF               run
 ==========================================  ===============  ===============  ==============
-``clk`` to the lanes' ``clk`` pins (taps)   154.2 to 155.1   91.7 to 92.5     route_unit_24
-``clk`` to the lanes' registers, mean       349.0 to 350.1   201.7 to 202.6   route_unit_24
-``clk`` to the top's registers, mean        365.5            186.5            route_unit_24
-``clk`` to the top's registers, range       341.0 to 402.2   171.9 to 205.0   route_unit_24
-``axi_clk`` to its registers, mean          379.6            188.3            route_unit_24
-``clk`` to the lanes' sinks, flat           335.6 to 362.5   189.6 to 212.9   flat_14
-``clk`` to the top's sinks, flat            312.6 to 402.2   155.0 to 205.0   flat_14
-``axi_clk`` to its sinks, flat              378.5 to 380.5   186.9 to 189.2   flat_14
-``clk`` to every sink, flat                 312.6 to 402.2   155.0 to 212.9   flat_14
-``clk``, mean as sign-off takes it          334.1            171.6            signoff_unit_10
-``axi_clk``, mean as sign-off takes it      348.4            174.3            signoff_unit_10
+``clk`` to the lanes' ``clk`` pins (taps)   155.5 to 156.8   92.7 to 93.9     route_unit_25
+``clk`` to the lanes' registers, mean       352.0 to 353.3   203.3 to 204.4   route_unit_25
+``clk`` to the top's registers, mean        367.7            187.5            route_unit_25
+``clk`` to the top's registers, range       348.4 to 397.5   174.8 to 202.8   route_unit_25
+``axi_clk`` to its registers, mean          383.9            189.9            route_unit_25
+``clk`` to the lanes' sinks, flat           338.9 to 367.7   191.7 to 217.3   flat_15
+``clk`` to the top's sinks, flat            313.9 to 397.5   153.8 to 202.8   flat_15
+``axi_clk`` to its sinks, flat              383.4 to 384.7   189.0 to 190.7   flat_15
+``clk`` to every sink, flat                 313.9 to 397.5   153.8 to 217.3   flat_15
+``clk``, mean as sign-off takes it          337.9            173.4            signoff_unit_11
+``axi_clk``, mean as sign-off takes it      351.6            175.5            signoff_unit_11
 ==========================================  ===============  ===============  ==============
 
 The first five rows come from the tap reports of the extracted top, one
 corner a session. A lane's mean there is its tap plus the lane's mean
 register arrival, which the session that writes the lane's views measures.
-The taps spread 0.9 ps at SS and 0.8 ps at FF, against 10 ps allowed. The
-top's own registers behind the fifth branch arrive 8.2 ps after the lanes'
-mean at SS, where the balance is made. The gated registers, the window
-registers among them, are the top's latest sinks, up to 402.2 ps at SS. The
+The taps spread 1.3 ps at SS and 1.2 ps at FF, against 10 ps allowed. The
+top's own registers behind the fifth branch arrive about 9 ps after the
+lanes' mean at SS, where the balance is made. The gated registers, the window
+registers among them, are the top's latest sinks, up to 397.5 ps at SS. The
 window branch, padded to the lanes at FF, is sized so that its registers'
 mean at SS stays within 20 ps of the lanes'.
 
 The flat rows come from the flat timing of both routed levels. Each lane has
 3,468 clock sinks and the top's ``clk`` 2,354, and 18 of the sinks at each
-level are spare flops. The unit's insertion is 402.2 ps (SS) and 212.9 ps
-(FF), and its skew 89.6 ps and 57.8 ps, against 595 ps and 100 ps allowed
-(flat_14). The clock nets of both levels route at twice the layers' spacing,
+level are spare flops. The unit's insertion is 397.5 ps (SS) and 217.3 ps
+(FF), and its skew 83.6 ps and 63.5 ps, against 595 ps and 100 ps allowed
+(flat_15). The clock nets of both levels route at twice the layers' spacing,
 which the crosstalk bound asked for (xtalk_bound_2). The earliest top sinks are the transpose banks' SRAM pins, which
 lead the registers that feed them by design (the specification, Clocking).
 
 The last two rows are the sign-off's own mean arrivals at the port
-registers, from which the port delays count. At TT they are 229.6 ps and
-238.0 ps (signoff_unit_10).
+registers, from which the port delays count. At TT they are 232.3 ps and
+239.9 ps (signoff_unit_11).
 
 The core treats each clock pin as one sink. It must balance the registers that
 launch into the unit and capture from it to its own arrival at the unit's pin
@@ -818,8 +818,8 @@ difference with its own clock to output or its own hold margin. The hand-off
 timing models hold these latencies in their arcs from the clock pins.
 
 The two clock pins must also see the same edge at the same time. The unit
-places its ``axi_clk`` sinks 14.1 ps after its own ``clk`` sinks at SS and
-1.8 ps after them at FF (route_unit_24), against the 30 ps that the
+places its ``axi_clk`` sinks 16.2 ps after its own ``clk`` sinks at SS and
+2.4 ps after them at FF (route_unit_25), against the 30 ps that the
 specification allows, and any offset between the two pins adds to that on
 every path between the clocks.
 
