@@ -893,25 +893,31 @@ every coupling kept, with the couplings of every net whose routed length
 exceeds 50 um counted twice at SS and not at all at FF, and the long clock
 nets at both factors in turn. The clock nets of both levels and the top's
 status nets route at twice the layers' spacing, and x1 drivers of nets
-spanning over 30 um are x2 (speed_909_2).
+spanning over 30 um are x2 (speed_909_2). In the lane, signal nets whose pins
+span more than 35 um also keep twice the spacing, and their drivers take the
+next drive of their family (xtalk_bound_3, route_lane_14).
 
-On route_lane_13 and route_unit_24 hold under the bound is +3.0 ps at FF,
-and setup is -15.3 ps at SS, inside the lanes' select logic
-(``u_select.command_op`` to ``u_select.early_prefix``), against +25.8 ps as
-extracted; the release lists it as open (xtalk_bound_2). Every bus between the
-levels keeps over 100 ps of setup under the bound:
+On route_lane_14 and route_unit_25 the bound passes. Setup under it is
++12.3 ps at SS, from ``u_load.source_word[24]`` to the write data of
+transpose bank 0, against +44.5 ps as extracted, and hold is +8.5 ps at FF,
+from ``uop_data[1]`` into the issue logic, against +10.6 ps (xtalk_bound_3).
+Release 1.5's layouts missed by 15.3 ps inside the lanes' select logic
+(``u_select.command_op`` to ``u_select.early_prefix``), which the wider
+spacing and stronger drivers cured. Every bus between the levels keeps over
+75 ps of setup and over 50 ps of hold under the bound:
 
 ==========  ========  ============  ========================================  =================
 bus         long      worst share   costliest nets at SS (lane pin)           setup at SS (ps)
             nets      of coupling
 ==========  ========  ============  ========================================  =================
-window      603       0.829         ``win_data[245]``, ``[191]`` of lane 2,   +259.2 > +226.5
-                                    +47.0 and +46.9 ps a stage
-source      105       0.806         ``src_data[31]`` of lane 0, +59.5 ps      +411.3 > +331.5
-spill       177       0.811         ``spill_inner_tx_mask[61]`` of lane 1,    +199.5 > +147.8
-                                    +42.6 ps
-status      150       0.591         ``stat_commit_last`` of lane 3, +21.4 ps  +232.3 > +198.9
-result      0         0.609         none long                                 +106.1 > +104.8
+window      604       0.827         ``win_data[179]``, ``[209]`` of lane 2,   +120.1 > +79.2
+                                    +52.5 and +48.2 ps a stage
+source      109       0.819         ``src_data[9]`` of lane 3, +64.4 ps       +442.6 > +316.2
+spill       178       0.710         ``spill_inner_rx_mask[32]`` of lane 1,    +254.9 > +216.6
+                                    +45.8 ps
+status      136       0.574         ``stat_mask_count[7]`` of lane 0,         +153.3 > +129.2
+                                    +24.6 ps
+result      0         0.546         none long                                 +94.4 > +91.6
 ==========  ========  ============  ========================================  =================
 
 A core that places long wires of its own beside the unit's pins, or that
