@@ -949,17 +949,18 @@ M9       top    3.2 um straps running north to south, one of each net every
 =======  =====  ==================================================================
 
 Via stacks join M5 to M8 wherever an M8 strap crosses a lane's M5 strap, 780
-landings a rail in each lane (route_unit_15, and the 780 points a rail of the
-lane's drop run in signoff_lane_6), and M8 to M9 at every crossing.
-The M9 straps are the unit's supply pins in the DEF, and the hand-off LEF adds
-the M8 straps as further ports, 44 of VDD and 43 of VSS (handoff_1).
+landings a rail in each lane (route_unit_15, and the 780 points a rail at
+which the lane's drop run of signoff_lane_9 is fed), and M8 to M9 at every
+crossing. The M9 straps are the unit's supply pins in the DEF, and the
+hand-off LEF adds the M8 straps as further ports, 44 of VDD and 43 of VSS
+(handoff_1, and the same in the LEF of route_unit_25).
 
 The drop runs assume the bump map of the specification (Floorplan and sizes).
 Each 16 um square pad joins the one or two M9 straps of its net that lie under
 it, and the top's drop run takes each such strap as fed every 2 um along the
 pad. ``scripts/bump_sources.py`` writes these points from the top's DEF, 24
-straps and 216 points a rail on route_unit_15. The top's drop run of
-signoff_unit_8 is again fed at 216 points a rail.
+straps and 216 points a rail on route_unit_25, where the top's drop run of
+signoff_unit_11 is fed.
 
 ==========================  ======  ==============================  ==============================
 row                         y (um)  VDD bumps, x (um)               VSS bumps, x (um)
@@ -973,15 +974,18 @@ with the nets alternating. A core with other bump positions must run the top's
 drop again at its own points.
 
 Workload power at TT (0.70 V, 25 C), in func mode with the activity of the
-workload run, at 1.1 GHz for release 1.5 and at 1.0 GHz for the earlier rows:
+workload run, at 1.1 GHz for releases 1.6 and 1.5 and at 1.0 GHz for the
+earlier rows:
 
 ======================  ======  ===================  ==========  =========  ======  ==============
 level and layout        total   SRAMs                lanes       cells      a rail  run
                         (mW)    (mW)                 (mW)        (mW)       (mA)
 ======================  ======  ===================  ==========  =========  ======  ==============
+lane, route_lane_14     10.90   6.47, two SRAMs      none        4.43       15.6    signoff_lane_9
 lane, route_lane_13     10.90   6.48, two SRAMs      none        4.42       15.6    signoff_lane_8
 lane, route_lane_12     10.21   6.19, two SRAMs      none        4.02       14.6    signoff_lane_7
 lane, route_lane_9      18.36   14.09, two SRAMs     none        4.27       26.2    signoff_lane_6
+unit, route_unit_25     71.72   20.37, four SRAMs    43.61       7.74       102.5   signoff_unit_11
 unit, route_unit_24     71.69   20.37, four SRAMs    43.60       7.72       102.4   signoff_unit_10
 unit, route_unit_23     67.08   19.12, four SRAMs    40.85       7.12       95.8    signoff_unit_9
 unit, route_unit_18     110.43  28.16, four SRAMs    73.45       8.82       157.8   signoff_unit_8
@@ -1008,24 +1012,27 @@ the tree and each macro clock pin. In shift mode they pass every edge, and
 the SRAMs' enables are held low by ``test_mode``.
 
 The static drop is shared between the levels, each fed at ideal points, at
-the power of route_lane_13 and route_unit_24 above:
+the power of route_lane_14 and route_unit_25 above:
 
 =====  ==============================  ==============================  ==============
 rail   lane share (1% allowed)         top share (2% allowed)          sum (3%)
 =====  ==============================  ==============================  ==============
-VDD    0.25%, 1.73 mV, a clock buffer  1.24%, 8.66 mV, bank 2          1.48%
-VSS    0.28%, 1.99 mV, a hold buffer   1.25%, 8.72 mV, bank 1          1.53%
-run    signoff_lane_8                  signoff_unit_10                 signoff_unit_10
+VDD    0.28%, 1.94 mV, a clock buffer  1.24%, 8.68 mV, bank 2          1.52%
+VSS    0.24%, 1.67 mV, a clock buffer  1.25%, 8.72 mV, bank 1          1.48%
+run    signoff_lane_9                  signoff_unit_11                 signoff_unit_11
 =====  ==============================  ==============================  ==============
 
 The lane's share is fed only at the top's 780 landings a rail, and the top's at
 the bumps. The sum adds the worst point of each level, and the two lie at
 different places. With the SRAM clocks gated, the lane's worst points moved
-from its SRAMs to a leaf clock buffer near them (VDD) and a hold buffer at
-the lane's west edge (VSS). Release 1.4 read 0.23% and 0.28% in the lane
-and 1.16% and 1.16% at the top at 1.0 GHz (signoff_lane_7, signoff_unit_9),
-and release 1.3 0.46% and 0.44% and 1.69% and 1.70% (signoff_lane_6,
-signoff_unit_8).
+from its SRAMs to its clock buffers. In release 1.6 both rails are worst at
+one leaf clock buffer near the lane's north edge (``clkbuf_leaf_56_clk``).
+Release 1.5 read 0.25% and 0.28% in the lane, with VSS worst at a hold
+buffer at the lane's west edge, and 1.24% and 1.25% at the top
+(signoff_lane_8, signoff_unit_10). Release 1.4 read 0.23% and 0.28% in the
+lane and 1.16% and 1.16% at the top at 1.0 GHz (signoff_lane_7,
+signoff_unit_9), and release 1.3 0.46% and 0.44% and 1.69% and 1.70%
+(signoff_lane_6, signoff_unit_8).
 
 Figures on the SRAM's typical view
 ----------------------------------
@@ -1038,20 +1045,21 @@ its LEF pins. These figures rest on the view and are estimates:
 =========================================  ==========================================  ==============
 figure                                     value                                       run
 =========================================  ==========================================  ==============
-power of one SRAM                          3.24 mW in a lane and 5.09 mW at the top,   signoff_lane_8,
-                                           each with the 1.5 mW added, against the     signoff_unit_10
+power of one SRAM                          3.24 mW in a lane and 5.09 mW at the top,   signoff_lane_9,
+                                           each with the 1.5 mW added, against the     signoff_unit_11
                                            1.5 mW that the drop budget assumes
-unit power                                 71.7 mW, 46.3 mW of it in the 12 SRAMs      signoff_unit_10
-static drop of both levels                 worst points at the banks in the top and    signoff_lane_8,
-                                           at buffers in the lane                      signoff_unit_10
-timing at the SRAM pins at SS and FF       typical arcs with the derate above          signoff_lane_8,
-                                                                                       signoff_unit_10,
-                                                                                       flat_14
-hold buffers at the transpose banks        88 of the top's 1,061 hold buffers, on      route_unit_24
-                                           the banks' write data (counted back from
-                                           the banks' pins in the final netlist),
-                                           the banks' clock pins being the top's
-                                           earliest sinks (Clocking)
+unit power                                 71.7 mW, 46.3 mW of it in the 12 SRAMs      signoff_unit_11
+static drop of both levels                 worst points at the banks in the top and    signoff_lane_9,
+                                           at a clock buffer in the lane               signoff_unit_11
+timing at the SRAM pins at SS and FF       typical arcs with the derate above          signoff_lane_9,
+                                                                                       signoff_unit_11,
+                                                                                       flat_15
+hold buffers at the transpose banks        82 of the top's 1,182 hold buffers, on      route_unit_25
+                                           the banks' write data (the hold buffers
+                                           of ``scripts/top_cells.py`` on paths that
+                                           end at ``wdata_in``), the banks' clock
+                                           pins being the top's earliest sinks
+                                           (Clocking)
 hand-off timing models at SS, TT and FF    SRAM arcs from the one view                 the release
                                                                                        record
 =========================================  ==========================================  ==============
