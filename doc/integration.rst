@@ -1068,11 +1068,12 @@ Open and not checked
 --------------------
 
 - The lane port budgets hold in all 32 groups of the four placements
-  (flat_14). The closest are the register-file inputs at setup (up to
-  +417 ps against 440) and their hold at FF, within a few ps of the
-  budget's floor of -50 ps, which the budget allows.
-- Hold buffers take 4.1% of the lane's cell area and 4.3% of the top's,
-  against the 6% asked (route_lane_13, route_unit_24).
+  (flat_15). The closest are the hold of the status outputs
+  (``stat_mask_count[20]`` of lane 1 at -24.7 ps against the least delay of
+  -40 ps) and, in setup, the reset input and scan outputs of lane 3 (618.0
+  and 618.4 ps against 650).
+- Hold buffers take 4.0% of the lane's cell area and 4.7% of the top's,
+  against the 6% asked (route_lane_14, route_unit_25).
 - Sign-off takes a register's clock arrival midway between its early and
   late clock paths, with the derates of 0.95 and 1.05, and over the top's
   own registers alone, since the lanes are macros there. Its mean therefore
@@ -1081,26 +1082,31 @@ Open and not checked
   figure.
 - The paths between ``clk`` and ``axi_clk`` were timed only with both pins
   arriving at the same time. No offset between the pins was tried.
-- The flat setup margin at SS is +25.8 ps inside each of the four lanes,
-  each within 3 ps of the lane alone at its ``lane_index``, and +35.6 ps
-  inside the top (flat_14). The 1.0 GHz grade adds 91 ps to each
-  (grade_1000_1).
-- Sign-off meets hold by +9.1 ps in the lane and in the top (signoff_lane_8,
-  signoff_unit_10), and the flat timing by +9.6 ps at FF inside lane 2 and
-  +6.3 ps at SS at the issue queue's ``uop_valid`` input (flat_14).
-- The top's flow ends at +8.5 ps of setup and +5.4 ps of hold against the
-  lane's budget views, with the test ports held at 0 (route_unit_24).
+- The flat setup margin at SS is +46.0 ps inside each of the four lanes,
+  each within 3 ps of the lane alone at its ``lane_index``, and +48.8 ps
+  inside the top (flat_15). The 1.0 GHz grade adds the 91 ps, to +135.5 ps
+  over the whole unit (grade_1000_wide_1).
+- Sign-off meets hold by +6.5 ps in the lane and +11.0 ps in the top
+  (signoff_lane_9, signoff_unit_11), and the flat timing by +10.6 ps at FF,
+  on a scan hop inside the lanes' mask unit, and by +17.4 ps at SS at the
+  ``uop_valid`` input (flat_15). Sign-off's setup margins are +17.8 ps in
+  the lane and +39.5 ps in the top.
+- The top's flow ends at +13.0 ps of setup and +9.1 ps of hold against the
+  lane's budget views, with the test ports held at 0 (route_unit_25).
   Across the layout runs of speed_909_2 the same settings moved these by up
   to 15 ps, mostly on the reset's path to the lanes.
-- The crosstalk bound fails setup by 15.3 ps inside the lanes' select
-  logic, and is open (Crosstalk).
+- The crosstalk bound passes by +12.3 ps of setup at SS and +8.5 ps of hold
+  at FF (xtalk_bound_3). It takes no timing windows and leaves nets of 50 um
+  or less as extracted (Crosstalk).
 - The SRAM clock gates pass every edge in shift mode, where the timer passes
   none through a gate whose SE is held at 1; only sign-off times the SRAM
   pins in shift mode.
 - The drop is static only. Dynamic drop and current density were not checked,
   and the bump map is the specification's assumption, not a package's.
-- Global routing ends with no gcell over capacity at either level, and
-  detailed routing with no marker (route_lane_13, route_unit_24).
+- Global routing ends with 1,214 tracks over the adjusted capacity in the
+  lane, where the long nets take two tracks each, and three in the top.
+  Detailed routing clears them and ends with no marker at either level
+  (route_lane_14, route_unit_25).
 - The four-state reset check runs on the unit's RTL and the placed lane, not
   on the routed netlists.
 - The unit SDCs take ``at_mean_arrival`` from the sign-off command's own
