@@ -10,11 +10,25 @@ set die_height [expr { [$die yMax] / double($dbu) }]
 # WEST EDGE
 # Control and command pins face the sequencer in the south of the top region, window and
 # source pins its transpose buffer in the north.
+set south_groups [expr { [env_var_exists_and_non_empty LANE_SOUTH_PINS] ? $::env(LANE_SOUTH_PINS) : {} }]
 set west {}
 foreach pattern {rst_n test_mode scan_en lane_index* scan_in* scan_out* seq_* stat_* spill_inner_* win_cmd_* win_data* src_*} {
-  lappend west {*}[ports $pattern]
+  if { [lsearch -exact $south_groups $pattern] < 0 } {
+    lappend west {*}[ports $pattern]
+  }
 }
 place_column $west M4 0 2.0 [expr { $die_height - 2.0 }]
+
+# SOUTH EDGE, INNER CORNER
+# The groups that LANE_SOUTH_PINS names leave the west edge for the south edge beside the inner
+# corner, the first of them at the corner. The top reaches them on M6 over the lane.
+if { $south_groups != {} } {
+  set south {}
+  foreach pattern $south_groups {
+    lappend south {*}[ports $pattern]
+  }
+  place_row $south M5 0 1.0 0.144
+}
 
 # EAST EDGE
 set east [ports spill_outer_*]

@@ -8,4 +8,4 @@ export DESIGN_NICKNAME = vperm_wide_lane
 # the south edge beside the inner corner.
 export DIE_AREA = 0 0 99.306 62.1
 export CORE_AREA = 1.08 1.08 98.226 61.02
-export POST_PDN_TCL = $(FLOW_DIR)/vperm_wide_lane/pins.tcl
+export LANE_SOUTH_PINS = rst_n test_mode scan_en lane_index* scan_in* scan_out* seq_* stat_*
