@@ -222,6 +222,17 @@ check-serial-capture: $(SERIAL_CAPTURE_RTL) $(MACRO_MODELS) tests/serial_capture
 	    --top serial_capture_tb > $(SERIAL_CAPTURE_LOG) 2>&1; status=$$?; \
 	$(call verdict,serial capture,$(SERIAL_CAPTURE_LOG))
 
+# READ TURNS
+# The lane's read engine alone against fixed turns of every period and phase from 2 to 64.
+READ_TURNS_RTL ?= rtl/vperm_lane_read.sv
+READ_TURNS_LOG ?= $(CHECK_DIR)/read_turns.log
+
+.PHONY: check-read-turns
+check-read-turns: $(READ_TURNS_RTL) tests/read_turns_tb.sv
+	mkdir -p "$$(readlink -m $(dir $(READ_TURNS_LOG)))"
+	$(CHECK_SIM) tests/read_turns_tb.sv $(READ_TURNS_RTL) --top read_turns_tb > $(READ_TURNS_LOG) 2>&1; status=$$?; \
+	$(call verdict,read turns,$(READ_TURNS_LOG))
+
 # SRAM TEST MODE RUNS
 # The test-mode bench on the unit's RTL or a copy of it, for 'make check-sram-test-mode', in four states as
 # the other own checks run. Assertions are dropped, because a force on an SRAM wrapper's pin holds the
