@@ -603,6 +603,26 @@ serial-capture-fault: $(SERIAL_FAULT_DIR)/vperm_axi.sv
 	$(MAKE) --no-print-directory check-serial-capture SERIAL_CAPTURE_RTL="$(patsubst rtl/vperm_axi.sv,$<,$(UNIT_RTL))" \
 	  SERIAL_CAPTURE_LOG=$(SERIAL_FAULT_DIR)/serial_capture.log
 
+# READ TURNS
+# The lane's read engine under a read port shared in fixed turns. The model check proves every turn
+# of period 2 to 64 reached from any state of a lane that is refused forever. The bench
+# (check-read-turns in tools/tools.mk) runs the engine's RTL through every period and phase from 2 to 64,
+# and must fail on this copy, whose refused reads are all retried in c+3.
+READ_TURNS_FAULT_DIR = $(BUILD)/owncheck/faults/read_turns
+
+.PHONY: check-retry-model retry-model-fault read-turns-fault
+check-retry-model: rtl/vperm_lane_read.sv scripts/retry_turns.py
+	python3 scripts/retry_turns.py --rtl $<
+
+retry-model-fault: $(READ_TURNS_FAULT_DIR)/vperm_lane_read.sv scripts/retry_turns.py
+	python3 scripts/retry_turns.py --rtl $<
+
+$(READ_TURNS_FAULT_DIR)/vperm_lane_read.sv: rtl/vperm_lane_read.sv tests/cases/retry_never_deferred.sed
+	$(fault_copy)
+
+read-turns-fault: $(READ_TURNS_FAULT_DIR)/vperm_lane_read.sv
+	$(MAKE) --no-print-directory check-read-turns READ_TURNS_RTL=$< READ_TURNS_LOG=$(READ_TURNS_FAULT_DIR)/read_turns.log
+
 # SERIAL MUTANTS
 # Every mutant of the SERIAL logic, each a text edit of a copy of the RTL, against the bench's runs up to
 # the first that fails. The survivors that may stand are listed with their reasons in

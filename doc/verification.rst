@@ -27,8 +27,9 @@ Checks made in every run:
 - ``wakeup_valid`` comes once per micro-op, in acceptance order with its tag,
   exactly three cycles before the last write of its beat 7 across the lanes
 - no write in a cycle that was not offered, a refused read requested again
-  in the third cycle, every planned word read once per lane, and no read
-  before the fourth cycle after acceptance
+  no earlier than the third cycle (an earlier request of the same address
+  only where another micro-op still needs it), every planned word read once
+  per lane, and no read before the fourth cycle after acceptance
 - bytes with a clear enable driven as zero, and the write outputs held
   while ``rf_wr_en`` is low
 - no unknown value on a control output after reset, and the AXI
@@ -54,7 +55,7 @@ All runs together take about 6 s of simulation. Each ends with
    * - ``+test=compress``
      - compress and expand with the masks of the review: byte 0 of every row, bytes 248 to 252 only, every eighth byte, kept counts of 0, 8 and 256 bytes, both tail modes, random masks at every width
    * - ``+test=contention``
-     - heavy refusals with one lane refused far more often than the others, long withheld slots that fill the queue and stall the window phase, slide up by 3 with ``rf_wr_be`` of lane 0 beat 0 checked
+     - heavy refusals with one lane refused far more often than the others, long withheld slots that fill the queue and stall the window phase, slide up by 3 with ``rf_wr_be`` of lane 0 beat 0 checked, and a read port shared in fixed turns of periods 2 to 7 in every phase, each lane in a different turn, three random micro-ops each
    * - ``+test=hazard``
      - long refusals, an outside write to a source register in the cycle of its micro-op's wakeup, and dependent micro-ops issued in the cycle after a wakeup
    * - ``+test=reset_core``
@@ -128,6 +129,26 @@ commit rule (an announced beat may take a slot offered two cycles after its
 announcement) this gives the stage table's ``r+7``. Other assertions hold the
 queue and announcement counts to 64, the mask command spacing, the one
 staging command a cycle, the write credit, and the order of window loads.
+
+Read-port turns
+---------------
+
+The read engine's retry rule (specification, Prefetch) is checked beyond the
+bench's periods 2 to 7 in two ways, both run by CI:
+
+- ``make check-retry-model`` (``scripts/retry_turns.py``) models a lane
+  whose every request is refused, from every state of its last three
+  requests, up to 64 pending words and every refusal count. It takes the
+  deferral from the RTL and passes only if every loop that the lane can end
+  in requests in every phase of every period from 2 to 64. It names the
+  first period that can hang (65).
+- ``make check-read-turns`` (``tests/read_turns_tb.sv``) runs the engine's
+  RTL alone against turns of every period from 2 to 64 in every phase, with
+  one, two and three single words, one, three and eight whole slots, and
+  checks that every word is staged once with its data within 20,000 cycles.
+
+Both fail on a copy whose refused reads are all retried in ``c+3``
+(``make retry-model-fault``, ``make read-turns-fault``), at period 3 first.
 
 Bench self-test
 ---------------

@@ -81,8 +81,23 @@ module vperm_lane_read (
     lowest_word = {lowest_group, group_low[lowest_group]};
   end
 
+  // REFUSAL COUNT
+  // Every 64th refusal returns its word to the pending words in place of the retry in c+3. A fixed
+  // retry distance keeps a word in the same turn of a read port shared in fixed turns.
+  logic [5:0] refusal_count;
+  logic       retry_deferred;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      refusal_count <= '0;
+    end else if (stat_refused) begin
+      refusal_count <= refusal_count + 6'd1;
+    end
+  end
+
+  assign retry_deferred = stat_refused && (&refusal_count);
+
   // REQUEST CHOICE
-  // A refused read goes out again three cycles after its first request, ahead of every pending word.
   logic       retry_valid;
   logic [5:0] retry_word;
   logic [7:0] retry_addr;
@@ -92,7 +107,7 @@ module vperm_lane_read (
   logic [7:0] request_addr_next;
   logic [5:0] request_word;
 
-  assign retry_valid = stat_refused;
+  assign retry_valid = stat_refused && !retry_deferred;
   assign take_pending = !retry_valid && (|group_any);
   assign request_next = retry_valid || (|group_any);
   assign request_word_next = retry_valid ? retry_word : lowest_word;
@@ -110,6 +125,9 @@ module vperm_lane_read (
       if (prefetch_valid && prefetch_slot == 3'(slot)) begin
         pending_set[8*slot +: 8] = prefetch_full ? 8'hff : 8'h01;
       end
+    end
+    if (retry_deferred) begin
+      pending_set[retry_word] = 1'b1;
     end
     pending_clear = '0;
     if (take_pending) begin
@@ -179,7 +197,10 @@ module vperm_lane_read (
   assign stage_write_data = data;
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) stat_refused |=> rf_rd_req && rf_rd_addr == $past(retry_addr))
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) retry_valid |=> rf_rd_req && rf_rd_addr == $past(retry_addr))
     else $error("refused read not requested again three cycles later");
+
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) retry_deferred |=> pending[$past(retry_word)])
+    else $error("deferred read not returned to the pending words");
 
 endmodule

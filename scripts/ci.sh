@@ -14,6 +14,8 @@ function_unit=$!
 step source-slices make check-slices
 step serial-mutants make serial-mutants
 step serial-capture make check-serial-capture
+step retry-model make check-retry-model
+step read-turns make check-read-turns
 step sram-gates make sram-duty
 step sram-test-mode make check-sram-test-mode
 

@@ -105,6 +105,8 @@ module vperm_tb;
 
   // GRANT AND SLOT POLICIES
   int grant_pct [LANES];
+  int turn_period [LANES];        // 0, or grants only in cycles c with c mod period = phase
+  int turn_phase [LANES];
   int burst_pm [LANES];
   int burst_max [LANES];
   int burst_left [LANES];
@@ -214,8 +216,11 @@ module vperm_tb;
   activation_t activations [$];
   bit req_prev [LANES];
   bit [7:0] addr_prev [LANES];
-  bit rereq_due [LANES][8];
-  bit [7:0] rereq_addr [LANES][8];
+  typedef struct packed {
+    longint request;
+    bit [7:0] addr;
+  } refusal_t;
+  refusal_t refusals [LANES][$];  // refused reads not yet asked again
   bit [63:0] rd_stage [LANES][2];
   bit [63:0] slot_hist [LANES];
 
@@ -539,17 +544,28 @@ module vperm_tb;
       end else begin
         cnt_refused++;
         refusals_total++;
-        rereq_due[l][int'((cycle + 2) & 7)] = 1'b1;
-        rereq_addr[l][int'((cycle + 2) & 7)] = addr_prev[l];
+        refusals[l].push_back('{request: cycle - 1, addr: addr_prev[l]});
       end
     end
 
-    // refused read asked again three cycles after its request
-    if (rereq_due[l][int'(cycle & 7)]) begin
-      rereq_due[l][int'(cycle & 7)] = 1'b0;
-      if (!req || addr != rereq_addr[l][int'(cycle & 7)])
-        fail($sformatf("lane %0d: refused read of r%0d beat %0d not requested again 3 cycles later",
-                       l, rereq_addr[l][int'(cycle & 7)][7:3], rereq_addr[l][int'(cycle & 7)][2:0]));
+    // refused read asked again no earlier than three cycles after its request
+    // A request of the same address before then must be one that another micro-op still needs.
+    if (req && !in_reset) begin
+      int retry;
+      int waiting;
+      retry = -1;
+      waiting = 0;
+      foreach (refusals[l][k]) begin
+        if (refusals[l][k].addr == addr) begin
+          waiting++;
+          if (retry < 0 && refusals[l][k].request + 3 <= cycle) retry = k;
+        end
+      end
+      if (retry >= 0)
+        refusals[l].delete(retry);
+      else if (waiting > 0 && rd_expect[l][addr] <= waiting)
+        fail($sformatf("lane %0d: refused read of r%0d beat %0d requested again less than 3 cycles later",
+                       l, addr[7:3], addr[2:0]));
     end
 
     // new request
@@ -560,7 +576,8 @@ module vperm_tb;
         fail($sformatf("lane %0d: requests r%0d beat %0d, which no micro-op in flight reads",
                        l, addr[7:3], addr[2:0]));
       word = rf[addr[7:3]][256*addr[2:0] + 64*l +: 64];
-      if (burst_left[l] > 0) gnt = 1'b0;
+      if (turn_period[l] > 0) gnt = cycle % longint'(turn_period[l]) == longint'(turn_phase[l]);
+      else if (burst_left[l] > 0) gnt = 1'b0;
       else if (burst_pm[l] > 0 && ($urandom % 1000) < burst_pm[l]) begin
         burst_left[l] = 1 + $urandom % burst_max[l];
         gnt = 1'b0;
@@ -838,7 +855,7 @@ module vperm_tb;
         lane_id[l] = tail_id;
         lane_beat[l] = 0;
         for (int a = 0; a < 256; a++) rd_expect[l][a] = 0;
-        for (int k = 0; k < 8; k++) rereq_due[l][k] = 1'b0;
+        refusals[l].delete();
       end
       activations.delete();
       for (int r = 0; r < 32; r++) restore_register(r);
@@ -1389,6 +1406,7 @@ module vperm_tb;
     /* verilator no_inline_task */
     for (int l = 0; l < LANES; l++) begin
       grant_pct[l] = pct;
+      turn_period[l] = 0;
       burst_pm[l] = bursts;
       burst_max[l] = burst_length;
     end
@@ -1638,6 +1656,22 @@ module vperm_tb;
       throttle(3);
     end
     drain();
+
+    // read port shared in fixed turns: lane l is granted only in cycles c with
+    // c mod period = (phase + l) mod period, and every micro-op must still finish
+    set_slots(100);
+    for (int period = 2; period <= 7; period++) begin
+      for (int phase = 0; phase < period; phase++) begin
+        set_grants(100);
+        for (int l = 0; l < LANES; l++) begin
+          turn_period[l] = period;
+          turn_phase[l] = (phase + l) % period;
+        end
+        for (int k = 0; k < 3; k++) void'(push(random_uop()));
+        drain();
+      end
+    end
+    set_grants(100);
   endtask
 
   task automatic run_hazard();
