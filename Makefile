@@ -352,6 +352,64 @@ outline-fault: $(foreach level,vperm_lane vperm_wide_lane vperm vperm_wide,$(BUI
 	echo "outline fault: $$rejected of $(words $(OUTLINE_CROSS)) wrong outlines rejected"; \
 	[ $$rejected -ne $(words $(OUTLINE_CROSS)) ]
 
+# HOLD NAME FAULT
+# The cell-share check and the top's cell classes count two names as hold buffers: hold and a
+# number, from hold repair, and hold_end and a number, from the single-end padding of the global
+# route stage. They run on two copies of the product's routed top, which is read here and never
+# made. In the pads copy the repair's BUF and HB rebuffers are renamed as pads, so that the hold
+# buffers exceed 6% of the cell area only if the pads count, and the top itself must pass. In the
+# second copy one hold buffer is renamed hold_eco and its number, a name that no hold step gives,
+# and both scripts must stop on it. As with the other fault targets, this one must end in error: it
+# fails when all three runs were rejected for those reasons, and passes, the sign of a broken check,
+# when a run passed or could not run.
+HOLD_NAME_FAULT_DIR = $(BUILD)/owncheck/faults/hold_names
+
+# Copy of the DEF $(1) in which the components named $(2) and a number, on masters that match $(3),
+# take the name $(4) with the same number in the components and the nets, the first $(5) of them
+# or all where $(5) is 0
+define rename_components
+awk -v stem=$(2) -v masters='$(3)' -v name=$(4) -v most=$(5) ' \
+	  FNR == NR && $$1 == "COMPONENTS" { inside = 1 } \
+	  FNR == NR && $$1 == "END" && $$2 == "COMPONENTS" { inside = 0 } \
+	  FNR == NR { if (inside && $$1 == "-" && $$2 ~ "^" stem "[0-9]+$$" && $$3 ~ masters && (most == 0 || renamed < most)) { \
+	      new[$$2] = name substr($$2, length(stem) + 1); renamed++ } next } \
+	  { for (i = 1; i <= NF; i++) if ($$i in new) $$i = new[$$i]; print }' $(1) $(1)
+endef
+
+.PHONY: hold-names-fault
+hold-names-fault: scripts/cell_shares.py scripts/top_cells.py
+	mkdir -p "$$(readlink -m $(HOLD_NAME_FAULT_DIR))"
+	@def=$(UNIT_RESULTS_DIR)/6_final.def; dir=$(HOLD_NAME_FAULT_DIR); rejected=0; \
+	$(call rename_components,$$def,rebuffer,^(BUF|HB),hold_end,0) > $$dir/pads.def; \
+	$(call rename_components,$$def,hold,.,hold_eco,1) > $$dir/hold_eco.def; \
+	python3 scripts/cell_shares.py $$def > $$dir/shares_top.txt 2>&1; top=$$?; \
+	python3 scripts/cell_shares.py $$dir/pads.def > $$dir/shares_pads.txt 2>&1; status=$$?; \
+	if [ $$top -eq 0 ] && [ $$status -eq 1 ] && grep -q '^FAIL  hold buffers, share of cell area' $$dir/shares_pads.txt \
+	    && grep -Eq '^single-end hold pads [1-9]' $$dir/shares_pads.txt; then \
+	    rejected=$$((rejected + 1)); echo "rejected: cell shares of the pads copy"; \
+	else \
+	    echo "NOT REJECTED: cell shares of the pads copy, exit $$status, top alone exit $$top"; \
+	fi; \
+	grep -E '^(pass|FAIL) +hold|^single-end' $$dir/shares_top.txt | sed 's/^/  top: /'; \
+	grep -E '^(pass|FAIL) +hold|^single-end' $$dir/shares_pads.txt | sed 's/^/  pads copy: /'; \
+	python3 scripts/cell_shares.py $$dir/hold_eco.def > $$dir/shares_hold_eco.txt 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL instances named like hold buffers.* hold_eco[0-9]' $$dir/shares_hold_eco.txt; then \
+	    rejected=$$((rejected + 1)); echo "rejected: cell shares of the hold_eco copy"; \
+	else \
+	    echo "NOT REJECTED: cell shares of the hold_eco copy, exit $$status"; \
+	fi; \
+	sed 's/^/  /' $$dir/shares_hold_eco.txt | tail -1; \
+	python3 scripts/top_cells.py $$dir/hold_eco.def --synth $(UNIT_NETLIST) --lane-lef $(LANE_RESULTS_DIR)/vperm_lane.lef \
+	  > $$dir/top_cells_hold_eco.txt 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL unknown instance name pattern: hold_eco[0-9]' $$dir/top_cells_hold_eco.txt; then \
+	    rejected=$$((rejected + 1)); echo "rejected: top cells of the hold_eco copy"; \
+	else \
+	    echo "NOT REJECTED: top cells of the hold_eco copy, exit $$status"; \
+	fi; \
+	sed 's/^/  /' $$dir/top_cells_hold_eco.txt | tail -1; \
+	echo "hold name fault: $$rejected of 3 runs rejected"; \
+	[ $$rejected -ne 3 ]
+
 clean-layout:
 	rm -rf $(BUILD)/$(LANE_LEVEL)/flow $(BUILD)/$(UNIT_LEVEL)/flow
 

@@ -9,6 +9,12 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 CELL_LEFS = [f"{FLOW_HOME}/platforms/asap7/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
 PHYSICAL_CLASSES = {"WELLTAP", "SPACER", "ENDCAP"}
 
+# Hold repair names its buffers hold<number>, and the global-route stage names the buffer that it
+# puts in front of a single register input hold_end<number>. Both count as hold buffers, and any
+# other instance named hold... stops the check, since its share would go uncounted.
+HOLD_REPAIR = r"hold\d+"
+HOLD_PAD = r"hold_end\d+"
+
 
 def read_masters(paths):
     masters = {}
@@ -58,9 +64,10 @@ def main():
         print(f"FAIL no components read from {arguments.def_file}")
         return 1
 
-    cells = slvt = spares = 0
-    area = hold_area = spare_area = 0.0
+    cells = slvt = spares = pads = 0
+    area = hold_area = spare_area = pad_area = 0.0
     unknown = set()
+    odd_holds = []
     for name, master in components:
         if master not in masters:
             unknown.add(master)
@@ -77,14 +84,22 @@ def main():
         area += kind["area"]
         if master.endswith("_ASAP7_75t_SL"):
             slvt += 1
-        # The repair names every hold buffer it inserts hold<number>.
-        if re.fullmatch(r"hold\d+", name):
+        if re.fullmatch(HOLD_PAD, name):
+            pads += 1
+            pad_area += kind["area"]
             hold_area += kind["area"]
+        elif re.fullmatch(HOLD_REPAIR, name):
+            hold_area += kind["area"]
+        elif name.startswith("hold"):
+            odd_holds.append(name)
 
     # Macros are the only masters outside the cell libraries.
     strange = sorted(master for master in unknown if not master.startswith("fakeregfile") and master != "vperm_lane")
     if strange:
         print(f"FAIL masters not in the cell libraries: {' '.join(strange[:5])}")
+        return 1
+    if odd_holds:
+        print(f"FAIL instances named like hold buffers that no hold step gives: {' '.join(odd_holds[:5])}")
         return 1
 
     slvt_share = 100.0 * slvt / cells
@@ -96,6 +111,7 @@ def main():
         failed += verdict == "FAIL"
         print(f"{verdict}  {label}: {value:.1f}% (limit {limit:g}%)")
     print(f"cells {cells}, SLVT {slvt}, cell area {area:.1f} um2, hold buffers {hold_area:.1f} um2")
+    print(f"single-end hold pads {pads} cells, {pad_area:.1f} um2, within the hold buffers above")
     print(f"spares {spares} cells, {spare_area:.1f} um2, apart from the cells above")
     print(f"cell shares: {2 - failed} passed, {failed} failed")
     return 1 if failed else 0

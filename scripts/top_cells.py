@@ -7,6 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import def_lines  # noqa: E402
+from cell_shares import HOLD_PAD, HOLD_REPAIR  # noqa: E402
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PLATFORM_LEF = f"{FLOW_HOME}/platforms/asap7/lef"
@@ -40,7 +41,8 @@ ADDED = [
     (r"input\d+", "port buffer", "input", r"BUF|HB"),
     (r"output\d+", "port buffer", "output", r"BUF|HB"),
     (r"scan_out_buffer_\d+", "scan", "chain end buffers", r"BUF|HB"),
-    (r"hold\d+", "hold", "hold buffers", r"BUF|HB"),
+    (HOLD_REPAIR, "hold", "hold buffers", r"BUF|HB"),
+    (HOLD_PAD, "hold", "single-end pads", r"BUF|HB"),
     (r"rebuffer\d+", "repair", "rebuffer", r"BUF|HB|INV|CKINV"),
     (r"load_slew\d+", "repair", "load slew", r"BUF|HB"),
     (r"max_length\d+", "repair", "long wire", r"BUF|HB"),
