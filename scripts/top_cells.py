@@ -34,7 +34,7 @@ ADDED = [
     (r"STRIP_ROW_u_lane\d_\d+_TAP_\d+", "tap", "north strip tap", r"TAPCELL"),
     (r"u_lane\d_\d+", "tie", "at lane pins", r"TIE(HI|LO)"),
     (r"u_tbuf\.u_bank\d\.u_macro_\d+", "tie", "at SRAM pins", r"TIE(HI|LO)"),
-    (r"clk_root|clk_branch_(own|gated|window|west|east|banks)", "clock", "H-tree root and branches", r"BUF"),
+    (r"clk_root|clk_branch_(own|gated|window|window_east|west|east|banks)", "clock", "H-tree root and branches", r"BUF"),
     (r"pad_\w+_\d+", "clock", "balance pads", r"BUF"),
     (r"sram_clkbuf_\d+", "clock", "SRAM clock buffers", r"BUF"),
     (r"clkbuf_\w+", "clock", "tree builder", r"BUF"),
