@@ -296,12 +296,13 @@ Pins of the wide top
 ~~~~~~~~~~~~~~~~~~~~
 
 The wide top does not move the unit's pins. It has the same 963 signal pins
-on M5, in the same groups and order, on the same edges and with the same port
-delays as the pin table of Pins and scan chains gives. Only their
-positions follow the outline: the south pins keep their order around ``clk``
-and the same span of 44.35 um, 53.1 to 55.8 um further east, and each lane's
-``rf_*`` pins stand above that lane's own. From the top's ``6_final.def`` of
-route_wide_1 (sha1 ``2fb681854344``):
+on M5, in the same groups and order and on the same edges as the pin table
+of Pins and scan chains gives, and it is timed with the unit's own SDCs,
+whose port delays that table lists. Only their positions follow the outline:
+the south pins keep their order around ``clk`` and the same span of 44.35 um,
+53.1 to 55.8 um further east, and each lane's ``rf_*`` pins stand above that
+lane's own. From the top's ``6_final.def`` of route_wide_1 (sha1
+``2fb681854344``):
 
 ================  =====  ====  ============  =====  ==================================================
 ports             dir    pins  edge          layer  position (um)
@@ -667,9 +668,10 @@ route_lane_14, and are pasted here unchanged. The script fails on a pin that
 falls into no bus group or into two, on a signal pin that does not lie on
 exactly one edge of the die or lies on another edge than its group's, on a
 port without a largest and a least delay in either mode, on a delay that the
-locked limits do not allow, on an SDC line that it cannot read, and on a chain
-that the DEF stitches otherwise than the chain reports say (pin_table_1). For
-the final layout it is run again with::
+locked limits do not allow, on a func clock period longer than the limits'
+or out of their ratio to ``clk``, on an SDC line that it cannot read, and on a
+chain that the DEF stitches otherwise than the chain reports say (pin_table_1,
+pin_table_2). For the final layout it is run again with::
 
   python3 scripts/pin_table.py --def build/vperm/flow/results/asap7/vperm/base/6_final.def \
     --func-sdc constraints/vperm_func.sdc --shift-sdc constraints/vperm_shift.sdc \
@@ -699,27 +701,27 @@ with the AXI slave, and the others on ``clk``.
 ================  =====  ====  ============  =====  ===============================================  ================  =============  =============  ==============
 ports             dir    pins  edge          layer  position (um)                                    clock             func max (ns)  func min (ns)  shift max (ns)
 ================  =====  ====  ============  =====  ===============================================  ================  =============  =============  ==============
-``rf_*``, lane 0  in     66    N             M5     x 11.9 to 66.1                                   clk               0.39           0              3.00
-``rf_*``, lane 0  out    90    N             M5     x 12.1 to 68.0                                   clk               0.39           0              3.00
-``rf_*``, lane 1  in     66    N             M5     x 99.6 to 153.7                                  clk               0.39           0              3.00
-``rf_*``, lane 1  out    90    N             M5     x 99.8 to 155.6                                  clk               0.39           0              3.00
-``rf_*``, lane 2  in     66    N             M5     x 269.0 to 323.1                                 clk               0.39           0              3.00
-``rf_*``, lane 2  out    90    N             M5     x 267.1 to 323.0                                 clk               0.39           0              3.00
-``rf_*``, lane 3  in     66    N             M5     x 356.7 to 410.8                                 clk               0.39           0              3.00
-``rf_*``, lane 3  out    90    N             M5     x 354.7 to 410.6                                 clk               0.39           0              3.00
-``uop_*``         in     65    S             M5     x 212.5 to 220.4                                 clk               0.55           0              3.00
-``uop_*``         out    1     S             M5     x 220.332                                        clk               0.55           0              3.00
-``wakeup_*``      out    9     S             M5     x 220.5 to 221.9                                 clk               0.55           0              3.00
-``s_axi_*``       in     65    S             M5     x 197.2 to 210.2                                 axi_clk           1.21           0              3.00
-``s_axi_*``       out    41    S             M5     x 198.9 to 209.7                                 axi_clk           1.21           0              3.00
-``rst_n``         in     1     S             M5     x 212.364                                        clk               0.55           0              held 1
-``axi_rst_n``     in     1     S             M5     x 210.252                                        axi_clk           0.55           0              held 1
-``scan_en``       in     1     S             M5     x 221.964                                        clk               0.55           0              held 1
-``test_mode``     in     1     S             M5     x 222.060                                        clk               0.55           0              held 1
-``scan_in``       in     75    S             M5     x 187.2 to 197.0                                 clk               0.55           0              3.00
-``scan_in``       in     1     S             M5     x 197.100                                        axi_clk           0.55           0              3.00
-``scan_out``      out    75    S             M5     x 222.2 to 231.4                                 clk               0.55           0              3.00
-``scan_out``      out    1     S             M5     x 231.516                                        axi_clk           0.55           0              3.00
+``rf_*``, lane 0  in     66    N             M5     x 11.9 to 66.1                                   clk               0.35           0              3.00
+``rf_*``, lane 0  out    90    N             M5     x 12.1 to 68.0                                   clk               0.35           0              3.00
+``rf_*``, lane 1  in     66    N             M5     x 99.6 to 153.7                                  clk               0.35           0              3.00
+``rf_*``, lane 1  out    90    N             M5     x 99.8 to 155.6                                  clk               0.35           0              3.00
+``rf_*``, lane 2  in     66    N             M5     x 269.0 to 323.1                                 clk               0.35           0              3.00
+``rf_*``, lane 2  out    90    N             M5     x 267.1 to 323.0                                 clk               0.35           0              3.00
+``rf_*``, lane 3  in     66    N             M5     x 356.7 to 410.8                                 clk               0.35           0              3.00
+``rf_*``, lane 3  out    90    N             M5     x 354.7 to 410.6                                 clk               0.35           0              3.00
+``uop_*``         in     65    S             M5     x 212.5 to 220.4                                 clk               0.50           0              3.00
+``uop_*``         out    1     S             M5     x 220.332                                        clk               0.50           0              3.00
+``wakeup_*``      out    9     S             M5     x 220.5 to 221.9                                 clk               0.50           0              3.00
+``s_axi_*``       in     65    S             M5     x 197.2 to 210.2                                 axi_clk           1.10           0              3.00
+``s_axi_*``       out    41    S             M5     x 198.9 to 209.7                                 axi_clk           1.10           0              3.00
+``rst_n``         in     1     S             M5     x 212.364                                        clk               0.50           0              held 1
+``axi_rst_n``     in     1     S             M5     x 210.252                                        axi_clk           0.50           0              held 1
+``scan_en``       in     1     S             M5     x 221.964                                        clk               0.50           0              held 1
+``test_mode``     in     1     S             M5     x 222.060                                        clk               0.50           0              held 1
+``scan_in``       in     75    S             M5     x 187.2 to 197.0                                 clk               0.50           0              3.00
+``scan_in``       in     1     S             M5     x 197.100                                        axi_clk           0.50           0              3.00
+``scan_out``      out    75    S             M5     x 222.2 to 231.4                                 clk               0.50           0              3.00
+``scan_out``      out    1     S             M5     x 231.516                                        axi_clk           0.50           0              3.00
 ``clk``           in     1     S             M5     x 211.356                                        clk (source)      none           none           none
 ``axi_clk``       in     1     S             M5     x 210.348                                        axi_clk (source)  none           none           none
 ``VDD``           inout  1     over the die  M9     39 straps, x 9.6 to 420.0, 3.2 wide, every 10.8  none              none           none           none

@@ -14,6 +14,7 @@ import scan_chains  # noqa: E402
 LANES = 4
 LANE_CHAINS = 16
 MODES = ("func", "shift")
+PS_PER_NS = 1000  # SDC times are in ps, the limits' in ns
 
 # Bus groups in table order, with the edge each must lie on. Supply pins are straps over the die.
 GROUPS = [
@@ -309,8 +310,7 @@ def budget(name, pin, sdcs, limits, clocks):
         delay = sdc["delays"].get((name, kind))
         if delay is None or "max" not in delay or "min" not in delay:
             raise TableError(f"{mode} SDC gives {name} no -max and -min {kind} delay")
-        scale = sdc["periods"]["clk"][0] / clock_period(limits, "clk", mode)
-        largest, least = delay["max"] / scale, delay["min"] / scale
+        largest, least = delay["max"] / PS_PER_NS, delay["min"] / PS_PER_NS
         low, high = port_limit(limits, name, mode)[f"{kind}_ns"]
         if largest < high - 1e-9 or least > low + 1e-9:
             raise TableError(f"{mode} SDC gives {name} {least:g} to {largest:g} ns, the limits ask "
@@ -449,10 +449,18 @@ def main():
 
         clocks = set(sdcs["func"]["periods"])
         clock_ports = {port: clock for clock, (_, port) in sdcs["func"]["periods"].items()}
+        # The SDC may time the clocks faster than the limits' grade, all by one factor. Port delays
+        # are absolute and do not follow the period.
+        core_period = sdcs["func"]["periods"]["clk"][0] / PS_PER_NS
+        factor = core_period / clock_period(limits, "clk", "func")
+        if factor > 1 + 1e-9:
+            raise TableError(f"func SDC gives clk {core_period:g} ns, longer than the limits' "
+                             f"{clock_period(limits, 'clk', 'func'):g} ns")
         for clock, (period, _) in sdcs["func"]["periods"].items():
-            scale = sdcs["func"]["periods"]["clk"][0] / clock_period(limits, "clk", "func")
-            if abs(period / scale - clock_period(limits, clock, "func")) > 1e-9:
-                raise TableError(f"func SDC gives {clock} {period / scale:g} ns, the limits {clock_period(limits, clock, 'func'):g}")
+            limit = clock_period(limits, clock, "func")
+            if abs(period / PS_PER_NS - factor * limit) > 1e-9:
+                raise TableError(f"func SDC gives {clock} {period / PS_PER_NS:g} ns, not {factor * limit:g} ns "
+                                 f"(the limits' {limit:g} ns at clk's ratio {factor:g})")
 
         # every signal pin to one group, one edge and one budget
         rows = {}
