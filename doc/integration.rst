@@ -879,11 +879,11 @@ in effect should wait for the write's response and two more ``clk`` cycles
 before it relies on it. A core reset keeps SERIAL and the AXI reset clears
 it. The exact cycles are in the interface specification (SERIAL).
 
-Throughput with SERIAL set, from the bench of signoff_serial_1,
-is one micro-op every 26 (no-op) to 95 (gather) cycles, against 16 and
-64 without it. The hand-off's ``sdc/vperm_func.sdc`` holds the multicycle
-path from ``s_axi_wvalid`` and ``s_axi_wdata[2]`` to ``clk`` (section
-SERIAL). Release 1.2's top has no SERIAL: MODE bit 2 reads 0 there.
+With SERIAL set, every read granted and a slot offered every cycle, a
+micro-op is taken every 26 cycles (no-op) to 95 (gather), against 16 and 64
+without it (signoff_serial_1). The hand-off's ``sdc/vperm_func.sdc`` holds
+the multicycle path from ``s_axi_wvalid`` and ``s_axi_wdata[2]`` to ``clk``
+(section SERIAL). Release 1.2's top has no SERIAL: MODE bit 2 reads 0 there.
 
 Crosstalk
 ---------

@@ -69,10 +69,14 @@ Micro-op issue
 ~~~~~~~~~~~~~~
 
 A micro-op is taken in a cycle in which ``uop_valid`` and ``uop_ready`` are
-both high. ``uop_ready`` is a register. It is high when a context is free and
-the wakeup queue has room, and the issuer may hold ``uop_valid`` high with a
-constant ``uop_data`` for any number of cycles. The unit checks no dependence
-between micro-ops (specification, Register file rules). Every register that a
+both high, and ``uop_data`` is read at the edge at which it is taken. Before
+that edge ``uop_data`` may change and ``uop_valid`` may fall, or the issuer
+may hold both for any number of cycles. ``uop_ready`` is a register, high
+when a context is free and the wakeup queue has room. A context is free from
+cycle ``r`` of the last cycle of its window phase (specification, Stage
+table, pad cycles included), and ``uop_ready`` is already high in that cycle
+when the wakeup queue has room. The unit checks no dependence between
+micro-ops (specification, Register file rules). Every register that a
 micro-op reads must stay unchanged from its acceptance up to the cycle of its
 ``wakeup_valid``, and may be written from that cycle on.
 
@@ -164,7 +168,8 @@ beat order, and micro-ops in acceptance order. A byte whose enable is clear
 keeps its value, and a write with all enables clear changes nothing. Such a
 byte is driven as zero on ``rf_wr_data``. While ``rf_wr_en`` is low,
 ``rf_wr_addr``, ``rf_wr_data`` and ``rf_wr_be`` hold the values of the lane's
-last write, except in the eight cycles after a cycle with ``rst_n`` low, in
+last write, and before the lane's first write after power-up they hold their
+value. The exception is the eight cycles after a cycle with ``rst_n`` low, in
 which a write cut by the reset may have loaded them.
 
 Wakeup
@@ -183,10 +188,12 @@ the write address and the write data in either order or together, holds
 each until the other has come, and performs the write at the edge at which
 the second is taken. It answers on the B channel in the next ``axi_clk``
 cycle. It takes a read address and answers on the R channel in the next
-cycle. A response is held until it is taken, and no new request of that kind
-is taken until then. Every register is 32 bits wide and written whole, so a
-write with any strobe clear is answered SLVERR. The whole 12-bit address is
-decoded.
+cycle. A response is held until it is taken. The ready signals are high
+whenever the slave holds no request or response of their kind, and a new
+request of a kind is taken at the earliest at the ``axi_clk`` edge after the
+one at which its response is taken. Every register is 32 bits wide and
+written whole, so a write with any strobe clear is answered SLVERR. The whole
+12-bit address is decoded.
 
 A read taken at the edge at which a write of the same register is performed
 returns the old value. A micro-op taken at the edge at which a write of MODE
@@ -201,7 +208,9 @@ address  name      access  contents
 =======  ========  ======  ==================================================
 0x000    MODE      RW      [0] OOB_KEEP, [1] TAIL_KEEP, [2] SERIAL (release
                            1.3), others read 0; zero after ``axi_rst_n``
-0x004    STATUS    RO      [0] core in reset, [1] a micro-op taken and not yet woken
+0x004    STATUS    RO      [0] core in reset, [1] a micro-op taken and not yet
+                           woken, cleared at the edge after the one at which
+                           ``rst_n`` is sampled low
 0x010    UOPS      RO      micro-ops taken
 0x014    WAKEUPS   RO      wakeups raised
 0x018    WINDOWS   RO      window-phase cycles, null windows and pad cycles
@@ -213,8 +222,11 @@ address  name      access  contents
 
 Counters are 32 bits, wrap, and are cleared by the core reset. A read taken at
 the ``axi_clk`` edge ``E`` returns every event counted at a ``clk`` edge before
-``E``, and none counted at ``E`` or later. STATUS is sampled at ``E`` in the
-same way.
+``E``, and none counted at ``E`` or later. UOPS counts an acceptance at the
+edge at which the micro-op is taken, WAKEUPS a wakeup at the edge that ends
+its ``wakeup_valid`` cycle, and REFUSED a refusal at the edge that ends
+``c+3`` for a request of cycle ``c``. The edge at which WINDOWS and STALLS
+count is free. STATUS is sampled at ``E`` in the same way.
 
 Responses: OKAY, except SLVERR for a write to any address but MODE, a write
 with any strobe clear, a read of an address not in the table, and a read of a
@@ -224,14 +236,19 @@ SLVERR read returns zero, and a SLVERR write changes nothing.
 Resets
 ~~~~~~
 
+Once the outputs are defined, a core reset of one cycle or more acts as the
+table says.
+
 =========================  ==========================================================
 case                       outcome
 =========================  ==========================================================
 ``rst_n`` low at edge      ``uop_ready``, ``wakeup_valid``, ``rf_rd_req`` and
-                           ``rf_wr_en`` low from the next cycle, and a slot offered
-                           in the cycle before that edge is not committed. A
-                           micro-op taken at that edge is discarded, with all work
-                           in flight, and no wakeup is raised for it
+ending cycle ``c``         ``rf_wr_en`` low from ``c+1``, and a slot offered in
+                           ``c`` is not committed. A micro-op taken at that edge
+                           is discarded, with all work in flight, and no wakeup is
+                           raised for it. The writes still due from ``c+1`` on are
+                           dropped, also those of a micro-op whose
+                           ``wakeup_valid`` came in ``c-2``, ``c-1`` or ``c``
 core in reset              ``uop_ready``, ``rf_rd_req``, ``rf_wr_en`` and
                            ``wakeup_valid`` low; offered slots and returned reads
                            ignored; counter reads get SLVERR; MODE reads and writes

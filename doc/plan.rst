@@ -220,9 +220,9 @@ result beat ``t`` is the lane's own slice of beat ``t`` of ``vs1``, loaded into
 one of two index registers before the beat's first window. An index register
 is loaded again only after the last window of the beat that uses it, and a
 beat whose index has not arrived waits, which takes neither a window nor a
-stall cycle. Only the low
-``log2(VLMAX)`` bits of an index select; an index with any higher bit set is
-out of range.
+stall cycle. An index slice has arrived once it is staged in all four lanes
+and loaded into a free index register. Only the low ``log2(VLMAX)`` bits of
+an index select; an index with any higher bit set is out of range.
 
 Compress and expand
 ~~~~~~~~~~~~~~~~~~~
@@ -345,9 +345,11 @@ a micro-op until the wakeup of every earlier micro-op whose result it reads,
 and must leave every register that a micro-op reads (``vs2``, and ``vs1`` for
 all but slides and no-op) unchanged until that micro-op's ``wakeup_valid``,
 because refused reads can delay the unit's last read of them by any number of
-cycles. Write-after-read and write-after-write between micro-ops inside the
-unit are safe: each lane reads all sources of a micro-op before its window
-phase and writes in acceptance order.
+cycles. A register that a micro-op writes must not be written by other units
+from its acceptance up to cycle ``v+3``, where ``v`` is the cycle of its
+``wakeup_valid``. Write-after-read and write-after-write between micro-ops
+inside the unit are safe: each lane reads all sources of a micro-op before
+its window phase and writes in acceptance order.
 
 Mode bits and event counters
 ----------------------------
