@@ -182,6 +182,17 @@ Second review
        and the top's own cells, so its current is the whole unit's
        (drop_sum_4). Where the
        command draws a macro's current inside the macro is its own choice
+   * - 16
+     - A counter is accessed over AXI4-Lite while ``rst_n`` holds the
+       counters in reset. The port takes the access and returns a reset value
+       with OKAY, or acknowledges a write that is lost.
+     - minor
+     - While the core is in reset, a counter read is answered SLVERR with
+       zero, and a counter write is always SLVERR (interface specification,
+       Registers and Resets).
+     - ``reset_core``, which reads UOPS during each of its core resets longer
+       than one cycle (ten of twelve) and expects SLVERR with zero. ``axi``
+       writes every counter, outside reset, and expects SLVERR
 
 SERIAL change review
 --------------------
