@@ -354,7 +354,7 @@ and must leave every register that a micro-op reads (``vs2``, and ``vs1`` for
 all but slides and no-op) unchanged until that micro-op's ``wakeup_valid``,
 because refused reads can delay the unit's last read of them by any number of
 cycles. A register that a micro-op writes must not be written by other units
-from its acceptance up to cycle ``v+3``, where ``v`` is the cycle of its
+from its acceptance up to and including cycle ``v+3``, where ``v`` is the cycle of its
 ``wakeup_valid``. Write-after-read and write-after-write between micro-ops
 inside the unit are safe: each lane reads all sources of a micro-op before
 its window phase and writes in acceptance order.
