@@ -1,7 +1,6 @@
 # RESET
 # Read after the lane's own constraints. In the wide-pitch outline the top's reset runs up to 264 um
-# to lane 3's outer edge, and its padding for the 15 ps hold window in front of lane 2's pin left
-# the top 13 ps short of the lane's 650 ps (speed_wide_1), while the lane's own reset paths kept
-# over 50 ps. The split moves by 25 ps: the top reaches the lanes up to 675 ps after the mean
-# arrival.
-set_input_delay {*}$outside -max 675 [get_ports rst_n]
+# to lane 3's outer edge, and the split between the levels follows the layouts: the top reached the
+# lanes by 650.5 ps while the lane's reset paths into its commit counter missed 675 ps by 5.2 ps at
+# SS (reset_split_wide_1). The top reaches the lanes up to 660 ps after the mean arrival.
+set_input_delay {*}$outside -max 660 [get_ports rst_n]

@@ -1,6 +1,31 @@
 source $::env(FLOW_DIR)/dont_use.tcl
 source $::env(FLOW_DIR)/repair_procs.tcl
 
+# INPUT BUFFERS OF BINDING PORTS
+# In the wide-pitch lane the buffer on rst_n ended as a BUFx2, sized down by hold repair for the
+# reset's hold window, and drove the long net from the pin to the reset's tree in 57 ps at SS,
+# which left the reset 13.5 ps short of its 675 ps budget after routing. In the wide-pitch top
+# hold repair made it a delay cell of 67 ps in front of all four lanes. The input buffer of each
+# port in STRONG_PORT_BUFFERS takes STRONG_PORT_BUFFER_CELL and is kept from repair, so that hold
+# is padded on the branches that need it.
+if { [env_var_exists_and_non_empty STRONG_PORT_BUFFERS] } {
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster $::env(STRONG_PORT_BUFFER_CELL)]
+  if { $strong == "NULL" } {
+    error "input buffers: no cell $::env(STRONG_PORT_BUFFER_CELL)"
+  }
+  foreach port [get_ports $::env(STRONG_PORT_BUFFERS)] {
+    set loads [[[$block findBTerm [get_full_name $port]] getNet] getITerms]
+    if { [llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+      error "input buffers: [get_full_name $port] has no input buffer of its own"
+    }
+    set buffer [[lindex $loads 0] getInst]
+    puts "Input buffer [$buffer getName] of [get_full_name $port]: [[$buffer getMaster] getName] to [$strong getName]"
+    $buffer swapMaster $strong
+    $buffer setDoNotTouch 1
+  }
+}
+
 # PLACEMENTS OF A PARTITION
 # The stock repair above timed the tied ports free alone, so the placements' repair runs again,
 # last in the stage and with SETUP_REPAIR_MARGIN kept in hand.
@@ -17,6 +42,13 @@ if { [env_var_exists_and_non_empty TIED_PORTS] } {
 if { [env_var_exists_and_non_empty TRIM_HOLD_FLOOR] } {
   source $::env(HOLD_REPAIR_TCL)
   repair_hold_missed 14
+}
+
+# With SETUP_AFTER_HOLD set, the placements' setup repair runs once more after the hold repair,
+# which may take setup from paths that no later step gives back. In the wide-pitch lane it had
+# left the reset's paths into the commit counter 9.5 ps short at global route.
+if { [env_var_exists_and_non_empty SETUP_AFTER_HOLD] } {
+  repair_setup_in_placements $::env(SETUP_REPAIR_MARGIN)
 }
 
 # DRIVERS OF LONG NETS
@@ -177,7 +209,8 @@ if { [env_var_exists_and_non_empty SCAN_HOLD_EXTRA] } {
 # The moved cells are legalized and their nets routed again.
 if { [env_var_exists_and_non_empty TIED_PORTS] || [env_var_exists_and_non_empty TRIM_HOLD_FLOOR]
      || [env_var_exists_and_non_empty SCAN_HOLD_EXTRA] || [env_var_exists_and_non_empty HOLD_PAD_FLOOR]
-     || [env_var_exists_and_non_empty LONG_NET_DRIVER_UM] || [env_var_exists_and_non_empty LONG_NET_STRONG_UM] } {
+     || [env_var_exists_and_non_empty LONG_NET_DRIVER_UM] || [env_var_exists_and_non_empty LONG_NET_STRONG_UM]
+     || [env_var_exists_and_non_empty STRONG_PORT_BUFFERS] } {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_placements.rpt

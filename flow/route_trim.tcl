@@ -180,16 +180,29 @@ proc path_cells { path_end { twin faster_twin } } {
   return $cells
 }
 
+# The top's flow counts the unit's port delays from the mean clock arrival of its own registers and
+# the lanes' clock pins, sign-off from that of every register of the unit, most of them in the
+# lanes. In the wide-pitch top the two differed by 47 ps at SS, which left an output 7.1 ps short
+# in flat timing behind three delay cells that the flow read 40.3 ps clear (reset_split_wide_1).
+# Output ports of a level with TRIM_PORT_SETUP_MARGIN are trimmed to that margin instead.
+proc end_target { pin target } {
+  if { [get_property $pin is_port] && [env_var_exists_and_non_empty TRIM_PORT_SETUP_MARGIN] } {
+    return $::env(TRIM_PORT_SETUP_MARGIN)
+  }
+  return $target
+}
+
 set swapped 0
 if { [env_var_exists_and_non_empty TRIM_SETUP_MARGIN] } {
   set target $::env(TRIM_SETUP_MARGIN)
+  set search [expr { [env_var_exists_and_non_empty TRIM_PORT_SETUP_MARGIN] ? max($target, $::env(TRIM_PORT_SETUP_MARGIN)) : $target }]
   set floor [expr { [env_var_exists_and_non_empty TRIM_HOLD_FLOOR] ? $::env(TRIM_HOLD_FLOOR) : $::env(TRIM_SETUP_HOLD_FLOOR) }]
   set values [expr { [env_var_exists_and_non_empty TIED_PORTS] ? $::env(TIED_PORT_VALUES) : "free" }]
   foreach value $values {
     set held [expr { $value == "free" ? [hold_test_ports] : [hold_placement $value] }]
-    foreach pin [short_ends $target 1] {
+    foreach pin [short_ends $search 1] {
       set setup [end_slack $pin max]
-      while { $setup < $target } {
+      while { $setup < [end_target $pin $target] } {
         set worst [find_timing_paths -to $pin -path_delay max -scene [sta::find_scene slow]]
         set best ""
         set best_setup $setup

@@ -74,10 +74,26 @@ def group_label(group):
     return " ".join(GROUPS[group][0])
 
 
-def budget_of(group, direction, mode):
+def budget_of(group, direction, mode, name="", reset_budget=None):
     if mode == "shift":
         return SHIFT_BUDGET
+    if reset_budget is not None and base_name(name) == "rst_n":
+        return reset_budget
     return GROUPS[group][1] if direction == "input" else GROUPS[group][2]
+
+
+def reset_budget_of(paths):
+    """rst_n's largest input delay, in ps, from the last SDC of a product that moves it."""
+    budget = None
+    for path in paths:
+        with open(path) as sdc:
+            for line in sdc:
+                match = re.match(r"set_input_delay \{\*\}\$outside -max ([0-9.]+) \[get_ports rst_n\]\s*$", line)
+                if match:
+                    budget = float(match[1])
+    if budget is None:
+        raise CheckError(f"no largest input delay of rst_n in {', '.join(paths)}")
+    return budget
 
 
 def least_delay(name, direction):
@@ -214,7 +230,7 @@ class Results:
             group["under"].append((name, session))
 
 
-def judge_session(path, mode, corner, ports, clock, results):
+def judge_session(path, mode, corner, ports, clock, results, reset_budget=None):
     """Judge one session's table and return the inputs folder that it names."""
     inputs, references, rows = read_table(path, mode, corner)
     session = f"{mode} {corner}"
@@ -243,7 +259,8 @@ def judge_session(path, mode, corner, ports, clock, results):
                     results.fail("clock", f"{lane}/{name} launched by {row['extra']} in {session}, clk^ expected")
                     continue
                 setup, hold = figures(row, references[lane], clock)
-                results.add((lane, group, direction), name, session, setup, budget_of(group, direction, mode), hold,
+                results.add((lane, group, direction), name, session, setup,
+                            budget_of(group, direction, mode, name, reset_budget), hold,
                             least_delay(name, direction))
             elif as_expected(row, expected):
                 results.idle.setdefault((lane, expected[3], status), {}).setdefault(session, set()).add(name)
@@ -348,9 +365,18 @@ def main():
     parser.add_argument("--constraints", default="constraints", help="folder of the lane's SDC files")
     parser.add_argument("--lane-netlist", help="lane netlist; by default the one that the sessions read")
     parser.add_argument("--rst", help="also write the worst pins of every group as a table to this file")
+    parser.add_argument("--reset-sdc", nargs="+", help="a product's SDC files read after the lane's that move rst_n's budget")
     args = parser.parse_args()
 
     results = Results()
+    reset_budget = None
+    if args.reset_sdc:
+        try:
+            reset_budget = reset_budget_of(args.reset_sdc)
+        except OSError as error:
+            results.fail("unreadable", f"{error.filename}: {error.strerror}")
+        except CheckError as error:
+            results.fail("unreadable", str(error))
     inputs_read = set()
     ports = None
     for mode in MODES:
@@ -360,7 +386,7 @@ def main():
                 clock = lane_clock(f"{args.constraints}/vperm_lane_{mode}.sdc")
                 if ports is None:
                     ports = lane_ports(args.lane_netlist or f"{read_table(path, mode, corner)[0]}/vperm_lane/6_final.v")
-                inputs_read.add(judge_session(path, mode, corner, ports, clock, results))
+                inputs_read.add(judge_session(path, mode, corner, ports, clock, results, reset_budget))
             except OSError as error:
                 results.fail("unreadable", f"{error.filename}: {error.strerror}")
             except CheckError as error:
