@@ -152,38 +152,38 @@ a hold figure is judged against the least delay beside it:
 =======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
 lane     ports                                                 dir  setup, worst pin             ps      budget  hold, worst pin              ps     least
 =======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
-u_lane0  ``rf_*``                                              in   ``rf_wr_slot``               +400.7  440     ``rf_rd_data[38]``           -6.6   -50
-u_lane0  ``rf_*``                                              out  ``rf_wr_addr[2]``            +389.5  440     ``rf_wr_data[32]``           +17.5  -40
-u_lane0  ``seq_*``, ``win_*``                                  in   ``seq_beat_addr[4]``         +371.6  500     ``win_cmd_offset[8]``        +53.0  0
-u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +579.9  650     ``stat_staged_word[3]``      +3.1   -40
-u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[48]``  +258.3  500     ``spill_inner_rx_mask[57]``  +47.7  0
-u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +420.8  650     ``spill_inner_tx_mask[39]``  +17.2  -40
-u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +616.5  650     ``rst_n``                    +31.4  -15
-u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +614.1  650     ``scan_out[7]``              +36.5  -40
-u_lane1  ``rf_*``                                              in   ``rf_wr_slot``               +400.9  440     ``rf_rd_data[29]``           -6.3   -50
-u_lane1  ``rf_*``                                              out  ``rf_wr_addr[2]``            +389.4  440     ``rf_wr_data[63]``           +17.4  -40
-u_lane1  ``seq_*``, ``win_*``                                  in   ``win_cmd_total[8]``         +303.4  500     ``win_data[19]``             +46.6  0
-u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +535.6  650     ``stat_mask_count[20]``      -24.7  -40
-u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[2]``   +302.1  500     ``spill_outer_rx_mask[34]``  +43.9  0
-u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +450.6  650     ``spill_outer_tx_mask[30]``  +24.1  -40
-u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +609.0  650     ``rst_n``                    +25.2  -15
-u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[15]``             +576.0  650     ``scan_out[12]``             +31.2  -40
-u_lane2  ``rf_*``                                              in   ``rf_rd_gnt``                +399.9  440     ``rf_rd_data[29]``           -5.8   -50
-u_lane2  ``rf_*``                                              out  ``rf_wr_addr[2]``            +388.9  440     ``rf_wr_data[63]``           +17.0  -40
-u_lane2  ``seq_*``, ``win_*``                                  in   ``seq_pf_full``              +306.9  500     ``win_data[185]``            +47.3  0
-u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +480.0  650     ``stat_written``             -12.4  -40
-u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[42]``  +288.1  500     ``spill_outer_rx_mask[34]``  +42.8  0
-u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +458.2  650     ``spill_outer_tx_mask[46]``  +24.5  -40
-u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +610.2  650     ``rst_n``                    +26.5  -15
-u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[2]``              +562.3  650     ``scan_out[5]``              +23.3  -40
-u_lane3  ``rf_*``                                              in   ``rf_rd_gnt``                +400.1  440     ``rf_rd_data[16]``           -5.4   -50
-u_lane3  ``rf_*``                                              out  ``rf_wr_addr[2]``            +388.1  440     ``rf_wr_data[37]``           +16.5  -40
-u_lane3  ``seq_*``, ``win_*``                                  in   ``seq_beat_addr[6]``         +375.9  500     ``seq_beat_addr[3]``         +46.8  0
-u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +541.9  650     ``stat_mask_count[24]``      -27.3  -40
-u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[17]``  +307.0  500     ``spill_inner_rx_mask[20]``  +49.0  0
-u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +421.3  650     ``spill_inner_tx_mask[39]``  +17.0  -40
-u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +618.0  650     ``rst_n``                    +33.1  -15
-u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[3]``              +618.4  650     ``scan_out[6]``              +34.2  -40
+u_lane0  ``rf_*``                                              in   ``rf_rd_data[57]``           +403.0  440     ``rf_rd_data[17]``           -1.8   -50
+u_lane0  ``rf_*``                                              out  ``rf_wr_be[1]``              +389.6  440     ``rf_wr_data[42]``           +17.3  -40
+u_lane0  ``seq_*``, ``win_*``                                  in   ``seq_beat_valid``           +356.3  500     ``seq_beat_addr[7]``         +46.4  0
+u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +552.1  650     ``stat_staged_word[0]``      +2.3   -40
+u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[1]``   +195.6  500     ``spill_inner_rx_mask[42]``  +51.9  0
+u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +356.0  650     ``spill_inner_tx_mask[20]``  +28.6  -40
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +610.9  650     ``rst_n``                    +30.7  -15
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +629.0  650     ``scan_out[12]``             +39.5  -40
+u_lane1  ``rf_*``                                              in   ``rf_rd_data[57]``           +403.2  440     ``rf_rd_data[22]``           -1.8   -50
+u_lane1  ``rf_*``                                              out  ``rf_wr_be[1]``              +389.6  440     ``rf_wr_addr[2]``            +17.3  -40
+u_lane1  ``seq_*``, ``win_*``                                  in   ``win_data[203]``            +320.1  500     ``win_cmd_offset[3]``        +49.0  0
+u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +498.0  650     ``stat_mask_count[47]``      -21.2  -40
+u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[32]``  +268.1  500     ``spill_outer_rx_valid``     +45.9  0
+u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +423.1  650     ``spill_outer_tx_mask[44]``  +33.5  -40
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +602.8  650     ``rst_n``                    +23.8  -15
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[9]``              +584.4  650     ``scan_out[6]``              +28.6  -40
+u_lane2  ``rf_*``                                              in   ``rf_rd_data[47]``           +404.1  440     ``rf_wr_slot``               -3.6   -50
+u_lane2  ``rf_*``                                              out  ``rf_wr_be[1]``              +388.6  440     ``rf_wr_addr[6]``            +16.7  -40
+u_lane2  ``seq_*``, ``win_*``                                  in   ``win_data[252]``            +320.6  500     ``win_data[162]``            +46.8  0
+u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +442.7  650     ``stat_written``             -0.5   -40
+u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[49]``  +247.1  500     ``spill_outer_rx_valid``     +45.8  0
+u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +419.7  650     ``spill_outer_tx_mask[44]``  +34.0  -40
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +603.0  650     ``rst_n``                    +25.0  -15
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[3]``              +559.8  650     ``scan_out[13]``             +23.6  -40
+u_lane3  ``rf_*``                                              in   ``rf_rd_data[47]``           +404.3  440     ``rf_rd_data[17]``           -0.8   -50
+u_lane3  ``rf_*``                                              out  ``rf_wr_be[1]``              +388.2  440     ``rf_wr_addr[2]``            +16.5  -40
+u_lane3  ``seq_*``, ``win_*``                                  in   ``win_data[252]``            +332.1  500     ``win_cmd_base[5]``          +45.9  0
+u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +517.9  650     ``stat_mask_count[36]``      -24.2  -40
+u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[1]``   +193.7  500     ``spill_inner_rx_mask[57]``  +51.2  0
+u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +355.7  650     ``spill_inner_tx_mask[20]``  +28.2  -40
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +610.8  650     ``rst_n``                    +31.5  -15
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +608.5  650     ``scan_out[8]``              +34.4  -40
 =======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
 
 Outline
@@ -325,13 +325,13 @@ Port budgets of the wide lane
 
 The lane's budgets are those of Lane port budgets, with one exception. In
 this outline the top's reset runs up to 264 um, to lane 3's outer edge, and
-with the current split at 650 ps the top's hold padding for the lane's 15 ps
-window in front of lane 2's pin left the top 13 ps short, while the lane's
-own reset paths kept over 50 ps (speed_wide_1). The split therefore moves by
-25 ps: the top delivers the reset to the lanes by 675 ps after the lane's
-mean clock arrival, and the lane still takes it from 15 ps before that
-arrival. The wide lane reads its own constraints after the lane's, and
-their ``rst_n`` line replaces the lane's.
+the split of the reset follows the layouts. The top reached the lanes by
+650.5 ps, while the lane's reset paths into its commit counter, whose
+registers are clocked 47 ps before the lane's mean arrival, missed 675 ps by
+5.2 ps at SS (reset_split_wide_1). The top therefore delivers the reset to
+the lanes by 660 ps after the lane's mean clock arrival, and the lane still
+takes it from 15 ps before that arrival. The wide lane reads its own
+constraints after the lane's, and their ``rst_n`` line replaces the lane's.
 
 ======================================================  =====  ========  ========  ==============================
 lane ports                                              dir    max (ns)  min (ns)  made of
@@ -342,7 +342,7 @@ lane ports                                              dir    max (ns)  min (ns
 ``src_*``, ``stat_*``                                   out    0.65      -0.04     wire 0.20, top capture 0.45
 ``spill_*_rx_*``                                        in     0.50      0         lane launch 0.30, wire 0.20
 ``spill_*_tx_*``                                        out    0.65      -0.04     wire 0.15, lane capture 0.50
-``rst_n``                                               in     0.675     -0.015    unit 0.50, top 0.175
+``rst_n``                                               in     0.66      -0.015    unit 0.50, top 0.16
 ``scan_in``                                             in     0.65      -0.05     unit 0.50, top 0.15
 ``lane_index``, ``scan_en``, ``test_mode``              in     0.65      0         unit 0.50, top 0.15
 ``scan_out``                                            out    0.65      -0.04     unit 0.50, top 0.15
@@ -358,38 +358,38 @@ groups fail, as the list below the table says:
 =======  ====================================================  ===  ===========================  =======  ======  ===========================  =====  =====
 lane     ports                                                 dir  setup, worst pin             ps       budget  hold, worst pin              ps     least
 =======  ====================================================  ===  ===========================  =======  ======  ===========================  =====  =====
-u_lane0  ``rf_*``                                              in   ``rf_wr_slot``               +399.5   440     ``rf_rd_data[7]``            -0.8   -50
-u_lane0  ``rf_*``                                              out  ``rf_wr_data[13]``           +384.0   440     ``rf_wr_data[61]``           +12.6  -40
-u_lane0  ``seq_*``, ``win_*``                                  in   ``seq_beat_valid``           +416.9   500     ``win_data[105]``            +63.0  0
-u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +545.6   650     ``src_data[3]``              +2.6   -40
-u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[34]``  +247.9   500     ``spill_inner_rx_mask[55]``  +63.7  0
-u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +401.0   650     ``spill_inner_tx_mask[4]``   +22.5  -40
-u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +646.2   650     ``rst_n``                    +61.7  -15
-u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[12]``             +630.3   650     ``scan_out[7]``              +56.1  -40
-u_lane1  ``rf_*``                                              in   ``rf_rd_data[9]``            +424.9   440     ``rf_rd_data[13]``           +1.4   -50
-u_lane1  ``rf_*``                                              out  ``rf_wr_data[13]``           +397.3   440     ``rf_wr_data[18]``           +23.8  -40
-u_lane1  ``seq_*``, ``win_*``                                  in   ``win_cmd_offset[4]``        +386.6   500     ``win_data[8]``              +37.7  0
-u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +490.7   650     ``stat_mask_count[17]``      -42.1  -40
-u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_lane[1]``   +327.4   500     ``spill_outer_rx_mask[51]``  +59.4  0
-u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +495.0   650     ``spill_outer_tx_mask[41]``  +52.3  -40
-u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +620.0   650     ``rst_n``                    +33.5  -15
-u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +610.4   650     ``scan_out[13]``             +43.1  -40
-u_lane2  ``rf_*``                                              in   ``rf_rd_data[36]``           +444.2   440     ``rf_rd_data[30]``           +2.5   -50
-u_lane2  ``rf_*``                                              out  ``rf_wr_data[14]``           +396.6   440     ``rf_wr_data[47]``           +23.1  -40
-u_lane2  ``seq_*``, ``win_*``                                  in   ``seq_pf_slot[1]``           +389.9   500     ``win_data[253]``            +36.5  0
-u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +475.5   650     ``stat_mask_count[41]``      -48.3  -40
-u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_lane[1]``   +318.9   500     ``spill_outer_rx_valid``     +53.0  0
-u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +492.7   650     ``spill_outer_tx_mask[41]``  +50.3  -40
-u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +641.7   650     ``rst_n``                    +41.7  -15
-u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +591.0   650     ``scan_out[5]``              +38.1  -40
-u_lane3  ``rf_*``                                              in   ``rf_wr_slot``               +418.0   440     ``rf_rd_data[7]``            +6.2   -50
-u_lane3  ``rf_*``                                              out  ``rf_wr_data[34]``           +382.5   440     ``rf_wr_data[61]``           +11.2  -40
-u_lane3  ``seq_*``, ``win_*``                                  in   ``seq_stg_word[4]``          +418.6   500     ``win_data[212]``            +77.2  0
-u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +574.7   650     ``src_data[49]``             +18.7  -40
-u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[44]``  +245.4   500     ``spill_inner_rx_mask[55]``  +66.1  0
-u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[0]``   +370.2   650     ``spill_inner_tx_mask[7]``   +20.3  -40
-u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[14]``              +3424.5  3400    ``rst_n``                    +64.8  -15
-u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +641.2   650     ``scan_out[4]``              +32.4  -40
+u_lane0  ``rf_*``                                              in   ``rf_rd_data[41]``           +401.5   440     ``rf_rd_data[31]``           +1.2   -50
+u_lane0  ``rf_*``                                              out  ``rf_rd_addr[6]``            +411.1   440     ``rf_wr_addr[3]``            +11.5  -40
+u_lane0  ``seq_*``, ``win_*``                                  in   ``seq_pf_reg[1]``            +420.4   500     ``win_data[112]``            +72.2  0
+u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +537.2   650     ``src_data[43]``             +11.1  -40
+u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[22]``  +263.2   500     ``spill_inner_rx_mask[36]``  +61.4  0
+u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[0]``   +376.1   650     ``spill_inner_tx_mask[23]``  +33.1  -40
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +613.8   660     ``rst_n``                    +39.5  -15
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[2]``              +616.4   650     ``scan_out[12]``             +49.1  -40
+u_lane1  ``rf_*``                                              in   ``rf_rd_data[35]``           +423.7   440     ``rf_rd_data[41]``           -2.7   -50
+u_lane1  ``rf_*``                                              out  ``rf_rd_req``                +396.1   440     ``rf_wr_addr[1]``            +22.2  -40
+u_lane1  ``seq_*``, ``win_*``                                  in   ``seq_pf_reg[1]``            +378.0   500     ``win_data[54]``             +49.6  0
+u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +547.4   650     ``stat_mask_count[29]``      -37.8  -40
+u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[7]``   +305.9   500     ``spill_outer_rx_mask[17]``  +54.7  0
+u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +473.8   650     ``spill_outer_tx_mask[15]``  +42.2  -40
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +633.8   660     ``rst_n``                    +37.1  -15
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[2]``              +602.8   650     ``scan_out[9]``              +41.5  -40
+u_lane2  ``rf_*``                                              in   ``rf_rd_data[14]``           +428.0   440     ``rf_rd_data[31]``           -0.6   -50
+u_lane2  ``rf_*``                                              out  ``rf_wr_data[38]``           +406.6   440     ``rf_wr_addr[1]``            +23.2  -40
+u_lane2  ``seq_*``, ``win_*``                                  in   ``seq_beat_addr[5]``         +375.1   500     ``win_data[251]``            +41.6  0
+u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +449.7   650     ``stat_mask_count[46]``      -50.0  -40
+u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[7]``   +315.8   500     ``spill_outer_rx_mask[29]``  +53.7  0
+u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +486.7   650     ``spill_outer_tx_mask[15]``  +44.1  -40
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +615.9   660     ``rst_n``                    +28.7  -15
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[3]``              +589.6   650     ``scan_out[5]``              +35.6  -40
+u_lane3  ``rf_*``                                              in   ``rf_rd_data[41]``           +401.1   440     ``rf_rd_data[31]``           +1.5   -50
+u_lane3  ``rf_*``                                              out  ``rf_wr_data[38]``           +411.2   440     ``rf_wr_addr[3]``            +11.2  -40
+u_lane3  ``seq_*``, ``win_*``                                  in   ``seq_pf_full``              +406.6   500     ``win_cmd_base[0]``          +81.2  0
+u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +471.2   650     ``src_data[31]``             +0.7   -40
+u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[22]``  +273.1   500     ``spill_inner_rx_mask[51]``  +64.0  0
+u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[0]``   +373.9   650     ``spill_inner_tx_mask[26]``  +31.9  -40
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[6]``               +3440.6  3400    ``rst_n``                    +44.1  -15
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[7]``              +595.6   650     ``scan_out[2]``              +40.2  -40
 =======  ====================================================  ===  ===========================  =======  ======  ===========================  =====  =====
 
 - The source and status outputs of lanes 1 and 2 change up to 8.3 ps before
@@ -695,7 +695,7 @@ of the release run (release_6). Shift runs at 10 ns on both clock pins with ``sc
 ``test_mode`` at 1 and both resets held at 1. Chain 75 shifts on ``axi_clk``
 with the AXI slave, and the others on ``clk``.
 
-.. Generated by scripts/pin_table.py from build/vperm/flow/results/asap7/vperm/base/6_final.def (sha1 512c4e7bfa39),
+.. Generated by scripts/pin_table.py from build/vperm/flow/results/asap7/vperm/base/6_final.def (sha1 5a5988db01bc),
    constraints/vperm_func.sdc, constraints/vperm_shift.sdc, signoff/vperm.limits.toml, build/vperm/scan_chains_routed.txt and build/vperm_lane/scan_chains_routed.txt.
 
 ================  =====  ====  ============  =====  ===============================================  ================  =============  =============  ==============
@@ -740,16 +740,16 @@ ports             dir    pins  edge          layer  position (um)               
 ========  =======  ===============================  =======  ===================  ========
 chains    ports    level                            clock    flops                inverted
 ========  =======  ===============================  =======  ===================  ========
-0 to 15   [0:15]   ``u_lane0``, its chains 0 to 15  clk      15 of 217, 1 of 207  16
-16 to 31  [16:31]  ``u_lane1``, its chains 0 to 15  clk      15 of 217, 1 of 207  16
-32 to 47  [32:47]  ``u_lane2``, its chains 0 to 15  clk      15 of 217, 1 of 207  16
-48 to 63  [48:63]  ``u_lane3``, its chains 0 to 15  clk      15 of 217, 1 of 207  16
+0 to 15   [0:15]   ``u_lane0``, its chains 0 to 15  clk      15 of 217, 1 of 213  16
+16 to 31  [16:31]  ``u_lane1``, its chains 0 to 15  clk      15 of 217, 1 of 213  16
+32 to 47  [32:47]  ``u_lane2``, its chains 0 to 15  clk      15 of 217, 1 of 213  16
+48 to 63  [48:63]  ``u_lane3``, its chains 0 to 15  clk      15 of 217, 1 of 213  16
 64 to 74  [64:74]  top                              clk      10 of 214, 1 of 210  0
 75        [75]     top                              axi_clk  1 of 68              0
 ========  =======  ===============================  =======  ===================  ========
 
-The lane's 16 chains hold 3,462 flops, 18 of them spares. The unit's 76
-chains hold 16,266, the four lanes' flops and 2,418 in the top, of which 22
+The lane's 16 chains hold 3,468 flops, 18 of them spares. The unit's 76
+chains hold 16,290, the four lanes' flops and 2,418 in the top, of which 22
 are spares, four of them on the ``axi_clk`` chain. The spare flops left every lane chain with an odd number
 of flops, and each link runs from ``QN`` to the next ``SI``, so the 64 lane
 chains end inverted at their ``scan_out`` pins.

@@ -103,3 +103,17 @@ speed_wide_1_unit,vperm_wide,6_final,-40.8,,11.3,,0,2042.8,15133
 route_wide_lane_1,vperm_wide_lane,6_final,5.8,0.0,3.0,0,0,3113.1,21869
 route_wide_1,vperm_wide,6_final,-28.3,,7.5,30,0,2035.1,15114
 flat_wide_1,vperm_wide,6_final,13.4,0.0,7.5,,,,
+route_lane_15,vperm_lane,6_final,17.7,0.0,6.6,2,0,3104.6,21920
+route_unit_26,vperm,6_final,22.5,0.0,5.8,2,0,1891.3,13372
+reset_split_wide_1_a_lane,vperm_wide_lane,6_final,-13.5,,3.0,,0,3113.9,21937
+reset_split_wide_1_a_unit,vperm_wide,6_final,-74.3,,-2.7,,0,2011.9,14932
+reset_split_wide_1_b_lane,vperm_wide_lane,6_final,-7.7,,3.8,,0,,
+reset_split_wide_1_c_lane,vperm_wide_lane,6_final,-5.2,,3.9,,0,,
+reset_split_wide_1_c_unit,vperm_wide,6_final,-24.0,,10.7,,0,,
+reset_split_wide_1_c_flat,vperm_wide,6_final,6.8,0.0,7.9,,,,
+reset_split_wide_1_d_unit,vperm_wide,6_final,-51.4,,10.0,,0,,
+reset_split_wide_1_d_flat,vperm_wide,6_final,-5.5,,0.1,,,,
+reset_split_wide_1_e_unit,vperm_wide,6_final,-25.4,,7.5,,0,,
+reset_split_wide_1_e_flat,vperm_wide,6_final,-7.1,,0.2,,,,
+route_wide_lane_2,vperm_wide_lane,6_final,13.8,0.0,2.2,2,0,3176.8,22920
+route_wide_2,vperm_wide,6_final,-25.4,,7.5,14,0,2041.8,15197

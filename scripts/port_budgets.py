@@ -93,7 +93,7 @@ def reset_budget_of(paths):
                     budget = float(match[1])
     if budget is None:
         raise CheckError(f"no largest input delay of rst_n in {', '.join(paths)}")
-    return budget
+    return int(budget) if budget.is_integer() else budget
 
 
 def least_delay(name, direction):
