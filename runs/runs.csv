@@ -117,3 +117,5 @@ reset_split_wide_1_e_unit,vperm_wide,6_final,-25.4,,7.5,,0,,
 reset_split_wide_1_e_flat,vperm_wide,6_final,-7.1,,0.2,,,,
 route_wide_lane_2,vperm_wide_lane,6_final,13.8,0.0,2.2,2,0,3176.8,22920
 route_wide_2,vperm_wide,6_final,-25.4,,7.5,14,0,2041.8,15197
+flat_16,vperm,6_final,22.1,0.0,9.4,,,,
+flat_wide_2,vperm_wide,6_final,13.7,0.0,0.2,,,,
