@@ -12,7 +12,7 @@ The unit comes in two speed grades, with one layout. It is signed off at
 1.1 GHz (``clk`` 909 ps, ``axi_clk`` 1818 ps), for parts whose memory channels
 run DDR5-8800. The 1.0 GHz grade (1.0 and 2.0 ns), for DDR5-8000 parts, is
 the same layout timed flat at the longer periods, where every path gains the
-91 ps and no check moves otherwise (grade_1000_wide_1). Every port delay is the
+91 ps and no check moves otherwise (grade_1000_3). Every port delay is the
 same absolute number in both grades, and so are the hand-off views, which are
 written at 909 ps: a core integrating the 1.0 GHz grade reads them with its
 own clock period.
@@ -123,8 +123,8 @@ lane's views whose setup checks ask each input for its data by the budget, whose
 hold checks take it from the least delay, and whose outputs switch at the
 budget's latest and least times. They count from the lane's mean register
 clock arrival, which the session that writes each view measures on the routed
-lane, with 10 ps in hand for setup and 5 ps for hold (167.56 ps from the
-``clk`` pin at SS and 97.73 ps at FF, route_lane_14). The views' clock tree
+lane, with 10 ps in hand for setup and 5 ps for hold (212.97 ps from the
+``clk`` pin at SS and 118.87 ps at FF, route_lane_15). The views' clock tree
 paths move to that mean
 too, so that the top's clock balance aims at it. The top repairs
 setup at SS, and hold at FF and at SS, each on its own view. Hold must be
@@ -137,16 +137,16 @@ the lane's own views.
 
 The top's flow meets these budgets at its end: against the budget views, with
 ``scan_en`` and ``test_mode`` held at 0 as sign-off's func mode holds them, it
-keeps +13.0 ps of setup at SS and +9.1 ps of hold at FF (route_unit_25). Hold
-at SS against the hold budgets was last read on release 1.5's top, at
-+19.1 ps (route_unit_24). Its repairs keep 25 ps of setup in hand, because the
-routed wires of the reset's path to the lanes came out up to 18 ps slower
-than global routing had estimated, and its route trim moves cells one flavour
+keeps +22.5 ps of setup at SS and +5.8 ps of hold at FF (route_unit_26).
+Hold at SS against the hold budgets was not measured on this layout. Its
+repairs keep 25 ps of setup in hand,
+because the routed wires of the reset's path to the lanes can come out slower
+than global routing estimates, and its route trim moves cells one flavour
 slower where hold falls short and setup allows (speed_909_2).
 
 ``scripts/port_budgets.py`` checks every budget in each of the four
 placements on the flat timing of both routed levels. Its worst pins for each
-lane and group, in ps, as the script writes them with ``--rst`` for flat_15;
+lane and group, in ps, as the script writes them with ``--rst`` for flat_16;
 a hold figure is judged against the least delay beside it:
 
 =======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
@@ -260,8 +260,8 @@ Pins of the wide lane
 ~~~~~~~~~~~~~~~~~~~~~
 
 Positions are given in the lane's own frame (R0), from its south-west
-corner, and are those of route_wide_lane_1 (``6_final.def`` sha1
-``62e4bd4fda3f``). In lanes 0 and 1, which are mirrored, the inner edge is
+corner, and are those of route_wide_lane_2 (``6_final.def`` sha1
+``a82c7b0ea793``). In lanes 0 and 1, which are mirrored, the inner edge is
 the east edge of the lane in the unit.
 
 ==========================================  ====  =====  =====  ==========================
@@ -301,8 +301,8 @@ of Pins and scan chains gives, and it is timed with the unit's own SDCs,
 whose port delays that table lists. Only their positions follow the outline:
 the south pins keep their order around ``clk`` and the same span of 44.35 um,
 53.1 to 55.8 um further east, and each lane's ``rf_*`` pins stand above that
-lane's own. From the top's ``6_final.def`` of route_wide_1 (sha1
-``2fb681854344``):
+lane's own. From the top's ``6_final.def`` of route_wide_2 (sha1
+``1417df5729dc``):
 
 ================  =====  ====  ============  =====  ==================================================
 ports             dir    pins  edge          layer  position (um)
@@ -325,13 +325,18 @@ Port budgets of the wide lane
 
 The lane's budgets are those of Lane port budgets, with one exception. In
 this outline the top's reset runs up to 264 um, to lane 3's outer edge, and
-the split of the reset follows the layouts. The top reached the lanes by
-650.5 ps, while the lane's reset paths into its commit counter, whose
-registers are clocked 47 ps before the lane's mean arrival, missed 675 ps by
-5.2 ps at SS (reset_split_wide_1). The top therefore delivers the reset to
-the lanes by 660 ps after the lane's mean clock arrival, and the lane still
-takes it from 15 ps before that arrival. The wide lane reads its own
+the split of the reset follows the layouts. On the layout that set the split,
+the top reached the lanes by 650.5 ps, while the lane's reset paths into its
+commit counter, whose registers are clocked 47 ps before the lane's mean
+arrival, missed a split at 675 ps by 5.2 ps at SS (reset_split_wide_1). The
+top therefore delivers the reset to the lanes by 660 ps after the lane's mean
+clock arrival, and the lane still takes it from 15 ps before that arrival. At
+both levels the reset's input buffer is a BUFx6f that repair leaves alone, so
+hold is padded only on the branches that need it. The wide lane reads its own
 constraints after the lane's, and their ``rst_n`` line replaces the lane's.
+The lane's flow keeps +13.8 ps of setup at SS on these paths
+(route_wide_lane_2), and in flat timing the reset reaches the lanes' registers
+with +39.8 ps to spare (flat_wide_2).
 
 ======================================================  =====  ========  ========  ==============================
 lane ports                                              dir    max (ns)  min (ns)  made of
@@ -351,9 +356,9 @@ every port in shift mode                                both   3.4       as func
 
 The worst pins of each lane and group on the flat timing of both routed
 levels, in ps, as ``scripts/port_budgets.py`` writes them with ``--rst`` for
-flat_wide_1. The script holds the reset group to the current lane's 650 ps,
-which every lane's ``rst_n`` meets as well (646.2 ps at most). Four of the 32
-groups fail, as the list below the table says:
+flat_wide_2. The script judges the reset against the product's own budget
+of 660 ps, which it reads from the wide lane's SDC. Two of the 32 groups
+fail, as the list below the table says:
 
 =======  ====================================================  ===  ===========================  =======  ======  ===========================  =====  =====
 lane     ports                                                 dir  setup, worst pin             ps       budget  hold, worst pin              ps     least
@@ -392,16 +397,20 @@ u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[6]
 u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[7]``              +595.6   650     ``scan_out[2]``              +40.2  -40
 =======  ====================================================  ===  ===========================  =======  ======  ===========================  =====  =====
 
-- The source and status outputs of lanes 1 and 2 change up to 8.3 ps before
-  the least output delay of -40 ps allows (``stat_mask_count[41]`` of lane 2
-  at -48.3 ps, six pins in all, at SS).
-- Six register-file inputs of lane 2 need their data up to 4.2 ps after the
-  budget of 440 ps (``rf_rd_data[36]`` at 444.2 ps, SS).
-- Three scan inputs of lane 3 need theirs up to 24.5 ps after the shift
-  budget of 3.4 ns (``scan_in[14]`` at 3424.5 ps, SS).
+- The source and status outputs of lane 2 change up to 10.0 ps before the
+  least output delay of -40 ps allows (``stat_mask_count[46]`` at -50.0 ps,
+  six pins in all, at SS).
+- Three scan inputs of lane 3 need their data up to 40.6 ps after the shift
+  budget of 3.4 ns (``scan_in[6]`` at 3440.6 ps, SS).
 
-The top's own flow ends at -28.3 ps of setup at SS against the lane's budget
-views, and at +8.9 ps (FF) and +7.5 ps (SS) of hold (route_wide_1).
+The top's own flow ends at -25.4 ps of setup at SS against the lane's budget
+views, on register-file inputs of lanes 1 and 2 behind hold padding, and at
++7.5 ps of hold at FF (route_wide_2). Hold at SS against the budget views was
+not measured on this layout. The flow counts the unit's port delays from the
+mean arrival of its own registers and the lanes' clock pins, and sign-off
+from that of every register of the unit, which came out 47 ps earlier at SS
+(reset_split_wide_1). The top's output ports are therefore trimmed to 60 ps
+of setup at SS on the routed wires to cover the difference (route_wide_2).
 
 Clocking of the wide top
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -414,30 +423,33 @@ not hang on a branch from the root. The west gate hangs on
 ``clk_branch_window`` and the east gate on ``clk_branch_window_east``,
 branches of their own fed from the west and east arms' net, so that their
 insertion holds as much wire as the lanes' arms and both arms carry the same
-load. At the clock tree stage each was sized to meet the lanes' sinks at FF
-(250.1 ps), which put its registers at 407.9 and 406.6 ps at SS, under a
-ceiling of 443.3 ps.
+load. At the clock tree stage each was sized toward the lanes' sinks at FF
+(243.9 ps). The west branch stopped at 271.4 ps, its registers then estimated
+at 459.7 ps at SS against a ceiling of 455.6 ps, and the east branch at
+257.3 ps and 443.2 ps (route_wide_2). On the routed top the gated registers
+arrive at 382.8 to 413.3 ps at SS.
 
 ==========================================  ===============  ===============  ==============
 sinks                                       SS               FF               run
 ==========================================  ===============  ===============  ==============
-``clk`` to the lanes' ``clk`` pins (taps)   162.4 to 173.4   93.7 to 104.8    route_wide_1
-``clk`` to the lanes' registers, mean       373.8 to 387.9   209.9 to 223.9   route_wide_1
-``clk`` to the top's registers, mean        389.2            208.0            route_wide_1
-``clk`` to the top's registers, range       338.2 to 407.2   203.1 to 213.6   route_wide_1
-``axi_clk`` to its registers, mean          407.7            205.8            route_wide_1
-``clk`` to the lanes' sinks, flat           340.2 to 408.0   191.1 to 238.5   flat_wide_1
-``clk`` to the top's sinks, flat            338.1 to 407.2   174.3 to 213.6   flat_wide_1
-``axi_clk`` to its sinks, flat              406.7 to 408.5   204.9 to 206.4   flat_wide_1
-``clk`` to every sink, flat                 338.1 to 408.5   174.3 to 238.5   flat_wide_1
+``clk`` to the lanes' ``clk`` pins (taps)   164.4 to 174.8   95.5 to 105.6    route_wide_2
+``clk`` to the lanes' registers, mean       377.7 to 391.6   210.9 to 224.4   route_wide_2
+``clk`` to the top's registers, mean        406.4            212.1            route_wide_2
+``clk`` to the top's registers, range       382.8 to 413.9   202.7 to 227.2   route_wide_2
+``axi_clk`` to its registers, mean          441.4            219.0            route_wide_2
+``clk`` to the lanes' sinks, flat           344.5 to 438.3   197.4 to 258.9   flat_wide_2
+``clk`` to the top's sinks, flat            379.3 to 413.9   186.3 to 227.1   flat_wide_2
+``axi_clk`` to its sinks, flat              440.4 to 442.9   217.7 to 220.6   flat_wide_2
+``clk`` to every sink, flat                 344.5 to 442.9   186.3 to 258.9   flat_wide_2
 ==========================================  ===============  ===============  ==============
 
-The unit's insertion is 408.5 ps (SS) and 238.5 ps (FF) and its skew 70.4 ps
-and 64.2 ps, against 595 ps and 100 ps allowed (flat_wide_1). The taps do
-not meet the 10 ps allowed. Lanes 1 and 2 arrive 9.6 and 10.0 ps after
-lanes 0 and 3 at SS, a spread of 11.0 ps at SS and 11.1 ps at FF, which
+The unit's insertion is 442.9 ps (SS) and 258.9 ps (FF) and its skew 98.4 ps
+and 72.6 ps, against 595 ps and 100 ps allowed (flat_wide_2). The taps do
+not meet the 10 ps allowed. Lanes 1 and 2 arrive 9.3 and 10.4 ps after
+lanes 0 and 3 at SS, a spread of 10.4 ps at SS and 10.1 ps at FF, which
 ``scripts/clock_targets.py`` fails at both corners. The ``axi_clk`` sinks
-arrive 18.5 ps after the top's ``clk`` sinks at SS and 2.2 ps at FF.
+arrive 35.0 ps after the top's ``clk`` sinks at SS, over the 30 ps allowed,
+and 6.9 ps after them at FF (route_wide_2).
 
 Grades, crosstalk and power of the wide product
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,51 +459,52 @@ The 909 ps grade is timed flat on both routed levels. In func mode:
 ========================  ==========  ==========  ==========  ==========  ==================
 check                     909 ps, SS  909 ps, FF  1.0 ns, SS  1.0 ns, FF  runs
 ========================  ==========  ==========  ==========  ==========  ==================
-setup, whole unit         +13.4       +145.4      +101.3      +263.5      flat_wide_1,
-                                                                          grade_1000_wide_1
-setup inside each lane    +28.1       +387.6      +119.1      +478.6
-setup inside the top      +20.3       +425.5      +110.8      +512.0
-hold, whole unit          +7.5        +8.9        +3.2        +9.6
-skew                      70.4        64.2        82.8        64.9
+setup, whole unit         +13.7       +172.6      +104.7      +263.6      flat_wide_2,
+                                                                          grade_1000_3
+setup inside each lane    +37.2       +394.2      +128.2      +485.2
+setup inside the top      +33.9       +420.3      +124.9      +511.3
+hold, whole unit          +0.2        +8.9        +0.2        +8.9
+skew                      98.4        72.6        98.4        72.6
 ========================  ==========  ==========  ==========  ==========  ==================
 
-The unit's worst setup path at 909 ps is the ``wakeup_tag[0]`` output, and
-its worst hold a scan path inside the top. The 1.0 ns columns are not those
-of the current top. The run grade_1000_wide_1 read the top's layout before
-route_wide_1 replaced it, with the window branch on the west arm alone and a
-skew of 82.8 ps at SS, so it is not the grade of ``2fb681854344``. The lanes
-are the same layout in both, and their setup gains exactly the 91 ps.
+The unit's worst setup path at 909 ps is the ``wakeup_tag[2]`` output. Its
+worst hold is the scan hop from ``u_tbuf.win_data_east[53]`` to
+``u_plan.plan_base[1]`` inside the top, +0.2 ps at SS against the +5 ps
+asked, and it does not depend on the period. At 1.0 ns every setup figure
+gains exactly the 91 ps, and hold and skew do not move.
 
-The crosstalk bound of Crosstalk fails on these layouts (xtalk_bound_3):
-setup falls to -27.1 ps at SS, on the path from ``u_load.pf_valid[0]`` to
-``scan_out[65]``, and hold to -0.2 ps at FF, inside the top's scan chain
-(``u_tbuf.win_data_east[75]`` to ``u_tbuf.source[130]``). Every bus between
-the levels keeps over 40 ps of setup and hold under the bound.
+The crosstalk bound of Crosstalk fails on these layouts (xtalk_bound_4):
+setup falls to -25.1 ps at SS, on the path from the spare flop
+``spare_g04_01`` to ``scan_out[71]``, and hold to -9.7 ps at FF, on the scan
+hop from ``u_tbuf.win_data_east[53]`` to ``u_plan.plan_base[1]``. Both misses
+lie inside the top and appear when the clock nets' couplings are counted as
+the data's. Every bus between the levels keeps over 35 ps of setup and hold
+under the bound.
 
-Both levels pass sign-off, the wide lane with +8.6 ps of setup at SS and
-+4.2 ps of hold at FF (signoff_wide_lane_1), and the wide top with +22.0 ps
-of setup at SS and +8.6 ps of hold at FF (signoff_wide_1). Workload power at
-TT, at 1.1 GHz, counted as in Power:
+Both levels pass sign-off, the wide lane with +18.2 ps of setup at SS and
++5.5 ps of hold at FF (signoff_wide_lane_2), and the wide top with +22.3 ps
+of setup at SS and +0.1 ps of hold at SS, under the +5 ps asked (+8.0 ps at
+FF, signoff_wide_2). Workload power at TT, at 1.1 GHz, counted as in Power:
 
 =====================  ======  ===================  ======  =====  ======  ===================
 level and layout       total   SRAMs                lanes   cells  a rail  run
                        (mW)    (mW)                 (mW)    (mW)   (mA)
 =====================  ======  ===================  ======  =====  ======  ===================
-wide lane,             11.07   6.49, two SRAMs      none    4.58   15.8    signoff_wide_lane_1
-route_wide_lane_1
-unit, route_wide_1     73.32   20.38, four SRAMs    44.27   8.67   104.7   signoff_wide_1
+wide lane,             10.97   6.48, two SRAMs      none    4.49   15.7    signoff_wide_lane_2
+route_wide_lane_2
+unit, route_wide_2     72.94   20.37, four SRAMs    43.88   8.68   104.2   signoff_wide_2
 =====================  ======  ===================  ======  =====  ======  ===================
 
-The unit draws 1.63 mW more than the current product (71.69 mW,
-signoff_unit_10): 0.95 mW in the top's cells, 0.67 mW in the four lanes and
-0.01 mW in the SRAMs. The static drop:
+The unit draws 0.55 mW more than the current product (72.39 mW,
+signoff_unit_12): 0.93 mW more in the top's cells and 0.38 mW less in the
+four lanes, with the SRAMs the same within 0.01 mW. The static drop:
 
 =====  ==============================  ==============================  =====
 rail   lane share (1% allowed)         top share (2% allowed)          sum
 =====  ==============================  ==============================  =====
-VDD    0.23%, 1.59 mV, staging SRAM    1.12%, 7.85 mV, bank 2          1.35%
-VSS    0.24%, 1.65 mV, a clock buffer  1.14%, 8.00 mV, bank 0          1.38%
-run    signoff_wide_lane_1             signoff_wide_1                  both
+VDD    0.23%, 1.58 mV, staging SRAM    1.13%, 7.88 mV, bank 2          1.35%
+VSS    0.23%, 1.60 mV, staging SRAM    1.14%, 7.99 mV, bank 0          1.37%
+run    signoff_wide_lane_2             signoff_wide_2                  signoff_all_6
 =====  ==============================  ==============================  =====
 
 The lane's share is fed at the 720 points a rail where the top's via stacks
@@ -501,14 +514,22 @@ die (288 points on VDD and 279 on VSS).
 Open in the wide product
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Four lane port budgets fail on flat_wide_1 (Port budgets of the wide
-  lane), and the top's flow ends 28.3 ps short of setup against the budget
-  views (route_wide_1).
-- The H-tree's taps spread 11.0 ps at SS and 11.1 ps at FF, over the 10 ps
-  allowed (route_wide_1).
-- The crosstalk bound fails by 27.1 ps of setup and 0.2 ps of hold
-  (xtalk_bound_3).
-- The 1.0 GHz grade has not been timed on the current top layout.
+- Two lane port budgets fail on flat_wide_2 (Port budgets of the wide
+  lane), and the top's flow ends 25.4 ps short of setup against the budget
+  views (route_wide_2).
+- The H-tree's taps spread 10.4 ps at SS and 10.1 ps at FF, over the 10 ps
+  allowed, and the ``axi_clk`` sinks arrive 35.0 ps after the top's ``clk``
+  sinks at SS, over the 30 ps allowed (route_wide_2).
+- The crosstalk bound fails by 25.1 ps of setup and 9.7 ps of hold
+  (xtalk_bound_4).
+- The top's hold at SS is +0.1 ps at sign-off (signoff_wide_2) and +0.2 ps in
+  flat timing (flat_wide_2), against the +5 ps asked.
+- Hold buffers take 6.1% of the top's cell area, its 42 single-end pads
+  included, against the 6% asked (route_wide_2).
+- One buffer in the top's south strip (``load_slew5035``) lies 27.15 um from
+  its nearest spare group, against 25 um (signoff_all_6).
+- The wide lane places 22,560 cells, over the 22,000 allowed a lane at
+  1.1 GHz (route_wide_lane_2).
 - The pin table and the chain check of Pins and scan chains were not run on
   the wide top.
 
@@ -627,7 +648,7 @@ The spare flops are stitched into the scan chains and clocked from the
 nearest leaf of their own clock's tree, so the chain lengths and the scan
 figures in Pins and scan chains count them. Four of the top's spare flops
 run on ``axi_clk``, in a group at the centre of the AXI slave's registers
-(the farthest of those registers lies 8.1 um from one, spares_2), so that a
+(the farthest of those registers lies 6.9 um from one, signoff_all_5), so that a
 change of an AXI register needs no crossing. The spare tables give each
 flop's clock. A change that uses a spare is made as a variant of the routed
 level (``make unit-eco``, with an edit script named by ``ECO_EDITS_vperm``),
@@ -662,9 +683,9 @@ die (Power). The wide-pitch product has the same pins at the places of its
 own outline (Pins of the wide top).
 
 The tables below are generated by ``scripts/pin_table.py`` from the top's
-final DEF of route_unit_25 (sha1 ``512c4e7bfa39``), the unit's func and shift
-SDCs, the locked limits and the chain reports of route_unit_25 and
-route_lane_14, and are pasted here unchanged. The script fails on a pin that
+final DEF of route_unit_26 (sha1 ``5a5988db01bc``), the unit's func and shift
+SDCs, the locked limits and the chain reports of route_unit_26 and
+route_lane_15, and are pasted here unchanged. The script fails on a pin that
 falls into no bus group or into two, on a signal pin that does not lie on
 exactly one edge of the die or lies on another edge than its group's, on a
 port without a largest and a least delay in either mode, on a delay that the
@@ -689,9 +710,9 @@ edge, measured from the die's south-west corner.
 The scan chains are stitched by location in the layout. The script traces each
 of the 76 chains in the same DEF, through buffers and inverters, and requires
 chain ``16l+j`` to pass chain ``j`` of ``u_lane<l>`` and to hold the flops that
-the routed chain reports give. On release 1.5's layouts every chain of both
-routed levels, 16 in the lane and 76 in the unit, passed the scan shift step
-of the release run (release_6). Shift runs at 10 ns on both clock pins with ``scan_en`` and
+the routed chain reports give. Every chain of both routed levels, 16 in the
+lane and 76 in the unit, passes the scan shift step of ``make signoff`` on
+the layouts of both products (signoff_all_5, signoff_all_6). Shift runs at 10 ns on both clock pins with ``scan_en`` and
 ``test_mode`` at 1 and both resets held at 1. Chain 75 shifts on ``axi_clk``
 with the AXI slave, and the others on ``clk``.
 
@@ -776,40 +797,40 @@ Insertion from each clock pin, in ps:
 ==========================================  ===============  ===============  ==============
 sinks                                       SS               FF               run
 ==========================================  ===============  ===============  ==============
-``clk`` to the lanes' ``clk`` pins (taps)   155.5 to 156.8   92.7 to 93.9     route_unit_25
-``clk`` to the lanes' registers, mean       352.0 to 353.3   203.3 to 204.4   route_unit_25
-``clk`` to the top's registers, mean        367.7            187.5            route_unit_25
-``clk`` to the top's registers, range       348.4 to 397.5   174.8 to 202.8   route_unit_25
-``axi_clk`` to its registers, mean          383.9            189.9            route_unit_25
-``clk`` to the lanes' sinks, flat           338.9 to 367.7   191.7 to 217.3   flat_15
-``clk`` to the top's sinks, flat            313.9 to 397.5   153.8 to 202.8   flat_15
-``axi_clk`` to its sinks, flat              383.4 to 384.7   189.0 to 190.7   flat_15
-``clk`` to every sink, flat                 313.9 to 397.5   153.8 to 217.3   flat_15
-``clk``, mean as sign-off takes it          337.9            173.4            signoff_unit_11
-``axi_clk``, mean as sign-off takes it      351.6            175.5            signoff_unit_11
+``clk`` to the lanes' ``clk`` pins (taps)   147.8 to 149.0   86.0 to 87.0     route_unit_26
+``clk`` to the lanes' registers, mean       380.4 to 381.8   215.3 to 216.4   route_unit_26
+``clk`` to the top's registers, mean        389.7            203.5            route_unit_26
+``clk`` to the top's registers, range       381.5 to 417.1   197.0 to 219.7   route_unit_26
+``axi_clk`` to its registers, mean          405.5            204.6            route_unit_26
+``clk`` to the lanes' sinks, flat           349.8 to 411.5   199.7 to 228.8   flat_16
+``clk`` to the top's sinks, flat            350.7 to 417.1   174.3 to 219.7   flat_16
+``axi_clk`` to its sinks, flat              404.9 to 406.3   204.1 to 205.5   flat_16
+``clk`` to every sink, flat                 349.8 to 417.1   174.3 to 228.8   flat_16
+``clk``, mean as sign-off takes it          359.2            188.6            signoff_unit_12
+``axi_clk``, mean as sign-off takes it      375.8            190.8            signoff_unit_12
 ==========================================  ===============  ===============  ==============
 
 The first five rows come from the tap reports of the extracted top, one
 corner a session. A lane's mean there is its tap plus the lane's mean
 register arrival, which the session that writes the lane's views measures.
-The taps spread 1.3 ps at SS and 1.2 ps at FF, against 10 ps allowed. The
-top's own registers behind the fifth branch arrive about 9 ps after the
+The taps spread 1.2 ps at SS and 1.0 ps at FF, against 10 ps allowed. The
+top's own registers behind the fifth branch arrive about 4 ps after the
 lanes' mean at SS, where the balance is made. The gated registers, the window
-registers among them, are the top's latest sinks, up to 397.5 ps at SS. The
+registers among them, are the top's latest sinks, up to 417.1 ps at SS. The
 window branch, padded to the lanes at FF, is sized so that its registers'
 mean at SS stays within 20 ps of the lanes'.
 
 The flat rows come from the flat timing of both routed levels. Each lane has
-3,468 clock sinks and the top's ``clk`` 2,354, and 18 of the sinks at each
-level are spare flops. The unit's insertion is 397.5 ps (SS) and 217.3 ps
-(FF), and its skew 83.6 ps and 63.5 ps, against 595 ps and 100 ps allowed
-(flat_15). The clock nets of both levels route at twice the layers' spacing,
+3,474 clock sinks and the top's ``clk`` 2,354, and 18 of the sinks at each
+level are spare flops. The unit's insertion is 417.1 ps (SS) and 228.8 ps
+(FF), and its skew 67.3 ps and 54.5 ps, against 595 ps and 100 ps allowed
+(flat_16). The clock nets of both levels route at twice the layers' spacing,
 which the crosstalk bound asked for (xtalk_bound_2). The earliest top sinks are the transpose banks' SRAM pins, which
 lead the registers that feed them by design (the specification, Clocking).
 
 The last two rows are the sign-off's own mean arrivals at the port
-registers, from which the port delays count. At TT they are 232.3 ps and
-239.9 ps (signoff_unit_11).
+registers, from which the port delays count. At TT they are 249.7 ps and
+258.4 ps (signoff_unit_12).
 
 The core treats each clock pin as one sink. It must balance the registers that
 launch into the unit and capture from it to its own arrival at the unit's pin
@@ -820,8 +841,8 @@ difference with its own clock to output or its own hold margin. The hand-off
 timing models hold these latencies in their arcs from the clock pins.
 
 The two clock pins must also see the same edge at the same time. The unit
-places its ``axi_clk`` sinks 16.2 ps after its own ``clk`` sinks at SS and
-2.4 ps after them at FF (route_unit_25), against the 30 ps that the
+places its ``axi_clk`` sinks 15.8 ps after its own ``clk`` sinks at SS and
+1.1 ps after them at FF (route_unit_26), against the 30 ps that the
 specification allows, and any offset between the two pins adds to that on
 every path between the clocks.
 
@@ -897,29 +918,28 @@ nets at both factors in turn. The clock nets of both levels and the top's
 status nets route at twice the layers' spacing, and x1 drivers of nets
 spanning over 30 um are x2 (speed_909_2). In the lane, signal nets whose pins
 span more than 35 um also keep twice the spacing, and their drivers take the
-next drive of their family (xtalk_bound_3, route_lane_14).
+next drive of their family (route_lane_15).
 
-On route_lane_14 and route_unit_25 the bound passes. Setup under it is
-+12.3 ps at SS, from ``u_load.source_word[24]`` to the write data of
-transpose bank 0, against +44.5 ps as extracted, and hold is +8.5 ps at FF,
-from ``uop_data[1]`` into the issue logic, against +10.6 ps (xtalk_bound_3).
-Release 1.5's layouts missed by 15.3 ps inside the lanes' select logic
-(``u_select.command_op`` to ``u_select.early_prefix``), which the wider
-spacing and stronger drivers cured. Every bus between the levels keeps over
-75 ps of setup and over 50 ps of hold under the bound:
+On route_lane_15 and route_unit_26 the bound passes. Setup under it is
++8.7 ps at SS, from the ``uop_data[18]`` input into the issue context
+(``u_issue.context_vs2[18]``), against +22.1 ps as extracted, and hold is
++7.1 ps at FF, on a scan hop into lane 0's mask unit, against +9.4 ps
+(xtalk_bound_4). Every bus between the levels keeps over 45 ps of setup and
+over 30 ps of hold under the bound:
 
 ==========  ========  ============  ========================================  =================
 bus         long      worst share   costliest nets at SS (lane pin)           setup at SS (ps)
             nets      of coupling
 ==========  ========  ============  ========================================  =================
-window      604       0.827         ``win_data[179]``, ``[209]`` of lane 2,   +120.1 > +79.2
-                                    +52.5 and +48.2 ps a stage
-source      109       0.819         ``src_data[9]`` of lane 3, +64.4 ps       +442.6 > +316.2
-spill       178       0.710         ``spill_inner_rx_mask[32]`` of lane 1,    +254.9 > +216.6
-                                    +45.8 ps
-status      136       0.574         ``stat_mask_count[7]`` of lane 0,         +153.3 > +129.2
-                                    +24.6 ps
-result      0         0.546         none long                                 +94.4 > +91.6
+window      607       0.831         ``win_data[247]`` of lane 0 and           +104.5 > +47.2
+                                    ``[191]`` of lane 3, +47.1 and +47.0 ps
+                                    a stage
+source      108       0.831         ``src_data[5]`` of lane 0, +50.4 ps       +449.5 > +350.5
+spill       218       0.802         ``spill_inner_rx_mask[35]`` of lane 1,    +291.7 > +239.8
+                                    +43.0 ps
+status      148       0.656         ``stat_mask_count[17]`` of lane 3,        +174.0 > +145.6
+                                    +25.0 ps
+result      0         0.678         none long                                 +71.5 > +71.5
 ==========  ========  ============  ========================================  =================
 
 A core that places long wires of its own beside the unit's pins, or that
@@ -952,17 +972,17 @@ M9       top    3.2 um straps running north to south, one of each net every
 
 Via stacks join M5 to M8 wherever an M8 strap crosses a lane's M5 strap, 780
 landings a rail in each lane (route_unit_15, and the 780 points a rail at
-which the lane's drop run of signoff_lane_9 is fed), and M8 to M9 at every
+which the lane's drop run of signoff_lane_10 is fed), and M8 to M9 at every
 crossing. The M9 straps are the unit's supply pins in the DEF, and the
 hand-off LEF adds the M8 straps as further ports, 44 of VDD and 43 of VSS
-(handoff_1, and the same in the LEF of route_unit_25).
+(handoff_1, and the same in the LEF of route_unit_26).
 
 The drop runs assume the bump map of the specification (Floorplan and sizes).
 Each 16 um square pad joins the one or two M9 straps of its net that lie under
 it, and the top's drop run takes each such strap as fed every 2 um along the
 pad. ``scripts/bump_sources.py`` writes these points from the top's DEF, 24
-straps and 216 points a rail on route_unit_25, where the top's drop run of
-signoff_unit_11 is fed.
+straps and 216 points a rail on route_unit_26, where the top's drop run of
+signoff_unit_12 is fed.
 
 ==========================  ======  ==============================  ==============================
 row                         y (um)  VDD bumps, x (um)               VSS bumps, x (um)
@@ -976,37 +996,26 @@ with the nets alternating. A core with other bump positions must run the top's
 drop again at its own points.
 
 Workload power at TT (0.70 V, 25 C), in func mode with the activity of the
-workload run, at 1.1 GHz for releases 1.6 and 1.5 and at 1.0 GHz for the
-earlier rows:
+workload run, at 1.1 GHz:
 
 ======================  ======  ===================  ==========  =========  ======  ==============
 level and layout        total   SRAMs                lanes       cells      a rail  run
                         (mW)    (mW)                 (mW)        (mW)       (mA)
 ======================  ======  ===================  ==========  =========  ======  ==============
-lane, route_lane_14     10.90   6.47, two SRAMs      none        4.43       15.6    signoff_lane_9
-lane, route_lane_13     10.90   6.48, two SRAMs      none        4.42       15.6    signoff_lane_8
-lane, route_lane_12     10.21   6.19, two SRAMs      none        4.02       14.6    signoff_lane_7
-lane, route_lane_9      18.36   14.09, two SRAMs     none        4.27       26.2    signoff_lane_6
-unit, route_unit_25     71.72   20.37, four SRAMs    43.61       7.74       102.5   signoff_unit_11
-unit, route_unit_24     71.69   20.37, four SRAMs    43.60       7.72       102.4   signoff_unit_10
-unit, route_unit_23     67.08   19.12, four SRAMs    40.85       7.12       95.8    signoff_unit_9
-unit, route_unit_18     110.43  28.16, four SRAMs    73.45       8.82       157.8   signoff_unit_8
+lane, route_lane_15     11.06   6.48, two SRAMs      none        4.59       15.8    signoff_lane_10
+unit, route_unit_26     72.39   20.37, four SRAMs    44.26       7.76       103.4   signoff_unit_12
 ======================  ======  ===================  ==========  =========  ======  ==============
 
-The unit rows are the top's run, which counts each lane at the power of the
+The unit row is the top's run, which counts each lane at the power of the
 lane's own run. Each SRAM counts its Liberty power plus the 1.5 mW that the
 locked limits give for it, since the sign-off adds that figure to each
-instance. Since release 1.4 every SRAM port's clock is gated with its
-enable, and the macro's Liberty puts 1.345 pJ on every edge of ``rclk`` and
-``wclk``, so an SRAM draws 3.24 mW in a lane and 5.09 mW at the top at
-1.1 GHz (with the 1.5 mW), against 3.10 and 4.78 mW at 1.0 GHz and 7.0 mW
-before the gates. The 1.5 mW does not scale with the clock, so the unit's
-power rose 6.9% for a clock 10% faster; release 1.4's figures scale to
-73.8 mW for the unit and 11.2 mW for a lane. In the workload the staging
-SRAMs' ports are enabled in 32.9% of the cycles, the queue SRAMs' in 20.3%,
-and the transpose banks' in 93.6% (read) and 22.9% (write), which predicted
-10.49 mW for the lane and 70.03 mW for the unit at 1.0 GHz (sram_duty_1). The current a rail is the total at
-0.70 V, which VDD brings in and VSS takes back.
+instance. Every SRAM port's clock is gated with its enable, and the macro's
+Liberty puts 1.345 pJ on every edge of ``rclk`` and ``wclk``, so an SRAM
+draws 3.24 mW in a lane and 5.09 mW at the top (with the 1.5 mW). The 1.5 mW
+does not scale with the clock. In the workload the staging SRAMs' ports are
+enabled in 32.9% of the cycles, the queue SRAMs' in 20.3%, and the transpose
+banks' in 93.6% (read) and 22.9% (write) (sram_duty_1). The current a rail is
+the total at 0.70 V, which VDD brings in and VSS takes back.
 
 The SRAM clock gates are ICGx8DC cells inside the SRAM wrapper, two a macro
 and 24 in the unit. A core that reads the hand-off netlist sees them between
@@ -1014,27 +1023,20 @@ the tree and each macro clock pin. In shift mode they pass every edge, and
 the SRAMs' enables are held low by ``test_mode``.
 
 The static drop is shared between the levels, each fed at ideal points, at
-the power of route_lane_14 and route_unit_25 above:
+the power of route_lane_15 and route_unit_26 above:
 
 =====  ==============================  ==============================  ==============
 rail   lane share (1% allowed)         top share (2% allowed)          sum (3%)
 =====  ==============================  ==============================  ==============
-VDD    0.28%, 1.94 mV, a clock buffer  1.24%, 8.68 mV, bank 2          1.52%
-VSS    0.24%, 1.67 mV, a clock buffer  1.25%, 8.72 mV, bank 1          1.48%
-run    signoff_lane_9                  signoff_unit_11                 signoff_unit_11
+VDD    0.22%, 1.57 mV, staging SRAM    1.24%, 8.68 mV, bank 2          1.46%
+VSS    0.23%, 1.59 mV, staging SRAM    1.25%, 8.72 mV, bank 1          1.47%
+run    signoff_lane_10                 signoff_unit_12                 signoff_all_5
 =====  ==============================  ==============================  ==============
 
 The lane's share is fed only at the top's 780 landings a rail, and the top's at
 the bumps. The sum adds the worst point of each level, and the two lie at
-different places. With the SRAM clocks gated, the lane's worst points moved
-from its SRAMs to its clock buffers. In release 1.6 both rails are worst at
-one leaf clock buffer near the lane's north edge (``clkbuf_leaf_56_clk``).
-Release 1.5 read 0.25% and 0.28% in the lane, with VSS worst at a hold
-buffer at the lane's west edge, and 1.24% and 1.25% at the top
-(signoff_lane_8, signoff_unit_10). Release 1.4 read 0.23% and 0.28% in the
-lane and 1.16% and 1.16% at the top at 1.0 GHz (signoff_lane_7,
-signoff_unit_9), and release 1.3 0.46% and 0.44% and 1.69% and 1.70%
-(signoff_lane_6, signoff_unit_8).
+different places. In the lane both rails are worst at the staging SRAM
+(``u_staging.u_staging_ram``), and at the top at the transpose banks.
 
 Figures on the SRAM's typical view
 ----------------------------------
@@ -1047,16 +1049,16 @@ its LEF pins. These figures rest on the view and are estimates:
 =========================================  ==========================================  ==============
 figure                                     value                                       run
 =========================================  ==========================================  ==============
-power of one SRAM                          3.24 mW in a lane and 5.09 mW at the top,   signoff_lane_9,
-                                           each with the 1.5 mW added, against the     signoff_unit_11
+power of one SRAM                          3.24 mW in a lane and 5.09 mW at the top,   signoff_lane_10,
+                                           each with the 1.5 mW added, against the     signoff_unit_12
                                            1.5 mW that the drop budget assumes
-unit power                                 71.7 mW, 46.3 mW of it in the 12 SRAMs      signoff_unit_11
-static drop of both levels                 worst points at the banks in the top and    signoff_lane_9,
-                                           at a clock buffer in the lane               signoff_unit_11
-timing at the SRAM pins at SS and FF       typical arcs with the derate above          signoff_lane_9,
-                                                                                       signoff_unit_11,
-                                                                                       flat_15
-hold buffers at the transpose banks        82 of the top's 1,182 hold buffers, on      route_unit_25
+unit power                                 72.4 mW, 46.3 mW of it in the 12 SRAMs      signoff_unit_12
+static drop of both levels                 worst points at the banks in the top and    signoff_lane_10,
+                                           at the staging SRAM in the lane             signoff_unit_12
+timing at the SRAM pins at SS and FF       typical arcs with the derate above          signoff_lane_10,
+                                                                                       signoff_unit_12,
+                                                                                       flat_16
+hold buffers at the transpose banks        34 of the top's 1,323 hold buffers, on      route_unit_26
                                            the banks' write data (the hold buffers
                                            of ``scripts/top_cells.py`` on paths that
                                            end at ``wdata_in``), the banks' clock
@@ -1070,12 +1072,13 @@ Open and not checked
 --------------------
 
 - The lane port budgets hold in all 32 groups of the four placements
-  (flat_15). The closest are the hold of the status outputs
-  (``stat_mask_count[20]`` of lane 1 at -24.7 ps against the least delay of
-  -40 ps) and, in setup, the reset input and scan outputs of lane 3 (618.0
-  and 618.4 ps against 650).
-- Hold buffers take 4.0% of the lane's cell area and 4.7% of the top's,
-  against the 6% asked (route_lane_14, route_unit_25).
+  (flat_16). The closest are the hold of the status outputs
+  (``stat_mask_count[36]`` of lane 3 at -24.2 ps against the least delay of
+  -40 ps) and, in setup, the scan outputs of lane 0 (``scan_out[0]`` at
+  629.0 ps against 650).
+- Hold buffers take 4.0% of the lane's cell area and 5.3% of the top's, the
+  top's three single-end pads included, against the 6% asked (route_lane_15,
+  route_unit_26).
 - Sign-off takes a register's clock arrival midway between its early and
   late clock paths, with the derates of 0.95 and 1.05, and over the top's
   own registers alone, since the lanes are macros there. Its mean therefore
@@ -1084,31 +1087,31 @@ Open and not checked
   figure.
 - The paths between ``clk`` and ``axi_clk`` were timed only with both pins
   arriving at the same time. No offset between the pins was tried.
-- The flat setup margin at SS is +46.0 ps inside each of the four lanes,
-  each within 3 ps of the lane alone at its ``lane_index``, and +48.8 ps
-  inside the top (flat_15). The 1.0 GHz grade adds the 91 ps, to +135.5 ps
-  over the whole unit (grade_1000_wide_1).
-- Sign-off meets hold by +6.5 ps in the lane and +11.0 ps in the top
-  (signoff_lane_9, signoff_unit_11), and the flat timing by +10.6 ps at FF,
-  on a scan hop inside the lanes' mask unit, and by +17.4 ps at SS at the
-  ``uop_valid`` input (flat_15). Sign-off's setup margins are +17.8 ps in
-  the lane and +39.5 ps in the top.
-- The top's flow ends at +13.0 ps of setup and +9.1 ps of hold against the
-  lane's budget views, with the test ports held at 0 (route_unit_25).
+- The flat setup margin at SS is +26.5 ps inside each of the four lanes,
+  each within 3 ps of the lane alone at its ``lane_index``, and +24.2 ps
+  inside the top. The whole unit's is +22.1 ps, at the ``uop_data[18]``
+  input (flat_16). The 1.0 GHz grade adds the 91 ps, to +113.1 ps over the
+  whole unit (grade_1000_3).
+- Sign-off meets hold by +5.1 ps in the lane and +10.8 ps in the top
+  (signoff_lane_10, signoff_unit_12), and the flat timing by +9.4 ps at FF,
+  on a scan hop into the lanes' mask unit, and by +23.6 ps at SS, on a scan
+  hop into the lanes' select logic (flat_16). Sign-off's setup margins are
+  +13.0 ps in the lane and +24.8 ps in the top.
+- The top's flow ends at +22.5 ps of setup and +5.8 ps of hold against the
+  lane's budget views, with the test ports held at 0 (route_unit_26).
   Across the layout runs of speed_909_2 the same settings moved these by up
   to 15 ps, mostly on the reset's path to the lanes.
-- The crosstalk bound passes by +12.3 ps of setup at SS and +8.5 ps of hold
-  at FF (xtalk_bound_3). It takes no timing windows and leaves nets of 50 um
+- The crosstalk bound passes by +8.7 ps of setup at SS and +7.1 ps of hold
+  at FF (xtalk_bound_4). It takes no timing windows and leaves nets of 50 um
   or less as extracted (Crosstalk).
 - The SRAM clock gates pass every edge in shift mode, where the timer passes
   none through a gate whose SE is held at 1; only sign-off times the SRAM
   pins in shift mode.
 - The drop is static only. Dynamic drop and current density were not checked,
   and the bump map is the specification's assumption, not a package's.
-- Global routing ends with 1,214 tracks over the adjusted capacity in the
-  lane, where the long nets take two tracks each, and three in the top.
-  Detailed routing clears them and ends with no marker at either level
-  (route_lane_14, route_unit_25).
+- Global routing ends with two tracks over the adjusted capacity in the lane
+  and two in the top. Detailed routing clears them and ends with no marker at
+  either level (route_lane_15, route_unit_26).
 - The four-state reset check runs on the unit's RTL and the placed lane, not
   on the routed netlists.
 - The unit SDCs take ``at_mean_arrival`` from the sign-off command's own
