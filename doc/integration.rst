@@ -407,8 +407,8 @@ The top's own flow ends at -25.4 ps of setup at SS against the lane's budget
 views, on register-file inputs of lanes 1 and 2 behind hold padding, and at
 +7.5 ps of hold at FF (route_wide_2). Hold at SS against the budget views was
 not measured on this layout. The flow counts the unit's port delays from the
-mean arrival of its own registers and the lanes' clock pins, and sign-off
-from that of every register of the unit, which came out 47 ps earlier at SS
+mean arrival of its own registers and the lanes' clock pins, and the flat
+timing from that of every register of the unit, which came out 47 ps earlier at SS
 (reset_split_wide_1). The top's output ports are therefore trimmed to 60 ps
 of setup at SS on the routed wires to cover the difference (route_wide_2).
 

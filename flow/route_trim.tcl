@@ -181,8 +181,8 @@ proc path_cells { path_end { twin faster_twin } } {
 }
 
 # The top's flow counts the unit's port delays from the mean clock arrival of its own registers and
-# the lanes' clock pins, sign-off from that of every register of the unit, most of them in the
-# lanes. In the wide-pitch top the two differed by 47 ps at SS, which left an output 7.1 ps short
+# the lanes' clock pins, the flat timing from that of every register of the unit, most of them in
+# the lanes. In the wide-pitch top the two differed by 47 ps at SS, which left an output 7.1 ps short
 # in flat timing behind three delay cells that the flow read 40.3 ps clear (reset_split_wide_1).
 # Output ports of a level with TRIM_PORT_SETUP_MARGIN are trimmed to that margin instead.
 proc end_target { pin target } {

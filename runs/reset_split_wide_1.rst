@@ -24,8 +24,8 @@ down there by hold repair for the reset's 15 ps hold window::
 Repair leaves the flow's port buffers, and the paths behind it are port paths that its setup
 repair does not take on. At the top, hold repair had made the reset's input buffer a 67 ps
 HB2xp67 in front of all four lanes. The top's flow also counts the unit's port delays from the
-mean arrival of its own registers and the lanes' clock pins (434.2 ps at SS), while sign-off
-counts from that of every register of the unit, most of them in the lanes (386.8 ps). An output
+mean arrival of its own registers and the lanes' clock pins (434.2 ps at SS), while the flat
+timing counts from that of every register of the unit, most of them in the lanes (386.8 ps). An output
 that the flow read +40.3 ps clear stood at -7.1 ps in flat timing, behind three delay cells.
 
 Runs

@@ -4,7 +4,8 @@ Route wide 2
 The wide-pitch top of release 1.7 (``make PRODUCT=vperm_wide unit-gds``) against the views of
 route_wide_lane_2. Beyond route_wide_1's settings its reset input buffer is a BUFx6f kept from
 repair, and its output ports are trimmed to 60 ps of setup at SS on the routed wires, because the
-flow counts the unit's port delays from another mean arrival than sign-off (reset_split_wide_1).
+flow counts the unit's port delays from another mean arrival than the flat timing
+(reset_split_wide_1).
 Its final DEF has sha1 ``1417df5729dc``, and ``runs/route_wide_2.png`` shows it.
 
 .. image:: route_wide_2.png

@@ -21,5 +21,5 @@ export STRONG_PORT_BUFFERS = rst_n
 export STRONG_PORT_BUFFER_CELL = BUFx6f_ASAP7_75t_SL
 
 # DETAILED ROUTE
-# The flow read the unit's output ports 47 ps clearer at SS than sign-off does (route_trim.tcl)
+# The flow read the unit's output ports 47 ps clearer at SS than the flat timing does (route_trim.tcl)
 export TRIM_PORT_SETUP_MARGIN = 60
