@@ -149,9 +149,10 @@ refusal of a lane since its last core reset. That address is requested again
 in ``c+4`` or later, after every retry that falls due in the meantime and
 after the lane's pending reads of lower staging words (specification,
 Prefetch). Under turns of any period from 2 to 64 and any phase, every
-refused address is granted in the end. The order of the reads of one micro-op is free, and the register file may
-refuse any request, for any number of cycles. ``rf_rd_gnt`` is ignored in a
-cycle after one without a request. A read requested in cycle ``c`` returns the
+refused address is granted in the end. The order of the reads of one
+micro-op is free, and the register file may refuse any request, for any
+number of cycles. ``rf_rd_gnt`` is ignored in a cycle after one without a
+request. A read requested in cycle ``c`` returns the
 register contents after every write performed before cycle ``c``.
 
 Register file write port

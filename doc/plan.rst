@@ -119,19 +119,21 @@ a pending bit for each of the 64 staging words and issues one register-file
 read a cycle, lowest pending word first. A read requested in cycle ``c`` is
 granted or refused by ``rf_rd_gnt`` in ``c+1`` and its data arrives on
 ``rf_rd_data`` in ``c+3``. The lane registers the grant and sees it in
-``c+2``. A refused read is requested again in ``c+3``, ahead of any pending
-word, so the loop from the registered grant to the next request is one cycle
-and stays inside the lane. Every 64th refusal of a lane since its last core
+``c+2``. The returned data is registered in ``c+4`` and written into the
+staging SRAM at the end of that cycle. The lane then reports the staged word
+to the sequencer on ``stat_staged``.
+
+A refused read is requested again in ``c+3``, ahead of any pending word, so
+the loop from the registered grant to the next request is one cycle and
+stays inside the lane. Every 64th refusal of a lane since its last core
 reset is the exception. Its word is set pending again and goes out with the
 other pending words, lowest first, in ``c+4`` at the earliest. A fixed retry
 distance would keep a word in the same turn of a read port shared in fixed
 turns, and turns of period 3 would then never grant it. With the deferral
 every refused word is granted under turns of any period from 2 to 64 and any
-phase. Longer periods can hang a lane, because once all its reads are refused
-the lane's requests repeat, and some period then misses every one of them.
-The returned data is registered in ``c+4`` and
-written into the staging SRAM at the end of that cycle. The lane then reports
-the staged word to the sequencer on ``stat_staged``.
+phase. Longer periods can hang a lane, because once all its reads are
+refused the lane's requests repeat, and some period then misses every one of
+them.
 
 A micro-op accepted at the edge that ends cycle ``a`` makes its first read
 request in cycle ``a+4`` at the earliest.
