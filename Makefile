@@ -380,32 +380,27 @@ endef
 hold-names-fault: scripts/cell_shares.py scripts/top_cells.py
 	mkdir -p "$$(readlink -m $(HOLD_NAME_FAULT_DIR))"
 	@def=$(UNIT_RESULTS_DIR)/6_final.def; dir=$(HOLD_NAME_FAULT_DIR); rejected=0; \
+	judge() { if [ "$$1" = yes ]; then rejected=$$((rejected + 1)); echo "rejected: $$2"; \
+	          else echo "NOT REJECTED: $$2, $$3"; fi; }; \
 	$(call rename_components,$$def,rebuffer,^(BUF|HB),hold_end,0) > $$dir/pads.def; \
 	$(call rename_components,$$def,hold,.,hold_eco,1) > $$dir/hold_eco.def; \
 	python3 scripts/cell_shares.py $$def > $$dir/shares_top.txt 2>&1; top=$$?; \
 	python3 scripts/cell_shares.py $$dir/pads.def > $$dir/shares_pads.txt 2>&1; status=$$?; \
-	if [ $$top -eq 0 ] && [ $$status -eq 1 ] && grep -q '^FAIL  hold buffers, share of cell area' $$dir/shares_pads.txt \
-	    && grep -Eq '^single-end hold pads [1-9]' $$dir/shares_pads.txt; then \
-	    rejected=$$((rejected + 1)); echo "rejected: cell shares of the pads copy"; \
-	else \
-	    echo "NOT REJECTED: cell shares of the pads copy, exit $$status, top alone exit $$top"; \
-	fi; \
+	[ $$top -eq 0 ] && [ $$status -eq 1 ] && grep -q '^FAIL  hold buffers, share of cell area' $$dir/shares_pads.txt \
+	    && grep -Eq '^single-end hold pads [1-9]' $$dir/shares_pads.txt && verdict=yes || verdict=no; \
+	judge $$verdict "cell shares of the pads copy" "exit $$status, top alone exit $$top"; \
 	grep -E '^(pass|FAIL) +hold|^single-end' $$dir/shares_top.txt | sed 's/^/  top: /'; \
 	grep -E '^(pass|FAIL) +hold|^single-end' $$dir/shares_pads.txt | sed 's/^/  pads copy: /'; \
 	python3 scripts/cell_shares.py $$dir/hold_eco.def > $$dir/shares_hold_eco.txt 2>&1; status=$$?; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL instances named like hold buffers.* hold_eco[0-9]' $$dir/shares_hold_eco.txt; then \
-	    rejected=$$((rejected + 1)); echo "rejected: cell shares of the hold_eco copy"; \
-	else \
-	    echo "NOT REJECTED: cell shares of the hold_eco copy, exit $$status"; \
-	fi; \
+	[ $$status -eq 1 ] && grep -q '^FAIL instances named like hold buffers.* hold_eco[0-9]' $$dir/shares_hold_eco.txt \
+	    && verdict=yes || verdict=no; \
+	judge $$verdict "cell shares of the hold_eco copy" "exit $$status"; \
 	sed 's/^/  /' $$dir/shares_hold_eco.txt | tail -1; \
 	python3 scripts/top_cells.py $$dir/hold_eco.def --synth $(UNIT_NETLIST) --lane-lef $(LANE_RESULTS_DIR)/vperm_lane.lef \
 	  > $$dir/top_cells_hold_eco.txt 2>&1; status=$$?; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL unknown instance name pattern: hold_eco[0-9]' $$dir/top_cells_hold_eco.txt; then \
-	    rejected=$$((rejected + 1)); echo "rejected: top cells of the hold_eco copy"; \
-	else \
-	    echo "NOT REJECTED: top cells of the hold_eco copy, exit $$status"; \
-	fi; \
+	[ $$status -eq 1 ] && grep -q '^FAIL unknown instance name pattern: hold_eco[0-9]' $$dir/top_cells_hold_eco.txt \
+	    && verdict=yes || verdict=no; \
+	judge $$verdict "top cells of the hold_eco copy" "exit $$status"; \
 	sed 's/^/  /' $$dir/top_cells_hold_eco.txt | tail -1; \
 	echo "hold name fault: $$rejected of 3 runs rejected"; \
 	[ $$rejected -ne 3 ]
