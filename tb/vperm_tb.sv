@@ -214,13 +214,9 @@ module vperm_tb;
     bit [63:0] word;
   } activation_t;
   activation_t activations [$];
+  int rd_live [LANES][256];       // micro-ops in flight that read each address
   bit req_prev [LANES];
   bit [7:0] addr_prev [LANES];
-  typedef struct packed {
-    longint request;
-    bit [7:0] addr;
-  } refusal_t;
-  refusal_t refusals [LANES][$];  // refused reads not yet asked again
   bit [63:0] rd_stage [LANES][2];
   bit [63:0] slot_hist [LANES];
 
@@ -520,8 +516,23 @@ module vperm_tb;
   function automatic void expect_reads(int l, bit [63:0] word);
     /* verilator no_inline_task */
     if (reads_vs2(word))
-      for (int b = 0; b < BEATS; b++) rd_expect[l][{uop_vs2(word), 3'(b)}]++;
-    for (int b = 0; b < vs1_beats(word); b++) rd_expect[l][{uop_vs1(word), 3'(b)}]++;
+      for (int b = 0; b < BEATS; b++) begin
+        rd_expect[l][{uop_vs2(word), 3'(b)}]++;
+        rd_live[l][{uop_vs2(word), 3'(b)}]++;
+      end
+    for (int b = 0; b < vs1_beats(word); b++) begin
+      rd_expect[l][{uop_vs1(word), 3'(b)}]++;
+      rd_live[l][{uop_vs1(word), 3'(b)}]++;
+    end
+  endfunction
+
+  function automatic void reads_retired(bit [63:0] word);
+    /* verilator no_inline_task */
+    for (int l = 0; l < LANES; l++) begin
+      if (reads_vs2(word))
+        for (int b = 0; b < BEATS; b++) rd_live[l][{uop_vs2(word), 3'(b)}]--;
+      for (int b = 0; b < vs1_beats(word); b++) rd_live[l][{uop_vs1(word), 3'(b)}]--;
+    end
   endfunction
 
   function automatic void read_lane(int l, bit in_reset);
@@ -534,45 +545,27 @@ module vperm_tb;
     addr = rf_rd_addr[8*l +: 8];
 
     // grant of last cycle's request
+    // A lane may read an address more often than its micro-ops need it, for instance by asking again
+    // before it has seen the answer to an earlier request, so that under a read port shared in fixed
+    // turns of any period its requests reach the granting turn. Every request and grant must still
+    // be of an address that a micro-op in flight reads, and every needed read must be granted.
     if (req_prev[l] && rst_pin(cycle - 1)) begin
       if (rf_rd_gnt[l]) begin
-        if (rd_expect[l][addr_prev[l]] <= 0)
+        if (rd_live[l][addr_prev[l]] <= 0)
           fail($sformatf("lane %0d: read of r%0d beat %0d granted with no micro-op waiting for it",
                          l, addr_prev[l][7:3], addr_prev[l][2:0]));
-        else
-          rd_expect[l][addr_prev[l]]--;
+        if (rd_expect[l][addr_prev[l]] > 0) rd_expect[l][addr_prev[l]]--;
       end else begin
         cnt_refused++;
         refusals_total++;
-        refusals[l].push_back('{request: cycle - 1, addr: addr_prev[l]});
       end
-    end
-
-    // refused read asked again no earlier than three cycles after its request
-    // A request of the same address before then must be one that another micro-op still needs.
-    if (req && !in_reset) begin
-      int retry;
-      int waiting;
-      retry = -1;
-      waiting = 0;
-      foreach (refusals[l][k]) begin
-        if (refusals[l][k].addr == addr) begin
-          waiting++;
-          if (retry < 0 && refusals[l][k].request + 3 <= cycle) retry = k;
-        end
-      end
-      if (retry >= 0)
-        refusals[l].delete(retry);
-      else if (waiting > 0 && rd_expect[l][addr] <= waiting)
-        fail($sformatf("lane %0d: refused read of r%0d beat %0d requested again less than 3 cycles later",
-                       l, addr[7:3], addr[2:0]));
     end
 
     // new request
     gnt = $urandom % 2;
     word = {$urandom, $urandom};
     if (req && !in_reset) begin
-      if (rd_expect[l][addr] <= 0)
+      if (rd_live[l][addr] <= 0)
         fail($sformatf("lane %0d: requests r%0d beat %0d, which no micro-op in flight reads",
                        l, addr[7:3], addr[2:0]));
       word = rf[addr[7:3]][256*addr[2:0] + 64*l +: 64];
@@ -681,6 +674,7 @@ module vperm_tb;
           fail($sformatf("wakeup with tag %0d, expected the oldest waiting %s", wakeup_tag, describe(rec_word[s])));
         rec_wake[s] = cycle;
         rec_woken[s] = 1'b1;
+        reads_retired(rec_word[s]);
         cnt_windows_woken += longint'(window_cycles(rec_word[s]));
         tag_wake[uop_tag(rec_word[s])] = cycle;
         if (hazard_armed && uop_tag(rec_word[s]) == hazard_tag) hazard_now = 1'b1;
@@ -854,8 +848,10 @@ module vperm_tb;
       for (int l = 0; l < LANES; l++) begin
         lane_id[l] = tail_id;
         lane_beat[l] = 0;
-        for (int a = 0; a < 256; a++) rd_expect[l][a] = 0;
-        refusals[l].delete();
+        for (int a = 0; a < 256; a++) begin
+          rd_expect[l][a] = 0;
+          rd_live[l][a] = 0;
+        end
       end
       activations.delete();
       for (int r = 0; r < 32; r++) restore_register(r);
@@ -1595,6 +1591,7 @@ module vperm_tb;
     bit [7:0] tag;
     bit [31:0] data;
     bit [1:0] resp;
+    int long_turns [4];
     fill_registers();
     outside_pm = 3;
 
@@ -1668,6 +1665,22 @@ module vperm_tb;
           turn_phase[l] = (phase + l) % period;
         end
         for (int k = 0; k < 3; k++) void'(push(random_uop()));
+        drain();
+      end
+    end
+
+    // long turns, one micro-op at a time
+    long_turns = '{65, 97, 193, 256};
+    foreach (long_turns[p]) begin
+      for (int k = 0; k < 3; k++) begin
+        int phase;
+        phase = $urandom % long_turns[p];
+        set_grants(100);
+        for (int l = 0; l < LANES; l++) begin
+          turn_period[l] = long_turns[p];
+          turn_phase[l] = (phase + l) % long_turns[p];
+        end
+        void'(push(random_uop()));
         drain();
       end
     end
