@@ -657,10 +657,12 @@ serial-capture-fault: $(SERIAL_FAULT_DIR)/vperm_axi.sv
 	  SERIAL_CAPTURE_LOG=$(SERIAL_FAULT_DIR)/serial_capture.log
 
 # READ TURNS
-# The lane's read engine under a read port shared in fixed turns. The model check proves every turn
-# of period 2 to 64 reached from any state of a lane that is refused forever. The bench
-# (check-read-turns in tools/tools.mk) runs the engine's RTL through every period and phase from 2 to 64,
-# and must fail on this copy, whose refused reads are all retried in c+3.
+# The lane's read engine under a read port shared in fixed turns. The model check finds every loop of
+# a lane that is refused forever, from every state, and passes when each loop requests in every cycle,
+# which meets every period and phase; it also checks periods 2 to 256 one by one. The bench
+# (check-read-turns in tools/tools.mk) runs the engine's RTL through every period and phase from 2 to 256.
+# Both must fail on this copy, whose request choice never asks for a refused word again, so that a
+# refused read is only retried in c+3.
 READ_TURNS_FAULT_DIR = $(BUILD)/owncheck/faults/read_turns
 
 .PHONY: check-retry-model retry-model-fault read-turns-fault
@@ -670,7 +672,7 @@ check-retry-model: rtl/vperm_lane_read.sv scripts/retry_turns.py
 retry-model-fault: $(READ_TURNS_FAULT_DIR)/vperm_lane_read.sv scripts/retry_turns.py
 	python3 scripts/retry_turns.py --rtl $<
 
-$(READ_TURNS_FAULT_DIR)/vperm_lane_read.sv: rtl/vperm_lane_read.sv tests/cases/retry_never_deferred.sed
+$(READ_TURNS_FAULT_DIR)/vperm_lane_read.sv: rtl/vperm_lane_read.sv tests/cases/refused_not_asked_again.sed
 	$(fault_copy)
 
 read-turns-fault: $(READ_TURNS_FAULT_DIR)/vperm_lane_read.sv

@@ -144,12 +144,17 @@ c+3    ``rf_rd_data`` holds the granted read's data
 =====  ====================================================================
 
 A lane may request every cycle. A refused address is requested again in
-``c+3``, and no other request goes ahead of it. The exception is every 64th
-refusal of a lane since its last core reset. That address is requested again
-in ``c+4`` or later, after every retry that falls due in the meantime and
-after the lane's pending reads of lower staging words (specification,
-Prefetch). Under turns of any period from 2 to 64 and any phase, every
-refused address is granted in the end. The order of the reads of one
+``c+3``, and no other request goes ahead of it. Until the lane sees the
+first grant of that staging word, it also requests the address again in
+every cycle ``n`` that has no such retry and no pending read of the lane,
+repeating the request of ``n-2`` or, if that was not of a refused word, the
+request of ``n-1`` (specification, Prefetch). An address is therefore
+requested again before the answer to its earlier request is seen, and a lane
+with a refused address requests in every cycle: under turns of any period
+and any phase, every refused address is granted in the end. Of two or more
+grants of one word, the lane stages the data of the first it sees and drops
+the data of the others. Requests of the word made after its first grant and
+before the lane sees it are not retried when refused. The order of the reads of one
 micro-op is free, and the register file may refuse any request, for any
 number of cycles. ``rf_rd_gnt`` is ignored in a cycle after one without a
 request. A read requested in cycle ``c`` returns the
@@ -230,7 +235,8 @@ the ``axi_clk`` edge ``E`` returns every event counted at a ``clk`` edge before
 ``E``, and none counted at ``E`` or later. UOPS counts an acceptance at the
 edge at which the micro-op is taken, WAKEUPS a wakeup at the edge that ends
 its ``wakeup_valid`` cycle, and REFUSED a refusal at the edge that ends
-``c+3`` for a request of cycle ``c``. The edge at which WINDOWS and STALLS
+``c+3`` for a request of cycle ``c``, every request of a word asked for
+again included. The edge at which WINDOWS and STALLS
 count is free. STATUS is sampled at ``E`` in the same way.
 
 Responses: OKAY, except SLVERR for a write to any address but MODE, a write

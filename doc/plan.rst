@@ -125,15 +125,23 @@ to the sequencer on ``stat_staged``.
 
 A refused read is requested again in ``c+3``, ahead of any pending word, so
 the loop from the registered grant to the next request is one cycle and
-stays inside the lane. Every 64th refusal of a lane since its last core
-reset is the exception. Its word is set pending again and goes out with the
-other pending words, lowest first, in ``c+4`` at the earliest. A fixed retry
-distance would keep a word in the same turn of a read port shared in fixed
-turns, and turns of period 3 would then never grant it. With the deferral
-every refused word is granted under turns of any period from 2 to 64 and any
-phase. Longer periods can hang a lane, because once all its reads are
-refused the lane's requests repeat, and some period then misses every one of
-them.
+stays inside the lane. A refused word therefore stays among the lane's three
+requests in flight until it is granted. A request in cycle ``n`` with no
+such retry and no pending word asks again for a refused word in flight: it
+repeats the request of ``n-2`` if that was a retry or a repeat, or else that
+of ``n-1`` if that was one, before the answer to it is seen. A lane with a
+refused word thus requests in every cycle, so under a read port shared in
+fixed turns each of its turns grants it a read, whatever the period and the
+phase.
+
+A word asked for again can be granted more than once. Once the lane sees a
+word's first grant, in ``c+2``, its requests of ``c+1`` and ``c+2`` are
+stale: the data of their grants is dropped, their refusals are not retried,
+and they are not repeated. A word thus takes at most three grants, and while
+a lane has a refused word each turn either stages a word or repeats one of
+those at most two grants, so every word is staged in the end. With every
+read granted, nothing is repeated and the reads are those of a lane without
+the rule.
 
 A micro-op accepted at the edge that ends cycle ``a`` makes its first read
 request in cycle ``a+4`` at the earliest.

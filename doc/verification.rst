@@ -26,10 +26,10 @@ Checks made in every run:
   and acceptance order, with the reference model's data and byte enables
 - ``wakeup_valid`` comes once per micro-op, in acceptance order with its tag,
   exactly three cycles before the last write of its beat 7 across the lanes
-- no write in a cycle that was not offered, a refused read requested again
-  no earlier than the third cycle (an earlier request of the same address
-  only where another micro-op still needs it), every planned word read once
-  per lane, and no read before the fourth cycle after acceptance
+- no write in a cycle that was not offered, no request or grant of an
+  address that no micro-op in flight reads (a lane may ask for an address
+  again before it has seen the answer to an earlier request), every needed
+  read granted, and no read before the fourth cycle after acceptance
 - bytes with a clear enable driven as zero, and the write outputs held
   while ``rf_wr_en`` is low
 - no unknown value on a control output after reset, and the AXI
@@ -55,7 +55,7 @@ All runs together take about 6 s of simulation. Each ends with
    * - ``+test=compress``
      - compress and expand with the masks of the review: byte 0 of every row, bytes 248 to 252 only, every eighth byte, kept counts of 0, 8 and 256 bytes, both tail modes, random masks at every width
    * - ``+test=contention``
-     - heavy refusals with one lane refused far more often than the others, long withheld slots that fill the queue and stall the window phase, slide up by 3 with ``rf_wr_be`` of lane 0 beat 0 checked, and a read port shared in fixed turns of periods 2 to 7 in every phase, each lane in a different turn, three random micro-ops each
+     - heavy refusals with one lane refused far more often than the others, long withheld slots that fill the queue and stall the window phase, slide up by 3 with ``rf_wr_be`` of lane 0 beat 0 checked, and a read port shared in fixed turns of periods 2 to 7 in every phase, each lane in a different turn, three random micro-ops each, and turns of periods 65, 97, 193 and 256 at three random phases each, the lanes in turns one cycle apart, one random micro-op at a time
    * - ``+test=hazard``
      - long refusals, an outside write to a source register in the cycle of its micro-op's wakeup, and dependent micro-ops issued in the cycle after a wakeup
    * - ``+test=reset_core``
@@ -133,22 +133,28 @@ staging command a cycle, the write credit, and the order of window loads.
 Read-port turns
 ---------------
 
-The read engine's retry rule (specification, Prefetch) is checked beyond the
-bench's periods 2 to 7 in two ways, both run by CI:
+The read engine's request choice (specification, Prefetch) is checked beyond
+the bench's periods in two ways, both run by CI:
 
 - ``make check-retry-model`` (``scripts/retry_turns.py``) models a lane
   whose every request is refused, from every state of its last three
-  requests, up to 64 pending words and every refusal count. It takes the
-  deferral from the RTL and passes only if every loop that the lane can end
-  in requests in every phase of every period from 2 to 64. It names the
-  first period that can hang (65).
+  requests (none, a word's first request, or a refused word's), up to 64
+  pending and refused words. It reads the request choice from the RTL and
+  passes only if every loop that the lane can end in requests in every
+  cycle, which meets every phase of every period, and if it also finds no
+  period from 2 to 256 that can hang.
 - ``make check-read-turns`` (``tests/read_turns_tb.sv``) runs the engine's
-  RTL alone against turns of every period from 2 to 64 in every phase, with
-  one, two and three single words, one, three and eight whole slots, and
-  checks that every word is staged once with its data within 20,000 cycles.
+  RTL alone against turns of every period from 2 to 256 in every phase
+  (197,370 runs), with one, two and three single words, one, three and eight
+  whole slots, and checks that every word is staged once with its data
+  within twice the cycles that 64 words need at one grant a period.
 
-Both fail on a copy whose refused reads are all retried in ``c+3``
+Both fail on a copy whose request choice never asks for a refused word
+again, so that a refused read is only retried in ``c+3``
 (``make retry-model-fault``, ``make read-turns-fault``), at period 3 first.
+Both also fail on release 1.7's engine, which deferred every 64th retry:
+the model at periods 65, 97, 130, 193, 194 and 195, the bench at period 97
+first (read_turns_2).
 
 Bench self-test
 ---------------

@@ -81,23 +81,14 @@ module vperm_lane_read (
     lowest_word = {lowest_group, group_low[lowest_group]};
   end
 
-  // REFUSAL COUNT
-  // Every 64th refusal returns its word to the pending words in place of the retry in c+3. A fixed
-  // retry distance keeps a word in the same turn of a read port shared in fixed turns.
-  logic [5:0] refusal_count;
-  logic       retry_deferred;
-
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      refusal_count <= '0;
-    end else if (stat_refused) begin
-      refusal_count <= refusal_count + 6'd1;
-    end
-  end
-
-  assign retry_deferred = stat_refused && (&refusal_count);
-
   // REQUEST CHOICE
+  // A refusal seen in c+2 is requested again in c+3, ahead of everything else. Otherwise the lowest
+  // pending word goes out. With none pending, a refused word still in flight (the request of the last
+  // cycle or of this one, a retry or an earlier repeat) is asked for again before its answer is seen,
+  // so that a lane with a refused word requests in every cycle and meets every turn of a read port
+  // shared in fixed turns. Refused words never leave the three requests in flight, since each refusal
+  // is retried, so these two requests hold every candidate. A request is stale once the first grant of
+  // its word has been seen: its grant is dropped, its refusal is not retried and it is not repeated.
   logic       retry_valid;
   logic [5:0] retry_word;
   logic [7:0] retry_addr;
@@ -106,12 +97,39 @@ module vperm_lane_read (
   logic [5:0] request_word_next;
   logic [7:0] request_addr_next;
   logic [5:0] request_word;
+  logic       request_again;
+  logic       request_again_next;
+  logic       issued_again;
+  logic       issued_stale;
+  logic       answer_stale;
+  logic       first_grant;
+  logic       granted_issued;
+  logic       granted_request;
+  logic       repeat_issued;
+  logic       repeat_request;
+  logic       granted;
+  logic       issued_valid;
+  logic [5:0] issued_word;
+  logic [7:0] issued_addr;
 
-  assign retry_valid = stat_refused && !retry_deferred;
+  assign first_grant = granted && !answer_stale;
+  assign granted_issued = first_grant && retry_word == issued_word;
+  assign granted_request = first_grant && retry_word == request_word;
+  assign repeat_issued = issued_valid && issued_again && !issued_stale && !granted_issued;
+  assign repeat_request = rf_rd_req && request_again && !granted_request;
+
+  assign retry_valid = stat_refused && !answer_stale;
   assign take_pending = !retry_valid && (|group_any);
-  assign request_next = retry_valid || (|group_any);
-  assign request_word_next = retry_valid ? retry_word : lowest_word;
-  assign request_addr_next = retry_valid ? retry_addr : {slot_reg[lowest_group], lowest_word[2:0]};
+  assign request_next = retry_valid || (|group_any) || repeat_issued || repeat_request;
+  assign request_again_next = !take_pending;
+  assign request_word_next = retry_valid ? retry_word
+                           : (|group_any) ? lowest_word
+                           : repeat_issued ? issued_word
+                           : request_word;
+  assign request_addr_next = retry_valid ? retry_addr
+                           : (|group_any) ? {slot_reg[lowest_group], lowest_word[2:0]}
+                           : repeat_issued ? issued_addr
+                           : rf_rd_addr;
 
   // PENDING BITS
   logic [63:0] pending_set;
@@ -125,9 +143,6 @@ module vperm_lane_read (
       if (prefetch_valid && prefetch_slot == 3'(slot)) begin
         pending_set[8*slot +: 8] = prefetch_full ? 8'hff : 8'h01;
       end
-    end
-    if (retry_deferred) begin
-      pending_set[retry_word] = 1'b1;
     end
     pending_clear = '0;
     if (take_pending) begin
@@ -144,10 +159,6 @@ module vperm_lane_read (
   end
 
   // REQUEST AND RETURN PIPELINE
-  logic       issued_valid;
-  logic [5:0] issued_word;
-  logic [7:0] issued_addr;
-  logic       granted;
   logic       return_valid;
   logic [5:0] return_word;
   logic       data_valid;
@@ -168,7 +179,7 @@ module vperm_lane_read (
       issued_valid <= rf_rd_req;
       stat_refused <= rst_n && issued_valid && !rf_rd_gnt;
       granted <= issued_valid && rf_rd_gnt;
-      return_valid <= granted;
+      return_valid <= first_grant;
       data_valid <= return_valid;
       stat_staged_valid <= rst_n && data_valid;
     end
@@ -177,6 +188,10 @@ module vperm_lane_read (
   always_ff @(posedge clk) begin
     rf_rd_addr <= request_addr_next;
     request_word <= request_word_next;
+    request_again <= request_again_next;
+    issued_again <= request_again;
+    issued_stale <= granted_request;
+    answer_stale <= issued_stale || granted_issued;
     issued_word <= request_word;
     issued_addr <= rf_rd_addr;
     retry_word <= issued_word;
@@ -200,7 +215,13 @@ module vperm_lane_read (
   assert property (@(posedge clk) disable iff (!rst_q || !rst_n) retry_valid |=> rf_rd_req && rf_rd_addr == $past(retry_addr))
     else $error("refused read not requested again three cycles later");
 
-  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) retry_deferred |=> pending[$past(retry_word)])
-    else $error("deferred read not returned to the pending words");
+  // A refused word is in flight until its first grant is seen, so a lane that has seen a refusal keeps
+  // requesting in every cycle until the refused words are granted.
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) rst_q && rst_n && (retry_valid || repeat_issued || repeat_request) |=> rf_rd_req)
+    else $error("no request in a cycle after one with a refused word in flight");
+
+  // A word asked for again is never taken from the pending words in the meantime.
+  assert property (@(posedge clk) disable iff (!rst_q) rf_rd_req && request_again |-> !pending[request_word])
+    else $error("refused word pending while asked for again");
 
 endmodule

@@ -127,22 +127,28 @@ module read_turns_tb;
     end
   endtask
 
+  // A run gets twice the cycles that 64 words need at one grant a period, unless +limit names a fixed
+  // number. After +max_failures failed runs the bench stops, since each hung run costs its whole limit.
   initial begin
     int first;
     int last;
     int limit;
+    int max_failures;
     if (!$value$plusargs("first=%d", first)) first = 2;
-    if (!$value$plusargs("last=%d", last)) last = 64;
-    if (!$value$plusargs("limit=%d", limit)) limit = 20000;
+    if (!$value$plusargs("last=%d", last)) last = 256;
+    if (!$value$plusargs("limit=%d", limit)) limit = 0;
+    if (!$value$plusargs("max_failures=%d", max_failures)) max_failures = 50;
     repeat (4) @(posedge clk);
     #2;
     rst_n = 1'b1;
     rst_q = 1'b1;
     for (period = first; period <= last; period++) begin
       for (phase = 0; phase < period; phase++) begin
-        for (int words_case = 0; words_case < 6; words_case++) run_case(words_case, limit);
+        for (int words_case = 0; words_case < 6; words_case++)
+          if (failed < max_failures) run_case(words_case, limit > 0 ? limit : 128 * period + 4000);
       end
     end
+    if (failed >= max_failures) $display("stopped after %0d failed runs", failed);
     $display("longest run %0d cycles", longest);
     $display("read turns: %0d runs passed, %0d failed", passed, failed);
     $finish;
