@@ -223,7 +223,7 @@ check-serial-capture: $(SERIAL_CAPTURE_RTL) $(MACRO_MODELS) tests/serial_capture
 	$(call verdict,serial capture,$(SERIAL_CAPTURE_LOG))
 
 # READ TURNS
-# The lane's read engine alone against fixed turns of every period and phase from 2 to 64.
+# The lane's read engine alone against fixed turns of every period and phase from 2 to 256.
 READ_TURNS_RTL ?= rtl/vperm_lane_read.sv
 READ_TURNS_LOG ?= $(CHECK_DIR)/read_turns.log
 
