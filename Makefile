@@ -46,18 +46,10 @@ unit: $(BUILD)/$(UNIT_LEVEL)/placed.def
 LANE_NETLIST ?= $(BUILD)/vperm_lane/synth/vperm_lane.v
 LANE_SDC ?= constraints/vperm_lane_func.sdc
 
-# The wide-pitch lane reads the lane's func constraints and then its own, which move the reset's
-# hold window. Both levels share the netlist, which synthesis makes with the lane's constraints.
+# Both lane levels share the netlist, which synthesis makes with the lane's constraints, and take
+# the same func constraints.
 FUNC_SDC_vperm_lane = $(LANE_SDC)
-FUNC_SDC_vperm_wide_lane = $(BUILD)/vperm_wide_lane/func.sdc
-
-FUNC_SDC_INPUTS_vperm_lane = $(LANE_SDC)
-FUNC_SDC_INPUTS_vperm_wide_lane = $(LANE_SDC) constraints/vperm_wide_lane_func.sdc
-
-$(FUNC_SDC_vperm_wide_lane): $(FUNC_SDC_INPUTS_vperm_wide_lane)
-	mkdir -p $(@D)
-	cat $^ > $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+FUNC_SDC_vperm_wide_lane = $(LANE_SDC)
 UNIT_NETLIST ?= $(BUILD)/vperm/synth/vperm.v
 UNIT_SDC ?= constraints/vperm_func.sdc
 

@@ -652,9 +652,9 @@ stay on the inner edge, the register-file pins on the north edge below the
 unit's own, and the outer spill pins on the outer edge.
 
 At this pitch the top's reset crosses up to 264 um to the far end of lane 3,
-so the wide lane takes ``rst_n`` 10 ps later than the lane, at 660 ps after
-its mean clock arrival, from constraints of its own read after the lane's.
-Every other budget is unchanged. The figures of this product are given in
+and still reaches the lanes within the lane's 650 ps after their mean clock
+arrival, so the wide lane takes every budget of the lane, from the same
+constraints. The figures of this product are given in
 the integration notes (Wide-pitch outline).
 
 Clocking

@@ -44,13 +44,6 @@ if { [env_var_exists_and_non_empty TRIM_HOLD_FLOOR] } {
   repair_hold_missed 14
 }
 
-# With SETUP_AFTER_HOLD set, the placements' setup repair runs once more after the hold repair,
-# which may take setup from paths that no later step gives back. In the wide-pitch lane it had
-# left the reset's paths into the commit counter 9.5 ps short at global route.
-if { [env_var_exists_and_non_empty SETUP_AFTER_HOLD] } {
-  repair_setup_in_placements $::env(SETUP_REPAIR_MARGIN)
-}
-
 # DRIVERS OF LONG NETS
 # Under the crosstalk bound an INVx1 inside a lane, on a 24 fF net of the select logic, took 145 ps
 # at SS and its path 53 ps (speed_909_2). The x1 driver of a signal net whose pins span more than
@@ -146,35 +139,117 @@ if { [env_var_exists_and_non_empty LONG_NET_STRONG_UM] } {
 }
 
 # HOLD AT SINGLE ENDS
-# A register input of this level still under HOLD_PAD_FLOOR ps of hold at FF gets a BUFx2 of its
-# own, where its setup at SS keeps 30 ps more than the floor, so that no shared net is padded.
+# A register input of this level still under HOLD_PAD_FLOOR ps of hold at FF, or at SS, gets a
+# BUFx2 of its own, where its setup at SS keeps 30 ps more than the floor, so that no shared net is
+# padded. At SS the clock trees' spread is widest, and a scan hop inside the wide-pitch top kept
+# 0.2 ps of hold there in flat timing with 8.9 ps at FF (flat_wide_2).
 if { [env_var_exists_and_non_empty HOLD_PAD_FLOOR] } {
   set floor $::env(HOLD_PAD_FLOOR)
   set padded 0
-  foreach path_end [find_timing_paths -path_delay min -scene [sta::find_scene fast] -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $floor] {
-    set pin [$path_end pin]
-    if { [get_property $pin is_port] } {
-      continue
+  foreach scene {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -scene [sta::find_scene $scene] -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $floor] {
+      set pin [$path_end pin]
+      if { [get_property $pin is_port] } {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if { [[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [get_property $pin is_clock] } {
+        continue
+      }
+      set setup_path [find_timing_paths -to $pin -path_delay max -scene [sta::find_scene slow]]
+      if { $setup_path == "" } {
+        continue
+      }
+      set setup [get_property $setup_path slack]
+      if { $setup == "" || $setup < $floor + 30 } {
+        continue
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name hold_end -net_name hold_end
+      incr padded
+      puts [format "Hold at %s: %.1f ps at %s, setup %.1f ps at SS, padded" [get_full_name $pin] \
+        [get_property $path_end slack] [expr { $scene == "fast" ? "FF" : "SS" }] $setup]
     }
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if { [[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [get_property $pin is_clock] } {
-      continue
-    }
-    set setup_path [find_timing_paths -to $pin -path_delay max -scene [sta::find_scene slow]]
-    if { $setup_path == "" } {
-      continue
-    }
-    set setup [get_property $setup_path slack]
-    if { $setup == "" || $setup < $floor + 30 } {
-      continue
-    }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name hold_end -net_name hold_end
-    incr padded
-    puts [format "Hold at %s: %.1f ps at FF, setup %.1f ps at SS, padded" [get_full_name $pin] \
-      [get_property $path_end slack] $setup]
   }
   puts "Hold at single ends: $padded register inputs padded"
+}
+
+# HOLD AT SCAN HOPS ACROSS LONG CLOCK NETS
+# The crosstalk bound doubles or drops the couplings of nets longer than 50 um, clock nets among
+# them, which moves their sinks by up to 22 ps at FF. A scan hop whose two registers take their clock
+# through different long clock nets sees the difference: a hop inside the lane with +10.4 ps of hold
+# in flat timing fell to -4.1 ps under the bound (route_lane_16). A scan input still under
+# SCAN_HOP_HOLD_FLOOR ps of hold at FF whose register and the one feeding it differ in the clock
+# nets longer than SCAN_HOP_CLOCK_NET_UM um (pin spans) on their clock paths gets BUFx2 cells of its
+# own, two at most. Its setup is timed in shift mode alone.
+proc net_span_um { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if { $xs == {} } {
+    return 0.0
+  }
+  set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  return [expr { $span / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+proc long_clock_nets { inst limit } {
+  set nets {}
+  set iterm [$inst findITerm CLK]
+  for { set level 0 } { $level < 40 && $iterm != "NULL" && $iterm != "" } { incr level } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      break
+    }
+    if { [net_span_um $net] > $limit } {
+      lappend nets [$net getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set iterm [clock_input [$driver getInst]]
+  }
+  return $nets
+}
+
+if { [env_var_exists_and_non_empty SCAN_HOP_HOLD_FLOOR] } {
+  source $::env(FLOW_DIR)/clock_procs.tcl
+  set floor $::env(SCAN_HOP_HOLD_FLOOR)
+  set padded 0
+  for { set round 0 } { $round < 2 } { incr round } {
+    foreach path_end [find_timing_paths -path_delay min -scene [sta::find_scene fast] -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $floor] {
+      set pin [$path_end pin]
+      if { [get_property $pin is_port] || [get_property $pin lib_pin_name] != "SI" } {
+        continue
+      }
+      set start [get_property $path_end startpoint]
+      if { [get_property $start is_port] } {
+        continue
+      }
+      set capture [[sta::sta_to_db_pin $pin] getInst]
+      set launch [[sta::sta_to_db_pin $start] getInst]
+      if { [$capture isDoNotTouch] || [long_clock_nets $capture $::env(SCAN_HOP_CLOCK_NET_UM)]
+           == [long_clock_nets $launch $::env(SCAN_HOP_CLOCK_NET_UM)] } {
+        continue
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name hold_end -net_name hold_end
+      incr padded
+      puts [format "Hold at scan hop %s: %.1f ps at FF, clocked through other long nets, padded" \
+        [get_full_name $pin] [get_property $path_end slack]]
+    }
+  }
+  puts "Hold at scan hops across long clock nets: $padded buffers"
 }
 
 # SCAN INPUT HOLD
@@ -206,11 +281,43 @@ if { [env_var_exists_and_non_empty SCAN_HOLD_EXTRA] } {
   }
 }
 
+# OUTPUT HOLD
+# A lane's outputs reach the top and the next lanes on the lane's own clock, whose arrival differs
+# between placements by the H-tree's tap spread, and the routed wires take a few ps of the hold
+# that repair leaves. The lane's outputs ended 4.0 ps over their least delay at FF in sign-off, and
+# lane 2's status outputs of the wide-pitch product 10.0 ps under it in flat timing (flat_wide_2).
+# The least output delays, as the tree stage wrote them, are lowered by OUTPUT_HOLD_EXTRA ps for
+# one more hold repair at the ends that miss it alone, and set back after it.
+if { [env_var_exists_and_non_empty OUTPUT_HOLD_EXTRA] } {
+  set channel [open $::env(RESULTS_DIR)/4_cts.sdc]
+  set output_delays {}
+  foreach line [split [read $channel] \n] {
+    if { [regexp {^set_output_delay (\S+) -clock \[get_clocks \{(\w+)\}\] -min -add_delay \[get_ports \{([^\}]+)\}\]$} \
+      $line -> value clock port] } {
+      lappend output_delays [list $value $clock $port]
+    }
+  }
+  close $channel
+  if { [llength $output_delays] != [llength [all_outputs]] } {
+    error "output hold: [llength $output_delays] least delays in 4_cts.sdc for [llength [all_outputs]] outputs"
+  }
+  foreach entry $output_delays {
+    lassign $entry value clock port
+    set_output_delay [expr { $value - $::env(OUTPUT_HOLD_EXTRA) }] -clock [get_clocks $clock] -min [get_ports $port]
+  }
+  repair_timing_helper -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+  foreach entry $output_delays {
+    lassign $entry value clock port
+    set_output_delay $value -clock [get_clocks $clock] -min [get_ports $port]
+  }
+}
+
 # The moved cells are legalized and their nets routed again.
 if { [env_var_exists_and_non_empty TIED_PORTS] || [env_var_exists_and_non_empty TRIM_HOLD_FLOOR]
      || [env_var_exists_and_non_empty SCAN_HOLD_EXTRA] || [env_var_exists_and_non_empty HOLD_PAD_FLOOR]
      || [env_var_exists_and_non_empty LONG_NET_DRIVER_UM] || [env_var_exists_and_non_empty LONG_NET_STRONG_UM]
-     || [env_var_exists_and_non_empty STRONG_PORT_BUFFERS] } {
+     || [env_var_exists_and_non_empty STRONG_PORT_BUFFERS] || [env_var_exists_and_non_empty OUTPUT_HOLD_EXTRA]
+     || [env_var_exists_and_non_empty SCAN_HOP_HOLD_FLOOR] } {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_placements.rpt

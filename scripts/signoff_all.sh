@@ -5,8 +5,8 @@ set -u
 cd "$(dirname "$0")/.."
 product=${1:-vperm}
 case $product in
-  vperm) lane_level=vperm_lane; out=build; reset_budget="" ;;
-  vperm_wide) lane_level=vperm_wide_lane; out=build/vperm_wide; reset_budget="--reset-sdc constraints/vperm_wide_lane_func.sdc" ;;
+  vperm) lane_level=vperm_lane; out=build ;;
+  vperm_wide) lane_level=vperm_wide_lane; out=build/vperm_wide ;;
   *) echo "unknown product $product"; exit 2 ;;
 esac
 unit_level=$product
@@ -71,7 +71,7 @@ step spare-cells-unit python3 scripts/spares.py integrity $UNIT/6_final.def
 step spare-power-lane python3 scripts/spare_cost.py build/signoff/$lane_level/power/instances.tsv
 step spare-power-unit python3 scripts/spare_cost.py build/signoff/$unit_level/power/instances.tsv
 step lane-placements python3 scripts/lane_placements.py --flat $out/flat --netlist $out/flat/inputs/vperm/6_final.v
-step port-budgets python3 scripts/port_budgets.py --flat $out/flat $reset_budget
+step port-budgets python3 scripts/port_budgets.py --flat $out/flat
 step clock-targets python3 scripts/clock_targets.py --taps build/$unit_level/clock_taps.txt --flat $out/flat
 
 finish "signoff $product"

@@ -9,7 +9,7 @@ gds = "build/vperm_wide_lane/flow/results/asap7/vperm_wide_lane/base/6_final.gds
 
 [[mode]]
 name = "func"
-sdc = ["constraints/vperm_lane_func.sdc", "constraints/vperm_wide_lane_func.sdc"]
+sdc = ["constraints/vperm_lane_func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -81,6 +81,11 @@ export HOLD_PAD_FLOOR = 10
 # 27 ps at FF, which left a scan input 0.2 ps short of hold at a spare flop (xtalk_bound_2). The
 # scan inputs are padded for 15 ps more hold (grt_repair.tcl).
 export SCAN_HOLD_EXTRA = 15
+# The reset's input buffer stays a buffer in front of the four lanes (grt_repair.tcl). Without it
+# hold repair put a 61 ps HB2xp67 at the input, in front of all four lanes, and their reset inputs
+# missed the budget views by up to 18.8 ps of setup (route_unit_27).
+export STRONG_PORT_BUFFERS = rst_n
+export STRONG_PORT_BUFFER_CELL = BUFx6f_ASAP7_75t_SL
 
 # DETAILED ROUTE
 # Paths under 20 ps of setup on the routed wires, against the lane's budget views too, take faster

@@ -16,9 +16,6 @@ export WINDOW_FROM_ARM = 1
 
 # GLOBAL ROUTE
 export RESET_SPACING = 1
-# The reset's input buffer stays a buffer in front of the four lanes (grt_repair.tcl)
-export STRONG_PORT_BUFFERS = rst_n
-export STRONG_PORT_BUFFER_CELL = BUFx6f_ASAP7_75t_SL
 
 # DETAILED ROUTE
 # The flow read the unit's output ports 47 ps clearer at SS than the flat timing does (route_trim.tcl)

@@ -14,4 +14,3 @@ export LANE_SOUTH_PINS = rst_n test_mode scan_en lane_index* scan_in* scan_out* 
 # The reset's input buffer drives the long net from the south-edge pin (grt_repair.tcl)
 export STRONG_PORT_BUFFERS = rst_n
 export STRONG_PORT_BUFFER_CELL = BUFx6f_ASAP7_75t_SL
-export SETUP_AFTER_HOLD = 1
