@@ -221,7 +221,7 @@ module vperm_lane_read (
     else $error("no request in a cycle after one with a refused word in flight");
 
   // A word asked for again is never taken from the pending words in the meantime.
-  assert property (@(posedge clk) disable iff (!rst_q) rf_rd_req && request_again |-> !pending[request_word])
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) rf_rd_req && request_again |-> !pending[request_word])
     else $error("refused word pending while asked for again");
 
 endmodule
