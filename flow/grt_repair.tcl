@@ -23,6 +23,14 @@ if { [env_var_exists_and_non_empty STRONG_PORT_BUFFERS] } {
     puts "Input buffer [$buffer getName] of [get_full_name $port]: [[$buffer getMaster] getName] to [$strong getName]"
     $buffer swapMaster $strong
     $buffer setDoNotTouch 1
+    # With RESET_TRUNK_FREE set, the net that the buffer drives takes no padding either. In the
+    # wide-pitch top hold repair put a 44 ps HB2xp67 on it, in front of every lane, and the reset
+    # reached lane 3's commit counter 4.8 ps late in flat timing at SS (route_wide_3).
+    if { [env_var_exists_and_non_empty RESET_TRUNK_FREE] } {
+      set driven [[$buffer findITerm Y] getNet]
+      $driven setDoNotTouch 1
+      puts "Net [$driven getName] after the input buffer of [get_full_name $port] kept from padding"
+    }
   }
 }
 
@@ -175,13 +183,14 @@ if { [env_var_exists_and_non_empty HOLD_PAD_FLOOR] } {
 }
 
 # HOLD AT SCAN HOPS ACROSS LONG CLOCK NETS
-# The crosstalk bound doubles or drops the couplings of nets longer than 50 um, clock nets among
-# them, which moves their sinks by up to 22 ps at FF. A scan hop whose two registers take their clock
-# through different long clock nets sees the difference: a hop inside the lane with +10.4 ps of hold
-# in flat timing fell to -4.1 ps under the bound (route_lane_16). A scan input still under
-# SCAN_HOP_HOLD_FLOOR ps of hold at FF whose register and the one feeding it differ in the clock
-# nets longer than SCAN_HOP_CLOCK_NET_UM um (pin spans) on their clock paths gets BUFx2 cells of its
-# own, two at most. Its setup is timed in shift mode alone.
+# Two registers that take their clock through different long clock nets see those nets' spread
+# between corners, and the crosstalk bound doubles or drops the couplings of nets longer than
+# 50 um, clock nets among them. A scan input still under
+# SCAN_HOP_HOLD_FLOOR ps of hold at FF, or at each corner that SCAN_HOP_HOLD_SCENES names, whose
+# register and the one feeding it differ in the clock nets longer than SCAN_HOP_CLOCK_NET_UM um
+# (pin spans) on their clock paths gets BUFx2 cells of its own, two at most a corner. Its setup is
+# timed in shift mode alone. In the wide-pitch top a hop from a window register to one on the top's
+# own branch ended at -2.8 ps of hold at SS in flat timing (route_wide_3).
 proc net_span_um { net } {
   set xs {}
   set ys {}
@@ -226,27 +235,30 @@ if { [env_var_exists_and_non_empty SCAN_HOP_HOLD_FLOOR] } {
   source $::env(FLOW_DIR)/clock_procs.tcl
   set floor $::env(SCAN_HOP_HOLD_FLOOR)
   set padded 0
-  for { set round 0 } { $round < 2 } { incr round } {
-    foreach path_end [find_timing_paths -path_delay min -scene [sta::find_scene fast] -group_path_count 10000 \
-      -endpoint_path_count 1 -slack_max $floor] {
-      set pin [$path_end pin]
-      if { [get_property $pin is_port] || [get_property $pin lib_pin_name] != "SI" } {
-        continue
+  set scenes [expr { [env_var_exists_and_non_empty SCAN_HOP_HOLD_SCENES] ? $::env(SCAN_HOP_HOLD_SCENES) : "fast" }]
+  foreach scene $scenes {
+    for { set round 0 } { $round < 2 } { incr round } {
+      foreach path_end [find_timing_paths -path_delay min -scene [sta::find_scene $scene] -group_path_count 10000 \
+        -endpoint_path_count 1 -slack_max $floor] {
+        set pin [$path_end pin]
+        if { [get_property $pin is_port] || [get_property $pin lib_pin_name] != "SI" } {
+          continue
+        }
+        set start [get_property $path_end startpoint]
+        if { [get_property $start is_port] } {
+          continue
+        }
+        set capture [[sta::sta_to_db_pin $pin] getInst]
+        set launch [[sta::sta_to_db_pin $start] getInst]
+        if { [$capture isDoNotTouch] || [long_clock_nets $capture $::env(SCAN_HOP_CLOCK_NET_UM)]
+             == [long_clock_nets $launch $::env(SCAN_HOP_CLOCK_NET_UM)] } {
+          continue
+        }
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name hold_end -net_name hold_end
+        incr padded
+        puts [format "Hold at scan hop %s: %.1f ps at %s, clocked through other long nets, padded" \
+          [get_full_name $pin] [get_property $path_end slack] [expr { $scene == "fast" ? "FF" : "SS" }]]
       }
-      set start [get_property $path_end startpoint]
-      if { [get_property $start is_port] } {
-        continue
-      }
-      set capture [[sta::sta_to_db_pin $pin] getInst]
-      set launch [[sta::sta_to_db_pin $start] getInst]
-      if { [$capture isDoNotTouch] || [long_clock_nets $capture $::env(SCAN_HOP_CLOCK_NET_UM)]
-           == [long_clock_nets $launch $::env(SCAN_HOP_CLOCK_NET_UM)] } {
-        continue
-      }
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name hold_end -net_name hold_end
-      incr padded
-      puts [format "Hold at scan hop %s: %.1f ps at FF, clocked through other long nets, padded" \
-        [get_full_name $pin] [get_property $path_end slack]]
     }
   }
   puts "Hold at scan hops across long clock nets: $padded buffers"
@@ -260,7 +272,7 @@ if { [env_var_exists_and_non_empty SCAN_HOLD_EXTRA] } {
   set channel [open $::env(RESULTS_DIR)/4_cts.sdc]
   set scan_delays {}
   foreach line [split [read $channel] \n] {
-    if { [regexp {^set_input_delay (\S+) -clock \[get_clocks \{(\w+)\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{(scan_in\[\d+\])\}\]$} \
+    if { [regexp {^set_input_delay (\S+) -clock \[get_clocks \{(\w+)\}\] -min -add_delay(?: -reference_pin \[get_pins \{([^\}]+)\}\])? \[get_ports \{(scan_in\[\d+\])\}\]$} \
       $line -> value clock reference port] } {
       lappend scan_delays [list $value $clock $reference $port]
     }
@@ -269,15 +281,22 @@ if { [env_var_exists_and_non_empty SCAN_HOLD_EXTRA] } {
   if { [llength $scan_delays] != [llength [get_ports scan_in*]] } {
     error "scan input hold: [llength $scan_delays] least delays in 4_cts.sdc for [llength [get_ports scan_in*]] scan inputs"
   }
+  # A delay counted from the flat mean (FLAT_MEAN_PORTS) names no reference pin.
+  proc scan_input_delay { value clock reference port } {
+    if { $reference == "" } {
+      set_input_delay $value -clock [get_clocks $clock] -min [get_ports $port]
+    } else {
+      set_input_delay $value -clock [get_clocks $clock] -min -reference_pin [get_pins $reference] [get_ports $port]
+    }
+  }
   foreach entry $scan_delays {
     lassign $entry value clock reference port
-    set_input_delay [expr { $value - $::env(SCAN_HOLD_EXTRA) }] -clock [get_clocks $clock] -min \
-      -reference_pin [get_pins $reference] [get_ports $port]
+    scan_input_delay [expr { $value - $::env(SCAN_HOLD_EXTRA) }] $clock $reference $port
   }
   repair_timing_helper -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   foreach entry $scan_delays {
     lassign $entry value clock reference port
-    set_input_delay $value -clock [get_clocks $clock] -min -reference_pin [get_pins $reference] [get_ports $port]
+    scan_input_delay $value $clock $reference $port
   }
 }
 
@@ -312,12 +331,53 @@ if { [env_var_exists_and_non_empty OUTPUT_HOLD_EXTRA] } {
   }
 }
 
+# INPUT HOLD
+# The top's flow counts the unit's port delays from the mean clock arrival of its own registers, the
+# flat timing from that of every register of the unit, most of them in the lanes, which is earlier.
+# An input that the flow read over the margin kept 3.3 ps less than nothing at SS in flat timing
+# (route_wide_3). The least input delays, as the tree stage wrote them, are lowered by
+# INPUT_HOLD_EXTRA ps for one more hold repair at the ends that miss it alone, and set back after it.
+if { [env_var_exists_and_non_empty INPUT_HOLD_EXTRA] } {
+  set channel [open $::env(RESULTS_DIR)/4_cts.sdc]
+  set input_delays {}
+  # The reset's ports of STRONG_PORT_BUFFERS keep their own padding, on the branches to the lanes
+  # that the lanes' hold window asks for: padded here too, the reset reached lane 1's commit counter
+  # 13.2 ps late in flat timing at SS (route_wide_3).
+  set own_padding [expr { [env_var_exists_and_non_empty STRONG_PORT_BUFFERS] ? [get_ports $::env(STRONG_PORT_BUFFERS)] : {} }]
+  foreach line [split [read $channel] \n] {
+    if { [regexp {^set_input_delay (\S+) -clock \[get_clocks \{(\w+)\}\] -min -add_delay(?: -reference_pin \[get_pins \{([^\}]+)\}\])? \[get_ports \{([^\}]+)\}\]$} \
+      $line -> value clock reference port] && [lsearch -exact [lmap item $own_padding { get_full_name $item }] $port] < 0 } {
+      lappend input_delays [list $value $clock $reference $port]
+    }
+  }
+  close $channel
+  if { $input_delays == {} } {
+    error "input hold: no least input delay in 4_cts.sdc"
+  }
+  proc least_input_delay { value clock reference port } {
+    if { $reference == "" } {
+      set_input_delay $value -clock [get_clocks $clock] -min -add_delay [get_ports $port]
+    } else {
+      set_input_delay $value -clock [get_clocks $clock] -min -add_delay -reference_pin [get_pins $reference] [get_ports $port]
+    }
+  }
+  foreach entry $input_delays {
+    lassign $entry value clock reference port
+    least_input_delay [expr { $value - $::env(INPUT_HOLD_EXTRA) }] $clock $reference $port
+  }
+  repair_timing_helper -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
+  foreach entry $input_delays {
+    lassign $entry value clock reference port
+    least_input_delay $value $clock $reference $port
+  }
+}
+
 # The moved cells are legalized and their nets routed again.
 if { [env_var_exists_and_non_empty TIED_PORTS] || [env_var_exists_and_non_empty TRIM_HOLD_FLOOR]
      || [env_var_exists_and_non_empty SCAN_HOLD_EXTRA] || [env_var_exists_and_non_empty HOLD_PAD_FLOOR]
      || [env_var_exists_and_non_empty LONG_NET_DRIVER_UM] || [env_var_exists_and_non_empty LONG_NET_STRONG_UM]
      || [env_var_exists_and_non_empty STRONG_PORT_BUFFERS] || [env_var_exists_and_non_empty OUTPUT_HOLD_EXTRA]
-     || [env_var_exists_and_non_empty SCAN_HOP_HOLD_FLOOR] } {
+     || [env_var_exists_and_non_empty SCAN_HOP_HOLD_FLOOR] || [env_var_exists_and_non_empty INPUT_HOLD_EXTRA] } {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_placements.rpt

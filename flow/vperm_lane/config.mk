@@ -44,15 +44,10 @@ export TRIM_HOLD_FLOOR = 8
 # The outputs are padded for 10 ps more hold than the other ends (grt_repair.tcl), for the tap
 # spread between placements and what routing takes (route_lane_16).
 export OUTPUT_HOLD_EXTRA = 10
-# A register input still under 15 ps of hold at FF, with setup to spare, gets a buffer of its own
-# (grt_repair.tcl). Scan hops inside the lane had kept 4.4 ps after routing, and under the crosstalk
-# bound one of lane 3 fell to -4.2 ps (route_lane_16).
+# A register input still under 15 ps of hold at FF or SS, with setup to spare, gets a buffer of its
+# own (grt_repair.tcl). Scan hops inside the wide lane had kept 4.4 ps at FF after routing
+# (route_wide_lane_3).
 export HOLD_PAD_FLOOR = 15
-# Scan hops whose registers are clocked through different clock nets longer than 50 um, the
-# crosstalk bound's length, are padded to 20 ps of hold at FF (grt_repair.tcl), since the bound
-# moves such nets' sinks by up to 22 ps (route_lane_16).
-export SCAN_HOP_HOLD_FLOOR = 20
-export SCAN_HOP_CLOCK_NET_UM = 50
 # Nets spanning more than these many um keep twice the spacing (global_route.tcl), and their
 # drivers take the next drive up (grt_repair.tcl). The crosstalk bound doubles the couplings of nets
 # routed over 50 um, and a net's pins can span less than its wires.

@@ -16,7 +16,17 @@ export WINDOW_FROM_ARM = 1
 
 # GLOBAL ROUTE
 export RESET_SPACING = 1
+# Scan hops clocked through different clock nets longer than 50 um are padded to 20 ps of hold at
+# FF and at SS (grt_repair.tcl), since the window branch and the top's own branch part by up to
+# 70 ps at SS (route_wide_3).
+export SCAN_HOP_HOLD_FLOOR = 20
+export SCAN_HOP_CLOCK_NET_UM = 50
+export SCAN_HOP_HOLD_SCENES = fast slow
+# The inputs are padded for 25 ps more hold than the other ends (grt_repair.tcl), for the 23 ps at
+# SS between the flow's mean clock arrival and the flat timing's (route_wide_3).
+export INPUT_HOLD_EXTRA = 25
 
 # DETAILED ROUTE
-# The flow read the unit's output ports 47 ps clearer at SS than the flat timing does (route_trim.tcl)
-export TRIM_PORT_SETUP_MARGIN = 60
+# The flow read the unit's output ports 47 ps clearer at SS than the flat timing does (route_trim.tcl),
+# and at 60 ps of margin an output kept 8.1 ps in flat timing (route_wide_3)
+export TRIM_PORT_SETUP_MARGIN = 75
