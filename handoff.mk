@@ -6,9 +6,10 @@ HANDOFF_DIR ?= $(PRODUCT_DIR)/handoff
 
 ifndef HANDOFF_VIEWS
 
-# Section of the integration notes that holds each product's table of lane port budgets
+# Section of the integration notes that holds each product's table of lane port budgets: both
+# products' lanes take the same budgets
 BUDGET_SECTION_vperm = Lane port budgets
-BUDGET_SECTION_vperm_wide = Port budgets of the wide lane
+BUDGET_SECTION_vperm_wide = Lane port budgets
 
 .PHONY: handoff handoff-check
 handoff handoff-check:

@@ -123,8 +123,8 @@ lane's views whose setup checks ask each input for its data by the budget, whose
 hold checks take it from the least delay, and whose outputs switch at the
 budget's latest and least times. They count from the lane's mean register
 clock arrival, which the session that writes each view measures on the routed
-lane, with 10 ps in hand for setup and 5 ps for hold (212.97 ps from the
-``clk`` pin at SS and 118.87 ps at FF, route_lane_15). The views' clock tree
+lane, with 10 ps in hand for setup and 5 ps for hold (184.64 ps from the
+``clk`` pin at SS and 103.80 ps at FF, route_lane_16). The views' clock tree
 paths move to that mean
 too, so that the top's clock balance aims at it. The top repairs
 setup at SS, and hold at FF and at SS, each on its own view. Hold must be
@@ -137,53 +137,53 @@ the lane's own views.
 
 The top's flow meets these budgets at its end: against the budget views, with
 ``scan_en`` and ``test_mode`` held at 0 as sign-off's func mode holds them, it
-keeps +22.5 ps of setup at SS and +5.8 ps of hold at FF (route_unit_26).
-Hold at SS against the hold budgets was not measured on this layout. Its
-repairs keep 25 ps of setup in hand,
+keeps +11.4 ps of setup at SS and +5.2 ps of hold at FF, and +16.3 ps of
+hold at SS against the hold budgets (route_unit_27). Its repairs keep 25 ps
+of setup in hand,
 because the routed wires of the reset's path to the lanes can come out slower
 than global routing estimates, and its route trim moves cells one flavour
 slower where hold falls short and setup allows (speed_909_2).
 
 ``scripts/port_budgets.py`` checks every budget in each of the four
 placements on the flat timing of both routed levels. Its worst pins for each
-lane and group, in ps, as the script writes them with ``--rst`` for flat_16;
+lane and group, in ps, as the script writes them with ``--rst`` for flat_17;
 a hold figure is judged against the least delay beside it:
 
 =======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
 lane     ports                                                 dir  setup, worst pin             ps      budget  hold, worst pin              ps     least
 =======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
-u_lane0  ``rf_*``                                              in   ``rf_rd_data[57]``           +403.0  440     ``rf_rd_data[17]``           -1.8   -50
-u_lane0  ``rf_*``                                              out  ``rf_wr_be[1]``              +389.6  440     ``rf_wr_data[42]``           +17.3  -40
-u_lane0  ``seq_*``, ``win_*``                                  in   ``seq_beat_valid``           +356.3  500     ``seq_beat_addr[7]``         +46.4  0
-u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +552.1  650     ``stat_staged_word[0]``      +2.3   -40
-u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[1]``   +195.6  500     ``spill_inner_rx_mask[42]``  +51.9  0
-u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +356.0  650     ``spill_inner_tx_mask[20]``  +28.6  -40
-u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +610.9  650     ``rst_n``                    +30.7  -15
-u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +629.0  650     ``scan_out[12]``             +39.5  -40
-u_lane1  ``rf_*``                                              in   ``rf_rd_data[57]``           +403.2  440     ``rf_rd_data[22]``           -1.8   -50
-u_lane1  ``rf_*``                                              out  ``rf_wr_be[1]``              +389.6  440     ``rf_wr_addr[2]``            +17.3  -40
-u_lane1  ``seq_*``, ``win_*``                                  in   ``win_data[203]``            +320.1  500     ``win_cmd_offset[3]``        +49.0  0
-u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +498.0  650     ``stat_mask_count[47]``      -21.2  -40
-u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[32]``  +268.1  500     ``spill_outer_rx_valid``     +45.9  0
-u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +423.1  650     ``spill_outer_tx_mask[44]``  +33.5  -40
-u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +602.8  650     ``rst_n``                    +23.8  -15
-u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[9]``              +584.4  650     ``scan_out[6]``              +28.6  -40
-u_lane2  ``rf_*``                                              in   ``rf_rd_data[47]``           +404.1  440     ``rf_wr_slot``               -3.6   -50
-u_lane2  ``rf_*``                                              out  ``rf_wr_be[1]``              +388.6  440     ``rf_wr_addr[6]``            +16.7  -40
-u_lane2  ``seq_*``, ``win_*``                                  in   ``win_data[252]``            +320.6  500     ``win_data[162]``            +46.8  0
-u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +442.7  650     ``stat_written``             -0.5   -40
-u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[49]``  +247.1  500     ``spill_outer_rx_valid``     +45.8  0
-u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +419.7  650     ``spill_outer_tx_mask[44]``  +34.0  -40
-u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +603.0  650     ``rst_n``                    +25.0  -15
-u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[3]``              +559.8  650     ``scan_out[13]``             +23.6  -40
-u_lane3  ``rf_*``                                              in   ``rf_rd_data[47]``           +404.3  440     ``rf_rd_data[17]``           -0.8   -50
-u_lane3  ``rf_*``                                              out  ``rf_wr_be[1]``              +388.2  440     ``rf_wr_addr[2]``            +16.5  -40
-u_lane3  ``seq_*``, ``win_*``                                  in   ``win_data[252]``            +332.1  500     ``win_cmd_base[5]``          +45.9  0
-u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +517.9  650     ``stat_mask_count[36]``      -24.2  -40
-u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[1]``   +193.7  500     ``spill_inner_rx_mask[57]``  +51.2  0
-u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +355.7  650     ``spill_inner_tx_mask[20]``  +28.2  -40
-u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +610.8  650     ``rst_n``                    +31.5  -15
-u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +608.5  650     ``scan_out[8]``              +34.4  -40
+u_lane0  ``rf_*``                                              in   ``rf_rd_data[51]``           +397.3  440     ``rf_rd_data[20]``           -3.1   -50
+u_lane0  ``rf_*``                                              out  ``rf_wr_data[50]``           +418.4  440     ``rf_rd_addr[4]``            +16.3  -40
+u_lane0  ``seq_*``, ``win_*``                                  in   ``win_data[197]``            +377.0  500     ``seq_beat_addr[6]``         +43.5  0
+u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +550.0  650     ``stat_mask_count[41]``      -16.0  -40
+u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_lane[0]``   +218.5  500     ``spill_inner_rx_mask[3]``   +55.0  0
+u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +339.1  650     ``spill_inner_tx_mask[63]``  +21.8  -40
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +623.0  650     ``rst_n``                    +33.8  -15
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[1]``              +622.3  650     ``scan_out[5]``              +37.6  -40
+u_lane1  ``rf_*``                                              in   ``rf_rd_data[51]``           +397.5  440     ``rf_rd_data[26]``           -3.0   -50
+u_lane1  ``rf_*``                                              out  ``rf_wr_data[18]``           +418.5  440     ``rf_rd_addr[4]``            +16.3  -40
+u_lane1  ``seq_*``, ``win_*``                                  in   ``win_data[40]``             +363.3  500     ``win_data[0]``              +45.4  0
+u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +486.6  650     ``stat_mask_count[47]``      -27.9  -40
+u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_lane[1]``   +295.9  500     ``spill_outer_rx_mask[41]``  +52.5  0
+u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[0]``   +450.8  650     ``spill_outer_tx_mask[9]``   +29.1  -40
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +615.3  650     ``rst_n``                    +27.4  -15
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[2]``              +574.5  650     ``scan_out[7]``              +29.4  -40
+u_lane2  ``rf_*``                                              in   ``rf_rd_data[51]``           +399.6  440     ``rf_rd_data[1]``            -1.2   -50
+u_lane2  ``rf_*``                                              out  ``rf_wr_data[20]``           +416.5  440     ``rf_rd_addr[4]``            +14.7  -40
+u_lane2  ``seq_*``, ``win_*``                                  in   ``win_data[214]``            +331.4  500     ``win_data[142]``            +46.8  0
+u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +451.8  650     ``stat_written``             -7.3   -40
+u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[53]``  +281.6  500     ``spill_outer_rx_mask[41]``  +52.2  0
+u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +441.8  650     ``spill_outer_tx_mask[9]``   +29.3  -40
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +603.7  650     ``rst_n``                    +25.1  -15
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[1]``              +555.0  650     ``scan_out[5]``              +22.3  -40
+u_lane3  ``rf_*``                                              in   ``rf_rd_data[51]``           +399.8  440     ``rf_rd_data[1]``            -0.9   -50
+u_lane3  ``rf_*``                                              out  ``rf_wr_data[20]``           +415.8  440     ``rf_rd_addr[4]``            +14.4  -40
+u_lane3  ``seq_*``, ``win_*``                                  in   ``seq_beat_addr[2]``         +377.5  500     ``seq_pf_slot[1]``           +48.1  0
+u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +509.6  650     ``stat_mask_count[36]``      -23.1  -40
+u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[29]``  +263.4  500     ``spill_inner_rx_mask[62]``  +54.8  0
+u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +354.8  650     ``spill_inner_tx_mask[63]``  +22.1  -40
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +612.6  650     ``rst_n``                    +32.8  -15
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[4]``              +613.1  650     ``scan_out[7]``              +36.3  -40
 =======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
 
 Outline
@@ -323,36 +323,17 @@ every south pin   both   339   S             M5     x 240.972 to 285.324 (``clk`
 Port budgets of the wide lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane's budgets are those of Lane port budgets, with one exception. In
-this outline the top's reset runs up to 264 um, to lane 3's outer edge, and
-the split of the reset follows the layouts. On the layout that set the split,
-the top reached the lanes by 650.5 ps, while the lane's reset paths into its
-commit counter, whose registers are clocked 47 ps before the lane's mean
-arrival, missed a split at 675 ps by 5.2 ps at SS (reset_split_wide_1). The
-top therefore delivers the reset to the lanes by 660 ps after the lane's mean
-clock arrival, and the lane still takes it from 15 ps before that arrival. At
-both levels the reset's input buffer is a BUFx6f that repair leaves alone, so
-hold is padded only on the branches that need it. The wide lane reads its own
-constraints after the lane's, and their ``rst_n`` line replaces the lane's.
-The lane's flow keeps +13.8 ps of setup at SS on these paths
-(route_wide_lane_2), and in flat timing the reset reaches the lanes' registers
-with +39.8 ps to spare (flat_wide_2).
-
-======================================================  =====  ========  ========  ==============================
-lane ports                                              dir    max (ns)  min (ns)  made of
-======================================================  =====  ========  ========  ==============================
-``rf_*``                                                in     0.44      -0.05     unit 0.35, top 0.09
-``rf_*``                                                out    0.44      -0.04     unit 0.35, top 0.09
-``seq_*``, ``win_*``                                    in     0.50      0         top launch 0.30, wire 0.20
-``src_*``, ``stat_*``                                   out    0.65      -0.04     wire 0.20, top capture 0.45
-``spill_*_rx_*``                                        in     0.50      0         lane launch 0.30, wire 0.20
-``spill_*_tx_*``                                        out    0.65      -0.04     wire 0.15, lane capture 0.50
-``rst_n``                                               in     0.66      -0.015    unit 0.50, top 0.16
-``scan_in``                                             in     0.65      -0.05     unit 0.50, top 0.15
-``lane_index``, ``scan_en``, ``test_mode``              in     0.65      0         unit 0.50, top 0.15
-``scan_out``                                            out    0.65      -0.04     unit 0.50, top 0.15
-every port in shift mode                                both   3.4       as func   unit 3.0, top 0.4
-======================================================  =====  ========  ========  ==============================
+The wide lane takes every budget of Lane port budgets, from the same
+constraints, the reset's 650 ps among them. In this outline the top's reset
+runs up to 264 um, to lane 3's outer edge. At both levels the reset's input
+buffer is a BUFx6f that repair leaves alone, and at the top the net that it
+drives takes no hold padding either, so hold is padded only on the branches
+that need it. The lane's reset paths into its commit counter, whose
+registers are clocked early, keep +16.0 ps of setup at SS in the lane's flow
+(route_wide_lane_3), and in flat timing the reset reaches the lanes'
+registers with +26.0 ps to spare at SS (flat_wide_3). Release 1.7 had split
+the reset at 660 ps, after one layout on which the top reached the lanes by
+650.5 ps (reset_split_wide_1).
 
 The worst pins of each lane and group on the flat timing of both routed
 levels, in ps, as ``scripts/port_budgets.py`` writes them with ``--rst`` for
