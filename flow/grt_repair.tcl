@@ -335,8 +335,9 @@ if { [env_var_exists_and_non_empty OUTPUT_HOLD_EXTRA] } {
 # The top's flow counts the unit's port delays from the mean clock arrival of its own registers, the
 # flat timing from that of every register of the unit, most of them in the lanes, which is earlier.
 # An input that the flow read over the margin kept 3.3 ps less than nothing at SS in flat timing
-# (route_wide_3). The least input delays, as the tree stage wrote them, are lowered by
-# INPUT_HOLD_EXTRA ps for one more hold repair at the ends that miss it alone, and set back after it.
+# (route_wide_3). The least delays of the inputs that INPUT_HOLD_PORTS names, as the tree stage
+# wrote them, are lowered by INPUT_HOLD_EXTRA ps for one more hold repair at the ends that miss it
+# alone, and set back after it.
 if { [env_var_exists_and_non_empty INPUT_HOLD_EXTRA] } {
   set channel [open $::env(RESULTS_DIR)/4_cts.sdc]
   set input_delays {}
@@ -346,7 +347,8 @@ if { [env_var_exists_and_non_empty INPUT_HOLD_EXTRA] } {
   set own_padding [expr { [env_var_exists_and_non_empty STRONG_PORT_BUFFERS] ? [get_ports $::env(STRONG_PORT_BUFFERS)] : {} }]
   foreach line [split [read $channel] \n] {
     if { [regexp {^set_input_delay (\S+) -clock \[get_clocks \{(\w+)\}\] -min -add_delay(?: -reference_pin \[get_pins \{([^\}]+)\}\])? \[get_ports \{([^\}]+)\}\]$} \
-      $line -> value clock reference port] && [lsearch -exact [lmap item $own_padding { get_full_name $item }] $port] < 0 } {
+      $line -> value clock reference port] && [lsearch -exact [lmap item $own_padding { get_full_name $item }] $port] < 0
+         && [lsearch -exact [lmap item [get_ports $::env(INPUT_HOLD_PORTS)] { get_full_name $item }] $port] >= 0 } {
       lappend input_delays [list $value $clock $reference $port]
     }
   }

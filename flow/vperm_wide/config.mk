@@ -22,9 +22,12 @@ export RESET_SPACING = 1
 export SCAN_HOP_HOLD_FLOOR = 20
 export SCAN_HOP_CLOCK_NET_UM = 50
 export SCAN_HOP_HOLD_SCENES = fast slow
-# The inputs are padded for 25 ps more hold than the other ends (grt_repair.tcl), for the 23 ps at
-# SS between the flow's mean clock arrival and the flat timing's (route_wide_3).
-export INPUT_HOLD_EXTRA = 25
+# The inputs that reach the top's own registers are padded for 15 ps more hold than the other ends
+# (grt_repair.tcl), for the 23 ps at SS between the flow's mean clock arrival and the flat timing's.
+# At 25 ps on every input the hold buffers took 8.1% of the top's cell area (route_wide_3). The
+# register-file inputs reach the lanes alone, whose budget views the top's repair keeps.
+export INPUT_HOLD_EXTRA = 15
+export INPUT_HOLD_PORTS = uop_* s_axi_*
 
 # DETAILED ROUTE
 # The flow read the unit's output ports 47 ps clearer at SS than the flat timing does (route_trim.tcl),
