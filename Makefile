@@ -670,6 +670,17 @@ $(READ_TURNS_FAULT_DIR)/vperm_lane_read.sv: rtl/vperm_lane_read.sv tests/cases/r
 read-turns-fault: $(READ_TURNS_FAULT_DIR)/vperm_lane_read.sv
 	$(MAKE) --no-print-directory check-read-turns READ_TURNS_RTL=$< READ_TURNS_LOG=$(READ_TURNS_FAULT_DIR)/read_turns.log
 
+# The bench's one-cycle core resets must fail on this copy, whose request and return registers skip
+# their reset, the unit mutant draw's survivor of release 1.8 (mutants_5).
+READ_RESET_FAULT_DIR = $(BUILD)/owncheck/faults/read_reset
+
+.PHONY: read-reset-fault
+$(READ_RESET_FAULT_DIR)/vperm_lane_read.sv: rtl/vperm_lane_read.sv tests/cases/read_pipeline_reset_ignored.sed
+	$(fault_copy)
+
+read-reset-fault: $(READ_RESET_FAULT_DIR)/vperm_lane_read.sv
+	$(MAKE) --no-print-directory check-read-turns READ_TURNS_RTL=$< READ_TURNS_LOG=$(READ_RESET_FAULT_DIR)/read_turns.log
+
 # SERIAL MUTANTS
 # Every mutant of the SERIAL logic, each a text edit of a copy of the RTL, against the bench's runs up to
 # the first that fails. The survivors that may stand are listed with their reasons in

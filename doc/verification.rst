@@ -147,12 +147,18 @@ the bench's periods in two ways, both run by CI:
   RTL alone against turns of every period from 2 to 256 in every phase
   (197,370 runs), with one, two and three single words, one, three and eight
   whole slots, and checks that every word is staged once with its data
-  within twice the cycles that 64 words need at one grant a period.
+  within twice the cycles that 64 words need at one grant a period. It then
+  pulses a one-cycle core reset at each of the first 40 cycles of a run
+  under turns of periods 3 and 97 and checks that no request goes out and no
+  word is staged in the 16 cycles after it (80 runs).
 
 Both fail on a copy whose request choice never asks for a refused word
 again, so that a refused read is only retried in ``c+3``
 (``make retry-model-fault``, ``make read-turns-fault``), at period 3 first.
-Both also fail on release 1.7's engine, which deferred every 64th retry:
+``make read-reset-fault`` runs the bench on a copy whose request and return
+registers skip their reset, the unit mutant draw's survivor of release 1.8,
+and its 80 reset runs fail (mutants_5). Both checks also fail on release
+1.7's engine, which deferred every 64th retry:
 the model at periods 65, 97, 130, 193, 194 and 195, the bench at period 97
 first (read_turns_2).
 

@@ -127,8 +127,45 @@ module read_turns_tb;
     end
   endtask
 
+  // ONE-CYCLE CORE RESETS
+  // The lane's core reset can last one cycle: rst_n low in cycle t, and rst_q, its registered copy, low
+  // in t+1. Eight whole slots are prefetched and partly served under turns, rst_n is pulsed for one
+  // cycle, and from then on no request may go out and no word be staged for 16 cycles, since the
+  // reset drops every pending, refused and returning word.
+  task automatic reset_case(int wait_cycles);
+    int stray;
+    for (int slot = 0; slot < 8; slot++) prefetch(slot, 31 - slot, 1'b1);
+    repeat (wait_cycles) @(posedge clk);
+    #2;
+    rst_n = 1'b0;
+    @(posedge clk);
+    #2;
+    rst_n = 1'b1;
+    rst_q = 1'b0;
+    @(posedge clk);
+    #2;
+    rst_q = 1'b1;
+    stray = 0;
+    repeat (16) begin
+      @(posedge clk);
+      #1;
+      if (rf_rd_req === 1'b1 || stage_write_valid === 1'b1) stray++;
+    end
+    foreach (expected[word]) expected[word] = 1'b0;
+    errors = 0;
+    if (stray == 0) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL period %0d phase %0d reset after %0d cycles: %0d cycles with a request or a staged word after a one-cycle reset",
+               period, phase, wait_cycles, stray);
+    end
+  endtask
+
   // A run gets twice the cycles that 64 words need at one grant a period, unless +limit names a fixed
   // number. After +max_failures failed runs the bench stops, since each hung run costs its whole limit.
+  int reset_periods [2] = '{3, 97};
+
   initial begin
     int first;
     int last;
@@ -149,6 +186,12 @@ module read_turns_tb;
       end
     end
     if (failed >= max_failures) $display("stopped after %0d failed runs", failed);
+    // one-cycle resets at every cycle of the first 40 of a run, under turns of periods 3 and 97
+    foreach (reset_periods[k]) begin
+      period = reset_periods[k];
+      phase = 1;
+      for (int wait_cycles = 1; wait_cycles <= 40; wait_cycles++) reset_case(wait_cycles);
+    end
     $display("longest run %0d cycles", longest);
     $display("read turns: %0d runs passed, %0d failed", passed, failed);
     $finish;
