@@ -12,7 +12,7 @@ The unit comes in two speed grades, with one layout. It is signed off at
 1.1 GHz (``clk`` 909 ps, ``axi_clk`` 1818 ps), for parts whose memory channels
 run DDR5-8800. The 1.0 GHz grade (1.0 and 2.0 ns), for DDR5-8000 parts, is
 the same layout timed flat at the longer periods, where every path gains the
-91 ps and no check moves otherwise (grade_1000_3). Every port delay is the
+91 ps and no check moves otherwise (grade_1000_4). Every port delay is the
 same absolute number in both grades, and so are the hand-off views, which are
 written at 909 ps: a core integrating the 1.0 GHz grade reads them with its
 own clock period.
@@ -261,7 +261,8 @@ Pins of the wide lane
 
 Positions are given in the lane's own frame (R0), from its south-west
 corner, and are those of route_wide_lane_2 (``6_final.def`` sha1
-``a82c7b0ea793``). In lanes 0 and 1, which are mirrored, the inner edge is
+``a82c7b0ea793``); the pin script and the lane's ports have not changed
+since, and route_wide_lane_3 (``df0525a58410``) takes the same script. In lanes 0 and 1, which are mirrored, the inner edge is
 the east edge of the lane in the unit.
 
 ==========================================  ====  =====  =====  ==========================
@@ -302,7 +303,8 @@ whose port delays that table lists. Only their positions follow the outline:
 the south pins keep their order around ``clk`` and the same span of 44.35 um,
 53.1 to 55.8 um further east, and each lane's ``rf_*`` pins stand above that
 lane's own. From the top's ``6_final.def`` of route_wide_2 (sha1
-``1417df5729dc``):
+``1417df5729dc``); the top's pin script has not changed since, and
+route_wide_3 (``ee2b54ff85c7``) takes the same script:
 
 ================  =====  ====  ============  =====  ==================================================
 ports             dir    pins  edge          layer  position (um)
@@ -331,67 +333,68 @@ drives takes no hold padding either, so hold is padded only on the branches
 that need it. The lane's reset paths into its commit counter, whose
 registers are clocked early, keep +16.0 ps of setup at SS in the lane's flow
 (route_wide_lane_3), and in flat timing the reset reaches the lanes'
-registers with +26.0 ps to spare at SS (flat_wide_3). Release 1.7 had split
+registers with +29.5 ps to spare at SS (flat_wide_3). Release 1.7 had split
 the reset at 660 ps, after one layout on which the top reached the lanes by
 650.5 ps (reset_split_wide_1).
 
 The worst pins of each lane and group on the flat timing of both routed
 levels, in ps, as ``scripts/port_budgets.py`` writes them with ``--rst`` for
-flat_wide_2. The script judges the reset against the product's own budget
-of 660 ps, which it reads from the wide lane's SDC. Two of the 32 groups
-fail, as the list below the table says:
+flat_wide_3. Three of the 32 groups fail, as the list below the table says:
 
 =======  ====================================================  ===  ===========================  =======  ======  ===========================  =====  =====
 lane     ports                                                 dir  setup, worst pin             ps       budget  hold, worst pin              ps     least
 =======  ====================================================  ===  ===========================  =======  ======  ===========================  =====  =====
-u_lane0  ``rf_*``                                              in   ``rf_rd_data[41]``           +401.5   440     ``rf_rd_data[31]``           +1.2   -50
-u_lane0  ``rf_*``                                              out  ``rf_rd_addr[6]``            +411.1   440     ``rf_wr_addr[3]``            +11.5  -40
-u_lane0  ``seq_*``, ``win_*``                                  in   ``seq_pf_reg[1]``            +420.4   500     ``win_data[112]``            +72.2  0
-u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +537.2   650     ``src_data[43]``             +11.1  -40
-u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[22]``  +263.2   500     ``spill_inner_rx_mask[36]``  +61.4  0
-u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[0]``   +376.1   650     ``spill_inner_tx_mask[23]``  +33.1  -40
-u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +613.8   660     ``rst_n``                    +39.5  -15
-u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[2]``              +616.4   650     ``scan_out[12]``             +49.1  -40
-u_lane1  ``rf_*``                                              in   ``rf_rd_data[35]``           +423.7   440     ``rf_rd_data[41]``           -2.7   -50
-u_lane1  ``rf_*``                                              out  ``rf_rd_req``                +396.1   440     ``rf_wr_addr[1]``            +22.2  -40
-u_lane1  ``seq_*``, ``win_*``                                  in   ``seq_pf_reg[1]``            +378.0   500     ``win_data[54]``             +49.6  0
-u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +547.4   650     ``stat_mask_count[29]``      -37.8  -40
-u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[7]``   +305.9   500     ``spill_outer_rx_mask[17]``  +54.7  0
-u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +473.8   650     ``spill_outer_tx_mask[15]``  +42.2  -40
-u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +633.8   660     ``rst_n``                    +37.1  -15
-u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[2]``              +602.8   650     ``scan_out[9]``              +41.5  -40
-u_lane2  ``rf_*``                                              in   ``rf_rd_data[14]``           +428.0   440     ``rf_rd_data[31]``           -0.6   -50
-u_lane2  ``rf_*``                                              out  ``rf_wr_data[38]``           +406.6   440     ``rf_wr_addr[1]``            +23.2  -40
-u_lane2  ``seq_*``, ``win_*``                                  in   ``seq_beat_addr[5]``         +375.1   500     ``win_data[251]``            +41.6  0
-u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +449.7   650     ``stat_mask_count[46]``      -50.0  -40
-u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[7]``   +315.8   500     ``spill_outer_rx_mask[29]``  +53.7  0
-u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +486.7   650     ``spill_outer_tx_mask[15]``  +44.1  -40
-u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +615.9   660     ``rst_n``                    +28.7  -15
-u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[3]``              +589.6   650     ``scan_out[5]``              +35.6  -40
-u_lane3  ``rf_*``                                              in   ``rf_rd_data[41]``           +401.1   440     ``rf_rd_data[31]``           +1.5   -50
-u_lane3  ``rf_*``                                              out  ``rf_wr_data[38]``           +411.2   440     ``rf_wr_addr[3]``            +11.2  -40
-u_lane3  ``seq_*``, ``win_*``                                  in   ``seq_pf_full``              +406.6   500     ``win_cmd_base[0]``          +81.2  0
-u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +471.2   650     ``src_data[31]``             +0.7   -40
-u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[22]``  +273.1   500     ``spill_inner_rx_mask[51]``  +64.0  0
-u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[0]``   +373.9   650     ``spill_inner_tx_mask[26]``  +31.9  -40
-u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[6]``               +3440.6  3400    ``rst_n``                    +44.1  -15
-u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[7]``              +595.6   650     ``scan_out[2]``              +40.2  -40
+u_lane0  ``rf_*``                                              in   ``rf_rd_data[27]``           +400.4   440     ``rf_rd_data[7]``            +0.9   -50
+u_lane0  ``rf_*``                                              out  ``rf_wr_data[52]``           +412.8   440     ``rf_wr_addr[5]``            +12.3  -40
+u_lane0  ``seq_*``, ``win_*``                                  in   ``seq_stg_valid``            +448.5   500     ``win_data[235]``            +77.0  0
+u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +578.3   650     ``src_data[60]``             -2.5   -40
+u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_valid``     +234.5   500     ``spill_inner_rx_mask[44]``  +72.0  0
+u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +404.6   650     ``spill_inner_tx_mask[48]``  +27.2  -40
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +623.2   650     ``rst_n``                    +44.5  -15
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[4]``              +622.3   650     ``scan_out[10]``             +54.5  -40
+u_lane1  ``rf_*``                                              in   ``rf_rd_data[27]``           +419.6   440     ``rf_rd_data[14]``           +0.1   -50
+u_lane1  ``rf_*``                                              out  ``rf_rd_addr[4]``            +395.2   440     ``rf_wr_data[18]``           +21.6  -40
+u_lane1  ``seq_*``, ``win_*``                                  in   ``seq_beat_last``            +376.1   500     ``win_data[243]``            +46.9  0
+u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +524.5   650     ``stat_mask_count[29]``      -36.5  -40
+u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[61]``  +374.8   500     ``spill_outer_rx_mask[2]``   +58.3  0
+u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +561.1   650     ``spill_outer_tx_mask[41]``  +47.2  -40
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +609.5   650     ``rst_n``                    +27.2  -15
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +622.4   650     ``scan_out[14]``             +43.5  -40
+u_lane2  ``rf_*``                                              in   ``rf_rd_data[50]``           +445.7   440     ``rf_rd_data[7]``            +9.0   -50
+u_lane2  ``rf_*``                                              out  ``rf_rd_addr[4]``            +394.9   440     ``rf_wr_data[27]``           +21.2  -40
+u_lane2  ``seq_*``, ``win_*``                                  in   ``win_cmd_base[8]``          +401.8   500     ``win_data[240]``            +51.3  0
+u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +495.1   650     ``stat_mask_count[14]``      -45.9  -40
+u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_lane[1]``   +375.9   500     ``spill_outer_rx_mask[6]``   +58.5  0
+u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[0]``   +501.0   650     ``spill_outer_tx_mask[41]``  +47.5  -40
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +640.6   650     ``rst_n``                    +38.5  -15
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +594.9   650     ``scan_out[13]``             +39.5  -40
+u_lane3  ``rf_*``                                              in   ``rf_rd_data[47]``           +401.4   440     ``rf_rd_data[42]``           +2.4   -50
+u_lane3  ``rf_*``                                              out  ``rf_wr_data[21]``           +412.4   440     ``rf_wr_data[47]``           +9.9   -40
+u_lane3  ``seq_*``, ``win_*``                                  in   ``seq_stg_buf``              +462.9   500     ``win_cmd_base[1]``          +81.3  0
+u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +522.3   650     ``src_data[40]``             -7.9   -40
+u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_valid``     +234.5   500     ``spill_inner_rx_mask[44]``  +72.6  0
+u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +399.6   650     ``spill_inner_tx_mask[48]``  +26.7  -40
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[6]``               +3405.8  3400    ``rst_n``                    +49.6  -15
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[4]``              +599.2   650     ``scan_out[6]``              +40.3  -40
 =======  ====================================================  ===  ===========================  =======  ======  ===========================  =====  =====
 
-- The source and status outputs of lane 2 change up to 10.0 ps before the
-  least output delay of -40 ps allows (``stat_mask_count[46]`` at -50.0 ps,
-  six pins in all, at SS).
-- Three scan inputs of lane 3 need their data up to 40.6 ps after the shift
-  budget of 3.4 ns (``scan_in[6]`` at 3440.6 ps, SS).
+- Eight register-file inputs of lane 2 need their data up to 5.7 ps after
+  the budget of 440 ps (``rf_rd_data[50]`` at 445.7 ps, SS).
+- Three status outputs of lane 2 change up to 5.9 ps before the least output
+  delay of -40 ps allows (``stat_mask_count[14]`` at -45.9 ps, SS); release
+  1.7's layouts missed it by 10.0 ps.
+- One scan input of lane 3 needs its data 5.8 ps after the shift budget of
+  3.4 ns (``scan_in[6]`` at 3405.8 ps, SS); release 1.7's layouts missed it
+  by 40.6 ps.
 
-The top's own flow ends at -25.4 ps of setup at SS against the lane's budget
-views, on register-file inputs of lanes 1 and 2 behind hold padding, and at
-+7.5 ps of hold at FF (route_wide_2). Hold at SS against the budget views was
-not measured on this layout. The flow counts the unit's port delays from the
-mean arrival of its own registers and the lanes' clock pins, and the flat
-timing from that of every register of the unit, which came out 47 ps earlier at SS
-(reset_split_wide_1). The top's output ports are therefore trimmed to 60 ps
-of setup at SS on the routed wires to cover the difference (route_wide_2).
+The top's own flow ends at -43.4 ps of setup at SS against the lane's budget
+views, on register-file inputs of the lanes behind hold padding, and at
++9.3 ps of hold at FF and +7.5 ps at SS (route_wide_3). The flow counts the
+unit's port delays from the mean arrival of its own registers, and the flat
+timing from that of every register of the unit, which is earlier at SS. The
+top's output ports are therefore trimmed to 75 ps of setup at SS on the
+routed wires, and the inputs that reach the top's own registers are padded
+for 15 ps more hold (route_wide_3).
 
 Clocking of the wide top
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -405,32 +408,36 @@ not hang on a branch from the root. The west gate hangs on
 branches of their own fed from the west and east arms' net, so that their
 insertion holds as much wire as the lanes' arms and both arms carry the same
 load. At the clock tree stage each was sized toward the lanes' sinks at FF
-(243.9 ps). The west branch stopped at 271.4 ps, its registers then estimated
-at 459.7 ps at SS against a ceiling of 455.6 ps, and the east branch at
-257.3 ps and 443.2 ps (route_wide_2). On the routed top the gated registers
-arrive at 382.8 to 413.3 ps at SS.
+(249.7 ps). The west branch stopped at 269.0 ps, its registers then estimated
+at 456.6 ps at SS against a ceiling of 455.5 ps, and the east branch at
+268.0 ps and 458.7 ps (route_wide_3). On the routed top the gated registers
+arrive at 384.0 to 419.1 ps at SS.
 
 ==========================================  ===============  ===============  ==============
 sinks                                       SS               FF               run
 ==========================================  ===============  ===============  ==============
-``clk`` to the lanes' ``clk`` pins (taps)   164.4 to 174.8   95.5 to 105.6    route_wide_2
-``clk`` to the lanes' registers, mean       377.7 to 391.6   210.9 to 224.4   route_wide_2
-``clk`` to the top's registers, mean        406.4            212.1            route_wide_2
-``clk`` to the top's registers, range       382.8 to 413.9   202.7 to 227.2   route_wide_2
-``axi_clk`` to its registers, mean          441.4            219.0            route_wide_2
-``clk`` to the lanes' sinks, flat           344.5 to 438.3   197.4 to 258.9   flat_wide_2
-``clk`` to the top's sinks, flat            379.3 to 413.9   186.3 to 227.1   flat_wide_2
-``axi_clk`` to its sinks, flat              440.4 to 442.9   217.7 to 220.6   flat_wide_2
-``clk`` to every sink, flat                 344.5 to 442.9   186.3 to 258.9   flat_wide_2
+``clk`` to the lanes' ``clk`` pins (taps)   162.7 to 173.3   94.4 to 104.9    route_wide_3
+``clk`` to the lanes' registers, mean       374.9 to 388.6   211.3 to 224.8   route_wide_3
+``clk`` to the top's registers, mean        404.6            211.3            route_wide_3
+``clk`` to the top's registers, range       384.0 to 419.1   202.6 to 225.6   route_wide_3
+``axi_clk`` to its registers, mean          439.1            217.8            route_wide_3
+``clk`` to the lanes' sinks, flat           343.3 to 412.0   195.9 to 244.8   flat_wide_3
+``clk`` to the top's sinks, flat            373.8 to 419.1   185.6 to 225.5   flat_wide_3
+``axi_clk`` to its sinks, flat              438.0 to 440.2   216.6 to 218.9   flat_wide_3
+``clk`` to every sink, flat                 343.3 to 440.2   185.6 to 244.8   flat_wide_3
 ==========================================  ===============  ===============  ==============
 
-The unit's insertion is 442.9 ps (SS) and 258.9 ps (FF) and its skew 98.4 ps
-and 72.6 ps, against 595 ps and 100 ps allowed (flat_wide_2). The taps do
-not meet the 10 ps allowed. Lanes 1 and 2 arrive 9.3 and 10.4 ps after
-lanes 0 and 3 at SS, a spread of 10.4 ps at SS and 10.1 ps at FF, which
+The unit's insertion is 440.2 ps (SS) and 244.8 ps (FF) and its skew 96.8 ps
+and 59.2 ps, against 595 ps and 100 ps allowed (flat_wide_3). The taps do
+not meet the 10 ps allowed. Lanes 1 and 2 arrive 9.3 and 10.6 ps after
+lanes 0 and 3 at SS, a spread of 10.6 ps at SS and 10.5 ps at FF, which
 ``scripts/clock_targets.py`` fails at both corners. The ``axi_clk`` sinks
-arrive 35.0 ps after the top's ``clk`` sinks at SS, over the 30 ps allowed,
-and 6.9 ps after them at FF (route_wide_2).
+arrive 34.5 ps after the top's ``clk`` sinks at SS, over the 30 ps allowed,
+and 6.5 ps after them at FF (route_wide_3). The ``axi_clk`` tree is padded
+at the clock tree stage to the top's ``clk`` sinks as the stage estimates
+them, 438.8 ps at SS, while the routed top's sinks arrive at 404.6 ps; the
+window branches, estimated 130 ps later than they route, raise that
+estimate.
 
 Grades, crosstalk and power of the wide product
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -440,52 +447,51 @@ The 909 ps grade is timed flat on both routed levels. In func mode:
 ========================  ==========  ==========  ==========  ==========  ==================
 check                     909 ps, SS  909 ps, FF  1.0 ns, SS  1.0 ns, FF  runs
 ========================  ==========  ==========  ==========  ==========  ==================
-setup, whole unit         +13.7       +172.6      +104.7      +263.6      flat_wide_2,
-                                                                          grade_1000_3
-setup inside each lane    +37.2       +394.2      +128.2      +485.2
-setup inside the top      +33.9       +420.3      +124.9      +511.3
-hold, whole unit          +0.2        +8.9        +0.2        +8.9
-skew                      98.4        72.6        98.4        72.6
+setup, whole unit         +22.1       +162.0      +113.1      +253.0      flat_wide_3,
+                                                                          grade_1000_4
+setup inside each lane    +24.5       +373.7      +115.5      +464.7
+setup inside the top      +22.1       +421.9      +113.1      +512.9
+hold, whole unit          +7.4        +9.4        +7.4        +9.4
+skew                      96.8        59.2        96.8        59.2
 ========================  ==========  ==========  ==========  ==========  ==================
 
-The unit's worst setup path at 909 ps is the ``wakeup_tag[2]`` output. Its
-worst hold is the scan hop from ``u_tbuf.win_data_east[53]`` to
-``u_plan.plan_base[1]`` inside the top, +0.2 ps at SS against the +5 ps
-asked, and it does not depend on the period. At 1.0 ns every setup figure
+The unit's worst setup path at 909 ps lies inside the top's planner
+(``u_plan.row_count_q[19]``). Its worst hold at SS is the scan hop from
+``u_tbuf.win_data_east[41]`` to ``u_load.source_word[5]`` inside the top,
++7.4 ps, and it does not depend on the period. At 1.0 ns every setup figure
 gains exactly the 91 ps, and hold and skew do not move.
 
-The crosstalk bound of Crosstalk fails on these layouts (xtalk_bound_4):
-setup falls to -25.1 ps at SS, on the path from the spare flop
-``spare_g04_01`` to ``scan_out[71]``, and hold to -9.7 ps at FF, on the scan
-hop from ``u_tbuf.win_data_east[53]`` to ``u_plan.plan_base[1]``. Both misses
-lie inside the top and appear when the clock nets' couplings are counted as
-the data's. Every bus between the levels keeps over 35 ps of setup and hold
-under the bound.
+The crosstalk bound of Crosstalk fails in setup on these layouts
+(xtalk_bound_5): -22.2 ps at SS, inside the top's window logic from
+``u_tbuf.row_skew[0]``, when the clock nets' couplings count at the other
+factor than the data nets'. Hold under the bound is +0.3 ps at FF. Every bus
+between the levels keeps over 70 ps of setup and 49 ps of hold under the
+bound.
 
-Both levels pass sign-off, the wide lane with +18.2 ps of setup at SS and
-+5.5 ps of hold at FF (signoff_wide_lane_2), and the wide top with +22.3 ps
-of setup at SS and +0.1 ps of hold at SS, under the +5 ps asked (+8.0 ps at
-FF, signoff_wide_2). Workload power at TT, at 1.1 GHz, counted as in Power:
+Both levels pass sign-off, the wide lane with +20.7 ps of setup at SS and
++6.2 ps of hold (signoff_wide_lane_3), and the wide top with +12.2 ps of
+setup at SS and +10.9 ps of hold (signoff_wide_3). Workload power at TT, at
+1.1 GHz, counted as in Power:
 
 =====================  ======  ===================  ======  =====  ======  ===================
 level and layout       total   SRAMs                lanes   cells  a rail  run
                        (mW)    (mW)                 (mW)    (mW)   (mA)
 =====================  ======  ===================  ======  =====  ======  ===================
-wide lane,             10.97   6.48, two SRAMs      none    4.49   15.7    signoff_wide_lane_2
-route_wide_lane_2
-unit, route_wide_2     72.94   20.37, four SRAMs    43.88   8.68   104.2   signoff_wide_2
+wide lane,             11.01   6.47, two SRAMs      none    4.54   15.7    signoff_wide_lane_3
+route_wide_lane_3
+unit, route_wide_3     73.13   20.37, four SRAMs    44.04   8.71   104.5   signoff_wide_3
 =====================  ======  ===================  ======  =====  ======  ===================
 
-The unit draws 0.55 mW more than the current product (72.39 mW,
-signoff_unit_12): 0.93 mW more in the top's cells and 0.38 mW less in the
-four lanes, with the SRAMs the same within 0.01 mW. The static drop:
+The unit draws 0.94 mW more than the current product (72.19 mW,
+signoff_unit_13): 1.00 mW more in the top's cells and 0.06 mW less in the
+four lanes, with the SRAMs the same. The static drop:
 
 =====  ==============================  ==============================  =====
 rail   lane share (1% allowed)         top share (2% allowed)          sum
 =====  ==============================  ==============================  =====
-VDD    0.23%, 1.58 mV, staging SRAM    1.13%, 7.88 mV, bank 2          1.35%
-VSS    0.23%, 1.60 mV, staging SRAM    1.14%, 7.99 mV, bank 0          1.37%
-run    signoff_wide_lane_2             signoff_wide_2                  signoff_all_6
+VDD    0.23%, 1.58 mV, staging SRAM    1.13%, 7.89 mV, bank 2          1.35%
+VSS    0.23%, 1.60 mV, staging SRAM    1.14%, 8.01 mV, bank 0          1.37%
+run    signoff_wide_lane_3             signoff_wide_3                  signoff_all_8
 =====  ==============================  ==============================  =====
 
 The lane's share is fed at the 720 points a rail where the top's via stacks
@@ -495,22 +501,16 @@ die (288 points on VDD and 279 on VSS).
 Open in the wide product
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Two lane port budgets fail on flat_wide_2 (Port budgets of the wide
-  lane), and the top's flow ends 25.4 ps short of setup against the budget
-  views (route_wide_2).
-- The H-tree's taps spread 10.4 ps at SS and 10.1 ps at FF, over the 10 ps
-  allowed, and the ``axi_clk`` sinks arrive 35.0 ps after the top's ``clk``
-  sinks at SS, over the 30 ps allowed (route_wide_2).
-- The crosstalk bound fails by 25.1 ps of setup and 9.7 ps of hold
-  (xtalk_bound_4).
-- The top's hold at SS is +0.1 ps at sign-off (signoff_wide_2) and +0.2 ps in
-  flat timing (flat_wide_2), against the +5 ps asked.
-- Hold buffers take 6.1% of the top's cell area, its 42 single-end pads
-  included, against the 6% asked (route_wide_2).
-- One buffer in the top's south strip (``load_slew5035``) lies 27.15 um from
-  its nearest spare group, against 25 um (signoff_all_6).
-- The wide lane places 22,560 cells, over the 22,000 allowed a lane at
-  1.1 GHz (route_wide_lane_2).
+- Three lane port budgets fail on flat_wide_3 (Port budgets of the wide
+  lane), and the top's flow ends 43.4 ps short of setup against the budget
+  views (route_wide_3).
+- The H-tree's taps spread 10.6 ps at SS and 10.5 ps at FF, over the 10 ps
+  allowed, and the ``axi_clk`` sinks arrive 34.5 ps after the top's ``clk``
+  sinks at SS, over the 30 ps allowed (route_wide_3).
+- The crosstalk bound fails by 22.2 ps of setup (xtalk_bound_5).
+- Hold buffers take 6.9% of the top's cell area, its 44 single-end pads
+  included, against the 6% asked; the requirements' 8% is met
+  (route_wide_3).
 - The pin table and the chain check of Pins and scan chains were not run on
   the wide top.
 
@@ -629,7 +629,7 @@ The spare flops are stitched into the scan chains and clocked from the
 nearest leaf of their own clock's tree, so the chain lengths and the scan
 figures in Pins and scan chains count them. Four of the top's spare flops
 run on ``axi_clk``, in a group at the centre of the AXI slave's registers
-(the farthest of those registers lies 6.9 um from one, signoff_all_5), so that a
+(the farthest of those registers lies 8.2 um from one, signoff_all_7), so that a
 change of an AXI register needs no crossing. The spare tables give each
 flop's clock. A change that uses a spare is made as a variant of the routed
 level (``make unit-eco``, with an edit script named by ``ECO_EDITS_vperm``),
@@ -664,9 +664,9 @@ die (Power). The wide-pitch product has the same pins at the places of its
 own outline (Pins of the wide top).
 
 The tables below are generated by ``scripts/pin_table.py`` from the top's
-final DEF of route_unit_26 (sha1 ``5a5988db01bc``), the unit's func and shift
-SDCs, the locked limits and the chain reports of route_unit_26 and
-route_lane_15, and are pasted here unchanged. The script fails on a pin that
+final DEF of route_unit_27 (sha1 ``4014b2522766``), the unit's func and shift
+SDCs, the locked limits and the chain reports of route_unit_27 and
+route_lane_16, and are pasted here unchanged. The script fails on a pin that
 falls into no bus group or into two, on a signal pin that does not lie on
 exactly one edge of the die or lies on another edge than its group's, on a
 port without a largest and a least delay in either mode, on a delay that the
@@ -693,11 +693,11 @@ of the 76 chains in the same DEF, through buffers and inverters, and requires
 chain ``16l+j`` to pass chain ``j`` of ``u_lane<l>`` and to hold the flops that
 the routed chain reports give. Every chain of both routed levels, 16 in the
 lane and 76 in the unit, passes the scan shift step of ``make signoff`` on
-the layouts of both products (signoff_all_5, signoff_all_6). Shift runs at 10 ns on both clock pins with ``scan_en`` and
+the layouts of both products (signoff_all_7, signoff_all_8). Shift runs at 10 ns on both clock pins with ``scan_en`` and
 ``test_mode`` at 1 and both resets held at 1. Chain 75 shifts on ``axi_clk``
 with the AXI slave, and the others on ``clk``.
 
-.. Generated by scripts/pin_table.py from build/vperm/flow/results/asap7/vperm/base/6_final.def (sha1 5a5988db01bc),
+.. Generated by scripts/pin_table.py from build/vperm/flow/results/asap7/vperm/base/6_final.def (sha1 4014b2522766),
    constraints/vperm_func.sdc, constraints/vperm_shift.sdc, signoff/vperm.limits.toml, build/vperm/scan_chains_routed.txt and build/vperm_lane/scan_chains_routed.txt.
 
 ================  =====  ====  ============  =====  ===============================================  ================  =============  =============  ==============
@@ -742,16 +742,16 @@ ports             dir    pins  edge          layer  position (um)               
 ========  =======  ===============================  =======  ===================  ========
 chains    ports    level                            clock    flops                inverted
 ========  =======  ===============================  =======  ===================  ========
-0 to 15   [0:15]   ``u_lane0``, its chains 0 to 15  clk      15 of 217, 1 of 213  16
-16 to 31  [16:31]  ``u_lane1``, its chains 0 to 15  clk      15 of 217, 1 of 213  16
-32 to 47  [32:47]  ``u_lane2``, its chains 0 to 15  clk      15 of 217, 1 of 213  16
-48 to 63  [48:63]  ``u_lane3``, its chains 0 to 15  clk      15 of 217, 1 of 213  16
+0 to 15   [0:15]   ``u_lane0``, its chains 0 to 15  clk      15 of 217, 1 of 211  16
+16 to 31  [16:31]  ``u_lane1``, its chains 0 to 15  clk      15 of 217, 1 of 211  16
+32 to 47  [32:47]  ``u_lane2``, its chains 0 to 15  clk      15 of 217, 1 of 211  16
+48 to 63  [48:63]  ``u_lane3``, its chains 0 to 15  clk      15 of 217, 1 of 211  16
 64 to 74  [64:74]  top                              clk      10 of 214, 1 of 210  0
 75        [75]     top                              axi_clk  1 of 68              0
 ========  =======  ===============================  =======  ===================  ========
 
-The lane's 16 chains hold 3,468 flops, 18 of them spares. The unit's 76
-chains hold 16,290, the four lanes' flops and 2,418 in the top, of which 22
+The lane's 16 chains hold 3,466 flops, 18 of them spares. The unit's 76
+chains hold 16,282, the four lanes' flops and 2,418 in the top, of which 22
 are spares, four of them on the ``axi_clk`` chain. The spare flops left every lane chain with an odd number
 of flops, and each link runs from ``QN`` to the next ``SI``, so the 64 lane
 chains end inverted at their ``scan_out`` pins.
@@ -778,40 +778,40 @@ Insertion from each clock pin, in ps:
 ==========================================  ===============  ===============  ==============
 sinks                                       SS               FF               run
 ==========================================  ===============  ===============  ==============
-``clk`` to the lanes' ``clk`` pins (taps)   147.8 to 149.0   86.0 to 87.0     route_unit_26
-``clk`` to the lanes' registers, mean       380.4 to 381.8   215.3 to 216.4   route_unit_26
-``clk`` to the top's registers, mean        389.7            203.5            route_unit_26
-``clk`` to the top's registers, range       381.5 to 417.1   197.0 to 219.7   route_unit_26
-``axi_clk`` to its registers, mean          405.5            204.6            route_unit_26
-``clk`` to the lanes' sinks, flat           349.8 to 411.5   199.7 to 228.8   flat_16
-``clk`` to the top's sinks, flat            350.7 to 417.1   174.3 to 219.7   flat_16
-``axi_clk`` to its sinks, flat              404.9 to 406.3   204.1 to 205.5   flat_16
-``clk`` to every sink, flat                 349.8 to 417.1   174.3 to 228.8   flat_16
-``clk``, mean as sign-off takes it          359.2            188.6            signoff_unit_12
-``axi_clk``, mean as sign-off takes it      375.8            190.8            signoff_unit_12
+``clk`` to the lanes' ``clk`` pins (taps)   148.9 to 151.4   87.0 to 89.1     route_unit_27
+``clk`` to the lanes' registers, mean       353.0 to 355.7   200.3 to 202.5   route_unit_27
+``clk`` to the top's registers, mean        370.8            189.5            route_unit_27
+``clk`` to the top's registers, range       354.7 to 405.2   178.6 to 208.8   route_unit_27
+``axi_clk`` to its registers, mean          383.5            193.2            route_unit_27
+``clk`` to the lanes' sinks, flat           332.5 to 374.7   188.1 to 211.7   flat_17
+``clk`` to the top's sinks, flat            325.7 to 405.2   161.9 to 208.8   flat_17
+``axi_clk`` to its sinks, flat              382.9 to 384.0   192.6 to 193.5   flat_17
+``clk`` to every sink, flat                 325.7 to 405.2   161.9 to 211.7   flat_17
+``clk``, mean as sign-off takes it          341.3            175.2            signoff_unit_13
+``axi_clk``, mean as sign-off takes it      354.1            179.5            signoff_unit_13
 ==========================================  ===============  ===============  ==============
 
 The first five rows come from the tap reports of the extracted top, one
 corner a session. A lane's mean there is its tap plus the lane's mean
 register arrival, which the session that writes the lane's views measures.
-The taps spread 1.2 ps at SS and 1.0 ps at FF, against 10 ps allowed. The
-top's own registers behind the fifth branch arrive about 4 ps after the
+The taps spread 2.5 ps at SS and 2.1 ps at FF, against 10 ps allowed. The
+top's own registers behind the fifth branch arrive about 9 ps after the
 lanes' mean at SS, where the balance is made. The gated registers, the window
-registers among them, are the top's latest sinks, up to 417.1 ps at SS. The
+registers among them, are the top's latest sinks, up to 405.2 ps at SS. The
 window branch, padded to the lanes at FF, is sized so that its registers'
 mean at SS stays within 20 ps of the lanes'.
 
 The flat rows come from the flat timing of both routed levels. Each lane has
 3,474 clock sinks and the top's ``clk`` 2,354, and 18 of the sinks at each
-level are spare flops. The unit's insertion is 417.1 ps (SS) and 228.8 ps
-(FF), and its skew 67.3 ps and 54.5 ps, against 595 ps and 100 ps allowed
-(flat_16). The clock nets of both levels route at twice the layers' spacing,
+level are spare flops. The unit's insertion is 405.2 ps (SS) and 211.7 ps
+(FF), and its skew 79.5 ps and 49.8 ps, against 595 ps and 100 ps allowed
+(flat_17). The clock nets of both levels route at twice the layers' spacing,
 which the crosstalk bound asked for (xtalk_bound_2). The earliest top sinks are the transpose banks' SRAM pins, which
 lead the registers that feed them by design (the specification, Clocking).
 
 The last two rows are the sign-off's own mean arrivals at the port
-registers, from which the port delays count. At TT they are 249.7 ps and
-258.4 ps (signoff_unit_12).
+registers, from which the port delays count. At TT they are 234.6 ps and
+243.4 ps (signoff_unit_13).
 
 The core treats each clock pin as one sink. It must balance the registers that
 launch into the unit and capture from it to its own arrival at the unit's pin
@@ -822,8 +822,8 @@ difference with its own clock to output or its own hold margin. The hand-off
 timing models hold these latencies in their arcs from the clock pins.
 
 The two clock pins must also see the same edge at the same time. The unit
-places its ``axi_clk`` sinks 15.8 ps after its own ``clk`` sinks at SS and
-1.1 ps after them at FF (route_unit_26), against the 30 ps that the
+places its ``axi_clk`` sinks 12.7 ps after its own ``clk`` sinks at SS and
+3.7 ps after them at FF (route_unit_27), against the 30 ps that the
 specification allows, and any offset between the two pins adds to that on
 every path between the clocks.
 
@@ -899,28 +899,26 @@ nets at both factors in turn. The clock nets of both levels and the top's
 status nets route at twice the layers' spacing, and x1 drivers of nets
 spanning over 30 um are x2 (speed_909_2). In the lane, signal nets whose pins
 span more than 35 um also keep twice the spacing, and their drivers take the
-next drive of their family (route_lane_15).
+next drive of their family (route_lane_16).
 
-On route_lane_15 and route_unit_26 the bound passes. Setup under it is
-+8.7 ps at SS, from the ``uop_data[18]`` input into the issue context
-(``u_issue.context_vs2[18]``), against +22.1 ps as extracted, and hold is
-+7.1 ps at FF, on a scan hop into lane 0's mask unit, against +9.4 ps
-(xtalk_bound_4). Every bus between the levels keeps over 45 ps of setup and
-over 30 ps of hold under the bound:
+On route_lane_16 and route_unit_27 the bound keeps +5.0 ps of setup at SS,
+from ``rst_n`` into lane 0's read engine, against +25.9 ps as extracted, and
+fails in hold: -4.1 ps at FF on the scan hop from ``u_write.rf_wr_data[5]``
+to ``u_read.data[59]`` inside each lane, which keeps +10.4 ps as extracted.
+The hop's two registers take their clock through different long nets of the
+lane's tree, which the bound moves by up to 22 ps (xtalk_bound_5). Every bus
+between the levels keeps over 110 ps of setup and over 59 ps of hold under
+the bound:
 
 ==========  ========  ============  ========================================  =================
-bus         long      worst share   costliest nets at SS (lane pin)           setup at SS (ps)
+bus         long      worst share   worst net at SS (lane pin)                setup at SS (ps)
             nets      of coupling
 ==========  ========  ============  ========================================  =================
-window      607       0.831         ``win_data[247]`` of lane 0 and           +104.5 > +47.2
-                                    ``[191]`` of lane 3, +47.1 and +47.0 ps
-                                    a stage
-source      108       0.831         ``src_data[5]`` of lane 0, +50.4 ps       +449.5 > +350.5
-spill       218       0.802         ``spill_inner_rx_mask[35]`` of lane 1,    +291.7 > +239.8
-                                    +43.0 ps
-status      148       0.656         ``stat_mask_count[17]`` of lane 3,        +174.0 > +145.6
-                                    +25.0 ps
-result      0         0.678         none long                                 +71.5 > +71.5
+window      610       0.842         ``win_data[173]`` of lane 2               +144.0 > +128.4
+source      132       0.815         ``src_data[7]`` of lane 3                 +402.6 > +326.0
+spill       176       0.738         ``spill_outer_tx_mask[38]`` of lane 0     +237.3 > +186.2
+status      72        0.718         ``stat_mask_count[5]`` of lane 0          +179.5 > +158.2
+result      0         0.684         none long                                 +117.5 > +113.7
 ==========  ========  ============  ========================================  =================
 
 A core that places long wires of its own beside the unit's pins, or that
@@ -953,17 +951,17 @@ M9       top    3.2 um straps running north to south, one of each net every
 
 Via stacks join M5 to M8 wherever an M8 strap crosses a lane's M5 strap, 780
 landings a rail in each lane (route_unit_15, and the 780 points a rail at
-which the lane's drop run of signoff_lane_10 is fed), and M8 to M9 at every
+which the lane's drop run of signoff_lane_11 is fed), and M8 to M9 at every
 crossing. The M9 straps are the unit's supply pins in the DEF, and the
 hand-off LEF adds the M8 straps as further ports, 44 of VDD and 43 of VSS
-(handoff_1, and the same in the LEF of route_unit_26).
+(handoff_1, and the same in the LEF of route_unit_27).
 
 The drop runs assume the bump map of the specification (Floorplan and sizes).
 Each 16 um square pad joins the one or two M9 straps of its net that lie under
 it, and the top's drop run takes each such strap as fed every 2 um along the
 pad. ``scripts/bump_sources.py`` writes these points from the top's DEF, 24
-straps and 216 points a rail on route_unit_26, where the top's drop run of
-signoff_unit_12 is fed.
+straps and 216 points a rail on route_unit_27, where the top's drop run of
+signoff_unit_13 is fed.
 
 ==========================  ======  ==============================  ==============================
 row                         y (um)  VDD bumps, x (um)               VSS bumps, x (um)
@@ -983,8 +981,8 @@ workload run, at 1.1 GHz:
 level and layout        total   SRAMs                lanes       cells      a rail  run
                         (mW)    (mW)                 (mW)        (mW)       (mA)
 ======================  ======  ===================  ==========  =========  ======  ==============
-lane, route_lane_15     11.06   6.48, two SRAMs      none        4.59       15.8    signoff_lane_10
-unit, route_unit_26     72.39   20.37, four SRAMs    44.26       7.76       103.4   signoff_unit_12
+lane, route_lane_16     11.03   6.47, two SRAMs      none        4.55       15.8    signoff_lane_11
+unit, route_unit_27     72.19   20.37, four SRAMs    44.10       7.71       103.1   signoff_unit_13
 ======================  ======  ===================  ==========  =========  ======  ==============
 
 The unit row is the top's run, which counts each lane at the power of the
@@ -1004,20 +1002,20 @@ the tree and each macro clock pin. In shift mode they pass every edge, and
 the SRAMs' enables are held low by ``test_mode``.
 
 The static drop is shared between the levels, each fed at ideal points, at
-the power of route_lane_15 and route_unit_26 above:
+the power of route_lane_16 and route_unit_27 above:
 
 =====  ==============================  ==============================  ==============
 rail   lane share (1% allowed)         top share (2% allowed)          sum (3%)
 =====  ==============================  ==============================  ==============
-VDD    0.22%, 1.57 mV, staging SRAM    1.24%, 8.68 mV, bank 2          1.46%
-VSS    0.23%, 1.59 mV, staging SRAM    1.25%, 8.72 mV, bank 1          1.47%
-run    signoff_lane_10                 signoff_unit_12                 signoff_all_5
+VDD    0.28%, 1.94 mV, leaf clock      1.24%, 8.68 mV, bank 2          1.52%
+VSS    0.23%, 1.62 mV, leaf clock      1.25%, 8.72 mV, bank 1          1.48%
+run    signoff_lane_11                 signoff_unit_13                 signoff_all_7
 =====  ==============================  ==============================  ==============
 
 The lane's share is fed only at the top's 780 landings a rail, and the top's at
 the bumps. The sum adds the worst point of each level, and the two lie at
-different places. In the lane both rails are worst at the staging SRAM
-(``u_staging.u_staging_ram``), and at the top at the transpose banks.
+different places. In the lane both rails are worst at a leaf clock buffer
+(``clkbuf_leaf_0_clk``), and at the top at the transpose banks.
 
 Figures on the SRAM's typical view
 ----------------------------------
@@ -1030,16 +1028,16 @@ its LEF pins. These figures rest on the view and are estimates:
 =========================================  ==========================================  ==============
 figure                                     value                                       run
 =========================================  ==========================================  ==============
-power of one SRAM                          3.24 mW in a lane and 5.09 mW at the top,   signoff_lane_10,
-                                           each with the 1.5 mW added, against the     signoff_unit_12
+power of one SRAM                          3.24 mW in a lane and 5.09 mW at the top,   signoff_lane_11,
+                                           each with the 1.5 mW added, against the     signoff_unit_13
                                            1.5 mW that the drop budget assumes
-unit power                                 72.4 mW, 46.3 mW of it in the 12 SRAMs      signoff_unit_12
-static drop of both levels                 worst points at the banks in the top and    signoff_lane_10,
-                                           at the staging SRAM in the lane             signoff_unit_12
-timing at the SRAM pins at SS and FF       typical arcs with the derate above          signoff_lane_10,
-                                                                                       signoff_unit_12,
-                                                                                       flat_16
-hold buffers at the transpose banks        34 of the top's 1,323 hold buffers, on      route_unit_26
+unit power                                 72.2 mW, 46.3 mW of it in the 12 SRAMs      signoff_unit_13
+static drop of both levels                 worst points at the banks in the top        signoff_lane_11,
+                                                                                       signoff_unit_13
+timing at the SRAM pins at SS and FF       typical arcs with the derate above          signoff_lane_11,
+                                                                                       signoff_unit_13,
+                                                                                       flat_17
+hold buffers at the transpose banks        111 of the top's 1,232 hold buffers, on     route_unit_27
                                            the banks' write data (the hold buffers
                                            of ``scripts/top_cells.py`` on paths that
                                            end at ``wdata_in``), the banks' clock
@@ -1053,13 +1051,10 @@ Open and not checked
 --------------------
 
 - The lane port budgets hold in all 32 groups of the four placements
-  (flat_16). The closest are the hold of the status outputs
-  (``stat_mask_count[36]`` of lane 3 at -24.2 ps against the least delay of
-  -40 ps) and, in setup, the scan outputs of lane 0 (``scan_out[0]`` at
-  629.0 ps against 650).
-- Hold buffers take 4.0% of the lane's cell area and 5.3% of the top's, the
-  top's three single-end pads included, against the 6% asked (route_lane_15,
-  route_unit_26).
+  (flat_17, signoff_all_7).
+- Hold buffers take 4.2% of the lane's cell area, its 144 single-end pads
+  included, and 5.0% of the top's, against the 6% asked (route_lane_16,
+  route_unit_27).
 - Sign-off takes a register's clock arrival midway between its early and
   late clock paths, with the derates of 0.95 and 1.05, and over the top's
   own registers alone, since the lanes are macros there. Its mean therefore
@@ -1068,31 +1063,28 @@ Open and not checked
   figure.
 - The paths between ``clk`` and ``axi_clk`` were timed only with both pins
   arriving at the same time. No offset between the pins was tried.
-- The flat setup margin at SS is +26.5 ps inside each of the four lanes,
-  each within 3 ps of the lane alone at its ``lane_index``, and +24.2 ps
-  inside the top. The whole unit's is +22.1 ps, at the ``uop_data[18]``
-  input (flat_16). The 1.0 GHz grade adds the 91 ps, to +113.1 ps over the
-  whole unit (grade_1000_3).
-- Sign-off meets hold by +5.1 ps in the lane and +10.8 ps in the top
-  (signoff_lane_10, signoff_unit_12), and the flat timing by +9.4 ps at FF,
-  on a scan hop into the lanes' mask unit, and by +23.6 ps at SS, on a scan
-  hop into the lanes' select logic (flat_16). Sign-off's setup margins are
-  +13.0 ps in the lane and +24.8 ps in the top.
-- The top's flow ends at +22.5 ps of setup and +5.8 ps of hold against the
-  lane's budget views, with the test ports held at 0 (route_unit_26).
-  Across the layout runs of speed_909_2 the same settings moved these by up
-  to 15 ps, mostly on the reset's path to the lanes.
-- The crosstalk bound passes by +8.7 ps of setup at SS and +7.1 ps of hold
-  at FF (xtalk_bound_4). It takes no timing windows and leaves nets of 50 um
-  or less as extracted (Crosstalk).
+- The flat setup margin at SS is +25.9 ps inside each of the four lanes,
+  each within 3 ps of the lane alone at its ``lane_index``, +34.5 ps inside
+  the top, and +25.9 ps over the whole unit (flat_17). The 1.0 GHz grade
+  gives +116.9 ps over the whole unit (grade_1000_4).
+- Sign-off meets hold by +9.6 ps in the lane and +10.1 ps in the top
+  (signoff_lane_11, signoff_unit_13), and the flat timing by +10.4 ps at FF
+  and +15.9 ps at SS, both on scan hops inside the lanes (flat_17).
+  Sign-off's setup margins are +13.0 ps in the lane and +30.5 ps in the top.
+- The top's flow ends at +11.4 ps of setup and +5.2 ps of hold against the
+  lane's budget views, with the test ports held at 0 (route_unit_27).
+- The crosstalk bound fails in hold, by -4.1 ps at FF on a scan hop inside
+  each lane whose two registers take their clock through different long
+  nets; setup keeps +5.0 ps (xtalk_bound_5). It takes no timing windows and
+  leaves nets of 50 um or less as extracted (Crosstalk).
 - The SRAM clock gates pass every edge in shift mode, where the timer passes
   none through a gate whose SE is held at 1; only sign-off times the SRAM
   pins in shift mode.
 - The drop is static only. Dynamic drop and current density were not checked,
   and the bump map is the specification's assumption, not a package's.
-- Global routing ends with two tracks over the adjusted capacity in the lane
-  and two in the top. Detailed routing clears them and ends with no marker at
-  either level (route_lane_15, route_unit_26).
+- Global routing ends with three tracks over the adjusted capacity in the
+  lane and two in the top. Detailed routing clears them and ends with no
+  marker at either level (route_lane_16, route_unit_27).
 - The four-state reset check runs on the unit's RTL and the placed lane, not
   on the routed netlists.
 - The unit SDCs take ``at_mean_arrival`` from the sign-off command's own

@@ -32,7 +32,7 @@ On the first run sign-off read +5.9 ps of setup at SS, on the reset into the com
 project's +10 and +5 ps. In release 1.7 the wide product's reset was split at 660 ps because the
 top reached the lanes by 650.5 ps on one layout, while on the final layout the flat timing gave the
 reset +39.8 ps into the lanes (flat_wide_2). The lane now takes the lane's 650 ps: on this layout
-the top reaches the lanes' reset pins by 649.2 ps after the unit's mean arrival at SS
+the reset reaches the lanes' registers with +29.5 ps to spare at SS
 (flat_wide_3). The setup repair after hold, which release 1.7 added for the reset at 660 ps, is
 dropped. The second run kept the 660 ps by mistake: the build took the stage's old constraints,
 because the new list of constraint files was older than the stage's copy, and a clean build
@@ -57,4 +57,5 @@ router marks                          0                    0
 ====================================  ===================  ===================
 
 The lane holds 751 fewer cells than route_wide_lane_2 and is within the 22,000 that the 1.1 GHz
-grade allows a lane. Sign-off is signoff_wide_lane_3.
+grade allows a lane. The global router's last pass left 4 tracks over the adjusted capacity on 4
+gcell edges, which detailed routing cleared. Sign-off is signoff_wide_lane_3.

@@ -119,3 +119,9 @@ route_wide_lane_2,vperm_wide_lane,6_final,13.8,0.0,2.2,2,0,3176.8,22920
 route_wide_2,vperm_wide,6_final,-25.4,,7.5,14,0,2041.8,15197
 flat_16,vperm,6_final,22.1,0.0,9.4,,,,
 flat_wide_2,vperm_wide,6_final,13.7,0.0,0.2,,,,
+route_lane_16,vperm_lane,6_final,10.3,0.0,6.1,3,0,3114.3,21906
+route_unit_27,vperm,6_final,11.4,0.0,5.2,2,0,1886.8,13328
+route_wide_lane_3,vperm_wide_lane,6_final,16.0,0.0,8.8,4,0,3122.5,22169
+route_wide_3,vperm_wide,6_final,-43.4,,9.3,12,0,2112.3,15908
+flat_17,vperm,6_final,25.9,0.0,10.4,,,,
+flat_wide_3,vperm_wide,6_final,22.1,0.0,7.4,,,,
