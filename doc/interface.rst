@@ -147,11 +147,12 @@ A lane may request every cycle. A refused address is requested again in
 ``c+3``, and no other request goes ahead of it. Until the lane sees the
 first grant of that staging word, it also requests the address again in
 every cycle ``n`` that has no such retry and no pending read of the lane,
-repeating the request of ``n-2`` or, if that was not of a refused word, the
-request of ``n-1`` (specification, Prefetch). An address is therefore
-requested again before the answer to its earlier request is seen, and a lane
-with a refused address requests in every cycle: under turns of any period
-and any phase, every refused address is granted in the end. Of two or more
+repeating the request of ``n-2`` if that was a retry or a repeat, or else
+that of ``n-1`` if that was one (specification, Prefetch). A word's first
+request is not repeated. An address is therefore requested again before the
+answer to its earlier request is seen, and a lane requests in every cycle
+from the retry in ``c+3`` until it sees the word's first grant: under turns
+of any period and any phase, every refused address is granted in the end. Of two or more
 grants of one word, the lane stages the data of the first it sees and drops
 the data of the others. Requests of the word made after its first grant and
 before the lane sees it are not retried when refused. The order of the reads of one

@@ -129,10 +129,10 @@ stays inside the lane. A refused word therefore stays among the lane's three
 requests in flight until it is granted. A request in cycle ``n`` with no
 such retry and no pending word asks again for a refused word in flight: it
 repeats the request of ``n-2`` if that was a retry or a repeat, or else that
-of ``n-1`` if that was one, before the answer to it is seen. A lane with a
-refused word thus requests in every cycle, so under a read port shared in
-fixed turns each of its turns grants it a read, whatever the period and the
-phase.
+of ``n-1`` if that was one, before the answer to it is seen; a word's first
+request is not repeated. A lane with a refused word thus requests in every
+cycle from its retry on, so under a read port shared in fixed turns each of
+its turns from then on grants it a read, whatever the period and the phase.
 
 A word asked for again can be granted more than once. Once the lane sees a
 word's first grant, in ``c+2``, its requests of ``c+1`` and ``c+2`` are

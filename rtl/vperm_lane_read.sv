@@ -85,8 +85,8 @@ module vperm_lane_read (
   // A refusal seen in c+2 is requested again in c+3, ahead of everything else. Otherwise the lowest
   // pending word goes out. With none pending, a refused word still in flight (the request of the last
   // cycle or of this one, a retry or an earlier repeat) is asked for again before its answer is seen,
-  // so that a lane with a refused word requests in every cycle and meets every turn of a read port
-  // shared in fixed turns. Refused words never leave the three requests in flight, since each refusal
+  // so that a lane with a refused word requests in every cycle from its retry on and meets every turn
+  // of a read port shared in fixed turns. Refused words never leave the three requests in flight, since each refusal
   // is retried, so these two requests hold every candidate. A request is stale once the first grant of
   // its word has been seen: its grant is dropped, its refusal is not retried and it is not repeated.
   logic       retry_valid;
