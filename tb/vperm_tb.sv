@@ -1769,9 +1769,9 @@ module vperm_tb;
     set_grants(70, 2, 20);
     set_slots(70, 1, 60);
     axi_write(A_MODE, 3);
-    for (int round = 0; round < 12; round++) begin
+    for (int round = 0; round < 14; round++) begin
       int point;
-      point = round % 6;
+      point = round % 7;
       for (int k = 0; k < 12; k++) void'(push(random_uop()));
       case (point)
         // micro-op taken at the reset edge
@@ -1788,9 +1788,14 @@ module vperm_tb;
           set_grants(5);
           cycles(200);
         end
+        // reads refused and asked for again, then a one-cycle reset
+        6: begin
+          set_grants(5);
+          cycles(20 + $urandom % 40);
+        end
         default: cycles(100 + $urandom % 100);
       endcase
-      if (point == 4) begin
+      if (point == 4 || point == 6) begin
         rst_n = 1'b0;
         @(negedge clk);
         rst_n = 1'b1;
@@ -2376,9 +2381,14 @@ module vperm_tb;
           set_grants(5);
           cycles(200);
         end
+        // reads refused and asked for again, then a one-cycle reset
+        6: begin
+          set_grants(5);
+          cycles(20 + $urandom % 40);
+        end
         default: cycles(100 + $urandom % 100);
       endcase
-      if (point == 4) begin
+      if (point == 4 || point == 6) begin
         rst_n = 1'b0;
         @(negedge clk);
         rst_n = 1'b1;
