@@ -215,8 +215,12 @@ RELEASE_ECO_REPORT ?=
 # The lanes' GDS is merged into the top's. Each corner's tap report is read in a session of its own.
 $(eval $(call route_rules,vperm))
 $(eval $(call route_rules,vperm_wide))
-vperm_CTS_FILES += flow/vperm/clock_tree.tcl flow/vperm/clock_balance.tcl flow/vperm/tap_procs.tcl
-vperm_wide_CTS_FILES += flow/vperm/clock_tree.tcl flow/vperm/clock_balance.tcl flow/vperm/tap_procs.tcl
+vperm_CTS_FILES += flow/vperm/clock_tree.tcl flow/vperm/clock_balance.tcl flow/vperm/tap_procs.tcl \
+  flow/clock_rc.tcl scripts/clock_spef.py
+vperm_wide_CTS_FILES += flow/vperm/clock_tree.tcl flow/vperm/clock_balance.tcl flow/vperm/tap_procs.tcl \
+  flow/clock_rc.tcl scripts/clock_spef.py
+vperm_GRT_FILES += flow/clock_rc.tcl scripts/clock_spef.py
+vperm_wide_GRT_FILES += flow/clock_rc.tcl scripts/clock_spef.py
 
 $(vperm_RESULTS)/6_final.gds: $(vperm_lane_RESULTS)/6_final.gds
 $(vperm_wide_RESULTS)/6_final.gds: $(vperm_wide_lane_RESULTS)/6_final.gds

@@ -82,7 +82,13 @@ repair_setup_in_placements 0
 
 # REPAIR
 # The free repair can undo what the placements' repair gained, so that repair runs once more at
-# the end of the stage.
+# the end of the stage. With RESET_TRUNK_FREE set, the reset's input buffer and its nets are kept
+# from it here already (repair_procs.tcl): in the current top this stage's hold repair put a buffer
+# on the net after the input buffer for a register of the top, in front of lanes 0 and 1, and the
+# reset reached them 0.9 ps late against the budget views (route_unit_28).
+if { [env_var_exists_and_non_empty RESET_TRUNK_FREE] && [env_var_exists_and_non_empty STRONG_PORT_BUFFERS] } {
+  strong_port_buffers
+}
 repair_timing_helper
 repair_setup_in_placements 0
 detailed_placement

@@ -2,36 +2,10 @@ source $::env(FLOW_DIR)/dont_use.tcl
 source $::env(FLOW_DIR)/repair_procs.tcl
 
 # INPUT BUFFERS OF BINDING PORTS
-# In the wide-pitch lane the buffer on rst_n ended as a BUFx2, sized down by hold repair for the
-# reset's hold window, and drove the long net from the pin to the reset's tree in 57 ps at SS,
-# which left the reset 13.5 ps short of its 675 ps budget after routing. In the wide-pitch top
-# hold repair made it a delay cell of 67 ps in front of all four lanes. The input buffer of each
-# port in STRONG_PORT_BUFFERS takes STRONG_PORT_BUFFER_CELL and is kept from repair, so that hold
-# is padded on the branches that need it.
+# The input buffer of each port in STRONG_PORT_BUFFERS takes STRONG_PORT_BUFFER_CELL and is kept
+# from repair, with RESET_TRUNK_FREE its nets too (repair_procs.tcl).
 if { [env_var_exists_and_non_empty STRONG_PORT_BUFFERS] } {
-  set block [ord::get_db_block]
-  set strong [[ord::get_db] findMaster $::env(STRONG_PORT_BUFFER_CELL)]
-  if { $strong == "NULL" } {
-    error "input buffers: no cell $::env(STRONG_PORT_BUFFER_CELL)"
-  }
-  foreach port [get_ports $::env(STRONG_PORT_BUFFERS)] {
-    set loads [[[$block findBTerm [get_full_name $port]] getNet] getITerms]
-    if { [llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
-      error "input buffers: [get_full_name $port] has no input buffer of its own"
-    }
-    set buffer [[lindex $loads 0] getInst]
-    puts "Input buffer [$buffer getName] of [get_full_name $port]: [[$buffer getMaster] getName] to [$strong getName]"
-    $buffer swapMaster $strong
-    $buffer setDoNotTouch 1
-    # With RESET_TRUNK_FREE set, the net that the buffer drives takes no padding either. In the
-    # wide-pitch top hold repair put a 44 ps HB2xp67 on it, in front of every lane, and the reset
-    # reached lane 3's commit counter 4.8 ps late in flat timing at SS (route_wide_3).
-    if { [env_var_exists_and_non_empty RESET_TRUNK_FREE] } {
-      set driven [[$buffer findITerm Y] getNet]
-      $driven setDoNotTouch 1
-      puts "Net [$driven getName] after the input buffer of [get_full_name $port] kept from padding"
-    }
-  }
+  strong_port_buffers
 }
 
 # PLACEMENTS OF A PARTITION
@@ -146,6 +120,102 @@ if { [env_var_exists_and_non_empty LONG_NET_STRONG_UM] } {
   puts "Stronger drivers of long nets: $strengthened cells one drive up"
 }
 
+# PORT PATHS ACROSS THE TOP
+# A scan input's path into a partition is timed in shift mode alone, which the flow does not time,
+# and the paths between the partitions and the ports cross the top on long wires. In the
+# wide-pitch top INVx1 and INVx2 cells on the way to lane 3's scan inputs took scan_in[9] 25.7 ps
+# over its shift budget in flat timing, the other lanes' keeping about 190 ps, and with those
+# upsized two BUFx2 on 14 and 28 fF took lane 3's scan_out[1] 3.7 ps over its budget; on the
+# reset's way to lane 0 a BUFx3 and a BUFx4f left it 16.2 ps short against the budget views, and
+# 17.3 ps at a drive of 4 (route_wide_4). With
+# PORT_PATH_DRIVE set, each buffer or inverter on the way from an input that PORT_PATH_INPUTS names
+# to a partition's pin, and from a partition's pin that PORT_PATH_OUTPUTS names to a port, past hold
+# padding and kept cells, takes at least that drive in its family and flavour.
+proc port_path_cells { net depth to_port } {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { $depth > 16 || [[$inst getMaster] isBlock] || ![regexp {^(BUF|INV|HB)} $master] } {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if { $to_port ? [reaches_port $out [expr { $depth + 1 }]] : [reaches_partition $iterm] } {
+      lappend cells $inst
+      lappend cells {*}[port_path_cells $out [expr { $depth + 1 }] $to_port]
+    }
+  }
+  return $cells
+}
+
+# Whether a net, or a buffer or inverter that it feeds, drives a port of the level
+proc reaches_port { net depth } {
+  if { [$net getBTerms] != "" } {
+    return 1
+  }
+  if { $depth > 16 } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && ![[$inst getMaster] isBlock] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+         && [reaches_port [[$inst findITerm Y] getNet] [expr { $depth + 1 }]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Whether a partition's pin is one that PORT_PATH_OUTPUTS names
+proc port_path_output { name } {
+  foreach pattern $::env(PORT_PATH_OUTPUTS) {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+if { [env_var_exists_and_non_empty PORT_PATH_DRIVE] } {
+  set block [ord::get_db_block]
+  set path_cells {}
+  foreach port [get_ports $::env(PORT_PATH_INPUTS)] {
+    lappend path_cells {*}[port_path_cells [[$block findBTerm [get_full_name $port]] getNet] 0 0]
+  }
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [port_path_output [[$iterm getMTerm] getName]] } {
+        lappend path_cells {*}[port_path_cells [$iterm getNet] 0 1]
+      }
+    }
+  }
+  set upsized 0
+  foreach inst [lsort -unique $path_cells] {
+    set name [[$inst getMaster] getName]
+    if { [$inst isDoNotTouch] || ![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> family drive fast flavour]
+         || $drive >= $::env(PORT_PATH_DRIVE) } {
+      continue
+    }
+    set master [[ord::get_db] findMaster ${family}x$::env(PORT_PATH_DRIVE)${fast}_ASAP7_75t_$flavour]
+    if { $master == "NULL" } {
+      set master [[ord::get_db] findMaster ${family}x$::env(PORT_PATH_DRIVE)_ASAP7_75t_$flavour]
+    }
+    if { $master == "NULL" } {
+      error "port paths: no ${family}x$::env(PORT_PATH_DRIVE) of $flavour for [$inst getName]"
+    }
+    puts "Port path [$inst getName]: $name to [$master getName]"
+    $inst swapMaster $master
+    incr upsized
+  }
+  puts "Port paths across the top: $upsized cells upsized"
+}
+
 # HOLD AT SINGLE ENDS
 # A register input of this level still under HOLD_PAD_FLOOR ps of hold at FF, or at SS, gets a
 # BUFx2 of its own, where its setup at SS keeps 30 ps more than the floor, so that no shared net is
@@ -190,7 +260,10 @@ if { [env_var_exists_and_non_empty HOLD_PAD_FLOOR] } {
 # register and the one feeding it differ in the clock nets longer than SCAN_HOP_CLOCK_NET_UM um
 # (pin spans) on their clock paths gets BUFx2 cells of its own, two at most a corner. Its setup is
 # timed in shift mode alone. In the wide-pitch top a hop from a window register to one on the top's
-# own branch ended at -2.8 ps of hold at SS in flat timing (route_wide_3).
+# own branch ended at -2.8 ps of hold at SS in flat timing (route_wide_3). With SCAN_HOP_NET_UM set,
+# only hops whose own net the global route takes over that many um are padded: the crosstalk bound
+# drops such a net's couplings at FF as it does the clock nets', and global routing estimates a
+# long hop slower than the routed wires.
 proc net_span_um { net } {
   set xs {}
   set ys {}
@@ -231,6 +304,19 @@ proc long_clock_nets { inst limit } {
   return $nets
 }
 
+# Length of a net's global route in um
+proc global_route_um { net } {
+  set file $::env(REPORTS_DIR)/scan_hop_net.txt
+  report_wire_length -net [$net getName] -global_route -file $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if { ![regexp -line {^grt: \S+ (\S+) \d+\s*$} $text -> length] } {
+    error "scan hop hold: no global route length of [$net getName] in $file"
+  }
+  return $length
+}
+
 if { [env_var_exists_and_non_empty SCAN_HOP_HOLD_FLOOR] } {
   source $::env(FLOW_DIR)/clock_procs.tcl
   set floor $::env(SCAN_HOP_HOLD_FLOOR)
@@ -254,6 +340,10 @@ if { [env_var_exists_and_non_empty SCAN_HOP_HOLD_FLOOR] } {
              == [long_clock_nets $launch $::env(SCAN_HOP_CLOCK_NET_UM)] } {
           continue
         }
+        if { [env_var_exists_and_non_empty SCAN_HOP_NET_UM]
+             && [global_route_um [[sta::sta_to_db_pin $pin] getNet]] <= $::env(SCAN_HOP_NET_UM) } {
+          continue
+        }
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name hold_end -net_name hold_end
         incr padded
         puts [format "Hold at scan hop %s: %.1f ps at %s, clocked through other long nets, padded" \
@@ -264,40 +354,46 @@ if { [env_var_exists_and_non_empty SCAN_HOP_HOLD_FLOOR] } {
   puts "Hold at scan hops across long clock nets: $padded buffers"
 }
 
-# SCAN INPUT HOLD
-# The scan inputs' setup is timed in shift mode alone, so hold padding behind them costs no func
-# cycle. Their least input delays, as the tree stage wrote them, are lowered by SCAN_HOLD_EXTRA ps
-# for one more hold repair, and set back after it.
-if { [env_var_exists_and_non_empty SCAN_HOLD_EXTRA] } {
+# LEAST INPUT DELAYS
+# The least input delays of the ports named, as the tree stage wrote them in 4_cts.sdc, each
+# counted from its reference register's clock pin
+proc least_input_delays { ports } {
+  set names [lmap port $ports { get_full_name $port }]
   set channel [open $::env(RESULTS_DIR)/4_cts.sdc]
-  set scan_delays {}
+  set delays {}
   foreach line [split [read $channel] \n] {
-    if { [regexp {^set_input_delay (\S+) -clock \[get_clocks \{(\w+)\}\] -min -add_delay(?: -reference_pin \[get_pins \{([^\}]+)\}\])? \[get_ports \{(scan_in\[\d+\])\}\]$} \
-      $line -> value clock reference port] } {
-      lappend scan_delays [list $value $clock $reference $port]
+    if { [regexp {^set_input_delay (\S+) -clock \[get_clocks \{(\w+)\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+      $line -> value clock reference port] && [lsearch -exact $names $port] >= 0 } {
+      lappend delays [list $value $clock $reference $port]
     }
   }
   close $channel
+  return $delays
+}
+
+# Sets each least input delay lowered by a number of ps, 0 setting it back. Each port has one least
+# delay, which a delay set without -add_delay replaces; with -add_delay the lower of the two stands,
+# and the wide-pitch top's inputs kept their lowered delays to the end of the flow (route_wide_4).
+proc lower_input_delays { delays lowered } {
+  foreach entry $delays {
+    lassign $entry value clock reference port
+    set_input_delay [expr { $value - $lowered }] -clock [get_clocks $clock] -min \
+      -reference_pin [get_pins $reference] [get_ports $port]
+  }
+}
+
+# SCAN INPUT HOLD
+# The scan inputs' setup is timed in shift mode alone, so hold padding behind them costs no func
+# cycle. Their least input delays are lowered by SCAN_HOLD_EXTRA ps for one more hold repair, and
+# set back after it.
+if { [env_var_exists_and_non_empty SCAN_HOLD_EXTRA] } {
+  set scan_delays [least_input_delays [get_ports scan_in*]]
   if { [llength $scan_delays] != [llength [get_ports scan_in*]] } {
     error "scan input hold: [llength $scan_delays] least delays in 4_cts.sdc for [llength [get_ports scan_in*]] scan inputs"
   }
-  # A delay counted from the flat mean (FLAT_MEAN_PORTS) names no reference pin.
-  proc scan_input_delay { value clock reference port } {
-    if { $reference == "" } {
-      set_input_delay $value -clock [get_clocks $clock] -min [get_ports $port]
-    } else {
-      set_input_delay $value -clock [get_clocks $clock] -min -reference_pin [get_pins $reference] [get_ports $port]
-    }
-  }
-  foreach entry $scan_delays {
-    lassign $entry value clock reference port
-    scan_input_delay [expr { $value - $::env(SCAN_HOLD_EXTRA) }] $clock $reference $port
-  }
+  lower_input_delays $scan_delays $::env(SCAN_HOLD_EXTRA)
   repair_timing_helper -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  foreach entry $scan_delays {
-    lassign $entry value clock reference port
-    scan_input_delay $value $clock $reference $port
-  }
+  lower_input_delays $scan_delays 0
 }
 
 # OUTPUT HOLD
@@ -335,43 +431,16 @@ if { [env_var_exists_and_non_empty OUTPUT_HOLD_EXTRA] } {
 # The top's flow counts the unit's port delays from the mean clock arrival of its own registers, the
 # flat timing from that of every register of the unit, most of them in the lanes, which is earlier.
 # An input that the flow read over the margin kept 3.3 ps less than nothing at SS in flat timing
-# (route_wide_3). The least delays of the inputs that INPUT_HOLD_PORTS names, as the tree stage
-# wrote them, are lowered by INPUT_HOLD_EXTRA ps for one more hold repair at the ends that miss it
-# alone, and set back after it.
+# (route_wide_3). The least delays of the inputs that INPUT_HOLD_PORTS names are lowered by
+# INPUT_HOLD_EXTRA ps for one more hold repair at the ends that miss it alone, and set back after it.
 if { [env_var_exists_and_non_empty INPUT_HOLD_EXTRA] } {
-  set channel [open $::env(RESULTS_DIR)/4_cts.sdc]
-  set input_delays {}
-  # The reset's ports of STRONG_PORT_BUFFERS keep their own padding, on the branches to the lanes
-  # that the lanes' hold window asks for: padded here too, the reset reached lane 1's commit counter
-  # 13.2 ps late in flat timing at SS (route_wide_3).
-  set own_padding [expr { [env_var_exists_and_non_empty STRONG_PORT_BUFFERS] ? [get_ports $::env(STRONG_PORT_BUFFERS)] : {} }]
-  foreach line [split [read $channel] \n] {
-    if { [regexp {^set_input_delay (\S+) -clock \[get_clocks \{(\w+)\}\] -min -add_delay(?: -reference_pin \[get_pins \{([^\}]+)\}\])? \[get_ports \{([^\}]+)\}\]$} \
-      $line -> value clock reference port] && [lsearch -exact [lmap item $own_padding { get_full_name $item }] $port] < 0
-         && [lsearch -exact [lmap item [get_ports $::env(INPUT_HOLD_PORTS)] { get_full_name $item }] $port] >= 0 } {
-      lappend input_delays [list $value $clock $reference $port]
-    }
-  }
-  close $channel
+  set input_delays [least_input_delays [get_ports $::env(INPUT_HOLD_PORTS)]]
   if { $input_delays == {} } {
-    error "input hold: no least input delay in 4_cts.sdc"
+    error "input hold: no least input delay in 4_cts.sdc for $::env(INPUT_HOLD_PORTS)"
   }
-  proc least_input_delay { value clock reference port } {
-    if { $reference == "" } {
-      set_input_delay $value -clock [get_clocks $clock] -min -add_delay [get_ports $port]
-    } else {
-      set_input_delay $value -clock [get_clocks $clock] -min -add_delay -reference_pin [get_pins $reference] [get_ports $port]
-    }
-  }
-  foreach entry $input_delays {
-    lassign $entry value clock reference port
-    least_input_delay [expr { $value - $::env(INPUT_HOLD_EXTRA) }] $clock $reference $port
-  }
+  lower_input_delays $input_delays $::env(INPUT_HOLD_EXTRA)
   repair_timing_helper -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only
-  foreach entry $input_delays {
-    lassign $entry value clock reference port
-    least_input_delay $value $clock $reference $port
-  }
+  lower_input_delays $input_delays 0
 }
 
 # The moved cells are legalized and their nets routed again.
@@ -379,7 +448,8 @@ if { [env_var_exists_and_non_empty TIED_PORTS] || [env_var_exists_and_non_empty 
      || [env_var_exists_and_non_empty SCAN_HOLD_EXTRA] || [env_var_exists_and_non_empty HOLD_PAD_FLOOR]
      || [env_var_exists_and_non_empty LONG_NET_DRIVER_UM] || [env_var_exists_and_non_empty LONG_NET_STRONG_UM]
      || [env_var_exists_and_non_empty STRONG_PORT_BUFFERS] || [env_var_exists_and_non_empty OUTPUT_HOLD_EXTRA]
-     || [env_var_exists_and_non_empty SCAN_HOP_HOLD_FLOOR] || [env_var_exists_and_non_empty INPUT_HOLD_EXTRA] } {
+     || [env_var_exists_and_non_empty SCAN_HOP_HOLD_FLOOR] || [env_var_exists_and_non_empty INPUT_HOLD_EXTRA]
+     || [env_var_exists_and_non_empty PORT_PATH_DRIVE] } {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_placements.rpt

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/clock_procs.tcl
 source $::env(FLOW_DIR)/vperm/tap_procs.tcl
+source $::env(FLOW_DIR)/clock_rc.tcl
 
 # Arrivals for the balance come from a global route of the placed design, not from placement
 # estimates. The estimates take every clock wire at the platform's clock RC, which put the long

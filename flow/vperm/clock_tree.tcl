@@ -80,13 +80,20 @@ foreach side {west east} pair [list [lrange $lanes 0 1] [lrange $lanes 2 3]] {
 # wire as the lanes' arms and both arms carry the same load. Fed from the root in the wide-pitch
 # outline, the window branch needed eight pad cells to meet the lanes at FF, which put its
 # registers 41 ps after the lanes at SS and the unit's skew at 100.1 ps; on the west arm alone it
-# spread the H-tree's taps by 15.6 ps (speed_wide_1).
+# spread the H-tree's taps by 15.6 ps (speed_wide_1). Each window branch's buffer sits beside its
+# arm's buffer, so that the arm's net reaches its two lanes over equal wires. Placed at the root,
+# the window buffer took the arm's net on past the inner lane, which then came 9 to 11 ps after the
+# outer lane and spread the taps by 11.1 ps at SS (route_wide_4).
 if { [env_var_exists_and_non_empty WINDOW_FROM_ARM] } {
   set window_buffer [$block findInst clk_branch_window]
   [clock_input $window_buffer] disconnect
   [clock_input $window_buffer] connect [$block findNet clk_branch_west_out]
-  set window_east [clock_buffer clk_branch_window_east [[$window_buffer getMaster] getName] $clk_x \
-    [expr { $middle + 6 * $dbu }] [$block findNet clk_branch_east_out]]
+  lassign [[$block findInst clk_branch_west] getLocation] west_x west_y
+  $window_buffer setLocation $west_x [expr { $west_y + 2 * $dbu }]
+  set east_arm [$block findInst clk_branch_east]
+  set window_east [clock_buffer clk_branch_window_east [[$window_buffer getMaster] getName] \
+    [expr { [[$east_arm getBBox] xMin] + [[$east_arm getMaster] getWidth] / 2 }] [expr { $middle + 2 * $dbu }] \
+    [$block findNet clk_branch_east_out]]
   foreach iterm [$window getITerms] {
     set inst [$iterm getInst]
     if { [$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]] && [string match *east* [$inst getName]] } {

@@ -50,6 +50,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(filter-out %/vperm_lane_budget_sl
 export SLOWHOLD_LIB_FILES = $(WC_NLDM_LIB_FILES) $(filter-out %/vperm_lane_budget_slow.lib,$(ADDITIONAL_LIBS)) \
   $(LANE_VIEWS)/vperm_lane_budget_slowhold.lib
 
+# The reset's input buffer stays a buffer in front of the four lanes (repair_procs.tcl). Without it
+# hold repair put a 61 ps HB2xp67 at the input, in front of all four lanes, and their reset inputs
+# missed the budget views by up to 18.8 ps of setup (route_unit_27).
+export STRONG_PORT_BUFFERS = rst_n
+export STRONG_PORT_BUFFER_CELL = BUFx6f_ASAP7_75t_SL
+# The nets from the reset's port and after its input buffer take no padding, from the tree stage on
+# (vperm/clock_tree.tcl, repair_procs.tcl), so that hold is padded on the branches to the lanes and
+# to the top's own registers apart.
+export RESET_TRUNK_FREE = 1
+
 # Lead of each SRAM's clock over the registers that launch its inputs, at SS (cts_repair.tcl). A
 # register next to an SRAM pin gives about 40 ps at FF against 50 ps of pin hold and 10 ps of
 # uncertainty, so the SRAM's clock leads by about 20 ps at FF, which is 40 ps at SS.
@@ -81,11 +91,11 @@ export HOLD_PAD_FLOOR = 10
 # 27 ps at FF, which left a scan input 0.2 ps short of hold at a spare flop (xtalk_bound_2). The
 # scan inputs are padded for 15 ps more hold (grt_repair.tcl).
 export SCAN_HOLD_EXTRA = 15
-# The reset's input buffer stays a buffer in front of the four lanes (grt_repair.tcl). Without it
-# hold repair put a 61 ps HB2xp67 at the input, in front of all four lanes, and their reset inputs
-# missed the budget views by up to 18.8 ps of setup (route_unit_27).
-export STRONG_PORT_BUFFERS = rst_n
-export STRONG_PORT_BUFFER_CELL = BUFx6f_ASAP7_75t_SL
+# The reset's paths to the top's own registers are padded for 15 ps more hold than the other ends
+# (grt_repair.tcl). Under the crosstalk bound the reset's long nets took 10.4 ps of hold at FF from
+# rst_n to u_issue.uop_ready (route_unit_28).
+export INPUT_HOLD_EXTRA = 15
+export INPUT_HOLD_PORTS = rst_n
 
 # DETAILED ROUTE
 # Paths under 20 ps of setup on the routed wires, against the lane's budget views too, take faster

@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/clock_rc.tcl
+
 # UPPER LAYERS
 # At the top, M6 and M7 carry the buses over the lanes and the transpose banks, where no cell pin
 # lies below. The stock reserve of a quarter of their tracks, kept for pin access and vias among

@@ -48,6 +48,15 @@ export OUTPUT_HOLD_EXTRA = 10
 # own (grt_repair.tcl). Scan hops inside the wide lane had kept 4.4 ps at FF after routing
 # (route_wide_lane_3).
 export HOLD_PAD_FLOOR = 15
+# Scan hops whose registers take their clock through different clock nets longer than 50 um, and
+# whose own net the global route takes over 50 um, are padded to 35 ps of hold at FF
+# (grt_repair.tcl). The crosstalk bound drops the couplings of such nets at FF: it took the hop from
+# u_write.rf_wr_data[5] to u_read.data[59]/SI, a net of 29 um span routed in 90 um, from +10.4 ps
+# to -4.1 ps (xtalk_bound_5), and global routing had estimated that hop 11 ps over the routed
+# wires (route_lane_17).
+export SCAN_HOP_HOLD_FLOOR = 35
+export SCAN_HOP_CLOCK_NET_UM = 50
+export SCAN_HOP_NET_UM = 50
 # Nets spanning more than these many um keep twice the spacing (global_route.tcl), and their
 # drivers take the next drive up (grt_repair.tcl). The crosstalk bound doubles the couplings of nets
 # routed over 50 um, and a net's pins can span less than its wires.

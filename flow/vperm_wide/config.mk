@@ -11,8 +11,13 @@ include $(FLOW_DIR)/vperm/config.mk
 export DESIGN_NICKNAME = vperm_wide
 
 # CLOCK TREE
-export RESET_TRUNK_FREE = 1
 export WINDOW_FROM_ARM = 1
+# The estimates from global routes take the clock nets' wire capacitance down to what extraction
+# gave on route_wide_3, 0.83 of the estimate and 0.72 on the H-tree's arms (clock_rc.tcl), for the
+# balance at the tree stage and the repairs of the tree and global-route stages.
+export CLOCK_CAP_SCALE = 0.83
+export CLOCK_ARM_CAP_SCALE = 0.72
+export CLOCK_ARM_UM = 150
 
 # GLOBAL ROUTE
 export RESET_SPACING = 1
@@ -28,6 +33,11 @@ export SCAN_HOP_HOLD_SCENES = fast slow
 # register-file inputs reach the lanes alone, whose budget views the top's repair keeps.
 export INPUT_HOLD_EXTRA = 15
 export INPUT_HOLD_PORTS = uop_* s_axi_*
+# The cells on the scan and reset paths between the ports and the lanes take at least a drive of 4
+# (grt_repair.tcl).
+export PORT_PATH_DRIVE = 4
+export PORT_PATH_INPUTS = scan_in* rst_n
+export PORT_PATH_OUTPUTS = scan_out*
 
 # DETAILED ROUTE
 # The flow read the unit's output ports 47 ps clearer at SS than the flat timing does (route_trim.tcl),
