@@ -125,3 +125,7 @@ route_wide_lane_3,vperm_wide_lane,6_final,16.0,0.0,8.8,4,0,3122.5,22169
 route_wide_3,vperm_wide,6_final,-43.4,,9.3,12,0,2112.3,15908
 flat_17,vperm,6_final,25.9,0.0,10.4,,,,
 flat_wide_3,vperm_wide,6_final,22.1,0.0,7.4,,,,
+route_lane_17,vperm_lane,6_final,11.9,0.0,8.1,2,0,3114.6,21910
+route_unit_28,vperm,6_final,0.8,0.0,10.9,5,0,1877.3,13056
+route_wide_lane_4,vperm_wide_lane,6_final,18.0,0.0,6.2,26,0,3123.1,22177
+route_wide_4,vperm_wide,6_final,-17.3,,9.7,27,0,1991.0,14994
