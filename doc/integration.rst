@@ -12,7 +12,7 @@ The unit comes in two speed grades, with one layout. It is signed off at
 1.1 GHz (``clk`` 909 ps, ``axi_clk`` 1818 ps), for parts whose memory channels
 run DDR5-8800. The 1.0 GHz grade (1.0 and 2.0 ns), for DDR5-8000 parts, is
 the same layout timed flat at the longer periods, where every path gains the
-91 ps and no check moves otherwise (grade_1000_4). Every port delay is the
+91 ps and no check moves otherwise (grade_1000_5). Every port delay is the
 same absolute number in both grades, and so are the hand-off views, which are
 written at 909 ps: a core integrating the 1.0 GHz grade reads them with its
 own clock period.
@@ -123,8 +123,8 @@ lane's views whose setup checks ask each input for its data by the budget, whose
 hold checks take it from the least delay, and whose outputs switch at the
 budget's latest and least times. They count from the lane's mean register
 clock arrival, which the session that writes each view measures on the routed
-lane, with 10 ps in hand for setup and 5 ps for hold (184.64 ps from the
-``clk`` pin at SS and 103.80 ps at FF, route_lane_16). The views' clock tree
+lane, with 10 ps in hand for setup and 5 ps for hold (184.86 ps from the
+``clk`` pin at SS and 103.98 ps at FF, route_lane_17). The views' clock tree
 paths move to that mean
 too, so that the top's clock balance aims at it. The top repairs
 setup at SS, and hold at FF and at SS, each on its own view. Hold must be
@@ -137,8 +137,8 @@ the lane's own views.
 
 The top's flow meets these budgets at its end: against the budget views, with
 ``scan_en`` and ``test_mode`` held at 0 as sign-off's func mode holds them, it
-keeps +11.4 ps of setup at SS and +5.2 ps of hold at FF, and +16.3 ps of
-hold at SS against the hold budgets (route_unit_27). Its repairs keep 25 ps
+keeps +0.8 ps of setup at SS and +10.9 ps of hold at FF, and +31.5 ps of
+hold at SS against the hold budgets (route_unit_28). Its repairs keep 25 ps
 of setup in hand,
 because the routed wires of the reset's path to the lanes can come out slower
 than global routing estimates, and its route trim moves cells one flavour
@@ -146,44 +146,44 @@ slower where hold falls short and setup allows (speed_909_2).
 
 ``scripts/port_budgets.py`` checks every budget in each of the four
 placements on the flat timing of both routed levels. Its worst pins for each
-lane and group, in ps, as the script writes them with ``--rst`` for flat_17;
+lane and group, in ps, as the script writes them with ``--rst`` for flat_18;
 a hold figure is judged against the least delay beside it:
 
 =======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
 lane     ports                                                 dir  setup, worst pin             ps      budget  hold, worst pin              ps     least
 =======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
-u_lane0  ``rf_*``                                              in   ``rf_rd_data[51]``           +397.3  440     ``rf_rd_data[20]``           -3.1   -50
-u_lane0  ``rf_*``                                              out  ``rf_wr_data[50]``           +418.4  440     ``rf_rd_addr[4]``            +16.3  -40
-u_lane0  ``seq_*``, ``win_*``                                  in   ``win_data[197]``            +377.0  500     ``seq_beat_addr[6]``         +43.5  0
-u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +550.0  650     ``stat_mask_count[41]``      -16.0  -40
-u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_lane[0]``   +218.5  500     ``spill_inner_rx_mask[3]``   +55.0  0
-u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +339.1  650     ``spill_inner_tx_mask[63]``  +21.8  -40
-u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +623.0  650     ``rst_n``                    +33.8  -15
-u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[1]``              +622.3  650     ``scan_out[5]``              +37.6  -40
-u_lane1  ``rf_*``                                              in   ``rf_rd_data[51]``           +397.5  440     ``rf_rd_data[26]``           -3.0   -50
-u_lane1  ``rf_*``                                              out  ``rf_wr_data[18]``           +418.5  440     ``rf_rd_addr[4]``            +16.3  -40
-u_lane1  ``seq_*``, ``win_*``                                  in   ``win_data[40]``             +363.3  500     ``win_data[0]``              +45.4  0
-u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +486.6  650     ``stat_mask_count[47]``      -27.9  -40
-u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_lane[1]``   +295.9  500     ``spill_outer_rx_mask[41]``  +52.5  0
-u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[0]``   +450.8  650     ``spill_outer_tx_mask[9]``   +29.1  -40
-u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +615.3  650     ``rst_n``                    +27.4  -15
-u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[2]``              +574.5  650     ``scan_out[7]``              +29.4  -40
-u_lane2  ``rf_*``                                              in   ``rf_rd_data[51]``           +399.6  440     ``rf_rd_data[1]``            -1.2   -50
-u_lane2  ``rf_*``                                              out  ``rf_wr_data[20]``           +416.5  440     ``rf_rd_addr[4]``            +14.7  -40
-u_lane2  ``seq_*``, ``win_*``                                  in   ``win_data[214]``            +331.4  500     ``win_data[142]``            +46.8  0
-u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +451.8  650     ``stat_written``             -7.3   -40
-u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[53]``  +281.6  500     ``spill_outer_rx_mask[41]``  +52.2  0
-u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +441.8  650     ``spill_outer_tx_mask[9]``   +29.3  -40
-u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +603.7  650     ``rst_n``                    +25.1  -15
-u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[1]``              +555.0  650     ``scan_out[5]``              +22.3  -40
-u_lane3  ``rf_*``                                              in   ``rf_rd_data[51]``           +399.8  440     ``rf_rd_data[1]``            -0.9   -50
-u_lane3  ``rf_*``                                              out  ``rf_wr_data[20]``           +415.8  440     ``rf_rd_addr[4]``            +14.4  -40
-u_lane3  ``seq_*``, ``win_*``                                  in   ``seq_beat_addr[2]``         +377.5  500     ``seq_pf_slot[1]``           +48.1  0
-u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +509.6  650     ``stat_mask_count[36]``      -23.1  -40
-u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[29]``  +263.4  500     ``spill_inner_rx_mask[62]``  +54.8  0
-u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +354.8  650     ``spill_inner_tx_mask[63]``  +22.1  -40
-u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +612.6  650     ``rst_n``                    +32.8  -15
-u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[4]``              +613.1  650     ``scan_out[7]``              +36.3  -40
+u_lane0  ``rf_*``                                              in   ``rf_rd_data[51]``           +397.0  440     ``rf_rd_data[20]``           -3.9   -50
+u_lane0  ``rf_*``                                              out  ``rf_rd_req``                +389.3  440     ``rf_rd_addr[4]``            +15.0  -40
+u_lane0  ``seq_*``, ``win_*``                                  in   ``seq_beat_addr[6]``         +371.8  500     ``win_data[203]``            +42.7  0
+u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +586.6  650     ``stat_staged_word[5]``      -18.2  -40
+u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[53]``  +251.9  500     ``spill_inner_rx_mask[3]``   +53.7  0
+u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +354.1  650     ``spill_inner_tx_mask[0]``   +18.6  -40
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +610.9  650     ``rst_n``                    +30.8  -15
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +619.9  650     ``scan_out[12]``             +39.0  -40
+u_lane1  ``rf_*``                                              in   ``rf_rd_data[51]``           +397.1  440     ``rf_rd_data[26]``           -3.8   -50
+u_lane1  ``rf_*``                                              out  ``rf_rd_req``                +389.4  440     ``rf_rd_addr[4]``            +15.1  -40
+u_lane1  ``seq_*``, ``win_*``                                  in   ``win_cmd_total[5]``         +341.0  500     ``seq_pf_reg[4]``            +50.8  0
+u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +541.7  650     ``stat_refused``             -12.5  -40
+u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_lane[1]``   +302.0  500     ``spill_outer_rx_mask[41]``  +52.6  0
+u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +448.9  650     ``spill_outer_tx_mask[9]``   +31.8  -40
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +604.1  650     ``rst_n``                    +25.1  -15
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +577.8  650     ``scan_out[7]``              +30.8  -40
+u_lane2  ``rf_*``                                              in   ``rf_rd_data[51]``           +398.5  440     ``rf_rd_data[2]``            -2.3   -50
+u_lane2  ``rf_*``                                              out  ``rf_wr_data[10]``           +413.7  440     ``rf_rd_addr[4]``            +14.1  -40
+u_lane2  ``seq_*``, ``win_*``                                  in   ``seq_beat_last``            +315.7  500     ``seq_beat_addr[5]``         +41.0  0
+u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +493.1  650     ``stat_mask_valid``          -10.9  -40
+u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_lane[1]``   +283.4  500     ``spill_outer_rx_mask[41]``  +52.3  0
+u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +453.3  650     ``spill_outer_tx_mask[9]``   +31.4  -40
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +609.0  650     ``rst_n``                    +27.4  -15
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[11]``             +557.9  650     ``scan_out[5]``              +21.9  -40
+u_lane3  ``rf_*``                                              in   ``rf_rd_data[51]``           +398.8  440     ``rf_rd_data[2]``            -2.0   -50
+u_lane3  ``rf_*``                                              out  ``rf_wr_data[20]``           +413.6  440     ``rf_rd_addr[4]``            +13.8  -40
+u_lane3  ``seq_*``, ``win_*``                                  in   ``seq_beat_addr[5]``         +458.9  500     ``win_data[181]``            +55.6  0
+u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +533.8  650     ``stat_mask_count[0]``       -27.3  -40
+u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[53]``  +324.7  500     ``spill_inner_rx_mask[3]``   +54.7  0
+u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +354.1  650     ``spill_inner_tx_mask[0]``   +18.7  -40
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +617.6  650     ``rst_n``                    +34.5  -15
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[1]``              +622.6  650     ``scan_out[9]``              +38.1  -40
 =======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
 
 Outline
@@ -262,7 +262,7 @@ Pins of the wide lane
 Positions are given in the lane's own frame (R0), from its south-west
 corner, and are those of route_wide_lane_2 (``6_final.def`` sha1
 ``a82c7b0ea793``); the pin script and the lane's ports have not changed
-since, and route_wide_lane_3 (``df0525a58410``) takes the same script. In lanes 0 and 1, which are mirrored, the inner edge is
+since, and route_wide_lane_4 (``108dc62d3fb1``) takes the same script. In lanes 0 and 1, which are mirrored, the inner edge is
 the east edge of the lane in the unit.
 
 ==========================================  ====  =====  =====  ==========================
@@ -304,7 +304,7 @@ the south pins keep their order around ``clk`` and the same span of 44.35 um,
 53.1 to 55.8 um further east, and each lane's ``rf_*`` pins stand above that
 lane's own. From the top's ``6_final.def`` of route_wide_2 (sha1
 ``1417df5729dc``); the top's pin script has not changed since, and
-route_wide_3 (``ee2b54ff85c7``) takes the same script:
+route_wide_4 (``e19ebe7b41cc``) takes the same script:
 
 ================  =====  ====  ============  =====  ==================================================
 ports             dir    pins  edge          layer  position (um)
@@ -329,72 +329,67 @@ The wide lane takes every budget of Lane port budgets, from the same
 constraints, the reset's 650 ps among them. In this outline the top's reset
 runs up to 264 um, to lane 3's outer edge. At both levels the reset's input
 buffer is a BUFx6f that repair leaves alone, and at the top the net that it
-drives takes no hold padding either, so hold is padded only on the branches
-that need it. The lane's reset paths into its commit counter, whose
-registers are clocked early, keep +16.0 ps of setup at SS in the lane's flow
-(route_wide_lane_3), and in flat timing the reset reaches the lanes'
-registers with +29.5 ps to spare at SS (flat_wide_3). Release 1.7 had split
+drives takes no hold padding either, from the clock tree stage on, with the
+top's own loads of that net behind a buffer of their own, so hold is padded
+only on the branches that need it. The lane's reset paths into its commit counter, whose
+registers are clocked early, keep +18.0 ps of setup at SS in the lane's flow
+(route_wide_lane_4), and in flat timing the reset reaches the lanes'
+registers with +23.8 ps to spare at SS (flat_wide_4). Release 1.7 had split
 the reset at 660 ps, after one layout on which the top reached the lanes by
 650.5 ps (reset_split_wide_1).
 
 The worst pins of each lane and group on the flat timing of both routed
 levels, in ps, as ``scripts/port_budgets.py`` writes them with ``--rst`` for
-flat_wide_3. Three of the 32 groups fail, as the list below the table says:
+flat_wide_4. Every group meets its budget in all four placements:
 
-=======  ====================================================  ===  ===========================  =======  ======  ===========================  =====  =====
-lane     ports                                                 dir  setup, worst pin             ps       budget  hold, worst pin              ps     least
-=======  ====================================================  ===  ===========================  =======  ======  ===========================  =====  =====
-u_lane0  ``rf_*``                                              in   ``rf_rd_data[27]``           +400.4   440     ``rf_rd_data[7]``            +0.9   -50
-u_lane0  ``rf_*``                                              out  ``rf_wr_data[52]``           +412.8   440     ``rf_wr_addr[5]``            +12.3  -40
-u_lane0  ``seq_*``, ``win_*``                                  in   ``seq_stg_valid``            +448.5   500     ``win_data[235]``            +77.0  0
-u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +578.3   650     ``src_data[60]``             -2.5   -40
-u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_valid``     +234.5   500     ``spill_inner_rx_mask[44]``  +72.0  0
-u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +404.6   650     ``spill_inner_tx_mask[48]``  +27.2  -40
-u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +623.2   650     ``rst_n``                    +44.5  -15
-u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[4]``              +622.3   650     ``scan_out[10]``             +54.5  -40
-u_lane1  ``rf_*``                                              in   ``rf_rd_data[27]``           +419.6   440     ``rf_rd_data[14]``           +0.1   -50
-u_lane1  ``rf_*``                                              out  ``rf_rd_addr[4]``            +395.2   440     ``rf_wr_data[18]``           +21.6  -40
-u_lane1  ``seq_*``, ``win_*``                                  in   ``seq_beat_last``            +376.1   500     ``win_data[243]``            +46.9  0
-u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +524.5   650     ``stat_mask_count[29]``      -36.5  -40
-u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[61]``  +374.8   500     ``spill_outer_rx_mask[2]``   +58.3  0
-u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +561.1   650     ``spill_outer_tx_mask[41]``  +47.2  -40
-u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +609.5   650     ``rst_n``                    +27.2  -15
-u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +622.4   650     ``scan_out[14]``             +43.5  -40
-u_lane2  ``rf_*``                                              in   ``rf_rd_data[50]``           +445.7   440     ``rf_rd_data[7]``            +9.0   -50
-u_lane2  ``rf_*``                                              out  ``rf_rd_addr[4]``            +394.9   440     ``rf_wr_data[27]``           +21.2  -40
-u_lane2  ``seq_*``, ``win_*``                                  in   ``win_cmd_base[8]``          +401.8   500     ``win_data[240]``            +51.3  0
-u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +495.1   650     ``stat_mask_count[14]``      -45.9  -40
-u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_lane[1]``   +375.9   500     ``spill_outer_rx_mask[6]``   +58.5  0
-u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[0]``   +501.0   650     ``spill_outer_tx_mask[41]``  +47.5  -40
-u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +640.6   650     ``rst_n``                    +38.5  -15
-u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[0]``              +594.9   650     ``scan_out[13]``             +39.5  -40
-u_lane3  ``rf_*``                                              in   ``rf_rd_data[47]``           +401.4   440     ``rf_rd_data[42]``           +2.4   -50
-u_lane3  ``rf_*``                                              out  ``rf_wr_data[21]``           +412.4   440     ``rf_wr_data[47]``           +9.9   -40
-u_lane3  ``seq_*``, ``win_*``                                  in   ``seq_stg_buf``              +462.9   500     ``win_cmd_base[1]``          +81.3  0
-u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +522.3   650     ``src_data[40]``             -7.9   -40
-u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_valid``     +234.5   500     ``spill_inner_rx_mask[44]``  +72.6  0
-u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +399.6   650     ``spill_inner_tx_mask[48]``  +26.7  -40
-u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``scan_in[6]``               +3405.8  3400    ``rst_n``                    +49.6  -15
-u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[4]``              +599.2   650     ``scan_out[6]``              +40.3  -40
-=======  ====================================================  ===  ===========================  =======  ======  ===========================  =====  =====
+=======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
+lane     ports                                                 dir  setup, worst pin             ps      budget  hold, worst pin              ps     least
+=======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
+u_lane0  ``rf_*``                                              in   ``rf_rd_data[28]``           +425.0  440     ``rf_rd_data[45]``           -0.3   -50
+u_lane0  ``rf_*``                                              out  ``rf_rd_addr[4]``            +390.7  440     ``rf_wr_data[63]``           +17.5  -40
+u_lane0  ``seq_*``, ``win_*``                                  in   ``win_cmd_base[3]``          +405.6  500     ``win_cmd_total[6]``         +67.9  0
+u_lane0  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +596.5  650     ``src_data[47]``             +24.1  -40
+u_lane0  ``spill_*_rx_*``                                      in   ``spill_inner_rx_valid``     +266.9  500     ``spill_inner_rx_mask[44]``  +60.3  0
+u_lane0  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[1]``   +381.6  650     ``spill_inner_tx_mask[23]``  +26.3  -40
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +645.5  650     ``rst_n``                    +50.3  -15
+u_lane0  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[1]``              +641.6  650     ``scan_out[10]``             +54.0  -40
+u_lane1  ``rf_*``                                              in   ``rf_rd_data[27]``           +408.2  440     ``rf_rd_data[14]``           -1.8   -50
+u_lane1  ``rf_*``                                              out  ``rf_rd_addr[4]``            +392.1  440     ``rf_wr_data[46]``           +18.4  -40
+u_lane1  ``seq_*``, ``win_*``                                  in   ``win_cmd_buf``              +331.4  500     ``win_data[137]``            +44.1  0
+u_lane1  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +523.8  650     ``stat_mask_count[29]``      -25.4  -40
+u_lane1  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[14]``  +327.8  500     ``spill_outer_rx_mask[6]``   +56.0  0
+u_lane1  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[0]``   +483.3  650     ``spill_outer_tx_mask[39]``  +40.6  -40
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +633.5  650     ``rst_n``                    +40.9  -15
+u_lane1  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[4]``              +588.1  650     ``scan_out[14]``             +34.4  -40
+u_lane2  ``rf_*``                                              in   ``rf_rd_data[47]``           +397.0  440     ``rf_rd_data[2]``            -4.9   -50
+u_lane2  ``rf_*``                                              out  ``rf_rd_addr[4]``            +390.3  440     ``rf_wr_data[53]``           +17.0  -40
+u_lane2  ``seq_*``, ``win_*``                                  in   ``seq_stg_kind[1]``          +329.7  500     ``win_data[255]``            +50.5  0
+u_lane2  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +516.9  650     ``stat_mask_count[28]``      -25.8  -40
+u_lane2  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[11]``  +320.1  500     ``spill_outer_rx_mask[49]``  +58.9  0
+u_lane2  ``spill_*_tx_*``                                      out  ``spill_inner_tx_lane[0]``   +489.7  650     ``spill_outer_tx_mask[13]``  +37.1  -40
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +622.1  650     ``rst_n``                    +32.2  -15
+u_lane2  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[4]``              +572.8  650     ``scan_out[7]``              +31.2  -40
+u_lane3  ``rf_*``                                              in   ``rf_rd_data[3]``            +398.3  440     ``rf_rd_data[0]``            -3.6   -50
+u_lane3  ``rf_*``                                              out  ``rf_rd_addr[4]``            +387.5  440     ``rf_wr_data[63]``           +15.0  -40
+u_lane3  ``seq_*``, ``win_*``                                  in   ``seq_beat_addr[4]``         +418.3  500     ``seq_beat_addr[1]``         +68.1  0
+u_lane3  ``src_*``, ``stat_*``                                 out  ``stat_mask_valid``          +599.7  650     ``src_data[33]``             +28.1  -40
+u_lane3  ``spill_*_rx_*``                                      in   ``spill_inner_rx_mask[29]``  +226.3  500     ``spill_inner_rx_mask[51]``  +62.1  0
+u_lane3  ``spill_*_tx_*``                                      out  ``spill_inner_tx_valid``     +383.1  650     ``spill_inner_tx_mask[61]``  +29.5  -40
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  in   ``rst_n``                    +622.8  650     ``rst_n``                    +43.4  -15
+u_lane3  ``rst_n``, ``lane_index``, ``scan_*``, ``test_mode``  out  ``scan_out[1]``              +632.5  650     ``scan_out[14]``             +60.1  -40
+=======  ====================================================  ===  ===========================  ======  ======  ===========================  =====  =====
 
-- Eight register-file inputs of lane 2 need their data up to 5.7 ps after
-  the budget of 440 ps (``rf_rd_data[50]`` at 445.7 ps, SS).
-- Three status outputs of lane 2 change up to 5.9 ps before the least output
-  delay of -40 ps allows (``stat_mask_count[14]`` at -45.9 ps, SS); release
-  1.7's layouts missed it by 10.0 ps.
-- One scan input of lane 3 needs its data 5.8 ps after the shift budget of
-  3.4 ns (``scan_in[6]`` at 3405.8 ps, SS); release 1.7's layouts missed it
-  by 40.6 ps.
-
-The top's own flow ends at -43.4 ps of setup at SS against the lane's budget
-views, on register-file inputs of the lanes behind hold padding, and at
-+9.3 ps of hold at FF and +7.5 ps at SS (route_wide_3). The flow counts the
-unit's port delays from the mean arrival of its own registers, and the flat
-timing from that of every register of the unit, which is earlier at SS. The
-top's output ports are therefore trimmed to 75 ps of setup at SS on the
-routed wires, and the inputs that reach the top's own registers are padded
-for 15 ps more hold (route_wide_3).
+The top's own flow ends at -17.3 ps of setup at SS against the lane's budget
+views, on the reset into lane 0 and then by up to 6.9 ps on lane 0's
+register-file inputs, and at +9.7 ps of hold at FF and +28.0 ps at SS
+(route_wide_4). The flow counts the unit's port delays from the mean arrival
+of the top's own registers, and the flat timing from that of every register
+of the unit, which is earlier at SS; in flat timing both groups meet their
+budgets. The top's output ports are therefore trimmed to 75 ps of setup at SS
+on the routed wires, and the inputs that reach the top's own registers are
+padded for 15 ps more hold (route_wide_3). The buffers and inverters on the
+scan and reset paths between the ports and the lanes take at least a drive of
+4 (route_wide_4).
 
 Clocking of the wide top
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -405,39 +400,40 @@ channels (x 106.3 and 426.8 um), and each branch drives two M6 arms to the
 south ``clk`` pins of its lanes. In this product the window's clock gates do
 not hang on a branch from the root. The west gate hangs on
 ``clk_branch_window`` and the east gate on ``clk_branch_window_east``,
-branches of their own fed from the west and east arms' net, so that their
-insertion holds as much wire as the lanes' arms and both arms carry the same
-load. At the clock tree stage each was sized toward the lanes' sinks at FF
-(249.7 ps). The west branch stopped at 269.0 ps, its registers then estimated
-at 456.6 ps at SS against a ceiling of 455.5 ps, and the east branch at
-268.0 ps and 458.7 ps (route_wide_3). On the routed top the gated registers
-arrive at 384.0 to 419.1 ps at SS.
+branches of their own fed from the west and east arms' net, whose buffers
+sit beside their arm's buffer, so that each arm reaches its two lanes over
+equal wires and both arms carry the same load. At the clock tree stage each
+was sized toward the lanes' sinks at FF (223.8 ps), the west branch to
+223.7 ps and the east branch to 225.9 ps, their registers then estimated at
+395.5 and 395.3 ps at SS against a ceiling of 402.1 ps (route_wide_4).
+
+The clock tree stage and the repairs read their wire estimates from global
+routes with the clock nets' wire capacitance scaled to what extraction gives
+(0.83, and 0.72 on the H-tree's arms), since the clock nets keep twice the
+layers' spacing, which the estimates do not model. Without the scaling the
+lanes' taps were estimated 40 to 48 ps later than they route, hold repair
+padded the lanes' register-file inputs for that much, and the ``axi_clk``
+tree was padded 34 ps past the top's ``clk`` sinks (route_wide_4).
 
 ==========================================  ===============  ===============  ==============
 sinks                                       SS               FF               run
 ==========================================  ===============  ===============  ==============
-``clk`` to the lanes' ``clk`` pins (taps)   162.7 to 173.3   94.4 to 104.9    route_wide_3
-``clk`` to the lanes' registers, mean       374.9 to 388.6   211.3 to 224.8   route_wide_3
-``clk`` to the top's registers, mean        404.6            211.3            route_wide_3
-``clk`` to the top's registers, range       384.0 to 419.1   202.6 to 225.6   route_wide_3
-``axi_clk`` to its registers, mean          439.1            217.8            route_wide_3
-``clk`` to the lanes' sinks, flat           343.3 to 412.0   195.9 to 244.8   flat_wide_3
-``clk`` to the top's sinks, flat            373.8 to 419.1   185.6 to 225.5   flat_wide_3
-``axi_clk`` to its sinks, flat              438.0 to 440.2   216.6 to 218.9   flat_wide_3
-``clk`` to every sink, flat                 343.3 to 440.2   185.6 to 244.8   flat_wide_3
+``clk`` to the lanes' ``clk`` pins (taps)   159.6 to 162.5   95.3 to 98.4     route_wide_4
+``clk`` to the lanes' registers, mean       367.7 to 372.1   212.0 to 215.8   route_wide_4
+``clk`` to the top's registers, mean        379.5            198.0            route_wide_4
+``clk`` to the top's registers, range       372.7 to 384.5   186.3 to 215.7   route_wide_4
+``axi_clk`` to its registers, mean          385.1            190.7            route_wide_4
+``clk`` to the lanes' sinks, flat           337.2 to 394.7   197.5 to 235.0   flat_wide_4
+``clk`` to the top's sinks, flat            334.0 to 384.4   164.4 to 215.6   flat_wide_4
+``axi_clk`` to its sinks, flat              384.2 to 385.8   189.4 to 191.7   flat_wide_4
+``clk`` to every sink, flat                 334.0 to 394.7   164.4 to 235.0   flat_wide_4
 ==========================================  ===============  ===============  ==============
 
-The unit's insertion is 440.2 ps (SS) and 244.8 ps (FF) and its skew 96.8 ps
-and 59.2 ps, against 595 ps and 100 ps allowed (flat_wide_3). The taps do
-not meet the 10 ps allowed. Lanes 1 and 2 arrive 9.3 and 10.6 ps after
-lanes 0 and 3 at SS, a spread of 10.6 ps at SS and 10.5 ps at FF, which
-``scripts/clock_targets.py`` fails at both corners. The ``axi_clk`` sinks
-arrive 34.5 ps after the top's ``clk`` sinks at SS, over the 30 ps allowed,
-and 6.5 ps after them at FF (route_wide_3). The ``axi_clk`` tree is padded
-at the clock tree stage to the top's ``clk`` sinks as the stage estimates
-them, 438.8 ps at SS, while the routed top's sinks arrive at 404.6 ps; the
-window branches, estimated 130 ps later than they route, raise that
-estimate.
+The unit's insertion is 394.7 ps (SS) and 235.0 ps (FF) and its skew 60.7 ps
+and 70.6 ps, against 595 ps and 100 ps allowed (flat_wide_4). The taps spread
+2.9 ps at SS and 3.1 ps at FF, and the ``axi_clk`` sinks arrive 5.6 ps after
+the top's ``clk`` sinks at SS and 7.3 ps before them at FF, within the 10 ps
+and 30 ps allowed (route_wide_4; ``scripts/clock_targets.py``).
 
 Grades, crosstalk and power of the wide product
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,43 +443,43 @@ The 909 ps grade is timed flat on both routed levels. In func mode:
 ========================  ==========  ==========  ==========  ==========  ==================
 check                     909 ps, SS  909 ps, FF  1.0 ns, SS  1.0 ns, FF  runs
 ========================  ==========  ==========  ==========  ==========  ==================
-setup, whole unit         +22.1       +162.0      +113.1      +253.0      flat_wide_3,
-                                                                          grade_1000_4
-setup inside each lane    +24.5       +373.7      +115.5      +464.7
-setup inside the top      +22.1       +421.9      +113.1      +512.9
-hold, whole unit          +7.4        +9.4        +7.4        +9.4
-skew                      96.8        59.2        96.8        59.2
+setup, whole unit         +23.8       +161.7      +114.8      +252.7      flat_wide_4,
+                                                                          grade_1000_5
+setup inside each lane    +24.9       +364.9      +115.9      +455.9
+setup inside the top      +24.5       +408.1      +115.5      +499.1
+hold, whole unit          +27.8       +9.3        +27.8       +9.3
+skew                      60.7        70.6        60.7        70.6
 ========================  ==========  ==========  ==========  ==========  ==================
 
-The unit's worst setup path at 909 ps lies inside the top's planner
-(``u_plan.row_count_q[19]``). Its worst hold at SS is the scan hop from
-``u_tbuf.win_data_east[41]`` to ``u_load.source_word[5]`` inside the top,
-+7.4 ps, and it does not depend on the period. At 1.0 ns every setup figure
-gains exactly the 91 ps, and hold and skew do not move.
+The unit's worst setup path at 909 ps is the reset into lane 0's commit
+counter, then the top's source words into transpose bank 0. Its worst hold
+is +9.3 ps at FF on a scan hop inside lane 3 and +27.8 ps at SS on a scan hop
+from the window registers into the issue queue; hold does not depend on the
+period. At 1.0 ns every setup figure gains exactly the 91 ps, and hold and
+skew do not move.
 
 The crosstalk bound of Crosstalk fails in setup on these layouts
-(xtalk_bound_5): -22.2 ps at SS, inside the top's window logic from
-``u_tbuf.row_skew[0]``, when the clock nets' couplings count at the other
-factor than the data nets'. Hold under the bound is +0.3 ps at FF. Every bus
-between the levels keeps over 70 ps of setup and 49 ps of hold under the
-bound.
+(xtalk_bound_6): -9.3 ps at SS, on a path from lane 3's source data to the
+unit's ``scan_out[62]``, when the clock nets' couplings count as the data
+nets'. Hold under the bound is +2.8 ps at FF. Every bus between the levels
+keeps over 37 ps of setup and 58 ps of hold under the bound.
 
-Both levels pass sign-off, the wide lane with +20.7 ps of setup at SS and
-+6.2 ps of hold (signoff_wide_lane_3), and the wide top with +12.2 ps of
-setup at SS and +10.9 ps of hold (signoff_wide_3). Workload power at TT, at
+Both levels pass sign-off, the wide lane with +21.4 ps of setup at SS and
++5.5 ps of hold (signoff_wide_lane_4), and the wide top with +17.1 ps of
+setup at SS and +12.7 ps of hold (signoff_wide_4). Workload power at TT, at
 1.1 GHz, counted as in Power:
 
 =====================  ======  ===================  ======  =====  ======  ===================
 level and layout       total   SRAMs                lanes   cells  a rail  run
                        (mW)    (mW)                 (mW)    (mW)   (mA)
 =====================  ======  ===================  ======  =====  ======  ===================
-wide lane,             11.01   6.47, two SRAMs      none    4.54   15.7    signoff_wide_lane_3
-route_wide_lane_3
-unit, route_wide_3     73.13   20.37, four SRAMs    44.04   8.71   104.5   signoff_wide_3
+wide lane,             11.01   6.47, two SRAMs      none    4.54   15.7    signoff_wide_lane_4
+route_wide_lane_4
+unit, route_wide_4     73.00   20.37, four SRAMs    44.05   8.58   104.3   signoff_wide_4
 =====================  ======  ===================  ======  =====  ======  ===================
 
-The unit draws 0.94 mW more than the current product (72.19 mW,
-signoff_unit_13): 1.00 mW more in the top's cells and 0.06 mW less in the
+The unit draws 0.70 mW more than the current product (72.30 mW,
+signoff_unit_14): 0.77 mW more in the top's cells and 0.06 mW less in the
 four lanes, with the SRAMs the same. The static drop:
 
 =====  ==============================  ==============================  =====
@@ -491,7 +487,7 @@ rail   lane share (1% allowed)         top share (2% allowed)          sum
 =====  ==============================  ==============================  =====
 VDD    0.23%, 1.58 mV, staging SRAM    1.13%, 7.89 mV, bank 2          1.35%
 VSS    0.23%, 1.60 mV, staging SRAM    1.14%, 8.01 mV, bank 0          1.37%
-run    signoff_wide_lane_3             signoff_wide_3                  signoff_all_8
+run    signoff_wide_lane_4             signoff_wide_4                  signoff_all_10
 =====  ==============================  ==============================  =====
 
 The lane's share is fed at the 720 points a rail where the top's via stacks
@@ -501,16 +497,10 @@ die (288 points on VDD and 279 on VSS).
 Open in the wide product
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Three lane port budgets fail on flat_wide_3 (Port budgets of the wide
-  lane), and the top's flow ends 43.4 ps short of setup against the budget
-  views (route_wide_3).
-- The H-tree's taps spread 10.6 ps at SS and 10.5 ps at FF, over the 10 ps
-  allowed, and the ``axi_clk`` sinks arrive 34.5 ps after the top's ``clk``
-  sinks at SS, over the 30 ps allowed (route_wide_3).
-- The crosstalk bound fails by 22.2 ps of setup (xtalk_bound_5).
-- Hold buffers take 6.9% of the top's cell area, its 44 single-end pads
-  included, against the 6% asked; the requirements' 8% is met
-  (route_wide_3).
+- The top's flow ends 17.3 ps short of setup against the budget views, on
+  the reset into lane 0, counting from its own registers' mean arrival; flat
+  timing meets every lane port budget (route_wide_4, flat_wide_4).
+- The crosstalk bound fails by 9.3 ps of setup (xtalk_bound_6).
 - The pin table and the chain check of Pins and scan chains were not run on
   the wide top.
 
@@ -629,7 +619,7 @@ The spare flops are stitched into the scan chains and clocked from the
 nearest leaf of their own clock's tree, so the chain lengths and the scan
 figures in Pins and scan chains count them. Four of the top's spare flops
 run on ``axi_clk``, in a group at the centre of the AXI slave's registers
-(the farthest of those registers lies 8.2 um from one, signoff_all_7), so that a
+(the farthest of those registers lies 7.6 um from one, signoff_all_9), so that a
 change of an AXI register needs no crossing. The spare tables give each
 flop's clock. A change that uses a spare is made as a variant of the routed
 level (``make unit-eco``, with an edit script named by ``ECO_EDITS_vperm``),
@@ -664,9 +654,9 @@ die (Power). The wide-pitch product has the same pins at the places of its
 own outline (Pins of the wide top).
 
 The tables below are generated by ``scripts/pin_table.py`` from the top's
-final DEF of route_unit_27 (sha1 ``4014b2522766``), the unit's func and shift
-SDCs, the locked limits and the chain reports of route_unit_27 and
-route_lane_16, and are pasted here unchanged. The script fails on a pin that
+final DEF of route_unit_28 (sha1 ``1e3808a1822b``), the unit's func and shift
+SDCs, the locked limits and the chain reports of route_unit_28 and
+route_lane_17, and are pasted here unchanged. The script fails on a pin that
 falls into no bus group or into two, on a signal pin that does not lie on
 exactly one edge of the die or lies on another edge than its group's, on a
 port without a largest and a least delay in either mode, on a delay that the
@@ -693,11 +683,11 @@ of the 76 chains in the same DEF, through buffers and inverters, and requires
 chain ``16l+j`` to pass chain ``j`` of ``u_lane<l>`` and to hold the flops that
 the routed chain reports give. Every chain of both routed levels, 16 in the
 lane and 76 in the unit, passes the scan shift step of ``make signoff`` on
-the layouts of both products (signoff_all_7, signoff_all_8). Shift runs at 10 ns on both clock pins with ``scan_en`` and
+the layouts of both products (signoff_all_9, signoff_all_10). Shift runs at 10 ns on both clock pins with ``scan_en`` and
 ``test_mode`` at 1 and both resets held at 1. Chain 75 shifts on ``axi_clk``
 with the AXI slave, and the others on ``clk``.
 
-.. Generated by scripts/pin_table.py from build/vperm/flow/results/asap7/vperm/base/6_final.def (sha1 4014b2522766),
+.. Generated by scripts/pin_table.py from build/vperm/flow/results/asap7/vperm/base/6_final.def (sha1 1e3808a1822b),
    constraints/vperm_func.sdc, constraints/vperm_shift.sdc, signoff/vperm.limits.toml, build/vperm/scan_chains_routed.txt and build/vperm_lane/scan_chains_routed.txt.
 
 ================  =====  ====  ============  =====  ===============================================  ================  =============  =============  ==============
@@ -778,39 +768,41 @@ Insertion from each clock pin, in ps:
 ==========================================  ===============  ===============  ==============
 sinks                                       SS               FF               run
 ==========================================  ===============  ===============  ==============
-``clk`` to the lanes' ``clk`` pins (taps)   148.9 to 151.4   87.0 to 89.1     route_unit_27
-``clk`` to the lanes' registers, mean       353.0 to 355.7   200.3 to 202.5   route_unit_27
-``clk`` to the top's registers, mean        370.8            189.5            route_unit_27
-``clk`` to the top's registers, range       354.7 to 405.2   178.6 to 208.8   route_unit_27
-``axi_clk`` to its registers, mean          383.5            193.2            route_unit_27
-``clk`` to the lanes' sinks, flat           332.5 to 374.7   188.1 to 211.7   flat_17
-``clk`` to the top's sinks, flat            325.7 to 405.2   161.9 to 208.8   flat_17
-``axi_clk`` to its sinks, flat              382.9 to 384.0   192.6 to 193.5   flat_17
-``clk`` to every sink, flat                 325.7 to 405.2   161.9 to 211.7   flat_17
-``clk``, mean as sign-off takes it          341.3            175.2            signoff_unit_13
-``axi_clk``, mean as sign-off takes it      354.1            179.5            signoff_unit_13
+``clk`` to the lanes' ``clk`` pins (taps)   150.4 to 152.0   88.1 to 89.4     route_unit_28
+``clk`` to the lanes' registers, mean       354.7 to 356.6   201.6 to 203.0   route_unit_28
+``clk`` to the top's registers, mean        381.3            196.3            route_unit_28
+``clk`` to the top's registers, range       345.0 to 396.5   172.7 to 203.0   route_unit_28
+``axi_clk`` to its registers, mean          384.0            190.2            route_unit_28
+``clk`` to the lanes' sinks, flat           334.6 to 376.0   189.5 to 212.5   flat_18
+``clk`` to the top's sinks, flat            314.0 to 396.5   154.0 to 203.0   flat_18
+``axi_clk`` to its sinks, flat              383.1 to 384.6   188.9 to 190.8   flat_18
+``clk`` to every sink, flat                 314.0 to 396.5   154.0 to 212.5   flat_18
+``clk``, mean as sign-off takes it          341.3            175.2            signoff_unit_13 (1.8)
+``axi_clk``, mean as sign-off takes it      354.1            179.5            signoff_unit_13 (1.8)
 ==========================================  ===============  ===============  ==============
 
 The first five rows come from the tap reports of the extracted top, one
 corner a session. A lane's mean there is its tap plus the lane's mean
 register arrival, which the session that writes the lane's views measures.
-The taps spread 2.5 ps at SS and 2.1 ps at FF, against 10 ps allowed. The
-top's own registers behind the fifth branch arrive about 9 ps after the
-lanes' mean at SS, where the balance is made. The gated registers, the window
-registers among them, are the top's latest sinks, up to 405.2 ps at SS. The
+The taps spread 1.6 ps at SS and 1.3 ps at FF, against 10 ps allowed. The
+top's own registers behind the fifth branch arrive about 26 ps after the
+lanes' mean at SS, where the balance is made on the estimates of the clock
+tree stage. The gated registers, the window registers among them, are the
+top's latest sinks, up to 396.5 ps at SS. The
 window branch, padded to the lanes at FF, is sized so that its registers'
 mean at SS stays within 20 ps of the lanes'.
 
 The flat rows come from the flat timing of both routed levels. Each lane has
-3,474 clock sinks and the top's ``clk`` 2,354, and 18 of the sinks at each
-level are spare flops. The unit's insertion is 405.2 ps (SS) and 211.7 ps
-(FF), and its skew 79.5 ps and 49.8 ps, against 595 ps and 100 ps allowed
-(flat_17). The clock nets of both levels route at twice the layers' spacing,
+3,472 clock sinks and the top's ``clk`` 2,354, and 18 of the sinks at each
+level are spare flops. The unit's insertion is 396.5 ps (SS) and 212.5 ps
+(FF), and its skew 82.5 ps and 58.4 ps, against 595 ps and 100 ps allowed
+(flat_18). The clock nets of both levels route at twice the layers' spacing,
 which the crosstalk bound asked for (xtalk_bound_2). The earliest top sinks are the transpose banks' SRAM pins, which
 lead the registers that feed them by design (the specification, Clocking).
 
 The last two rows are the sign-off's own mean arrivals at the port
-registers, from which the port delays count. At TT they are 234.6 ps and
+registers, from which the port delays count, as read on release 1.8's
+layout; they were not read again on route_unit_28. At TT they are 234.6 ps and
 243.4 ps (signoff_unit_13).
 
 The core treats each clock pin as one sink. It must balance the registers that
@@ -822,8 +814,8 @@ difference with its own clock to output or its own hold margin. The hand-off
 timing models hold these latencies in their arcs from the clock pins.
 
 The two clock pins must also see the same edge at the same time. The unit
-places its ``axi_clk`` sinks 12.7 ps after its own ``clk`` sinks at SS and
-3.7 ps after them at FF (route_unit_27), against the 30 ps that the
+places its ``axi_clk`` sinks 2.7 ps after its own ``clk`` sinks at SS and
+6.1 ps before them at FF (route_unit_28), against the 30 ps that the
 specification allows, and any offset between the two pins adds to that on
 every path between the clocks.
 
@@ -901,24 +893,25 @@ spanning over 30 um are x2 (speed_909_2). In the lane, signal nets whose pins
 span more than 35 um also keep twice the spacing, and their drivers take the
 next drive of their family (route_lane_16).
 
-On route_lane_16 and route_unit_27 the bound keeps +5.0 ps of setup at SS,
-from ``rst_n`` into lane 0's read engine, against +25.9 ps as extracted, and
-fails in hold: -4.1 ps at FF on the scan hop from ``u_write.rf_wr_data[5]``
-to ``u_read.data[59]`` inside each lane, which keeps +10.4 ps as extracted.
-The hop's two registers take their clock through different long nets of the
-lane's tree, which the bound moves by up to 22 ps (xtalk_bound_5). Every bus
-between the levels keeps over 110 ps of setup and over 59 ps of hold under
-the bound:
+In the lane, scan hops whose own net the global route takes over 50 um and
+whose registers take their clock through different clock nets over 50 um are
+padded to 35 ps of hold at FF (route_lane_17), and at the top the reset's
+paths to its own registers get 15 ps more hold padding than the other ends
+(route_unit_28). On route_lane_17 and route_unit_28 the bound keeps +12.0 ps
+of setup at SS, from ``rst_n`` into lane 3's commit counter, against +24.8 ps
+as extracted, and +5.2 ps of hold at FF, from ``uop_data[6]`` into the issue
+queue, against +10.7 ps (xtalk_bound_6). Every bus between the levels keeps
+over 100 ps of setup and over 53 ps of hold under the bound:
 
 ==========  ========  ============  ========================================  =================
 bus         long      worst share   worst net at SS (lane pin)                setup at SS (ps)
             nets      of coupling
 ==========  ========  ============  ========================================  =================
-window      610       0.842         ``win_data[173]`` of lane 2               +144.0 > +128.4
-source      132       0.815         ``src_data[7]`` of lane 3                 +402.6 > +326.0
-spill       176       0.738         ``spill_outer_tx_mask[38]`` of lane 0     +237.3 > +186.2
-status      72        0.718         ``stat_mask_count[5]`` of lane 0          +179.5 > +158.2
-result      0         0.684         none long                                 +117.5 > +113.7
+window      609       0.852         ``win_data[191]`` of lane 0               +316.4 > +270.7
+source      117       0.827         ``src_data[52]`` of lane 0                +413.6 > +331.4
+spill       177       0.768         ``spill_inner_tx_mask[26]`` of lane 1     +229.7 > +180.9
+status      68        0.592         ``stat_mask_count[29]`` of lane 3         +142.2 > +100.7
+result      0         0.684         none long                                 +117.2 > +113.0
 ==========  ========  ============  ========================================  =================
 
 A core that places long wires of its own beside the unit's pins, or that
@@ -981,8 +974,8 @@ workload run, at 1.1 GHz:
 level and layout        total   SRAMs                lanes       cells      a rail  run
                         (mW)    (mW)                 (mW)        (mW)       (mA)
 ======================  ======  ===================  ==========  =========  ======  ==============
-lane, route_lane_16     11.03   6.47, two SRAMs      none        4.55       15.8    signoff_lane_11
-unit, route_unit_27     72.19   20.37, four SRAMs    44.10       7.71       103.1   signoff_unit_13
+lane, route_lane_17     11.03   6.47, two SRAMs      none        4.55       15.8    signoff_lane_12
+unit, route_unit_28     72.30   20.37, four SRAMs    44.11       7.81       103.3   signoff_unit_14
 ======================  ======  ===================  ==========  =========  ======  ==============
 
 The unit row is the top's run, which counts each lane at the power of the
@@ -1002,14 +995,14 @@ the tree and each macro clock pin. In shift mode they pass every edge, and
 the SRAMs' enables are held low by ``test_mode``.
 
 The static drop is shared between the levels, each fed at ideal points, at
-the power of route_lane_16 and route_unit_27 above:
+the power of route_lane_17 and route_unit_28 above:
 
 =====  ==============================  ==============================  ==============
 rail   lane share (1% allowed)         top share (2% allowed)          sum (3%)
 =====  ==============================  ==============================  ==============
 VDD    0.28%, 1.94 mV, leaf clock      1.24%, 8.68 mV, bank 2          1.52%
 VSS    0.23%, 1.62 mV, leaf clock      1.25%, 8.72 mV, bank 1          1.48%
-run    signoff_lane_11                 signoff_unit_13                 signoff_all_7
+run    signoff_lane_12                 signoff_unit_14                 signoff_all_9
 =====  ==============================  ==============================  ==============
 
 The lane's share is fed only at the top's 780 landings a rail, and the top's at
@@ -1031,13 +1024,13 @@ figure                                     value                                
 power of one SRAM                          3.24 mW in a lane and 5.09 mW at the top,   signoff_lane_11,
                                            each with the 1.5 mW added, against the     signoff_unit_13
                                            1.5 mW that the drop budget assumes
-unit power                                 72.2 mW, 46.3 mW of it in the 12 SRAMs      signoff_unit_13
+unit power                                 72.3 mW, 46.3 mW of it in the 12 SRAMs      signoff_unit_14
 static drop of both levels                 worst points at the banks in the top        signoff_lane_11,
                                                                                        signoff_unit_13
 timing at the SRAM pins at SS and FF       typical arcs with the derate above          signoff_lane_11,
                                                                                        signoff_unit_13,
                                                                                        flat_17
-hold buffers at the transpose banks        111 of the top's 1,232 hold buffers, on     route_unit_27
+hold buffers at the transpose banks        111 of the top's 1,232 hold buffers, on     route_unit_27 (1.8)
                                            the banks' write data (the hold buffers
                                            of ``scripts/top_cells.py`` on paths that
                                            end at ``wdata_in``), the banks' clock
@@ -1051,10 +1044,10 @@ Open and not checked
 --------------------
 
 - The lane port budgets hold in all 32 groups of the four placements
-  (flat_17, signoff_all_7).
-- Hold buffers take 4.2% of the lane's cell area, its 144 single-end pads
-  included, and 5.0% of the top's, against the 6% asked (route_lane_16,
-  route_unit_27).
+  (flat_18, signoff_all_9).
+- Hold buffers take 4.3% of the lane's cell area, its 148 single-end pads
+  included, and 3.8% of the top's, against the 6% asked (route_lane_17,
+  route_unit_28).
 - Sign-off takes a register's clock arrival midway between its early and
   late clock paths, with the derates of 0.95 and 1.05, and over the top's
   own registers alone, since the lanes are macros there. Its mean therefore
@@ -1063,28 +1056,27 @@ Open and not checked
   figure.
 - The paths between ``clk`` and ``axi_clk`` were timed only with both pins
   arriving at the same time. No offset between the pins was tried.
-- The flat setup margin at SS is +25.9 ps inside each of the four lanes,
-  each within 3 ps of the lane alone at its ``lane_index``, +34.5 ps inside
-  the top, and +25.9 ps over the whole unit (flat_17). The 1.0 GHz grade
-  gives +116.9 ps over the whole unit (grade_1000_4).
-- Sign-off meets hold by +9.6 ps in the lane and +10.1 ps in the top
-  (signoff_lane_11, signoff_unit_13), and the flat timing by +10.4 ps at FF
-  and +15.9 ps at SS, both on scan hops inside the lanes (flat_17).
-  Sign-off's setup margins are +13.0 ps in the lane and +30.5 ps in the top.
-- The top's flow ends at +11.4 ps of setup and +5.2 ps of hold against the
-  lane's budget views, with the test ports held at 0 (route_unit_27).
-- The crosstalk bound fails in hold, by -4.1 ps at FF on a scan hop inside
-  each lane whose two registers take their clock through different long
-  nets; setup keeps +5.0 ps (xtalk_bound_5). It takes no timing windows and
-  leaves nets of 50 um or less as extracted (Crosstalk).
+- The flat setup margin at SS is +26.1 ps inside each of the four lanes,
+  each within 3 ps of the lane alone at its ``lane_index``, +24.8 ps inside
+  the top, and +24.8 ps over the whole unit (flat_18). The 1.0 GHz grade
+  gives +115.8 ps over the whole unit (grade_1000_5).
+- Sign-off meets hold by +7.9 ps in the lane and +10.6 ps in the top
+  (signoff_lane_12, signoff_unit_14), and the flat timing by +10.7 ps at FF
+  and +19.0 ps at SS (flat_18).
+  Sign-off's setup margins are +14.4 ps in the lane and +29.2 ps in the top.
+- The top's flow ends at +0.8 ps of setup and +10.9 ps of hold against the
+  lane's budget views, with the test ports held at 0 (route_unit_28).
+- The crosstalk bound passes with +12.0 ps of setup at SS and +5.2 ps of hold
+  at FF (xtalk_bound_6). It takes no timing windows and leaves nets of 50 um
+  or less as extracted (Crosstalk).
 - The SRAM clock gates pass every edge in shift mode, where the timer passes
   none through a gate whose SE is held at 1; only sign-off times the SRAM
   pins in shift mode.
 - The drop is static only. Dynamic drop and current density were not checked,
   and the bump map is the specification's assumption, not a package's.
-- Global routing ends with three tracks over the adjusted capacity in the
-  lane and two in the top. Detailed routing clears them and ends with no
-  marker at either level (route_lane_16, route_unit_27).
+- Global routing ends with two tracks over the adjusted capacity in the
+  lane and five in the top. Detailed routing clears them and ends with no
+  marker at either level (route_lane_17, route_unit_28).
 - The four-state reset check runs on the unit's RTL and the placed lane, not
   on the routed netlists.
 - The unit SDCs take ``at_mean_arrival`` from the sign-off command's own

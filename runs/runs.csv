@@ -129,3 +129,5 @@ route_lane_17,vperm_lane,6_final,11.9,0.0,8.1,2,0,3114.6,21910
 route_unit_28,vperm,6_final,0.8,0.0,10.9,5,0,1877.3,13056
 route_wide_lane_4,vperm_wide_lane,6_final,18.0,0.0,6.2,26,0,3123.1,22177
 route_wide_4,vperm_wide,6_final,-17.3,,9.7,27,0,1991.0,14994
+flat_18,vperm,6_final,24.8,0.0,10.7,,,,
+flat_wide_4,vperm_wide,6_final,23.8,0.0,9.3,,,,

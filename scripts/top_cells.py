@@ -22,7 +22,7 @@ PLACES = ["west strip", "channel 0|1", "channel 1|top", "top region", "channel t
           "east strip", "north strip", "south strip"]
 PATHS = ["top to lane", "lane to top", "lane to lane", "port to top", "port to lane", "port to lane and top",
          "port and top to top", "top to port", "lane to port", "inside top", "scan"]
-REPAIRS = ["rebuffer", "load slew", "wire", "long wire"]
+REPAIRS = ["rebuffer", "load slew", "wire", "long wire", "reset branch"]
 
 # NAMES THAT THE FLOW GIVES
 # pattern, kind, detail and the masters that the name allows
@@ -47,6 +47,9 @@ ADDED = [
     (r"load_slew\d+", "repair", "load slew", r"BUF|HB"),
     (r"max_length\d+", "repair", "long wire", r"BUF|HB"),
     (r"wire\d+", "repair", "wire", r"BUF|HB"),
+    # the buffer in front of the top's own loads of the reset's kept net (repair_procs.tcl), which hold
+    # repair may make a delay cell
+    (r"reset_branch\d+", "repair", "reset branch", r"BUF|HB"),
     (r"remap\d+", "rebuilt logic", "gates of cones rebuilt by repair", r"(?!BUF|HB|TIE|SDF|DFF|FILLER|DECAP|TAPCELL)"),
 ]
 
